@@ -1,0 +1,551 @@
+Interface
+=========
+
+Creekbed-UPA is seen from outside through eight lane buses, one forwarded
+clock, an Ethernet transmit stream, a configuration receive stream, the slot
+timing inputs and the test pins. This chapter gives every port and register,
+the formats of the messages on both streams, and the outcome wherever two
+requests meet on one address or resource. Numbers are decimal unless written
+as hexadecimal (0x). Bit 0 is the least significant bit. A multi-byte field
+in a message is sent most significant byte first.
+
+Top-level ports
+---------------
+
+The sizing parameter ``BEAMS`` is 4. Widths that depend on it are given for
+that value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 12 54
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 1474.56 MHz, from the SoC PLL
+   * - ``eth_clk``
+     - in
+     -
+     - MAC clock, 322.265625 MHz, asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - in
+     -
+     - shift clock, 100 MHz, used only while ``scan_mode`` is 1
+   * - ``core_rst_n``
+     - in
+     - async
+     - reset of the core and lane domains, active low
+   * - ``eth_rst_n``
+     - in
+     - async
+     - reset of the eth domain, active low
+   * - ``fe_lane_clk``
+     - out
+     -
+     - lane clock (``core_clk`` divided by 3) forwarded to the front end
+   * - ``laneN_data[63:0]``
+     - in
+     - fe_lane_clk
+     - lane N subcarrier, N = 0 to 7
+   * - ``laneN_valid``
+     - in
+     - fe_lane_clk
+     - lane N word valid
+   * - ``laneN_first``
+     - in
+     - fe_lane_clk
+     - first subcarrier of a symbol
+   * - ``laneN_last``
+     - in
+     - fe_lane_clk
+     - last subcarrier of a symbol
+   * - ``laneN_slot``
+     - in
+     - fe_lane_clk
+     - first subcarrier of a slot
+   * - ``eth_tx_tdata[511:0]``
+     - out
+     - eth_clk
+     - transmit data, byte 0 of a beat in bits 7:0
+   * - ``eth_tx_tkeep[63:0]``
+     - out
+     - eth_clk
+     - byte enables, one bit a byte
+   * - ``eth_tx_tlast``
+     - out
+     - eth_clk
+     - last beat of a frame
+   * - ``eth_tx_tvalid``
+     - out
+     - eth_clk
+     - beat valid
+   * - ``eth_tx_tready``
+     - in
+     - eth_clk
+     - MAC accepts the beat
+   * - ``eth_rx_tdata[63:0]``
+     - in
+     - eth_clk
+     - receive data, byte 0 of a beat in bits 7:0
+   * - ``eth_rx_tkeep[7:0]``
+     - in
+     - eth_clk
+     - byte enables
+   * - ``eth_rx_tlast``
+     - in
+     - eth_clk
+     - last beat of a frame
+   * - ``eth_rx_tvalid``
+     - in
+     - eth_clk
+     - beat valid; the block never stalls the receive stream
+   * - ``eth_rx_tuser``
+     - in
+     - eth_clk
+     - with ``eth_rx_tlast``, the frame failed its FCS check
+   * - ``slot_sync``
+     - in
+     - core_clk
+     - one-cycle pulse that presents the IDs of the next slot
+   * - ``slot_frame_id[7:0]``
+     - in
+     - core_clk
+     - frame ID, sampled with ``slot_sync``
+   * - ``slot_subframe_id[3:0]``
+     - in
+     - core_clk
+     - subframe ID, sampled with ``slot_sync``
+   * - ``slot_slot_id[5:0]``
+     - in
+     - core_clk
+     - slot ID, sampled with ``slot_sync``
+   * - ``slot_tx_window``
+     - in
+     - core_clk
+     - level; finished messages are released only while it is 1
+   * - ``scan_mode``
+     - in
+     - static
+     - 1 selects ``scan_clk`` on every clock tree and holds the resets off
+   * - ``scan_en``
+     - in
+     - scan_clk
+     - 1 shifts the scan chains
+   * - ``scan_in[7:0]``
+     - in
+     - scan_clk
+     - chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - scan_clk
+     - chain outputs
+
+Partition ports
+---------------
+
+Each ``lane`` partition (instances ``u_lane0`` to ``u_lane7``) has these
+ports. The lane bus keeps its names without the lane prefix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 12 54
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     -
+     - core clock, or ``scan_clk`` in shift
+   * - ``lane_clk``
+     - in
+     -
+     - lane clock, or ``scan_clk`` in shift
+   * - ``core_rst_n``
+     - in
+     - async
+     - core-domain reset, synchronized inside
+   * - ``lane_rst_n``
+     - in
+     - async
+     - lane-domain reset, synchronized inside
+   * - ``lane_data[63:0]``, ``lane_valid``, ``lane_first``, ``lane_last``, ``lane_slot``
+     - in
+     - lane_clk
+     - lane bus, south edge
+   * - ``beam_data[127:0]``
+     - out
+     - core_clk
+     - beam b in bits 32b+31 to 32b: I in the low half, Q in the high half
+   * - ``beam_valid``
+     - out
+     - core_clk
+     - one cycle for each subcarrier
+   * - ``beam_first``, ``beam_last``, ``beam_slot``
+     - out
+     - core_clk
+     - the lane bus markers of that subcarrier
+   * - ``wgt_valid``
+     - in
+     - core_clk
+     - write ``wgt_data`` to the shadow weight ``wgt_addr``
+   * - ``wgt_addr[4:0]``
+     - in
+     - core_clk
+     - weight index: carrier in bits 4:3, beam in bits 2:1, antenna in bit 0
+   * - ``wgt_data[23:0]``
+     - in
+     - core_clk
+     - weight: real part in bits 11:0, imaginary part in bits 23:12
+   * - ``wgt_commit``
+     - in
+     - core_clk
+     - load the pending set from the shadow set
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - static, scan_clk
+     - test controls
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - scan_clk
+     - chain ends
+
+Lane bus
+--------
+
+Each lane carries one subcarrier a lane clock cycle while ``laneN_valid`` is 1.
+The inputs are sampled on the rising edge of the lane clock. A word holds two
+antennas as signed 16-bit values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - antenna 0, I
+   * - 31:16
+     - antenna 0, Q
+   * - 47:32
+     - antenna 1, I
+   * - 63:48
+     - antenna 1, Q
+
+The four carriers are interleaved in fixed order, one word each: carrier 0,
+1, 2, 3, then carrier 0 again. The word that carries ``first`` is carrier 0 of
+the symbol's first subcarrier, and the word that carries ``last`` is carrier 3
+of its final subcarrier. ``slot`` is given together with ``first`` on symbol 0
+of a slot. Every carrier carries 12 subcarriers for each resource block, and
+all four carry the same number in a symbol. Markers on a word with
+``laneN_valid`` at 0 are ignored. A word is counted only while ``laneN_valid``
+is 1, so gaps inside a symbol are allowed.
+
+Beam computation
+----------------
+
+Weights are complex, 12 bits a part, signed, with 10 fractional bits (1.0 is
+1024). For each carrier c, beam b and antenna a there is one weight
+``w[c][b][a]``. For a subcarrier of carrier c with samples ``x0`` and ``x1``
+the partition forms, in exact integer arithmetic,
+
+* ``PI = sum over a of (xI[a] * wI[c][b][a] - xQ[a] * wQ[c][b][a])``
+* ``PQ = sum over a of (xI[a] * wQ[c][b][a] + xQ[a] * wI[c][b][a])``
+
+and outputs ``I = sat16((PI + 512) >> 10)`` and ``Q = sat16((PQ + 512) >> 10)``,
+where ``>>`` is an arithmetic shift and ``sat16`` limits to -32768 and 32767.
+Ties therefore round towards plus infinity.
+
+Each partition outputs its beams in the order of its input words, with the
+same markers, a fixed number of core cycles after the lane clock edge that
+captured the word.
+
+Weight sets
+-----------
+
+Each partition holds three sets of 32 weights. A write on the weight bus goes
+to the shadow set. ``wgt_commit`` copies the whole shadow set into the pending
+set. The partition copies the pending set into the active set at the word that
+carries ``slot``, and that word is the first computed with the new active set.
+All three sets are zero after reset.
+
+.. list-table:: Requests that meet in one cycle
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - ``wgt_valid`` and ``wgt_commit``
+     - the pending set takes the shadow set as it was before the write; the write lands in the shadow set only
+   * - ``wgt_commit`` and a word with ``slot``
+     - the active set takes the pending set as it was before the commit
+
+At the top, a write of the ``COMMIT`` register arms a commit. The commit is
+applied in the core cycle after the one in which the last of the eight lanes
+has presented its ``beam_slot`` word, counting lanes from the previous
+application or from reset, and reaches every partition in the same cycle.
+Weight writes that reach the shadow set before that cycle are part of the
+commit. A second ``COMMIT`` write while one is armed changes nothing. As a
+result, every combined subcarrier is computed with weights of a single slot,
+whatever the skew between lanes, and weights that were written once stay in use.
+
+Configuration messages
+----------------------
+
+Configuration arrives as eCPRI remote memory access requests on the receive
+stream, one Ethernet frame each, without FCS. The MAC delivers only frames
+for this block, so the destination address is not checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - accepted value
+   * - 0 to 5
+     - destination MAC address
+     - any
+   * - 6 to 11
+     - source MAC address
+     - any
+   * - 12 to 15
+     - VLAN tag, optional
+     - 0x8100 and any TCI
+   * - 12 to 13 (16 to 17 with a tag)
+     - EtherType
+     - 0xAEFE
+   * - next 4
+     - eCPRI common header
+     - revision 1 (byte 0 is 0x10), message type 4, payload size
+   * - next 1
+     - remote memory access ID
+     - any
+   * - next 1
+     - read or write, request or response
+     - 0x20 (Write_No_resp, request)
+   * - next 2
+     - element ID
+     - any
+   * - next 6
+     - address
+     - bits 15:0 give the first register's byte address, a multiple of 4
+   * - next 2
+     - length L in bytes
+     - 4 to 64, a multiple of 4
+   * - next L
+     - data
+     - one register each 4 bytes, most significant byte first
+
+The eCPRI payload size must equal 12 + L. Bytes that follow the data (padding
+to the minimum frame size) are ignored. A frame is accepted only if every
+field above has its accepted value, the frame holds all L data bytes, its last
+beat has ``eth_rx_tuser`` at 0, and the configuration FIFO has room for the
+whole message. Any other frame is dropped whole. An accepted message writes
+registers at consecutive addresses starting from the given one, in order.
+Writes to addresses outside the register map are ignored.
+
+The configuration FIFO holds 32 entries, so it can take the largest accepted
+message (one address entry and 16 data entries) while another drains.
+
+Register map
+------------
+
+Registers are 32 bits wide and write-only. Bits not listed are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 12 48
+
+   * - address
+     - name
+     - reset
+     - function
+   * - 0x0000
+     - ``CONTROL``
+     - 0
+     - bit 0 enables message building; while 0, combined resource blocks are discarded
+   * - 0x0004
+     - ``COMMIT``
+     -
+     - a write with bit 0 at 1 arms a weight commit
+   * - 0x0008
+     - ``VLAN``
+     - 0
+     - bit 16 inserts the VLAN tag; bits 15:0 are its TCI
+   * - 0x0010
+     - ``DST_MAC_LO``
+     - 0
+     - destination MAC address bytes 2 to 5 (byte 5 in bits 7:0)
+   * - 0x0014
+     - ``DST_MAC_HI``
+     - 0
+     - destination MAC address bytes 0 and 1 in bits 15:0
+   * - 0x0018
+     - ``SRC_MAC_LO``
+     - 0
+     - source MAC address bytes 2 to 5
+   * - 0x001C
+     - ``SRC_MAC_HI``
+     - 0
+     - source MAC address bytes 0 and 1
+   * - 0x0020 + 4c
+     - ``RB_COUNT[c]``
+     - 273
+     - bits 8:0, resource blocks per symbol of carrier c (1 to 273; 0 reads as 1, larger values as 273)
+   * - 0x0040 + 4s
+     - ``EAXC_ID[s]``
+     - s
+     - bits 15:0, eAxC ID of stream s = 4c + b (carrier c, beam b)
+   * - 0x1000 + 0x100n + 4i
+     - ``WEIGHT[n][i]``
+     - 0
+     - bits 23:0, shadow weight i of lane n, laid out as on the weight bus
+
+Register writes take effect one at a time in FIFO order. A write reaches the
+IQ-data header fields of messages that open after it.
+
+IQ-data messages
+----------------
+
+Each carrier c and beam b form one stream s = 4c + b. A stream sends one
+eCPRI IQ-data message for each group of resource blocks, in one Ethernet
+frame of at most 512 bytes without FCS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - bytes (no tag)
+     - field
+     - value
+   * - 0 to 5
+     - destination MAC address
+     - ``DST_MAC_HI``, ``DST_MAC_LO``
+   * - 6 to 11
+     - source MAC address
+     - ``SRC_MAC_HI``, ``SRC_MAC_LO``
+   * - (12 to 15)
+     - VLAN tag, only with ``VLAN`` bit 16
+     - 0x8100, then the TCI; later offsets move by 4
+   * - 12 to 13
+     - EtherType
+     - 0xAEFE
+   * - 14
+     - eCPRI revision and flags
+     - 0x10
+   * - 15
+     - eCPRI message type
+     - 0x00 (IQ data)
+   * - 16 to 17
+     - eCPRI payload size
+     - 14 + 28N
+   * - 18 to 19
+     - PC_ID
+     - ``EAXC_ID[s]``
+   * - 20
+     - SEQ_ID sequence number
+     - per stream, from 0 after reset, one more for each message opened
+   * - 21
+     - SEQ_ID E bit and subsequence
+     - 0x80
+   * - 22
+     - data direction, payload version, filter index
+     - 0x10
+   * - 23
+     - frame ID
+     - from the slot ID queue
+   * - 24
+     - subframe ID (bits 7:4), slot ID bits 5:2 (bits 3:0)
+     - from the slot ID queue
+   * - 25
+     - slot ID bits 1:0 (bits 7:6), symbol ID (bits 5:0)
+     - symbol counted from 0 at the slot marker
+   * - 26 to 28
+     - section ID (12 bits, 0), rb (0), symInc (0), startPrbu (10 bits)
+     - startPrbu is the index of the message's first resource block in the symbol
+   * - 29
+     - numPrbu
+     - N, the resource blocks in this message
+   * - 30
+     - udCompHdr
+     - 0x91 (9-bit mantissa, block floating point)
+   * - 31
+     - reserved
+     - 0x00
+   * - 32 onwards
+     - N resource blocks of 28 bytes
+     - see below
+
+A resource block is one byte of exponent (bits 3:0, bits 7:4 zero) followed by
+27 bytes that hold the 12 subcarriers in order, I then Q, each as a 9-bit
+two's complement mantissa packed most significant bit first.
+
+Compression
+-----------
+
+The combiner sums each beam's I and Q over the eight lanes into 19-bit signed
+values. For each resource block, carrier and beam, the exponent e is the
+smallest value in 0 to 10 for which every one of the 24 values v satisfies
+-256 <= (v >> e) <= 255. Each mantissa is then
+``sat9((v + r) >> e)`` with r = 0 for e = 0 and r = 2^(e-1) otherwise, where
+``sat9`` limits to -256 and 255.
+
+Segmentation
+------------
+
+With R = ``RB_COUNT[c]``, a symbol of carrier c is split into M = ceil(R / 17)
+messages. With q = floor(R / M) and m = R - qM, the first m messages carry
+q + 1 resource blocks and the others q. For R = 273 this gives one message of
+17 blocks and sixteen of 16. A message never crosses a symbol. If a symbol
+ends (at its ``last`` marker) before R blocks, its open message is closed with
+the blocks it has, and blocks beyond R in a symbol are discarded.
+
+The frame, subframe and slot IDs enter a two-entry queue at each ``slot_sync``
+pulse. The combined stream takes the oldest entry at each of its ``slot``
+markers and keeps it for the whole slot. With the queue empty it keeps the
+previous IDs; a third ``slot_sync`` while two entries wait replaces the newer
+one. The symbol ID is 0 at the ``slot`` marker and one more at each later
+``first`` marker. Each message carries the IDs of its first resource block.
+
+Packet buffer, release and transmission
+---------------------------------------
+
+Each stream owns two message slots in the packet buffer. A message opens in a
+free slot when its first resource block arrives. If both of the stream's slots
+are occupied, that message is dropped whole, and its sequence number is used
+all the same, so a gap shows in SEQ_ID. While ``slot_tx_window`` is 1,
+finished messages are released in the order in which they finished, one each
+core cycle, as long as at most two released messages have not been sent
+completely. A slot becomes free once its message has been sent; it can take a
+new message from the next core cycle on.
+
+The transmitter sends each released message whole, one frame of up to 8 beats.
+``eth_tx_tkeep`` is all ones except on the last beat, where it holds the low
+bytes of the frame's remainder. ``eth_tx_tvalid`` stays at 1 from the first to
+the last beat of a frame, and the data of a beat holds until the MAC takes it.
+
+Resets
+------
+
+``core_rst_n`` resets the core and lane domains and the lane clock divider,
+so ``fe_lane_clk`` is stopped while it is asserted. ``eth_rst_n`` resets the
+eth domain. Both are asserted asynchronously and released through
+synchronizers in each domain that they reset.
+
+While the core domain is in reset, lane data is ignored, received
+configuration messages are dropped at the FIFO, and no message is released.
+A transmitter that is sending a frame when ``core_rst_n`` asserts finishes that
+frame, then discards the released messages that it has not started, and
+reports idle. After the core reset ends, the core side releases nothing until
+it has seen that idle report.
+
+While the eth domain is in reset, ``eth_tx_tvalid`` is 0 and the receive
+stream is ignored. When ``eth_rst_n`` asserts, the core side discards its
+finished and released messages, frees their slots, and releases nothing until
+the eth domain has left reset.
+
+Each reset must be held for at least 16 cycles of ``eth_clk`` (50 ns), which
+covers the synchronizers of every domain and the handshakes above.
