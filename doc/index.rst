@@ -1,0 +1,14 @@
+Creekbed-UPA
+============
+
+Creekbed-UPA is an eCPRI uplink beam combiner and packetizer in ASAP7 at
+1474.56 MHz, built as eight hardened ``lane`` partitions under the top
+``creekbed``.
+
+* `Specification <specification.rst>`_ gives the architecture, budgets,
+  floorplan and clock trees.
+* `Interface <interface.rst>`_ defines every port, register and message format,
+  and is normative.
+* `Integration notes <integration.rst>`_ list what the chip must provide.
+* `Design review <design_review.rst>`_ records the faults found in the plan and
+  the runs that cover them.

@@ -1,0 +1,167 @@
+Integration notes
+=================
+
+Creekbed-UPA is a hard macro of 512 x 320 um in ASAP7 that combines the
+uplink beams of sixteen antennas and sends them as eCPRI IQ-data messages. A
+64T64R radio unit uses four of them. Its ports are listed in Interface, and
+its architecture and budgets in Specification. These notes give what the
+chip must provide around it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 24 42
+
+   * - pin
+     - frequency
+     - source and place
+     - notes
+   * - ``core_clk``
+     - 1474.56 MHz
+     - SoC PLL, northeast corner
+     - ``fe_lane_clk`` is derived from it
+   * - ``eth_clk``
+     - 322.265625 MHz
+     - MAC, east edge
+     - asynchronous to ``core_clk``, and must run during and after either reset
+   * - ``scan_clk``
+     - 100 MHz
+     - tester, northeast corner
+     - used only while ``scan_mode`` is 1
+   * - ``fe_lane_clk`` (output)
+     - 491.52 MHz
+     - south edge, between lanes 3 and 4
+     - ``core_clk`` divided by 3, stopped while ``core_rst_n`` is asserted, high for one ``core_clk`` period in three, only its rising edge is specified
+
+The insertion delay from the ``core_clk`` pin is at most 646 ps to the core
+registers and 765 ps to the lane registers. ``eth_clk`` drives only the east
+strip of the block.
+
+Resets
+------
+
+``core_rst_n`` resets the core and lane domains, and ``eth_rst_n`` the
+``eth_clk`` domain. Both are active low, asserted asynchronously, and
+synchronized inside the block on release. Either can be asserted alone, and
+they can be released in either order. Each must be held for at least 16
+``eth_clk`` cycles (49.6 ns), with ``eth_clk`` running, because the handshakes
+between the domains complete on it. ``scan_mode`` at 1 holds both off.
+
+After ``core_rst_n`` is released, the block sends nothing until the
+transmitter has finished any frame that it had started and reported idle. An
+``eth_rst_n`` that asserts during a frame drops ``eth_tx_tvalid`` at the next
+``eth_clk`` edge and cuts the frame short, so the MAC's transmit side should
+be reset with it. After ``eth_rst_n`` is released, the messages that were
+waiting have been discarded, and their sequence numbers show a gap. A core
+reset clears the configuration, which must then be written again. An
+``eth_clk`` reset loses only the configuration messages that had not yet been
+applied.
+
+Lane buses
+----------
+
+Each lane bus (``laneN_data[63:0]``, ``laneN_valid``, ``laneN_first``,
+``laneN_last``, ``laneN_slot``) is sampled on the rising edge of
+``fe_lane_clk`` as seen at the block's pins. The front end launches on
+``fe_lane_clk``, and its data must be valid no later than 920 ps after an edge
+at the pin and must stay valid up to the next edge at the pin (0 ps hold).
+The flight time of ``fe_lane_clk`` to the front end and of the data back is
+the chip's budget. Lane 0's pins are at the west end of the south edge,
+and each lane's 68 pins lie under its partition.
+
+Ethernet streams
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - stream
+     - budget on ``eth_clk``
+     - rate
+   * - transmit, ``eth_tx_*``, 512 bits
+     - 1,550 ps output delay, ``eth_tx_tready`` with 1,550 ps input delay
+     - 39.3 Gb/s of frames sustained (39.6 Gb/s with the VLAN tag), 2,176 beats in 26.66 us
+   * - receive, ``eth_rx_*``, 64 bits
+     - 1,240 ps input delay
+     - as the MAC delivers, never stalled
+
+The MAC must accept a transmit beat in at least 25.33% of ``eth_clk`` cycles
+on average. Each frame is eight beats, sent without gaps once started, and
+``eth_tx_tvalid`` never falls inside a frame. Frames carry no FCS, which the
+MAC adds. After the transmission window opens, up to 128 beats wait to be
+sent, and the MAC should take them at full rate. The receive stream carries
+configuration only, and the MAC must pass to it only this block's frames,
+since the destination address is not checked.
+
+Slot timing
+-----------
+
+``slot_sync``, ``slot_frame_id[7:0]``, ``slot_subframe_id[3:0]``,
+``slot_slot_id[5:0]`` and ``slot_tx_window`` are inputs on ``core_clk`` with a
+270 ps input delay, on the north edge. ``slot_sync`` is a one-cycle pulse that
+presents the IDs of the next slot, and it must come before the lanes deliver
+that slot's ``slot`` marker. At most two pulses may wait. ``slot_tx_window``
+may stay low for at most 1.242 us, provided the MAC holds
+``eth_tx_tready`` high while the waiting messages drain afterwards. Each
+``eth_clk`` cycle of ``eth_tx_tready`` low in that drain costs one ``eth_clk``
+cycle of this figure, so a low time of 1 us leaves 78 such cycles.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - pin
+     - use
+   * - ``scan_mode``
+     - static, 1 selects ``scan_clk`` on all clock trees and holds the resets off
+   * - ``scan_en``
+     - 1 shifts the chains
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - eight chains, chain n entering through partition n, with the partitions' chains and the top's flops divided among them at stitching
+   * - ``scan_clk``
+     - 100 MHz, shift only
+
+Only the shift mode is timed. Capture cycles with ``scan_en`` at 0 and
+``scan_mode`` at 1 run on ``scan_clk`` but are not signed off. The chain
+lengths are known only after stitching.
+
+Power
+-----
+
+The block runs from one supply at 0.7 V typical, and its setup timing is
+closed at the slow corner of 0.63 V. The estimated power is about 0.25 W (1.5
+W/mm2), of which the macros take 96 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - power each
+     - total
+   * - ``fakeram_256x128``
+     - 16
+     - 4 mW
+     - 64 mW
+   * - ``fakeregfile_128x64``
+     - 16
+     - 2 mW
+     - 32 mW
+
+The static drop within the block is limited to 3% of the supply, 1% in each
+partition and 2% at the top. The figure assumes bumps on a 50 um pitch with
+16 um pads over the block and the top grid on M7 to M9.
+
+Not yet delivered
+-----------------
+
+No level has been routed, so there are no routed databases and no GDS, LEF,
+Liberty, netlist, SPEF or hand-off SDC yet, nor the tables of hold-buffer area
+and hold slack by class and corner. The block has not passed sign-off. The
+power figures above are estimates, not measurements.

@@ -1,0 +1,826 @@
+Specification
+=============
+
+Creekbed-UPA combines the uplink beams of sixteen antennas and sends them to
+the fronthaul as eCPRI IQ-data messages. A 64T64R radio unit carries four of
+these blocks. Frequency-domain samples arrive from the digital front end on
+eight lane buses of two antennas each. Each lane is weighted for each beam
+in a hardened partition, and the top sums the eight partial beams,
+compresses each resource block to 9-bit block floating point, builds the
+messages and hands them to the MAC on a 512-bit AXI4-Stream. Configuration
+arrives as eCPRI remote memory access messages on the MAC's receive stream.
+The block is built in ASAP7 and its core runs at 1474.56 MHz.
+
+Ports, message formats, registers and arithmetic are defined in Interface,
+which is normative. This specification gives the architecture behind them,
+its budgets, and the floorplan and clock trees.
+
+Levels and names
+----------------
+
+The design has two levels. The names below are used by the sign-off limits
+and must not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - sign-off name
+     - planned size
+     - signal routing
+   * - partition
+     - ``lane``
+     - ``u_lane0`` to ``u_lane7``
+     - ``lane``
+     - 32,000 cells
+     - M2 to M6
+   * - top
+     - ``creekbed``
+     - one
+     - ``creekbed``
+     - 35,000 cells and 32 macros
+     - M2 to M7
+
+The parameter ``BEAMS`` gives the beams per carrier. It is planned at 4 and
+the design accepts 2 to 4. It sets the number of streams (four carriers times
+``BEAMS``) and the width of the beam data (32 bits a beam). At 2 beams the
+block loses about two fifths of its cells. The first synthesis counts both
+levels, and ``BEAMS`` is then set to the value whose size is nearest the plan.
+All figures in this specification are for ``BEAMS`` = 4.
+
+The top holds two kinds of macro from the platform. Both are reached only
+through the wrappers ``sram_256x128`` and ``regfile_128x64``. The platform's
+own simulation models do not match the macros (the 256x128 model ORs a write
+into the old word, and the 128x64 model has one clock and no mask), so the
+testbench uses the project's models in ``tb/macros``. The macros' Liberty
+views are typical only, and timing and power figures that rest on them are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - use
+     - count
+     - size (um)
+     - ports
+   * - ``fakeram_256x128``
+     - alignment buffers
+     - 16
+     - 16.72 x 84.0
+     - one port, 218 ps clock to output, 50 ps setup and hold
+   * - ``fakeregfile_128x64``
+     - packet buffer
+     - 16
+     - 8.36 x 33.6
+     - write port on one clock with a bit mask, read port on another
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - source
+     - domain
+   * - ``core_clk``
+     - 1474.56 MHz
+     - 678.168 ps
+     - SoC PLL, pin at the northeast corner
+     - beam weighting in the partitions and all top logic but the Ethernet side
+   * - ``lane_clk``
+     - 491.52 MHz
+     - 2034.505 ps
+     - ``core_clk`` divided by 3 at the clock root
+     - lane bus capture in each partition
+   * - ``fe_lane_clk``
+     - 491.52 MHz
+     - 2034.505 ps
+     - ``lane_clk``, forwarded from a pin on the south edge
+     - the front end, which launches the lane buses on it
+   * - ``eth_clk``
+     - 322.265625 MHz
+     - 3103.030 ps
+     - MAC, pin on the east edge
+     - Ethernet transmit and receive, packet buffer read port, configuration FIFO write side
+   * - ``scan_clk``
+     - 100 MHz
+     - 10 ns
+     - tester, pin at the northeast corner
+     - all flops in shift
+
+The clock root (``clock_root``) sits at the northeast corner. It holds three
+clock multiplexers, ``u_core_mux``, ``u_lane_mux`` and ``u_eth_mux``, which
+select ``scan_clk`` while ``scan_mode`` is 1, and the divide-by-3 counter. The
+counter runs on the core root and is cleared by the top's synchronized core
+reset, so ``lane_clk`` stops while ``core_rst_n`` is asserted and restarts in
+a fixed phase. Its output register drives ``u_lane_mux`` directly, because
+``lane_clk`` is defined as a generated clock at that multiplexer's output.
+Each rising edge of ``lane_clk`` comes with a rising edge of ``core_clk``.
+Only rising edges are used, and the high time of ``lane_clk`` is one core
+period.
+
+``fe_lane_clk`` is a generated clock on its output port. The lane buses are
+timed against it at the pin, and its path is balanced against the lane
+capture registers in the partitions (see Clock trees).
+
+``lane_clk`` and ``core_clk`` are synchronous and are timed both ways.
+``eth_clk`` is asynchronous to both. It crosses only through the packet
+buffer, the configuration FIFO and the reset handshakes, each with Gray-coded
+pointers or single-bit flags and two-flop synchronizers (``sync_2ff``).
+``slot_tx_window`` is an input on ``core_clk`` and is not used in the
+``eth_clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``lane_clk`` from the divider, ``eth_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` on all trees
+
+In ``shift`` the resets are held off to let the chains reach all flops. At the
+partition level the shift clock is also named ``scan_clk`` and is created on
+the partition's ``core_clk`` and ``lane_clk`` ports. Setup uncertainty is 3%
+of each period (20.3 ps on ``core_clk``, 61.0 ps on ``lane_clk``, 93.1 ps on
+``eth_clk``) and hold uncertainty is 8 ps, in both modes. Setup and hold are
+met at SS (0.63 V, 100 C) with 5% OCV, and hold also at TT and FF.
+
+Data path
+---------
+
+Lane capture and 3:1 transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane bus brings one 64-bit word a lane clock, one subcarrier of two
+antennas, with the four 100 MHz carriers interleaved in fixed order (see
+Interface, Lane bus). The partition captures the word on ``lane_clk`` in flops
+next to its south pins, and flips a lane-domain toggle for each valid word.
+The core side registers the toggle, and a change against its previous value
+marks a new word, which is taken from the capture registers. Because the two
+clocks are synchronous and edge-aligned, this 3:1 transfer needs no
+synchronizer. Both directions are timed as single-cycle paths at the core
+period, and they run register to register with no logic between.
+
+Beam weighting
+~~~~~~~~~~~~~~
+
+Each partition has three pipelined complex multipliers (16-bit samples,
+12-bit weights) at the core clock. They compute the 2 x ``BEAMS`` products of
+a subcarrier in three core cycles, which uses 8 of the 9 multiplier slots at
+4 beams. For each beam the two antenna products are added, rounded and
+saturated to 16-bit I and Q as Interface, Beam computation defines. A
+partition therefore sends 128 bits a subcarrier on ``beam_data``, with the
+word's markers, a fixed number of core cycles after the lane edge that
+captured it.
+
+Weight sets and commit rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition holds 32 complex weights (carrier, beam, antenna) in three sets
+of flops, named shadow, pending and active. A configuration write goes to the
+shadow set at any time. A write of ``COMMIT`` arms a commit at the top, which
+is applied in the core cycle after the last of the eight lanes has presented
+its ``beam_slot`` word. It then loads the pending set from the shadow set in
+all eight partitions in the same cycle. Each partition loads its active set
+from the pending set at the word that carries ``slot`` in its lane stream.
+
+Each combined subcarrier is therefore computed with weights of a single slot,
+whatever the skew between lanes. Weights that are written once stay in use,
+because no set is ever exchanged, and no configuration write is held back. The
+outcome of a commit that meets a write or a ``slot`` word in one cycle is
+given in Interface, Weight sets.
+
+All partitions receive the same weight-write bus except ``wgt_valid``, which
+is separate for each lane. The bus is registered at the configuration block
+and again at the partition's inputs, because it crosses most of the die.
+
+Alignment buffers and lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane writes its beam words into a separate alignment buffer, made of two
+``fakeram_256x128`` macros that give 512 entries, behind two flop stages that
+hold the lane's two newest words. Because each macro has a single port, the
+read comes before the write within each three-cycle window. The combiner takes
+a word from the flop stages when it has not yet reached the macro. The
+effective depth is thus 514 entries, and a lane can lead the slowest lane by
+512 subcarriers without overwriting an entry that has not been read.
+
+After reset, and whenever lock is lost, each lane starts writing at entry 0
+at its next ``slot`` marker. Each lane records the entries that hold its
+``first``, ``last`` and ``slot`` markers, and the combiner checks at each
+marker it reads that all eight lanes agree. Lock is lost when a lane leads by
+more than 512 subcarriers or when the markers disagree. The combiner then
+discards the partial resource blocks, the open messages of all streams are
+discarded, and the lanes lock again at their next ``slot`` marker. Nothing is
+combined until all eight lanes have locked.
+
+Combining and compression
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When all lanes have written subcarrier k, the combiner reads entry k from the
+eight buffers and adds them for each beam component in a pipelined tree,
+giving 19-bit sums. The tree's root is at the east end of the combiner band,
+next to the segmenter.
+
+The compressor holds the twelve subcarriers of a resource block for each
+carrier and beam, takes the exponent from their largest magnitude, and writes
+9-bit mantissas in block floating point (O-RAN method 1), 28 bytes for each
+resource block and beam. Its rounding saturates, and a value of 511 at
+exponent 1 gives 255 rather than 256. The exact rule is in Interface,
+Compression.
+
+Segmentation
+~~~~~~~~~~~~
+
+The segmenter builds one message stream for each carrier and beam, 16 streams
+in all, each with an eAxC ID and a sequence number. A message holds a 32-byte
+header (36 bytes with the VLAN tag) and up to 17 resource blocks, at most 512
+bytes in all. The header holds the Ethernet header, the eCPRI common header,
+the eCPRI IDs, the O-RAN radio application header and one section header, laid
+out as in Interface, IQ-data messages.
+
+A message never crosses a symbol. The resource blocks of a symbol, set for
+each carrier by ``RB_COUNT``, are split evenly over the fewest messages that
+hold at most 17 blocks each. The 273 blocks of a 100 MHz carrier at 30 kHz
+give one message of 17 blocks and sixteen of 16. An even split keeps short
+tail messages from taking both of a stream's slots at a symbol boundary.
+
+Frame, subframe and slot IDs are latched from the north inputs at each
+``slot_sync`` pulse into a two-entry queue. The combined stream takes the
+oldest entry at its ``slot`` marker, and the IDs travel with each resource
+block of that slot. A message carries the IDs of its first block, and the
+symbol ID is counted from the ``slot`` marker at each ``first`` marker. A
+symbol that is still being combined after the next slot has begun on air is
+therefore labelled with the slot it belongs to.
+
+Packet buffer
+~~~~~~~~~~~~~
+
+The packet buffer holds 16 KB in sixteen ``fakeregfile_128x64`` macros, in two
+banks of eight side by side, which gives 256 rows of 64 bytes. Each stream
+owns two message slots of 8 rows (512 bytes), one being filled while the other
+waits or is sent, and the 16 streams fill the 256 rows exactly. Beams 0 and 1
+use bank 0 and beams 2 and 3 use bank 1. The first column of a slot is
+rotated by beam, so the four beams of one resource block land on different
+macros and are written in the same cycle. The header row is written when a
+message closes, once its block count and IDs are known. The write port runs on
+``core_clk`` and the read port on ``eth_clk``.
+
+Release and transmission
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``slot_tx_window`` is sampled on ``core_clk`` only. While it is 1, finished
+messages are released in the order in which they finished, one a core cycle,
+as long as at most two released messages have not been sent completely. A
+release moves the queue's Gray-coded pointer by one, and that pointer crosses
+to ``eth_clk``.
+
+The transmitter sends each released message whole, as one frame of at most
+8 beats of 64 bytes. After the last beat it returns the slot through a second
+Gray-coded pointer, and the slot can take a new message from the next core
+cycle on. A slot is not reused before it has been returned. When a stream
+opens a message while both of its slots are occupied, that message is dropped
+whole and its sequence number is used all the same. With the window open and
+the MAC taking data at the rate given in Throughput, the two slots never fill.
+
+Configuration parser and FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parser reads the receive stream on ``eth_clk`` without stalling it. It
+accepts eCPRI remote memory access requests of kind Write_No_resp only,
+because the block has no path on which to send a response. The destination
+address is not checked, because the MAC delivers only this block's frames. The
+accepted format is given in Interface, Configuration messages.
+
+Each accepted request becomes one address entry and up to 16 data entries in a
+32-entry configuration FIFO, which holds the largest accepted message while
+another drains. A message is committed only at its ``tlast`` with
+``eth_rx_tuser`` at 0, and only if it fits in the free space. Anything else is
+dropped whole. After a commit, the write pointer steps one entry per
+``eth_clk`` cycle, so that its Gray code changes by one bit at a time. The
+core side takes one entry per core cycle, which is 4.6 entries per ``eth_clk``
+cycle against at most two registers a cycle on the 64-bit receive stream. The
+FIFO therefore does not back up behind the core side.
+
+On ``core_clk`` the configuration block decodes the register map (Interface,
+Register map) and drives the weight-write bus and the header fields of the
+segmenter.
+
+Latency
+-------
+
+The specification fixes the latency at no more than 18 core cycles from the
+last lane's write of a resource block's final subcarrier into its alignment
+buffer to that block's compressed samples in the packet buffer. The figures
+below are budgets, since the RTL sets the exact length of each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycles (budget)
+   * - last write seen by the combiner, read started
+     - 1
+   * - alignment macro read and capture
+     - 2
+   * - combiner tree and the wire across the die
+     - 3
+   * - exponent, shift and round
+     - 2
+   * - packing into 64-bit words
+     - 1
+   * - packet buffer writes, four beams on separate macros
+     - 2
+   * - header row at a message close
+     - 1
+   * - total
+     - 12
+   * - reserve against the bound of 18
+     - 6
+
+Both ends of this interval lie inside the design, and the testbench measures
+from the pins instead. It takes the time from the lane clock edge that samples
+the last lane's final subcarrier of a message's last block to the first
+``eth_tx_tvalid`` of that frame, counting only frames started while the
+transmitter was idle, and subtracts two figures. L_IN is the number of core
+cycles from that sampling edge to the alignment buffer write. It is fixed,
+since the path is synchronous, and must be the RTL's exact figure. L_OUT_MIN
+is the least number of core cycles from a message's last packet buffer write
+to its first ``eth_tx_tvalid``, which varies with the phase of ``eth_clk``. A
+value below the true least one only makes the measured latency longer, so its
+budget errs low. The RTL's values replace the budgets below once they are
+known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - core cycles (budget)
+     - made of
+   * - L_IN
+     - 12
+     - capture and toggle detection, multipliers, sum and rounding, partition output register, top entry register, flop stage
+   * - L_OUT_MIN
+     - 14
+     - release (one core cycle), pointer synchronizer (just over one ``eth_clk`` cycle at best), macro read and output register (two ``eth_clk`` cycles)
+
+The workload run prints the worst figure as ``FIGURE rb_latency_cycles``, and
+the goal ``bench_rb_latency_cycles`` holds it to 18.
+
+Throughput and Ethernet rate
+----------------------------
+
+The block combines one subcarrier, all beams, every three core cycles,
+sustained. That is one lane word per lane clock on each lane. A resource block
+of one carrier is 12 subcarriers, and with the other three carriers
+interleaved it takes 12 x 4 x 3 = 144 core cycles (97.66 ns). A symbol of 273
+blocks on all four carriers takes 273 x 144 = 39,312 core cycles (26.66 us).
+
+In that time each of the 16 streams sends one message of 17 blocks and sixteen
+of 16. With the 32-byte header these are 508 and 480 bytes, and 512 and 484
+bytes with the VLAN tag. Each of them takes ceil(n / 64) = 8 beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - without VLAN tag
+     - with VLAN tag
+   * - bytes a stream sends per symbol (508 + 16 x 480, or 512 + 16 x 484)
+     - 8,188
+     - 8,256
+   * - bytes of all 16 streams per symbol
+     - 131,008
+     - 132,096
+   * - average rate of the transmit stream
+     - 39.31 Gb/s
+     - 39.64 Gb/s
+   * - beats per symbol (16 x 17 x 8)
+     - 2,176
+     - 2,176
+   * - ``eth_clk`` cycles per symbol (26.66 us x 322.265625 MHz)
+     - 8,591.7
+     - 8,591.7
+   * - least share of cycles with ``eth_tx_tready`` high
+     - 25.33%
+     - 25.33%
+
+The MAC must therefore accept a beat in at least 25.33% of ``eth_clk`` cycles
+over any symbol. Because each frame is rounded up to eight beats, the beats
+occupy 41.79 Gb/s of the 165 Gb/s that the bus can carry. The workload run
+prints ``FIGURE cycles_per_subcarrier``, and the goal
+``bench_cycles_per_subcarrier`` holds it to 3.0.
+
+Transmission window
+-------------------
+
+While ``slot_tx_window`` is 0 nothing is released, and only the messages
+released before it fell can return their slots. The longest allowed low time
+follows from the two slots of a stream.
+
+At 273 blocks all 16 streams close a message within 12 core cycles of each
+other. In the worst case the window closes just as such a group of messages
+finishes, before any of them has been released. Each stream then holds one
+finished message A and opens the next message B in its other slot. The
+stream needs a third slot when the message after B opens. B holds at least 16
+blocks, and its first block arrives one block time after A's last, so the
+third slot is needed 17 x 144 = 2,448 core cycles (1.660 us) after A
+finished.
+
+Before that moment all 16 messages of the group must have been released and
+sent, and the last slot returned. Because release follows the transmitter,
+this drain takes 16 x 8 = 128 beats, which is 397.2 ns or 586 core cycles when
+``eth_tx_tready`` stays high. The pointer crossings both ways are budgeted at
+30 core cycles. Where the window closes somewhat after the group finished, the
+messages sent before it closed shorten the drain by as much time as they took,
+and the result is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - core cycles
+     - time
+   * - from a group's finish to the first need of a third slot
+     - 2,448
+     - 1.660 us
+   * - drain of 16 messages at full ``eth_tx_tready``
+     - 586
+     - 0.397 us
+   * - pointer crossings (budget)
+     - 30
+     - 0.020 us
+   * - longest low time of ``slot_tx_window``
+     - 1,832
+     - 1.242 us
+
+The window must not stay low longer than 1.242 us. Each ``eth_clk`` cycle in
+which the MAC holds ``eth_tx_tready`` low during the drain shortens this by
+one ``eth_clk`` cycle (4.58 core cycles). With fewer than 273 blocks per
+symbol the messages are shorter, and the figure becomes (q + 1) x 144 core
+cycles less the drain, where q is the block count of the shorter messages.
+
+Error handling
+--------------
+
+The block has no status output and no readable register. Losses show at the
+ports only as gaps in a stream's sequence numbers or as missing frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - event
+     - what is lost
+     - what shows
+   * - a stream opens a message while both its slots are occupied
+     - that message
+     - a gap in the stream's SEQ_ID
+   * - a lane leads by more than 512 subcarriers, or the lanes' markers disagree
+     - partial resource blocks and the open messages of all streams, then all data until all lanes have locked at their next ``slot`` marker
+     - gaps in SEQ_ID and no frames until the next slot
+   * - a symbol ends before ``RB_COUNT`` blocks
+     - nothing, the open message closes with the blocks it has
+     - a smaller numPrbu
+   * - a symbol carries more than ``RB_COUNT`` blocks
+     - the blocks beyond ``RB_COUNT``
+     - nothing
+   * - ``CONTROL`` bit 0 is 0
+     - all combined resource blocks
+     - no frames
+   * - a configuration frame with a wrong field, a bad length, an FCS error, missing data, or no room in the FIFO
+     - the whole frame
+     - nothing
+   * - a write to an address outside the register map
+     - that write
+     - nothing
+   * - no ``slot_sync`` entry waits at a ``slot`` marker
+     - nothing, the previous IDs are kept
+     - repeated frame, subframe and slot IDs
+   * - a third ``slot_sync`` while two entries wait
+     - the newer waiting entry, which is replaced
+     - IDs of the later pulse
+   * - a lane word with ``laneN_valid`` at 0
+     - the word and its markers
+     - nothing
+
+Resets
+------
+
+``core_rst_n`` resets the core and lane domains and the clock divider.
+``eth_rst_n`` resets the ``eth_clk`` domain. Both are asserted asynchronously
+and released through a synchronizer in each domain that they reset. Each
+partition synchronizes its copies locally, and no reset path crosses the die
+in one cycle. ``scan_mode`` holds both resets off. A port whose logic is in
+reset accepts nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - while asserted
+     - after release
+   * - ``core_rst_n`` alone
+     - ``fe_lane_clk`` stops. Lane data is ignored, configuration messages are dropped at the FIFO, and no message is released. The weight sets, registers, sequence numbers, slot ID queue and lock are cleared, and messages not yet released are lost. A frame that the transmitter has started is finished, the released messages behind it are discarded, and the transmitter reports idle.
+     - ``fe_lane_clk`` restarts in a fixed phase. The lanes lock at their next ``slot`` marker. The core side releases nothing until it has seen the idle report.
+   * - ``eth_rst_n`` alone
+     - ``eth_tx_tvalid`` is 0 and the receive stream is ignored. The core side discards its finished and released messages and frees their slots. Messages being filled carry on.
+     - The core side releases nothing until the ``eth_clk`` domain has left reset.
+   * - both
+     - Each domain behaves as above.
+     - Each handshake completes as above, and the order of release is free.
+
+The two crossings keep both sides consistent through a reset of either one. In
+the packet buffer the release queue and the slot return are flushed on both
+sides. The transmitter does not read a slot that the core side is refilling,
+and a core reset does not make ``eth_tx_tvalid`` fall inside a frame. In the
+configuration FIFO a reset of either side flushes both pointers, so entries
+not yet read are lost, while a message that the core side has started to read
+is still applied whole. Messages that arrive while the core side is in reset
+are dropped whole.
+
+Each reset must be held for at least 16 ``eth_clk`` cycles (49.6 ns, about 73
+core cycles). The slowest step is the handshake across the asynchronous
+boundary. The other side sees a reset after at most three cycles of its clock
+through its synchronizer and flushes its pointers in one more, and the
+acknowledgement returns within three cycles of the first clock. That is at
+most about five ``eth_clk`` cycles, and 16 leaves more than three times that.
+The frame that the transmitter finishes after a core reset does not count,
+because the core side waits for the idle report after release instead. Note
+that the handshakes complete on ``eth_clk``, which must therefore run during
+and after either reset.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, first tried at 512 x 320 um, and it is set
+from the partitions' 68% utilization at RTL freeze. Data flows north from the
+partitions into the alignment buffers, through the combiner band, and then
+east to the packet buffer and the Ethernet pins.
+
+Sizes
+~~~~~
+
+A partition of 32,000 cells, at about 0.14 um2 a cell for a flop-heavy mix in
+ASAP7 (a scan flop is 0.36 um2 and a two-input gate 0.06 um2), needs about
+4,480 um2 of cells. At 68% utilization that is 6,590 um2, which a 44 x 150 um
+partition gives. Eight of them in a row with 12 um channels span
+8 x 44 + 7 x 12 = 436 um, and that row with the east strip sets the die width
+of 512 um. The height of 320 um follows from the 1.6:1 ratio, and it holds the
+6 um strip for the port buffers, the 150 um partitions, a 10 um channel, the
+84 um alignment macros and a 70 um band for the combiner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - um2
+     - share of the die
+   * - die, 512 x 320
+     - 163,840
+     - 100%
+   * - partitions, 8 x 44 x 150
+     - 52,800
+     - 32%
+   * - alignment macros, 16 x 16.72 x 84.0
+     - 22,472
+     - 14%
+   * - packet buffer macros, 16 x 8.36 x 33.6
+     - 4,494
+     - 3%
+   * - top cells, 35,000 at about 0.17 um2
+     - 5,950
+     - 4%
+
+About a third of the top's cells are scan flops, hence their larger average.
+The die is
+bound by the row of partitions and by the pins rather than by the top's
+cells, and the top's low placement density leaves room for clock trees, hold
+buffers and the wide buses between regions.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - region
+     - placement
+   * - partitions
+     - one row along the south edge, 6 um above it for the port buffers, in lane order from the west, at a pitch of about 56 um (12 um channels), all in orientation R0
+   * - alignment buffers
+     - above each partition across a 10 um channel, its two macros with their pin edges facing an 18 um channel over the partition's beam outputs, the west macro mirrored (MY) and the east one in R0, with 4 um between neighbouring pairs
+   * - combiner and compressor
+     - a band across the north of the lane columns, the tree's root at its east end
+   * - segmenter, packet buffer, Ethernet
+     - an east strip, the sixteen macros in two columns of eight from the south edge with their pin edges facing a 20 um channel (west column MY, east column R0), transmit and receive logic beside the east pins
+   * - configuration
+     - in the east strip beside the receive pins, with the weight-write bus running west in the channel between the partitions and the alignment macros
+
+The channels follow from their contents and from the tap cells. Rows shorter
+than 14 um between macros get no tap cell in this platform, so the 12 um
+channels between partitions hold no standard cells and serve only as routing.
+The pin channel of each alignment pair holds the two flop stages, the
+launching flops of both macros and the read capture flops, about 800 flops or
+290 um2 in 18 x 84 um, and it is kept above 14 um so that its rows get taps.
+The 20 um channel of the packet buffer holds the write flops on ``core_clk``
+and the read flops on ``eth_clk`` of sixteen macros, about 3,200 flops or
+1,170 um2 in 20 x 280 um. The 10 um channel above the partitions runs the full
+width and its rows get taps. It holds the clock trunks, the weight-write bus
+and the top's entry registers for the beam outputs.
+
+Pins
+~~~~
+
+Pins on the north and south edges are on M5, and pins on the east edge on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - edge
+     - pins
+     - placement
+   * - south
+     - ``laneN_*`` (8 x 68), ``fe_lane_clk``
+     - each lane's 68 pins under its partition, lane 0 at the west end, ``fe_lane_clk`` between lanes 3 and 4
+   * - east, north half
+     - ``eth_tx_*`` (579)
+     - beside the transmitter
+   * - east, middle
+     - ``eth_clk``
+     - between the two streams
+   * - east, south half
+     - ``eth_rx_*`` (75)
+     - beside the parser
+   * - north
+     - ``slot_*``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``core_rst_n``, ``eth_rst_n``
+     - spread along the edge
+   * - northeast corner
+     - ``core_clk``, ``scan_clk``
+     - at the clock root
+
+The 579 transmit pins need 56 um at two M4 tracks (0.048 um pitch) each,
+within the 160 um of the north half. A lane's 68 pins need 3.3 um of its
+44 um at one M5 track each.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Partitions route signals on M2 to M6 and the top on M2 to M7. Top routing
+crosses the macros on M5 to M7, since they block M1 to M4 only.
+
+A partition has M1 and M2 rails and straps up to M6, and its supply pins are
+on M6. The top has M1 and M2 rails in its rows, M5 and M6 straps outside
+the partitions, M7 straps that land on the partitions' M6 pins, and a mesh on
+M8 and M9. M5 straps join the macros' M4 supply pins.
+
+The specification allows a static drop of 3% on each rail, about 21 mV of the
+0.7 V typical supply. Since the drops of the two levels add, 1% (7 mV) is
+given to a partition and 2% (14 mV) to the top. The power density is about
+1.5 W/mm2 (an estimate), which is about 0.25 W over the die, or 350 mA at
+0.7 V, with 4 mW in each 256x128 macro and 2 mW in each 128x64 macro.
+
+The rails are fed from bumps on a 50 um pitch, about 30 for each rail over the
+die. Each bump therefore carries about 12 mA. With one source point a bump,
+that current crowds into a single via stack and the top alone drops 2.5 to 3%.
+The sign-off drop is therefore computed with each bump modelled as several
+points spread over its 16 um pad on the M9 straps beneath it. The M9 strap
+pitch is half the bump pitch, so that each bump lies over a strap of the same
+net.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the northeast corner, where the scan multiplexers and
+the divider sit. The core and lane trunks run side by side on M7 with LVT
+clock buffers, south along the east strip and then west along the channel
+above the partitions to the middle of the row. There they split in a balanced
+binary tree to each partition's clock pins, and all partitions see the same
+trunk delay. The path to each partition is about 640 um (157 um south, 280 um
+west and 200 um in the tree). The top's registers hang off the same trunks,
+and the ``eth_clk`` tree is local to the east strip.
+
+The core branch has no delay to match the lane branch, because the trunk
+already takes most of the core budget. ``lane_clk`` leaves the root one
+clock-to-output and one multiplexer later than ``core_clk``, which its larger
+budget allows. Inside each partition the small lane tree is padded to meet the
+core tree at the crossing registers, and it needs less padding for that
+reason. The estimates below are at SS with the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``core_clk`` (ps)
+     - ``lane_clk`` (ps)
+   * - pin, port buffer and ``u_core_mux``
+     - 65
+     - 65
+   * - divider clock to output and ``u_lane_mux``
+     - 0
+     - 90
+   * - trunk and split to the partition's pin, about 640 um on M7
+     - 285
+     - 285
+   * - at the partition's clock pin
+     - 350
+     - 440
+   * - partition tree to the crossing registers
+     - 200 to 250
+     - 110 to 160
+   * - at the crossing registers
+     - 550 to 600
+     - 550 to 600
+   * - insertion limit from the pin
+     - 646
+     - 765
+   * - margin
+     - 46 to 96
+     - 165 to 215
+
+A matched delay of about 65 ps on the core branch would leave the core tree
+little or no margin, which is why there is none. The skew limits are 60 ps
+within a partition and 120 ps across the block.
+
+The forwarded clock is taken from the lane trunk where it splits at the middle
+of the row, runs south on M7 through the channel between partitions 3 and 4,
+and is padded with delay cells in the strip below the partitions. The lane
+inputs have about 1 ns of setup room (2034.5 ps less 61 ps of uncertainty,
+the 920 ps input delay, about 40 ps of port buffer and wire, and the flop's
+setup), but their hold room is only the port buffer's delay less the flop's
+hold and 8 ps of uncertainty. The edge of ``fe_lane_clk`` at its pin is
+therefore set 50 to 150 ps after the latest lane capture register's clock at
+SS, which covers the 120 ps of skew across the row and still leaves more than
+800 ps of setup room.
+
+Each macro's clock pin is taken one buffer level above the leaf that clocks
+its launching flops, so the macro is clocked about 30 ps early at SS (see
+Hold plan).
+
+Hold plan
+---------
+
+Hold buffers must stay under 7% of the cell area at each level. The demand
+comes from three classes, and each is handled at its cause rather than by
+buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - class
+     - demand
+     - measure
+   * - lane-core crossings
+     - same-edge hold both ways, since each ``lane_clk`` edge is a ``core_clk`` edge. At FF a flop gives about 28 ps of clock to output against 8 ps of uncertainty, so the two trees may differ by about 20 ps at a crossing pair.
+     - the two trees are built to the same latency at each crossing register, and the pair is placed side by side
+   * - macro inputs
+     - 50 ps of hold, 55 ps with the 10% derate on the typical-only model, at every corner, plus 8 ps of uncertainty. A launching flop gives 40 to 45 ps at FF.
+     - the early macro clock, with the launching flops placed at the macro's pin edge
+   * - scan shift
+     - shift paths cross trees that are balanced for ``func``. In ``shift`` the lane tree skips the divider, and lane flops are clocked about 90 ps before core flops.
+     - chains stitched by location within one tree, ordered from later-clocked to earlier-clocked flops, with a lockup latch wherever a chain leaves a partition or changes tree
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cell area
+     - 7% budget
+     - expected demand
+   * - ``lane``
+     - 32,000 x 0.14 = 4,480 um2
+     - 314 um2
+     - crossings and scan only
+   * - ``creekbed``
+     - 35,000 x 0.17 = 5,950 um2
+     - 417 um2
+     - scan about 200 um2, macro inputs as below
+
+The top has 4,512 macro input pins, 138 on each 256x128 macro and 144 on each
+128x64 macro, not counting clocks. Two buffers a pin would take 658 um2, well
+over the budget. One buffer level of early clock is about 30 ps at SS but
+roughly half of that at FF, so some pins may still need a small hold buffer
+(HB1xp67, 0.058 um2) at FF. One on each pin would take 263 um2, which with the
+scan estimate exceeds the budget by 46 um2. The early clock must therefore
+close about 800 of the macro pins, roughly a sixth, without buffers. Each
+level writes a table of hold-buffer area and worst hold slack by class and
+corner after routing, and flat timing across the hierarchy is checked at every
+corner.
