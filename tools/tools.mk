@@ -1,0 +1,17 @@
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) --run-record $(1)/run.json $(SYNTH_SCRIPT)
+
+# clock gates for enable registers, 0 to leave the multiplexers
+SYNTH_CLOCK_GATING ?= 1
+
+# place and route
+PNR := laypnr
+PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -no_init -exit -log $(1)
+
+# simulation and equivalence
+SIM := poppy
+EQUIV := eqcheck
+
+TOOL_HOOKS := tools/hooks
