@@ -1,0 +1,156 @@
+LEVEL ?= lane
+LEVELS := lane creekbed
+THREADS := 8
+BUILD := build
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+STAMP := scripts/stamp
+
+# slow corner views, LVT first for flops and clock cells, RVT only for the port driver model
+ss_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz
+LIB_FILES := $(call ss_libs,LVT) $(call ss_libs,SLVT) \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# cells kept out of the netlist
+# the kit's small cells with poor pin access, flops without a scan twin, SLVT flops, latches
+# and clock gates, and every RVT cell
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* \
+	DFF*_SL SDF*_SL DHL*_SL DLL*_SL ICG*_SL *_ASAP7_75t_R
+SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) SDF* FAx1*
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
+SLVT_MAX_PCT := 25
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+rtl_files = $(shell python3 scripts/rtl_files.py $($(1)_TOP) $(RTL_FILES) 2> /dev/null)
+
+# levels
+lane_TOP := lane
+lane_BLACKBOXES :=
+lane_MACROS :=
+lane_KEEP_MODULES :=
+creekbed_TOP := creekbed
+creekbed_BLACKBOXES := lane
+creekbed_MACROS := fakeram_256x128 fakeregfile_128x64
+creekbed_BLOCKS := lane
+creekbed_KEEP_MODULES := clock_mux
+
+macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)
+macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
+block_libs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block)_ss.lib)
+block_lefs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block).lef)
+
+export FLOW_HOME PLATFORM_DIR THREADS LIB_FILES LEF_FILES CLOCK_GATE_CELL
+
+.PHONY: all FORCE
+.DELETE_ON_ERROR:
+all: place-$(LEVEL)
+
+FORCE:
+
+# synthesis
+define synth_rules
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+
+$(BUILD)/$(1)/stamps/synth: FORCE
+	@$(STAMP) $$@ -t "$(SYNTH_DONT_USE_CELLS) $(SYNTH_CLOCK_GATING) $($(1)_KEEP_MODULES) $(LIB_FILES)" \
+		rtl/$($(1)_TOP).sv $(call rtl_files,$(1)) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) tools/tools.mk \
+		$(call macro_libs,$(1))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth
+	mkdir -p $(BUILD)/$(1)/synth
+	SYNTH_TOP=$($(1)_TOP) SYNTH_DIR=$(BUILD)/$(1)/synth SYNTH_FILES="$(call rtl_files,$(1))" \
+	SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
+	MACRO_LIB_FILES="$(call macro_libs,$(1))" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
+	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_KEEP_MODULES="$($(1)_KEEP_MODULES)" \
+	$(call SYNTH_RUN,$(BUILD)/$(1)/synth) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	python3 scripts/cell_report.py --max-slvt $(SLVT_MAX_PCT) $$@ > $(BUILD)/$(1)/synth/$(1).vt.rpt \
+		|| { cat $(BUILD)/$(1)/synth/$(1).vt.rpt; exit 1; }
+	cat $(BUILD)/$(1)/synth/$(1).vt.rpt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# layout stages, each from the checkpoint of the one before
+STAGES := floorplan pdn scan place
+floorplan_INDEX := 1
+pdn_INDEX := 2
+scan_INDEX := 3
+place_INDEX := 4
+
+pdn_AFTER := floorplan
+scan_AFTER := pdn
+place_AFTER := scan
+
+stage_odb = $(BUILD)/$(1)/$($(2)_INDEX)_$(2).odb
+previous_output = $(if $($(2)_AFTER),$(call stage_odb,$(1),$($(2)_AFTER)),$(BUILD)/$(1)/synth/$(1).v)
+
+stage_env = FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_TOP=$($(1)_TOP) BUILD_DIR=$(BUILD)/$(1) \
+	FLOW_DIR=flow/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	SDC_FUNC=constraints/$(1)_func.sdc SDC_SHIFT=constraints/$(1)_shift.sdc \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" TOOL_HOOKS=$(TOOL_HOOKS) \
+	MACRO_LIB_FILES="$(call macro_libs,$(1)) $(call block_libs,$(1))" \
+	MACRO_LEF_FILES="$(call macro_lefs,$(1)) $(call block_lefs,$(1))"
+
+define stage_rules
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(call stage_odb,$(1),$(2))
+
+$(BUILD)/$(1)/stamps/$(2): $(call previous_output,$(1),$(2)) $(call block_libs,$(1)) FORCE
+	@$(STAMP) $$@ -t "$(DONT_USE_CELLS) $(LIB_FILES) $(LEF_FILES)" \
+		$$(filter-out FORCE,$$^) flow/common.tcl flow/$(1)/$(2).tcl constraints/$(1)_func.sdc \
+		$$(wildcard flow/$(1)/settings.tcl $(TOOL_HOOKS)/$(2).tcl) tools/tools.mk \
+		$(call block_lefs,$(1))
+
+$(call stage_odb,$(1),$(2)): $(BUILD)/$(1)/stamps/$(2)
+	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	$(call stage_env,$(1),$(2)) $(call PNR_RUN,$(BUILD)/$(1)/logs/$(2).log) flow/$(1)/$(2).tcl > /dev/null \
+		|| { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# abstract views for the level above
+define abstract_rules
+.PHONY: abstract-$(1)
+abstract-$(1): $(BUILD)/$(1)/abstract/$(1)_ss.lib
+
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/$(1)_ss.lib
+
+$(BUILD)/$(1)/stamps/abstract: $(call stage_odb,$(1),place) FORCE
+	@$(STAMP) $$@ -t "$(LIB_FILES) $(LEF_FILES)" $$(filter-out FORCE,$$^) flow/common.tcl \
+		flow/$(1)/abstract.tcl constraints/$(1)_func.sdc tools/tools.mk
+
+$(BUILD)/$(1)/abstract/$(1)_ss.lib: $(BUILD)/$(1)/stamps/abstract
+	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/abstract
+	$(call stage_env,$(1),abstract) $(call PNR_RUN,$(BUILD)/$(1)/logs/abstract.log) \
+		flow/$(1)/abstract.tcl > /dev/null || { tail -30 $(BUILD)/$(1)/logs/abstract.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
+
+# constraints and taps on the placed layout
+define early_rules
+.PHONY: early-$(1)
+early-$(1): $(call stage_odb,$(1),place)
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
+
+# shorthands for LEVEL
+.PHONY: synth floorplan pdn scan place abstract early
+synth floorplan pdn scan place abstract early: %: %-$(LEVEL)
+
+.PHONY: clean-%
+clean-%:
+	rm -rf $(BUILD)/$*

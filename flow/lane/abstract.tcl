@@ -1,0 +1,26 @@
+source flow/common.tcl
+
+read_views
+read_db $build/4_place.odb
+
+# The timing view comes from the constraints without the port drivers, which the model would
+# otherwise count into every arc. The level above sets its own drivers.
+set sdc_in [open $::env(SDC_FUNC)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set model_sdc $build/abstract/${top}_model.sdc
+set sdc_out [open $model_sdc w]
+foreach line [split $sdc_text "\n"] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_out
+
+read_sdc $model_sdc
+set_dont_use $::env(DONT_USE_CELLS)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${top}_ss -cell_name $top $build/abstract/${top}_ss.lib
+write_abstract_lef -bloat_occupied_layers $build/abstract/${top}.lef

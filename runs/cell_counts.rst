@@ -1,0 +1,45 @@
+Cell counts
+===========
+
+Both levels were counted at their first synthesis, at the slow corner with the
+cells that the flow allows, ``BEAMS`` = 4. The top is counted with the eight
+``lane`` partitions as black boxes and the 32 memories from their Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - date
+     - command
+     - standard cells
+     - flops
+     - clock gates
+     - plan
+     - against plan
+   * - ``lane``
+     - 2026-12-25
+     - ``make synth-lane``
+     - 17,094
+     - 4,095
+     - 136
+     - 32,000
+     - 53%
+   * - ``creekbed``
+     - 2026-12-25
+     - ``make synth-creekbed``
+     - 67,913
+     - 18,957
+     - 1,733
+     - 35,000
+     - 194%
+
+The first lane count came from an early version of ``rtl/lane.sv``. The RTL
+that was placed gave 19,118 cells (4,843 flops), and 21,083 once ``FAx1`` was
+kept out of synthesis (see ``lane_adders.rst``). The top's count includes the
+alignment buffers, combiner, compressor, segmenter, packet buffer and parser,
+with 16 ``fakeram_256x128`` and 16 ``fakeregfile_128x64`` instances besides.
+Its latest synthesis gave 68,466 cells.
+
+A partition is therefore a little over half its planned size and the top
+nearly twice its own, while the whole design (8 x 21,083 + 68,466, about
+237,000 cells) stays under the planned 291,000.

@@ -1,0 +1,104 @@
+Runs
+====
+
+Setup slack is at SS with 5% derates and the setup uncertainty, under ideal
+clocks, after placement and the first setup repair. Hold is the worst hold
+slack under ideal clocks. Overflow is that of a global route of the placed
+design. Area is standard-cell area with taps and port buffers, and
+utilization is that area over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - die (um)
+     - core_clk WNS (ps)
+     - lane_clk WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - area (um2)
+     - utilization
+   * - 1
+     - lane
+     - place
+     - 44 x 150
+     - 8.6
+     - 52.1
+     - 0
+     - 13.0
+     - 0
+     - 3,565
+     - 57.8%
+   * - 2
+     - lane
+     - place
+     - 44 x 128
+     - 14.7
+     - 63.9
+     - 0
+     - 28.2
+     - 0
+     - 3,457
+     - 65.7%
+   * - 3
+     - lane
+     - place
+     - 44 x 124
+     - -38.6
+     - 68.6
+     - -454
+     - 27.0
+     - 0
+     - 3,645
+     - 71.6%
+   * - 4
+     - lane
+     - place
+     - 44 x 124
+     - 13.6
+     - 62.0
+     - 0
+     - 20.0
+     - 0
+     - 3,672
+     - 72.2%
+   * - 5
+     - lane
+     - abstract
+     - 44 x 132
+     - 10.1
+     - 65.4
+     - 0
+     - 20.1
+     - 0
+     - 3,687
+     - 68.1%
+   * - 6
+     - creekbed
+     - place
+     - 512 x 320
+     - -298.6
+     - -270.1
+     - -3,415,782
+     - 17.3
+     - 4
+     - 15,079
+     - 9.4%
+   * - 7
+     - creekbed
+     - place
+     - 512 x 320
+     - 20.4
+     - 880.4
+     - 0
+     - 17.6
+     - 1
+     - 16,027
+     - 10.0%
+
+Runs 1 to 3 sized the die (``lane_floorplan.rst``). Run 4 kept ``FAx1`` out
+of synthesis (``lane_adders.rst``). Run 5 is the current settings, and two
+more placement seeds on it gave a core_clk WNS of 11.9 and 11.6 ps.
