@@ -1,0 +1,34 @@
+module slot_inputs (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       slot_sync_in,
+  input  logic [7:0] slot_frame_id_in,
+  input  logic [3:0] slot_subframe_id_in,
+  input  logic [5:0] slot_slot_id_in,
+  input  logic       slot_tx_window_in,
+  output logic       slot_sync,
+  output logic [7:0] slot_frame_id,
+  output logic [3:0] slot_subframe_id,
+  output logic [5:0] slot_slot_id,
+  output logic       slot_tx_window
+);
+
+  // pin registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_sync <= 1'b0;
+      slot_tx_window <= 1'b0;
+    end else begin
+      slot_sync <= slot_sync_in;
+      slot_tx_window <= slot_tx_window_in;
+    end
+  end
+
+  // ids are only read with slot_sync
+  always_ff @(posedge clk) begin
+    slot_frame_id <= slot_frame_id_in;
+    slot_subframe_id <= slot_subframe_id_in;
+    slot_slot_id <= slot_slot_id_in;
+  end
+
+endmodule

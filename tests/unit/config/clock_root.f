@@ -1,0 +1,4 @@
+rtl/clock_mux.sv
+rtl/reset_sync.sv
+rtl/clock_root.sv
+tests/unit/config/clock_root_tb.sv
