@@ -30,8 +30,11 @@ set_clock_uncertainty -hold 8 [get_clocks eth_clk]
 
 # test controls
 # scan_mode selects the functional clocks at the three root muxes and releases the resets.
-# scan_en stays free, so that the enable and the shift paths are timed here as well.
 set_case_analysis 0 [get_ports scan_mode]
+
+# scan_en is static in each mode, low here and high in shift. Its buffer tree has a whole
+# scan_clk period to settle between shift and capture, which neither mode times.
+set_case_analysis 0 [get_ports scan_en]
 
 # scan_clk is stopped in this mode and reaches only the deselected inputs of the root muxes.
 set_case_analysis 0 [get_ports scan_clk]
@@ -78,8 +81,8 @@ set_input_delay {*}$core_edge -max 270 $slot_inputs
 set_input_delay {*}$core_edge -min 0 $slot_inputs
 
 # scan ports on the core clock
-set_input_delay {*}$core_edge -max 339 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_edge -max 339 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 339 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 

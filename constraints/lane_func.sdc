@@ -12,9 +12,12 @@ set_clock_uncertainty -setup 61.035 [get_clocks lane_clk]
 set_clock_uncertainty -hold 8 [get_clocks lane_clk]
 
 # test controls
-# scan_mode selects the functional clocks and releases the resets in this mode. scan_en stays
-# free, so that the enable and the shift paths are timed here as well.
+# scan_mode releases the resets in this mode.
 set_case_analysis 0 [get_ports scan_mode]
+
+# scan_en is static in each mode, low here and high in shift. Its buffer tree has a whole
+# scan_clk period to settle between shift and capture, which neither mode times.
+set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -54,8 +57,8 @@ set_output_delay {*}$core_edge -max 200 $beam_outputs
 set_output_delay {*}$core_edge -min 0 $beam_outputs
 
 # scan ports on the core clock
-set_input_delay {*}$core_edge -max 339 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_edge -max 339 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 339 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
