@@ -1,0 +1,197 @@
+module message_path #(
+  parameter int BEAMS = 4
+) (
+  input  logic                  core_clk,
+  input  logic                  core_rst_n,
+  input  logic                  eth_clk,
+  input  logic                  eth_rst_n,
+  input  logic                  rb_valid,
+  input  logic [1:0]            rb_carrier,
+  input  logic [BEAMS*224-1:0]  rb_data,
+  input  logic                  sym_start,
+  input  logic                  sym_slot,
+  input  logic                  sym_end,
+  input  logic                  stream_abort,
+  input  logic                  slot_sync,
+  input  logic [7:0]            slot_frame_id,
+  input  logic [3:0]            slot_subframe_id,
+  input  logic [5:0]            slot_slot_id,
+  input  logic                  slot_tx_window,
+  input  logic                  cfg_enable,
+  input  logic                  cfg_vlan_enable,
+  input  logic [15:0]           cfg_vlan_tci,
+  input  logic [47:0]           cfg_dst_mac,
+  input  logic [47:0]           cfg_src_mac,
+  input  logic [4*9-1:0]        cfg_rb_count,
+  input  logic [4*BEAMS*16-1:0] cfg_eaxc_id,
+  output logic [511:0]          eth_tx_tdata,
+  output logic [63:0]           eth_tx_tkeep,
+  output logic                  eth_tx_tlast,
+  output logic                  eth_tx_tvalid,
+  input  logic                  eth_tx_tready
+);
+
+  localparam int BANKS = (BEAMS + 1) / 2;
+
+  logic                   accept_enable;
+  logic [8*BEAMS-1:0]     slot_free;
+  logic                   block_valid;
+  logic [BEAMS-1:0]       block_write;
+  logic [BEAMS-1:0]       block_slot;
+  logic [1:0]             block_carrier;
+  logic [6:0]             block_unit;
+  logic [BEAMS-1:0]       open_write;
+  logic [BEAMS-1:0]       open_slot;
+  logic [1:0]             open_carrier;
+  logic                   open_vlan;
+  logic [7:0]             open_sequence;
+  logic [9:0]             open_start;
+  logic [7:0]             open_frame_id;
+  logic [3:0]             open_subframe_id;
+  logic [5:0]             open_slot_id;
+  logic [5:0]             open_symbol_id;
+  logic [BEAMS-1:0]       close_write;
+  logic [BEAMS-1:0]       close_slot;
+  logic [1:0]             close_carrier;
+  logic                   close_vlan;
+  logic [4:0]             close_count;
+  logic [7:0]             close_start;
+  logic [BANKS*8-1:0]     write_enable;
+  logic [BANKS*8*7-1:0]   write_address;
+  logic [BANKS*8*64-1:0]  write_data;
+  logic [BANKS*8*64-1:0]  write_mask;
+  logic [BANKS-1:0]       read_enable;
+  logic [6:0]             read_address;
+  logic [BANKS*8*64-1:0]  read_data;
+  logic [2*5-1:0]         descriptor;
+  logic [1:0]             release_pointer;
+  logic                   link_request;
+  logic [1:0]             return_pointer;
+  logic                   eth_alive;
+  logic                   eth_ack;
+
+  segmenter #(.BEAMS(BEAMS)) u_segmenter (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .rb_valid        (rb_valid),
+    .rb_carrier      (rb_carrier),
+    .sym_start       (sym_start),
+    .sym_slot        (sym_slot),
+    .sym_end         (sym_end),
+    .stream_abort    (stream_abort),
+    .slot_sync       (slot_sync),
+    .slot_frame_id   (slot_frame_id),
+    .slot_subframe_id(slot_subframe_id),
+    .slot_slot_id    (slot_slot_id),
+    .cfg_enable      (cfg_enable),
+    .cfg_vlan_enable (cfg_vlan_enable),
+    .cfg_rb_count    (cfg_rb_count),
+    .accept_enable   (accept_enable),
+    .slot_free       (slot_free),
+    .block_valid     (block_valid),
+    .block_write     (block_write),
+    .block_slot      (block_slot),
+    .block_carrier   (block_carrier),
+    .block_unit      (block_unit),
+    .open_write      (open_write),
+    .open_slot       (open_slot),
+    .open_carrier    (open_carrier),
+    .open_vlan       (open_vlan),
+    .open_sequence   (open_sequence),
+    .open_start      (open_start),
+    .open_frame_id   (open_frame_id),
+    .open_subframe_id(open_subframe_id),
+    .open_slot_id    (open_slot_id),
+    .open_symbol_id  (open_symbol_id),
+    .close_write     (close_write),
+    .close_slot      (close_slot),
+    .close_carrier   (close_carrier),
+    .close_vlan      (close_vlan),
+    .close_count     (close_count),
+    .close_start     (close_start)
+  );
+
+  packet_buffer_write #(.BEAMS(BEAMS)) u_write (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .rb_data         (rb_data),
+    .block_valid     (block_valid),
+    .block_write     (block_write),
+    .block_slot      (block_slot),
+    .block_carrier   (block_carrier),
+    .block_unit      (block_unit),
+    .open_write      (open_write),
+    .open_slot       (open_slot),
+    .open_carrier    (open_carrier),
+    .open_vlan       (open_vlan),
+    .open_sequence   (open_sequence),
+    .open_start      (open_start),
+    .open_frame_id   (open_frame_id),
+    .open_subframe_id(open_subframe_id),
+    .open_slot_id    (open_slot_id),
+    .open_symbol_id  (open_symbol_id),
+    .close_write     (close_write),
+    .close_slot      (close_slot),
+    .close_carrier   (close_carrier),
+    .close_vlan      (close_vlan),
+    .close_count     (close_count),
+    .close_start     (close_start),
+    .cfg_dst_mac     (cfg_dst_mac),
+    .cfg_src_mac     (cfg_src_mac),
+    .cfg_vlan_tci    (cfg_vlan_tci),
+    .cfg_eaxc_id     (cfg_eaxc_id),
+    .write_enable    (write_enable),
+    .write_address   (write_address),
+    .write_data      (write_data),
+    .write_mask      (write_mask)
+  );
+
+  packet_buffer #(.BEAMS(BEAMS)) u_buffer (
+    .core_clk     (core_clk),
+    .write_enable (write_enable),
+    .write_address(write_address),
+    .write_data   (write_data),
+    .write_mask   (write_mask),
+    .eth_clk      (eth_clk),
+    .read_enable  (read_enable),
+    .read_address (read_address),
+    .read_data    (read_data)
+  );
+
+  release_queue #(.BEAMS(BEAMS)) u_release (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .slot_tx_window (slot_tx_window),
+    .finish_write   (close_write),
+    .finish_slot    (close_slot),
+    .finish_carrier (close_carrier),
+    .slot_free      (slot_free),
+    .accept_enable  (accept_enable),
+    .descriptor     (descriptor),
+    .release_pointer(release_pointer),
+    .link_request(link_request),
+    .return_pointer (return_pointer),
+    .eth_alive      (eth_alive),
+    .eth_ack        (eth_ack)
+  );
+
+  eth_tx #(.BEAMS(BEAMS)) u_eth_tx (
+    .eth_clk        (eth_clk),
+    .eth_rst_n      (eth_rst_n),
+    .descriptor     (descriptor),
+    .release_pointer(release_pointer),
+    .link_request(link_request),
+    .return_pointer (return_pointer),
+    .eth_alive      (eth_alive),
+    .eth_ack        (eth_ack),
+    .read_enable    (read_enable),
+    .read_address   (read_address),
+    .read_data      (read_data),
+    .eth_tx_tdata   (eth_tx_tdata),
+    .eth_tx_tkeep   (eth_tx_tkeep),
+    .eth_tx_tlast   (eth_tx_tlast),
+    .eth_tx_tvalid  (eth_tx_tvalid),
+    .eth_tx_tready  (eth_tx_tready)
+  );
+
+endmodule

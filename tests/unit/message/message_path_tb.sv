@@ -1,0 +1,823 @@
+`timescale 1ps / 1fs
+
+module message_path_tb #(
+  parameter int BEAMS = 4
+);
+
+  localparam int STREAMS = 4 * BEAMS;
+  localparam realtime CORE_PERIOD = 678.168;
+  localparam realtime ETH_PERIOD = 3103.03;
+  localparam int RESET_ETH_CYCLES = 16;
+
+  typedef bit [7:0] frame_t [$];
+
+  // clocks with a random phase
+  logic core_clk = 1'b0;
+  logic eth_clk = 1'b0;
+  int   seed = 1;
+  realtime core_phase;
+  realtime eth_phase;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    core_phase = CORE_PERIOD * real'($urandom_range(0, 999)) / 1000.0;
+    eth_phase = ETH_PERIOD * real'($urandom_range(0, 999)) / 1000.0;
+    $display("seed %0d core phase %0.1f ps eth phase %0.1f ps", seed, core_phase, eth_phase);
+    #(core_phase);
+    forever begin
+      #(CORE_PERIOD / 2.0) core_clk = !core_clk;
+    end
+  end
+
+  initial begin
+    #1;
+    #(eth_phase);
+    forever begin
+      #(ETH_PERIOD / 2.0) eth_clk = !eth_clk;
+    end
+  end
+
+  // resets through the project's synchronizers
+  logic core_rst_raw = 1'b0;
+  logic eth_rst_raw = 1'b0;
+  logic core_rst_n;
+  logic eth_rst_n;
+
+  reset_sync u_core_reset (
+    .clk       (core_clk),
+    .rst_n     (core_rst_raw),
+    .scan_mode (1'b0),
+    .rst_n_sync(core_rst_n)
+  );
+
+  reset_sync u_eth_reset (
+    .clk       (eth_clk),
+    .rst_n     (eth_rst_raw),
+    .scan_mode (1'b0),
+    .rst_n_sync(eth_rst_n)
+  );
+
+  // unit under test
+  logic                  rb_valid = 1'b0;
+  logic [1:0]            rb_carrier = '0;
+  logic [BEAMS*224-1:0]  rb_data = '0;
+  logic                  sym_start = 1'b0;
+  logic                  sym_slot = 1'b0;
+  logic                  sym_end = 1'b0;
+  logic                  stream_abort = 1'b0;
+  logic                  slot_sync = 1'b0;
+  logic [7:0]            slot_frame_id = '0;
+  logic [3:0]            slot_subframe_id = '0;
+  logic [5:0]            slot_slot_id = '0;
+  logic                  slot_tx_window = 1'b1;
+  logic                  cfg_enable = 1'b1;
+  logic                  cfg_vlan_enable = 1'b0;
+  logic [15:0]           cfg_vlan_tci = 16'h6123;
+  logic [47:0]           cfg_dst_mac = 48'h02_11_22_33_44_55;
+  logic [47:0]           cfg_src_mac = 48'h02_aa_bb_cc_dd_ee;
+  logic [4*9-1:0]        cfg_rb_count = {4{9'd20}};
+  logic [4*BEAMS*16-1:0] cfg_eaxc_id;
+  logic [511:0]          eth_tx_tdata;
+  logic [63:0]           eth_tx_tkeep;
+  logic                  eth_tx_tlast;
+  logic                  eth_tx_tvalid;
+  logic                  eth_tx_tready = 1'b1;
+
+  initial begin
+    for (int s = 0; s < STREAMS; s++) begin
+      cfg_eaxc_id[16*s +: 16] = 16'h0a00 + 16'(s * 17);
+    end
+  end
+
+  message_path #(.BEAMS(BEAMS)) u_dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .eth_clk         (eth_clk),
+    .eth_rst_n       (eth_rst_n),
+    .rb_valid        (rb_valid),
+    .rb_carrier      (rb_carrier),
+    .rb_data         (rb_data),
+    .sym_start       (sym_start),
+    .sym_slot        (sym_slot),
+    .sym_end         (sym_end),
+    .stream_abort    (stream_abort),
+    .slot_sync       (slot_sync),
+    .slot_frame_id   (slot_frame_id),
+    .slot_subframe_id(slot_subframe_id),
+    .slot_slot_id    (slot_slot_id),
+    .slot_tx_window  (slot_tx_window),
+    .cfg_enable      (cfg_enable),
+    .cfg_vlan_enable (cfg_vlan_enable),
+    .cfg_vlan_tci    (cfg_vlan_tci),
+    .cfg_dst_mac     (cfg_dst_mac),
+    .cfg_src_mac     (cfg_src_mac),
+    .cfg_rb_count    (cfg_rb_count),
+    .cfg_eaxc_id     (cfg_eaxc_id),
+    .eth_tx_tdata    (eth_tx_tdata),
+    .eth_tx_tkeep    (eth_tx_tkeep),
+    .eth_tx_tlast    (eth_tx_tlast),
+    .eth_tx_tvalid   (eth_tx_tvalid),
+    .eth_tx_tready   (eth_tx_tready)
+  );
+
+  int errors = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("%0t: ERROR %s", $realtime, text);
+    end
+  endtask
+
+  // reference model of message building, sampled like the unit's inputs
+  int      epoch = 0;
+  int      phase = 0;
+  longint  core_cycle = 0;
+
+  frame_t  expected [int];
+  int      expected_phase [int];
+  realtime expected_time [int];
+  bit      stale [int];
+
+  int      id_used;
+  bit [17:0] id_entry [2];
+  bit [17:0] id_now;
+  int      symbol_now;
+
+  int      plan_count [4];
+  int      plan_size [4];
+  int      plan_extra [4];
+  int      index [4];
+  bit      open [4];
+  int      fill [4];
+  int      size [4];
+  int      message [4];
+  bit      with_tag [4];
+  int      start [4];
+  bit [17:0] ids [4];
+  int      symbol [4];
+  int      sequence_next [4];
+  int      message_sequence [4];
+  frame_t  payload [STREAMS];
+  realtime last_block_time [4];
+
+  function automatic int key(input int e, input int s, input int q);
+    return (e * 64 + s) * 256 + q;
+  endfunction
+
+  task automatic model_reset();
+    id_used = 0;
+    id_now = '0;
+    symbol_now = 0;
+    for (int c = 0; c < 4; c++) begin
+      plan_count[c] = 0;
+      plan_size[c] = 1;
+      plan_extra[c] = 0;
+      index[c] = 0;
+      open[c] = 1'b0;
+      sequence_next[c] = 0;
+    end
+  endtask
+
+  task automatic model_close(input int c);
+    for (int b = 0; b < BEAMS; b++) begin
+      frame_t f;
+      int s;
+      int eaxc;
+      int size_field;
+      f.delete();
+      s = BEAMS * c + b;
+      eaxc = int'(cfg_eaxc_id[16*s +: 16]);
+      size_field = 14 + 28 * fill[c];
+      for (int k = 5; k >= 0; k--) begin
+        f.push_back(cfg_dst_mac[8*k +: 8]);
+      end
+      for (int k = 5; k >= 0; k--) begin
+        f.push_back(cfg_src_mac[8*k +: 8]);
+      end
+      if (with_tag[c]) begin
+        f.push_back(8'h81);
+        f.push_back(8'h00);
+        f.push_back(cfg_vlan_tci[15:8]);
+        f.push_back(cfg_vlan_tci[7:0]);
+      end
+      f.push_back(8'hae);
+      f.push_back(8'hfe);
+      f.push_back(8'h10);
+      f.push_back(8'h00);
+      f.push_back(8'(size_field >> 8));
+      f.push_back(8'(size_field));
+      f.push_back(8'(eaxc >> 8));
+      f.push_back(8'(eaxc));
+      f.push_back(8'(message_sequence[c]));
+      f.push_back(8'h80);
+      f.push_back(8'h10);
+      f.push_back(ids[c][17:10]);
+      f.push_back({ids[c][9:6], ids[c][5:2]});
+      f.push_back({ids[c][1:0], 6'(symbol[c])});
+      f.push_back(8'h00);
+      f.push_back(8'(start[c] >> 8));
+      f.push_back(8'(start[c]));
+      f.push_back(8'(fill[c]));
+      f.push_back(8'h91);
+      f.push_back(8'h00);
+      for (int i = 0; i < payload[s].size(); i++) begin
+        f.push_back(payload[s][i]);
+      end
+      expected[key(epoch, s, message_sequence[c])] = f;
+      expected_phase[key(epoch, s, message_sequence[c])] = phase;
+      expected_time[key(epoch, s, message_sequence[c])] = $realtime;
+    end
+    open[c] = 1'b0;
+  endtask
+
+  // inputs change 1 ps after the clock edge and the monitors of the unit's
+  // own signals look at them mid-cycle, so that no sample races an update
+  bit in_reset = 1'b0;
+  logic core_rst_mid = 1'b0;
+  logic eth_rst_mid = 1'b0;
+
+  always @(negedge core_clk) begin
+    core_rst_mid <= core_rst_n;
+  end
+
+  always @(negedge eth_clk) begin
+    eth_rst_mid <= eth_rst_n;
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    in_reset <= !core_rst_mid;
+    if (!core_rst_mid) begin
+      if (!in_reset) begin
+        epoch++;
+      end
+      model_reset();
+    end else begin
+      if (rb_valid) begin
+        int c;
+        c = int'(rb_carrier);
+        if (index[c] < plan_count[c] && cfg_enable && !stream_abort) begin
+          if (!open[c]) begin
+            open[c] = 1'b1;
+            fill[c] = 0;
+            size[c] = plan_size[c] + ((message[c] < plan_extra[c]) ? 1 : 0);
+            message[c]++;
+            with_tag[c] = cfg_vlan_enable;
+            start[c] = index[c];
+            ids[c] = id_now;
+            symbol[c] = symbol_now;
+            message_sequence[c] = sequence_next[c] % 256;
+            sequence_next[c]++;
+            for (int b = 0; b < BEAMS; b++) begin
+              payload[BEAMS * c + b].delete();
+            end
+          end
+          for (int b = 0; b < BEAMS; b++) begin
+            frame_t block;
+            block = payload[BEAMS * c + b];
+            for (int k = 0; k < 28; k++) begin
+              block.push_back(rb_data[224*b + 8*k +: 8]);
+            end
+            payload[BEAMS * c + b] = block;
+          end
+          fill[c]++;
+          if (fill[c] == size[c]) begin
+            last_block_time[c] = $realtime;
+            model_close(c);
+          end
+        end
+        if (index[c] < plan_count[c]) begin
+          index[c]++;
+        end
+      end
+      if (stream_abort) begin
+        for (int c = 0; c < 4; c++) begin
+          open[c] = 1'b0;
+        end
+      end
+      if (sym_end || sym_start) begin
+        for (int c = 0; c < 4; c++) begin
+          if (open[c]) begin
+            last_block_time[c] = -1.0;
+            model_close(c);
+          end
+        end
+      end
+      if (sym_start) begin
+        for (int c = 0; c < 4; c++) begin
+          int r;
+          int m;
+          r = int'(cfg_rb_count[9*c +: 9]);
+          m = (r + 16) / 17;
+          plan_count[c] = r;
+          plan_size[c] = r / m;
+          plan_extra[c] = r % m;
+          index[c] = 0;
+          message[c] = 0;
+        end
+        if (sym_slot) begin
+          symbol_now = 0;
+          if (id_used > 0) begin
+            id_now = id_entry[0];
+            id_entry[0] = id_entry[1];
+            id_used--;
+          end
+        end else begin
+          symbol_now++;
+        end
+      end
+      if (slot_sync) begin
+        if (id_used == 2) begin
+          id_entry[1] = {slot_frame_id, slot_subframe_id, slot_slot_id};
+        end else begin
+          id_entry[id_used] = {slot_frame_id, slot_subframe_id, slot_slot_id};
+          id_used++;
+        end
+      end
+    end
+  end
+
+  // write latency: final block to the close header write
+  int latency_worst = 0;
+  int latency_single = 0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && u_dut.close_write != '0) begin
+      int c;
+      int cycles;
+      c = int'(u_dut.close_carrier);
+      if (last_block_time[c] >= 0.0) begin
+        // registered at the next edge, written by the macro one edge later
+        cycles = int'(($realtime + 1.5 * CORE_PERIOD - last_block_time[c]) / CORE_PERIOD) + 1;
+        last_block_time[c] = -1.0;
+        if (cycles > latency_worst) begin
+          latency_worst = cycles;
+        end
+        if (cycles > 3) begin
+          $display("%0t: carrier %0d header %0d cycles after its final block", $realtime, c, cycles);
+        end
+        if (cycles > 5) begin
+          fail($sformatf("carrier %0d header written %0d cycles after its final block", c, cycles));
+        end
+      end
+    end
+  end
+
+  // release to tvalid with an idle transmitter
+  realtime release_time = -1.0;
+  real     eth_latency_min = 1.0e9;
+  real     eth_latency_max = 0.0;
+  int      eth_latency_count = 0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && u_dut.u_release.release_now && u_dut.u_release.outstanding == 2'd0 && !eth_tx_tvalid && u_dut.u_eth_tx.idle) begin
+      release_time = $realtime + 0.5 * CORE_PERIOD;
+    end
+  end
+
+  // transmit stream monitor
+  frame_t  received;
+  int      beats = 0;
+  int      frames = 0;
+  int      old_frames = 0;
+  int      last_sequence [STREAMS];
+  int      last_epoch [STREAMS];
+  int      beats_accepted = 0;
+
+  function automatic int stream_of(input int eaxc);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (int'(cfg_eaxc_id[16*s +: 16]) == eaxc) begin
+        return s;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic check_frame();
+    int h;
+    int s;
+    int q;
+    int k;
+    int e;
+    h = (received[12] == 8'h81) ? 4 : 0;
+    s = stream_of({received[18+h], received[19+h]});
+    q = int'(received[20+h]);
+    frames++;
+    if (received.size() > 512) begin
+      fail($sformatf("frame of %0d bytes", received.size()));
+    end
+    if (s < 0) begin
+      fail("frame with an unknown eAxC ID");
+      return;
+    end
+    e = epoch;
+    k = key(e, s, q);
+    if (!expected.exists(k)) begin
+      e = epoch - 1;
+      k = key(e, s, q);
+      if (!expected.exists(k)) begin
+        fail($sformatf("unexpected frame, stream %0d sequence %0d", s, q));
+        return;
+      end
+      old_frames++;
+    end
+    if (expected[k] != received) begin
+      fail($sformatf("frame of stream %0d sequence %0d differs from the model (%0d bytes, %0d expected)", s, q, received.size(), expected[k].size()));
+      for (int i = 0; i < received.size() && i < expected[k].size(); i++) begin
+        if (received[i] != expected[k][i]) begin
+          $display("  byte %0d: %02x, expected %02x", i, received[i], expected[k][i]);
+          break;
+        end
+      end
+    end
+    if (last_epoch[s] == e && q <= last_sequence[s]) begin
+      fail($sformatf("stream %0d sequence %0d after %0d", s, q, last_sequence[s]));
+    end
+    if (stale.exists(k)) begin
+      fail($sformatf("stream %0d sequence %0d finished before the eth reset and was sent after it", s, q));
+    end
+    last_epoch[s] = e;
+    last_sequence[s] = q;
+    expected.delete(k);
+    expected_phase.delete(k);
+    expected_time.delete(k);
+  endtask
+
+  initial begin
+    for (int s = 0; s < STREAMS; s++) begin
+      last_epoch[s] = -1;
+      last_sequence[s] = -1;
+    end
+  end
+
+  logic tvalid_seen = 1'b0;
+
+  always @(negedge eth_clk) begin
+    if (!eth_rst_n) begin
+      received.delete();
+      beats = 0;
+      tvalid_seen <= 1'b0;
+    end else begin
+      tvalid_seen <= eth_tx_tvalid;
+      if (eth_tx_tvalid && !tvalid_seen && beats == 0 && release_time >= 0.0) begin
+        real latency;
+        latency = ($realtime - 0.5 * ETH_PERIOD - release_time) / CORE_PERIOD;
+        eth_latency_count++;
+        if (latency < eth_latency_min) begin
+          eth_latency_min = latency;
+        end
+        if (latency > eth_latency_max) begin
+          eth_latency_max = latency;
+        end
+        release_time = -1.0;
+      end
+      if (eth_tx_tvalid && eth_tx_tready) begin
+        beats_accepted++;
+        beats++;
+        if (!eth_tx_tlast && eth_tx_tkeep != '1) begin
+          fail("tkeep not all ones before the last beat");
+        end
+        for (int i = 0; i < 64; i++) begin
+          if (eth_tx_tkeep[i]) begin
+            received.push_back(eth_tx_tdata[8*i +: 8]);
+            if (i > 0 && !eth_tx_tkeep[i-1]) begin
+              fail("tkeep has a gap");
+            end
+          end
+        end
+        if (eth_tx_tlast) begin
+          check_frame();
+          received.delete();
+          beats = 0;
+        end
+      end
+    end
+  end
+
+  // stream rules
+  axi_hold : assert property (@(posedge eth_clk) disable iff (!eth_rst_n)
+    eth_tx_tvalid && !eth_tx_tready |=> eth_tx_tvalid && $stable(eth_tx_tdata) && $stable(eth_tx_tkeep) && $stable(eth_tx_tlast))
+    else fail("beat changed while waiting for tready");
+
+  axi_frame : assert property (@(posedge eth_clk) disable iff (!eth_rst_n)
+    eth_tx_tvalid && eth_tx_tready && !eth_tx_tlast |=> eth_tx_tvalid)
+    else fail("tvalid dropped inside a frame");
+
+  axi_known : assert property (@(posedge eth_clk) disable iff (!eth_rst_n)
+    !$isunknown(eth_tx_tvalid) && (!eth_tx_tvalid || !$isunknown({eth_tx_tlast, eth_tx_tkeep})))
+    else fail("unknown transmit control");
+
+  // random tready
+  int ready_percent = 100;
+  bit ready_hold_low = 1'b0;
+
+  always @(posedge eth_clk) begin
+    #1;
+    if (ready_hold_low) begin
+      eth_tx_tready = 1'b0;
+    end else begin
+      eth_tx_tready = $urandom_range(1, 100) <= ready_percent;
+    end
+  end
+
+  // stimulus
+  int group_period = 144;
+  bit [7:0] frame_counter = 8'd0;
+  bit [5:0] slot_counter = 6'd0;
+
+  task automatic core_step();
+    @(posedge core_clk);
+    #1;
+  endtask
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles) core_step();
+  endtask
+
+  task automatic send_slot_sync();
+    core_step();
+    slot_sync = 1'b1;
+    slot_frame_id = frame_counter;
+    slot_subframe_id = 4'(slot_counter >> 1);
+    slot_slot_id = slot_counter;
+    core_step();
+    slot_sync = 1'b0;
+    slot_counter = slot_counter + 6'd1;
+    if (slot_counter == 6'd20) begin
+      slot_counter = 6'd0;
+      frame_counter = frame_counter + 8'd1;
+    end
+  endtask
+
+  // one symbol: blocks[c] resource blocks of carrier c, four carriers three
+  // cycles apart in each group
+  task automatic send_symbol(input bit first_of_slot, input int blocks [4], input int end_gap);
+    int most;
+    int final_carrier;
+    most = 0;
+    final_carrier = 0;
+    for (int c = 0; c < 4; c++) begin
+      if (blocks[c] >= most) begin
+        most = blocks[c];
+        final_carrier = c;
+      end
+    end
+    core_step();
+    sym_start = 1'b1;
+    sym_slot = first_of_slot;
+    core_step();
+    sym_start = 1'b0;
+    sym_slot = 1'b0;
+    core_wait(4);
+    for (int k = 0; k < most; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        core_step();
+        rb_valid = 1'b0;
+        sym_end = 1'b0;
+        if (k < blocks[c]) begin
+          rb_valid = 1'b1;
+          rb_carrier = 2'(c);
+          for (int w = 0; w < BEAMS * 7; w++) begin
+            rb_data[32*w +: 32] = $urandom();
+          end
+          if (k == most - 1 && c == final_carrier && end_gap == 0) begin
+            sym_end = 1'b1;
+          end
+        end
+        core_step();
+        rb_valid = 1'b0;
+        sym_end = 1'b0;
+        core_step();
+      end
+      core_wait(group_period - 12);
+    end
+    if (end_gap > 0) begin
+      core_wait(end_gap);
+      core_step();
+      sym_end = 1'b1;
+      core_step();
+      sym_end = 1'b0;
+    end
+  endtask
+
+  task automatic send_slot(input int symbols, input int blocks [4]);
+    send_slot_sync();
+    for (int y = 0; y < symbols; y++) begin
+      send_symbol(y == 0, blocks, (y % 2) * 5);
+    end
+  endtask
+
+  task automatic drain(input int microseconds);
+    realtime limit;
+    limit = $realtime + 1.0e6 * real'(microseconds);
+    while ($realtime < limit && (u_dut.u_release.write_count != u_dut.u_release.read_count || u_dut.u_release.outstanding != 2'd0 || eth_tx_tvalid)) begin
+      core_wait(64);
+    end
+    core_wait(200);
+  endtask
+
+  // messages of a phase that never arrived
+  function automatic int missing(input int p);
+    int n;
+    n = 0;
+    foreach (expected_phase[k]) begin
+      if (expected_phase[k] == p) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  task automatic expect_all(input int p, input string name);
+    int n;
+    n = missing(p);
+    if (n != 0) begin
+      fail($sformatf("%s: %0d messages were not sent", name, n));
+    end else begin
+      $display("%0t: %s passed", $realtime, name);
+    end
+  endtask
+
+  task automatic set_counts(input int r0, input int r1, input int r2, input int r3);
+    cfg_rb_count = {9'(r3), 9'(r2), 9'(r1), 9'(r0)};
+    core_wait(40);
+  endtask
+
+  task automatic wait_mid_frame();
+    while (!(eth_tx_tvalid && beats == 3)) begin
+      @(negedge eth_clk);
+    end
+  endtask
+
+  task automatic pulse_reset(input bit core_domain);
+    realtime offset;
+    offset = ETH_PERIOD * real'($urandom_range(0, 999)) / 1000.0;
+    #(offset);
+    if (core_domain) begin
+      core_rst_raw = 1'b0;
+    end else begin
+      eth_rst_raw = 1'b0;
+      // messages finished well before the reset must never be sent
+      foreach (expected_time[k]) begin
+        if (expected_time[k] < $realtime - 20.0 * CORE_PERIOD) begin
+          stale[k] = 1'b1;
+        end
+      end
+      $display("%0t: eth reset with %0d finished messages unsent", $realtime, stale.size());
+    end
+    #(ETH_PERIOD * real'(RESET_ETH_CYCLES));
+    if (core_domain) begin
+      core_rst_raw = 1'b1;
+    end else begin
+      eth_rst_raw = 1'b1;
+    end
+  endtask
+
+  int blocks [4];
+
+  initial begin
+    model_reset();
+    #(ETH_PERIOD * 20.0);
+    core_rst_raw = 1'b1;
+    eth_rst_raw = 1'b1;
+    ready_percent = 70;
+    wait (u_dut.u_release.state == 2'd2);
+    core_wait(20);
+
+    // short messages without and with the tag, one truncated symbol
+    phase = 1;
+    set_counts(20, 35, 1, 17);
+    blocks = '{20, 35, 1, 17};
+    send_slot(2, blocks);
+    blocks = '{13, 35, 1, 10};
+    send_symbol(1'b0, blocks, 3);
+    drain(40);
+    expect_all(1, "messages without the tag");
+
+    phase = 2;
+    cfg_vlan_enable = 1'b1;
+    set_counts(18, 34, 2, 5);
+    blocks = '{18, 34, 2, 5};
+    send_slot(2, blocks);
+    drain(40);
+    expect_all(2, "messages with the tag");
+    cfg_vlan_enable = 1'b0;
+
+    // full carriers: one message of 17 and sixteen of 16
+    phase = 3;
+    set_counts(273, 273, 273, 273);
+    blocks = '{273, 273, 273, 273};
+    send_slot(2, blocks);
+    drain(40);
+    expect_all(3, "273 blocks a symbol, window open");
+    $display("write latency, worst %0d core cycles", latency_worst);
+
+    // window low for three message times, then open
+    phase = 4;
+    ready_percent = 100;
+    set_counts(48, 48, 48, 48);
+    blocks = '{48, 48, 48, 48};
+    fork
+      begin
+        core_wait(20);
+        slot_tx_window = 1'b0;
+        core_wait(3 * 16 * group_period + 100);
+        #(ETH_PERIOD * real'($urandom_range(0, 999)) / 1000.0);
+        core_step();
+        slot_tx_window = 1'b1;
+      end
+      send_slot(1, blocks);
+    join
+    drain(40);
+    $display("%0t: window low: %0d messages dropped", $realtime, missing(4));
+    if (missing(4) == 0) begin
+      fail("window low: nothing was dropped");
+    end
+
+    // core reset in the fourth beat of a frame while tready is low
+    phase = 5;
+    ready_percent = 70;
+    set_counts(34, 34, 34, 34);
+    blocks = '{34, 34, 34, 34};
+    fork
+      send_slot(1, blocks);
+      begin
+        wait_mid_frame();
+        ready_hold_low = 1'b1;
+        old_frames = 0;
+        pulse_reset(1'b1);
+        wait (core_rst_n);
+        core_step();
+        slot_sync = 1'b1;
+        core_step();
+        slot_sync = 1'b0;
+        #(ETH_PERIOD * 30.0);
+        ready_hold_low = 1'b0;
+      end
+    join_any
+    wait fork;
+    drain(40);
+    $display("%0t: core reset: %0d frame from before the reset after it", $realtime, old_frames);
+    if (old_frames != 1) begin
+      fail($sformatf("core reset: %0d frames from before the reset after it, 1 expected", old_frames));
+    end
+    phase = 6;
+    wait (u_dut.u_release.state == 2'd2);
+    set_counts(34, 34, 34, 34);
+    blocks = '{34, 34, 34, 34};
+    send_slot(1, blocks);
+    drain(40);
+    expect_all(6, "traffic after the core reset");
+
+    // eth reset in the fourth beat of a frame while tready is low
+    phase = 7;
+    fork
+      send_slot(1, blocks);
+      begin
+        wait_mid_frame();
+        ready_hold_low = 1'b1;
+        pulse_reset(1'b0);
+        ready_hold_low = 1'b0;
+      end
+    join
+    drain(40);
+    $display("%0t: eth reset: %0d messages lost", $realtime, missing(7));
+    phase = 8;
+    send_slot(1, blocks);
+    drain(40);
+    expect_all(8, "traffic after the eth reset");
+
+    $display("write latency, worst %0d core cycles", latency_worst);
+    $display("release to tvalid, idle transmitter: %0.1f to %0.1f core cycles over %0d frames", eth_latency_min, eth_latency_max, eth_latency_count);
+    $display("%0d frames, %0d beats", frames, beats_accepted);
+    if (frames == 0) begin
+      fail("no frames");
+    end
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $fatal(1, "FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // tvalid falls at the first eth_clk edge of the reset
+  bit eth_in_reset = 1'b0;
+
+  always @(negedge eth_clk) begin
+    eth_in_reset <= !eth_rst_n;
+    if (eth_in_reset && !eth_rst_n && eth_tx_tvalid) begin
+      fail("tvalid high during the eth reset");
+    end
+  end
+
+  initial begin
+    #(200.0e6);
+    $fatal(1, "time-out");
+  end
+
+endmodule
