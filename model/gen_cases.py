@@ -1,0 +1,550 @@
+#!/usr/bin/env python3
+"""Write the testbench's case files (hex text for $readmemh) into tests/cases/."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import creekbed as cb
+
+FLAG_MUST_DELIVER = 1
+FLAG_MUST_BE_ABSENT = 2
+FLAG_SAME_AS_PREVIOUS = 4
+FLAG_FIRST_SYMBOL_ONLY = 8
+FLAG_REPEAT_SYMBOL = 16
+MAX_VARIANTS_PER_SLOT = 3
+
+
+class Variant:
+    """Registers as the messages of a slot see them, with each lane's active weights."""
+
+    def __init__(self, regs, active):
+        self.regs = regs.copy()
+        self.active = [list(w) for w in active]
+
+
+class Scenario:
+    def __init__(self, name, seed):
+        assert 0 < seed < 16
+        self.name = name
+        self.seed = seed
+        self.slots = []
+        self.variants = []
+        self.rx_frames = []
+
+    def variant(self, regs, active):
+        self.variants.append(Variant(regs, active))
+        return len(self.variants) - 1
+
+    def slot(self, symbols, lane_rbs, variants, flags=FLAG_MUST_DELIVER):
+        assert 1 <= len(variants) <= MAX_VARIANTS_PER_SLOT
+        self.slots.append((symbols, lane_rbs, list(variants), flags))
+        return len(self.slots) - 1
+
+    def rx(self, group, frame, fcs_error=False, idle_before=None):
+        if idle_before is None:
+            idle_before = pacing(frame)
+        self.rx_frames.append((group, bytes(frame), fcs_error, idle_before))
+
+
+def pacing(frame):
+    """Idle cycles ahead of a frame so that the configuration FIFO never fills.
+
+    The FIFO takes one entry per eth_clk cycle, while a frame of 16 registers
+    brings 17 entries in 12 beats.
+    """
+    writes = cb.parse_rma(frame) or []
+    beats = -(-len(frame) // 8)
+    return max(0, len(writes) + 1 - beats) + 4
+
+
+def random_weights(rng):
+    weights = []
+    for _ in range(cb.LANES):
+        lane = []
+        for _ in range(32):
+            if rng.random() < 0.05:
+                real, imag = rng.choice([(-2048, -2048), (2047, -2048), (-2048, 2047), (2047, 2047)])
+            else:
+                real = rng.randint(-1100, 1100)
+                imag = rng.randint(-1100, 1100)
+            lane.append(cb.pack_weight(real, imag))
+        weights.append(lane)
+    return weights
+
+
+def header_writes(rng, vlan):
+    writes = [
+        (cb.REG_DST_MAC_LO, rng.getrandbits(32)),
+        (cb.REG_DST_MAC_HI, rng.getrandbits(16) & 0xFEFF),
+        (cb.REG_SRC_MAC_LO, rng.getrandbits(32)),
+        (cb.REG_SRC_MAC_HI, rng.getrandbits(16) & 0xFEFF),
+    ]
+    writes.insert(0, (cb.REG_VLAN, (1 << 16) | rng.getrandbits(16) if vlan else 0))
+    return writes
+
+
+def base_writes(rng, rb_counts, vlan, weights):
+    writes = header_writes(rng, vlan)
+    writes += [(cb.REG_RB_COUNT + 4 * c, rb_counts[c]) for c in range(cb.CARRIERS)]
+    writes += [(cb.REG_EAXC_ID + 4 * s, rng.getrandbits(16)) for s in range(cb.CARRIERS * cb.BEAMS)]
+    if weights is not None:
+        for lane in range(cb.LANES):
+            writes += [(cb.REG_WEIGHT + 0x100 * lane + 4 * i, weights[lane][i]) for i in range(32)]
+        writes.append((cb.REG_COMMIT, 1))
+    writes.append((cb.REG_CONTROL, 1))
+    return writes
+
+
+def apply(regs, writes):
+    for address, value in writes:
+        regs.write(address, value)
+
+
+ZERO = [[0] * 32 for _ in range(cb.LANES)]
+
+
+def configured(scenario, group, rng, rb_counts, vlan=False, weights=None, idle_before=None):
+    regs = cb.Registers()
+    writes = base_writes(rng, rb_counts, vlan, weights)
+    apply(regs, writes)
+    for index, frame in enumerate(cb.register_frames(writes)):
+        scenario.rx(group, frame, idle_before=idle_before if index == 0 else None)
+    return regs
+
+
+# runs
+
+def workload():
+    sc = Scenario("workload", 1)
+    rng = random.Random(101)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [273] * 4, weights=weights)
+    zero = sc.variant(regs, ZERO)
+    full = sc.variant(regs, weights)
+    sc.slot(1, 273, [zero])
+    sc.slot(2, 273, [full], FLAG_MUST_DELIVER | FLAG_REPEAT_SYMBOL)
+    return sc
+
+
+def skew():
+    sc = Scenario("skew", 2)
+    rng = random.Random(202)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [13, 13, 1, 1], vlan=True, weights=weights)
+    zero = sc.variant(regs, ZERO)
+    full = sc.variant(regs, weights)
+    sc.slot(1, 13, [zero])
+    for _ in (0, 510, 511, 512):
+        sc.slot(1, 13, [full])
+    sc.slot(1, 13, [full], FLAG_MUST_BE_ABSENT)
+    sc.slot(1, 13, [full])
+    sc.slot(1, 13, [full])
+    return sc
+
+
+LOCK_CASES = 10
+
+
+def lock():
+    sc = Scenario("lock", 3)
+    rng = random.Random(303)
+    weights = random_weights(rng)
+    writes = base_writes(rng, [4, 1, 1, 1], False, weights)
+    commit = [w for w in writes if w[0] == cb.REG_COMMIT]
+    setup = [w for w in writes if w[0] != cb.REG_COMMIT]
+    regs = cb.Registers()
+    apply(regs, setup)
+    zero = sc.variant(regs, ZERO)
+    full = sc.variant(regs, weights)
+    for frame in cb.register_frames(setup):
+        sc.rx(0, frame)
+    for frame in cb.register_frames(commit):
+        sc.rx(1, frame)
+
+    # first start, then per case: the slot cut by the reset, the one whose
+    # markers straddle it, the first common slot, the slot that the commit
+    # may reach, and one with the new weights
+    sc.slot(1, 12, [zero])
+    sc.slot(1, 12, [zero, full])
+    sc.slot(1, 12, [full])
+    for _ in range(LOCK_CASES):
+        sc.slot(1, 12, [full], 0)
+        sc.slot(1, 12, [full], FLAG_MUST_BE_ABSENT)
+        sc.slot(1, 12, [zero])
+        sc.slot(1, 12, [zero, full])
+        sc.slot(1, 12, [full])
+
+    # lane 3 shifts symbol 1 of the next slot by one subcarrier
+    sc.slot(2, 12, [full], FLAG_MUST_DELIVER | FLAG_FIRST_SYMBOL_ONLY)
+    sc.slot(2, 12, [full])
+    return sc
+
+
+RESET_OFFSETS = 8
+
+
+def reset_run(name, seed, core):
+    sc = Scenario(name, seed)
+    rng = random.Random(seed * 101)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [10, 1, 1, 1], weights=weights)
+    zero = sc.variant(regs, ZERO)
+    full = sc.variant(regs, weights)
+    sc.slot(1, 10, [zero])
+    for _ in range(RESET_OFFSETS):
+        # the slot whose frame is cut, then the one the reset lands in
+        sc.slot(1, 10, [full], 0)
+        sc.slot(1, 10, [full], 0)
+        if core:
+            sc.slot(1, 10, [zero])
+    sc.slot(1, 10, [full])
+    return sc
+
+
+
+
+def window():
+    sc = Scenario("window", 6)
+    rng = random.Random(606)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [4, 4, 1, 1], vlan=True, weights=weights)
+    zero = sc.variant(regs, ZERO)
+    full = sc.variant(regs, weights)
+    sc.slot(1, 4, [zero])
+    for _ in range(WINDOW_OFFSETS):
+        sc.slot(2, 4, [full], 0)
+        sc.slot(2, 4, [full], 0)
+    sc.slot(2, 4, [full])
+    return sc
+
+
+WINDOW_OFFSETS = 5
+WEIGHT_PAIRS = 6
+
+
+def weight_update(rng, lane):
+    """A few weights of one lane, as (index, packed) pairs."""
+    indices = rng.sample(range(32), 4)
+    return [(i, cb.pack_weight(rng.randint(-2048, 2047), rng.randint(-2048, 2047))) for i in indices]
+
+
+def weights_run():
+    sc = Scenario("weights", 7)
+    rng = random.Random(707)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [4, 1, 1, 1], weights=weights)
+    zero = sc.variant(regs, ZERO)
+    active = [list(w) for w in weights]
+    current = sc.variant(regs, active)
+    sc.slot(1, 4, [zero])
+    for _ in range(4):
+        sc.slot(1, 4, [current])
+    group = 1
+    for pair in range(WEIGHT_PAIRS):
+        # commit armed early, one write racing the last lane's slot
+        lane = pair % cb.LANES
+        sc.rx(group, cb.rma_frame(cb.REG_COMMIT, [1]))
+        group += 1
+        write = weight_update(rng, lane)[:1]
+        raced = [list(w) for w in active]
+        for index, value in write:
+            raced[lane][index] = value
+            sc.rx(group, cb.rma_frame(cb.REG_WEIGHT + 0x100 * lane + 4 * index, [value]))
+        group += 1
+        with_write = sc.variant(regs, raced)
+        sc.slot(1, 4, [current])
+        sc.slot(1, 4, [current])
+        sc.slot(1, 4, [current, with_write])
+
+        # writes and commit racing the first lane's slot
+        lane = (pair * 3 + 1) % cb.LANES
+        update = weight_update(rng, lane)
+        updated = [list(w) for w in raced]
+        writes = []
+        for index, value in sorted(update):
+            updated[lane][index] = value
+            writes.append((cb.REG_WEIGHT + 0x100 * lane + 4 * index, value))
+        writes.append((cb.REG_COMMIT, 1))
+        for frame in cb.register_frames(writes):
+            sc.rx(group, frame)
+        group += 1
+        new = sc.variant(regs, updated)
+        sc.slot(1, 4, [current, with_write], FLAG_MUST_DELIVER | FLAG_SAME_AS_PREVIOUS)
+        sc.slot(1, 4, [current, with_write, new])
+        active = updated
+        current = new
+    sc.slot(1, 4, [current])
+    sc.slot(1, 4, [current])
+    return sc
+
+
+def parser():
+    sc = Scenario("parser", 8)
+    rng = random.Random(808)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [2, 2, 2, 2], weights=weights)
+    zero = sc.variant(regs, ZERO)
+    sc.slot(1, 2, [zero])
+
+    def group_of(frames, group):
+        for frame, fcs_error, idle in frames:
+            writes = cb.parse_rma(frame, fcs_error)
+            if writes:
+                apply(regs, writes)
+            sc.rx(group, frame, fcs_error, idle)
+
+    # kinds of remote memory access, only Write_No_resp taken
+    frames = []
+    for kind in (0x00, 0x01, 0x02, 0x10, 0x11, 0x12, 0x21, 0x22, 0x30):
+        frames.append((cb.rma_frame(cb.REG_DST_MAC_LO, [0xBAD00000 | kind], read_write=kind), False, 3))
+    frames.append((cb.rma_frame(cb.REG_DST_MAC_LO, [0x11223344]), False, 3))
+    group_of(frames, 1)
+    sc.slot(1, 2, [sc.variant(regs, weights)])
+
+    # malformed frames, each dropped whole
+    bad = 0xBAD10000
+    frames = [
+        (cb.rma_frame(cb.REG_SRC_MAC_LO, [bad + 1], ethertype=0x0800), False, 2),
+        (cb.rma_frame(cb.REG_SRC_MAC_LO, [bad + 2], revision=0x20), False, 2),
+        (cb.rma_frame(cb.REG_SRC_MAC_LO, [bad + 3], message_type=0x00), False, 2),
+        (cb.rma_frame(cb.REG_SRC_MAC_LO, [bad + 4], message_type=0x05), False, 2),
+        (cb.rma_frame(cb.REG_SRC_MAC_LO, [bad + 5], payload_size=20), False, 2),
+        (cb.rma_frame(cb.REG_SRC_MAC_LO, [bad + 6], length=0), False, 2),
+        (cb.rma_frame(cb.REG_SRC_MAC_LO, [bad + 7] * 17), False, 2),
+        (cb.rma_frame(cb.REG_SRC_MAC_LO, [bad + 8, bad + 9], length=6, payload_size=18), False, 2),
+        (cb.rma_frame(cb.REG_SRC_MAC_LO + 2, [bad + 10]), False, 2),
+        (cb.rma_frame(cb.REG_SRC_MAC_LO, [bad + 11, bad + 12], pad=False)[:-4], False, 2),
+        (cb.rma_frame(cb.REG_SRC_MAC_LO, [bad + 13], vlan_tci=0x0123, ethertype=0x8100), False, 2),
+        (cb.rma_frame(cb.REG_SRC_MAC_LO, [bad + 14]), True, 2),
+        (cb.rma_frame(cb.REG_SRC_MAC_LO, [0x55667788], vlan_tci=0x0ABC), False, 2),
+        (cb.rma_frame(cb.REG_SRC_MAC_HI, [0x9A], pad=False) + bytes(140), False, 2),
+    ]
+    group_of(frames, 2)
+    sc.slot(1, 2, [sc.variant(regs, weights)])
+
+    # back-to-back messages of up to 7 registers, which bring fewer entries than
+    # beats, then the largest message, across the end of the map
+    frames = []
+    for count in range(1, 17):
+        values = [rng.getrandbits(16) for _ in range(count % 7 + 1)]
+        frames.append((cb.rma_frame(cb.REG_EAXC_ID + 4 * (count % 9), values), False, 0))
+    values = [rng.getrandbits(16) for _ in range(16)]
+    frames.append((cb.rma_frame(cb.REG_EAXC_ID, values), False, 0))
+    frames.append((cb.rma_frame(cb.REG_EAXC_ID + 4 * 14, [0x7001, 0x7002, 0x7003, 0x7004]), False, 8))
+    frames.append((cb.rma_frame(0x000C, [0xFFFFFFFF, 0x00AB0000]), False, 0))
+    frames.append((cb.rma_frame(cb.REG_RB_COUNT, [0, 300, 1, 0x201]), False, 0))
+    group_of(frames, 3)
+    sc.slot(1, 2, [sc.variant(regs, weights)])
+
+    # a frame in the first cycle after the eth reset, and one after it
+    before = regs.copy()
+    early = [(cb.REG_DST_MAC_LO, 0x0A0B0C0D), (cb.REG_DST_MAC_HI, 0x0E0F)]
+    sc.rx(4, cb.rma_frame(cb.REG_DST_MAC_LO, [v for _, v in early]))
+    late = (cb.REG_SRC_MAC_HI, 0x4455)
+    sc.rx(5, cb.rma_frame(late[0], [late[1]]))
+    apply(before, [late])
+    apply(regs, early + [late])
+    sc.slot(1, 2, [sc.variant(before, weights), sc.variant(regs, weights)])
+    sc.slot(1, 2, [len(sc.variants) - 2, len(sc.variants) - 1], FLAG_MUST_DELIVER | FLAG_SAME_AS_PREVIOUS)
+    return sc
+
+
+CROSSING_BURSTS = 4
+
+
+def crossing():
+    sc = Scenario("crossing", 9)
+    rng = random.Random(909)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [6, 6, 1, 1], weights=weights)
+    sc.slot(2, 6, [sc.variant(regs, ZERO)])
+    sc.slot(2, 6, [sc.variant(regs, weights)])
+    for burst in range(CROSSING_BURSTS):
+        for _ in range(12):
+            start = rng.randrange(16)
+            values = [rng.getrandbits(16) for _ in range(rng.randint(1, 16 - start))]
+            frame = cb.rma_frame(cb.REG_EAXC_ID + 4 * start, values)
+            apply(regs, cb.parse_rma(frame))
+            sc.rx(1 + burst, frame)
+        sc.slot(2, 6, [sc.variant(regs, weights)])
+    return sc
+
+
+RESET_TRANSFER_OFFSETS = 8
+
+
+def resets():
+    sc = Scenario("resets", 10)
+    rng = random.Random(1010)
+    weights = random_weights(rng)
+    writes = base_writes(rng, [3, 1, 1, 1], False, weights)
+    regs = cb.Registers()
+    apply(regs, writes)
+    for frame in cb.register_frames(writes):
+        sc.rx(0, frame)
+    zero = sc.variant(regs, ZERO)
+    full = sc.variant(regs, weights)
+    sc.slot(1, 3, [zero])
+    sc.slot(1, 3, [full])
+
+    # core reset alone, configuration from the first cycle after it
+    sc.slot(1, 3, [full], 0)
+    sc.slot(1, 3, [zero])
+    sc.slot(1, 3, [full])
+
+    # eth reset alone, a frame in the first cycle after it, then one later
+    group = 1
+    sc.slot(1, 3, [full], 0)
+    first = cb.rma_frame(cb.REG_DST_MAC_LO, [0x01020304, 0x0506])
+    later = cb.rma_frame(cb.REG_SRC_MAC_LO, [0x0708090A, 0x0B0C])
+    sc.rx(group, first)
+    sc.rx(group + 1, later)
+    group += 2
+    without = regs.copy()
+    apply(without, cb.parse_rma(later))
+    apply(regs, cb.parse_rma(first) + cb.parse_rma(later))
+    old_variant = sc.variant(without, weights)
+    new_variant = sc.variant(regs, weights)
+    sc.slot(1, 3, [old_variant, new_variant])
+    sc.slot(1, 3, [old_variant, new_variant], FLAG_MUST_DELIVER | FLAG_SAME_AS_PREVIOUS)
+
+    # both resets together at the minimum length, then with the eth reset late
+    cut = [old_variant, new_variant]
+    for _ in range(2):
+        sc.slot(1, 3, cut, 0)
+        sc.slot(1, 3, [zero])
+        sc.slot(1, 3, [full])
+        cut = [full]
+    regs = cb.Registers()
+    apply(regs, writes)
+
+    # eth reset at each cycle of a configuration transfer
+    for offset in range(RESET_TRANSFER_OFFSETS):
+        value = 0x00C0FFEE + offset
+        frame = cb.rma_frame(cb.REG_DST_MAC_LO, [value, 0x0C00 + offset])
+        sc.rx(group, frame)
+        group += 1
+        before = regs.copy()
+        apply(regs, cb.parse_rma(frame))
+        taken = sc.variant(regs, weights)
+        kept = sc.variant(before, weights)
+        sc.slot(1, 3, [kept, taken])
+        # the next case starts from whichever outcome was seen
+        sc.slot(1, 3, [kept, taken], FLAG_MUST_DELIVER | FLAG_SAME_AS_PREVIOUS)
+        restore = cb.rma_frame(cb.REG_DST_MAC_LO, [before.dst_mac_lo, before.dst_mac_hi])
+        sc.rx(group, restore)
+        group += 1
+        regs = before.copy()
+        sc.slot(1, 3, [sc.variant(regs, weights)])
+    return sc
+
+
+RUNS = {
+    "workload": workload,
+    "skew": skew,
+    "lock": lock,
+    "core_reset": lambda: reset_run("core_reset", 4, True),
+    "eth_reset": lambda: reset_run("eth_reset", 5, False),
+    "window": window,
+    "weights": weights_run,
+    "parser": parser,
+    "crossing": crossing,
+    "resets": resets,
+}
+
+
+# file writing
+
+def hex_lines(words, width):
+    digits = width // 4
+    return ["%0*x" % (digits, w) for w in words]
+
+
+def frame_beats(frame, beat_bytes):
+    beats = []
+    for offset in range(0, len(frame), beat_bytes):
+        chunk = frame[offset:offset + beat_bytes]
+        beats.append(int.from_bytes(chunk, "little"))
+    return beats
+
+
+def expected_frames(sc):
+    """Every frame that any allowed variant of every slot can send."""
+    rows = []
+    cache = {}
+    for slot_index, (symbols, lane_rbs, variants, flags) in enumerate(sc.slots):
+        for variant_index in variants:
+            variant = sc.variants[variant_index]
+            key = (slot_index, id(variant))
+            if key not in cache:
+                blocks = cb.combine_slot(sc.seed, slot_index, symbols, lane_rbs, variant.active,
+                                         bool(flags & FLAG_REPEAT_SYMBOL))
+                cache[key] = cb.slot_messages(variant.regs, slot_index, symbols, lane_rbs, blocks)
+            for stream, symbol, start, frame in cache[key]:
+                rows.append((slot_index, variant_index, stream, symbol, start, frame))
+    return rows
+
+
+def write_case(sc, folder, command):
+    banner = "// generated by %s\n" % command
+
+    def write(suffix, lines):
+        with open(os.path.join(folder, "%s_%s.hex" % (sc.name, suffix)), "w") as handle:
+            handle.write(banner)
+            handle.write("\n".join(lines) + "\n")
+
+    slot_words = []
+    for symbols, lane_rbs, variants, flags in sc.slots:
+        word = symbols | (lane_rbs << 8) | (sc.seed << 20) | (flags << 24) | (len(variants) << 56)
+        for position, variant in enumerate(variants):
+            word |= variant << (32 + 8 * position)
+        slot_words.append(word)
+    write("slots", hex_lines(slot_words, 64))
+
+    rx_beats = []
+    rx_index = []
+    for group, frame, fcs_error, idle in sc.rx_frames:
+        rx_index.append(len(rx_beats) | (len(frame) << 24) | (int(fcs_error) << 36)
+                        | (group << 40) | (idle << 48))
+        rx_beats += frame_beats(frame, 8)
+    write("rx", hex_lines(rx_beats, 64))
+    write("rxidx", hex_lines(rx_index, 64))
+
+    tx_words = []
+    tx_index = []
+    payloads = {}
+    for slot_index, variant, stream, symbol, start, frame in expected_frames(sc):
+        vlan = int.from_bytes(frame[12:14], "big") == cb.ETHERTYPE_VLAN
+        header_bytes = 36 if vlan else 32
+        head, payload = frame[:header_bytes], frame[header_bytes:]
+        if payload not in payloads:
+            payloads[payload] = len(tx_words)
+            tx_words += frame_beats(payload, 8)
+        header_offset = len(tx_words)
+        tx_words += frame_beats(head, 8)
+        tx_index.append(variant | (header_offset << 8) | (payloads[payload] << 28)
+                        | ((len(payload) // cb.RB_BYTES) << 48) | (int(vlan) << 53)
+                        | (slot_index << 54) | (symbol << 70) | (stream << 76))
+    write("tx", hex_lines(tx_words, 64))
+    write("txidx", hex_lines(tx_index, 80))
+    return len(sc.slots), len(sc.rx_frames), len(tx_index), len(tx_words)
+
+
+def main():
+    parser_ = argparse.ArgumentParser(description=__doc__)
+    parser_.add_argument("--out", default=os.path.join("tests", "cases"))
+    parser_.add_argument("runs", nargs="*", default=sorted(RUNS))
+    args = parser_.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name in args.runs:
+        sc = RUNS[name]()
+        counts = write_case(sc, args.out, "python3 model/gen_cases.py %s" % name)
+        print("%-10s slots %3d  rx frames %3d  tx frames %4d  tx words %6d" % ((name,) + counts))
+
+
+if __name__ == "__main__":
+    main()
