@@ -7,6 +7,7 @@ module config_regs #(
   input  logic [32:0]             entry,
   input  logic [7:0]              beam_valid,
   input  logic [7:0]              beam_slot,
+  input  logic [7:0]              lane_locked,
   output logic                    cfg_enable,
   output logic                    cfg_vlan_enable,
   output logic [15:0]             cfg_vlan_tci,
@@ -39,6 +40,9 @@ module config_regs #(
   logic [7:0]  lanes_seen;
   logic [7:0]  lanes_seen_next;
   logic        round_done;
+  logic        aligned;
+  logic        aligned_before;
+  logic        lock_taken;
 
   // entry decode
   // the address counter has a 17th bit, so that a message running past
@@ -131,13 +135,26 @@ module config_regs #(
   end
 
   // commit
-  // lanes are counted from the last time all eight presented beam_slot,
-  // whether or not a commit was applied then, so that an armed commit waits
-  // for a point where every lane has passed the same slot marker
+  // A round of slot markers ends when the alignment buffers take a common
+  // lock, since every lane has then presented the marker of that slot, and
+  // after that when all eight lanes have presented their next marker. Lanes
+  // are not counted without a lock, because after a reset the first markers
+  // seen can belong to two different slots.
   assign commit_write = data_entry && low_page && (register_index == 6'd1) && data[0];
   assign armed_next = armed || commit_write;
   assign lanes_seen_next = lanes_seen | (beam_valid & beam_slot);
-  assign round_done = &lanes_seen_next;
+  assign lock_taken = aligned && !aligned_before;
+  assign round_done = lock_taken || (aligned && (&lanes_seen_next));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      aligned_before <= 1'b0;
+    end else begin
+      aligned <= &lane_locked;
+      aligned_before <= aligned;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,7 +163,7 @@ module config_regs #(
       wgt_commit <= 1'b0;
     end else begin
       armed <= armed_next && !round_done;
-      lanes_seen <= round_done ? 8'd0 : lanes_seen_next;
+      lanes_seen <= (round_done || !aligned) ? 8'd0 : lanes_seen_next;
       wgt_commit <= armed_next && round_done;
     end
   end

@@ -124,7 +124,7 @@ module creekbed #(
   logic                   sym_slot;
   logic                   sym_end;
   logic                   stream_abort;
-  logic [7:0]             lane_locked_unused;
+  logic [7:0]             lane_locked;
 
   assign scan_out = 8'd0;
 
@@ -392,7 +392,7 @@ module creekbed #(
     .sym_slot     (sym_slot),
     .sym_end      (sym_end),
     .stream_abort (stream_abort),
-    .lane_locked  (lane_locked_unused)
+    .lane_locked  (lane_locked)
   );
 
   // messages
@@ -474,6 +474,7 @@ module creekbed #(
     .entry           (fifo_read_entry),
     .beam_valid      (beam_valid),
     .beam_slot       (beam_slot),
+    .lane_locked     (lane_locked),
     .cfg_enable      (cfg_enable),
     .cfg_vlan_enable (cfg_vlan_enable),
     .cfg_vlan_tci    (cfg_vlan_tci),

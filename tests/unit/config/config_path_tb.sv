@@ -175,6 +175,7 @@ module config_path_tb;
     .entry           (read_entry),
     .beam_valid      (8'd0),
     .beam_slot       (8'd0),
+    .lane_locked     (8'hff),
     .cfg_enable      (cfg_enable),
     .cfg_vlan_enable (cfg_vlan_enable),
     .cfg_vlan_tci    (cfg_vlan_tci),

@@ -9,6 +9,7 @@ module config_regs_tb;
     logic [32:0] value;
     logic [7:0]  beam_valid;
     logic [7:0]  beam_slot;
+    logic [7:0]  lane_locked;
     bit          reset;
   } step_t;
 
@@ -18,6 +19,7 @@ module config_regs_tb;
   logic [32:0]  entry = '0;
   logic [7:0]   beam_valid = '0;
   logic [7:0]   beam_slot = '0;
+  logic [7:0]   lane_locked = '0;
 
   logic         cfg_enable;
   logic         cfg_vlan_enable;
@@ -64,6 +66,7 @@ module config_regs_tb;
     .entry           (entry),
     .beam_valid      (beam_valid),
     .beam_slot       (beam_slot),
+    .lane_locked     (lane_locked),
     .cfg_enable      (cfg_enable),
     .cfg_vlan_enable (cfg_vlan_enable),
     .cfg_vlan_tci    (cfg_vlan_tci),
@@ -86,6 +89,7 @@ module config_regs_tb;
     .entry           (entry),
     .beam_valid      (beam_valid),
     .beam_slot       (beam_slot),
+    .lane_locked     (lane_locked),
     .cfg_enable      (narrow_enable),
     .cfg_vlan_enable (narrow_vlan_enable),
     .cfg_vlan_tci    (narrow_vlan_tci),
@@ -111,6 +115,7 @@ module config_regs_tb;
     step.value = {1'b0, 32'($urandom())};
     step.beam_valid = 8'($urandom());
     step.beam_slot = 8'($urandom()) & ~step.beam_valid;
+    step.lane_locked = ($urandom_range(31) == 0) ? 8'($urandom()) : 8'hFF;
     step.reset = 1'b0;
     return step;
   endfunction
@@ -171,11 +176,15 @@ module config_regs_tb;
 
   // reference model, run step by step
   bit        model_armed;
+  bit        model_aligned;
+  bit        model_aligned_before;
   bit [7:0]  model_seen;
   bit [16:0] model_address;
 
   function automatic void model_reset();
     model_armed = 1'b0;
+    model_aligned = 1'b0;
+    model_aligned_before = 1'b0;
     model_seen = '0;
     model_address = '0;
   endfunction
@@ -200,13 +209,23 @@ module config_regs_tb;
       model_armed = 1'b1;
     end
     lanes_now = step.beam_valid & step.beam_slot;
-    model_seen = model_seen | lanes_now;
     expect_commit = 1'b0;
-    if (model_seen == 8'hFF) begin
+    if (!model_aligned) begin
+      model_seen = '0;
+    end else if (!model_aligned_before) begin
       expect_commit = model_armed;
       model_armed = 1'b0;
       model_seen = '0;
+    end else begin
+      model_seen = model_seen | lanes_now;
+      if (model_seen == 8'hFF) begin
+        expect_commit = model_armed;
+        model_armed = 1'b0;
+        model_seen = '0;
+      end
     end
+    model_aligned_before = model_aligned;
+    model_aligned = &step.lane_locked;
     if (wgt_valid !== expect_valid) begin
       fail($sformatf("wgt_valid %b, expected %b", wgt_valid, expect_valid));
     end
@@ -234,6 +253,7 @@ module config_regs_tb;
       entry = schedule[k].value;
       beam_valid = schedule[k].beam_valid;
       beam_slot = schedule[k].beam_slot;
+      lane_locked = schedule[k].lane_locked;
       rst_n = !schedule[k].reset;
       @(posedge clk);
       #(CORE_PERIOD / 4.0);
