@@ -154,3 +154,32 @@ synth floorplan pdn scan place abstract early: %: %-$(LEVEL)
 .PHONY: clean-%
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# RTL checks: the sign-off command's design, bench and mutant checks, and the project's own tests
+RTL_CHECKS_lane := lock,design,bench,mutants
+RTL_CHECKS_creekbed := lock,design,bench,mutants
+
+define rtl_check_rules
+.PHONY: check-rtl-$(1)
+check-rtl-$(1):
+	signoff run signoff/$(1).toml --only $(RTL_CHECKS_$(1)) -j $(THREADS) --out $(BUILD)/signoff/$(1)-rtl
+endef
+$(foreach level,$(LEVELS),$(eval $(call rtl_check_rules,$(level))))
+
+.PHONY: check-units
+check-units:
+	python3 -m unittest discover -s tests/model
+	bash tests/unit/config/run.sh $(BUILD)/unit/config "1 2 3"
+	python3 tests/flow/test_check_floorplan.py
+
+# floorplan and scan targets of the placed levels
+.PHONY: check-floorplan
+check-floorplan: place-lane place-creekbed
+	python3 scripts/check_floorplan.py --def $(BUILD)/creekbed/4_place.def --partition-def $(BUILD)/lane/4_place.def \
+		--settings flow/creekbed/settings.tcl --partition-settings flow/lane/settings.tcl \
+		--limits signoff/creekbed.limits.toml --partition-limits signoff/lane.limits.toml \
+		$(addprefix --lef ,$(LEF_FILES) $(call macro_lefs,creekbed) $(call block_lefs,creekbed))
+
+# continuous integration: RTL checks, both levels placed at full size, early sign-off on the placed layouts
+.PHONY: ci
+ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan early-lane early-creekbed

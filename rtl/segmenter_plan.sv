@@ -14,7 +14,7 @@ module segmenter_plan (
   logic [8:0] count;
   logic [4:0] messages;
   logic [8:0] remainder;
-  logic [4:0] quotient;
+  logic [3:0] quotient;
   logic [4:0] messages_next;
   logic [2:0] shift;
   logic        fits;
@@ -57,12 +57,16 @@ module segmenter_plan (
       end else begin
         if (fits) begin
           remainder <= remainder - divisor[8:0];
-          quotient[shift] <= 1'b1;
         end
+        quotient <= {quotient[2:0], fits};
         if (step == 3'd6) begin
-          plan_count[9*carrier +: 9] <= count;
-          plan_size[5*carrier +: 5] <= quotient | 5'(fits);
-          plan_extra[5*carrier +: 5] <= fits ? 5'(remainder - divisor[8:0]) : remainder[4:0];
+          for (int c = 0; c < 4; c++) begin
+            if (carrier == 2'(c)) begin
+              plan_count[9*c +: 9] <= count;
+              plan_size[5*c +: 5] <= {quotient[3:0], fits};
+              plan_extra[5*c +: 5] <= fits ? 5'(remainder - divisor[8:0]) : remainder[4:0];
+            end
+          end
           carrier <= carrier + 2'd1;
           step <= 3'd0;
         end else begin
