@@ -261,8 +261,8 @@ where ``>>`` is an arithmetic shift and ``sat16`` limits to -32768 and 32767.
 Ties therefore round towards plus infinity.
 
 Each partition outputs its beams in the order of its input words, with the
-same markers, a fixed number of core cycles after the lane clock edge that
-captured the word.
+same markers, a fixed 10 core cycles after the lane clock edge that captured
+the word (``beam_valid`` is set by the tenth core clock edge after it).
 
 Weight sets
 -----------
@@ -283,14 +283,19 @@ All three sets are zero after reset.
    * - ``wgt_commit`` and a word with ``slot``
      - the active set takes the pending set as it was before the commit
 
-At the top, a write of the ``COMMIT`` register arms a commit. The commit is
-applied in the core cycle after the one in which the last of the eight lanes
-has presented its ``beam_slot`` word, counting lanes from the previous
-application or from reset, and reaches every partition in the same cycle.
-Weight writes that reach the shadow set before that cycle are part of the
-commit. A second ``COMMIT`` write while one is armed changes nothing. As a
-result, every combined subcarrier is computed with weights of a single slot,
-whatever the skew between lanes, and weights that were written once stay in use.
+At the top, a write of the ``COMMIT`` register arms a commit, and the commit
+is applied at the end of a round of slot markers. A round ends in the core
+cycle in which the alignment buffers take a common lock, since every lane has
+then presented the marker of the slot at which they locked, and after that in
+each cycle in which the last of the eight lanes presents its next
+``beam_slot`` word. Markers are not counted while the lock is missing, because
+after a reset the first markers seen can belong to two slots. ``wgt_commit``
+is asserted in the core cycle after the round ends and reaches every
+partition in the same cycle. Weight writes that reach the shadow set before
+that cycle are part of the commit. A second ``COMMIT`` write while one is armed
+changes nothing. As a result, every combined subcarrier is computed with
+weights of a single slot, whatever the skew between lanes, and weights that
+were written once stay in use.
 
 Configuration messages
 ----------------------
@@ -347,8 +352,15 @@ whole message. Any other frame is dropped whole. An accepted message writes
 registers at consecutive addresses starting from the given one, in order.
 Writes to addresses outside the register map are ignored.
 
-The configuration FIFO holds 32 entries, so it can take the largest accepted
-message (one address entry and 16 data entries) while another drains.
+The configuration FIFO holds 32 entries of one register address or one data
+word each. A message is committed to the FIFO at its last beat, and the
+committed pointer then advances by one entry per ``eth_clk`` cycle, so a
+message of n registers takes n + 1 cycles to commit, against ceil(frame bytes
+/ 8) cycles to arrive. The core side takes one entry per core cycle. A message
+is dropped whole if the FIFO is full when any of its entries is written, so two
+of the largest messages back to back always fit, and a sender that keeps
+writing 16-register messages must leave about 8 idle ``eth_clk`` cycles after
+each. Nothing reports a dropped message.
 
 Register map
 ------------
@@ -507,7 +519,10 @@ The frame, subframe and slot IDs enter a two-entry queue at each ``slot_sync``
 pulse. The combined stream takes the oldest entry at each of its ``slot``
 markers and keeps it for the whole slot. With the queue empty it keeps the
 previous IDs; a third ``slot_sync`` while two entries wait replaces the newer
-one. The symbol ID is 0 at the ``slot`` marker and one more at each later
+one. When a ``slot_sync`` pulse and a combined ``slot`` marker fall in the same
+cycle, the marker takes the oldest entry before the pulse's IDs are queued.
+Registers are write-only and the block has no status output, so a dropped
+message shows only as a gap in SEQ_ID. The symbol ID is 0 at the ``slot`` marker and one more at each later
 ``first`` marker. Each message carries the IDs of its first resource block.
 
 Packet buffer, release and transmission
@@ -542,10 +557,19 @@ frame, then discards the released messages that it has not started, and
 reports idle. After the core reset ends, the core side releases nothing until
 it has seen that idle report.
 
-While the eth domain is in reset, ``eth_tx_tvalid`` is 0 and the receive
+After a core reset, combined resource blocks are also discarded, and no
+message opens, until the idle report has been seen, so that no slot of a frame
+still being sent is written again.
+
+While the eth domain is in reset, ``eth_tx_tvalid`` is 0, so a frame in
+progress is cut at the first ``eth_clk`` edge of the reset, and the receive
 stream is ignored. When ``eth_rst_n`` asserts, the core side discards its
 finished and released messages, frees their slots, and releases nothing until
 the eth domain has left reset.
+
+A reset of either side empties the configuration FIFO. A message whose entries
+the core side has started to read when the eth side enters reset is still
+applied whole, so no message takes effect in part.
 
 Each reset must be held for at least 16 cycles of ``eth_clk`` (50 ns), which
 covers the synchronizers of every domain and the handshakes above.
