@@ -2,11 +2,15 @@
 
 module creekbed_tb;
 
-  // latency terms that the design documents, in core cycles:
-  // L_IN from the lane clock edge that samples a word to its alignment buffer write,
-  // L_OUT_MIN from the last packet buffer write of a message to its first eth_tx_tvalid
-  localparam int L_IN = 12;
-  localparam int L_OUT_MIN = 20;
+  // latency terms of the design, in core cycles
+  // L_IN: lane clock edge that samples a word to its alignment buffer write (10 in the
+  // partition, 1 for the entry register at the top)
+  // L_OUT_MIN: a floor for the last packet buffer write of a message to its first
+  // eth_tx_tvalid: the release takes at least 1 core cycle, then the pointer synchronizer,
+  // the transmitter's pointer register, the macro read and the output register take 4
+  // eth_clk edges after the release (18.3 core cycles), so the figure is an upper bound
+  localparam int L_IN = 11;
+  localparam int L_OUT_MIN = 19;
 
   // the window gates the release on core_clk, so the first frame after it opens
   // may take the release, the crossing and the transmitter start
