@@ -106,9 +106,10 @@ set synchronizers [get_pins {*_sync.meta*/D}]
 set_max_delay 678 -ignore_clock_latency -to $synchronizers
 set_false_path -hold -to $synchronizers
 
-# The configuration FIFO's entries are read on core_clk only after the committed pointer has
-# passed its synchronizer, so they are stable for at least two core cycles before the read.
-set fifo_entries [get_cells {u_config_fifo.entries*}]
+# The configuration FIFO's entries and their end-of-message flags are read on core_clk only
+# after the committed pointer has passed its synchronizer, so they are stable for at least two
+# core cycles before the read.
+set fifo_entries [get_cells {u_config_fifo.entries* u_config_fifo.entry_last*}]
 set_max_delay 678 -ignore_clock_latency -from $fifo_entries -to [get_clocks core_clk]
 set_false_path -hold -from $fifo_entries -to [get_clocks core_clk]
 
