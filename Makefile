@@ -183,3 +183,11 @@ check-floorplan: place-lane place-creekbed
 # continuous integration: RTL checks, both levels placed at full size, early sign-off on the placed layouts
 .PHONY: ci
 ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan early-lane early-creekbed
+
+# small layout pictures for the documents, made from the placement pictures
+PICTURE_SIZE := 480x480
+.PHONY: pictures
+pictures: place-lane place-creekbed
+	mkdir -p doc/images
+	magick $(BUILD)/lane/reports/place.png -resize $(PICTURE_SIZE) -strip -colors 32 doc/images/lane_place.png
+	magick $(BUILD)/creekbed/reports/place.png -resize $(PICTURE_SIZE) -strip -colors 32 doc/images/creekbed_place.png

@@ -43,7 +43,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_p
 
 # layout picture
 exec env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$build/4_place.def PICTURE_PNG=[report_path place.png] \
-  openroad -threads $::env(THREADS) -gui -no_splash $::env(FLOW_DIR)/picture.tcl >& $build/logs/picture.log
+  openroad -threads $::env(THREADS) -gui -no_splash flow/picture.tcl >& $build/logs/picture.log
 
 # congestion estimate on the saved placement
 global_route -allow_congestion -verbose -congestion_report_file [report_path place_congestion.rpt]
