@@ -11,14 +11,17 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 STAMP := scripts/stamp
 
-# slow corner views, LVT first for flops and clock cells, RVT only for the port driver model
-ss_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz
-LIB_FILES := $(call ss_libs,LVT) $(call ss_libs,SLVT) \
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+# views of one corner (SS, TT or FF), LVT first for flops and clock cells, RVT only for the
+# port driver model
+vt_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz
+corner_libs = $(call vt_libs,LVT,$(1)) $(call vt_libs,SLVT,$(1)) \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+LIB_FILES := $(call corner_libs,SS)
+ABSTRACT_CORNERS := SS TT FF
 LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -132,10 +135,15 @@ $(BUILD)/$(1)/stamps/abstract: $(call stage_odb,$(1),place) FORCE
 	@$(STAMP) $$@ -t "$(LIB_FILES) $(LEF_FILES)" $$(filter-out FORCE,$$^) flow/common.tcl \
 		flow/$(1)/abstract.tcl constraints/$(1)_func.sdc tools/tools.mk
 
+# each corner's timing view is written in a session of its own, so that no view takes another
+# corner's delays
 $(BUILD)/$(1)/abstract/$(1)_ss.lib: $(BUILD)/$(1)/stamps/abstract
 	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/abstract
-	$(call stage_env,$(1),abstract) $(call PNR_RUN,$(BUILD)/$(1)/logs/abstract.log) \
-		flow/$(1)/abstract.tcl > /dev/null || { tail -30 $(BUILD)/$(1)/logs/abstract.log; exit 1; }
+	for corner in $(ABSTRACT_CORNERS); do \
+		$(call stage_env,$(1),abstract) ABSTRACT_CORNER=$$$$corner LIB_FILES="$$$$(echo '$(call corner_libs,CORNER)' | sed s/_CORNER_/_$$$${corner}_/g)" \
+		$(call PNR_RUN,$(BUILD)/$(1)/logs/abstract_$$$$corner.log) flow/$(1)/abstract.tcl > /dev/null \
+			|| { tail -30 $(BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
+	done
 endef
 $(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
 

@@ -25,7 +25,7 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "lane"
 lef = "build/lane/abstract/lane.lef"
-lib = { slow = "build/lane/abstract/lane_ss.lib" }
+lib = { slow = "build/lane/abstract/lane_ss.lib", typical = "build/lane/abstract/lane_tt.lib", fast = "build/lane/abstract/lane_ff.lib" }
 
 # drivers and loads of the ports that the limits leave open: clocks, resets and test pins
 [[timing.port]]

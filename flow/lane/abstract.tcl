@@ -8,7 +8,7 @@ read_db $build/4_place.odb
 set sdc_in [open $::env(SDC_FUNC)]
 set sdc_text [read $sdc_in]
 close $sdc_in
-set model_sdc $build/abstract/${top}_model.sdc
+set model_sdc $build/abstract/${top}_model_$::env(ABSTRACT_CORNER).sdc
 set sdc_out [open $model_sdc w]
 foreach line [split $sdc_text "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -22,5 +22,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-write_timing_model -library_name ${top}_ss -cell_name $top $build/abstract/${top}_ss.lib
-write_abstract_lef -bloat_occupied_layers $build/abstract/${top}.lef
+# one corner a session, named by the Makefile
+set corner [string tolower $::env(ABSTRACT_CORNER)]
+write_timing_model -library_name ${top}_${corner} -cell_name $top $build/abstract/${top}_${corner}.lib
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $build/abstract/${top}.lef
+}
