@@ -43,3 +43,22 @@ Its latest synthesis gave 68,466 cells.
 A partition is therefore a little over half its planned size and the top
 nearly twice its own, while the whole design (8 x 21,083 + 68,466, about
 237,000 cells) stays under the planned 291,000.
+
+Choice of BEAMS
+---------------
+
+``BEAMS`` stays at 4, the top of its accepted range. The partition is the
+unit that ``BEAMS`` scales most directly (three complex multipliers and
+4 x ``BEAMS`` x 2 weights), and at 4 it is still below its planned 32,000
+cells, so any lower value would move it further away. The top's own logic is
+above its planned 35,000 at 4, mostly in the compressor's 44-word history
+and rounding units and in the packet buffer's write rotation, which all scale
+with ``BEAMS``; at 3 the combiner alone gave 31,995 cells in a trial
+synthesis against 41,743 at 4. Over the whole design, 4 gives the count
+nearest the planned total of about 291,000 cells. No function was added or
+removed to move a count.
+
+The counts on the complete RTL at commit ``b2fa63a`` are 21,083 cells (4,843
+flops, 93 clock gates) for the partition and 64,917 (19,388 flops, 1,636
+clock gates) for the top's own logic, from ``make synth-lane`` and ``make
+synth-creekbed``.

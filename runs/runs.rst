@@ -98,7 +98,37 @@ utilization is that area over the core.
      - 1
      - 16,027
      - 10.0%
+   * - 8
+     - lane
+     - abstract
+     - 44 x 132
+     - 29.5
+     - 850.2
+     - 0
+     - 11.9
+     - 0
+     - 3,693
+     - 68.2%
+   * - 9
+     - creekbed
+     - place
+     - 512 x 320
+     - 17.0
+     - 870.2
+     - 0
+     - 17.2
+     - 0
+     - 90,629
+     - 56.6%
 
 Runs 1 to 3 sized the die (``lane_floorplan.rst``). Run 4 kept ``FAx1`` out
 of synthesis (``lane_adders.rst``). Run 5 is the current settings, and two
 more placement seeds on it gave a core_clk WNS of 11.9 and 11.6 ps.
+
+Runs 8 and 9 are both levels on the complete RTL at commit ``b2fa63a``
+(``make place-creekbed``, which builds the partition first), with ``scan_en``
+held low in the functional constraints (``creekbed_scan_enable.rst``) and the
+configuration FIFO's end-of-message flags bounded like its entries
+(``creekbed_fifo_flags.rst``). The top's area and utilization count the
+partitions and macros; its own standard cells take 17,199 um2. The eth_clk
+WNS of run 9 is 1,008.1 ps.
