@@ -15,6 +15,8 @@ FLAG_MUST_BE_ABSENT = 2
 FLAG_SAME_AS_PREVIOUS = 4
 FLAG_FIRST_SYMBOL_ONLY = 8
 FLAG_REPEAT_SYMBOL = 16
+FLAG_PAUSE_AFTER_SLOT = 32
+FLAG_CHECK_DROPS = 64
 MAX_VARIANTS_PER_SLOT = 3
 
 
@@ -201,6 +203,11 @@ def reset_run(name, seed, core):
         sc.slot(1, 10, [full], 0)
         if core:
             sc.slot(1, 10, [zero])
+    if core:
+        # reset inside a long tready stall
+        sc.slot(1, 10, [full], 0)
+        sc.slot(1, 10, [full], 0)
+        sc.slot(1, 10, [zero])
     sc.slot(1, 10, [full])
     return sc
 
@@ -219,11 +226,19 @@ def window():
         sc.slot(2, 4, [full], 0)
         sc.slot(2, 4, [full], 0)
     sc.slot(2, 4, [full])
+
+    # one block a symbol under random window and tready
+    for _ in range(WINDOW_STRESS_SLOTS):
+        sc.slot(WINDOW_STRESS_SYMBOLS, 1, [full], FLAG_CHECK_DROPS)
+    sc.slot(2, 4, [full])
     return sc
 
 
 WINDOW_OFFSETS = 5
+WINDOW_STRESS_SLOTS = 20
+WINDOW_STRESS_SYMBOLS = 10
 WEIGHT_PAIRS = 6
+ZERO_SKEW_COMMITS = 3
 
 
 def weight_update(rng, lane):
@@ -279,6 +294,25 @@ def weights_run():
         current = new
     sc.slot(1, 4, [current])
     sc.slot(1, 4, [current])
+
+    # commits without skew, the last two with a pause after the slot word
+    for case in range(ZERO_SKEW_COMMITS):
+        updated = [list(w) for w in active]
+        writes = []
+        for lane in range(cb.LANES):
+            for index, value in sorted(weight_update(rng, lane)):
+                updated[lane][index] = value
+                writes.append((cb.REG_WEIGHT + 0x100 * lane + 4 * index, value))
+        writes.append((cb.REG_COMMIT, 1))
+        for frame in cb.register_frames(writes):
+            sc.rx(group, frame)
+        group += 1
+        pause = FLAG_PAUSE_AFTER_SLOT if case > 0 else 0
+        sc.slot(1, 4, [current], FLAG_MUST_DELIVER | pause)
+        new = sc.variant(regs, updated)
+        sc.slot(1, 4, [new])
+        active = updated
+        current = new
     return sc
 
 
@@ -350,7 +384,29 @@ def parser():
     apply(regs, early + [late])
     sc.slot(1, 2, [sc.variant(before, weights), sc.variant(regs, weights)])
     sc.slot(1, 2, [len(sc.variants) - 2, len(sc.variants) - 1], FLAG_MUST_DELIVER | FLAG_SAME_AS_PREVIOUS)
+
+    # RB_COUNT per carrier, rewriting the destination address that the eth reset left open
+    group = 6
+    writes = early
+    for counts, lane_rbs in RB_COUNT_SLOTS:
+        writes = writes + [(cb.REG_RB_COUNT + 4 * c, counts[c]) for c in range(cb.CARRIERS)]
+        for frame in cb.register_frames(writes):
+            sc.rx(group, frame)
+        apply(regs, writes)
+        sc.slot(1, lane_rbs, [sc.variant(regs, weights)])
+        group += 1
+        writes = []
     return sc
+
+
+# counts and lane blocks; every carrier sees each bit of q at 0 and at 1
+RB_COUNT_SLOTS = [
+    ([30, 34, 23, 29], 34),
+    ([34, 23, 29, 30], 34),
+    ([23, 29, 30, 34], 34),
+    ([29, 30, 34, 23], 34),
+    ([50, 7, 1, 40], 45),
+]
 
 
 CROSSING_BURSTS = 4
@@ -440,6 +496,10 @@ def resets():
         group += 1
         regs = before.copy()
         sc.slot(1, 3, [sc.variant(regs, weights)])
+
+    # after the scan phase and both resets
+    sc.slot(1, 3, [zero])
+    sc.slot(1, 3, [full])
     return sc
 
 

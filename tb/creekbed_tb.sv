@@ -21,21 +21,28 @@ module creekbed_tb;
   localparam int BEAMS = 4;
   localparam int STREAMS = 16;
   localparam int MAX_SLOTS = 64;
-  localparam int MAX_RX_WORDS = 2048;
-  localparam int MAX_RX_FRAMES = 128;
-  localparam int MAX_TX_WORDS = 24576;
-  localparam int MAX_TX_FRAMES = 2048;
+  localparam int MAX_RX_WORDS = 4096;
+  localparam int MAX_RX_FRAMES = 256;
+  localparam int MAX_TX_WORDS = 65536;
+  localparam int MAX_TX_FRAMES = 8192;
   localparam int MAX_ERRORS = 20;
   localparam int RESET_ETH_CYCLES = 16;
   localparam real ETH_PERIOD = 3.103031;
   localparam real SCAN_PERIOD = 10.0;
   localparam real DRIVE_DELAY = 0.2;
+  localparam real EDGE_TOLERANCE = 0.005;
+  localparam int PAUSE_LANE_CYCLES = 16;
+
+  // slot return after tlast, in core cycles, with margin
+  localparam int RETURN_MAX = 16;
 
   localparam int FLAG_MUST_DELIVER = 1;
   localparam int FLAG_MUST_BE_ABSENT = 2;
   localparam int FLAG_SAME_AS_PREVIOUS = 4;
   localparam int FLAG_FIRST_SYMBOL_ONLY = 8;
   localparam int FLAG_REPEAT_SYMBOL = 16;
+  localparam int FLAG_PAUSE_AFTER_SLOT = 32;
+  localparam int FLAG_CHECK_DROPS = 64;
 
   // ports
   logic         core_clk = 0;
@@ -64,6 +71,8 @@ module creekbed_tb;
   logic [3:0]   slot_subframe_id = 0;
   logic [5:0]   slot_slot_id = 0;
   logic         slot_tx_window = 0;
+  logic         scan_mode = 0;
+  logic         scan_en = 0;
   logic [7:0]   scan_out;
 
   creekbed dut (
@@ -128,8 +137,8 @@ module creekbed_tb;
     .slot_subframe_id (slot_subframe_id),
     .slot_slot_id     (slot_slot_id),
     .slot_tx_window   (slot_tx_window),
-    .scan_mode        (1'b0),
-    .scan_en          (1'b0),
+    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
     .scan_in          (8'h00),
     .scan_out         (scan_out)
   );
@@ -190,6 +199,31 @@ module creekbed_tb;
     join_none
   endtask
 
+  // lane clock period and phase
+  real core_rise_time = 0.0;
+  real lane_rise_time = -1.0;
+  int lane_clock_edges = 0;
+
+  always @(posedge core_clk) core_rise_time = $realtime;
+
+  always @(negedge core_rst_n or posedge scan_mode) lane_rise_time = -1.0;
+
+  always @(posedge fe_lane_clk) begin
+    if (scan_mode || !core_rst_n) begin
+      lane_rise_time = -1.0;
+    end else begin
+      real period;
+      if ($realtime - core_rise_time > EDGE_TOLERANCE)
+        report_error($sformatf("fe_lane_clk rose %0.3f ns after core_clk", $realtime - core_rise_time));
+      period = $realtime - lane_rise_time;
+      if (lane_rise_time >= 0.0 && (period > 3.0 * core_cycle + EDGE_TOLERANCE ||
+                                    period < 3.0 * core_cycle - EDGE_TOLERANCE))
+        report_error($sformatf("fe_lane_clk period %0.3f ns, not three core_clk periods", period));
+      lane_rise_time = $realtime;
+      lane_clock_edges++;
+    end
+  end
+
   // case files
   logic [63:0] slot_mem [MAX_SLOTS];
   logic [63:0] rx_mem [MAX_RX_WORDS];
@@ -203,6 +237,7 @@ module creekbed_tb;
   int total_words = 0;
   int key_head [longint];
   int key_next [MAX_TX_FRAMES];
+  int frame_start_block [MAX_TX_FRAMES];
 
   function automatic int slot_symbols(int k);
     return int'(slot_mem[k][7:0]);
@@ -315,6 +350,7 @@ module creekbed_tb;
     for (int f = tx_count - 1; f >= 0; f--) begin
       longint key;
       key = expected_key(f);
+      frame_start_block[f] = int'(key[9:0]);
       key_next[f] = key_head.exists(key) ? key_head[key] : -1;
       key_head[key] = f;
     end
@@ -421,6 +457,12 @@ module creekbed_tb;
           int carrier;
           int rb;
           int shift;
+          // pause so that the commit reaches the partitions while the slot marker is still captured
+          if (w == 1 && j == 0 && (slot_flags(k) & FLAG_PAUSE_AFTER_SLOT) != 0)
+            repeat (PAUSE_LANE_CYCLES) begin
+              lane_step(n, pending);
+              lane_idle(n);
+            end
           while (gap_permille > 0 && random_below(1000) < gap_permille) begin
             lane_step(n, pending);
             lane_idle(n);
@@ -699,6 +741,12 @@ module creekbed_tb;
   bit window_recent = 1;
   real window_rise_time = 0.0;
   real first_start_after_open = -1.0;
+  real frame_end_time = 0.0;
+  bit scan_phase = 0;
+  bit stale_watch = 0;
+  bit stale_active = 0;
+  bit stale_allowed = 0;
+  int stale_slot = -1;
 
   function automatic int header_offset_of(logic [7:0] byte12, logic [7:0] byte13);
     return {byte12, byte13} == 16'h8100 ? 4 : 0;
@@ -707,7 +755,7 @@ module creekbed_tb;
   always @(posedge eth_clk) begin : monitor
     real edge_time;
     edge_time = $realtime;
-    if (!eth_rst_n) begin
+    if (!eth_rst_n || scan_phase) begin
       in_frame = 0;
       frame_length = 0;
       frame_beats = 0;
@@ -759,8 +807,15 @@ module creekbed_tb;
           end
           if (eth_tx_tlast) begin
             in_frame = 0;
+            frame_end_time = edge_time;
             check_frame(frame_start_time);
             previous_frame_end = edge_time;
+            // the transmitter may already hold the next frame, which it sends whole
+            if (stale_watch) begin
+              stale_watch = 0;
+              stale_active = 1;
+              stale_allowed = 1;
+            end
           end
         end
       end
@@ -782,6 +837,56 @@ module creekbed_tb;
   longint delivered_subcarriers = 0;
   real worst_latency = -1.0e9;
   int latency_samples = 0;
+  longint last_order [STREAMS];
+  real end_times [STREAMS][4];
+  int drops_checked = 0;
+
+  function automatic longint message_order(int k, int symbol, int start);
+    return (longint'(k) << 24) | (longint'(symbol) << 16) | longint'(start);
+  endfunction
+
+  // earliest open of a message
+  function automatic real open_time(int f);
+    int k;
+    int index;
+    real sampled;
+    k = tx_slot(f);
+    index = slot_base_word[k] + tx_symbol(f) * words_per_symbol(k) +
+            ((frame_start_block[f] + 1) * 12 - 1) * CARRIERS + tx_stream(f) / BEAMS;
+    sampled = 0.0;
+    for (int n = 0; n < LANES; n++)
+      if (word_time[index * LANES + n] > sampled) sampled = word_time[index * LANES + n];
+    return sampled + real'(L_IN) * core_cycle;
+  endfunction
+
+  // skipped messages against the SEQ_ID gap and the slots held
+  task automatic check_drops(int stream, longint order, int step, string where);
+    int skipped;
+    skipped = 0;
+    for (int f = 0; f < tx_count; f++) begin
+      int k;
+      longint other;
+      k = tx_slot(f);
+      if (tx_stream(f) != stream || tx_variant(f) != slot_variant(k, 0)) continue;
+      other = message_order(k, tx_symbol(f), frame_start_block[f]);
+      if (other <= last_order[stream] || other >= order) continue;
+      skipped++;
+      if ((slot_flags(k) & FLAG_CHECK_DROPS) != 0) begin
+        real opened;
+        int held;
+        opened = open_time(f);
+        held = 0;
+        for (int i = 0; i < 4; i++)
+          if (end_times[stream][i] + real'(RETURN_MAX) * core_cycle >= opened) held++;
+        drops_checked++;
+        if (held < 2)
+          report_error($sformatf("%s: slot %0d symbol %0d startPrbu %0d dropped with %0d slot of the stream held",
+                                 where, k, tx_symbol(f), frame_start_block[f], held));
+      end
+    end
+    if (skipped != step - 1)
+      report_error($sformatf("%s: SEQ_ID moved by %0d over %0d messages", where, step, skipped));
+  endtask
 
   function automatic int variant_position(int k, int variant);
     for (int p = 0; p < slot_variant_count(k); p++)
@@ -881,6 +986,20 @@ module creekbed_tb;
 
     // sequence numbers per stream
     seq = int'(frame_bytes[offset + 20]);
+    if ((slot_flags(k) & FLAG_CHECK_DROPS) != 0 && seq_seen[stream])
+      check_drops(stream, message_order(k, tx_symbol(matched), start),
+                  (seq - last_seq[stream] + 256) % 256, where);
+    last_order[stream] = message_order(k, tx_symbol(matched), start);
+    for (int i = 3; i > 0; i--) end_times[stream][i] = end_times[stream][i - 1];
+    end_times[stream][0] = frame_end_time;
+    if (stale_active && k <= stale_slot) begin
+      if (stale_allowed) begin
+        $display("%s: message from before the core reset, already read by the transmitter", where);
+      end else begin
+        report_error({where, ": message from before the core reset sent after the frame in progress"});
+      end
+    end
+    stale_allowed = 0;
     if (seq_seen[stream]) begin
       int step;
       step = (seq - last_seq[stream] + 256) % 256;
@@ -1071,16 +1190,40 @@ module creekbed_tb;
         wait_core(20);
         push_queue.push_back(cut + 2);
         send_group_settled(0);
-        start_slots(cut + 2, c == 7 ? slot_count : cut + 5, delays);
+        start_slots(cut + 2, cut + 5, delays);
       end
     end
+    if (core) hold_across_core_reset(1 + per_case * 8);
   endtask
+
+  // core reset inside a long tready stall
+  task automatic hold_across_core_reset(int cut);
+    while (!(start_slot == cut && in_frame && start_beats > 3)) @(posedge core_clk);
+    stall_armed = 1;
+    stall_on = 0;
+    while (!(stall_on)) @(posedge eth_clk);
+    wait_eth(100);
+    pulse_core_reset();
+    stale_slot = cut + 1;
+    wait_eth(300);
+    while (!(all_lanes_waiting() && lane_at_slot[0] == cut + 2)) @(posedge core_clk);
+    $display("%0.3f ns: frame held by tready across a core reset, released", $realtime);
+    stale_watch = 1;
+    stall_on = 0;
+    wait_core(20);
+    push_queue.push_back(cut + 2);
+    send_group_settled(0);
+    start_slots(cut + 2, slot_count, delays);
+  endtask
+
+  localparam int WINDOW_STRESS_SLOTS = 20;
+  int last_stressed = 0;
 
   task automatic run_window();
     zero_delays();
     send_group_settled(0);
     push_queue.push_back(0);
-    start_slots(0, slot_count, delays);
+    start_slots(0, slot_count - 1, delays);
     check_window = 1;
     for (int c = 0; c < 5; c++) begin
       int first;
@@ -1105,6 +1248,23 @@ module creekbed_tb;
         report_error($sformatf("first frame %0.1f core cycles after the window opened, over %0d",
                                first_start_after_open, WINDOW_START_MAX));
     end
+
+    // random window and tready
+    check_window = 0;
+    for (int k = 0; k < slot_count; k++)
+      if ((slot_flags(k) & FLAG_CHECK_DROPS) != 0) last_stressed = k;
+    while (!(slot_started[last_stressed - WINDOW_STRESS_SLOTS + 1] > 0)) @(posedge core_clk);
+    while (slot_finished[last_stressed] < LANES) begin
+      ready_permille = 100 + random_below(900);
+      set_window(random_below(3) != 0);
+      wait_core(20 + random_below(300));
+    end
+    set_window(1);
+    ready_permille = 1000;
+    while (!(all_lanes_waiting() && lane_at_slot[0] == slot_count - 1)) @(posedge core_clk);
+    wait_core(2000);
+    start_slots(slot_count - 1, slot_count, delays);
+    $display("%0d drops checked against the slots held", drops_checked);
   endtask
 
   // lane words between sending a group and its last register write, estimated
@@ -1114,6 +1274,8 @@ module creekbed_tb;
 
   // offsets in core cycles: writes around the last lane's slot marker, commits
   // around the first lane's and then the last lane's
+  localparam int ZERO_SKEW_COMMITS = 3;
+
   task automatic run_weights();
     int offsets [6];
     int commit_offsets [6];
@@ -1122,7 +1284,7 @@ module creekbed_tb;
     delays = '{0, 12, 48, 5, 31, 23, 40, 9};
     send_group_settled(0);
     push_queue.push_back(0);
-    start_slots(0, slot_count, delays);
+    start_slots(0, slot_count - 2 * ZERO_SKEW_COMMITS, delays);
     for (int p = 0; p < 6; p++) begin
       int base;
       int group;
@@ -1143,6 +1305,17 @@ module creekbed_tb;
       wait_lane_word(leading_lane(), base + 2, slot_words - lead_words(group + 2) + commit_offsets[p] / 3);
       send_group(group + 2);
     end
+
+    // commits without skew
+    zero_delays();
+    for (int z = 0; z < ZERO_SKEW_COMMITS; z++) begin
+      int k;
+      k = slot_count - 2 * (ZERO_SKEW_COMMITS - z);
+      while (!(all_lanes_waiting() && lane_at_slot[0] == k)) @(posedge core_clk);
+      wait_core(300);
+      send_group_settled(19 + z);
+      start_slots(k, k + 2, delays);
+    end
   endtask
 
   task automatic run_parser();
@@ -1161,7 +1334,15 @@ module creekbed_tb;
     reset_then_send(0, 4);
     wait_eth(10);
     send_group_settled(5);
-    start_slots(4, slot_count, delays);
+    start_slots(4, 6, delays);
+
+    // RB_COUNT per carrier
+    for (int g = 6; g < slot_count; g++) begin
+      while (!(all_lanes_waiting() && lane_at_slot[0] == g)) @(posedge core_clk);
+      wait_core(1500);
+      send_group_settled(g);
+      start_slots(g, g + 1, delays);
+    end
   endtask
 
   task automatic run_crossing();
@@ -1239,6 +1420,43 @@ module creekbed_tb;
       send_group_settled(4 + 2 * c);
       start_slots(k + 2, k + 3, delays);
     end
+
+    // scan phase, then both resets
+    while (!(all_lanes_waiting() && lane_at_slot[0] == slot_count - 2)) @(posedge core_clk);
+    wait_core(3000);
+    scan_phase_then_reset();
+    wait_core(20);
+    push_queue.push_back(slot_count - 2);
+    wait_eth(30);
+    send_group_settled(0);
+    start_slots(slot_count - 2, slot_count, delays);
+  endtask
+
+  // the resets go low before scan_mode falls, because scan mode holds them off
+  task automatic scan_phase_then_reset();
+    $display("%0.3f ns: scan mode", $realtime);
+    @(negedge scan_clk);
+    scan_phase = 1;
+    scan_mode = 1;
+    repeat (8) begin
+      @(posedge scan_clk);
+      #(1.0);
+      if (fe_lane_clk !== 1'b1) report_error("fe_lane_clk low in scan mode while scan_clk is high");
+      @(negedge scan_clk);
+      #(1.0);
+      if (fe_lane_clk !== 1'b0) report_error("fe_lane_clk high in scan mode while scan_clk is low");
+    end
+    core_rst_n = 0;
+    eth_rst_n = 0;
+    core_resets++;
+    foreach (restart_allowed[s]) restart_allowed[s] = 1;
+    #(1.0);
+    scan_mode = 0;
+    scan_phase = 0;
+    wait_eth(RESET_ETH_CYCLES);
+    #(DRIVE_DELAY);
+    core_rst_n = 1;
+    eth_rst_n = 1;
   endtask
 
   task automatic drain_and_finish();
@@ -1305,6 +1523,8 @@ module creekbed_tb;
       last_seq[s] = 0;
       seq_seen[s] = 0;
       restart_allowed[s] = 0;
+      last_order[s] = -1;
+      for (int i = 0; i < 4; i++) end_times[s][i] = -1.0e18;
     end
     stalled_data = '0;
     stalled_keep = '0;
