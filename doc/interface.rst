@@ -554,7 +554,10 @@ While the core domain is in reset, lane data is ignored, received
 configuration messages are dropped at the FIFO, and no message is released.
 A transmitter that is sending a frame when ``core_rst_n`` asserts finishes that
 frame, then discards the released messages that it has not started, and
-reports idle. After the core reset ends, the core side releases nothing until
+reports idle. A message counts as started once the transmitter has begun to
+read it from the packet buffer, so a message already read into its output
+stage during a long ``eth_tx_tready`` stall is sent after the frame in
+progress. After the core reset ends, the core side releases nothing until
 it has seen that idle report.
 
 After a core reset, combined resource blocks are also discarded, and no
