@@ -58,7 +58,7 @@ its covering run has not been made.
    * - R7
      - A swap that exchanges two weight sets makes weights written once alternate with stale ones every slot. A write just before the first lane's swap reaches some lanes before their swap and others after it, so one update is split over two slots.
      - serious
-     - Shadow, pending and active sets. The commit loads the pending set in all partitions in one cycle just after the last lane's ``slot``, and each lane loads its active set at its ``slot`` marker. No write is held back.
+     - Shadow, pending and active sets. The commit loads the pending set in all partitions in one cycle just after the last lane's ``slot``, and each lane loads its active set at its ``slot`` marker. No write is held back. Rounds of markers are counted from the alignment lock, since after a reset the first markers seen can belong to two slots (found by the ``lock`` run).
      - ``weights``, a single configuration checked over four slots, and updates and commits at each offset within 20 cycles of the first ``beam_slot`` with skewed lanes
      - fixed
    * - R8

@@ -193,9 +193,13 @@ Weight sets and commit rule
 Each partition holds 32 complex weights (carrier, beam, antenna) in three sets
 of flops, named shadow, pending and active. A configuration write goes to the
 shadow set at any time. A write of ``COMMIT`` arms a commit at the top, which
-is applied in the core cycle after the last of the eight lanes has presented
-its ``beam_slot`` word. It then loads the pending set from the shadow set in
-all eight partitions in the same cycle. Each partition loads its active set
+is applied at the end of the next round of slot markers, in the core cycle
+after the last of the eight lanes has presented its ``beam_slot`` word. It then
+loads the pending set from the shadow set in all eight partitions in the same
+cycle. Rounds are counted only while the alignment buffers hold a common lock,
+and the first round ends when that lock is taken. After a reset released
+between two lanes' markers, the first markers seen belong to two slots, and a
+round counted from reset would split a commit over two slots. Each partition loads its active set
 from the pending set at the word that carries ``slot`` in its lane stream.
 
 Each combined subcarrier is therefore computed with weights of a single slot,
@@ -307,14 +311,15 @@ address is not checked, because the MAC delivers only this block's frames. The
 accepted format is given in Interface, Configuration messages.
 
 Each accepted request becomes one address entry and up to 16 data entries in a
-32-entry configuration FIFO, which holds the largest accepted message while
-another drains. A message is committed only at its ``tlast`` with
+32-entry configuration FIFO. A message is committed only at its ``tlast`` with
 ``eth_rx_tuser`` at 0, and only if it fits in the free space. Anything else is
 dropped whole. After a commit, the write pointer steps one entry per
 ``eth_clk`` cycle, so that its Gray code changes by one bit at a time. The
-core side takes one entry per core cycle, which is 4.6 entries per ``eth_clk``
-cycle against at most two registers a cycle on the 64-bit receive stream. The
-FIFO therefore does not back up behind the core side.
+core side takes one entry per core cycle, 4.6 entries per ``eth_clk`` cycle, so
+the FIFO never backs up behind the core side. The committed pointer is the
+narrower step: a message of 16 registers brings 17 entries in 12 beats, so a
+sender of such messages back to back must leave idle cycles between them, as
+Interface, Configuration messages says.
 
 On ``core_clk`` the configuration block decodes the register map (Interface,
 Register map) and drives the weight-write bus and the header fields of the
