@@ -1,0 +1,41 @@
+#!/usr/bin/env python3
+import os
+import sys
+import tempfile
+
+from test_measure_common import Expectations, corner_libs, level_database, make_value, run_script
+
+
+def main():
+    checks = Expectations()
+    macro_libs = make_value("$(call macro_libs,creekbed)")
+    with tempfile.TemporaryDirectory() as folder:
+        for level, extra in (("lane", ""), ("creekbed", make_value("$(call block_libs,creekbed)"))):
+            outcome = run_script("measure_export", folder, {
+                "LIB_FILES": corner_libs("SS"), "MACRO_LIB_FILES": f"{macro_libs} {extra}",
+                "MEASURE_DB": level_database(level), "MEASURE_NETLIST_OUT": os.path.join(folder, f"{level}.v"),
+                "MEASURE_SPEF_OUT": os.path.join(folder, f"{level}.spef")})
+            checks.expect(f"netlist and estimated SPEF of {level}", outcome, 0, ["wrote"])
+
+        base = {"LIB_FILES": corner_libs("SS"), "MACRO_LIB_FILES": macro_libs,
+                "MEASURE_NETLISTS": f"{folder}/creekbed.v {folder}/lane.v", "MEASURE_TOP": "creekbed",
+                "MEASURE_SPEF": os.path.join(folder, "creekbed.spef"), "MEASURE_BLOCK": "lane",
+                "MEASURE_BLOCK_SPEF": os.path.join(folder, "lane.spef"), "MEASURE_PARASITICS": "estimated",
+                "MEASURE_SDC": "constraints/creekbed_func.sdc", "MEASURE_CORNER": "SS", "MEASURE_MODE": "func"}
+        outcome = run_script("measure_flat_timing", folder, base)
+        checks.expect("placed levels, clocks without a tree", outcome, 1,
+                      ["in 8 copies", "core_clk", "lane_clk", "eth_clk", "WNS"])
+        outcome = run_script("measure_flat_timing", folder, {**base, "MEASURE_BLOCK": "lane_copy"})
+        checks.expect("partition that the top lacks", outcome, 2, ["no instance of lane_copy"])
+        outcome = run_script("measure_flat_timing", folder,
+                             {**base, "MEASURE_BLOCK_SPEF": os.path.join(folder, "none.spef")})
+        checks.expect("missing partition SPEF", outcome, 2, ["cannot read"])
+        outcome = run_script("measure_export", folder, {
+            "LIB_FILES": corner_libs("SS"), "MEASURE_DB": os.path.join(folder, "none.odb"),
+            "MEASURE_NETLIST_OUT": os.path.join(folder, "none.v"), "MEASURE_SPEF_OUT": os.path.join(folder, "none.spef")})
+        checks.expect("export of a missing database", outcome, 2, ["cannot read"])
+    return checks.result()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
