@@ -188,9 +188,19 @@ check-floorplan: place-lane place-creekbed
 		--limits signoff/creekbed.limits.toml --partition-limits signoff/lane.limits.toml \
 		$(addprefix --lef ,$(LEF_FILES) $(call macro_lefs,creekbed) $(call block_lefs,creekbed))
 
+# macros legal and every supply pin connected, on both placed levels
+LAYOUT_LEFS = $(LEF_FILES) $(call macro_lefs,creekbed) $(call block_lefs,creekbed)
+.PHONY: check-layout
+check-layout: place-lane place-creekbed
+	for level in $(LEVELS); do \
+		CHECK_DEF=$(BUILD)/$$level/4_place.def CHECK_LEFS="$(LAYOUT_LEFS)" \
+			openroad -no_splash -exit scripts/check_layout.tcl || exit 1; \
+	done
+	python3 tests/flow/test_check_layout.py $(BUILD)/lane/4_place.def $(BUILD)/creekbed/4_place.def --lef $(LAYOUT_LEFS)
+
 # continuous integration: RTL checks, both levels placed at full size, early sign-off on the placed layouts
 .PHONY: ci
-ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan early-lane early-creekbed
+ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan check-layout early-lane early-creekbed
 
 # small layout pictures for the documents, made from the placement pictures
 PICTURE_SIZE := 480x480

@@ -34,7 +34,17 @@ proc load_stage {name} {
   read_constraints
 }
 
+# every cell's supply pins on the supply nets, including cells that a stage has added
+proc connect_supplies {} {
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
 proc save_stage {name} {
+  if {[[ord::get_db_block] findNet VDD] ne "NULL"} {
+    connect_supplies
+  }
   write_db $::build/$name.odb
   write_def $::build/$name.def
 }
