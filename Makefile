@@ -178,7 +178,6 @@ $(foreach level,$(LEVELS),$(eval $(call rtl_check_rules,$(level))))
 check-units:
 	python3 -m unittest discover -s tests/model
 	bash tests/unit/config/run.sh $(BUILD)/unit/config "1 2 3"
-	python3 tests/flow/test_check_floorplan.py
 
 # floorplan and scan targets of the placed levels
 .PHONY: check-floorplan
@@ -187,6 +186,7 @@ check-floorplan: place-lane place-creekbed
 		--settings flow/creekbed/settings.tcl --partition-settings flow/lane/settings.tcl \
 		--limits signoff/creekbed.limits.toml --partition-limits signoff/lane.limits.toml \
 		$(addprefix --lef ,$(LEF_FILES) $(call macro_lefs,creekbed) $(call block_lefs,creekbed))
+	python3 tests/flow/test_check_floorplan.py
 
 # macros legal and every supply pin connected, on both placed levels
 LAYOUT_LEFS = $(LEF_FILES) $(call macro_lefs,creekbed) $(call block_lefs,creekbed)
