@@ -15,3 +15,9 @@ SIM := poppy
 EQUIV := eqcheck
 
 TOOL_HOOKS := tools/hooks
+
+# gate-level and RTL simulation commands for the project's own checks, with {top} and {files}
+# filled in by the scripts
+SIM_GATE = $(SIM) sim -nospecify --threads $(THREADS) --top {top} -f {files}
+SIM_RTL = $(SIM) sim --threads $(THREADS) --top {top} -f {files}
+export SIM_GATE SIM_RTL
