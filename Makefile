@@ -93,6 +93,10 @@ pdn_INDEX := 2
 scan_INDEX := 3
 place_INDEX := 4
 
+# the chains are stitched in the place stage; the top's chains run through the partition's
+place_INPUTS_lane := flow/scan_stitch.tcl
+place_INPUTS_creekbed := flow/scan_stitch.tcl $(BUILD)/lane/reports/scan_chains.rpt
+
 pdn_AFTER := floorplan
 scan_AFTER := pdn
 place_AFTER := scan
@@ -115,7 +119,7 @@ $(BUILD)/$(1)/stamps/$(2): $(call previous_output,$(1),$(2)) $(call block_libs,$
 	@$(STAMP) $$@ -t "$(DONT_USE_CELLS) $(LIB_FILES) $(LEF_FILES)" \
 		$$(filter-out FORCE,$$^) flow/common.tcl flow/$(1)/$(2).tcl constraints/$(1)_func.sdc \
 		$$(wildcard flow/$(1)/settings.tcl $(TOOL_HOOKS)/$(2).tcl) tools/tools.mk \
-		$(call block_lefs,$(1))
+		$(call block_lefs,$(1)) $($(2)_INPUTS_$(1))
 
 $(call stage_odb,$(1),$(2)): $(BUILD)/$(1)/stamps/$(2)
 	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
@@ -198,9 +202,39 @@ check-layout: place-lane place-creekbed
 	done
 	python3 tests/flow/test_check_layout.py $(BUILD)/lane/4_place.def $(BUILD)/creekbed/4_place.def --lef $(LAYOUT_LEFS)
 
+# scan shift through every chain of each placed level, and the four-state reset check of its RTL
+scan_sim_args_lane := --clock core_clk --clock lane_clk
+scan_sim_args_creekbed := --clock scan_clk --netlist $(BUILD)/lane/4_place.v \
+	--model tb/macros/fakeram_256x128.sv --model tb/macros/fakeregfile_128x64.sv
+four_state_args_lane := --clock core_clk=678 --clock lane_clk=2034 --reset core_rst_n --reset lane_rst_n \
+	--set scan_mode=0 --set scan_en=0 --watch beam_valid --watch beam_first --watch beam_last \
+	--watch beam_slot --watch scan_out
+four_state_args_creekbed := --clock core_clk=678 --clock eth_clk=3104 --reset core_rst_n --reset eth_rst_n \
+	--set scan_mode=0 --set scan_en=0 --set scan_clk=0 --watch eth_tx_tvalid --watch eth_tx_tlast \
+	--watch eth_tx_tkeep --watch fe_lane_clk --watch scan_out \
+	tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv
+
+define scan_check_rules
+.PHONY: scan-sim-$(1) four-state-$(1)
+scan-sim-$(1): place-$(1)
+	python3 scripts/scan_shift.py --top $($(1)_TOP) --netlist $(BUILD)/$(1)/4_place.v \
+		--chains $(BUILD)/$(1)/reports/scan_chains.rpt --set scan_mode=1 --set scan_en=1 \
+		--simulator '$(SIM_GATE)' --out $(BUILD)/$(1)/scan_sim $(scan_sim_args_$(1))
+
+four-state-$(1):
+	python3 scripts/four_state.py --top $($(1)_TOP) --random --simulator '$(SIM_RTL)' \
+		--out $(BUILD)/$(1)/four_state $(four_state_args_$(1)) $(call rtl_files,$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_check_rules,$(level))))
+
+.PHONY: check-scan
+check-scan: scan-sim-lane scan-sim-creekbed four-state-lane four-state-creekbed
+	BUILD=$(BUILD) python3 tests/flow/test_scan_shift.py
+	python3 tests/flow/test_four_state.py
+
 # continuous integration: RTL checks, both levels placed at full size, early sign-off on the placed layouts
 .PHONY: ci
-ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan check-layout early-lane early-creekbed
+ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan check-layout check-scan early-lane early-creekbed
 
 # small layout pictures for the documents, made from the placement pictures
 PICTURE_SIZE := 480x480

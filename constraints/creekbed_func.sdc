@@ -86,6 +86,13 @@ set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 339 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
+# The partitions' chains leave on lockup latches that open on the falling edge, and some go on
+# into the eth_clk tree. In this mode scan_en holds every scan input deselected, so nothing
+# they launch is captured. They keep the crossings' bound and have no hold check.
+set partition_chain_outputs [get_pins {u_lane*/scan_out[*]}]
+set_max_delay 678 -ignore_clock_latency -through $partition_chain_outputs
+set_false_path -hold -through $partition_chain_outputs
+
 # resets
 # Both resets are asserted asynchronously and released through synchronizers, at the top and
 # in each partition, so the assertion is bounded to one core period and removal is not checked
@@ -105,6 +112,16 @@ set_max_delay 678 -ignore_clock_latency -from [get_ports core_rst_n] -to $partit
 set synchronizers [get_pins {*_sync.meta*/D}]
 set_max_delay 678 -ignore_clock_latency -to $synchronizers
 set_false_path -hold -to $synchronizers
+
+# A chain that passes from the eth_clk tree to the core_clk tree does so through a lockup
+# latch. In this mode scan_en holds every scan input deselected, so what the latch launches is
+# never captured. It keeps the crossings' bound and has no hold check. The latches are added
+# after the first placement, so earlier steps find none.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set_max_delay 678 -ignore_clock_latency -from $lockup_latches
+  set_false_path -hold -from $lockup_latches
+}
 
 # The configuration FIFO's entries and their end-of-message flags are read on core_clk only
 # after the committed pointer has passed its synchronizer, so they are stable for at least two

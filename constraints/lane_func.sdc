@@ -62,6 +62,10 @@ set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 339 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
+# Each chain leaves on a lockup latch that opens on the falling edge. In this mode scan_en
+# holds every scan input deselected, so the top captures nothing from these ports.
+set_false_path -to [get_ports {scan_out[*]}]
+
 # resets
 # Both resets are asserted asynchronously and released through synchronizers inside, so the
 # assertion is bounded to one core period and removal is not checked at the port.

@@ -10,6 +10,10 @@ buffer_ports -buffer_cell $port_buffer_cell
 # global placement, timing-driven with ideal clocks
 # the partitions and macros are timed by their Liberty views
 global_placement -timing_driven -density $place_density
+
+# scan chains by location
+source flow/scan_stitch.tcl
+
 estimate_parasitics -placement
 
 # electrical repair and legal rows
@@ -25,6 +29,7 @@ check_placement -verbose
 
 run_hook place
 save_stage 4_place
+write_verilog $build/4_place.v
 
 # reports
 estimate_parasitics -placement

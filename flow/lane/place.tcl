@@ -9,6 +9,11 @@ buffer_ports -buffer_cell $port_buffer_cell
 
 # global placement, timing-driven with ideal clocks
 global_placement -timing_driven -density $place_density
+
+# scan chains by location, each ending on a lockup latch, since the top joins them in series
+set scan_partition 1
+source flow/scan_stitch.tcl
+
 estimate_parasitics -placement
 
 # electrical repair and legal rows
@@ -24,6 +29,7 @@ check_placement -verbose
 
 run_hook place
 save_stage 4_place
+write_verilog $build/4_place.v
 
 # reports
 estimate_parasitics -placement
