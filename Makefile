@@ -190,7 +190,7 @@ check-floorplan: place-lane place-creekbed
 		--settings flow/creekbed/settings.tcl --partition-settings flow/lane/settings.tcl \
 		--limits signoff/creekbed.limits.toml --partition-limits signoff/lane.limits.toml \
 		$(addprefix --lef ,$(LEF_FILES) $(call macro_lefs,creekbed) $(call block_lefs,creekbed))
-	python3 tests/flow/test_check_floorplan.py
+	MACRO_LEF_FILES="$(call macro_lefs,creekbed) $(call block_lefs,creekbed)" python3 tests/flow/test_check_floorplan.py
 
 # macros legal and every supply pin connected, on both placed levels
 LAYOUT_LEFS = $(LEF_FILES) $(call macro_lefs,creekbed) $(call block_lefs,creekbed)
