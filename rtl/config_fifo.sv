@@ -213,9 +213,11 @@ module config_fifo (
     6'(read_ptr - read_ptr_sync) < 6'd32
   );
 
+  // stated on the next value rather than the past one, so that a random
+  // start state before the reset has acted cannot trip it
   commit_gray_steps : assert property (
     @(posedge wr_clk) disable iff (!wr_rst_n || !read_side_ready)
-    $countones(commit_gray ^ $past(commit_gray)) <= 1
+    (commit_gray == to_gray(commit_ptr)) |-> $countones(to_gray(commit_next) ^ commit_gray) <= 1
   );
 
   read_gray_steps : assert property (
