@@ -243,3 +243,29 @@ pictures: place-lane place-creekbed
 	mkdir -p doc/images
 	magick $(BUILD)/lane/reports/place.png -resize $(PICTURE_SIZE) -strip -colors 32 doc/images/lane_place.png
 	magick $(BUILD)/creekbed/reports/place.png -resize $(PICTURE_SIZE) -strip -colors 32 doc/images/creekbed_place.png
+
+# clock tree, routing and the final layout of the partition, each timed at SS and FF
+FAST_LIB_FILES := $(call corner_libs,FF)
+export FAST_LIB_FILES
+
+# Python with KLayout's module, for the GDS stream
+PYTHON_EXE ?= python3
+export PYTHON_EXE
+
+cts_INDEX := 5
+route_INDEX := 6
+finish_INDEX := 7
+cts_AFTER := place
+route_AFTER := cts
+finish_AFTER := route
+$(foreach stage,cts route finish,$(eval $(call stage_rules,lane,$(stage))))
+$(foreach stage,cts route finish,$(BUILD)/lane/stamps/$(stage)): constraints/lane_shift.sdc
+
+# the partition's views come from its routed layout
+$(BUILD)/lane/stamps/abstract: $(call stage_odb,lane,finish)
+
+# the whole sign-off run of the routed partition; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+.PHONY: signoff-lane
+signoff-lane: finish-lane
+	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)

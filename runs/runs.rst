@@ -120,6 +120,17 @@ utilization is that area over the core.
      - 0
      - 90,629
      - 56.6%
+   * - 10
+     - lane
+     - GDS
+     - 44 x 132
+     - 29.5
+     - 139.7
+     - 0
+     - 8.2
+     - 0
+     - 3,820
+     - 70.5%
 
 Runs 1 to 3 sized the die (``lane_floorplan.rst``). Run 4 kept ``FAx1`` out
 of synthesis (``lane_adders.rst``). Run 5 is the current settings, and two
@@ -132,3 +143,9 @@ configuration FIFO's end-of-message flags bounded like its entries
 (``creekbed_fifo_flags.rst``). The top's area and utilization count the
 partitions and macros; its own standard cells take 17,199 um2. The eth_clk
 WNS of run 9 is 1,008.1 ps.
+
+Run 10 takes the partition with stitched scan chains through the clock tree,
+routing and the GDS stream (``lane_route.rst``). Its slack is on extracted
+wires with propagated clocks, setup at SS and hold at FF over both modes, and
+the router left no violation. Its area is before fill and includes 954 hold
+buffers (76.3 um2).

@@ -1,9 +1,18 @@
 include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
+# lane_clk is core_clk divided by 3 at the top's root, so the 3:1 transfer is timed as a
+# synchronous path both ways (the specification, Clocks and modes)
+related_clocks = [["core_clk", "lane_clk"]]
+
+# the Makefile passes its build folder
+[vars]
+build = "build"
+
 [files]
-synth = "build/lane/synth/lane.v"
-def = "build/lane/4_place.def"
+synth = "$build/lane/synth/lane.v"
+def = "$build/lane/7_finish.def"
+gds = "$build/lane/7_finish.gds"
 
 [[mode]]
 name = "func"
@@ -75,14 +84,26 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
-# scan chains are stitched after placement
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+reason = "asserted asynchronously at the port and released through the core domain's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_lane_reset.stage"]
+reason = "asserted asynchronously at the port and released through the lane domain's synchronizer"
+
+# scan added in layout
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched by location after the first global placement"
+reason = "the flops are swapped for scan flops and stitched into chains after synthesis"
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches at the end of each chain, since the top joins the chains in series"
+names = ["scan_lockup*"]
+reason = "each scan chain ends on a lockup latch, so the top can join the chains in series"

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_views
-read_db $build/4_place.odb
+read_db $build/7_finish.odb
 
 # The timing view comes from the constraints without the port drivers, which the model would
 # otherwise count into every arc. The level above sets its own drivers.
@@ -17,10 +17,17 @@ foreach line [split $sdc_text "\n"] {
 }
 close $sdc_out
 
+set clock_tree_built 1
 read_sdc $model_sdc
+set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# extracted wires of the routed layout
+set spef $build/abstract/${top}_$::env(ABSTRACT_CORNER).spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
 
 # one corner a session, named by the Makefile
 set corner [string tolower $::env(ABSTRACT_CORNER)]

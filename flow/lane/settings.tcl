@@ -34,3 +34,39 @@ set clock_layers M4-M6
 # placement keeps the datapath compact instead of spreading it over the whole core.
 set place_density 0.72
 set port_buffer_cell BUFx4_ASAP7_75t_L
+
+# clock tree
+# LVT buffers, like the flops they drive. Clock wires are estimated as M5, the middle of the
+# tree's layers, whose resistance is well under the platform's default clock estimate.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+
+# The limit within the partition is 60 ps, and the top's own trunk adds skew across the block.
+set clock_max_skew 25
+set clock_max_slew 45
+
+# The lane tree's root gets delay buffers until it meets the core tree. One adds about 20 ps at
+# SS, and the core tree has come out 20 to 60 ps later, depending on the placement.
+set lane_pad_cell BUFx4_ASAP7_75t_L
+set lane_pad_step 20
+set lane_pad_limit 8
+
+# timing repair
+# Flat timing with the top reads hold inside a partition a few ps worse than alone.
+set hold_margin 10
+set setup_margin 5
+
+# global and detailed route
+# The placed design reaches about 21% of M3 in global routing, so no layer gives up capacity.
+set route_layer_adjustments {}
+
+# A route that still has violations after this many passes stops the flow for a look.
+set route_end_iteration 32
+
+# finish
+# A gap takes fillers of the threshold beside it, so both flavours are listed.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat $fill_cells TAPCELL_ASAP7_75t_L]
+set cell_gds_files [list $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
