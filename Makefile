@@ -232,9 +232,30 @@ check-scan: scan-sim-lane scan-sim-creekbed four-state-lane four-state-creekbed
 	BUILD=$(BUILD) python3 tests/flow/test_scan_shift.py
 	python3 tests/flow/test_four_state.py
 
+# equivalence of each level's last netlist to its RTL: the routed partition, the placed top
+EQUIV_THREADS := 4
+equiv_netlist_lane := $(BUILD)/lane/7_finish.odb
+equiv_netlist_creekbed := $(BUILD)/creekbed/4_place.odb
+equiv_netlist = $(or $(EQUIV_NETLIST),$(equiv_netlist_$(1)))
+
+define equiv_rules
+.PHONY: equiv-$(1)
+equiv-$(1): $(call equiv_netlist,$(1))
+	SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
+	MACRO_LIB_FILES="$(call macro_libs,$(1))" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
+	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_KEEP_MODULES="$($(1)_KEEP_MODULES)" \
+	python3 tools/equiv.py --design designs/$(1).json --netlist $(call equiv_netlist,$(1)) \
+		--leave-out scan_out --work $(or $(EQUIV_WORK),$(BUILD)/$(1)/equiv) --threads $(EQUIV_THREADS)
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+
+.PHONY: check-equiv
+check-equiv: equiv-lane
+	python3 tests/flow/test_equiv_bad_gate.py
+
 # continuous integration: RTL checks, both levels placed at full size, early sign-off on the placed layouts
 .PHONY: ci
-ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan check-layout check-scan early-lane early-creekbed
+ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan check-layout check-scan check-equiv early-lane early-creekbed
 
 # small layout pictures for the documents, made from the placement pictures
 PICTURE_SIZE := 480x480
