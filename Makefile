@@ -168,8 +168,8 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 # RTL checks: the sign-off command's design, bench and mutant checks, and the project's own tests
-RTL_CHECKS_lane := lock,design,bench,mutants
-RTL_CHECKS_creekbed := lock,design,bench,mutants
+RTL_CHECKS_lane := lock,design,bench,coverage,mutants
+RTL_CHECKS_creekbed := lock,design,bench,coverage,mutants
 
 define rtl_check_rules
 .PHONY: check-rtl-$(1)
