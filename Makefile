@@ -253,6 +253,79 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 check-equiv: equiv-lane
 	python3 tests/flow/test_equiv_bad_gate.py
 
+# the project's own measurements: the routed partition, the placed top
+MEASURE_DIR ?= $(BUILD)/measure
+MEASURE_CORNERS := SS TT FF
+MEASURE_FLAT_CORNERS := SS FF
+MEASURE_MODES := func shift
+MEASURE_DB_lane ?= $(BUILD)/lane/7_finish.odb
+MEASURE_DB_creekbed ?= $(BUILD)/creekbed/4_place.odb
+MEASURE_FLAT := MEASURE_NETLISTS="$(MEASURE_DIR)/creekbed.v $(MEASURE_DIR)/lane.v" MEASURE_TOP=creekbed \
+	MEASURE_BLOCK=lane MEASURE_SPEF=$(MEASURE_DIR)/creekbed.spef MEASURE_BLOCK_SPEF=$(MEASURE_DIR)/lane.spef \
+	MEASURE_PARASITICS=estimated
+measure_libs = LIB_FILES="$$(echo '$(call corner_libs,CORNER)' | sed s/_CORNER_/_$(1)_/g)"
+measure_run = MEASURE_REPORT=$(MEASURE_DIR)/$(1).rpt $(call PNR_RUN,$(MEASURE_DIR)/$(1).log) scripts/measure_$(2).tcl > /dev/null \
+	|| status=1; cat $(MEASURE_DIR)/$(1).rpt 2> /dev/null
+
+.PHONY: measure-lane measure-creekbed
+measure-lane:
+	mkdir -p $(MEASURE_DIR)
+	status=0; \
+	export PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_DB=$(MEASURE_DB_lane) MACRO_LIB_FILES=; \
+	$(call measure_libs,TT) MEASURE_SDC=constraints/lane_func.sdc \
+		$(call measure_run,lane_vt,vt); \
+	for corner in $(MEASURE_CORNERS); do \
+		$(call measure_libs,$${corner}) \
+		MEASURE_SDC=constraints/lane_func.sdc MEASURE_CORNER=$$corner MEASURE_SCOPE=partition \
+		MEASURE_CLOCKS="core_clk lane_clk" $(call measure_run,lane_clock_tree_$$corner,clock_tree); \
+		for mode in $(MEASURE_MODES); do \
+			for script in hold clock_slew; do \
+				$(call measure_libs,$${corner}) \
+				MEASURE_SDC=constraints/lane_$$mode.sdc MEASURE_CORNER=$$corner MEASURE_MODE=$$mode \
+				$(call measure_run,lane_$${script}_$${corner}_$$mode,$$script); \
+			done; \
+		done; \
+	done; \
+	exit $$status
+
+# The top is measured flat, with every partition copy's own netlist and parasitics, and its
+# SLVT share on its own database.
+measure-creekbed:
+	mkdir -p $(MEASURE_DIR)
+	status=0; \
+	export PLATFORM_DIR=$(PLATFORM_DIR); \
+	MEASURE_DB=$(MEASURE_DB_lane) $(call measure_libs,SS) MACRO_LIB_FILES= MEASURE_NETLIST_OUT=$(MEASURE_DIR)/lane.v \
+		MEASURE_SPEF_OUT=$(MEASURE_DIR)/lane.spef $(call PNR_RUN,$(MEASURE_DIR)/lane_export.log) \
+		scripts/measure_export.tcl > /dev/null || exit 1; \
+	MEASURE_DB=$(MEASURE_DB_creekbed) $(call measure_libs,SS) \
+		MACRO_LIB_FILES="$(call macro_libs,creekbed) $(call block_libs,creekbed)" \
+		MEASURE_NETLIST_OUT=$(MEASURE_DIR)/creekbed.v MEASURE_SPEF_OUT=$(MEASURE_DIR)/creekbed.spef \
+		$(call PNR_RUN,$(MEASURE_DIR)/creekbed_export.log) scripts/measure_export.tcl > /dev/null || exit 1; \
+	MEASURE_DB=$(MEASURE_DB_creekbed) $(call measure_libs,TT) \
+		MACRO_LIB_FILES="$(call macro_libs,creekbed) $(BUILD)/lane/abstract/lane_tt.lib" \
+		MEASURE_SDC=constraints/creekbed_func.sdc $(call measure_run,creekbed_vt,vt); \
+	export $(MEASURE_FLAT) MACRO_LIB_FILES="$(call macro_libs,creekbed)"; \
+	for corner in $(MEASURE_CORNERS); do \
+		$(call measure_libs,$${corner}) \
+		MEASURE_SDC=constraints/creekbed_func.sdc MEASURE_CORNER=$$corner MEASURE_SCOPE=block \
+		MEASURE_CLOCKS="core_clk lane_clk eth_clk" $(call measure_run,creekbed_clock_tree_$$corner,clock_tree); \
+		for mode in $(MEASURE_MODES); do \
+			for script in hold clock_slew; do \
+				$(call measure_libs,$${corner}) \
+				MEASURE_SDC=constraints/creekbed_$$mode.sdc MEASURE_CORNER=$$corner MEASURE_MODE=$$mode \
+				$(call measure_run,creekbed_$${script}_$${corner}_$$mode,$$script); \
+			done; \
+		done; \
+	done; \
+	for corner in $(MEASURE_FLAT_CORNERS); do \
+		for mode in $(MEASURE_MODES); do \
+			$(call measure_libs,$${corner}) \
+			MEASURE_SDC=constraints/creekbed_$$mode.sdc MEASURE_CORNER=$$corner MEASURE_MODE=$$mode \
+			$(call measure_run,creekbed_flat_$${corner}_$$mode,flat_timing); \
+		done; \
+	done; \
+	exit $$status
+
 # continuous integration: RTL checks, both levels placed at full size, early sign-off on the placed layouts
 .PHONY: ci
 ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan check-layout check-scan check-equiv early-lane early-creekbed
