@@ -326,9 +326,16 @@ measure-creekbed:
 	done; \
 	exit $$status
 
+# the measurement scripts fail on their bad inputs
+.PHONY: check-measure
+check-measure: place-lane place-creekbed
+	for script in clock_tree hold vt clock_slew flat_timing; do \
+		python3 tests/flow/test_measure_$$script.py || exit 1; \
+	done
+
 # continuous integration: RTL checks, both levels placed at full size, early sign-off on the placed layouts
 .PHONY: ci
-ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan check-layout check-scan check-equiv early-lane early-creekbed
+ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan check-layout check-scan check-equiv check-measure early-lane early-creekbed
 
 # small layout pictures for the documents, made from the placement pictures
 PICTURE_SIZE := 480x480
