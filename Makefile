@@ -370,3 +370,8 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff-lane
 signoff-lane: finish-lane
 	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
+
+# every level from a clean checkout to GDS, its whole sign-off run and the project's own
+# measurements; the top's stages after placement are not in it yet
+.PHONY: signoff
+signoff: signoff-lane measure-lane
