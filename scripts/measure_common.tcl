@@ -78,6 +78,9 @@ proc measure_load {} {
     measure_load_level
   }
 
+  # Once a tree is built, the port budgets count from the mean clock arrival at the
+  # registers, as in the flow after its clock tree stage.
+  set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf_*]] > 0}]
   foreach sdc [measure_env MEASURE_SDC] {
     read_sdc [measure_file $sdc]
   }
