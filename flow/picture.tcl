@@ -10,7 +10,10 @@ read_def $::env(PICTURE_DEF)
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 set full [file rootname $::env(PICTURE_PNG)]_full.png
-gui::set_display_controls "Nets/*" visible false
+# a placement picture shows cells only, a routed one its wires too
+if {![info exists ::env(PICTURE_WIRES)]} {
+  gui::set_display_controls "Nets/*" visible false
+}
 save_image -area $area -width 4096 $full
 exec magick $full -resize 1024x $::env(PICTURE_PNG)
 file delete $full
