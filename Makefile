@@ -139,7 +139,7 @@ $(BUILD)/$(1)/stamps/abstract: $(call stage_odb,$(1),place) FORCE
 	@$(STAMP) $$@ -t "$(LIB_FILES) $(LEF_FILES)" $$(filter-out FORCE,$$^) flow/common.tcl \
 		flow/$(1)/abstract.tcl constraints/$(1)_func.sdc tools/tools.mk
 
-# each corner's timing view is written in a session of its own, so that no view takes another
+# each corner's timing view is written in a run of the tool of its own, so that no view takes another
 # corner's delays
 $(BUILD)/$(1)/abstract/$(1)_ss.lib: $(BUILD)/$(1)/stamps/abstract
 	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/abstract

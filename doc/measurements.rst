@@ -5,7 +5,7 @@ The sign-off command leaves several targets of the specification unmeasured.
 These include flat timing across the two levels, insertion delay from the top's
 clock pin, skew per level and across the block, hold-buffer area and SLVT
 share. The project measures them with its own scripts in ``scripts/``. Each
-script runs in one session of the layout tool with one corner's Liberty
+script runs in one invocation of the layout tool with one corner's Liberty
 loaded, so that no corner borrows another's delays. It prints a table, writes
 it to ``MEASURE_REPORT`` when that is set, and exits 0 when every limit is met,
 1 when a limit is missed and 2 when it cannot run. A missing file, an unknown
@@ -105,7 +105,7 @@ pins) is held to it at every corner and mode.
 Runs
 ----
 
-Every corner (SS, TT and FF) and both modes are measured, one session each.
+Every corner (SS, TT and FF) and both modes are measured, one invocation each.
 Flat timing is run at SS and FF. A partition is measured on its own database,
 and the top flat with all eight partition copies. Each script has a test in
 ``tests/flow/`` that runs it on a placed database and on inputs that must

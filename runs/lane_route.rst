@@ -4,7 +4,7 @@ Lane clock tree and routing
 The partition was taken from its stitched placement through the clock tree,
 routing and the GDS stream (``make finish-lane``, then ``make signoff-lane``).
 Both stages after placement time the func and shift modes at SS and FF in one
-session, and repair setup and hold in all four. The whole flow from synthesis
+run, and repair setup and hold in all four. The whole flow from synthesis
 to GDS takes about a minute on 8 threads, and the sign-off run about 16
 minutes.
 

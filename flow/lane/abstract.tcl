@@ -29,7 +29,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 
-# one corner a session, named by the Makefile
+# one corner a run, named by the Makefile
 set corner [string tolower $::env(ABSTRACT_CORNER)]
 write_timing_model -library_name ${top}_${corner} -cell_name $top $build/abstract/${top}_${corner}.lib
 if {$corner eq "ss"} {

@@ -34,7 +34,7 @@ estimate_parasitics -placement
 # The lane tree drives about 70 registers against some 4,800 on the core tree, so it comes out
 # earlier. Delay buffers at its root bring its mean arrival to the core tree's, so that the
 # crossing registers need no hold buffers in either mode. mean_clock_arrival comes with the
-# constraints, from the sign-off command's SDC helpers.
+# constraints, from the sign-off command's SDC procedures.
 set lane_gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival lane_clk slow]}]
 puts [format "lane tree %.1f ps ahead of the core tree" $lane_gap]
 set pads 0

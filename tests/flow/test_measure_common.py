@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sessions of the measurement scripts for their tests; holds no test of its own."""
+"""Runs of the measurement scripts for their tests; holds no test of its own."""
 import os
 import subprocess
 
@@ -31,7 +31,7 @@ def level_database(level, stage="4_place", extension="odb"):
 
 
 def run_script(name, folder, settings):
-    """Runs scripts/NAME.tcl in a session of the layout tool and returns its exit code and output."""
+    """Runs scripts/NAME.tcl in a run of the layout tool and returns its exit code and output."""
     log = os.path.join(folder, f"{name}.log")
     command = make_value(f"$(call PNR_RUN,{log})").split() + [os.path.join(ROOT, "scripts", f"{name}.tcl")]
     environment = dict(os.environ)
