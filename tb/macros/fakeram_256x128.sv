@@ -1,5 +1,3 @@
-// simulation model of the single-port 256x128 macro
-// a write cycle leaves rd_out unchanged; a read cycle returns the stored word after the edge
 module fakeram_256x128 (
   input  logic         clk,
   input  logic         ce_in,
@@ -17,6 +15,7 @@ module fakeram_256x128 (
     end
   end
 
+  // a write cycle leaves rd_out as it was
   always_ff @(posedge clk) begin
     if (ce_in && !we_in) begin
       rd_out <= mem[addr_in];

@@ -1,5 +1,3 @@
-// simulation model of the two-clock 128x64 macro
-// wmask_in bit i at 1 writes data bit i
 module fakeregfile_128x64 (
   input  logic        wclk,
   input  logic        wen_in,
@@ -14,6 +12,7 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [128];
 
+  // a mask bit at 1 writes its data bit
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
