@@ -144,7 +144,9 @@ module lane #(
   assign phase = {track[2][0], track[1][0], track[0][0]};
 
   // one word a lane cycle at most
-  assert property (@(posedge core_clk) disable iff (!core_rst_n_sync) arrival |-> !phase[0] && !phase[1]);
+  // the raw reset also disables it, because a random start state can hold the synchronized
+  // reset released until the first edge of the reset
+  assert property (@(posedge core_clk) disable iff (!core_rst_n_sync || !core_rst_n) arrival |-> !phase[0] && !phase[1]);
 
   // weight sets and selection
   logic [2:0][23:0] weight;
