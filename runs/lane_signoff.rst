@@ -8,7 +8,12 @@ finish-lane``). It ran for 16 minutes on 6 threads and ended::
 
     SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-The run before it failed only gatesim, on two rows of ``signoff/pending`` under
+The same run was repeated on commit ``c737939``, after an assertion of the
+partition's RTL was also disabled during the raw reset (it had fired at time 0
+from a random start state in the top's gate-level runs). The layout did not
+change, and the verdict and figures were the same, in 16 minutes.
+
+The run before the first passing one failed only gatesim, on two rows of ``signoff/pending`` under
 which nothing failed any more. Those rows had listed an assertion of the
 configuration FIFO (``commit_gray_steps``) that fired at 4 ns from one random
 start state, before the reset had acted, in the top's RTL that the
