@@ -375,6 +375,17 @@ SIGNOFF_FLAGS ?=
 signoff-lane: finish-lane
 	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
+# clock tree, routing and the final layout of the top, on the routed partition's views, each
+# timed at SS and FF; the GDS takes in the partition's
+$(foreach stage,cts route finish,$(eval $(call stage_rules,creekbed,$(stage))))
+$(foreach stage,cts route finish,$(BUILD)/creekbed/stamps/$(stage)): constraints/creekbed_shift.sdc
+$(BUILD)/creekbed/stamps/finish: $(call stage_odb,lane,finish)
+
+# the whole sign-off run of the routed top
+.PHONY: signoff-creekbed
+signoff-creekbed: finish-creekbed
+	signoff run signoff/creekbed.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
+
 # every level from a clean checkout to GDS, its whole sign-off run and the project's own
 # measurements; the top's stages after placement are not in it yet
 .PHONY: signoff

@@ -12,6 +12,11 @@ set_case_analysis 1 [get_ports scan_en]
 # The functional clocks reach only the deselected inputs of the root muxes in shift.
 set_case_analysis 0 [get_ports {core_clk eth_clk}]
 
+# The lane root mux is mapped with a consensus term in which the divided clock, still running
+# on scan_clk here, meets scan_clk itself. With scan_mode high that term never changes the mux
+# output, so the gating check that the timer infers there has no meaning.
+set_disable_inferred_clock_gating [get_cells {u_clock_root.u_lane_mux.*}]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -39,6 +44,10 @@ set_input_delay {*}$scan_edge -max 3000 $data_inputs
 set_input_delay {*}$scan_edge -min 0 $data_inputs
 set_output_delay {*}$scan_edge -max 3000 [all_outputs]
 set_output_delay {*}$scan_edge -min 0 [all_outputs]
+
+# fe_lane_clk carries scan_clk itself in this mode, straight from the lane tree, and nothing
+# outside samples it as data, so its path has no check.
+set_false_path -to [get_ports fe_lane_clk]
 
 # resets
 # The partitions hold their resets off from scan_mode inside, and their timing views have no

@@ -131,6 +131,17 @@ utilization is that area over the core.
      - 0
      - 3,820
      - 70.5%
+   * - 11
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 14.6
+     - 767.1
+     - 0
+     - 6.4
+     - 0
+     - 90,201
+     - 56.3%
 
 Runs 1 to 3 sized the die (``lane_floorplan.rst``). Run 4 kept ``FAx1`` out
 of synthesis (``lane_adders.rst``). Run 5 is the current settings, and two
@@ -149,3 +160,9 @@ routing and the GDS stream (``lane_route.rst``). Its slack is on extracted
 wires with propagated clocks, setup at SS and hold at FF over both modes, and
 the router left no violation. Its area is before fill and includes 954 hold
 buffers (76.3 um2).
+
+Run 11 takes the top through the clock tree, routing and the GDS stream on the
+routed partition's views (``creekbed_route.rst``). Its slack is on extracted
+wires with propagated clocks, setup at SS and hold at FF over both modes, and
+the router left no violation. Its area counts the partitions and macros and
+includes 17,883 hold buffers (1,538 um2, 9.2% of the top's own standard cells).

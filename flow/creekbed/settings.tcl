@@ -75,3 +75,64 @@ set m9_pitch 25.0
 # placement
 set place_density 0.55
 set port_buffer_cell BUFx4_ASAP7_75t_L
+
+# clock tree
+# LVT buffers, like the flops they drive. Clock wires are estimated as M5, the lower middle of
+# the tree's layers, whose resistance is well under the platform's default clock estimate.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+
+# The limit across the block is 120 ps. The partitions' trees add their own 25 ps behind the
+# pins, and routing spreads the trunk further.
+set clock_max_skew 40
+set clock_max_slew 45
+
+# buffers from the scan_clk port to each root mux
+set scan_clock_buffer BUFx6f_ASAP7_75t_L
+set scan_clock_stages 3
+
+# Memory clock pins are hung on the tree after it is built. The packet buffer's read port is
+# left to the tree builder, because its ten address flops serve all sixteen macros.
+set memory_clock_pins {
+  fakeram_256x128     clk
+  fakeregfile_128x64  wclk
+}
+
+# Delay buffers at the eth root, each about this much at SS, bring the eth tree to the core tree.
+set eth_pad_cell BUFx4_ASAP7_75t_L
+set eth_pad_step 23
+
+set memory_clock_buffer BUFx6f_ASAP7_75t_L
+
+# the divide-by-3 registers, clocked from the root of the core tree
+set divider_cells {u_clock_root.divide_count* u_clock_root.lane_divided*}
+
+# timing repair
+# The top's hold is read from the partitions' views, as sign-off reads it, so a small margin
+# serves. Every ps more costs buffers on some 6,000 ends.
+set hold_margin 5
+set setup_margin 5
+
+# global and detailed route
+# The placed design routes globally without overflow, so no layer gives up capacity across the
+# die. Over the packet buffer macros, whose pins face the central channel, M5 and M6 carry
+# most of the wires that cross a column, and the router could not finish them there at full
+# capacity. The global router is given less of those layers over each macro, so that some
+# wires go round the column's ends.
+set route_layer_adjustments {}
+set buffer_route_adjustments {M5 0.3 M6 0.5}
+
+# A route that still has violations after this many passes stops the flow for a look.
+set route_end_iteration 32
+
+# finish
+# A gap takes fillers of the threshold beside it, so both flavours are listed.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat $fill_cells TAPCELL_ASAP7_75t_L]
+set cell_gds_files [list $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+
+# The platform has no layout for either memory, so both stay empty cells in the GDS, as black
+# boxes.
+set empty_cells {fakeram_256x128 fakeregfile_128x64}
