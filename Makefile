@@ -340,8 +340,12 @@ ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan check-layout c
 # small layout pictures for the documents, made from the placement pictures
 PICTURE_SIZE := 480x480
 .PHONY: pictures
-pictures: place-lane place-creekbed finish-lane
+pictures: place-lane place-creekbed finish-lane finish-creekbed
 	mkdir -p doc/images
+	$(call stage_env,creekbed,picture) QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 \
+		PICTURE_DEF=$(BUILD)/creekbed/7_finish.def PICTURE_PNG=$(BUILD)/creekbed/reports/route.png \
+		openroad -threads $(THREADS) -gui -no_splash flow/picture.tcl > $(BUILD)/creekbed/logs/picture_route.log 2>&1
+	magick $(BUILD)/creekbed/reports/route.png -resize $(PICTURE_SIZE) -strip -colors 32 doc/images/creekbed_route.png
 	$(call stage_env,lane,picture) QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 \
 		PICTURE_DEF=$(BUILD)/lane/7_finish.def PICTURE_PNG=$(BUILD)/lane/reports/route.png \
 		openroad -threads $(THREADS) -gui -no_splash flow/picture.tcl > $(BUILD)/lane/logs/picture_route.log 2>&1
