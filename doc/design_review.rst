@@ -65,19 +65,19 @@ its covering run has not been made.
      - At the top, 4,512 macro input pins each need 58 to 63 ps of hold at FF, while an LVT scan flop gives about 45 ps. Two buffers a pin (about 660 um2) and scan shift (about 200 um2) then exceed the 420 um2 that 7% allows.
      - serious
      - Each macro is clocked one buffer level above the leaf of its launching flops, about 30 ps early, and scan chains run from later-clocked to earlier-clocked flops.
-     - hold-buffer area at the top by class and corner against 7%, by the project's own script after the first routed top, a physical run not yet made
+     - hold-buffer area at the top by class and corner against 7%; the first routed top (run 11) has 9.2%, most of it added by the clock tree stage, so the miss stands
      - open
    * - R9
      - One source point per bump, on a 50 um pitch at about 1.5 W/mm2, drops 2.5 to 3% at the top alone, over its 2% share.
      - serious
      - Each bump is modelled as several points on the M9 straps under its 16 um pad, with the mesh carried up to M9.
-     - sign-off ``ir`` at both levels with sources over the pad footprints, a physical run not yet made
+     - sign-off ``ir`` at both levels with sources over the pad footprints; the partition drops 0.50% against its 1%, and the top's run has not yet reported
      - open
    * - R10
      - A matched delay at the root adds about 65 ps to the core path. The port buffer, the scan multiplexer and a 650 um trunk then take 420 to 450 ps with derates, which leaves less than 220 ps for a partition tree of 200 to 250 ps within 646 ps.
      - serious
      - No matched delay. ``lane_clk`` absorbs the divider's clock to output within its 765 ps, the partitions' lane trees get less padding, and the trunks use LVT clock buffers on M7.
-     - insertion delay from the pin at SS after the first top clock tree, by the project's own script, a physical run not yet made
+     - insertion delay from the pin at SS after the first top clock tree (run 11): core_clk up to 589 ps at the top's registers and 627 ps inside the partitions, within 646 ps; lane_clk reaches the partitions 157 ps after core_clk, and the flat check of the lane tree against 765 ps is not yet run
      - open
    * - R11
      - Committing the configuration FIFO at ``tlast`` moves its Gray pointer by a whole message, and four releases in one cycle move the queue pointer by four. A synchronizer can then sample a value beyond the committed end and replay stale entries.
