@@ -103,3 +103,33 @@ its covering run has not been made.
      - Bank and column rotation by beam and a header row written at the close (12 cycles with 6 in reserve), saturating rounding, and the 17-block limit in the specification.
      - ``workload`` latency figure ``rb_latency_cycles`` at message ends, and unit cases of the model for rounding and the limit
      - fixed
+   * - R15
+     - The slot ID queue takes its oldest entry at each combined ``slot`` marker. If ``slot_sync`` runs before the lanes send, or lock is lost at a slot marker, the queue holds an older slot's IDs, and every later message carries the IDs of an earlier slot until the next reset.
+     - serious
+     - Not yet decided. One way is to take the newest IDs at each marker and drop older ones, and to state the order of ``slot_sync`` and the lanes' markers.
+     - no run yet; a directed run that starts ``slot_sync`` well before the lanes is needed
+     - open
+   * - R16
+     - A commit waits for the next round of slot markers, and shadow writes are never held back, so the start of the next weight set before that round ends is copied into the pending set together with the committed one. The controller cannot see when the commit has been applied.
+     - serious
+     - Not yet decided. Interface, Weight sets states the present rule (writes that reach the shadow set before the commit is applied are part of it). A closed period after ``COMMIT``, or a status the controller can see, would remove the case.
+     - ``weights`` shows the present rule; a run that starts the next set right after ``COMMIT`` is needed
+     - open
+   * - R17
+     - A second largest configuration message that follows the first at once may not fit in the FIFO, because the committed pointer advances one entry per ``eth_clk`` cycle, and it is dropped with nothing to report it.
+     - serious
+     - Partly met. Two largest messages back to back fit; a sender of longer bursts must leave idle cycles, as Interface, Configuration messages says. Sizing the FIFO for two messages and the pointer round trip would remove the rule.
+     - ``parser``, back-to-back messages; a sustained burst run is needed
+     - open
+   * - R18
+     - A reset of one side clears its crossing pointer in one cycle, so several Gray bits change together. The other side can sample the cleared pointer before it learns of the reset, and read a stale entry or start a stale message.
+     - serious
+     - Not yet decided. One way is to hold each pointer through its own reset until the other side has acknowledged, within the minimum reset length.
+     - ``core_reset``, ``eth_reset`` and ``resets`` pass in zero-delay simulation, which cannot show the case; a run with a delayed synchronizer or a proof is needed
+     - open
+   * - R19
+     - At 16-block messages the transmit stream needs ``eth_tx_tready`` high 25.4% of the time, not 25%, and after the window has been low for 1 us the backlog needs tready well above 60%, so messages are dropped while both stated limits hold.
+     - serious
+     - Not yet decided. A joint limit for the window's low time and tready, derived from 128 beats per set of messages, should replace the two separate ones in the specification.
+     - no run yet; a sustained run at that joint limit is needed
+     - open
