@@ -118,7 +118,7 @@ its covering run has not been made.
    * - R17
      - A second largest configuration message that follows the first at once may not fit in the FIFO, because the committed pointer advances one entry per ``eth_clk`` cycle, and it is dropped with nothing to report it.
      - serious
-     - Partly met. Two largest messages back to back fit; a sender of longer bursts must leave idle cycles, as Interface, Configuration messages says. Sizing the FIFO for two messages and the pointer round trip would remove the rule.
+     - Not yet decided. The FIFO was sized so that two largest messages back to back fit, which no run has shown at that size, and a sender of longer bursts must leave idle cycles, as Interface, Configuration messages says. Sizing the FIFO for two messages and the pointer round trip, with at most one entry per beat, would remove the rule.
      - ``parser``, back-to-back messages; a sustained burst run is needed
      - open
    * - R18
