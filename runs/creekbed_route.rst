@@ -1,5 +1,5 @@
 Top clock tree and routing
-=========================
+==========================
 
 The top was taken from its stitched placement through the clock tree, routing
 and the GDS stream, on the views and GDS of the routed partition. Both stages
@@ -156,3 +156,11 @@ routes.
 When this record was written, 80 minutes into the run, routing, clocks, ir,
 levels, goals, record and faults had not yet reported, so the verdict, the IR
 drop with the bump sources and the clock figures are unchecked here.
+
+The run then stopped during ir, after drc and power had passed (power 5 of 5
+items), and wrote no verdict or report, so routing, clocks, ir, levels, goals,
+record and faults remain unchecked. The gatesim misses came from the
+partition's arrival assertion firing at time 0 from a random start state; the
+assertion is now disabled during the raw reset as well (commit ``c737939``),
+and the partition's whole run passes on that RTL, but the top's gate-level
+runs have not been repeated.
