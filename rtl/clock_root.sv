@@ -31,7 +31,10 @@ module clock_root (
   // the clear is asynchronous so that lane_clk stops as soon as the core
   // reset asserts; after release the first rising edge comes on the third
   // core edge, always in the same phase
-  always_ff @(posedge core_root or negedge core_rst_n_sync) begin
+  // The divider is clocked ahead of the core mux, so that lane_clk leaves the
+  // root about as early as core_clk does. It is no scan flop, and in shift the
+  // lane mux selects scan_clk instead.
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       divide_count <= 2'd0;
       lane_divided <= 1'b0;
