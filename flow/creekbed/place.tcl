@@ -11,6 +11,79 @@ buffer_ports -buffer_cell $port_buffer_cell
 # the partitions and macros are timed by their Liberty views
 global_placement -timing_driven -density $place_density
 
+# clock roots
+# The core and lane root multiplexers and the divide-by-3 registers go above the channel
+# between the middle partitions, just north of the alignment buffers. From there the top's own
+# tree reaches the whole die in about half the depth that a root in the corner needs, and the
+# partitions' trunks go straight down to the middle of their row. The eth mux stays beside the
+# eth_clk pin. Detailed placement makes the spots legal.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    lappend partitions [$inst getName]
+  }
+}
+set partitions [lsort -dictionary $partitions]
+set left [$block findInst [lindex $partitions [expr {[llength $partitions] / 2 - 1}]]]
+set right [$block findInst [lindex $partitions [expr {[llength $partitions] / 2}]]]
+set root_x [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2}]
+set root_y 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $align_master} {
+    set root_y [expr {max($root_y, [[$inst getBBox] yMax] + int($clock_root_offset * $micron))}]
+  }
+}
+set eth_box [[$block findBTerm eth_clk] getBBox]
+set eth_x [expr {[[$block getCoreArea] xMax] - int($clock_root_offset * $micron)}]
+set eth_y [$eth_box yMin]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach {patterns x y} [list $clock_root_cells $root_x $root_y $eth_root_cells $eth_x $eth_y] {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        puts "$name placed at [expr {$x / double($micron)}] [expr {$y / double($micron)}]"
+      }
+    }
+  }
+}
+
+# Synthesis may leave an inverter between the divider and the lane mux. It goes to the root
+# too, or the lane clock makes a detour to wherever the placer put it.
+foreach inst [$block getInsts] {
+  if {![string match $divider_output [$inst getName]]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    while {[$term isOutputSignal] && $net ne "NULL"} {
+      set next NULL
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {[$load isInputSignal] && ![string match u_clock_root.u_lane_mux.* [$cell getName]]
+            && [llength [[$cell getMaster] getMTerms]] <= 4} {
+          $cell setLocation $root_x $root_y
+          $cell setPlacementStatus PLACED
+          puts "[$cell getName] placed with the divider"
+          set next $cell
+        }
+      }
+      if {$next eq "NULL"} {
+        break
+      }
+      set net NULL
+      foreach output [$next getITerms] {
+        if {[$output isOutputSignal]} {
+          set net [$output getNet]
+        }
+      }
+    }
+  }
+}
+
 # scan chains by location
 source flow/scan_stitch.tcl
 

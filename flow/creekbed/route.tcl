@@ -69,7 +69,8 @@ check_antennas -report_file [report_path route_antenna.rpt]
 
 # detailed route
 # Around the packet buffer the router ends its first call after a few rounds with some
-# violations left. A second call goes on from the wires as they are and clears them.
+# violations left. Further calls go on from the wires as they are and clear them, up to
+# route_calls in all, while the count keeps falling.
 proc router_markers {} {
   set report [open [report_path route_drc.rpt]]
   set markers [regexp -all -line {^\s*violation type:} [read $report]]
@@ -78,11 +79,19 @@ proc router_markers {} {
 }
 detailed_route -output_drc [report_path route_drc.rpt] -droute_end_iter $route_end_iteration \
   -verbose 1
-set first_markers [router_markers]
-puts "router violations after the first call $first_markers"
-if {$first_markers > 0} {
+set markers [router_markers]
+set calls 1
+puts "router violations after call $calls: $markers"
+while {$markers > 0 && $calls < $route_calls} {
   detailed_route -output_drc [report_path route_drc.rpt] -droute_end_iter $route_end_iteration \
     -verbose 1
+  incr calls
+  set last $markers
+  set markers [router_markers]
+  puts "router violations after call $calls: $markers"
+  if {$markers >= $last} {
+    break
+  }
 }
 
 run_hook route

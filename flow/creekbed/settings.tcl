@@ -74,6 +74,14 @@ set m9_pitch 25.0
 
 # placement
 set place_density 0.55
+
+# clock root cells by instance name, and their distance from the alignment buffers or the
+# core edge
+set clock_root_cells {u_clock_root.u_core_mux.* u_clock_root.u_lane_mux.* u_clock_root.divide_count*
+  u_clock_root.lane_divided*}
+set eth_root_cells {u_clock_root.u_eth_mux.*}
+set divider_output u_clock_root.lane_divided*
+set clock_root_offset 4.0
 set port_buffer_cell BUFx4_ASAP7_75t_L
 
 # clock tree
@@ -99,9 +107,29 @@ set memory_clock_pins {
   fakeregfile_128x64  wclk
 }
 
-# Delay buffers at the eth root, each about this much at SS, bring the eth tree to the core tree.
-set eth_pad_cell BUFx4_ASAP7_75t_L
-set eth_pad_step 23
+# partition trunks
+# Repeaters every 90 um of M7 keep each stage near 30 ps at SS. The lane trunk runs a little
+# north of the core trunk. The channel above the partitions is 10 um high.
+set trunk_buffer_cell BUFx16f_ASAP7_75t_L
+set trunk_repeater_distance 90.0
+set trunk_channel_offset 4.0
+set trunk_band_offset 6.0
+set trunk_pair_offset 1.5
+
+# mean register arrival behind the partition's core_clk pin at SS, from its routed tree
+set partition_clock_insertion 150.0
+
+# Delay buffers, each about this much at SS, balance the trunks and the trees in both modes.
+set trunk_pad_cell BUFx4_ASAP7_75t_L
+set trunk_pad_step 23.0
+set trunk_pad_limit 16
+
+# least hold slack of the lane buses at the partitions, met by pads on fe_lane_clk
+set forward_hold_target 10.0
+set forward_pad_limit 24
+
+# every this many core registers is read for the shift mode's mean arrival
+set shift_sample 10
 
 set memory_clock_buffer BUFx6f_ASAP7_75t_L
 
@@ -125,6 +153,7 @@ set buffer_route_adjustments {M5 0.3 M6 0.5}
 
 # A route that still has violations after this many passes stops the flow for a look.
 set route_end_iteration 32
+set route_calls 4
 
 # finish
 # A gap takes fillers of the threshold beside it, so both flavours are listed.
