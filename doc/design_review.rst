@@ -58,7 +58,7 @@ its covering run has not been made.
    * - R7
      - A swap that exchanges two weight sets makes weights written once alternate with stale ones every slot. A write just before the first lane's swap reaches some lanes before their swap and others after it, so one update is split over two slots.
      - serious
-     - Shadow, pending and active sets. The commit loads the pending set in all partitions in one cycle just after the last lane's ``slot``, and each lane loads its active set at its ``slot`` marker. No write is held back. Rounds of markers are counted from the alignment lock, since after a reset the first markers seen can belong to two slots (found by the ``lock`` run).
+     - Shadow, pending and active sets. The commit loads the pending set in all partitions in one cycle just after the last lane's ``slot``, and each lane loads its active set at its ``slot`` marker. No write is held back, and weight writes that arrive while a commit is armed are dropped (R16). Rounds of markers are counted from the alignment lock, since after a reset the first markers seen can belong to two slots (found by the ``lock`` run).
      - ``weights``, a single configuration checked over four slots, and updates and commits at each offset within 20 cycles of the first ``beam_slot`` with skewed lanes
      - fixed
    * - R8
@@ -94,7 +94,7 @@ its covering run has not been made.
    * - R13
      - Symbol 13 of slot n is combined after slot n + 1 has started on air, so the live slot IDs label its messages wrongly.
      - minor
-     - IDs are latched at ``slot_sync`` into a two-entry queue, bound at the combined ``slot`` marker and carried with each block, and a message takes the IDs of its first block.
+     - IDs are latched at ``slot_sync``, bound at the combined ``slot`` marker and carried with each block, and a message takes the IDs of its first block. The two-entry queue of the first fix was later replaced by one register of latest IDs (R15).
      - ``workload``, header checks on the first and last symbols of a slot and on the 16-block messages against the model
      - fixed
    * - R14
@@ -104,32 +104,32 @@ its covering run has not been made.
      - ``workload`` latency figure ``rb_latency_cycles`` at message ends, and unit cases of the model for rounding and the limit
      - fixed
    * - R15
-     - The slot ID queue takes its oldest entry at each combined ``slot`` marker. If ``slot_sync`` runs before the lanes send, or lock is lost at a slot marker, the queue holds an older slot's IDs, and every later message carries the IDs of an earlier slot until the next reset.
+     - The slot ID queue took its oldest entry at each combined ``slot`` marker. When ``slot_sync`` ran before the lanes sent, or lock was lost at a slot marker, older IDs stayed queued, and every later message carried the IDs of an earlier slot until the next reset.
      - serious
-     - Not yet decided. One way is to take the newest IDs at each marker and drop older ones, and to state the order of ``slot_sync`` and the lanes' markers.
-     - no run yet; a directed run that starts ``slot_sync`` well before the lanes is needed
-     - open
+     - One register of latest IDs replaces the queue. Each ``slot_sync`` pulse overwrites it, and each combined ``slot`` marker copies it, taking the older IDs when a pulse falls in the same cycle. Interface, Segmentation states the order of ``slot_sync`` and the lane markers under which each message carries its own slot's IDs.
+     - ``ids``, ``slot_sync`` running for two slots and more after reset before the lanes send, then a loss of lock at a slot marker and the relock, every header against the model
+     - fixed
    * - R16
-     - A commit waits for the next round of slot markers, and shadow writes are never held back, so the start of the next weight set before that round ends is copied into the pending set together with the committed one. The controller cannot see when the commit has been applied.
+     - A commit waited for the next round of slot markers while weight writes were never held back, so the first writes of the next set, sent before that round ended, entered the pending set with the committed one. The controller could not see when the commit had been applied.
      - serious
-     - Not yet decided. Interface, Weight sets states the present rule (writes that reach the shadow set before the commit is applied are part of it). A closed period after ``COMMIT``, or a status the controller can see, would remove the case.
-     - ``weights`` shows the present rule; a run that starts the next set right after ``COMMIT`` is needed
-     - open
+     - Weight writes taken from the configuration FIFO while a commit is armed are dropped, and the commit is disarmed in the cycle of ``wgt_commit``, so the pending set holds exactly the writes made before ``COMMIT``. Interface, Weight sets bounds the time after which the controller may write the next set.
+     - ``weights``, a set committed and followed at once by the start of the next set, which must be ignored, then the next set written after the bound and used from the slot after its own commit
+     - fixed
    * - R17
-     - A second largest configuration message that follows the first at once may not fit in the FIFO, because the committed pointer advances one entry per ``eth_clk`` cycle, and it is dropped with nothing to report it.
+     - A largest message formed one FIFO entry for each register and one for the address, more entries than beats, so the committed pointer fell behind the receive stream. A second largest message sent at once could find no room in the FIFO and was dropped with nothing to report it.
      - serious
-     - Not yet decided. The FIFO was sized so that two largest messages back to back fit, which no run has shown at that size, and a sender of longer bursts must leave idle cycles, as Interface, Configuration messages says. Sizing the FIFO for two messages and the pointer round trip, with at most one entry per beat, would remove the rule.
-     - ``parser``, back-to-back messages; a sustained burst run is needed
-     - open
+     - Each received beat forms at most one entry of up to two register words, so the committed pointer keeps pace with the stream, and the FIFO holds two largest messages and the pointer round trip. Any number of largest messages can follow each other with no idle cycle.
+     - ``parser``, two and then four or more largest messages back to back with no idle cycle, all applied, and the configuration unit bench
+     - fixed
    * - R18
-     - A reset of one side clears its crossing pointer in one cycle, so several Gray bits change together. The other side can sample the cleared pointer before it learns of the reset, and read a stale entry or start a stale message.
+     - A reset of one side cleared its crossing pointer in one cycle, so several Gray bits changed together. The other side could sample the cleared pointer before it saw the reset, and read a stale entry or start a stale message.
      - serious
-     - Not yet decided. One way is to hold each pointer through its own reset until the other side has acknowledged, within the minimum reset length.
-     - ``core_reset``, ``eth_reset`` and ``resets`` pass in zero-delay simulation, which cannot show the case; a run with a delayed synchronizer or a proof is needed
-     - open
+     - Each crossing pointer is held when its domain enters reset and cleared only after the other side has acknowledged through a synchronizer, and each domain's reset is extended inside the block until then. The minimum reset length is kept and derived again in the specification, Resets.
+     - assertions on the crossing pointers in the RTL (one Gray bit a clock edge, reset included, and no read of a pointer that has not been acknowledged), ``resets``, one-sided resets at each phase against traffic in both crossings, and the message and configuration unit benches
+     - fixed
    * - R19
-     - At 16-block messages the transmit stream needs ``eth_tx_tready`` high 25.4% of the time, not 25%, and after the window has been low for 1 us the backlog needs tready well above 60%, so messages are dropped while both stated limits hold.
+     - At 16-block messages the transmit stream needs ``eth_tx_tready`` high 25.4% of the time, not 25%, and after the window has been low for 1 us the backlog needs tready well above 60%, so messages were dropped while both stated limits held.
      - serious
-     - Not yet decided. A joint limit for the window's low time and tready, derived from 128 beats per set of messages, should replace the two separate ones in the specification.
-     - no run yet; a sustained run at that joint limit is needed
-     - open
+     - One joint limit replaces the two. Every interval of one message set's time must hold, in cycles with tready high and the window open, the set's 128 beats and the transmitter's overhead for a set. Interface, Transmit limit states it, and the specification, Transmission window derives it.
+     - ``mac_limit``, sustained traffic over several symbols exactly at the limit, once with the window always open and tready at the least share and once with a long window low time in each set and tready high otherwise, no gap in any SEQ_ID and every frame against the model
+     - fixed

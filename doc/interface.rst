@@ -291,11 +291,38 @@ each cycle in which the last of the eight lanes presents its next
 ``beam_slot`` word. Markers are not counted while the lock is missing, because
 after a reset the first markers seen can belong to two slots. ``wgt_commit``
 is asserted in the core cycle after the round ends and reaches every
-partition in the same cycle. Weight writes that reach the shadow set before
-that cycle are part of the commit. A second ``COMMIT`` write while one is armed
-changes nothing. As a result, every combined subcarrier is computed with
-weights of a single slot, whatever the skew between lanes, and weights that
-were written once stay in use.
+partition in the same cycle. A second ``COMMIT`` write while one is armed
+changes nothing.
+
+While a commit is armed, weight writes taken from the configuration FIFO are
+ignored. They are consumed and dropped, and never reach the weight bus.
+Writes to the other registers take effect as usual. The commit stays armed up
+to the core cycle in which ``wgt_commit`` is asserted, and a weight write taken
+from the FIFO in that cycle or later is accepted. The pending set therefore
+holds exactly the weight writes that came before the ``COMMIT`` write in FIFO
+order. As a result, every combined subcarrier is computed with weights of a
+single slot, whatever the skew between lanes, and weights that were written
+once stay in use.
+
+.. list-table:: Weight writes at the top
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - weight write taken from the FIFO while a commit is armed
+     - dropped
+   * - weight write taken from the FIFO in the cycle in which ``wgt_commit`` is asserted
+     - accepted into the shadow set, and not part of that commit
+   * - ``COMMIT`` write while a commit is armed
+     - no effect
+
+The block does not report when a commit has been applied, so the controller
+must wait before it writes the next set. With the lanes locked, a commit is
+applied at most one slot period of the lane streams, plus the largest lane
+skew (512 subcarriers, 1.042 us), plus 100 core cycles after its ``COMMIT``
+write is taken from the FIFO. A weight write sent before that time can be
+ignored. While the lock is missing, the commit waits until the lanes lock
+again.
 
 Configuration messages
 ----------------------
@@ -352,15 +379,31 @@ whole message. Any other frame is dropped whole. An accepted message writes
 registers at consecutive addresses starting from the given one, in order.
 Writes to addresses outside the register map are ignored.
 
-The configuration FIFO holds 32 entries of one register address or one data
-word each. A message is committed to the FIFO at its last beat, and the
-committed pointer then advances by one entry per ``eth_clk`` cycle, so a
-message of n registers takes n + 1 cycles to commit, against ceil(frame bytes
-/ 8) cycles to arrive. The core side takes one entry per core cycle. A message
-is dropped whole if the FIFO is full when any of its entries is written, so two
-of the largest messages back to back always fit, and a sender that keeps
-writing 16-register messages must leave about 8 idle ``eth_clk`` cycles after
-each. Nothing reports a dropped message.
+Each received beat forms at most one entry of the configuration FIFO. An
+entry holds either the start address of a message or up to two register
+words. A message is committed to the FIFO at its last beat, and the committed
+pointer then advances by one entry per ``eth_clk`` cycle. Because a message
+has no more entries than beats, the committed pointer keeps pace with the
+receive stream. The core side takes one entry per core cycle. The FIFO holds
+two messages of the largest accepted size (L = 64) and the entries of the
+pointer round trip between the two clocks.
+
+The sender may therefore send any number of messages, each up to the largest
+size, back to back with no idle ``eth_clk`` cycle between them. None of them
+is dropped for lack of room as long as ``core_clk`` runs and the core domain is
+out of reset. Nothing reports a dropped message.
+
+.. list-table:: Configuration FIFO (figures not yet fixed are set by the FIFO's RTL)
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - entries formed by one received beat
+     - at most 1
+   * - entry format (address or words, and the bits that tell them apart)
+     - not yet fixed
+   * - depth in entries (derived in the specification, Configuration parser and FIFO)
+     - not yet fixed
 
 Register map
 ------------
@@ -468,10 +511,10 @@ frame of at most 512 bytes without FCS.
      - 0x10
    * - 23
      - frame ID
-     - from the slot ID queue
+     - taken at the combined ``slot`` marker (see Segmentation)
    * - 24
      - subframe ID (bits 7:4), slot ID bits 5:2 (bits 3:0)
-     - from the slot ID queue
+     - taken at the combined ``slot`` marker
    * - 25
      - slot ID bits 1:0 (bits 7:6), symbol ID (bits 5:0)
      - symbol counted from 0 at the slot marker
@@ -515,15 +558,28 @@ q + 1 resource blocks and the others q. For R = 273 this gives one message of
 ends (at its ``last`` marker) before R blocks, its open message is closed with
 the blocks it has, and blocks beyond R in a symbol are discarded.
 
-The frame, subframe and slot IDs enter a two-entry queue at each ``slot_sync``
-pulse. The combined stream takes the oldest entry at each of its ``slot``
-markers and keeps it for the whole slot. With the queue empty it keeps the
-previous IDs; a third ``slot_sync`` while two entries wait replaces the newer
-one. When a ``slot_sync`` pulse and a combined ``slot`` marker fall in the same
-cycle, the marker takes the oldest entry before the pulse's IDs are queued.
-Registers are write-only and the block has no status output, so a dropped
-message shows only as a gap in SEQ_ID. The symbol ID is 0 at the ``slot`` marker and one more at each later
+Each ``slot_sync`` pulse loads the frame, subframe and slot IDs into one
+register of latest IDs, and a later pulse replaces an earlier one. At each of
+its ``slot`` markers the combined stream takes the latest IDs and keeps them
+for the whole slot. If no pulse has come since the previous marker, the marker
+takes the same IDs again. When a ``slot_sync`` pulse and a combined ``slot``
+marker fall in the same core cycle, the marker takes the IDs from before the
+pulse. The symbol ID is 0 at the ``slot`` marker and one more at each later
 ``first`` marker. Each message carries the IDs of its first resource block.
+
+The user must give ``slot_sync`` in this order with the lane buses:
+
+* the pulse of slot n comes before the lane clock edge that samples the first
+  word with ``laneN_slot`` of slot n on any lane
+* the pulse of slot n + 1 comes at least 64 core cycles after the lane clock
+  edge that samples the last lane's word with ``laneN_slot`` of slot n
+
+In this order every message carries the IDs of its own slot. This holds also
+when ``slot_sync`` runs for several slots after a reset before the lanes send,
+and after a loss of lock.
+
+Registers are write-only and the block has no status output, so a dropped
+message shows only as a gap in SEQ_ID.
 
 Packet buffer, release and transmission
 ---------------------------------------
@@ -541,6 +597,35 @@ The transmitter sends each released message whole, one frame of up to 8 beats.
 ``eth_tx_tkeep`` is all ones except on the last beat, where it holds the low
 bytes of the frame's remainder. ``eth_tx_tvalid`` stays at 1 from the first to
 the last beat of a frame, and the data of a beat holds until the MAC takes it.
+
+Transmit limit
+--------------
+
+The MAC and the transmission window share one limit. An ``eth_clk`` cycle is
+open when ``eth_tx_tready`` is 1 in it and ``slot_tx_window`` was 1 at the
+last ``core_clk`` edge before it. With R = ``RB_COUNT`` split as in
+Segmentation, let q be the block count of the shorter messages and n the beats
+of the longest message. A message of k blocks takes ceil((32 + 28k) / 64)
+beats, or ceil((36 + 28k) / 64) with the VLAN tag. Where the carriers differ,
+the smallest q and the largest n of the four carriers are used. Then every
+interval of T = 144q core cycles must contain at least 16n + G open cycles. G
+is the transmitter's overhead for one set of 16 messages. The design keeps it
+at or below 16 ``eth_clk`` cycles, and the limit takes G = 16.
+
+.. list-table:: Transmit limit at 273 blocks
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - q and n
+     - 16 blocks and 8 beats
+   * - interval T
+     - 2,304 core cycles (1.5625 us, 503.5 ``eth_clk`` cycles)
+   * - least open cycles in every interval of T
+     - 144 (128 beats and G = 16)
+
+While the limit holds, no message is dropped. The derivation and two examples
+are given in the specification, Transmission window.
 
 Resets
 ------
@@ -574,5 +659,36 @@ A reset of either side empties the configuration FIFO. A message whose entries
 the core side has started to read when the eth side enters reset is still
 applied whole, so no message takes effect in part.
 
-Each reset must be held for at least 16 cycles of ``eth_clk`` (50 ns), which
-covers the synchronizers of every domain and the handshakes above.
+Four Gray-coded pointers cross between ``core_clk`` and ``eth_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pointer
+     - from
+     - to
+   * - configuration FIFO committed write pointer
+     - ``eth_clk``
+     - ``core_clk``
+   * - configuration FIFO read pointer
+     - ``core_clk``
+     - ``eth_clk``
+   * - release queue pointer
+     - ``core_clk``
+     - ``eth_clk``
+   * - slot return pointer
+     - ``eth_clk``
+     - ``core_clk``
+
+While the other side reads it, each of them changes by at most one bit at each
+edge of its own clock, also when its own domain enters reset. A domain that
+enters reset holds its pointers unchanged. It clears a pointer to zero only
+after the other side has acknowledged through a synchronizer that it has
+stopped reading that pointer and has cleared its own copy. Each domain's reset
+is extended inside the block until these handshakes are complete, so no port
+accepts a transfer before both sides agree, whatever the length of the
+external reset. Note that both clocks must run during and after either reset
+for the handshakes to complete.
+
+Each reset must be held for at least 16 cycles of ``eth_clk`` (49.6 ns). The
+derivation is given in the specification, Resets.

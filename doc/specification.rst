@@ -191,22 +191,32 @@ Weight sets and commit rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each partition holds 32 complex weights (carrier, beam, antenna) in three sets
-of flops, named shadow, pending and active. A configuration write goes to the
-shadow set at any time. A write of ``COMMIT`` arms a commit at the top, which
-is applied at the end of the next round of slot markers, in the core cycle
-after the last of the eight lanes has presented its ``beam_slot`` word. It then
-loads the pending set from the shadow set in all eight partitions in the same
-cycle. Rounds are counted only while the alignment buffers hold a common lock,
-and the first round ends when that lock is taken. After a reset released
-between two lanes' markers, the first markers seen belong to two slots, and a
-round counted from reset would split a commit over two slots. Each partition loads its active set
-from the pending set at the word that carries ``slot`` in its lane stream.
+of flops, named shadow, pending and active. A weight write goes to the shadow
+set whenever no commit is armed. A write of ``COMMIT`` arms a commit at the
+top, which is applied at the end of the next round of slot markers, in the
+core cycle after the last of the eight lanes has presented its ``beam_slot``
+word. It then loads the pending set from the shadow set in all eight
+partitions in the same cycle. Rounds are counted only while the alignment
+buffers hold a common lock, and the first round ends when that lock is taken.
+After a reset released between two lanes' markers, the first markers seen
+belong to two slots, and a round counted from reset would split a commit over
+two slots. Each partition loads its active set from the pending set at the
+word that carries ``slot`` in its lane stream.
 
 Each combined subcarrier is therefore computed with weights of a single slot,
 whatever the skew between lanes. Weights that are written once stay in use,
-because no set is ever exchanged, and no configuration write is held back. The
-outcome of a commit that meets a write or a ``slot`` word in one cycle is
-given in Interface, Weight sets.
+because no set is ever exchanged.
+
+While a commit is armed, the configuration block drops the weight writes that
+it takes from the FIFO, and it writes the other registers as usual. The
+commit is disarmed in the cycle in which ``wgt_commit`` is asserted. Without
+this rule the first writes of the next set, sent before the round of markers
+ends, would be copied into the pending set with the committed one. The writes
+are dropped rather than held back, because holding them would stop the FIFO,
+and every register write behind them, for up to a slot. The controller must
+therefore wait until the commit has been applied before it writes the next
+set, and the bound on that wait, with the outcome of a commit that meets a
+write or a ``slot`` word in one cycle, is given in Interface, Weight sets.
 
 All partitions receive the same weight-write bus except ``wgt_valid``, which
 is separate for each lane. The bus is registered at the configuration block
@@ -264,12 +274,22 @@ give one message of 17 blocks and sixteen of 16. An even split keeps short
 tail messages from taking both of a stream's slots at a symbol boundary.
 
 Frame, subframe and slot IDs are latched from the north inputs at each
-``slot_sync`` pulse into a two-entry queue. The combined stream takes the
-oldest entry at its ``slot`` marker, and the IDs travel with each resource
-block of that slot. A message carries the IDs of its first block, and the
-symbol ID is counted from the ``slot`` marker at each ``first`` marker. A
-symbol that is still being combined after the next slot has begun on air is
-therefore labelled with the slot it belongs to.
+``slot_sync`` pulse into one register of latest IDs, which a later pulse
+overwrites. The combined stream copies that register at each of its ``slot``
+markers, and the IDs travel with each resource block of that slot. A message
+carries the IDs of its first block, and the symbol ID is counted from the
+``slot`` marker at each ``first`` marker. A symbol that is still being combined
+after the next slot has begun on air is therefore labelled with the slot it
+belongs to.
+
+The register is not a queue, so it cannot fall behind. A pulse that comes
+while no lane sends, after a reset or during a loss of lock, only replaces the
+IDs, and the next combined marker still takes the IDs of its own slot. This
+depends on the order of ``slot_sync`` and the lane markers that Interface,
+Segmentation requires. The 64 core cycles that it asks after the last lane's
+marker cover the path from the lane pins to the segmenter, which is L_IN (see
+Latency) and about ten more cycles for the alignment read, the combiner tree
+and the compressor's input stage.
 
 Packet buffer
 ~~~~~~~~~~~~~
@@ -298,8 +318,9 @@ The transmitter sends each released message whole, as one frame of at most
 Gray-coded pointer, and the slot can take a new message from the next core
 cycle on. A slot is not reused before it has been returned. When a stream
 opens a message while both of its slots are occupied, that message is dropped
-whole and its sequence number is used all the same. With the window open and
-the MAC taking data at the rate given in Throughput, the two slots never fill.
+whole and its sequence number is used all the same. While the MAC and the
+window keep to the limit in Interface, Transmit limit, the two slots never
+fill.
 
 Configuration parser and FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -310,16 +331,35 @@ because the block has no path on which to send a response. The destination
 address is not checked, because the MAC delivers only this block's frames. The
 accepted format is given in Interface, Configuration messages.
 
-Each accepted request becomes one address entry and up to 16 data entries in a
-32-entry configuration FIFO. A message is committed only at its ``tlast`` with
-``eth_rx_tuser`` at 0, and only if it fits in the free space. Anything else is
-dropped whole. After a commit, the write pointer steps one entry per
-``eth_clk`` cycle, so that its Gray code changes by one bit at a time. The
-core side takes one entry per core cycle, 4.6 entries per ``eth_clk`` cycle, so
-the FIFO never backs up behind the core side. The committed pointer is the
-narrower step: a message of 16 registers brings 17 entries in 12 beats, so a
-sender of such messages back to back must leave idle cycles between them, as
-Interface, Configuration messages says.
+Each accepted request becomes one address entry and then data entries of up to
+two register words, and each received beat forms at most one entry. A message
+is committed only at its ``tlast`` with ``eth_rx_tuser`` at 0, and only if it
+fits in the free space. Anything else is dropped whole. After a commit, the
+write pointer steps one entry per ``eth_clk`` cycle, so that its Gray code
+changes by one bit at a time. Because no message has more entries than beats,
+the entries still waiting for the committed pointer never exceed one largest
+message, however closely the messages follow each other. The core side takes
+one entry per core cycle, 4.6 entries per ``eth_clk`` cycle, so the FIFO never
+backs up behind the core side.
+
+A second message can arrive whole while the entries of the first are still
+being committed, read and returned across the clocks. The FIFO therefore
+holds two of the largest messages and the entries written during the pointer
+round trip, and a stream of largest messages back to back is never dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - entries
+   * - largest message, L = 64 with the VLAN tag
+     - not yet fixed
+   * - the next message of that size, back to back
+     - not yet fixed
+   * - pointer round trip, one entry per ``eth_clk`` cycle
+     - not yet fixed
+   * - least depth, the sum of the three
+     - not yet fixed
 
 On ``core_clk`` the configuration block decodes the register map (Interface,
 Register map) and drives the weight-write bus and the header fields of the
@@ -420,64 +460,92 @@ bytes with the VLAN tag. Each of them takes ceil(n / 64) = 8 beats.
    * - ``eth_clk`` cycles per symbol (26.66 us x 322.265625 MHz)
      - 8,591.7
      - 8,591.7
-   * - least share of cycles with ``eth_tx_tready`` high
+   * - share of ``eth_clk`` cycles that carry a beat, averaged over a symbol
      - 25.33%
      - 25.33%
 
-The MAC must therefore accept a beat in at least 25.33% of ``eth_clk`` cycles
-over any symbol. Because each frame is rounded up to eight beats, the beats
-occupy 41.79 Gb/s of the 165 Gb/s that the bus can carry. The workload run
-prints ``FIGURE cycles_per_subcarrier``, and the goal
-``bench_cycles_per_subcarrier`` holds it to 3.0.
+Because each frame is rounded up to eight beats, the beats occupy 41.79 Gb/s
+of the 165 Gb/s that the bus can carry. The average share is not enough for
+the MAC to meet, because the 16 streams close their messages in sets, each
+stream has only two slots, and the window can hold the messages back. The
+limit that the MAC and the window must meet together is derived in
+Transmission window. The workload run prints ``FIGURE cycles_per_subcarrier``,
+and the goal ``bench_cycles_per_subcarrier`` holds it to 3.0.
 
 Transmission window
 -------------------
 
 While ``slot_tx_window`` is 0 nothing is released, and only the messages
-released before it fell can return their slots. The longest allowed low time
-follows from the two slots of a stream.
+released before it fell can be sent and return their slots. While
+``eth_tx_tready`` is 0 nothing is sent. The two are therefore bound by one
+joint limit, stated in Interface, Transmit limit, rather than by a separate
+figure for each. This section derives it for 273 blocks per symbol.
 
 At 273 blocks all 16 streams close a message within 12 core cycles of each
-other. In the worst case the window closes just as such a group of messages
-finishes, before any of them has been released. Each stream then holds one
-finished message A and opens the next message B in its other slot. The
-stream needs a third slot when the message after B opens. B holds at least 16
-blocks, and its first block arrives one block time after A's last, so the
-third slot is needed 17 x 144 = 2,448 core cycles (1.660 us) after A
-finished.
+other, and they do so every 16 blocks (17 after the first message of a
+symbol). Such a set of 16 messages of 8 beats is 128 beats. After a set has
+closed, each stream opens its next message B in its other slot. The stream
+needs a third slot when the message after B opens. B holds at least 16 blocks,
+and its first block arrives one block time after the set closed, so the third
+slot is needed 17 x 144 = 2,448 core cycles after the close. By then the whole
+set must have been released, sent and returned.
 
-Before that moment all 16 messages of the group must have been released and
-sent, and the last slot returned. Because release follows the transmitter,
-this drain takes 16 x 8 = 128 beats, which is 397.2 ns or 586 core cycles when
-``eth_tx_tready`` stays high. The pointer crossings both ways are budgeted at
-30 core cycles. Where the window closes somewhat after the group finished, the
-messages sent before it closed shorten the drain by as much time as they took,
-and the result is the same.
+The limit asks for 128 + G open cycles in every interval of 16 x 144 = 2,304
+core cycles (T). The block time left between T and the first need of a third
+slot covers the spread of the set's closes and the pointer crossings on both
+sides of the transmitter. G covers the cycles that the transmitter leaves
+idle between the frames of a set and after the window opens.
 
 .. list-table::
    :header-rows: 1
 
    * - term
      - core cycles
-     - time
-   * - from a group's finish to the first need of a third slot
+     - ``eth_clk`` cycles
+   * - from a set's close to the first need of a third slot (17 x 144)
      - 2,448
-     - 1.660 us
-   * - drain of 16 messages at full ``eth_tx_tready``
-     - 586
-     - 0.397 us
-   * - pointer crossings (budget)
+     - 535.0
+   * - interval T (16 x 144)
+     - 2,304
+     - 503.5
+   * - block time left for the spread and the crossings
+     - 144
+     - 31.5
+   * - spread of the set's closes
+     - 12
+     - 2.6
+   * - release and return pointer crossings (budget)
      - 30
-     - 0.020 us
-   * - longest low time of ``slot_tx_window``
-     - 1,832
-     - 1.242 us
+     - 6.6
+   * - reserve
+     - 102
+     - 22.3
+   * - beats of a set (16 x 8)
+     -
+     - 128
+   * - transmitter overhead G for a set (at most)
+     -
+     - 16
+   * - least open cycles in every interval of T
+     -
+     - 144
 
-The window must not stay low longer than 1.242 us. Each ``eth_clk`` cycle in
-which the MAC holds ``eth_tx_tready`` low during the drain shortens this by
-one ``eth_clk`` cycle (4.58 core cycles). With fewer than 273 blocks per
-symbol the messages are shorter, and the figure becomes (q + 1) x 144 core
-cycles less the drain, where q is the block count of the shorter messages.
+Two cases show the limit at its ends. With ``eth_tx_tready`` always high,
+every cycle of an open window is open, and the window may be low for at most
+503.5 - 144 = 359.5 ``eth_clk`` cycles (1.116 us, 1,645 core cycles) in any
+interval of T. With the window always open, ``eth_tx_tready`` must be high in
+at least 144 of every 503.5 ``eth_clk`` cycles, a share of 28.6%, in every
+interval of T and not only on average. Any mix of the two is allowed as long
+as every interval of T holds 144 open cycles.
+
+With fewer blocks per symbol, the sets come every q blocks and hold 16
+messages of at most n beats, and Interface, Transmit limit scales T and the
+beat count accordingly. The same block time of 144 core cycles is then left
+for the crossings. Messages of an odd number of blocks use their last beat
+poorly, so a smaller R can ask more of the MAC than 273 blocks do. At R = 1
+the limit asks for 32 open cycles in every 31.5 ``eth_clk`` cycles, so a
+symbol of one block per carrier cannot follow the previous one at the full
+lane rate without loss.
 
 Error handling
 --------------
@@ -492,7 +560,7 @@ ports only as gaps in a stream's sequence numbers or as missing frames.
    * - event
      - what is lost
      - what shows
-   * - a stream opens a message while both its slots are occupied
+   * - a stream opens a message while both its slots are occupied, which happens only when the MAC and the window break Interface, Transmit limit
      - that message
      - a gap in the stream's SEQ_ID
    * - a lane leads by more than 512 subcarriers, or the lanes' markers disagree
@@ -513,12 +581,15 @@ ports only as gaps in a stream's sequence numbers or as missing frames.
    * - a write to an address outside the register map
      - that write
      - nothing
-   * - no ``slot_sync`` entry waits at a ``slot`` marker
-     - nothing, the previous IDs are kept
+   * - no ``slot_sync`` pulse since the previous combined ``slot`` marker
+     - nothing, the latest IDs are taken again
      - repeated frame, subframe and slot IDs
-   * - a third ``slot_sync`` while two entries wait
-     - the newer waiting entry, which is replaced
-     - IDs of the later pulse
+   * - two or more ``slot_sync`` pulses between two combined ``slot`` markers
+     - the IDs of all but the last pulse
+     - IDs of the last pulse
+   * - a weight write taken from the configuration FIFO while a commit is armed
+     - that write
+     - nothing, the next set lacks it
    * - a lane word with ``laneN_valid`` at 0
      - the word and its markers
      - nothing
@@ -541,7 +612,7 @@ reset accepts nothing.
      - while asserted
      - after release
    * - ``core_rst_n`` alone
-     - ``fe_lane_clk`` stops. Lane data is ignored, configuration messages are dropped at the FIFO, and no message is released. The weight sets, registers, sequence numbers, slot ID queue and lock are cleared, and messages not yet released are lost. A frame that the transmitter has started is finished, the released messages behind it are discarded, and the transmitter reports idle.
+     - ``fe_lane_clk`` stops. Lane data is ignored, configuration messages are dropped at the FIFO, and no message is released. The weight sets, registers, sequence numbers, latest slot IDs and lock are cleared, and messages not yet released are lost. A frame that the transmitter has started is finished, the released messages behind it are discarded, and the transmitter reports idle.
      - ``fe_lane_clk`` restarts in a fixed phase. The lanes lock at their next ``slot`` marker. The core side releases nothing until it has seen the idle report.
    * - ``eth_rst_n`` alone
      - ``eth_tx_tvalid`` is 0 and the receive stream is ignored. The core side discards its finished and released messages and frees their slots. Messages being filled carry on.
@@ -559,16 +630,42 @@ not yet read are lost, while a message that the core side has started to read
 is still applied whole. Messages that arrive while the core side is in reset
 are dropped whole.
 
+A synchronizer on the other side can sample a crossing pointer at any edge,
+including the edge at which the pointer's own domain enters reset. Clearing
+the pointer there would change several Gray bits at once, and the other side
+could read a value that was never written and take a stale entry or start a
+stale message. Each pointer is therefore held when its domain enters reset
+and cleared only after the other side has acknowledged, so every change is a
+single-bit step or happens while nobody reads it. The domain's internal reset
+stays asserted until the acknowledgement has returned, whatever the length of
+the external reset. Interface, Resets lists the four pointers.
+
+.. list-table:: Pointer handshake at a reset
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - the other side sees the reset through its synchronizer
+     - up to 3 of its clock
+   * - it stops reading the pointer and clears its own copy
+     - 1 of its clock
+   * - the acknowledgement returns through a synchronizer
+     - up to 3 of the own clock
+   * - the pointer is cleared
+     - 1 of the own clock
+   * - in all, with ``eth_clk`` on either side
+     - 4 ``eth_clk`` and 4 ``core_clk``, under 5 ``eth_clk`` cycles
+
 Each reset must be held for at least 16 ``eth_clk`` cycles (49.6 ns, about 73
-core cycles). The slowest step is the handshake across the asynchronous
-boundary. The other side sees a reset after at most three cycles of its clock
-through its synchronizer and flushes its pointers in one more, and the
-acknowledgement returns within three cycles of the first clock. That is at
-most about five ``eth_clk`` cycles, and 16 leaves more than three times that.
-The frame that the transmitter finishes after a core reset does not count,
-because the core side waits for the idle report after release instead. Note
-that the handshakes complete on ``eth_clk``, which must therefore run during
-and after either reset.
+core cycles). The internal extension makes the crossings safe after a shorter
+reset too, so the length no longer has to cover the handshake. It is kept at
+16 cycles, more than three times the handshake, so that at this length the
+handshake is complete before the external reset ends and each domain leaves
+reset at the external release. The testbench applies the resets at this
+length. The frame that the transmitter finishes after a core reset does not
+count, because the core side waits for the idle report after release instead.
+Note that the handshakes complete on both clocks, which must therefore run
+during and after either reset.
 
 Floorplan
 ---------

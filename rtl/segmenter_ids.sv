@@ -13,52 +13,28 @@ module segmenter_ids (
   output logic [5:0] symbol_id
 );
 
-  logic [17:0] entry [2];
-  logic [1:0]  used;
-  logic [17:0] incoming;
+  logic [17:0] latest;
   logic        take;
-  logic [1:0]  left;
 
-  assign incoming = {slot_frame_id, slot_subframe_id, slot_slot_id};
   assign take = sym_start && sym_slot;
 
-  // a marker takes the oldest entry before a pulse of the same cycle is queued
-  assign left = (take && used != 2'd0) ? used - 2'd1 : used;
-
+  // a marker in the cycle of a pulse still reads the older IDs
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      used <= '0;
+      latest <= '0;
       frame_id <= '0;
       subframe_id <= '0;
       slot_id <= '0;
       symbol_id <= '0;
     end else begin
+      if (slot_sync) begin
+        latest <= {slot_frame_id, slot_subframe_id, slot_slot_id};
+      end
       if (take) begin
+        {frame_id, subframe_id, slot_id} <= latest;
         symbol_id <= '0;
-        if (used != 2'd0) begin
-          {frame_id, subframe_id, slot_id} <= entry[0];
-        end
       end else if (sym_start) begin
         symbol_id <= symbol_id + 6'd1;
-      end
-      if (slot_sync) begin
-        used <= (left == 2'd2) ? 2'd2 : left + 2'd1;
-      end else begin
-        used <= left;
-      end
-    end
-  end
-
-  // queue entries
-  always_ff @(posedge core_clk) begin
-    if (take && used != 2'd0) begin
-      entry[0] <= entry[1];
-    end
-    if (slot_sync) begin
-      if (left == 2'd0) begin
-        entry[0] <= incoming;
-      end else begin
-        entry[1] <= incoming;
       end
     end
   end
