@@ -70,7 +70,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 10,
+  "seconds": 14,
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload +seed=1",
@@ -82,7 +82,9 @@
    "+test=weights +seed=7",
    "+test=parser +seed=8",
    "+test=crossing +seed=9",
-   "+test=resets +seed=10"
+   "+test=resets +seed=10",
+   "+test=ids +seed=11",
+   "+test=mac_limit +seed=12"
   ]
  },
  "spec": "doc/specification.rst",

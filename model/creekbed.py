@@ -158,25 +158,62 @@ class WeightSets:
 
 
 class CommitRule:
-    """The top's commit: applied in the core cycle after the last of the eight
-    lanes has presented its beam_slot word, counting lanes from the previous
-    application or from reset. A second COMMIT write while armed changes nothing.
+    """The top's commit and the weight writes that it lets through.
+
+    A round of slot markers ends in the core cycle in which the last of the
+    eight lanes presents its beam_slot word, counting lanes from the end of the
+    previous round or from reset. A COMMIT write arms the commit, and wgt_commit
+    is asserted in the core cycle after the next round ends. While the commit is
+    armed, weight writes taken from the configuration FIFO are dropped; from the
+    cycle of wgt_commit on they go to the partitions again. A second COMMIT
+    write while armed changes nothing.
     """
 
     def __init__(self):
         self.seen = set()
         self.armed = False
+        self.round_done = False
 
-    def cycle(self, commit_write=False, slot_lanes=()):
-        """One core cycle; True when the commit is applied in this cycle."""
-        applied = self.armed and len(self.seen) == LANES
+    def cycle(self, commit_write=False, slot_lanes=(), weight_write=False):
+        """One core cycle. Returns (applied, forwarded): whether wgt_commit is
+        asserted in this cycle, and whether this cycle's weight write reaches
+        the partitions."""
+        applied = self.armed and self.round_done
         if applied:
             self.armed = False
-            self.seen = set()
+        forwarded = weight_write and not self.armed
         self.seen |= set(slot_lanes)
+        self.round_done = len(self.seen) == LANES
+        if self.round_done:
+            self.seen = set()
         if commit_write:
             self.armed = True
-        return applied
+        return applied, forwarded
+
+
+class SlotIds:
+    """The latest frame, subframe and slot IDs, as the combined stream takes them.
+
+    Every slot_sync pulse replaces the latest IDs. Each combined slot marker
+    takes the latest IDs, also when no pulse came since the previous marker. A
+    marker in the cycle of a pulse takes the IDs from before that pulse.
+    """
+
+    def __init__(self):
+        self.latest = (0, 0, 0)
+        self.current = (0, 0, 0)
+
+    def cycle(self, pulse=None, marker=False):
+        """One core cycle; pulse is (frame, subframe, slot) or None. Returns the
+        IDs that the combined stream carries from this cycle on."""
+        if marker:
+            self.current = self.latest
+        if pulse is not None:
+            self.latest = (pulse[0] & 0xFF, pulse[1] & 0xF, pulse[2] & 0x3F)
+        return self.current
+
+    def reset(self):
+        self.__init__()
 
 
 # compression
@@ -250,6 +287,7 @@ class Registers:
         self.eaxc_id = list(range(CARRIERS * BEAMS))
         self.weights = [[0] * 32 for _ in range(LANES)]
         self.commits = 0
+        self.commit_armed = False
 
     def copy(self):
         other = Registers()
@@ -263,8 +301,9 @@ class Registers:
         if address == REG_CONTROL:
             self.control = value & 1
         elif address == REG_COMMIT:
-            if value & 1:
+            if value & 1 and not self.commit_armed:
                 self.commits += 1
+                self.commit_armed = True
         elif address == REG_VLAN:
             self.vlan = value & 0x1FFFF
         elif address == REG_DST_MAC_LO:
@@ -280,9 +319,17 @@ class Registers:
         elif REG_EAXC_ID <= address < REG_EAXC_ID + 4 * CARRIERS * BEAMS:
             self.eaxc_id[(address - REG_EAXC_ID) // 4] = value & 0xFFFF
         elif REG_WEIGHT <= address < REG_WEIGHT + 0x100 * LANES:
+            # dropped while a commit is armed, so the pending set holds the writes made before COMMIT
+            if self.commit_armed:
+                return
             lane, offset = divmod(address - REG_WEIGHT, 0x100)
             if offset < 4 * 32:
                 self.weights[lane][offset // 4] = value & 0xFFFFFF
+
+    def apply_commit(self):
+        """The armed commit takes effect (wgt_commit). Returns the new pending weights."""
+        self.commit_armed = False
+        return [list(w) for w in self.weights]
 
     def dst_mac(self):
         return self.dst_mac_hi.to_bytes(2, "big") + self.dst_mac_lo.to_bytes(4, "big")
@@ -393,6 +440,11 @@ def slot_ids(slot):
     return slot & 0xFF, (slot * 7) & 0xF, (slot * 5 + 3) & 0x3F
 
 
+def foreign_ids(slot, pulse):
+    """IDs of the extra slot_sync pulses ahead of a slot, which no slot of a case uses."""
+    return slot_ids(200 + 4 * slot + pulse)
+
+
 def combine_slot(case_seed, slot, symbols, lane_rbs, lane_weights, repeat=False):
     """Compressed blocks of one slot: blocks[symbol][carrier][beam] = list of 28-byte blocks."""
     words = [list(slot_words(case_seed, slot, lane, symbols, lane_rbs, repeat))
@@ -424,16 +476,19 @@ def combine_slot(case_seed, slot, symbols, lane_rbs, lane_weights, repeat=False)
     return blocks
 
 
-def slot_messages(regs, slot, symbols, lane_rbs, blocks, seq_ids=None):
+def slot_messages(regs, slot, symbols, lane_rbs, blocks, seq_ids=None, ids=None):
     """IQ-data frames of one slot, in the order in which their streams open them.
 
     Returns a list of (stream, symbol, start, frame bytes). seq_ids, if given, is a
-    per-stream list that is advanced; otherwise the sequence byte is 0.
+    per-stream list that is advanced; otherwise the sequence byte is 0. ids are
+    the frame, subframe and slot IDs taken at the slot's marker, by default
+    those of slot_ids(slot).
     """
     frames = []
     if not regs.control:
         return frames
-    ids = slot_ids(slot)
+    if ids is None:
+        ids = slot_ids(slot)
     for symbol in range(symbols):
         for carrier in range(CARRIERS):
             for start, count in symbol_messages(regs.rb_count[carrier], lane_rbs):

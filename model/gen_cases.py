@@ -18,6 +18,7 @@ FLAG_REPEAT_SYMBOL = 16
 FLAG_PAUSE_AFTER_SLOT = 32
 FLAG_CHECK_DROPS = 64
 MAX_VARIANTS_PER_SLOT = 3
+MAX_EXTRA_PULSES = 4
 
 
 class Variant:
@@ -41,9 +42,13 @@ class Scenario:
         self.variants.append(Variant(regs, active))
         return len(self.variants) - 1
 
-    def slot(self, symbols, lane_rbs, variants, flags=FLAG_MUST_DELIVER):
+    def slot(self, symbols, lane_rbs, variants, flags=FLAG_MUST_DELIVER, pulses=0):
+        """pulses is the number of slot_sync pulses with other IDs that the
+        testbench sends, one slot period apart and with the lanes idle, ahead of
+        the slot's own pulse."""
         assert 1 <= len(variants) <= MAX_VARIANTS_PER_SLOT
-        self.slots.append((symbols, lane_rbs, list(variants), flags))
+        assert 0 <= pulses < MAX_EXTRA_PULSES
+        self.slots.append((symbols, lane_rbs, list(variants), flags, pulses))
         return len(self.slots) - 1
 
     def rx(self, group, frame, fcs_error=False, idle_before=None):
@@ -53,11 +58,8 @@ class Scenario:
 
 
 def pacing(frame):
-    """Idle cycles ahead of a frame so that the configuration FIFO never fills.
-
-    The FIFO takes one entry per eth_clk cycle, while a frame of 16 registers
-    brings 17 entries in 12 beats.
-    """
+    """Idle cycles ahead of a frame, so that a FIFO that takes one register a
+    cycle (17 entries in 12 beats for 16 registers) would never fill either."""
     writes = cb.parse_rma(frame) or []
     beats = -(-len(frame) // 8)
     return max(0, len(writes) + 1 - beats) + 4
@@ -252,6 +254,7 @@ def weights_run():
     rng = random.Random(707)
     weights = random_weights(rng)
     regs = configured(sc, 0, rng, [4, 1, 1, 1], weights=weights)
+    regs.apply_commit()
     zero = sc.variant(regs, ZERO)
     active = [list(w) for w in weights]
     current = sc.variant(regs, active)
@@ -260,36 +263,35 @@ def weights_run():
         sc.slot(1, 4, [current])
     group = 1
     for pair in range(WEIGHT_PAIRS):
-        # commit armed early, one write racing the last lane's slot
+        # commit armed early, one write racing the last lane's slot, which is
+        # dropped while the commit is armed and lands in the shadow set after it
         lane = pair % cb.LANES
         sc.rx(group, cb.rma_frame(cb.REG_COMMIT, [1]))
         group += 1
-        write = weight_update(rng, lane)[:1]
-        raced = [list(w) for w in active]
-        for index, value in write:
-            raced[lane][index] = value
+        raced_writes = []
+        for index, value in weight_update(rng, lane)[:1]:
+            raced_writes.append((cb.REG_WEIGHT + 0x100 * lane + 4 * index, value))
             sc.rx(group, cb.rma_frame(cb.REG_WEIGHT + 0x100 * lane + 4 * index, [value]))
         group += 1
-        with_write = sc.variant(regs, raced)
         sc.slot(1, 4, [current])
         sc.slot(1, 4, [current])
-        sc.slot(1, 4, [current, with_write])
+        sc.slot(1, 4, [current])
 
-        # writes and commit racing the first lane's slot
+        # the raced write again, then writes and commit racing the first lane's slot
         lane = (pair * 3 + 1) % cb.LANES
-        update = weight_update(rng, lane)
-        updated = [list(w) for w in raced]
-        writes = []
-        for index, value in sorted(update):
-            updated[lane][index] = value
+        updated = [list(w) for w in active]
+        writes = list(raced_writes)
+        for index, value in sorted(weight_update(rng, lane)):
             writes.append((cb.REG_WEIGHT + 0x100 * lane + 4 * index, value))
+        for address, value in writes:
+            updated[(address - cb.REG_WEIGHT) // 0x100][(address % 0x100) // 4] = value
         writes.append((cb.REG_COMMIT, 1))
         for frame in cb.register_frames(writes):
             sc.rx(group, frame)
         group += 1
         new = sc.variant(regs, updated)
-        sc.slot(1, 4, [current, with_write], FLAG_MUST_DELIVER | FLAG_SAME_AS_PREVIOUS)
-        sc.slot(1, 4, [current, with_write, new])
+        sc.slot(1, 4, [current])
+        sc.slot(1, 4, [current, new])
         active = updated
         current = new
     sc.slot(1, 4, [current])
@@ -313,7 +315,45 @@ def weights_run():
         sc.slot(1, 4, [new])
         active = updated
         current = new
+
+    # set A, COMMIT and set B at once. B is dropped while the commit is armed,
+    # so the slot after the commit takes exactly A. B written again after the
+    # commit has been applied, then committed, is taken from the next slot.
+    set_a = armed_set(rng)
+    set_b = armed_set(rng)
+    regs.weights = [list(w) for w in active]
+    writes = set_a + [(cb.REG_COMMIT, 1)] + set_b
+    apply(regs, writes)
+    for frame in cb.register_frames(writes):
+        sc.rx(group, frame)
+    group += 1
+    with_a = [list(w) for w in active]
+    for address, value in set_a:
+        with_a[(address - cb.REG_WEIGHT) // 0x100][(address % 0x100) // 4] = value
+    assert regs.apply_commit() == with_a
+    variant_a = sc.variant(regs, with_a)
+    writes = set_b + [(cb.REG_COMMIT, 1)]
+    apply(regs, writes)
+    for frame in cb.register_frames(writes):
+        sc.rx(group, frame)
+    variant_b = sc.variant(regs, regs.apply_commit())
+    sc.slot(ARMED_SYMBOLS, 4, [current])
+    sc.slot(ARMED_SYMBOLS, 4, [current])
+    sc.slot(ARMED_SYMBOLS, 4, [variant_a])
+    sc.slot(ARMED_SYMBOLS, 4, [variant_a])
+    sc.slot(ARMED_SYMBOLS, 4, [variant_b])
     return sc
+
+
+ARMED_SYMBOLS = 2
+ARMED_INDICES = 4
+
+
+def armed_set(rng):
+    """New values for the first weights of every lane, as register writes."""
+    return [(cb.REG_WEIGHT + 0x100 * lane + 4 * index,
+             cb.pack_weight(rng.randint(-2048, 2047), rng.randint(-2048, 2047)))
+            for lane in range(cb.LANES) for index in range(ARMED_INDICES)]
 
 
 def parser():
@@ -396,7 +436,31 @@ def parser():
         sc.slot(1, lane_rbs, [sc.variant(regs, weights)])
         group += 1
         writes = []
+
+    # two messages of 64 bytes back to back, then a run of six, each taken whole
+    regs.apply_commit()
+    regs.weights = [list(w) for w in weights]
+
+    def largest(address):
+        return cb.rma_frame(address, [rng.getrandbits(24) for _ in range(16)])
+
+    pair = [largest(cb.REG_WEIGHT), largest(cb.REG_WEIGHT + 64)]
+    frames = [(pair[0], False, 8), (pair[1], False, 0), (cb.rma_frame(cb.REG_COMMIT, [1]), False, 40)]
+    group_of(frames, group)
+    with_pair = regs.apply_commit()
+    sc.slot(1, BACK_TO_BACK_RBS, [sc.variant(regs, weights)])
+    group += 1
+    run = [largest(cb.REG_WEIGHT + 0x100 * lane + 64 * half) for lane in (1, 2) for half in (0, 1)]
+    run += [largest(cb.REG_EAXC_ID), largest(cb.REG_WEIGHT + 0x300)]
+    frames = [(frame, False, 0) for frame in run] + [(cb.rma_frame(cb.REG_COMMIT, [1]), False, 0)]
+    frames[0] = (frames[0][0], False, 40)
+    group_of(frames, group)
+    sc.slot(1, BACK_TO_BACK_RBS, [sc.variant(regs, with_pair)])
+    sc.slot(1, BACK_TO_BACK_RBS, [sc.variant(regs, regs.apply_commit())])
     return sc
+
+
+BACK_TO_BACK_RBS = 8
 
 
 # counts and lane blocks; every carrier sees each bit of q at 0 and at 1
@@ -497,9 +561,73 @@ def resets():
         regs = before.copy()
         sc.slot(1, 3, [sc.variant(regs, weights)])
 
+    # one side's reset at each half eth_clk period after a weight message has been
+    # committed to the FIFO and the window has opened on a held slot; the core
+    # reset is followed by the whole configuration, the eth reset by the weights
+    # that the message overwrote
+    for offset in range(ONE_SIDED_OFFSETS):
+        for core in (True, False):
+            lane = offset % cb.LANES
+            values = [cb.pack_weight(rng.randint(-2048, 2047), rng.randint(-2048, 2047))
+                      for _ in range(16)]
+            sc.rx(group, cb.rma_frame(cb.REG_WEIGHT + 0x100 * lane, values))
+            group += 1
+            sc.slot(1, 3, [full], 0)
+            if core:
+                sc.slot(1, 3, [zero])
+            else:
+                restore = [(cb.REG_WEIGHT + 0x100 * lane + 4 * i, weights[lane][i]) for i in range(16)]
+                for frame in cb.register_frames(restore + [(cb.REG_COMMIT, 1)]):
+                    sc.rx(group, frame)
+                group += 1
+                sc.slot(1, 3, [full])
+            sc.slot(1, 3, [full])
+
     # after the scan phase and both resets
     sc.slot(1, 3, [zero])
     sc.slot(1, 3, [full])
+    return sc
+
+
+ONE_SIDED_OFFSETS = 8
+
+
+def ids():
+    sc = Scenario("ids", 11)
+    rng = random.Random(1111)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [3, 3, 1, 1], weights=weights)
+    zero = sc.variant(regs, ZERO)
+    full = sc.variant(regs, weights)
+
+    # slot_sync runs for three slots before the lanes send
+    sc.slot(1, 3, [zero], pulses=3)
+    sc.slot(1, 3, [full])
+    sc.slot(1, 3, [full])
+
+    # lane 3 sends one subcarrier more ahead of this slot's marker, so the
+    # markers disagree and the slot is lost; the next one locks again
+    sc.slot(1, 3, [full], FLAG_MUST_BE_ABSENT)
+    sc.slot(1, 3, [full])
+    sc.slot(1, 3, [full])
+
+    # a core reset, then slot_sync for two slots before the lanes send
+    sc.slot(1, 3, [zero], pulses=2)
+    sc.slot(1, 3, [full])
+    return sc
+
+
+def mac_limit():
+    sc = Scenario("mac_limit", 12)
+    rng = random.Random(1212)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [cb.MAX_RB_COUNT] * cb.CARRIERS, weights=weights)
+    sc.slot(1, 1, [sc.variant(regs, ZERO)])
+    full = sc.variant(regs, weights)
+
+    # tready at the least share, then the window low once a message set
+    for _ in range(2):
+        sc.slot(2, cb.MAX_RB_COUNT, [full], FLAG_MUST_DELIVER | FLAG_REPEAT_SYMBOL)
     return sc
 
 
@@ -514,6 +642,8 @@ RUNS = {
     "parser": parser,
     "crossing": crossing,
     "resets": resets,
+    "ids": ids,
+    "mac_limit": mac_limit,
 }
 
 
@@ -532,18 +662,38 @@ def frame_beats(frame, beat_bytes):
     return beats
 
 
+def marker_ids(sc):
+    """IDs that each slot's marker takes, with slot_sync driven as the testbench
+    drives it: the slot's extra pulses and then its own, all after the last
+    lane's marker of the slot before and ahead of the slot's first lane word."""
+    latest = cb.SlotIds()
+    taken = []
+    for slot_index, (_, _, _, flags, pulses) in enumerate(sc.slots):
+        for pulse in range(pulses):
+            latest.cycle(pulse=cb.foreign_ids(slot_index, pulse))
+        latest.cycle(pulse=cb.slot_ids(slot_index))
+        if flags & FLAG_MUST_BE_ABSENT:
+            # no combined marker; a frame of this slot, if any came, would carry these
+            taken.append(latest.latest)
+        else:
+            taken.append(latest.cycle(marker=True))
+    return taken
+
+
 def expected_frames(sc):
     """Every frame that any allowed variant of every slot can send."""
     rows = []
     cache = {}
-    for slot_index, (symbols, lane_rbs, variants, flags) in enumerate(sc.slots):
+    taken = marker_ids(sc)
+    for slot_index, (symbols, lane_rbs, variants, flags, _) in enumerate(sc.slots):
         for variant_index in variants:
             variant = sc.variants[variant_index]
             key = (slot_index, id(variant))
             if key not in cache:
                 blocks = cb.combine_slot(sc.seed, slot_index, symbols, lane_rbs, variant.active,
                                          bool(flags & FLAG_REPEAT_SYMBOL))
-                cache[key] = cb.slot_messages(variant.regs, slot_index, symbols, lane_rbs, blocks)
+                cache[key] = cb.slot_messages(variant.regs, slot_index, symbols, lane_rbs, blocks,
+                                              ids=taken[slot_index])
             for stream, symbol, start, frame in cache[key]:
                 rows.append((slot_index, variant_index, stream, symbol, start, frame))
     return rows
@@ -558,8 +708,9 @@ def write_case(sc, folder, command):
             handle.write("\n".join(lines) + "\n")
 
     slot_words = []
-    for symbols, lane_rbs, variants, flags in sc.slots:
-        word = symbols | (lane_rbs << 8) | (sc.seed << 20) | (flags << 24) | (len(variants) << 56)
+    for symbols, lane_rbs, variants, flags, pulses in sc.slots:
+        word = (symbols | (lane_rbs << 8) | (sc.seed << 20) | (flags << 24) | (len(variants) << 56)
+                | (pulses << 59))
         for position, variant in enumerate(variants):
             word |= variant << (32 + 8 * position)
         slot_words.append(word)

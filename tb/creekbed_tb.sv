@@ -20,13 +20,12 @@ module creekbed_tb;
   localparam int CARRIERS = 4;
   localparam int BEAMS = 4;
   localparam int STREAMS = 16;
-  localparam int MAX_SLOTS = 64;
+  localparam int MAX_SLOTS = 128;
   localparam int MAX_RX_WORDS = 4096;
   localparam int MAX_RX_FRAMES = 256;
   localparam int MAX_TX_WORDS = 65536;
   localparam int MAX_TX_FRAMES = 8192;
   localparam int MAX_ERRORS = 20;
-  localparam int RESET_ETH_CYCLES = 16;
   localparam real ETH_PERIOD = 3.103031;
   localparam real SCAN_PERIOD = 10.0;
   localparam real DRIVE_DELAY = 0.2;
@@ -35,6 +34,16 @@ module creekbed_tb;
 
   // slot return after tlast, in core cycles, with margin
   localparam int RETURN_MAX = 16;
+
+  // slot_sync of a slot goes out this long after the last lane's marker of the
+  // slot before (64 core cycles by the rule, plus margin), and this long after a
+  // core reset ends, so that a reset that the design stretches cannot swallow it
+  localparam int SYNC_AFTER_MARKER = 80;
+  localparam int SYNC_AFTER_RESET = 200;
+
+  // transmit limit: T in core cycles and the 16 message sets of 8 beats
+  localparam int LIMIT_CORE_CYCLES = 2304;
+  localparam int LIMIT_BEATS = 128;
 
   localparam int FLAG_MUST_DELIVER = 1;
   localparam int FLAG_MUST_BE_ABSENT = 2;
@@ -152,6 +161,8 @@ module creekbed_tb;
   int unsigned bench_state = 32'h1234_5678;
   int errors = 0;
   bit gaps_allowed = 0;
+  int reset_eth_cycles = 16;
+  int limit_overhead = 16;
   bit check_window = 0;
   bit dump_frames = 0;
 
@@ -257,6 +268,10 @@ module creekbed_tb;
 
   function automatic int slot_variant(int k, int position);
     return int'(slot_mem[k][32 + 8 * position +: 8]);
+  endfunction
+
+  function automatic int slot_extra_pulses(int k);
+    return int'(slot_mem[k][61:59]);
   endfunction
 
   function automatic int words_per_symbol(int k);
@@ -394,9 +409,12 @@ module creekbed_tb;
   int slot_finished [MAX_SLOTS];
   int gap_permille = 0;
   int junk_slot = -1;
+  int marker_junk_slot = -1;
   bit lanes_go = 0;
   real word_time [];
-  int push_queue [$];
+  int marker_pending [LANES];
+  int marker_lanes [MAX_SLOTS];
+  real marker_done_time [MAX_SLOTS];
 
   task automatic lane_idle(int n);
     lane_data[n] = '0;
@@ -412,6 +430,12 @@ module creekbed_tb;
     if (pending >= 0)
       word_time[pending * LANES + n] = $realtime;
     pending = -1;
+    if (marker_pending[n] >= 0) begin
+      marker_lanes[marker_pending[n]]++;
+      if (marker_lanes[marker_pending[n]] == LANES)
+        marker_done_time[marker_pending[n]] = $realtime;
+      marker_pending[n] = -1;
+    end
     #(DRIVE_DELAY);
   endtask
 
@@ -442,8 +466,9 @@ module creekbed_tb;
         data_symbol = (slot_flags(k) & FLAG_REPEAT_SYMBOL) != 0 ? 0 : j;
         for (int a = 0; a < 2; a++)
           state[a] = lane_seed(int'(slot_mem[k][23:20]), 16 * k + data_symbol, n, a);
-        // one extra subcarrier ahead of symbol 1 puts lane 3's first marker out of step
-        if (k == junk_slot && n == 3 && j == 1) begin
+        // one extra subcarrier ahead of symbol 1 puts lane 3's first marker out of
+        // step, and ahead of symbol 0 its slot marker
+        if (((k == junk_slot && j == 1) || (k == marker_junk_slot && j == 0)) && n == 3) begin
           for (int w = 0; w < CARRIERS; w++) begin
             lane_step(n, pending);
             lane_valid[n] = 1;
@@ -467,6 +492,12 @@ module creekbed_tb;
             lane_step(n, pending);
             lane_idle(n);
           end
+          // the first lane to start a slot waits for the slot's slot_sync
+          if (w == 0 && j == 0)
+            while (slot_started[k] == 0 && !slot_sync_sent(k)) begin
+              lane_step(n, pending);
+              lane_idle(n);
+            end
           carrier = w % CARRIERS;
           rb = w / (12 * CARRIERS);
           shift = (3 * rb + data_symbol + carrier) % 10;
@@ -480,13 +511,9 @@ module creekbed_tb;
           lane_slot[n] = w == 0 && j == 0;
           pending = slot_base_word[k] + j * per_symbol + w;
           lane_at_word[n] = j * per_symbol + w;
-          // the IDs of slot k + 1 go in when the first lane starts slot k, so that
-          // the queue holds two entries at every combined slot marker
           if (w == 0 && j == 0) begin
             slot_started[k]++;
-            if (slot_started[k] == 1 && k + 1 < slot_count &&
-                (slot_flags(k + 1) & FLAG_MUST_BE_ABSENT) == 0)
-              push_queue.push_back(k + 1);
+            marker_pending[n] = k;
           end
         end
       end
@@ -552,7 +579,7 @@ module creekbed_tb;
     release_slot = stop_slot;
   endtask
 
-  // slot IDs, pushed on core_clk
+  // slot IDs
   function automatic logic [17:0] slot_ids(int k);
     logic [7:0] frame_id;
     logic [3:0] subframe_id;
@@ -563,20 +590,67 @@ module creekbed_tb;
     return {frame_id, subframe_id, slot_id};
   endfunction
 
-  task automatic push_slot_ids();
+  // IDs of the extra pulses ahead of slot k, which belong to no slot of the case
+  function automatic logic [17:0] foreign_ids(int k, int pulse);
+    return slot_ids(200 + 4 * k + pulse);
+  endfunction
+
+  // slot whose IDs a header carries, or -1
+  function automatic int slot_of_ids(logic [23:0] id_bytes);
+    for (int k = 0; k < 256; k++)
+      if (id_bytes[23:6] == slot_ids(k)) return k;
+    return -1;
+  endfunction
+
+  int core_reset_count = 0;
+  real core_release_time = 0.0;
+  int sync_slot = 0;
+  int sync_epoch = -1;
+  bit sync_sent = 0;
+  int sync_pulses = 0;
+
+  always @(negedge core_rst_n) core_reset_count++;
+  always @(posedge core_rst_n) core_release_time = $realtime;
+
+  function automatic bit slot_sync_sent(int k);
+    return sync_slot == k && sync_sent && sync_epoch == core_reset_count;
+  endfunction
+
+  task automatic pulse_slot_sync(logic [17:0] ids);
+    {slot_frame_id, slot_subframe_id, slot_slot_id} = ids;
+    slot_sync = 1;
+    sync_pulses++;
+    @(negedge core_clk);
+    slot_sync = 0;
+  endtask
+
+  // The pulses of slot k follow the last lane's marker of slot k - 1 and come
+  // before the first lane's marker of slot k, which waits for them. A core
+  // reset before the slot has started clears the latest IDs, so they are sent
+  // again.
+  task automatic drive_slot_sync();
     forever begin
       @(negedge core_clk);
       slot_sync = 0;
-      if (!core_rst_n) begin
-        push_queue.delete();
-      end else if (push_queue.size() > 0) begin
-        int k;
-        k = push_queue.pop_front();
-        {slot_frame_id, slot_subframe_id, slot_slot_id} = slot_ids(k);
-        slot_sync = 1;
-        @(negedge core_clk);
-        slot_sync = 0;
-        repeat (3) @(negedge core_clk);
+      if (sync_slot < slot_count && slot_started[sync_slot] > 0) begin
+        sync_slot++;
+        sync_sent = 0;
+      end else if (sync_slot < slot_count && core_rst_n && !scan_mode &&
+                   !(sync_sent && sync_epoch == core_reset_count) &&
+                   $realtime - core_release_time >= real'(SYNC_AFTER_RESET) * core_cycle &&
+                   (sync_slot == 0 || (marker_lanes[sync_slot - 1] >= LANES &&
+                    $realtime - marker_done_time[sync_slot - 1] >= real'(SYNC_AFTER_MARKER) * core_cycle))) begin
+        int epoch;
+        epoch = core_reset_count;
+        for (int p = 0; p < slot_extra_pulses(sync_slot); p++) begin
+          pulse_slot_sync(foreign_ids(sync_slot, p));
+          repeat (slot_symbols(sync_slot) * words_per_symbol(sync_slot) * 3 - 1) @(negedge core_clk);
+        end
+        if (epoch == core_reset_count && core_rst_n) begin
+          pulse_slot_sync(slot_ids(sync_slot));
+          sync_epoch = epoch;
+          sync_sent = 1;
+        end
       end
     end
   endtask
@@ -660,7 +734,7 @@ module creekbed_tb;
     core_rst_n = 0;
     core_resets++;
     foreach (restart_allowed[s]) restart_allowed[s] = 1;
-    wait_eth(RESET_ETH_CYCLES);
+    wait_eth(reset_eth_cycles);
     #(DRIVE_DELAY);
     core_rst_n = 1;
   endtask
@@ -669,7 +743,7 @@ module creekbed_tb;
     @(posedge eth_clk);
     #(DRIVE_DELAY);
     eth_rst_n = 0;
-    wait_eth(RESET_ETH_CYCLES);
+    wait_eth(reset_eth_cycles);
     #(DRIVE_DELAY);
     eth_rst_n = 1;
   endtask
@@ -685,7 +759,7 @@ module creekbed_tb;
     end else begin
       eth_rst_n = 0;
     end
-    wait_eth(RESET_ETH_CYCLES);
+    wait_eth(reset_eth_cycles);
     #(DRIVE_DELAY);
     core_rst_n = 1;
     eth_rst_n = 1;
@@ -708,6 +782,12 @@ module creekbed_tb;
   bit stall_armed = 0;
   bit stall_on = 0;
 
+  // with ready_spread, exactly limit_open of every limit_cycles eth cycles, evenly spaced
+  bit ready_spread = 0;
+  int ready_phase = 0;
+  int limit_cycles = 503;
+  int limit_open = 144;
+
   task automatic drive_ready();
     forever begin
       @(posedge eth_clk);
@@ -716,10 +796,47 @@ module creekbed_tb;
         eth_tx_tready = 0;
       else if (stall_armed)
         eth_tx_tready = 1;
-      else
+      else if (ready_spread) begin
+        eth_tx_tready = ((ready_phase + 1) * limit_open) / limit_cycles != (ready_phase * limit_open) / limit_cycles;
+        ready_phase = (ready_phase + 1) % limit_cycles;
+      end else
         eth_tx_tready = random_below(1000) < ready_permille;
     end
   endtask
+
+  // Open eth_clk cycles (tready high, window high at the last core_clk edge)
+  // in every interval of T. Pattern 1 is the spread tready and pattern 2 the
+  // window low once a message set, each counted over the intervals that start
+  // and end in it, and index 0 counts every interval.
+  bit limit_measure = 0;
+  int limit_pattern = 0;
+  bit window_at_core = 0;
+  real limit_time = 0.0;
+  real open_times [$];
+  int open_patterns [$];
+  int open_min [3];
+  int open_max [3];
+
+  always @(posedge core_clk) window_at_core = slot_tx_window;
+
+  always @(posedge eth_clk) begin : limit_count
+    if (limit_measure && eth_tx_tready && window_at_core) begin
+      while (open_times.size() > 0 && $realtime - open_times[0] >= limit_time) begin
+        int count;
+        count = open_times.size() - 1;
+        if (count < open_min[0]) open_min[0] = count;
+        if (count + 1 > open_max[0]) open_max[0] = count + 1;
+        if (open_patterns[0] != 0 && open_patterns[0] == limit_pattern) begin
+          if (count < open_min[limit_pattern]) open_min[limit_pattern] = count;
+          if (count + 1 > open_max[limit_pattern]) open_max[limit_pattern] = count + 1;
+        end
+        void'(open_times.pop_front());
+        void'(open_patterns.pop_front());
+      end
+      open_times.push_back($realtime);
+      open_patterns.push_back(limit_pattern);
+    end
+  end
 
   // transmit monitor
   logic [7:0] frame_bytes [600];
@@ -918,9 +1035,15 @@ module creekbed_tb;
                     {frame_bytes[offset + 23], frame_bytes[offset + 24], frame_bytes[offset + 25]},
                     {frame_bytes[offset + 27][1:0], frame_bytes[offset + 28]});
     if (!key_head.exists(key)) begin
-      report_error($sformatf("unexpected frame: PC_ID %02x%02x IDs %02x %02x %02x startPrbu %0d, %0d bytes",
+      int owner;
+      owner = slot_of_ids({frame_bytes[offset + 23], frame_bytes[offset + 24], frame_bytes[offset + 25]});
+      report_error($sformatf("unexpected frame: PC_ID %02x%02x IDs %02x %02x %02x (%s) startPrbu %0d, %0d bytes",
                              frame_bytes[offset + 18], frame_bytes[offset + 19], frame_bytes[offset + 23],
-                             frame_bytes[offset + 24], frame_bytes[offset + 25], key[9:0], frame_length));
+                             frame_bytes[offset + 24], frame_bytes[offset + 25],
+                             owner < 0 ? "IDs of no slot" :
+                               owner >= 200 ? $sformatf("IDs of an extra pulse before slot %0d", (owner - 200) / 4) :
+                               $sformatf("IDs of slot %0d", owner),
+                             key[9:0], frame_length));
       return;
     end
     matched = -1;
@@ -960,11 +1083,13 @@ module creekbed_tb;
       while (bad < frame_length && bad < tx_bytes(first_bad) &&
              (bad == offset + 20 || frame_bytes[bad] === expected_byte(first_bad, bad)))
         bad++;
-      report_error($sformatf("slot %0d symbol %0d stream %0d startPrbu %0d: byte %0d is %02x, model %02x (%0d bytes, model %0d)",
+      report_error($sformatf("slot %0d symbol %0d stream %0d startPrbu %0d: byte %0d is %02x, model %02x (%0d bytes, model %0d)%s",
                              tx_slot(first_bad), tx_symbol(first_bad), tx_stream(first_bad), key[9:0], bad,
                              bad < frame_length ? frame_bytes[bad] : 8'h00,
                              bad < tx_bytes(first_bad) ? expected_byte(first_bad, bad) : 8'h00,
-                             frame_length, tx_bytes(first_bad)));
+                             frame_length, tx_bytes(first_bad),
+                             (slot_flags(tx_slot(first_bad)) & FLAG_MUST_BE_ABSENT) != 0 ?
+                               ", but that slot sends nothing, so these are another slot's IDs" : ""));
       return;
     end
     k = tx_slot(matched);
@@ -1100,7 +1225,7 @@ module creekbed_tb;
     core_rst_n = 0;
     eth_rst_n = 0;
     foreach (lane_delay[n]) lane_delay[n] = 0;
-    wait_eth(RESET_ETH_CYCLES + 4);
+    wait_eth(reset_eth_cycles + 4);
     fork
       begin
         wait_eth(eth_offset);
@@ -1121,7 +1246,6 @@ module creekbed_tb;
     ready_permille = 900;
     zero_delays();
     send_group_settled(0);
-    push_queue.push_back(0);
     start_slots(0, slot_count, delays);
   endtask
 
@@ -1129,7 +1253,6 @@ module creekbed_tb;
     int skews [8];
     skews = '{0, 0, 510, 511, 512, 513, 0, 0};
     send_group_settled(0);
-    push_queue.push_back(0);
     for (int k = 0; k < slot_count; k++) begin
       int s;
       s = skews[k];
@@ -1153,7 +1276,6 @@ module creekbed_tb;
     positions = '{0, 1, 42, 44, 128, 130, 213, 256, 299, 301};
     delays = '{0, 300, 43, 257, 129, 214, 86, 171};
     junk_slot = slot_count - 2;
-    push_queue.push_back(0);
     lock_setup(0, 5);
     for (int c = 0; c < 10; c++) begin
       int straddled;
@@ -1161,7 +1283,6 @@ module creekbed_tb;
       wait_lane_word(leading_lane(), straddled, positions[c]);
       pulse_core_reset();
       wait_core(20);
-      push_queue.push_back(straddled + 1);
       lock_setup(straddled + 1, c == 9 ? slot_count : straddled + 6);
     end
   endtask
@@ -1172,7 +1293,6 @@ module creekbed_tb;
     ready_permille = 1000;
     zero_delays();
     send_group_settled(0);
-    push_queue.push_back(0);
     start_slots(0, core ? 3 : slot_count, delays);
     for (int c = 0; c < 8; c++) begin
       int cut;
@@ -1188,7 +1308,6 @@ module creekbed_tb;
       stall_armed = 0;
       if (core) begin
         wait_core(20);
-        push_queue.push_back(cut + 2);
         send_group_settled(0);
         start_slots(cut + 2, cut + 5, delays);
       end
@@ -1211,7 +1330,6 @@ module creekbed_tb;
     stale_watch = 1;
     stall_on = 0;
     wait_core(20);
-    push_queue.push_back(cut + 2);
     send_group_settled(0);
     start_slots(cut + 2, slot_count, delays);
   endtask
@@ -1222,7 +1340,6 @@ module creekbed_tb;
   task automatic run_window();
     zero_delays();
     send_group_settled(0);
-    push_queue.push_back(0);
     start_slots(0, slot_count - 1, delays);
     check_window = 1;
     for (int c = 0; c < 5; c++) begin
@@ -1275,6 +1392,10 @@ module creekbed_tb;
   // offsets in core cycles: writes around the last lane's slot marker, commits
   // around the first lane's and then the last lane's
   localparam int ZERO_SKEW_COMMITS = 3;
+  localparam int ARMED_SLOTS = 5;
+
+  // largest lane skew, 512 subcarriers of lane clock
+  localparam real LANE_SKEW_MAX_NS = 1048.0;
 
   task automatic run_weights();
     int offsets [6];
@@ -1283,8 +1404,7 @@ module creekbed_tb;
     commit_offsets = '{-20, -4, 12, 128, 144, 160};
     delays = '{0, 12, 48, 5, 31, 23, 40, 9};
     send_group_settled(0);
-    push_queue.push_back(0);
-    start_slots(0, slot_count - 2 * ZERO_SKEW_COMMITS, delays);
+    start_slots(0, slot_count - ARMED_SLOTS - 2 * ZERO_SKEW_COMMITS, delays);
     for (int p = 0; p < 6; p++) begin
       int base;
       int group;
@@ -1310,18 +1430,99 @@ module creekbed_tb;
     zero_delays();
     for (int z = 0; z < ZERO_SKEW_COMMITS; z++) begin
       int k;
-      k = slot_count - 2 * (ZERO_SKEW_COMMITS - z);
+      k = slot_count - ARMED_SLOTS - 2 * (ZERO_SKEW_COMMITS - z);
       while (!(all_lanes_waiting() && lane_at_slot[0] == k)) @(posedge core_clk);
       wait_core(300);
       send_group_settled(19 + z);
       start_slots(k, k + 2, delays);
     end
+    run_armed_commit(slot_count - ARMED_SLOTS, 19 + ZERO_SKEW_COMMITS);
+  endtask
+
+  // set A, COMMIT and set B sent together from the first lane word of slot k,
+  // so that all of B arrives while the commit is armed, then after the rule's
+  // bound B again with a commit while the lanes wait
+  task automatic run_armed_commit(int k, int group);
+    real bound;
+    while (!(all_lanes_waiting() && lane_at_slot[0] == k)) @(posedge core_clk);
+    wait_core(300);
+    start_slots(k, k + 3, delays);
+    wait_lane_word(leading_lane(), k, 0);
+    send_group(group);
+    bound = $realtime + real'(slot_symbols(k) * words_per_symbol(k) * 3 + 100) * core_cycle + LANE_SKEW_MAX_NS;
+    if (!(lane_at_slot[lagging_lane()] == k))
+      report_error("set B of the armed commit reached the block after the next slot had begun");
+    while ($realtime < bound) @(posedge core_clk);
+    while (!(all_lanes_waiting() && lane_at_slot[0] == k + 3)) @(posedge core_clk);
+    send_group_settled(group + 1);
+    start_slots(k + 3, k + 5, delays);
+  endtask
+
+  task automatic run_ids();
+    zero_delays();
+    send_group_settled(0);
+    marker_junk_slot = 3;
+    start_slots(0, 6, delays);
+    while (!(all_lanes_waiting() && lane_at_slot[0] == 6)) @(posedge core_clk);
+    wait_core(600);
+    $display("%0.3f ns: core reset with the lanes stopped, %0d slot_sync pulses so far", $realtime, sync_pulses);
+    pulse_core_reset();
+    wait_core(20);
+    send_group_settled(0);
+    start_slots(6, slot_count, delays);
+  endtask
+
+  // slot 1 under spread tready, slot 2 under a window that closes as each
+  // message set finishes, with a fully open stretch of more than T between them
+  task automatic run_mac_limit();
+    int high_cycles;
+    limit_open = LIMIT_BEATS + limit_overhead;
+    limit_cycles = int'($floor(real'(LIMIT_CORE_CYCLES) * core_cycle / ETH_PERIOD));
+    limit_time = real'(LIMIT_CORE_CYCLES) * core_cycle;
+    high_cycles = int'($ceil(real'(limit_open + 1) * ETH_PERIOD / core_cycle));
+    for (int p = 0; p < 3; p++) begin
+      open_min[p] = 1 << 30;
+      open_max[p] = 0;
+    end
+    ready_permille = 1000;
+    zero_delays();
+    send_group_settled(0);
+    start_slots(0, slot_count, delays);
+
+    while (!(slot_started[1] > 0)) @(posedge core_clk);
+    ready_phase = 0;
+    ready_spread = 1;
+    limit_pattern = 1;
+    limit_measure = 1;
+    while (!(slot_started[2] > 0)) @(posedge core_clk);
+    ready_spread = 0;
+    limit_pattern = 0;
+
+    for (int j = 0; j < slot_symbols(2); j++)
+      for (int b = 17; b <= slot_rbs(2); b += 16) begin
+        wait_lane_word(lagging_lane(), 2, j * words_per_symbol(2) + (12 * b - 1) * CARRIERS + CARRIERS - 1);
+        wait_core(3 + L_IN);
+        limit_pattern = 2;
+        set_window(0);
+        wait_core(LIMIT_CORE_CYCLES - high_cycles);
+        set_window(1);
+      end
+    wait_core(high_cycles);
+    limit_pattern = 0;
+    limit_measure = 0;
+    $display("open eth_clk cycles in T = %0d core cycles, limit %0d: spread tready %0d to %0d, window %0d to %0d, overall from %0d",
+             LIMIT_CORE_CYCLES, limit_open, open_min[1], open_max[1], open_min[2], open_max[2], open_min[0]);
+    $display("spread tready: %0d of every %0d eth_clk cycles; window high for %0d and low for %0d core cycles",
+             limit_open, limit_cycles, high_cycles, LIMIT_CORE_CYCLES - high_cycles);
+    if (open_min[0] < limit_open)
+      report_error($sformatf("stimulus below the transmit limit: %0d open cycles in an interval of T", open_min[0]));
+    if (open_min[1] != limit_open || open_min[2] < limit_open || open_min[2] > limit_open + 1)
+      report_error("stimulus not at the transmit limit");
   endtask
 
   task automatic run_parser();
     zero_delays();
     send_group_settled(0);
-    push_queue.push_back(0);
     start_slots(0, 1, delays);
     for (int g = 1; g <= 3; g++) begin
       while (!(all_lanes_waiting() && lane_at_slot[0] == g)) @(posedge core_clk);
@@ -1351,7 +1552,6 @@ module creekbed_tb;
     ready_permille = 500;
     delays = '{3, 0, 17, 9, 30, 1, 22, 6};
     send_group_settled(0);
-    push_queue.push_back(0);
     start_slots(0, 2, delays);
     for (int b = 0; b < 4; b++) begin
       int k;
@@ -1367,13 +1567,11 @@ module creekbed_tb;
   task automatic run_resets();
     zero_delays();
     send_group_settled(0);
-    push_queue.push_back(0);
     start_slots(0, 3, delays);
 
     // core reset alone in mid-traffic, configuration from the first cycle after it
     wait_lane_word(0, 2, 72);
     reset_then_send(1, 0);
-    push_queue.push_back(3);
     wait_core(200);
     start_slots(3, 6, delays);
 
@@ -1392,7 +1590,6 @@ module creekbed_tb;
       wait_lane_word(0, cut, 72);
       pulse_both_resets(c == 0 ? 0 : 5);
       wait_core(20);
-      push_queue.push_back(cut + 1);
       wait_eth(30);
       send_group_settled(0);
       start_slots(cut + 1, c == 0 ? cut + 4 : cut + 3, delays);
@@ -1421,15 +1618,73 @@ module creekbed_tb;
       start_slots(k + 2, k + 3, delays);
     end
 
+    // one side's reset against both crossings
+    begin
+      int k;
+      int group;
+      k = 38;
+      group = 19;
+      for (int offset = 0; offset < 8; offset++) begin
+        one_sided_reset(1, offset, k, group);
+        k += 3;
+        group += 1;
+        one_sided_reset(0, offset, k, group);
+        k += 3;
+        group += 2;
+      end
+    end
+
     // scan phase, then both resets
     while (!(all_lanes_waiting() && lane_at_slot[0] == slot_count - 2)) @(posedge core_clk);
     wait_core(3000);
     scan_phase_then_reset();
     wait_core(20);
-    push_queue.push_back(slot_count - 2);
     wait_eth(30);
     send_group_settled(0);
     start_slots(slot_count - 2, slot_count, delays);
+  endtask
+
+  // Slot k is sent with the window closed, and the window opens at the edge that
+  // takes the last beat of a weight message, so that the release pointer and the
+  // FIFO's committed pointer are both in flight when the reset comes, offset half
+  // eth_clk periods later. Slot k may lose frames, and nothing else may change.
+  task automatic one_sided_reset(bit core, int offset, int k, int group);
+    while (!(all_lanes_waiting() && lane_at_slot[0] == k)) @(posedge core_clk);
+    wait_core(600);
+    if (core)
+      $display("%0.3f ns: core reset %0d half eth_clk periods after a configuration message and a release",
+               $realtime, offset);
+    else
+      $display("%0.3f ns: eth reset %0d half eth_clk periods after a configuration message and a release",
+               $realtime, offset);
+    set_window(0);
+    start_slots(k, k + 1, delays);
+    while (!(all_lanes_waiting() && lane_at_slot[0] == k + 1)) @(posedge core_clk);
+    wait_core(L_IN + 40);
+    fork
+      send_group(group);
+      begin
+        @(posedge eth_clk);
+        while (!(eth_rx_tvalid && eth_rx_tlast)) @(posedge eth_clk);
+        fork
+          set_window(1);
+        join_none
+        #(DRIVE_DELAY + real'(offset) * ETH_PERIOD / 2.0);
+        if (core) begin
+          core_rst_n = 0;
+          core_resets++;
+          foreach (restart_allowed[s]) restart_allowed[s] = 1;
+        end else begin
+          eth_rst_n = 0;
+        end
+        #(real'(reset_eth_cycles) * ETH_PERIOD);
+        core_rst_n = 1;
+        eth_rst_n = 1;
+      end
+    join
+    wait_eth(30);
+    send_group_settled(core ? 0 : group + 1);
+    start_slots(k + 1, k + 3, delays);
   endtask
 
   // the resets go low before scan_mode falls, because scan mode holds them off
@@ -1453,7 +1708,7 @@ module creekbed_tb;
     #(1.0);
     scan_mode = 0;
     scan_phase = 0;
-    wait_eth(RESET_ETH_CYCLES);
+    wait_eth(reset_eth_cycles);
     #(DRIVE_DELAY);
     core_rst_n = 1;
     eth_rst_n = 1;
@@ -1502,6 +1757,8 @@ module creekbed_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("reset_cycles=%d", reset_eth_cycles));
+    void'($value$plusargs("limit_overhead=%d", limit_overhead));
     dump_frames = $test$plusargs("dump");
     bench_state = xorshift32(32'h9E37_79B9 ^ int'(seed));
     // every variable set here, so that a random start state of the bench changes nothing
@@ -1512,8 +1769,11 @@ module creekbed_tb;
       lane_at_slot[n] = 0;
       lane_at_word[n] = -1;
       lane_waiting[n] = 0;
+      marker_pending[n] = -1;
     end
     for (int k = 0; k < MAX_SLOTS; k++) begin
+      marker_lanes[k] = 0;
+      marker_done_time[k] = 0.0;
       slot_mask[k] = '1;
       slot_received[k] = 0;
       slot_started[k] = 0;
@@ -1537,7 +1797,7 @@ module creekbed_tb;
     @(posedge core_clk);
     core_cycle = $realtime - core_cycle;
     fork
-      push_slot_ids();
+      drive_slot_sync();
       drive_ready();
     join_none
     limit_us = 400.0;
@@ -1560,6 +1820,8 @@ module creekbed_tb;
       "parser": run_parser();
       "crossing": run_crossing();
       "resets": begin gaps_allowed = 1; run_resets(); end
+      "ids": run_ids();
+      "mac_limit": run_mac_limit();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

@@ -84,12 +84,85 @@ class WeightSetRules(unittest.TestCase):
 class CommitTiming(unittest.TestCase):
     def test_applied_after_the_last_lane(self):
         rule = cb.CommitRule()
-        self.assertFalse(rule.cycle(commit_write=True, slot_lanes=range(7)))
-        self.assertFalse(rule.cycle(commit_write=True))
-        self.assertFalse(rule.cycle(slot_lanes=[7]))
-        self.assertTrue(rule.cycle())
-        self.assertFalse(rule.cycle(slot_lanes=range(8)))
-        self.assertFalse(rule.cycle())
+        self.assertEqual(rule.cycle(commit_write=True, slot_lanes=range(7)), (False, False))
+        self.assertEqual(rule.cycle(commit_write=True), (False, False))
+        self.assertEqual(rule.cycle(slot_lanes=[7]), (False, False))
+        self.assertEqual(rule.cycle(), (True, False))
+        self.assertEqual(rule.cycle(slot_lanes=range(8)), (False, False))
+        self.assertEqual(rule.cycle(), (False, False))
+
+    def test_rounds_end_without_a_commit(self):
+        rule = cb.CommitRule()
+        rule.cycle(slot_lanes=range(8))
+        rule.cycle(slot_lanes=range(3))
+        self.assertEqual(rule.cycle(commit_write=True), (False, False))
+        self.assertEqual(rule.cycle(slot_lanes=range(3, 8)), (False, False))
+        self.assertEqual(rule.cycle(), (True, False))
+
+
+class WritesWhileArmed(unittest.TestCase):
+    def test_weight_writes_dropped_until_the_commit(self):
+        rule = cb.CommitRule()
+        self.assertEqual(rule.cycle(weight_write=True), (False, True))
+        rule.cycle(commit_write=True)
+        self.assertEqual(rule.cycle(weight_write=True, slot_lanes=range(8)), (False, False))
+        self.assertEqual(rule.cycle(weight_write=True), (True, True))
+        self.assertEqual(rule.cycle(weight_write=True), (False, True))
+
+    def test_pending_set_holds_writes_before_commit(self):
+        regs = cb.Registers()
+        regs.write(cb.REG_WEIGHT + 4, 0x111)
+        regs.write(cb.REG_COMMIT, 1)
+        regs.write(cb.REG_WEIGHT + 4, 0x222)
+        regs.write(cb.REG_WEIGHT + 0x100 + 8, 0x333)
+        regs.write(cb.REG_CONTROL, 1)
+        self.assertEqual(regs.control, 1)
+        pending = regs.apply_commit()
+        self.assertEqual(pending[0][1], 0x111)
+        self.assertEqual(pending[1][2], 0)
+        regs.write(cb.REG_WEIGHT + 4, 0x222)
+        self.assertEqual(regs.weights[0][1], 0x222)
+
+    def test_second_commit_while_armed_changes_nothing(self):
+        regs = cb.Registers()
+        regs.write(cb.REG_COMMIT, 1)
+        regs.write(cb.REG_COMMIT, 1)
+        self.assertEqual(regs.commits, 1)
+        regs.write(cb.REG_COMMIT, 0)
+        self.assertTrue(regs.commit_armed)
+
+
+class LatestIds(unittest.TestCase):
+    def test_marker_takes_latest_pulse(self):
+        ids = cb.SlotIds()
+        ids.cycle(pulse=(1, 2, 3))
+        ids.cycle(pulse=(4, 5, 6))
+        self.assertEqual(ids.cycle(marker=True), (4, 5, 6))
+
+    def test_marker_without_pulse_repeats_ids(self):
+        ids = cb.SlotIds()
+        ids.cycle(pulse=(7, 1, 9))
+        ids.cycle(marker=True)
+        self.assertEqual(ids.cycle(marker=True), (7, 1, 9))
+
+    def test_marker_with_pulse_takes_ids_before_it(self):
+        ids = cb.SlotIds()
+        ids.cycle(pulse=(1, 1, 1))
+        self.assertEqual(ids.cycle(pulse=(2, 2, 2), marker=True), (1, 1, 1))
+        self.assertEqual(ids.cycle(marker=True), (2, 2, 2))
+
+    def test_widths_and_reset(self):
+        ids = cb.SlotIds()
+        ids.cycle(pulse=(0x1FF, 0x1F, 0x7F))
+        self.assertEqual(ids.cycle(marker=True), (0xFF, 0xF, 0x3F))
+        ids.reset()
+        self.assertEqual(ids.cycle(marker=True), (0, 0, 0))
+
+    def test_foreign_ids_differ_from_every_slot(self):
+        used = {cb.slot_ids(k) for k in range(128)}
+        for slot in range(12):
+            for pulse in range(4):
+                self.assertNotIn(cb.foreign_ids(slot, pulse), used)
 
 
 class Segmentation(unittest.TestCase):
