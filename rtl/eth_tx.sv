@@ -26,7 +26,6 @@ module eth_tx #(
 
   // crossings from the core side
   logic [1:0] release_sync;
-  logic [1:0] release_seen;
   logic       request_sync;
 
   sync_2ff #(.WIDTH(2)) u_release_sync (
@@ -45,9 +44,8 @@ module eth_tx #(
   );
 
   // frame reads
-  logic [1:0]   release_seen_bin;
+  logic [1:0]   release_bin;
   logic [1:0]   read_count;
-  logic [1:0]   return_count;
   logic         link_up;
   logic         available;
   logic         upstream_ready;
@@ -81,9 +79,9 @@ module eth_tx #(
   logic [511:0] c_data;
   logic         idle;
 
-  assign release_seen_bin = {release_seen[1], release_seen[1] ^ release_seen[0]};
+  assign release_bin = {release_sync[1], release_sync[1] ^ release_sync[0]};
   assign link_up = eth_ack && request_sync;
-  assign available = release_seen_bin != read_count;
+  assign available = release_bin != read_count;
   assign upstream_ready = !a_valid || !c_valid;
   assign start = link_up && available && !reading && upstream_ready;
 
@@ -241,45 +239,55 @@ module eth_tx #(
   assign eth_tx_tvalid = b_valid;
 
   // returns and the link handshake
+  logic return_clear;
+
   assign idle = !reading && !a_valid && !b_valid && !c_valid;
+  assign return_clear = return_pointer == 2'b00;
 
   always_ff @(posedge eth_clk) begin
     if (!eth_rst_n) begin
-      release_seen <= '0;
       read_count <= '0;
-      return_count <= '0;
-      return_pointer <= '0;
       eth_alive <= 1'b0;
       eth_ack <= 1'b0;
     end else begin
-      // act on a pointer one cycle after it is seen, so that a pointer that
-      // falls to 0 together with the link request is never acted on
-      release_seen <= release_sync;
       if (!request_sync) begin
         eth_alive <= 1'b1;
       end
       if (eth_ack && !request_sync && idle) begin
         eth_ack <= 1'b0;
         read_count <= '0;
-        return_count <= '0;
-        return_pointer <= '0;
       end else begin
-        if (!eth_ack && eth_alive && request_sync && idle) begin
+        if (!eth_ack && eth_alive && request_sync && idle && return_clear) begin
           eth_ack <= 1'b1;
         end
         if (start) begin
           read_count <= read_count + 2'd1;
         end
-        if (b_valid && eth_tx_tready && eth_tx_tlast) begin
-          return_count <= return_count + 2'd1;
-          return_pointer <= (return_count + 2'd1) ^ ((return_count + 2'd1) >> 1);
-        end
       end
+    end
+  end
+
+  // The return pointer has no reset: it holds through an eth reset and steps
+  // back to zero one bit a cycle once the core side has dropped its request,
+  // so the synchronizer never sees two bits move. The step also takes an
+  // unknown power-up value to zero within two cycles.
+  always_ff @(posedge eth_clk) begin
+    if (eth_rst_n && b_valid && eth_tx_tready && eth_tx_tlast) begin
+      return_pointer <= return_pointer ^ ((^return_pointer) ? 2'b10 : 2'b01);
+    end else if (eth_rst_n && eth_alive && !eth_ack) begin
+      return_pointer <= {1'b0, return_pointer[1] & return_pointer[0]};
     end
   end
 
   // the released pointer never passes the frames it may start
   release_behind : assert property (@(posedge eth_clk) disable iff (!eth_rst_n)
-    link_up |-> 2'(release_seen_bin - read_count) <= 2'd2);
+    link_up |-> 2'(release_bin - read_count) <= 2'd2);
+
+  // a start takes a message released since the link last came up
+  start_released : assert property (@(posedge eth_clk) disable iff (!eth_rst_n)
+    start |-> link_up && release_bin != read_count);
+
+  link_fresh : assert property (@(posedge eth_clk) disable iff (!eth_rst_n)
+    eth_ack && !$past(eth_ack) |-> release_sync == 2'b00 && read_count == 2'd0 && return_clear);
 
 endmodule

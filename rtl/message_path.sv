@@ -194,4 +194,12 @@ module message_path #(
     .eth_tx_tready  (eth_tx_tready)
   );
 
+  // The crossing pointers move one bit an edge, checked through a reset of
+  // either side and off only while both sides are in reset.
+  release_step : assert property (@(posedge core_clk) disable iff (!core_rst_n && !eth_rst_n)
+    $countones(release_pointer ^ $past(release_pointer)) <= 1);
+
+  return_step : assert property (@(posedge eth_clk) disable iff (!core_rst_n && !eth_rst_n)
+    $countones(return_pointer ^ $past(return_pointer)) <= 1);
+
 endmodule

@@ -60,34 +60,42 @@ module release_queue #(
   } link_state_t;
 
   link_state_t state;
-  logic     lost;
-  logic     connected;
+  logic        lost;
+  logic        connected;
+  logic        pointer_clear;
 
-  assign lost = state != WAIT_IDLE && !alive_sync;
+  assign lost = (state != WAIT_IDLE && !alive_sync) || (state == ACTIVE && !ack_sync);
   assign connected = state == ACTIVE && alive_sync && ack_sync;
-  assign link_request = state != WAIT_IDLE;
+  assign pointer_clear = release_pointer == 2'b00;
 
+  // the link is requested again only once the eth side has dropped its
+  // acknowledge and the release pointer is back at zero, so both sides start
+  // from the same pointer whatever the reset lengths
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       state <= WAIT_IDLE;
+      link_request <= 1'b0;
       accept_enable <= 1'b0;
     end else begin
       case (state)
         WAIT_IDLE: begin
-          if (alive_sync && !ack_sync) begin
+          if (alive_sync && !ack_sync && pointer_clear) begin
             state <= REQUEST;
+            link_request <= 1'b1;
           end
         end
         REQUEST: begin
           if (!alive_sync) begin
             state <= WAIT_IDLE;
+            link_request <= 1'b0;
           end else if (ack_sync) begin
             state <= ACTIVE;
           end
         end
         default: begin
-          if (!alive_sync) begin
+          if (lost) begin
             state <= WAIT_IDLE;
+            link_request <= 1'b0;
           end
         end
       endcase
@@ -150,9 +158,10 @@ module release_queue #(
   logic        release_now;
   logic [4:0]  head;
 
+  assign release_count = {release_pointer[1], release_pointer[1] ^ release_pointer[0]};
   assign empty = write_count == read_count;
   assign outstanding = release_count - return_count;
-  assign release_now = connected && slot_tx_window && !empty && outstanding < 2'd2;
+  assign release_now = core_rst_n && connected && slot_tx_window && !empty && outstanding < 2'd2;
   assign head = entry[read_count[AW-1:0]];
 
   always_ff @(posedge core_clk) begin
@@ -195,9 +204,7 @@ module release_queue #(
     if (!core_rst_n) begin
       write_count <= '0;
       read_count <= '0;
-      release_count <= '0;
       return_count <= '0;
-      release_pointer <= '0;
       return_seen <= '0;
       held <= '0;
       slot_free <= '0;
@@ -209,19 +216,26 @@ module release_queue #(
       slot_free <= freeing;
       if (lost) begin
         read_count <= write_count;
-        release_count <= '0;
-        return_count <= '0;
-        release_pointer <= '0;
-      end else begin
-        if (release_now) begin
-          read_count <= read_count + 1'b1;
-          release_count <= release_count + 2'd1;
-          release_pointer <= (release_count + 2'd1) ^ ((release_count + 2'd1) >> 1);
-        end
-        if (returning) begin
-          return_count <= return_count + 2'd1;
-        end
+      end else if (release_now) begin
+        read_count <= read_count + 1'b1;
       end
+      if (state != ACTIVE) begin
+        return_count <= '0;
+      end else if (returning) begin
+        return_count <= return_count + 2'd1;
+      end
+    end
+  end
+
+  // The release pointer has no reset: it holds through a core reset and
+  // steps back to zero one bit a cycle once the eth side has acknowledged
+  // that it no longer reads it, so the synchronizer never sees two bits move.
+  // The step also takes an unknown power-up value to zero within two cycles.
+  always_ff @(posedge core_clk) begin
+    if (release_now) begin
+      release_pointer <= release_pointer ^ ((^release_pointer) ? 2'b10 : 2'b01);
+    end else if (core_rst_n && state == WAIT_IDLE && !ack_sync) begin
+      release_pointer <= {1'b0, release_pointer[1] & release_pointer[0]};
     end
   end
 
@@ -240,5 +254,13 @@ module release_queue #(
 
   fifo_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n)
     (AW+1)'(write_count - read_count) <= (AW+1)'(SLOTS));
+
+  // the eth side's pointer as seen here, through an eth reset
+  return_seen_step : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    state == ACTIVE |-> $countones(return_sync ^ $past(return_sync)) <= 1);
+
+  // the release pointer moves only on a live link or once the eth side has let go
+  release_owned : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    release_pointer != $past(release_pointer) |-> $past(connected || !ack_sync));
 
 endmodule

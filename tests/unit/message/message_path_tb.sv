@@ -8,6 +8,9 @@ module message_path_tb #(
   localparam realtime CORE_PERIOD = 678.168;
   localparam realtime ETH_PERIOD = 3103.03;
   localparam int RESET_ETH_CYCLES = 16;
+  localparam int OVERHEAD_LIMIT = 4;
+  // one more where a pointer synchronizer resolves a cycle late
+  localparam int OVERHEAD_SPEC = 5;
 
   typedef bit [7:0] frame_t [$];
 
@@ -41,8 +44,16 @@ module message_path_tb #(
   end
 
   // resets through the project's synchronizers
-  logic core_rst_raw = 1'b0;
-  logic eth_rst_raw = 1'b0;
+  logic core_rst_raw = 1'b1;
+  logic eth_rst_raw = 1'b1;
+
+  // assert both resets with an edge before the first clock edge, so that the
+  // synchronizers clear at once even from a random start
+  initial begin
+    #1;
+    core_rst_raw = 1'b0;
+    eth_rst_raw = 1'b0;
+  end
   logic core_rst_n;
   logic eth_rst_n;
 
@@ -511,6 +522,88 @@ module message_path_tb #(
     !$isunknown(eth_tx_tvalid) && (!eth_tx_tvalid || !$isunknown({eth_tx_tlast, eth_tx_tkeep})))
     else fail("unknown transmit control");
 
+  // crossing pointers, checked at every edge of their own clock, reset included
+  logic [1:0] release_last;
+  logic [1:0] return_last;
+  bit         release_known = 1'b0;
+  bit         return_known = 1'b0;
+  int         release_moves = 0;
+  int         return_moves = 0;
+
+  always @(posedge core_clk) begin
+    #1;
+    if (release_known && !$isunknown(u_dut.release_pointer)) begin
+      if ($countones(u_dut.release_pointer ^ release_last) > 1) begin
+        fail($sformatf("release pointer moved from %b to %b in one core cycle", release_last, u_dut.release_pointer));
+      end
+      // the eth side reads it while its acknowledge is up
+      if (u_dut.release_pointer != release_last && u_dut.eth_ack && u_dut.u_release.state != 2'd2) begin
+        fail($sformatf("release pointer moved from %b to %b while the eth side still read it", release_last, u_dut.release_pointer));
+      end
+      if (u_dut.release_pointer != release_last) begin
+        release_moves++;
+      end
+    end
+    release_last = u_dut.release_pointer;
+    release_known = core_rst_n || eth_rst_n;
+  end
+
+  always @(posedge eth_clk) begin
+    #1;
+    if (return_known && !$isunknown(u_dut.return_pointer)) begin
+      if ($countones(u_dut.return_pointer ^ return_last) > 1) begin
+        fail($sformatf("return pointer moved from %b to %b in one eth cycle", return_last, u_dut.return_pointer));
+      end
+      // the core side reads it while its link is active
+      if (u_dut.return_pointer != return_last && u_dut.u_release.state == 2'd2 && !u_dut.eth_ack) begin
+        fail($sformatf("return pointer moved from %b to %b while the core side still read it", return_last, u_dut.return_pointer));
+      end
+      if (u_dut.return_pointer != return_last) begin
+        return_moves++;
+      end
+    end
+    return_last = u_dut.return_pointer;
+    return_known = core_rst_n || eth_rst_n;
+  end
+
+  // transmit overhead: open cycles from the window opening to the last beat
+  // of a set of 16 messages, less their 128 beats
+  bit window_sampled = 1'b0;
+  bit overhead_armed = 1'b0;
+  bit overhead_counting = 1'b0;
+  int overhead_cycles = 0;
+  int overhead_beats = 0;
+  int overhead = -1;
+
+  always @(posedge core_clk) begin
+    window_sampled <= slot_tx_window;
+  end
+
+  bit ready_mid = 1'b0;
+  bit beat_mid = 1'b0;
+
+  always @(negedge eth_clk) begin
+    ready_mid = eth_tx_tready;
+    beat_mid = eth_tx_tvalid && eth_tx_tready;
+  end
+
+  always @(posedge eth_clk) begin
+    if (overhead_armed && ready_mid && window_sampled) begin
+      overhead_counting = 1'b1;
+    end
+    if (overhead_counting) begin
+      overhead_cycles++;
+      if (beat_mid) begin
+        overhead_beats++;
+      end
+      if (overhead_beats == 128) begin
+        overhead = overhead_cycles - 128;
+        overhead_counting = 1'b0;
+        overhead_armed = 1'b0;
+      end
+    end
+  end
+
   // random tready
   int ready_percent = 100;
   bit ready_hold_low = 1'b0;
@@ -653,10 +746,26 @@ module message_path_tb #(
     end
   endtask
 
-  task automatic pulse_reset(input bit core_domain);
-    realtime offset;
-    offset = ETH_PERIOD * real'($urandom_range(0, 999)) / 1000.0;
-    #(offset);
+  int window_low;
+
+  // the window closes as each group of messages finishes
+  task automatic window_pattern(input int groups);
+    for (int g = 0; g < groups; g++) begin
+      @(negedge core_clk);
+      while (!(u_dut.close_write != '0 && u_dut.close_carrier == 2'd0)) begin
+        @(negedge core_clk);
+      end
+      core_step();
+      slot_tx_window = 1'b0;
+      core_wait(window_low);
+      slot_tx_window = 1'b1;
+    end
+  endtask
+
+  int blocks [4];
+  int overhead_worst = -1;
+
+  task automatic hold_reset(input bit core_domain, input real eth_cycles);
     if (core_domain) begin
       core_rst_raw = 1'b0;
     end else begin
@@ -669,7 +778,7 @@ module message_path_tb #(
       end
       $display("%0t: eth reset with %0d finished messages unsent", $realtime, stale.size());
     end
-    #(ETH_PERIOD * real'(RESET_ETH_CYCLES));
+    #(ETH_PERIOD * eth_cycles);
     if (core_domain) begin
       core_rst_raw = 1'b1;
     end else begin
@@ -677,7 +786,180 @@ module message_path_tb #(
     end
   endtask
 
-  int blocks [4];
+  task automatic pulse_reset(input bit core_domain);
+    realtime offset;
+    offset = ETH_PERIOD * real'($urandom_range(0, 999)) / 1000.0;
+    #(offset);
+    hold_reset(core_domain, real'(RESET_ETH_CYCLES));
+  endtask
+
+  task automatic wait_link();
+    while (u_dut.u_release.state != 2'd2) begin
+      core_step();
+    end
+    core_wait(20);
+  endtask
+
+  // 16 messages of 8 beats wait with the window low, then the window opens
+  task automatic measure_overhead(input string name);
+    int queued;
+    set_counts(17, 17, 17, 17);
+    blocks = '{17, 17, 17, 17};
+    core_step();
+    slot_tx_window = 1'b0;
+    queued = int'(6'(u_dut.u_release.write_count - u_dut.u_release.read_count));
+    send_slot(1, blocks);
+    while (int'(6'(u_dut.u_release.write_count - u_dut.u_release.read_count)) < queued + STREAMS) begin
+      core_step();
+    end
+    core_wait(100);
+    #(CORE_PERIOD * real'($urandom_range(0, 999)) / 1000.0);
+    core_step();
+    slot_tx_window = 1'b1;
+    overhead = -1;
+    overhead_cycles = 0;
+    overhead_beats = 0;
+    overhead_armed = 1'b1;
+    drain(40);
+    if (overhead < 0) begin
+      fail($sformatf("%s: the 16 messages were not sent", name));
+    end else begin
+      $display("%0t: %s: transmit overhead G = %0d eth_clk cycles for 16 messages", $realtime, name, overhead);
+      if (overhead > overhead_worst) begin
+        overhead_worst = overhead;
+      end
+      if (overhead > OVERHEAD_LIMIT) begin
+        fail($sformatf("%s: transmit overhead %0d cycles, more than %0d", name, overhead, OVERHEAD_LIMIT));
+      end
+    end
+  endtask
+
+
+  // rule cases: crossings through resets of either side
+  task automatic reset_cases();
+    // core reset with two messages out and the release pointer at 11
+    phase = 9;
+    ready_percent = 70;
+    fork
+      send_slot(1, blocks);
+      begin
+        while (!(u_dut.release_pointer == 2'b11 && eth_tx_tvalid)) begin
+          @(negedge core_clk);
+        end
+        ready_hold_low = 1'b1;
+        old_frames = 0;
+        hold_reset(1'b1, real'(RESET_ETH_CYCLES));
+        wait (core_rst_n);
+        core_step();
+        slot_sync = 1'b1;
+        core_step();
+        slot_sync = 1'b0;
+        #(ETH_PERIOD * 30.0);
+        ready_hold_low = 1'b0;
+      end
+    join_any
+    wait fork;
+    drain(40);
+    $display("%0t: core reset at pointer 11: %0d frames from before the reset after it", $realtime, old_frames);
+    if (old_frames < 1 || old_frames > 2) begin
+      fail($sformatf("core reset at pointer 11: %0d frames from before the reset after it, 1 or 2 expected", old_frames));
+    end
+    phase = 10;
+    wait_link();
+    send_slot(1, blocks);
+    drain(40);
+    expect_all(10, "traffic after the core reset at pointer 11");
+
+    // eth reset with the return pointer at 11
+    phase = 11;
+    fork
+      send_slot(1, blocks);
+      begin
+        while (!(u_dut.return_pointer == 2'b11 && eth_tx_tvalid)) begin
+          @(negedge eth_clk);
+        end
+        hold_reset(1'b0, real'(RESET_ETH_CYCLES));
+      end
+    join
+    drain(40);
+    $display("%0t: eth reset at pointer 11: %0d messages lost", $realtime, missing(11));
+    phase = 12;
+    wait_link();
+    send_slot(1, blocks);
+    drain(40);
+    expect_all(12, "traffic after the eth reset at pointer 11");
+
+    // resets far shorter than the minimum, alone and overlapping
+    phase = 13;
+    fork
+      send_slot(2, blocks);
+      begin
+        core_wait(3000);
+        hold_reset(1'b1, 0.1);
+        core_wait(1500);
+        wait_link();
+        core_step();
+        slot_sync = 1'b1;
+        core_step();
+        slot_sync = 1'b0;
+        core_wait(2500);
+        hold_reset(1'b0, 1.0);
+        core_wait(1500);
+        fork
+          hold_reset(1'b1, 3.0);
+          begin
+            #(ETH_PERIOD * real'($urandom_range(0, 2999)) / 1000.0);
+            hold_reset(1'b0, 0.5);
+          end
+        join
+      end
+    join
+    drain(40);
+    phase = 14;
+    wait_link();
+    send_slot(1, blocks);
+    drain(40);
+    expect_all(14, "traffic after short and overlapping resets");
+  endtask
+
+  // rule cases: transmit overhead and the joint transmit limit
+  task automatic transmit_cases();
+    // transmit overhead, three window phases
+    ready_percent = 100;
+    for (int n = 0; n < 3; n++) begin
+      phase = 15 + n;
+      measure_overhead($sformatf("overhead %0d", n));
+      expect_all(phase, $sformatf("16 messages after the window opened, %0d", n));
+    end
+    $display("transmit overhead G, worst %0d eth_clk cycles", overhead_worst);
+
+    // joint transmit limit at its bound: in every 2,304 core cycles the window
+    // is low for all but 128 + G eth_clk cycles, closing as each group of 16
+    // messages finishes, and nothing may be dropped
+    phase = 18;
+    set_counts(273, 273, 273, 273);
+    blocks = '{273, 273, 273, 273};
+    window_low = 2304 - int'($ceil(real'(128 + OVERHEAD_SPEC) * ETH_PERIOD / CORE_PERIOD)) - 2;
+    fork
+      send_slot(1, blocks);
+      window_pattern(17);
+    join
+    drain(40);
+    $display("%0t: window low %0d of every 2304 core cycles", $realtime, window_low);
+    expect_all(18, "273 blocks a symbol at the joint transmit limit");
+    $display("pointer moves: release %0d, return %0d", release_moves, return_moves);
+  endtask
+
+  // a process of its own keeps each generated function small
+  bit rules_start = 1'b0;
+  bit rules_done = 1'b0;
+
+  initial begin
+    wait (rules_start);
+    reset_cases();
+    transmit_cases();
+    rules_done = 1'b1;
+  end
 
   initial begin
     model_reset();
@@ -791,6 +1073,9 @@ module message_path_tb #(
     drain(40);
     expect_all(8, "traffic after the eth reset");
 
+    rules_start = 1'b1;
+    wait (rules_done);
+
     $display("write latency, worst %0d core cycles", latency_worst);
     $display("release to tvalid, idle transmitter: %0.1f to %0.1f core cycles over %0d frames", eth_latency_min, eth_latency_max, eth_latency_count);
     $display("%0d frames, %0d beats", frames, beats_accepted);
@@ -816,7 +1101,8 @@ module message_path_tb #(
   end
 
   initial begin
-    #(200.0e6);
+    #(300.0e6);
+    $display("queue %0d %0d state %0d window %0d tvalid %0d", u_dut.u_release.write_count, u_dut.u_release.read_count, u_dut.u_release.state, slot_tx_window, eth_tx_tvalid);
     $fatal(1, "time-out");
   end
 
