@@ -153,8 +153,7 @@ module message_path_tb #(
   realtime expected_time [int];
   bit      stale [int];
 
-  int      id_used;
-  bit [17:0] id_entry [2];
+  bit [17:0] id_latest;
   bit [17:0] id_now;
   int      symbol_now;
 
@@ -180,7 +179,7 @@ module message_path_tb #(
   endfunction
 
   task automatic model_reset();
-    id_used = 0;
+    id_latest = '0;
     id_now = '0;
     symbol_now = 0;
     for (int c = 0; c < 4; c++) begin
@@ -332,22 +331,13 @@ module message_path_tb #(
         end
         if (sym_slot) begin
           symbol_now = 0;
-          if (id_used > 0) begin
-            id_now = id_entry[0];
-            id_entry[0] = id_entry[1];
-            id_used--;
-          end
+          id_now = id_latest;
         end else begin
           symbol_now++;
         end
       end
       if (slot_sync) begin
-        if (id_used == 2) begin
-          id_entry[1] = {slot_frame_id, slot_subframe_id, slot_slot_id};
-        end else begin
-          id_entry[id_used] = {slot_frame_id, slot_subframe_id, slot_slot_id};
-          id_used++;
-        end
+        id_latest = {slot_frame_id, slot_subframe_id, slot_slot_id};
       end
     end
   end
