@@ -7,10 +7,10 @@ module creekbed_tb;
   // partition, 1 for the entry register at the top)
   // L_OUT_MIN: a floor for the last packet buffer write of a message to its first
   // eth_tx_tvalid: the release takes at least 1 core cycle, then the pointer synchronizer,
-  // the transmitter's pointer register, the macro read and the output register take 4
-  // eth_clk edges after the release (18.3 core cycles), so the figure is an upper bound
+  // the macro read and the output register take 3 eth_clk edges after the release
+  // (13.7 core cycles), so the figure is an upper bound
   localparam int L_IN = 11;
-  localparam int L_OUT_MIN = 19;
+  localparam int L_OUT_MIN = 14;
 
   // the window gates the release on core_clk, so the first frame after it opens
   // may take the release, the crossing and the transmitter start
