@@ -66,7 +66,10 @@ module config_regs #(
   assign weight_page = (address[16:11] == 6'b000010) && !address[7];
   assign weight_lane = address[10:8];
   assign weight_index = address[6:2];
-  assign weight_write = data_entry && weight_page && (int'(weight_index[2:1]) < BEAMS);
+
+  // Weight writes are dropped from a COMMIT write until wgt_commit, so the
+  // pending set holds exactly the writes made before the COMMIT write.
+  assign weight_write = data_entry && weight_page && (int'(weight_index[2:1]) < BEAMS) && !armed;
 
   assign rb_clamped = (data[8:0] == 9'd0) ? 9'd1 : ((data[8:0] > RB_MAX) ? RB_MAX : data[8:0]);
 

@@ -98,10 +98,8 @@ module creekbed #(
   logic [23:0] wgt_data;
   logic        wgt_commit;
 
-  logic        fifo_write_first;
-  logic [32:0] fifo_write_first_entry;
-  logic        fifo_write_second;
-  logic [32:0] fifo_write_second_entry;
+  logic        fifo_write_valid;
+  logic [65:0] fifo_write_entry;
   logic        fifo_message_accept;
   logic        fifo_message_drop;
   logic        fifo_write_ready;
@@ -440,10 +438,8 @@ module creekbed #(
     .rx_tuser           (eth_rx_tuser),
     .fifo_ready         (fifo_write_ready),
     .fifo_free          (fifo_free_entries),
-    .write_first        (fifo_write_first),
-    .write_first_entry  (fifo_write_first_entry),
-    .write_second       (fifo_write_second),
-    .write_second_entry (fifo_write_second_entry),
+    .write_valid        (fifo_write_valid),
+    .write_entry        (fifo_write_entry),
     .message_accept     (fifo_message_accept),
     .message_drop       (fifo_message_drop)
   );
@@ -451,10 +447,8 @@ module creekbed #(
   config_fifo u_config_fifo (
     .wr_clk             (eth_root),
     .wr_rst_n           (eth_rst_n_sync),
-    .write_first        (fifo_write_first),
-    .write_first_entry  (fifo_write_first_entry),
-    .write_second       (fifo_write_second),
-    .write_second_entry (fifo_write_second_entry),
+    .write_valid        (fifo_write_valid),
+    .write_entry        (fifo_write_entry),
     .message_accept     (fifo_message_accept),
     .message_drop       (fifo_message_drop),
     .write_ready        (fifo_write_ready),

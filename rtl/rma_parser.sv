@@ -8,10 +8,8 @@ module rma_parser (
   input  logic        rx_tuser,
   input  logic        fifo_ready,
   input  logic [5:0]  fifo_free,
-  output logic        write_first,
-  output logic [32:0] write_first_entry,
-  output logic        write_second,
-  output logic [32:0] write_second_entry,
+  output logic        write_valid,
+  output logic [65:0] write_entry,
   output logic        message_accept,
   output logic        message_drop
 );
@@ -66,6 +64,7 @@ module rma_parser (
   logic        first_wanted;
   logic        second_wanted;
   logic        room_fault;
+  logic [32:0] first_item;
   logic        complete;
 
   // input stages
@@ -140,22 +139,23 @@ module rma_parser (
   assign words_next = words_done + {4'd0, write_a} + {4'd0, write_b};
 
   // fifo writes
-  // a message that meets a full fifo at any of its entries is dropped whole
+  // A beat forms one entry: the address or a first word, and the word behind
+  // it. A message that meets a full fifo at any of its entries is dropped
+  // whole.
   assign first_wanted = write_address || write_a || write_b;
   assign second_wanted = (write_address || write_a) && write_b;
-  assign room_fault = ({5'd0, first_wanted} + {5'd0, second_wanted}) > fifo_free;
-  assign write_first = first_wanted && !room_fault;
-  assign write_second = second_wanted && !room_fault;
-  assign write_second_entry = {1'b0, word_b};
+  assign room_fault = first_wanted && (fifo_free == 6'd0);
+  assign write_valid = first_wanted && !room_fault;
+  assign write_entry = {first_item, second_wanted, word_b};
 
-  // an address entry carries the data entry count and the start address
+  // an address item carries the data word count and the start address
   always_comb begin
     if (write_address) begin
-      write_first_entry = {1'b1, 11'd0, total_now, address_now};
+      first_item = {1'b1, 11'd0, total_now, address_now};
     end else if (write_a) begin
-      write_first_entry = {1'b0, word_a};
+      first_item = {1'b0, word_a};
     end else begin
-      write_first_entry = {1'b0, word_b};
+      first_item = {1'b0, word_b};
     end
   end
 

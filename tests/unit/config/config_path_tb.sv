@@ -53,10 +53,8 @@ module config_path_tb;
 
   logic        eth_rst_n_sync;
   logic        core_rst_n_sync;
-  logic        write_first;
-  logic [32:0] write_first_entry;
-  logic        write_second;
-  logic [32:0] write_second_entry;
+  logic        write_valid;
+  logic [65:0] write_entry;
   logic        message_accept;
   logic        message_drop;
   logic        write_ready;
@@ -96,6 +94,8 @@ module config_path_tb;
   bit [8:0]    model_rb_count [4];
   bit [15:0]   model_eaxc_id [16];
   bit [16:0]   model_address;
+  // armed until reset, since no slot marker ends the round here
+  bit          model_armed;
   logic [31:0] weight_expected [$];
   int          weight_writes = 0;
 
@@ -141,10 +141,8 @@ module config_path_tb;
     .rx_tuser           (rx_tuser),
     .fifo_ready         (write_ready),
     .fifo_free          (free_entries),
-    .write_first        (write_first),
-    .write_first_entry  (write_first_entry),
-    .write_second       (write_second),
-    .write_second_entry (write_second_entry),
+    .write_valid        (write_valid),
+    .write_entry        (write_entry),
     .message_accept     (message_accept),
     .message_drop       (message_drop)
   );
@@ -152,10 +150,8 @@ module config_path_tb;
   config_fifo u_config_fifo (
     .wr_clk             (eth_clk),
     .wr_rst_n           (eth_rst_n_sync),
-    .write_first        (write_first),
-    .write_first_entry  (write_first_entry),
-    .write_second       (write_second),
-    .write_second_entry (write_second_entry),
+    .write_valid        (write_valid),
+    .write_entry        (write_entry),
     .message_accept     (message_accept),
     .message_drop       (message_drop),
     .write_ready        (write_ready),
@@ -208,6 +204,7 @@ module config_path_tb;
       model_eaxc_id[s] = 16'(s);
     end
     model_address = '0;
+    model_armed = 1'b0;
     weight_expected.delete();
   endfunction
 
@@ -217,6 +214,7 @@ module config_path_tb;
       index = int'(address[7:2]);
       case (index)
         0: model_enable = data[0];
+        1: model_armed = model_armed || data[0];
         2: begin
           model_vlan_enable = data[16];
           model_vlan_tci = data[15:0];
@@ -240,7 +238,7 @@ module config_path_tb;
           end
         end
       endcase
-    end else if (address >= 17'h1000 && address < 17'h1800 && address[7:0] < 8'h80) begin
+    end else if (address >= 17'h1000 && address < 17'h1800 && address[7:0] < 8'h80 && !model_armed) begin
       weight_expected.push_back({address[10:8], address[6:2], data[23:0]});
     end
   endfunction
@@ -260,16 +258,25 @@ module config_path_tb;
     if (weight_expected.size() != 0) fail($sformatf("%s %0d weight writes missing", where, weight_expected.size()));
   endtask
 
-  // fifo output monitor
+  // outputs are judged from the first reset on
+  bit core_reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  // fifo output monitor
+  always @(posedge core_clk) begin
+    if (core_reset_seen && !core_rst_n_sync) begin
       if (current_open) begin
         current.cut = 1'b1;
         reads.push_back(current);
         current_open = 1'b0;
       end
       model_reset();
-    end else if (read_valid) begin
+    end else if (core_reset_seen && read_valid) begin
       if (read_entry[32]) begin
         if (current_open) begin
           fail("message left incomplete at the fifo output");
@@ -299,7 +306,7 @@ module config_path_tb;
 
   // weight bus monitor
   always @(posedge core_clk) begin
-    if (core_rst_n_sync && (wgt_valid != 8'd0)) begin
+    if (core_reset_seen && core_rst_n_sync && (wgt_valid != 8'd0)) begin
       if ($countones(wgt_valid) != 1) begin
         fail($sformatf("wgt_valid %b", wgt_valid));
       end else if (weight_expected.size() == 0) begin
@@ -333,6 +340,40 @@ module config_path_tb;
     end
     return 1'b0;
   endfunction
+
+  // crossing pointers
+  // A pointer may step in more than one gray bit only once the other side no
+  // longer uses it: the read side's copy of the committed pointer is cleared,
+  // or the write side takes no more data. Each check looks at the state just
+  // before the edge that made the step.
+  bit         monitors_on = 1'b0;
+  logic [5:0] commit_gray_before = '0;
+  bit         commit_used_before = 1'b0;
+  logic [5:0] read_gray_before = '0;
+  bit         read_used_before = 1'b0;
+  int         steps_checked = 0;
+
+  always @(posedge eth_clk) begin
+    if (monitors_on && $countones(u_config_fifo.commit_gray ^ commit_gray_before) > 1) begin
+      steps_checked++;
+      if (commit_used_before) begin
+        fail($sformatf("committed pointer stepped from %b to %b while the read side used it", commit_gray_before, u_config_fifo.commit_gray));
+      end
+    end
+    commit_gray_before = u_config_fifo.commit_gray;
+    commit_used_before = (u_config_fifo.commit_seen != 6'd0);
+  end
+
+  always @(posedge core_clk) begin
+    if (monitors_on && $countones(u_config_fifo.read_gray ^ read_gray_before) > 1) begin
+      steps_checked++;
+      if (read_used_before) begin
+        fail($sformatf("read pointer stepped from %b to %b while the write side used it", read_gray_before, u_config_fifo.read_gray));
+      end
+    end
+    read_gray_before = u_config_fifo.read_gray;
+    read_used_before = write_ready;
+  end
 
   // frames
   function automatic frame_t good_frame(input bit vlan, input int length, input bit [15:0] address);
@@ -620,21 +661,32 @@ module config_path_tb;
     check_registers("directed");
   endtask
 
-  // a message that does not fit while the core clock is stopped
+  // Messages that do not fit while the core clock is stopped. A beat forms
+  // one entry, so the largest message takes 9 of the 24, a tagged 4-byte one
+  // takes 1 and an untagged one or a tagged 12-byte one 2.
   task automatic fill_case();
     frame_t frame;
     drain();
     core_clock_run = 1'b0;
     idle(10);
-    frame = good_frame(1'b0, 64, 16'h0040);
-    send_frame(frame, 1'b0);
+    for (int i = 0; i < 2; i++) begin
+      frame = good_frame(i == 1, 64, 16'h0040);
+      send_frame(frame, 1'b0);
+    end
     frame = good_frame(1'b1, 4, 16'h0010);
     send_frame(frame, 1'b0);
-    frame = good_frame(1'b0, 52, 16'h0040);
+    frame = good_frame(1'b0, 64, 16'h0040);
     send_frame(frame, 1'b1);
-    frame = good_frame(1'b1, 48, 16'h0044);
+    frame = good_frame(1'b1, 12, 16'h0044);
     send_frame(frame, 1'b0);
     frame = good_frame(1'b0, 4, 16'h0018);
+    frame.pad_to = 0;
+    send_frame(frame, 1'b0);
+    frame = good_frame(1'b1, 12, 16'h0044);
+    send_frame(frame, 1'b1);
+    frame = good_frame(1'b1, 4, 16'h0018);
+    send_frame(frame, 1'b0);
+    frame = good_frame(1'b0, 4, 16'h0014);
     send_frame(frame, 1'b1);
     idle(30);
     core_clock_run = 1'b1;
@@ -643,16 +695,17 @@ module config_path_tb;
     check_registers("fill");
   endtask
 
-  // two of the largest messages back to back always fit; later ones may not
+  // the largest messages back to back with no idle cycle are all taken
   task automatic burst_case();
     frame_t frame;
     drain();
-    for (int i = 0; i < 6; i++) begin
-      room_drop_allowed = (i >= 2);
-      frame = good_frame(i % 2 == 1, 64, 16'h0040);
+    room_drop_allowed = 1'b0;
+    gap_percent = 0;
+    for (int i = 0; i < 40; i++) begin
+      frame = good_frame((i / 3) % 2 == 1, 64, 16'h0040);
+      frame.pad_to = 0;
       send_frame(frame, 1'b0);
     end
-    room_drop_allowed = 1'b0;
     drain();
     check_reads("burst", 0, 0, 1, 0);
     check_registers("burst");
@@ -682,10 +735,13 @@ module config_path_tb;
     end
   endtask
 
-  // resets in mid traffic at the minimum length
-  task automatic reset_case(input bit eth_side, input int length_cycles);
+  // Resets in mid traffic. Messages are optional until the handshake is over
+  // again, at most about 30 eth_clk cycles after the reset asserted even when
+  // the reset is far shorter.
+  task automatic reset_case(input bit eth_side, input realtime length);
     realtime asserted;
     realtime released;
+    realtime settled;
     fork
       random_frames(40);
       begin
@@ -697,7 +753,7 @@ module config_path_tb;
         end else begin
           core_rst_n = 1'b0;
         end
-        #(length_cycles * ETH_PERIOD);
+        #(length);
         released = $realtime;
         if (eth_side) begin
           eth_rst_n = 1'b1;
@@ -707,7 +763,8 @@ module config_path_tb;
       end
     join
     drain();
-    check_reads(eth_side ? "eth reset" : "core reset", asserted - 40 * ETH_PERIOD, released + 8 * ETH_PERIOD, asserted + 4 * ETH_PERIOD, released);
+    settled = (released > asserted + 30 * ETH_PERIOD) ? released : asserted + 30 * ETH_PERIOD;
+    check_reads(eth_side ? "eth reset" : "core reset", asserted - 40 * ETH_PERIOD, settled + 8 * ETH_PERIOD, asserted + 4 * ETH_PERIOD, released);
     check_registers(eth_side ? "eth reset" : "core reset");
   endtask
 
@@ -811,12 +868,13 @@ module config_path_tb;
     eth_rst_n = 1'b1;
     core_rst_n = 1'b1;
     idle(10);
+    monitors_on = 1'b1;
 
     directed_cases();
     fill_case();
     burst_case();
 
-    room_drop_allowed = 1'b1;
+    room_drop_allowed = 1'b0;
     gap_percent = 0;
     random_frames(150);
     drain();
@@ -831,15 +889,24 @@ module config_path_tb;
 
     for (int i = 0; i < 4; i++) begin
       gap_percent = 10 * i;
-      reset_case(1'b0, 16);
-      reset_case(1'b1, 16);
+      reset_case(1'b0, 16 * ETH_PERIOD);
+      reset_case(1'b1, 16 * ETH_PERIOD);
     end
+
+    // resets far below the minimum length, and long one-sided ones
+    for (int i = 0; i < 6; i++) begin
+      gap_percent = 10 * (i % 3);
+      reset_case(1'b0, 0.2 + 0.3 * i);
+      reset_case(1'b1, 0.5 + ETH_PERIOD * i);
+    end
+    reset_case(1'b0, 300 * ETH_PERIOD);
+    reset_case(1'b1, 300 * ETH_PERIOD);
     reset_offset_case(1'b1);
     reset_offset_case(1'b0);
     first_cycle_case();
     straddle_case();
 
-    $display("weight writes seen: %0d", weight_writes);
+    $display("weight writes seen: %0d, pointer steps of several bits: %0d", weight_writes, steps_checked);
     if (errors == 0) begin
       $display("PASS");
     end else begin

@@ -49,6 +49,8 @@ module config_regs_tb;
   int    errors = 0;
   int    commits = 0;
   int    weight_writes = 0;
+  int    bus_writes = 0;
+  int    bus_commits = 0;
 
   initial begin
     #($urandom_range(678) * 1ps);
@@ -199,7 +201,7 @@ module config_regs_tb;
     data = step.valid && !step.value[32];
     expect_valid = '0;
     expect_narrow = '0;
-    if (data && model_address >= 17'h1000 && model_address < 17'h1800 && model_address[7] == 1'b0) begin
+    if (data && !model_armed && model_address >= 17'h1000 && model_address < 17'h1800 && model_address[7] == 1'b0) begin
       expect_valid[model_address[10:8]] = 1'b1;
       if (model_address[4:3] < 2) begin
         expect_narrow[model_address[10:8]] = 1'b1;
@@ -239,6 +241,8 @@ module config_regs_tb;
       fail($sformatf("wgt_commit %b, expected %b", wgt_commit, expect_commit));
     end
     commits += int'(expect_commit);
+    bus_writes += $countones(wgt_valid);
+    bus_commits += int'(wgt_commit === 1'b1);
     weight_writes += $countones(expect_valid);
     if (step.valid && step.value[32]) begin
       model_address = {1'b0, step.value[15:0]};
@@ -321,6 +325,59 @@ module config_regs_tb;
     end
   endtask
 
+  // weight writes around one commit: before the COMMIT write, while it is
+  // armed, in the cycle that ends the round, and in the cycle of wgt_commit
+  task automatic armed_case();
+    step_t step;
+    int    writes_before;
+    int    commits_before;
+    int    first;
+    first = schedule.size();
+    step = quiet_step();
+    step.lane_locked = 8'hFF;
+    step.beam_valid = 8'd0;
+    repeat (4) schedule.push_back(step);
+    schedule.push_back(entry_step({1'b1, 16'd0, 16'h1000}));
+    schedule.push_back(entry_step({1'b0, 32'h00AA_0001}));
+    schedule.push_back(entry_step({1'b1, 16'd0, 16'h0004}));
+    schedule.push_back(entry_step({1'b0, 32'h0000_0001}));
+    schedule.push_back(entry_step({1'b1, 16'd0, 16'h1104}));
+    for (int i = 0; i < 3; i++) begin
+      schedule.push_back(entry_step({1'b0, 32'h00BB_0000 + 32'(i)}));
+    end
+    for (int n = 0; n < 7; n++) begin
+      step = entry_step({1'b0, 32'h00CC_0000 + 32'(n)});
+      step.lane_locked = 8'hFF;
+      step.beam_valid = 8'd1 << n;
+      step.beam_slot = 8'd1 << n;
+      schedule.push_back(step);
+    end
+    step = entry_step({1'b0, 32'h00DD_0000});
+    step.lane_locked = 8'hFF;
+    step.beam_valid = 8'h80;
+    step.beam_slot = 8'h80;
+    schedule.push_back(step);
+    step = entry_step({1'b0, 32'h00EE_0000});
+    step.lane_locked = 8'hFF;
+    step.beam_valid = 8'd0;
+    schedule.push_back(step);
+    step.value = {1'b0, 32'h00EE_0001};
+    schedule.push_back(step);
+    step = quiet_step();
+    step.lane_locked = 8'hFF;
+    step.beam_valid = 8'd0;
+    schedule.push_back(step);
+    for (int k = first; k < schedule.size(); k++) begin
+      schedule[k].lane_locked = 8'hFF;
+    end
+    writes_before = bus_writes;
+    commits_before = bus_commits;
+    run_schedule();
+    if (bus_writes - writes_before != 3 || bus_commits - commits_before != 1) begin
+      fail($sformatf("armed case: %0d weight writes and %0d commits, expected 3 and 1", bus_writes - writes_before, bus_commits - commits_before));
+    end
+  endtask
+
   initial begin
     int seed;
     int offsets [8];
@@ -333,6 +390,7 @@ module config_regs_tb;
     repeat (4) @(posedge clk);
     reset_values_case();
     decode_case();
+    armed_case();
 
     // rounds with skewed lanes and a commit write at every place in them
     for (int r = 0; r < 300; r++) begin
