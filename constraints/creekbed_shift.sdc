@@ -49,6 +49,14 @@ set_output_delay {*}$scan_edge -min 0 [all_outputs]
 # outside samples it as data, so its path has no check.
 set_false_path -to [get_ports fe_lane_clk]
 
+# crossings between core_clk and eth_clk
+# The synchronizers are no scan flops, and what their first stages take in shift is never
+# used. Their inputs keep the functional mode's one-period bound and have no hold check, as in
+# that mode, where the two clocks are asynchronous.
+set synchronizers [get_pins {*_sync.meta*/D}]
+set_max_delay 678 -ignore_clock_latency -to $synchronizers
+set_false_path -hold -to $synchronizers
+
 # resets
 # The partitions hold their resets off from scan_mode inside, and their timing views have no
 # check at the reset pins, so the raw core reset keeps the functional mode's bound there.
