@@ -88,8 +88,9 @@ Ethernet streams
      - 1,240 ps input delay
      - as the MAC delivers, never stalled
 
-The MAC must accept a transmit beat in at least 25.33% of ``eth_clk`` cycles
-on average. Each frame is eight beats, sent without gaps once started, and
+The MAC and the transmission window together must keep to the joint limit
+in Interface, Transmit limit: at 273 blocks per symbol, 144 open ``eth_clk``
+cycles in every interval of 2,304 core cycles. Each frame is eight beats, sent without gaps once started, and
 ``eth_tx_tvalid`` never falls inside a frame. Frames carry no FCS, which the
 MAC adds. After the transmission window opens, up to 128 beats wait to be
 sent, and the MAC should take them at full rate. The receive stream carries
@@ -102,12 +103,13 @@ Slot timing
 ``slot_sync``, ``slot_frame_id[7:0]``, ``slot_subframe_id[3:0]``,
 ``slot_slot_id[5:0]`` and ``slot_tx_window`` are inputs on ``core_clk`` with a
 270 ps input delay, on the north edge. ``slot_sync`` is a one-cycle pulse that
-presents the IDs of the next slot, and it must come before the lanes deliver
-that slot's ``slot`` marker. At most two pulses may wait. ``slot_tx_window``
-may stay low for at most 1.242 us, provided the MAC holds
-``eth_tx_tready`` high while the waiting messages drain afterwards. Each
-``eth_clk`` cycle of ``eth_tx_tready`` low in that drain costs one ``eth_clk``
-cycle of this figure, so a low time of 1 us leaves 78 such cycles.
+presents the IDs of the next slot. It must come before the first lane word
+that carries that slot's ``slot`` marker, and the next pulse must come at
+least 64 core cycles after the last lane has delivered that marker, as
+Interface, Segmentation states. Each combined slot takes the IDs of the latest
+pulse. ``slot_tx_window`` is bound together with ``eth_tx_tready`` by the
+transmit limit above. With ``eth_tx_tready`` always high, the window may be
+low for up to 1.116 us in any interval of 2,304 core cycles.
 
 Scan
 ----

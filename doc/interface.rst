@@ -393,17 +393,17 @@ size, back to back with no idle ``eth_clk`` cycle between them. None of them
 is dropped for lack of room as long as ``core_clk`` runs and the core domain is
 out of reset. Nothing reports a dropped message.
 
-.. list-table:: Configuration FIFO (figures not yet fixed are set by the FIFO's RTL)
+.. list-table:: Configuration FIFO
    :header-rows: 1
 
    * - quantity
      - value
    * - entries formed by one received beat
      - at most 1
-   * - entry format (address or words, and the bits that tell them apart)
-     - not yet fixed
-   * - depth in entries (derived in the specification, Configuration parser and FIFO)
-     - not yet fixed
+   * - entry format, 66 bits
+     - a first item of 33 bits (a register word, or with bit 32 set the start address and word count), a flag for a second word, and that second word
+   * - depth
+     - 24 entries (derived in the specification, Configuration parser and FIFO)
 
 Register map
 ------------

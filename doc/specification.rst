@@ -352,14 +352,19 @@ round trip, and a stream of largest messages back to back is never dropped.
 
    * - term
      - entries
-   * - largest message, L = 64 with the VLAN tag
-     - not yet fixed
+   * - largest message, L = 64, with or without the VLAN tag
+     - 9
    * - the next message of that size, back to back
-     - not yet fixed
-   * - pointer round trip, one entry per ``eth_clk`` cycle
-     - not yet fixed
+     - 9
+   * - pointer round trip, one entry per ``eth_clk`` cycle (a committed entry shows as free at most 10.3 ns later, six ``core_clk`` and two ``eth_clk`` edges)
+     - 4
    * - least depth, the sum of the three
-     - not yet fixed
+     - 22
+   * - depth built
+     - 24
+
+The pointers count over 48 values in a cyclic part of the Gray code, so every
+step, the wrap included, changes one bit.
 
 On ``core_clk`` the configuration block decodes the register map (Interface,
 Register map) and drives the weight-write bus and the header fields of the
@@ -523,7 +528,7 @@ idle between the frames of a set and after the window opens.
    * - beats of a set (16 x 8)
      -
      - 128
-   * - transmitter overhead G for a set (at most)
+   * - transmitter overhead G for a set (at most; the message unit bench measures 4, and 5 with a synchronizer that resolves a cycle late)
      -
      - 16
    * - least open cycles in every interval of T
