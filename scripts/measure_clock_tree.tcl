@@ -29,6 +29,67 @@ proc report_group {clock group early late limit} {
   return $latest
 }
 
+# A register that a generated clock is taken from, such as the divider, exchanges no data with
+# the tree's other registers, so it is reported apart and takes no part in the skew, as in the
+# sign-off command's own arrival figures.
+set generators {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    foreach start [get_fanin -to $source -startpoints_only] {
+      set instance [get_property $start instance]
+      if {$instance ne ""} {
+        dict set generators [get_full_name $instance] 1
+      }
+    }
+  }
+}
+
+# so is a register whose every endpoint is such a register, such as the divider's counter:
+# the registers up to three steps behind them are taken, and then those are dropped again
+# that reach any other endpoint
+proc register_inputs {names} {
+  set found {}
+  foreach name $names {
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    foreach start [get_fanin -to $inputs -startpoints_only] {
+      set instance [get_property $start instance]
+      if {$instance ne ""} {
+        dict set found [get_full_name $instance] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+set candidates {}
+set frontier [dict keys $generators]
+for {set step 0} {$step < 3} {incr step} {
+  set frontier [register_inputs $frontier]
+  foreach name $frontier {
+    if {![dict exists $generators $name]} {
+      dict set candidates $name 1
+    }
+  }
+}
+set dropped 1
+while {$dropped} {
+  set dropped 0
+  foreach name [dict keys $candidates] {
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    foreach end [get_fanout -from $outputs -endpoints_only] {
+      set owner [get_full_name [get_property $end instance]]
+      if {![dict exists $generators $owner] && ![dict exists $candidates $owner]} {
+        dict unset candidates $name
+        set dropped 1
+        break
+      }
+    }
+  }
+}
+set generators [dict merge $generators $candidates]
+
 foreach name [measure_env MEASURE_CLOCKS] {
   set clock [get_clocks -quiet $name]
   if {$clock eq ""} {
@@ -49,7 +110,10 @@ foreach name [measure_env MEASURE_CLOCKS] {
     }
     set instance [get_property $pin instance]
     set master [get_property $instance ref_name]
-    if {[string match *_ASAP7_75t_* $master]} {
+
+    if {[dict exists $generators [get_full_name $instance]]} {
+      set group generators
+    } elseif {[string match *_ASAP7_75t_* $master]} {
       set group [measure_group [get_full_name $instance]]
     } else {
       set group macros
@@ -63,7 +127,7 @@ foreach name [measure_env MEASURE_CLOCKS] {
   set block_early {}
   set block_late {}
   foreach group [lsort [dict keys $late]] {
-    if {$group eq "macros"} {
+    if {$group in {macros generators}} {
       continue
     }
     if {$scope eq "partition" || $group ne "top"} {
@@ -87,8 +151,10 @@ foreach name [measure_env MEASURE_CLOCKS] {
   if {$scope eq "block"} {
     report_group $name block $block_early $block_late $block_skew_limit
   }
-  if {[dict exists $late macros]} {
-    report_group $name macros [dict get $early macros] [dict get $late macros] -
+  foreach group {macros generators} {
+    if {[dict exists $late $group]} {
+      report_group $name $group [dict get $early $group] [dict get $late $group] -
+    }
   }
 
   # insertion against the whole budget only from the top's clock port
