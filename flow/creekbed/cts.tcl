@@ -91,8 +91,8 @@ $forward_load disconnect
 
 # core_clk from the pin to the root
 # The pin is in the corner and the root stands above the middle of the partition row, so the
-# port's wire gets trunk repeaters in a line. The divide-by-3 registers hang on its last one,
-# ahead of the core mux.
+# port's wire gets trunk repeaters in a line, the last one beside the root. The divide-by-3
+# registers hang on that one, ahead of the core mux.
 set port [$block findBTerm core_clk]
 set port_x [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2}]
 set port_y [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2}]
@@ -104,7 +104,7 @@ set distance [expr {(abs($root_x - $port_x) + abs($root_y - $port_y)) / double([
 set stages [expr {max(1, int(ceil($distance / $trunk_repeater_distance)) - 1)}]
 set port_repeaters {}
 for {set stage $stages} {$stage >= 1} {incr stage -1} {
-  set share [expr {double($stage) / ($stages + 1)}]
+  set share [expr {double($stage) / $stages}]
   set x [expr {($port_x + ($root_x - $port_x) * $share) / double([$block getDbUnitsPerMicron])}]
   set y [expr {($port_y + ($root_y - $port_y) * $share) / double([$block getDbUnitsPerMicron])}]
   set repeater [insert_buffer -load_pins $loads -buffer_cell $trunk_buffer_cell -location [list $x $y] \
@@ -189,7 +189,7 @@ proc trunk_buffer {name x y input} {
   $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   lappend ::trunk_cells $name
@@ -476,8 +476,8 @@ estimate_parasitics -placement
 
 # shift balance
 # In shift all three trees start from scan_clk, through the buffers in front of each root mux.
-# Pads there bring the lane trunk to the core trunk at the partitions, and the eth tree to the
-# top's core registers, as the functional mode already has them.
+# Pads there keep the lane trunk shift_lane_lag behind the core trunk at the partitions, as
+# the functional mode has it, and bring the eth tree to the top's core registers.
 set_mode func
 set eth_pins {}
 set core_pins {}
@@ -502,11 +502,13 @@ proc mux_scan_pin {pattern} {
 set pads 0
 while {$pads < $trunk_pad_limit} {
   set gap [expr {[pin_arrival u_lane*/lane_clk shift_slow] - [pin_arrival u_lane*/core_clk shift_slow]}]
-  if {abs($gap) < $trunk_pad_step / 2.0} {
+  if {$gap < $shift_lane_lag} {
+    pad_loads [mux_scan_pin u_clock_root.u_lane_mux.*] scan_lane_pad
+  } elseif {$gap > $shift_lane_lag + $trunk_pad_step} {
+    pad_loads [mux_scan_pin u_clock_root.u_core_mux.*] scan_core_pad
+  } else {
     break
   }
-  set early [expr {$gap > 0 ? "core" : "lane"}]
-  pad_loads [mux_scan_pin u_clock_root.u_${early}_mux.*] scan_${early}_pad
   incr pads
 }
 puts [format "shift: lane trunk %+.1f ps from the core trunk, %d pads" $gap $pads]
@@ -541,7 +543,11 @@ report_worst_slack -min
 set area_before_repair [rsz::design_area]
 repair_timing -setup -setup_margin $setup_margin
 set area_after_setup [rsz::design_area]
+# The delay cells are barred from the netlist like every small cell, but they give hold
+# repair several times the delay of a buffer for the same area, so hold repair alone uses them.
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 set area_after_hold [rsz::design_area]
 detailed_placement
 check_placement -verbose

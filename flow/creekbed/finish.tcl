@@ -2,7 +2,7 @@ source flow/common.tcl
 source $::env(FLOW_DIR)/settings.tcl
 
 read_views
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 set clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

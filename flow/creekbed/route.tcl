@@ -55,7 +55,11 @@ report_worst_slack -min
 # packet buffer columns, where the router then left 1,586 violations.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# The delay cells are barred from the netlist like every small cell, but they give hold
+# repair several times the delay of a buffer for the same area, so hold repair alone uses them.
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_path route_congestion_repair.rpt]
 check_placement -verbose
@@ -70,7 +74,7 @@ check_antennas -report_file [report_path route_antenna.rpt]
 # detailed route
 # Around the packet buffer the router ends its first call after a few rounds with some
 # violations left. Further calls go on from the wires as they are and clear them, up to
-# route_calls in all, while the count keeps falling.
+# route_calls in all, as long as the count does not rise.
 proc router_markers {} {
   set report [open [report_path route_drc.rpt]]
   set markers [regexp -all -line {^\s*violation type:} [read $report]]
@@ -89,7 +93,7 @@ while {$markers > 0 && $calls < $route_calls} {
   set last $markers
   set markers [router_markers]
   puts "router violations after call $calls: $markers"
-  if {$markers >= $last} {
+  if {$markers > $last} {
     break
   }
 }

@@ -125,8 +125,13 @@ set trunk_pad_step 23.0
 set trunk_pad_limit 16
 
 # least hold slack of the lane buses at the partitions, met by pads on fe_lane_clk
-set forward_hold_target 10.0
+set forward_hold_target 25.0
 set forward_pad_limit 24
+
+# In shift the lane and core trunks share nothing below the scan_clk pin, so 5% derates on
+# some 450 ps of each take about 45 ps from the hold of the partitions' crossing registers at
+# FF. The lane trunk is kept this far behind the core trunk at SS.
+set shift_lane_lag 50.0
 
 # every this many core registers is read for the shift mode's mean arrival
 set shift_sample 10
@@ -138,8 +143,15 @@ set divider_cells {u_clock_root.divide_count* u_clock_root.lane_divided*}
 
 # timing repair
 # The top's hold is read from the partitions' views, as sign-off reads it, so a small margin
-# serves. Every ps more costs buffers on some 6,000 ends.
-set hold_margin 5
+# serves. Hold is repaired with a small margin at the tree. On global routes and on the routed
+# layout only the ends that miss are repaired: about 9,700 ends meet hold narrowly there, and
+# padding them as well cost 8,900 delay cells. The routed layout's misses, on extracted wires,
+# are aimed a little past 0.
+set hold_margin 2
+set route_hold_margin 0
+set eco_hold_margin 1
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L
+  */HB4xp67_ASAP7_75t_L}
 set setup_margin 5
 
 # global and detailed route
