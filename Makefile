@@ -102,7 +102,8 @@ scan_AFTER := pdn
 place_AFTER := scan
 
 stage_odb = $(BUILD)/$(1)/$($(2)_INDEX)_$(2).odb
-previous_output = $(if $($(2)_AFTER),$(call stage_odb,$(1),$($(2)_AFTER)),$(BUILD)/$(1)/synth/$(1).v)
+stage_after = $(or $($(2)_AFTER_$(1)),$($(2)_AFTER))
+previous_output = $(if $(call stage_after,$(1),$(2)),$(call stage_odb,$(1),$(call stage_after,$(1),$(2))),$(BUILD)/$(1)/synth/$(1).v)
 
 stage_env = FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_TOP=$($(1)_TOP) BUILD_DIR=$(BUILD)/$(1) \
 	FLOW_DIR=flow/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
@@ -182,6 +183,7 @@ $(foreach level,$(LEVELS),$(eval $(call rtl_check_rules,$(level))))
 check-units:
 	python3 -m unittest discover -s tests/model
 	bash tests/unit/config/run.sh $(BUILD)/unit/config "1 2 3"
+	bash tests/unit/message/run.sh $(BUILD)/unit/message "1 2 3"
 
 # floorplan and scan targets of the placed levels
 .PHONY: check-floorplan
@@ -259,7 +261,7 @@ MEASURE_CORNERS := SS TT FF
 MEASURE_FLAT_CORNERS := SS FF
 MEASURE_MODES := func shift
 MEASURE_DB_lane ?= $(BUILD)/lane/7_finish.odb
-MEASURE_DB_creekbed ?= $(BUILD)/creekbed/4_place.odb
+MEASURE_DB_creekbed ?= $(BUILD)/creekbed/7_finish.odb
 MEASURE_FLAT := MEASURE_NETLISTS="$(MEASURE_DIR)/creekbed.v $(MEASURE_DIR)/lane.v" MEASURE_TOP=creekbed \
 	MEASURE_BLOCK=lane MEASURE_SPEF=$(MEASURE_DIR)/creekbed.spef MEASURE_BLOCK_SPEF=$(MEASURE_DIR)/lane.spef \
 	MEASURE_PARASITICS=estimated
@@ -290,7 +292,7 @@ measure-lane:
 
 # The top is measured flat, with every partition copy's own netlist and parasitics, and its
 # SLVT share on its own database.
-measure-creekbed:
+measure-creekbed: $(MEASURE_DB_lane) $(MEASURE_DB_creekbed)
 	mkdir -p $(MEASURE_DIR)
 	status=0; \
 	export PLATFORM_DIR=$(PLATFORM_DIR); \
@@ -333,9 +335,18 @@ check-measure: place-lane place-creekbed
 		python3 tests/flow/test_measure_$$script.py || exit 1; \
 	done
 
-# continuous integration: RTL checks, both levels placed at full size, early sign-off on the placed layouts
+# both levels routed, with no router violation and no negative slack that signoff/pending
+# doesn't list; the top's figures are those after its hold fix
+.PHONY: check-route
+check-route: finish-lane finish-creekbed
+	python3 tests/flow/test_check_route.py
+	python3 scripts/check_route.py --level lane --log $(BUILD)/lane/logs/route.log
+	python3 scripts/check_route.py --level creekbed --log $(BUILD)/creekbed/logs/eco.log
+
+# continuous integration: RTL checks, both levels routed at full size, early sign-off on the
+# placed layouts
 .PHONY: ci
-ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan check-layout check-scan check-equiv check-measure early-lane early-creekbed
+ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan check-layout check-scan check-equiv check-measure check-route early-lane early-creekbed
 
 # small layout pictures for the documents, made from the placement pictures
 PICTURE_SIZE := 480x480
@@ -381,8 +392,13 @@ signoff-lane: finish-lane
 
 # clock tree, routing and the final layout of the top, on the routed partition's views, each
 # timed at SS and FF; the GDS takes in the partition's
-$(foreach stage,cts route finish,$(eval $(call stage_rules,creekbed,$(stage))))
-$(foreach stage,cts route finish,$(BUILD)/creekbed/stamps/$(stage)): constraints/creekbed_shift.sdc
+# The top's last hold misses on extracted wires are fixed on the routed database, in a stage of
+# its own between routing and the finish.
+eco_INDEX := 6
+eco_AFTER := route
+finish_AFTER_creekbed := eco
+$(foreach stage,cts route eco finish,$(eval $(call stage_rules,creekbed,$(stage))))
+$(foreach stage,cts route eco finish,$(BUILD)/creekbed/stamps/$(stage)): constraints/creekbed_shift.sdc
 $(BUILD)/creekbed/stamps/finish: $(call stage_odb,lane,finish)
 
 # the whole sign-off run of the routed top
@@ -391,6 +407,6 @@ signoff-creekbed: finish-creekbed
 	signoff run signoff/creekbed.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 # every level from a clean checkout to GDS, its whole sign-off run and the project's own
-# measurements; the top's stages after placement are not in it yet
+# measurements
 .PHONY: signoff
-signoff: signoff-lane measure-lane
+signoff: signoff-lane measure-lane signoff-creekbed measure-creekbed
