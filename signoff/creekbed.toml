@@ -63,6 +63,43 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock tree"
 
+# clock-domain crossings between core_clk and eth_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_fifo.commit_gray", "u_config_fifo.read_gray", "u_config_fifo.read_phase",
+  "u_config_fifo.write_phase", "u_message_path.u_eth_tx.eth_ack", "u_message_path.u_eth_tx.eth_alive",
+  "u_message_path.u_eth_tx.return_pointer", "u_message_path.u_release.link_request",
+  "u_message_path.u_release.release_pointer"]
+reason = "Gray-coded pointers of the configuration FIFO and the release queue, and the Gray-coded reset handshake states, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_fifo.entries", "u_config_fifo.entry_last"]
+reason = "FIFO words, written on eth_clk and read on core_clk only behind the synchronized committed pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_message_path.u_release.store"]
+reason = "release descriptors, written on core_clk before the release pointer moves and read on eth_clk only behind the synchronized release pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage"]
+reason = "asserted asynchronously at the port and released through the core domain's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["eth_rst_n"]
+to = ["u_eth_reset_sync.stage"]
+reason = "asserted asynchronously at the port and released through the eth domain's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
+reason = "each partition releases the raw core reset through synchronizers of its own in each of its domains; the partition's own sign-off run checks them as reset crossings"
+
 # supply bumps
 # Each rail has a bump every 50 um in both directions, VSS half a pitch south and a quarter
 # pitch east of VDD. A 16 um pad lies over one M9 strap of its own net, and each bump is fed
