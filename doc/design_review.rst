@@ -133,3 +133,9 @@ its covering run has not been made.
      - One joint limit replaces the two. Every interval of one message set's time must hold, in cycles with tready high and the window open, the set's 128 beats and the transmitter's overhead for a set. Interface, Transmit limit states it, and the specification, Transmission window derives it.
      - ``mac_limit``, sustained traffic over several symbols exactly at the limit, once with the window always open and tready at the least share and once with a long window low time in each set and tready high otherwise, no gap in any SEQ_ID and every frame against the model
      - fixed
+   * - R20
+     - A lane that sent one subcarrier more before its slot 3 marker made the markers disagree, and its own marker, which came a few cycles after the loss of lock, locked it on slot 3 while the other lanes locked on slot 4. With 144 words a slot the lead stayed under 513 and the markers agreed, so every later combined subcarrier added two slots until a reset. A core reset released between two lanes' markers did the same when a slot held 512 words or fewer.
+     - serious
+     - After reset and after a loss of lock, the lanes lock only at ``slot`` markers that follow a ``slot_sync`` pulse, and wait for the next pulse when any lane has presented a marker since the last one. The specification, Alignment buffers and lock, gives the rule and Interface, Segmentation the order of pulses and markers that it relies on.
+     - ``ids``, a late ``slot`` marker on one lane after a loss of lock, every header and payload against the model, and the combiner unit bench (``late_marker``, ``late_nosync``, ``reset_short`` and ``reset300``)
+     - fixed

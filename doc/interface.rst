@@ -322,7 +322,7 @@ applied at most one slot period of the lane streams, plus the largest lane
 skew (512 subcarriers, 1.042 us), plus 100 core cycles after its ``COMMIT``
 write is taken from the FIFO. A weight write sent before that time can be
 ignored. While the lock is missing, the commit waits until the lanes lock
-again.
+again, at the first slot after a ``slot_sync`` pulse (see Segmentation).
 
 Configuration messages
 ----------------------
@@ -577,6 +577,14 @@ The user must give ``slot_sync`` in this order with the lane buses:
 In this order every message carries the IDs of its own slot. This holds also
 when ``slot_sync`` runs for several slots after a reset before the lanes send,
 and after a loss of lock.
+
+The same order lets the block lock all lanes on one slot. After a reset and
+after a loss of lock, the lanes lock only at words with ``laneN_slot`` that
+follow a ``slot_sync`` pulse. If any lane has presented such a word since the
+last pulse, or since the reset when no pulse has come yet, all lanes wait for
+the next pulse and lock at their first ``laneN_slot`` word after it. Otherwise
+they lock at their next ``laneN_slot`` word. Combined output resumes with the
+slot at which the lanes lock, so a missing pulse delays it by one slot.
 
 Registers are write-only and the block has no status output, so a dropped
 message shows only as a gap in SEQ_ID.

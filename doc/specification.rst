@@ -233,14 +233,38 @@ a word from the flop stages when it has not yet reached the macro. The
 effective depth is thus 514 entries, and a lane can lead the slowest lane by
 512 subcarriers without overwriting an entry that has not been read.
 
-After reset, and whenever lock is lost, each lane starts writing at entry 0
-at its next ``slot`` marker. Each lane records the entries that hold its
-``first``, ``last`` and ``slot`` markers, and the combiner checks at each
-marker it reads that all eight lanes agree. Lock is lost when a lane leads by
-more than 512 subcarriers or when the markers disagree. The combiner then
-discards the partial resource blocks, the open messages of all streams are
-discarded, and the lanes lock again at their next ``slot`` marker. Nothing is
-combined until all eight lanes have locked.
+A lane locks when it writes a ``slot`` marker into entry 0, and from then on
+it writes each word into the next entry. Each lane records the entries that
+hold its ``first``, ``last`` and ``slot`` markers, and the combiner checks at
+each marker it reads that all eight lanes agree. Lock is lost when a lane
+leads by more than 512 subcarriers or when the markers disagree. The combiner
+then discards the partial resource blocks, the open messages of all streams
+are discarded, and the lanes lock again. Nothing is combined until all eight
+lanes have locked.
+
+After reset and after a loss of lock, the lanes lock only at ``slot`` markers
+that follow a ``slot_sync`` pulse. If any lane has presented a ``slot`` marker
+since the last pulse, or since reset when no pulse has come yet, every lane
+waits for the next pulse and locks at its first marker after it. Otherwise the
+lanes lock at their next markers. The order of ``slot_sync`` and the lane
+markers that Interface, Segmentation requires puts every lane's marker of a
+slot between the pulse of that slot and the next one, so all eight lanes lock
+on the same slot. A missing pulse delays the relock by one slot.
+
+Without this rule a lane whose marker arrives just after a loss of lock, or
+just after a reset is released, locks on that slot while the others lock on
+the next. When a slot holds 512 lane words or fewer, neither the lead limit
+nor the marker check sees this, and every combined subcarrier then adds two
+slots until the next reset.
+
+The control (``align_control``) keeps two flags. One is set by each pulse and
+cleared by any lane's marker, and at a loss of lock it is copied into the
+second, which enables locking. A pulse sets both, and a marker presented in
+the cycle of the loss counts as seen. Each lane holds its own copy of the
+enable flag, so that no wire from the control lies ahead of the read
+schedule. The pulse passes one register in the combiner, well within the 11
+core cycles by which it leads the first marker of its slot at the combiner's
+inputs.
 
 Combining and compression
 ~~~~~~~~~~~~~~~~~~~~~~~~~

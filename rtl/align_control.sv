@@ -1,6 +1,8 @@
 module align_control (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       slot_sync,
+  input  logic [7:0] slot_marker,
   input  logic [7:0] word_ready,
   input  logic [7:0] lead_over,
   input  logic [7:0] read_first,
@@ -13,6 +15,7 @@ module align_control (
   output logic       word_last,
   output logic       word_slot,
   output logic       lock_lost,
+  output logic       lock_enable_next,
   output logic       stream_abort
 );
 
@@ -59,6 +62,31 @@ module align_control (
     end else begin
       lock_lost <= lock_fail & !lock_lost;
       stream_abort <= lock_lost;
+    end
+  end
+
+  // relock on a common slot
+  // The lanes lock only at slot markers that follow a slot_sync pulse. A loss
+  // of lock after any lane has presented a marker since the last pulse waits
+  // for the next pulse, because the late lanes' markers of the current slot
+  // would otherwise pair with the early lanes' markers of the next one.
+  logic sync_pulse;
+  logic sync_fresh;
+  logic lock_enable;
+  logic any_marker;
+
+  assign any_marker = |slot_marker;
+  assign lock_enable_next = sync_pulse | (lock_lost ? (sync_fresh & !any_marker) : lock_enable);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sync_pulse <= 1'b0;
+      sync_fresh <= 1'b0;
+      lock_enable <= 1'b0;
+    end else begin
+      sync_pulse <= slot_sync;
+      sync_fresh <= sync_pulse | (sync_fresh & !any_marker);
+      lock_enable <= lock_enable_next;
     end
   end
 

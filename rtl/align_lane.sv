@@ -4,6 +4,7 @@ module align_lane #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  lock_lost,
+  input  logic                  lock_enable_next,
   input  logic [BEAMS*32-1:0]   lane_data,
   input  logic                  lane_valid,
   input  logic                  lane_first,
@@ -12,6 +13,7 @@ module align_lane #(
   input  logic                  read_issue,
   input  logic [8:0]            read_entry,
   output logic                  word_ready,
+  output logic                  slot_marker,
   output logic                  lead_over,
   output logic [2:0]            read_markers,
   output logic [BEAMS*32-1:0]   read_word,
@@ -30,11 +32,16 @@ module align_lane #(
     entry_markers <= {lane_slot, lane_last, lane_first};
   end
 
+  // local copy of the control's lock enable, to keep its wire out of the read path
+  logic lock_enable;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
+      lock_enable <= 1'b0;
     end else begin
       entry_valid <= lane_valid;
+      lock_enable <= lock_enable_next;
     end
   end
 
@@ -47,7 +54,8 @@ module align_lane #(
   logic       total_one;
   logic [8:0] write_entry;
 
-  assign counted = entry_valid & (locked | entry_markers[2]);
+  assign slot_marker = entry_valid & entry_markers[2];
+  assign counted = entry_valid & (locked | (entry_markers[2] & lock_enable));
   assign word_ready = counted | !unread_zero;
   assign unread_next = unread + {9'd0, counted} - {9'd0, read_issue};
 

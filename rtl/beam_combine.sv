@@ -3,6 +3,7 @@ module beam_combine #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  slot_sync,
   input  logic [8*BEAMS*32-1:0] lane_data,
   input  logic [7:0]            lane_valid,
   input  logic [7:0]            lane_first,
@@ -23,6 +24,8 @@ module beam_combine #(
   logic             read_issue;
   logic [8:0]       read_entry;
   logic             lock_lost;
+  logic             lock_enable_next;
+  logic [7:0]       slot_marker;
   logic [7:0]       word_ready;
   logic [7:0]       lead_over;
   logic [7:0]       read_first;
@@ -40,6 +43,7 @@ module beam_combine #(
       .clk         (clk),
       .rst_n       (rst_n),
       .lock_lost   (lock_lost),
+      .lock_enable_next(lock_enable_next),
       .lane_data   (lane_data[lane*WIDTH +: WIDTH]),
       .lane_valid  (lane_valid[lane]),
       .lane_first  (lane_first[lane]),
@@ -48,6 +52,7 @@ module beam_combine #(
       .read_issue  (read_issue),
       .read_entry  (read_entry),
       .word_ready  (word_ready[lane]),
+      .slot_marker (slot_marker[lane]),
       .lead_over   (lead_over[lane]),
       .read_markers(read_markers),
       .read_word   (lane_words[lane*WIDTH +: WIDTH]),
@@ -68,6 +73,8 @@ module beam_combine #(
   align_control u_control (
     .clk         (clk),
     .rst_n       (rst_n),
+    .slot_sync   (slot_sync),
+    .slot_marker (slot_marker),
     .word_ready  (word_ready),
     .lead_over   (lead_over),
     .read_first  (read_first),
@@ -80,6 +87,7 @@ module beam_combine #(
     .word_last   (word_last),
     .word_slot   (word_slot),
     .lock_lost   (lock_lost),
+    .lock_enable_next(lock_enable_next),
     .stream_abort(stream_abort)
   );
 

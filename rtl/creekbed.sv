@@ -378,6 +378,7 @@ module creekbed #(
   ) u_beam_combine (
     .clk          (core_root),
     .rst_n        (core_rst_n_sync),
+    .slot_sync    (slot_sync_q),
     .lane_data    (beam_data),
     .lane_valid   (beam_valid),
     .lane_first   (beam_first),

@@ -4,20 +4,24 @@ module beam_combine_tb;
 
   localparam int WIDTH = BEAMS * 32;
   localparam int VALUES = 2 * BEAMS;
-  localparam int RB_PER_SYMBOL = 12;
-  localparam int SYMBOL_WORDS = 48 * RB_PER_SYMBOL;
-  localparam int SYMBOLS_PER_SLOT = 3;
-  localparam int SLOT_WORDS = SYMBOLS_PER_SLOT * SYMBOL_WORDS;
   localparam int START_CYCLE = 30;
   localparam int RING = 64;
   localparam int LATENCY_LIMIT = 9;
   localparam int FIRST = 0;
   localparam int LAST = 1;
   localparam int SLOT = 2;
+  localparam int NONE = -1;
+  localparam int JUNK = -2;
+
+  // slot_sync order at the combiner's inputs, the interface's order moved by
+  // the input register and the partitions' 10 cycles
+  localparam int SYNC_LEAD = 11;
+  localparam int SYNC_GAP = 54;
 
   // clock and ports
   logic                  clk = 1'b0;
   logic                  rst_n = 1'b0;
+  logic                  slot_sync = 1'b0;
   logic [8*WIDTH-1:0]    lane_data = '0;
   logic [7:0]            lane_valid = '0;
   logic [7:0]            lane_first = '0;
@@ -37,6 +41,7 @@ module beam_combine_tb;
   ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .slot_sync   (slot_sync),
     .lane_data   (lane_data),
     .lane_valid  (lane_valid),
     .lane_first  (lane_first),
@@ -61,6 +66,16 @@ module beam_combine_tb;
 
   // scenario
   string test_name = "skew0";
+  int    rb_per_symbol = 12;
+  int    symbols_per_slot = 3;
+  int    symbol_words = 48 * 12;
+  int    slot_words = 3 * 48 * 12;
+  int    insert_lane = -1;
+  int    insert_word = 0;
+  int    insert_count = 0;
+  int    inserted = 0;
+  int    sync_skip = -1;
+  bit    sync_at [int];
   int    seed = 1;
   int    slots = 4;
   int    gap_rate = 0;
@@ -86,8 +101,9 @@ module beam_combine_tb;
   int pointer [8];
   int arrival [8];
   bit armed [8];
-  int first_word [8];
-  int count [8];
+  int held [8][$];
+  bit lock_enable_model = 1'b0;
+  bit sync_fresh_model = 1'b0;
   int reads = 0;
   int abort_at = -1;
   int aborts_predicted = 0;
@@ -194,8 +210,8 @@ module beam_combine_tb;
     int mode;
     int unsigned block_hash;
     int unsigned r;
-    symbol = word / SYMBOL_WORDS;
-    place = word % SYMBOL_WORDS;
+    symbol = word / symbol_words;
+    place = word % symbol_words;
     rb = place / 48;
     carrier = place % 4;
     sc = (place % 48) / 4;
@@ -214,11 +230,11 @@ module beam_combine_tb;
   function automatic bit marker(input int lane, input int word, input int kind);
     int place;
     bit value;
-    place = word % SYMBOL_WORDS;
+    place = word % symbol_words;
     case (kind)
       FIRST: value = (place == 0);
-      LAST: value = (place == SYMBOL_WORDS - 1);
-      default: value = (place == 0) && ((word / SYMBOL_WORDS) % SYMBOLS_PER_SLOT == 0);
+      LAST: value = (place == symbol_words - 1);
+      default: value = (place == 0) && ((word / symbol_words) % symbols_per_slot == 0);
     endcase
     foreach (fault_lane[index]) begin
       if (fault_lane[index] == lane && fault_word[index] == word && fault_kind[index] == kind) begin
@@ -366,7 +382,7 @@ module beam_combine_tb;
       "skew0": begin
         slots = 3;
         gap_rate = 40;
-        blocks_expected = slots * SYMBOLS_PER_SLOT * RB_PER_SYMBOL * 4;
+        blocks_expected = slots * symbols_per_slot * rb_per_symbol * 4;
       end
       "skew510", "skew511", "skew512": begin
         skew = test_name.substr(4, 6).atoi();
@@ -376,7 +392,7 @@ module beam_combine_tb;
         end
         delay_base[leader] = 0;
         delay_base[lagger] = skew;
-        blocks_expected = slots * SYMBOLS_PER_SLOT * RB_PER_SYMBOL * 4;
+        blocks_expected = slots * symbols_per_slot * rb_per_symbol * 4;
       end
       "skew513": begin
         slots = 4;
@@ -385,7 +401,7 @@ module beam_combine_tb;
         end
         delay_base[leader] = 0;
         delay_base[lagger] = 513;
-        change_word[leader] = 2 * SLOT_WORDS;
+        change_word[leader] = 2 * slot_words;
         delay_extra[leader] = 413;
         aborts_min = 1;
         aborts_max = 8;
@@ -396,13 +412,13 @@ module beam_combine_tb;
         for (int lane = 0; lane < 8; lane++) begin
           delay_base[lane] = int'(hash(lane, 11, 11, 11) % 201);
         end
-        add_fault(1, 4 * SYMBOL_WORDS, FIRST, 0);
-        add_fault(4, 7 * SYMBOL_WORDS + 1, SLOT, 1);
-        add_fault(6, 10 * SYMBOL_WORDS, SLOT, 1);
-        add_fault(3, 12 * SYMBOL_WORDS, SLOT, 0);
-        add_fault(5, 16 * SYMBOL_WORDS - 1, LAST, 0);
+        add_fault(1, 4 * symbol_words, FIRST, 0);
+        add_fault(4, 7 * symbol_words + 1, SLOT, 1);
+        add_fault(6, 10 * symbol_words, SLOT, 1);
+        add_fault(3, 12 * symbol_words, SLOT, 0);
+        add_fault(5, 16 * symbol_words - 1, LAST, 0);
         for (int lane = 0; lane < 8; lane++) begin
-          add_fault(lane, 19 * SYMBOL_WORDS, FIRST, 0);
+          add_fault(lane, 19 * symbol_words, FIRST, 0);
         end
         aborts_min = 5;
         aborts_max = 5;
@@ -411,21 +427,47 @@ module beam_combine_tb;
         slots = 3;
         for (int lane = 0; lane < 8; lane++) begin
           delay_base[lane] = int'(hash(lane, 16, 16, 16) % 300);
-          change_word[lane] = SLOT_WORDS + 50;
+          change_word[lane] = slot_words + 50;
           delay_extra[lane] = 400;
         end
         delay_base[leader] = 300;
         delay_extra[leader] = 0;
-        blocks_expected = slots * SYMBOLS_PER_SLOT * RB_PER_SYMBOL * 4;
+        blocks_expected = slots * symbols_per_slot * rb_per_symbol * 4;
       end
       "reset300": begin
-        configure_resets();
+        configure_resets(300, '{-60, -12, -11, -10, -4, -1, 0, 1, 2, 3, 451, 897, 898, 899, 900, 901, 902, 906});
+      end
+      "reset_short": begin
+        set_geometry(8, 1);
+        configure_resets(150, '{-60, -11, -10, 0, 1, 2, 150, 449, 450, 451});
+      end
+      "late_marker", "late_nosync": begin
+        set_geometry(8, 1);
+        slots = 8;
+        gap_rate = 20;
+        for (int lane = 0; lane < 8; lane++) begin
+          delay_base[lane] = int'(hash(lane, 17, 17, 17) % 41);
+        end
+        delay_base[lagger] = 60;
+        insert_lane = lagger;
+        insert_word = 3 * slot_words;
+        insert_count = 4;
+        change_word[lagger] = insert_word;
+        delay_extra[lagger] = insert_count;
+        aborts_min = 1;
+        aborts_max = 1;
+        // slot 3 is lost with the last block of slot 2, which is in flight at the loss
+        blocks_expected = (slots - 1) * symbols_per_slot * rb_per_symbol * 4 - 1;
+        if (test_name == "late_nosync") begin
+          sync_skip = 4;
+          blocks_expected = blocks_expected - symbols_per_slot * rb_per_symbol * 4;
+        end
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
-    words = slots * SLOT_WORDS;
+    words = slots * slot_words;
     base_time = new[words];
     for (int word = 0; word < words; word++) begin
       base_time[word] = (word == 0) ? 0 : base_time[word - 1] + 1;
@@ -433,7 +475,42 @@ module beam_combine_tb;
         base_time[word] = base_time[word] + 1 + int'(hash(word, 13, 13, 13) % 4);
       end
     end
+    plan_sync();
   endtask
+
+  task automatic set_geometry(input int blocks, input int symbols);
+    rb_per_symbol = blocks;
+    symbols_per_slot = symbols;
+    symbol_words = 48 * blocks;
+    slot_words = symbols * symbol_words;
+  endtask
+
+  // one slot_sync pulse a slot, as late as the order allows
+  task automatic plan_sync();
+    int first_port;
+    int last_port;
+    int previous_last;
+    previous_last = -(1 << 30);
+    for (int slot = 0; slot < slots; slot++) begin
+      first_port = 1 << 30;
+      last_port = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (port_cycle(lane, slot * slot_words) < first_port) first_port = port_cycle(lane, slot * slot_words);
+        if (port_cycle(lane, slot * slot_words) > last_port) last_port = port_cycle(lane, slot * slot_words);
+      end
+      if (first_port - SYNC_LEAD < previous_last + SYNC_GAP) begin
+        fail($sformatf("no room for the slot_sync of slot %0d", slot));
+      end
+      if (slot != sync_skip) begin
+        sync_at[first_port - SYNC_LEAD] = 1'b1;
+      end
+      previous_last = last_port;
+    end
+  endtask
+
+  function automatic bit sync_pulse(input int cycle);
+    return sync_at.exists(cycle) && reset_released(cycle);
+  endfunction
 
   task automatic add_fault(input int lane, input int word, input int kind, input int value);
     fault_lane.push_back(lane);
@@ -443,36 +520,33 @@ module beam_combine_tb;
   endtask
 
   // reset released at points between the leading and the lagging slot markers
-  task automatic configure_resets();
+  // The leading lanes' slot_sync falls inside the reset unless the reset ends
+  // before it, and every lane then locks at the next slot.
+  task automatic configure_resets(input int skew, input int given [$]);
     int offsets [$];
     int stride;
     int slot_port;
     stride = 0;
+    offsets = given;
     void'($value$plusargs("stride=%d", stride));
-    offsets = '{-4, -1, 0, 1, 2, 3, 451, 897, 898, 899, 900, 901, 902, 906};
     if (stride > 0) begin
       offsets.delete();
-      for (int offset = -3; offset <= 903; offset += stride) begin
+      for (int offset = -SYNC_LEAD - 3; offset <= 3 * skew + 3; offset += stride) begin
         offsets.push_back(offset);
       end
     end
     slots = 2 * offsets.size() + 2;
     for (int lane = 0; lane < 8; lane++) begin
-      delay_base[lane] = (lane % 2 == 0) ? 0 : 300;
+      delay_base[lane] = (lane % 2 == 0) ? 0 : skew;
     end
     foreach (offsets[index]) begin
-      slot_port = START_CYCLE + 3 * (2 * index + 1) * SLOT_WORDS;
-      reset_from.push_back(slot_port - 40);
+      slot_port = START_CYCLE + 3 * (2 * index + 1) * slot_words;
+      reset_from.push_back(slot_port - 100);
       reset_to.push_back(slot_port + offsets[index]);
-      if (offsets[index] <= 0) begin
-        reset_lock_word.push_back((2 * index + 1) * SLOT_WORDS);
+      if (offsets[index] <= -SYNC_LEAD) begin
+        reset_lock_word.push_back((2 * index + 1) * slot_words);
       end else begin
-        reset_lock_word.push_back((2 * index + 2) * SLOT_WORDS);
-      end
-      // the lagging lanes lock a slot early and lose lock once
-      if (offsets[index] > 0 && offsets[index] <= 900) begin
-        aborts_min++;
-        aborts_max++;
+        reset_lock_word.push_back((2 * index + 2) * slot_words);
       end
     end
   endtask
@@ -492,9 +566,31 @@ module beam_combine_tb;
   task automatic clear_lock();
     for (int lane = 0; lane < 8; lane++) begin
       armed[lane] = 1'b0;
-      count[lane] = 0;
+      held[lane].delete();
     end
     reads = 0;
+  endtask
+
+  // lanes lock only at slot markers behind a slot_sync pulse with no slot
+  // marker of any lane between them and the loss of lock
+  task automatic relock_step(input int cycle, input bit lost);
+    bit pulse;
+    bit seen;
+    pulse = sync_pulse(cycle - 1);
+    seen = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (arrival[lane] != NONE && reset_released(cycle - 1) && marker(lane, arrival[lane], SLOT)) seen = 1'b1;
+    end
+    if (pulse) begin
+      lock_enable_model = 1'b1;
+    end else if (lost) begin
+      lock_enable_model = sync_fresh_model & !seen;
+    end
+    if (pulse) begin
+      sync_fresh_model = 1'b1;
+    end else if (seen) begin
+      sync_fresh_model = 1'b0;
+    end
   endtask
 
   task automatic compress_word(input int cycle, input int word_index [8], input bit common);
@@ -555,10 +651,13 @@ module beam_combine_tb;
     bit ready;
     bit common;
     bit disagree;
+    bit junk;
     int word_index [8];
     bit [7:0] locked_now;
     if (!reset_released(cycle)) begin
       clear_lock();
+      lock_enable_model = 1'b0;
+      sync_fresh_model = 1'b0;
       position_next = 0;
       in_symbol = 1'b0;
       abort_at = -1;
@@ -568,32 +667,32 @@ module beam_combine_tb;
     end
     if (abort_at >= 0 && cycle == abort_at - 1) begin
       clear_lock();
+      relock_step(cycle, 1'b1);
       abort_at = -1;
       expect_locked[(cycle + 1) % RING] = 8'd0;
       return;
     end
     lose = 1'b0;
     for (int lane = 0; lane < 8; lane++) begin
-      if (arrival[lane] >= 0 && reset_released(cycle - 1)) begin
-        if (armed[lane] || marker(lane, arrival[lane], SLOT)) begin
-          if (!armed[lane]) begin
-            armed[lane] = 1'b1;
-            first_word[lane] = arrival[lane];
-            count[lane] = 0;
-          end
-          count[lane]++;
+      if (arrival[lane] != NONE && reset_released(cycle - 1)) begin
+        if (armed[lane] || (lock_enable_model && marker(lane, arrival[lane], SLOT))) begin
+          armed[lane] = 1'b1;
+          held[lane].push_back(arrival[lane]);
         end
       end
     end
+    relock_step(cycle, 1'b0);
     ready = 1'b1;
     for (int lane = 0; lane < 8; lane++) begin
-      if (count[lane] <= reads) ready = 1'b0;
+      if (held[lane].size() <= reads) ready = 1'b0;
     end
     if (ready) begin
       common = 1'b1;
       disagree = 1'b0;
+      junk = 1'b0;
       for (int lane = 0; lane < 8; lane++) begin
-        word_index[lane] = first_word[lane] + reads;
+        word_index[lane] = held[lane][reads];
+        if (word_index[lane] == JUNK) junk = 1'b1;
         if (word_index[lane] != word_index[0]) common = 1'b0;
         for (int kind = 0; kind < 3; kind++) begin
           if (marker(lane, word_index[lane], kind) != marker(0, word_index[0], kind)) disagree = 1'b1;
@@ -601,6 +700,8 @@ module beam_combine_tb;
       end
       if (disagree) begin
         lose = 1'b1;
+      end else if (junk) begin
+        fail("an inserted word is read without a loss of lock");
       end else if (abort_at < 0) begin
         compress_word(cycle, word_index, common);
         if (reads == 0) begin
@@ -614,7 +715,7 @@ module beam_combine_tb;
       reads++;
     end
     for (int lane = 0; lane < 8; lane++) begin
-      if (count[lane] - reads > 512) lose = 1'b1;
+      if (held[lane].size() - reads > 512) lose = 1'b1;
     end
     if (lose && abort_at < 0) begin
       abort_at = cycle + 3;
@@ -665,8 +766,18 @@ module beam_combine_tb;
     for (int lane = 0; lane < 8; lane++) begin
       int word;
       word = pointer[lane];
-      arrival[lane] = -1;
-      if (word < words && port_cycle(lane, word) == cycle) begin
+      arrival[lane] = NONE;
+      if (lane == insert_lane && word == insert_word && inserted < insert_count && insert_cycle() == cycle) begin
+        for (int value = 0; value < VALUES; value++) begin
+          data[lane * WIDTH + 16 * value +: 16] = 16'(hash(lane, cycle, value, 18));
+        end
+        lane_valid[lane] <= 1'b1;
+        lane_first[lane] <= 1'b0;
+        lane_last[lane] <= 1'b0;
+        lane_slot[lane] <= 1'b0;
+        arrival[lane] = JUNK;
+        inserted++;
+      end else if (word < words && port_cycle(lane, word) == cycle) begin
         for (int value = 0; value < VALUES; value++) begin
           data[lane * WIDTH + 16 * value +: 16] = 16'(sample(lane, word, value));
         end
@@ -688,7 +799,13 @@ module beam_combine_tb;
     end
     lane_data <= data;
     rst_n <= reset_released(cycle);
+    slot_sync <= sync_at.exists(cycle);
   endtask
+
+  // inserted words take the places of the first shifted words
+  function automatic int insert_cycle();
+    return START_CYCLE + 3 * (base_time[insert_word] + delay_base[insert_lane] + inserted);
+  endfunction
 
   function automatic bit delivered();
     for (int lane = 0; lane < 8; lane++) begin
@@ -729,7 +846,7 @@ module beam_combine_tb;
     if (blocks_expected >= 0 && blocks_seen != blocks_expected) begin
       fail($sformatf("%0d blocks, expected %0d", blocks_seen, blocks_expected));
     end
-    if (!epoch_common || read_epoch_count < SYMBOL_WORDS) begin
+    if (!epoch_common || read_epoch_count < symbol_words) begin
       fail("no common lock at the end");
     end
     if (latency_max > LATENCY_LIMIT) begin
@@ -772,10 +889,8 @@ module beam_combine_tb;
     void'($value$plusargs("seed=%d", seed));
     for (int lane = 0; lane < 8; lane++) begin
       pointer[lane] = 0;
-      arrival[lane] = -1;
+      arrival[lane] = NONE;
       armed[lane] = 1'b0;
-      count[lane] = 0;
-      first_word[lane] = 0;
     end
     for (int index = 0; index < RING; index++) begin
       expect_locked[index] = 8'd0;
