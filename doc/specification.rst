@@ -593,8 +593,8 @@ ports only as gaps in a stream's sequence numbers or as missing frames.
      - that message
      - a gap in the stream's SEQ_ID
    * - a lane leads by more than 512 subcarriers, or the lanes' markers disagree
-     - partial resource blocks and the open messages of all streams, then all data until all lanes have locked at their next ``slot`` marker
-     - gaps in SEQ_ID and no frames until the next slot
+     - partial resource blocks and the open messages of all streams, then all data until all lanes have locked at the first ``slot`` markers after a ``slot_sync`` pulse (one slot later when a lane presented a marker between that pulse and the loss)
+     - gaps in SEQ_ID and no frames until the lanes lock again
    * - a symbol ends before ``RB_COUNT`` blocks
      - nothing, the open message closes with the blocks it has
      - a smaller numPrbu
