@@ -237,7 +237,11 @@ A lane locks when it writes a ``slot`` marker into entry 0, and from then on
 it writes each word into the next entry. Each lane records the entries that
 hold its ``first``, ``last`` and ``slot`` markers, and the combiner checks at
 each marker it reads that all eight lanes agree. Lock is lost when a lane
-leads by more than 512 subcarriers or when the markers disagree. The combiner
+leads by more than 512 subcarriers or when the markers disagree. Each lane
+keeps only the latest entry of each kind of marker, so the skew between lanes
+must also stay below one symbol. A symbol holds 48 lane words per resource
+block, so this is longer than the 512-subcarrier limit whenever ``RB_COUNT``
+is 11 or more; with fewer blocks the symbol length is the tighter limit. The combiner
 then discards the partial resource blocks, the open messages of all streams
 are discarded, and the lanes lock again. Nothing is combined until all eight
 lanes have locked.
