@@ -79,7 +79,15 @@ from the partition's own clock pins on its own database (partition scope). The
 insertion limits are checked in block scope only. lane_clk is a clock
 generated at the root multiplexer, so its arrivals include the core tree and
 the divider up to that point. Macro clock pins are listed apart and have no
-limit, because the macros are clocked early on purpose.
+limit, because the macros are clocked early on purpose. Registers that a
+generated clock is taken from, and the registers that feed only those (the
+divide-by-3 counter), are listed apart as generators and take no part in the
+skew either. They exchange data with no other register, and the sign-off
+command's own arrival figures leave dividers out in the same way.
+
+The hold fix of the routed top (``flow/creekbed/eco.tcl``) and the repair at
+the clock tree may use the kit's delay cells, which the netlist otherwise
+bars. Their instances are named ``hold`` too and count with the hold buffers.
 
 Hold buffers are the cells that the hold repair inserts. It names them
 ``hold`` followed by a number, which no other step uses. Their area is taken
