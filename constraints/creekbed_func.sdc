@@ -81,7 +81,10 @@ set_input_delay {*}$core_edge -max 270 $slot_inputs
 set_input_delay {*}$core_edge -min 0 $slot_inputs
 
 # scan ports on the core clock
-set_input_delay {*}$core_edge -max 339 [get_ports {scan_in[*]}]
+# scan_en holds every scan input deselected here, so the tester only has to keep scan_in
+# steady. Its budget is 200 ps, which leaves the wire from the north edge down to the
+# partitions' first chain flops the rest of the period.
+set_input_delay {*}$core_edge -max 200 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 339 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]

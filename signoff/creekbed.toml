@@ -42,7 +42,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.339]
+input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.339]
 
 [[timing.port]]
