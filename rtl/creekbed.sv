@@ -91,7 +91,10 @@ module creekbed #(
   logic [7:0]              beam_first;
   logic [7:0]              beam_last;
   logic [7:0]              beam_slot;
-  logic [31:0]             lane_scan_out_unused;
+  // Each partition's four chains run in series at the head of one top chain, as the layout
+  // stitches them, so that the synthesized netlist drives the partitions' scan inputs as the
+  // layout does.
+  logic [31:0]             lane_scan_out;
 
   logic [7:0]  wgt_valid;
   logic [4:0]  wgt_addr;
@@ -193,8 +196,8 @@ module creekbed #(
     .wgt_commit (wgt_commit),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
-    .scan_in    ({3'd0, scan_in[0]}),
-    .scan_out   (lane_scan_out_unused[3:0])
+    .scan_in    ({lane_scan_out[2:0], scan_in[0]}),
+    .scan_out   (lane_scan_out[3:0])
   );
 
   lane u_lane1 (
@@ -218,8 +221,8 @@ module creekbed #(
     .wgt_commit (wgt_commit),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
-    .scan_in    ({3'd0, scan_in[1]}),
-    .scan_out   (lane_scan_out_unused[7:4])
+    .scan_in    ({lane_scan_out[6:4], scan_in[1]}),
+    .scan_out   (lane_scan_out[7:4])
   );
 
   lane u_lane2 (
@@ -243,8 +246,8 @@ module creekbed #(
     .wgt_commit (wgt_commit),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
-    .scan_in    ({3'd0, scan_in[2]}),
-    .scan_out   (lane_scan_out_unused[11:8])
+    .scan_in    ({lane_scan_out[10:8], scan_in[2]}),
+    .scan_out   (lane_scan_out[11:8])
   );
 
   lane u_lane3 (
@@ -268,8 +271,8 @@ module creekbed #(
     .wgt_commit (wgt_commit),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
-    .scan_in    ({3'd0, scan_in[3]}),
-    .scan_out   (lane_scan_out_unused[15:12])
+    .scan_in    ({lane_scan_out[14:12], scan_in[3]}),
+    .scan_out   (lane_scan_out[15:12])
   );
 
   lane u_lane4 (
@@ -293,8 +296,8 @@ module creekbed #(
     .wgt_commit (wgt_commit),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
-    .scan_in    ({3'd0, scan_in[4]}),
-    .scan_out   (lane_scan_out_unused[19:16])
+    .scan_in    ({lane_scan_out[18:16], scan_in[4]}),
+    .scan_out   (lane_scan_out[19:16])
   );
 
   lane u_lane5 (
@@ -318,8 +321,8 @@ module creekbed #(
     .wgt_commit (wgt_commit),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
-    .scan_in    ({3'd0, scan_in[5]}),
-    .scan_out   (lane_scan_out_unused[23:20])
+    .scan_in    ({lane_scan_out[22:20], scan_in[5]}),
+    .scan_out   (lane_scan_out[23:20])
   );
 
   lane u_lane6 (
@@ -343,8 +346,8 @@ module creekbed #(
     .wgt_commit (wgt_commit),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
-    .scan_in    ({3'd0, scan_in[6]}),
-    .scan_out   (lane_scan_out_unused[27:24])
+    .scan_in    ({lane_scan_out[26:24], scan_in[6]}),
+    .scan_out   (lane_scan_out[27:24])
   );
 
   lane u_lane7 (
@@ -368,8 +371,8 @@ module creekbed #(
     .wgt_commit (wgt_commit),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
-    .scan_in    ({3'd0, scan_in[7]}),
-    .scan_out   (lane_scan_out_unused[31:28])
+    .scan_in    ({lane_scan_out[30:28], scan_in[7]}),
+    .scan_out   (lane_scan_out[31:28])
   );
 
   // combiner
