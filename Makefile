@@ -237,6 +237,7 @@ check-scan: scan-sim-lane scan-sim-creekbed four-state-lane four-state-creekbed
 
 # equivalence of each level's last netlist to its RTL: the routed partition, the placed top
 EQUIV_THREADS := 4
+EQUIV_BUDGET ?= 900
 equiv_netlist_lane := $(BUILD)/lane/7_finish.odb
 equiv_netlist_creekbed := $(BUILD)/creekbed/4_place.odb
 equiv_netlist = $(or $(EQUIV_NETLIST),$(equiv_netlist_$(1)))
@@ -248,7 +249,8 @@ equiv-$(1): $(call equiv_netlist,$(1))
 	MACRO_LIB_FILES="$(call macro_libs,$(1))" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
 	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_KEEP_MODULES="$($(1)_KEEP_MODULES)" \
 	python3 tools/equiv.py --design designs/$(1).json --netlist $(call equiv_netlist,$(1)) \
-		--leave-out scan_out --work $(or $(EQUIV_WORK),$(BUILD)/$(1)/equiv) --threads $(EQUIV_THREADS)
+		--leave-out scan_out --work $(or $(EQUIV_WORK),$(BUILD)/$(1)/equiv) --threads $(EQUIV_THREADS) \
+		--budget $(EQUIV_BUDGET)
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
