@@ -57,6 +57,22 @@ set synchronizers [get_pins {*_sync.meta*/D}]
 set_max_delay 678 -ignore_clock_latency -to $synchronizers
 set_false_path -hold -to $synchronizers
 
+# The same holds for the configuration FIFO's entries where the core side reads them, and for
+# the release descriptors where the eth side reads them. Only the functional inputs are named,
+# so the scan path into those flops keeps its checks.
+set fifo_entries [get_cells {u_config_fifo.entries* u_config_fifo.entry_last*}]
+set fifo_reads [get_pins {u_config_fifo.read_entry*/D u_config_fifo.second_word*/D
+  u_config_fifo.second_pending*/D u_config_fifo.in_message*/D}]
+set_max_delay 678 -ignore_clock_latency -from $fifo_entries -to $fifo_reads
+set_false_path -hold -from $fifo_entries -to $fifo_reads
+set descriptors [get_cells {u_message_path.u_release.store*}]
+set descriptor_reads [get_pins {u_message_path.u_eth_tx.a_bank*/D u_message_path.u_eth_tx.a_odd*/D
+  u_message_path.u_eth_tx.frame_bank*/D u_message_path.u_eth_tx.frame_row*/D
+  u_message_path.u_buffer.g_macro*.u_regfile.u_macro/raddr_in*
+  u_message_path.u_buffer.g_macro*.u_regfile.u_macro/ren_in}]
+set_max_delay 678 -ignore_clock_latency -from $descriptors -to $descriptor_reads
+set_false_path -hold -from $descriptors -to $descriptor_reads
+
 # resets
 # The partitions hold their resets off from scan_mode inside, and their timing views have no
 # check at the reset pins, so the raw core reset keeps the functional mode's bound there.
