@@ -62,7 +62,7 @@ module clock_root_tb;
     $display("ERROR %0t %s", $realtime, text);
   endtask
 
-  always @(posedge core_root) begin
+  always @(posedge core_clk) begin
     core_edges++;
     last_core_rise = $realtime;
     if (edges_since_release >= 0) begin
