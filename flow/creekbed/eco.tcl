@@ -33,7 +33,7 @@ read_spef $build/6_route.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# hold fix on the routed layout
+# hold and slew fix on the routed layout
 # Hold repair on global routes leaves a few endpoints some ps short once the wires are
 # extracted. They are repaired here with the extracted wires, and only the nets whose pins
 # changed are routed again. Every cell already placed is locked, so that only the new delay
@@ -47,6 +47,12 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# Setup repair buffered scan_mode after the electrical repair of placement, and one of its
+# buffers drives the core mux over a long wire. Nets held constant by case analysis are
+# repaired here too, with cells of the same footprint where a cell is resized.
+repair_design -case_ports -match_cell_footprint
+
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 set_dont_use [get_lib_cells $hold_delay_cells]
@@ -76,7 +82,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-puts "$added delay cells added, [dict size $touched] nets routed again"
+puts "$added cells added, [dict size $touched] nets routed again"
 check_placement -verbose
 
 # detailed route of the changed nets
