@@ -6,7 +6,7 @@ partitions' registers came out late (core_clk up to 674.4 ps from the pin
 against 646 ps, lane_clk 842.7 ps against 765 ps), lane_clk reached the
 partitions 157 ps after core_clk, and in shift the partitions' lane-core
 crossing registers missed hold by up to 132 ps (``creekbed_flat.rst``). The
-hold cells took 9.4% of the top's cell area. Runs 12 to 16 rebuilt the trees
+hold cells took 9.4% of the top's cell area. Runs 12 to 19 rebuilt the trees
 by script and changed the hold repair. All were made with ``make
 finish-creekbed`` on 8 threads.
 
@@ -60,36 +60,72 @@ Changes
 Results
 -------
 
-Flat figures are from ``make measure-creekbed`` with estimated parasitics at
-SS. Hold cells are counted on the finished top (run 11 from its own report).
+Flat figures are from ``make measure-creekbed`` with parasitics estimated
+from placement at both levels, at SS unless stated. Hold cells are counted on
+the finished top. Run 11's figures are from ``creekbed_flat.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
+     - limit
      - run 11
      - run 14
-     - run 16
-   * - core_clk insertion at registers (limit 646 ps)
+     - run 19
+   * - core_clk insertion at registers
+     - 646 ps
      - 674.4 ps
      - 617.6 ps
-     - see the table in the README
-   * - lane_clk insertion at registers (limit 765 ps)
+     - 598.4 ps
+   * - lane_clk insertion at registers
+     - 765 ps
      - 842.7 ps
      - 697.4 ps
-     - see the table in the README
-   * - core_clk skew over the block, dividers apart (limit 120 ps)
-     - 450.7 ps (dividers included)
+     - 688.5 ps
+   * - core_clk skew over the block, generators apart
+     - 120 ps
+     - 450.7 ps (generators included)
      - 30.6 ps
-     - see the table in the README
-   * - flat shift hold at the crossing registers, FF
+     - 51.8 ps
+   * - skew inside a partition
+     - 60 ps
+     - 11.2 ps
+     - 11.2 ps
+     - 11.2 ps
+   * - flat setup, func, SS
+     - 0 ps
+     - -46.2 ps
+     - -42.8 ps
+     - +12.6 ps
+   * - flat hold, shift, FF
+     - 0 ps
      - -71.6 ps
      - -29.9 ps
-     - see the table in the README
-   * - hold cells, share of the top's cell area (limit 7%)
+     - +5.7 ps
+   * - flat hold, func, FF
+     - 0 ps
+     - +10.0 ps
+     - +2.5 ps
+     - +5.7 ps
+   * - hold cells, share of the top's cell area
+     - under 7%
      - 9.39%
      - 10.03%
-     - see the table in the README
+     - 6.24%
+   * - SLVT share of the top's cells
+     - 25%
+     - 3.8%
+     - 4.3%
+     - 2.9%
+
+::
+
+   core_clk   block        55145     460.8     598.4    51.8     120
+   core_clk   generators       3     175.1     200.9     0.0       -
+   core_clk   insertion 598.4 ps, limit 646 ps
+   lane_clk   insertion 688.5 ps, limit 765 ps
+   creekbed      13203       1018.3      16316.4   6.24%
+   scan shift                    5.7 u_beam_combine.u_compressor.history[19][39]$_DFFE_PP_/SI
 
 Run 12 was the first make-driven top: with the old tree the router left 99
 violations after two calls. Run 13 had the first trunks; its hold cells took
@@ -97,8 +133,17 @@ violations after two calls. Run 13 had the first trunks; its hold cells took
 Run 14 added the delay cells (the tree stage's hold cells went from 9.9% to
 6.7%) but still padded on global routes. Run 15 repaired only missed ends on
 global routes and added the hold fix on the routed layout, which took hold
-from -32.7 to +2.1 ps with 85 cells. Run 16 is run 15's flow on the RTL with
-the review fixes (``make finish-creekbed`` at the commit named in the README).
+from -32.7 to +2.1 ps with 85 cells. Runs 16 to 19 are this flow on the RTL
+with the review fixes. Run 17 missed flat setup by 42.8 ps from ``scan_in``
+into the partitions' first chain flops, with 339 ps of input delay on a port
+that the functional mode never uses. Its budget is now 200 ps. Run 18 missed
+flat shift hold by 11 ps from the configuration FIFO's entries into the core
+side's read registers, which now take the functional mode's crossing bound in
+shift as well. Run 19 adds electrical repair to the routed-layout stage,
+after a buffer that setup repair had put on ``scan_mode`` drove the core mux
+at 324 ps of slew. At the end of routing and its fix, run 19 has setup
++12.0 ps and hold +1.3 ps over both modes at SS and FF, no router violation,
+and 13,203 hold cells.
 
 Not checked here
 ----------------

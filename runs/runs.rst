@@ -142,6 +142,61 @@ utilization is that area over the core.
      - 0
      - 90,201
      - 56.3%
+   * - 12
+     - creekbed
+     - route, stopped
+     - 512 x 320
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - 13
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 1.6
+     - -
+     - 0
+     - -13.4
+     - 0
+     - -
+     - -
+   * - 15
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 8.1
+     - -
+     - 0
+     - 2.1
+     - 0
+     - -
+     - -
+   * - 16
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 32.0
+     - -
+     - 0
+     - 3.0
+     - 0
+     - -
+     - -
+   * - 19
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 12.0
+     - -
+     - 0
+     - 1.3
+     - 0
+     - -
+     - -
 
 Runs 1 to 3 sized the die (``lane_floorplan.rst``). Run 4 kept ``FAx1`` out
 of synthesis (``lane_adders.rst``). Run 5 is the current settings, and two
@@ -166,3 +221,13 @@ routed partition's views (``creekbed_route.rst``). Its slack is on extracted
 wires with propagated clocks, setup at SS and hold at FF over both modes, and
 the router left no violation. Its area counts the partitions and macros and
 includes 17,883 hold buffers (1,538 um2, 9.2% of the top's own standard cells).
+
+Runs 12 to 19 took the top through the whole flow by ``make finish-creekbed``
+with the scripted clock trunks, the hold repair with delay cells and the hold
+fix on the routed layout (``creekbed_trunks.rst``). Their slack is setup and
+hold over both modes at SS and FF on extracted wires at the end of the flow,
+the router left no violation except in run 12 (99), and the hold cells took
+13.3% of the top's cell area in run 13, 6.5% in run 16 and 6.1% in run 19.
+Runs 16 to 19 are on the RTL with the review fixes; run 19 is the layout of
+the README's figures. Area is left out of these rows, since the finish report
+counts fill.
