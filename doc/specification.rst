@@ -843,67 +843,62 @@ net.
 Clock trees
 -----------
 
-``core_clk`` enters at the northeast corner, where the scan multiplexers and
-the divider sit. The core and lane trunks run side by side on M7 with LVT
-clock buffers, south along the east strip and then west along the channel
-above the partitions to the middle of the row. There they split in a balanced
-binary tree to each partition's clock pins, and all partitions see the same
-trunk delay. The path to each partition is about 640 um (157 um south, 280 um
-west and 200 um in the tree). The top's registers hang off the same trunks,
-and the ``eth_clk`` tree is local to the east strip.
+``core_clk`` enters at the northeast corner. Three repeaters take it about
+360 um to the clock root, which stands above the channel between partitions 3
+and 4, just north of the alignment buffers. The root holds the core and lane
+scan multiplexers and the divider. The divider is clocked ahead of the core
+multiplexer, so ``lane_clk`` leaves the root one clock-to-output after
+``core_clk``. From the root the core and lane trunks run side by side down to
+the channel above the partitions and split there in a balanced binary tree of
+``BUFx16f`` buffers to each partition's clock pins, so all partitions see the
+same trunk delay. The top's own registers get a tree of their own from the
+same root, which reaches the whole die in about half the depth that a root in
+the corner needs. The ``eth_clk`` tree is local to the east strip, and its
+multiplexer stands beside the ``eth_clk`` pin. ``flow/creekbed/cts.tcl``
+builds the trunks and pads them.
 
-The core branch has no delay to match the lane branch, because the trunk
-already takes most of the core budget. ``lane_clk`` leaves the root one
-clock-to-output and one multiplexer later than ``core_clk``, which its larger
-budget allows. Inside each partition the small lane tree is padded to meet the
-core tree at the crossing registers, and it needs less padding for that
-reason. The estimates below are at SS with the 5% late derate.
+Pads balance the trees after they are built. The lane trunk is padded only
+where it would lead the core trunk at the partitions, since the crossing
+registers inside take lane data on the next core edge and lose nothing when
+``lane_clk`` is a little late. Both trunks are padded where the top's
+registers come later than the partitions' registers on average. In shift, pads
+in front of each root multiplexer keep the lane trunk 50 ps behind the core
+trunk at the partitions and bring the eth tree to the core registers, because
+the two trunks share nothing below the ``scan_clk`` pin and the derates take
+about 45 ps from the crossing registers' hold at FF. The as-built figures
+below are from the tree stage at SS, with the 5% late derate and estimated
+wires. The limits are checked flat on the finished layout (Measurements).
 
 .. list-table::
    :header-rows: 1
 
-   * - stage
+   * - figure at SS
      - ``core_clk`` (ps)
      - ``lane_clk`` (ps)
-   * - pin, port buffer and ``u_core_mux``
-     - 65
-     - 65
-   * - divider clock to output and ``u_lane_mux``
-     - 0
-     - 90
-   * - trunk and split to the partition's pin, about 640 um on M7
-     - 285
-     - 285
-   * - at the partition's clock pin
-     - 350
-     - 440
-   * - partition tree to the crossing registers
-     - 200 to 250
-     - 110 to 160
-   * - at the crossing registers
-     - 550 to 600
-     - 550 to 600
-   * - insertion limit from the pin
-     - 646
-     - 765
-   * - margin
-     - 46 to 96
-     - 165 to 215
+   * - mean arrival at the partitions' clock pins
+     - 408
+     - 480
+   * - mean arrival at the top's own registers
+     - 516
+     -
+   * - latest register, flat, after routing (limit 646 and 765)
+     - 598
+     - 689
+   * - skew over the block, flat, the divider apart (limit 120)
+     - 52
+     - 11
 
-A matched delay of about 65 ps on the core branch would leave the core tree
-little or no margin, which is why there is none. The skew limits are 60 ps
-within a partition and 120 ps across the block.
+The skew limits are 60 ps within a partition and 120 ps across the block.
 
 The forwarded clock is taken from the lane trunk where it splits at the middle
 of the row, runs south on M7 through the channel between partitions 3 and 4,
-and is padded with delay cells in the strip below the partitions. The lane
-inputs have about 1 ns of setup room (2034.5 ps less 61 ps of uncertainty,
-the 920 ps input delay, about 40 ps of port buffer and wire, and the flop's
-setup), but their hold room is only the port buffer's delay less the flop's
-hold and 8 ps of uncertainty. The edge of ``fe_lane_clk`` at its pin is
-therefore set 50 to 150 ps after the latest lane capture register's clock at
-SS, which covers the 120 ps of skew across the row and still leaves more than
-800 ps of setup room.
+and is padded with delay buffers. The lane inputs have about 1 ns of setup
+room (2034.5 ps less 61 ps of uncertainty, the 920 ps input delay, about 40 ps
+of port buffer and wire, and the flop's setup), but their hold room is only
+the port buffer's delay less the flop's hold and 8 ps of uncertainty. The pads
+are therefore added until the lane buses have 25 ps of hold at both corners
+(seven pads in the last build), which still leaves more than 800 ps of setup
+room.
 
 Each macro's clock pin is taken one buffer level above the leaf that clocks
 its launching flops, so the macro is clocked about 30 ps early at SS (see
