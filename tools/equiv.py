@@ -18,6 +18,10 @@ PNR = "laypnr"
 EQUIV = "eqcheck"
 PHYSICAL_CELLS = ["TAPCELL*", "FILLER*", "DECAP*"]
 
+# The resets are held this many ticks in the RTL job, long enough for every reset
+# synchronizer and the crossing handshakes that extend the top's internal resets.
+RESET_CYCLES = 64
+
 
 def run(command, log, env=None, timeout=None, cwd=None):
     print("+ " + " ".join(command), flush=True)
@@ -117,6 +121,8 @@ def main():
     top = design["top"]
     files = [os.path.realpath(os.path.join(ROOT, path)) for path in design["files"]]
     clocks = [clock["port"] for clock in design["clocks"]]
+    resets = [design["reset"]] + design.get("more_resets", [])
+    reset_values = ", ".join(f"{reset['port']}: {0 if reset['active'] == 'low' else 1}" for reset in resets)
     libraries = [os.path.realpath(path) for path in
                  os.environ["LIB_FILES"].split() + os.environ.get("MACRO_LIB_FILES", "").split()]
     blackboxes = os.environ.get("SYNTH_BLACKBOXES", "").split()
@@ -181,6 +187,8 @@ def main():
         "hints": os.path.relpath(os.path.join(synth_dir, "hints"), work),
         "libraries": yaml_list(libraries),
         "clocks": yaml_list(clocks),
+        "resets": "{" + reset_values + "}",
+        "reset_cycles": RESET_CYCLES,
         "physical_cells": "[" + ", ".join(PHYSICAL_CELLS) + "]",
         "threads": args.threads,
         "budget": args.budget,
