@@ -954,3 +954,32 @@ close about 800 of the macro pins, roughly a sixth, without buffers. Each
 level writes a table of hold-buffer area and worst hold slack by class and
 corner after routing, and flat timing across the hierarchy is checked at every
 corner.
+
+Timing exceptions inside one clock
+----------------------------------
+
+Every false path of the constraints is explained where it stands. Four of
+them lie inside one clock, and the reasoning below shows that the paths they
+remove are never captured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - exception
+     - why the path is never captured
+   * - functional mode, no hold check through the partitions' ``scan_out`` pins
+     - Those paths end at scan inputs (``SI``) of scan flops, directly or through a lockup latch. The functional mode holds ``scan_en`` at 0 for its whole duration, and a scan flop with its scan enable at 0 takes ``D``, so a value arriving at ``SI`` is never stored.
+   * - shift, no hold check into the synchronizers' first stages
+     - The synchronizer flops are no scan flops. In shift their stored values reach only functional logic, whose scan flops take ``SI`` while ``scan_en`` is 1, and no scan chain passes through them. What they take is therefore never shifted out or used, and the functional mode, where the two clocks are asynchronous, has no hold check there either.
+   * - shift, no hold check from the configuration FIFO's entries to the ``D`` pins of the core side's read registers
+     - Those registers are scan flops, and ``scan_en`` is 1 throughout shift, so their ``D`` inputs are never stored. Their ``SI`` paths keep every check.
+   * - shift, no hold check from the release descriptors to the ``D`` pins of the transmitter's read registers and the packet buffer's read address and enable
+     - The read registers are scan flops that take ``SI`` in shift. The packet buffer's read data reaches only scan flops of the transmitter, which take ``SI`` too, so no value read in shift is stored.
+
+``scan_en`` and ``scan_mode`` are static in each mode: the tester changes them
+only between shift and capture, and the buffer tree of ``scan_en`` has a
+whole ``scan_clk`` period to settle before the next edge. The scan shift simulation
+(``scripts/scan_shift.py``) drives every chain of both levels through the
+routed partition's and the placed top's netlists with ``scan_en`` at 1 and
+checks each bit at the chain's output.

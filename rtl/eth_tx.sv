@@ -279,15 +279,26 @@ module eth_tx #(
     end
   end
 
+  // checks start at the first reset, not from a random start
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge eth_clk) begin
+    if (!eth_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the released pointer never passes the frames it may start
-  release_behind : assert property (@(posedge eth_clk) disable iff (!eth_rst_n)
+  release_behind : assert property (@(posedge eth_clk) disable iff (!eth_rst_n || !reset_seen)
     link_up |-> 2'(release_bin - read_count) <= 2'd2);
 
   // a start takes a message released since the link last came up
-  start_released : assert property (@(posedge eth_clk) disable iff (!eth_rst_n)
+  start_released : assert property (@(posedge eth_clk) disable iff (!eth_rst_n || !reset_seen)
     start |-> link_up && release_bin != read_count);
 
-  link_fresh : assert property (@(posedge eth_clk) disable iff (!eth_rst_n)
+  link_fresh : assert property (@(posedge eth_clk) disable iff (!eth_rst_n || !reset_seen)
     eth_ack && !$past(eth_ack) |-> release_sync == 2'b00 && read_count == 2'd0 && return_clear);
 
 endmodule

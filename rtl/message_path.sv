@@ -194,12 +194,30 @@ module message_path #(
     .eth_tx_tready  (eth_tx_tready)
   );
 
+  // checks start once both sides have been reset, not from a random start
+  /* verilator lint_off PROCASSINIT */
+  bit core_reset_seen = 1'b0;
+  bit eth_reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge eth_clk) begin
+    if (!eth_rst_n) begin
+      eth_reset_seen <= 1'b1;
+    end
+  end
+
   // The crossing pointers move one bit an edge, checked through a reset of
   // either side and off only while both sides are in reset.
-  release_step : assert property (@(posedge core_clk) disable iff (!core_rst_n && !eth_rst_n)
+  release_step : assert property (@(posedge core_clk) disable iff ((!core_rst_n && !eth_rst_n) || !core_reset_seen || !eth_reset_seen)
     $countones(release_pointer ^ $past(release_pointer)) <= 1);
 
-  return_step : assert property (@(posedge eth_clk) disable iff (!core_rst_n && !eth_rst_n)
+  return_step : assert property (@(posedge eth_clk) disable iff ((!core_rst_n && !eth_rst_n) || !core_reset_seen || !eth_reset_seen)
     $countones(return_pointer ^ $past(return_pointer)) <= 1);
 
 endmodule

@@ -248,19 +248,30 @@ module release_queue #(
 
   assign descriptor = {store[1], store[0]};
 
+  // checks start at the first reset, not from a random start
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the returned pointer never passes the released one
-  return_behind : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  return_behind : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     connected |-> 2'(return_seen_bin - return_count) <= outstanding);
 
-  fifo_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  fifo_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     (AW+1)'(write_count - read_count) <= (AW+1)'(SLOTS));
 
   // the eth side's pointer as seen here, through an eth reset
-  return_seen_step : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  return_seen_step : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     state == ACTIVE |-> $countones(return_sync ^ $past(return_sync)) <= 1);
 
   // the release pointer moves only on a live link or once the eth side has let go
-  release_owned : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  release_owned : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     release_pointer != $past(release_pointer) |-> $past(connected || !ack_sync));
 
 endmodule
