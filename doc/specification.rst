@@ -979,7 +979,7 @@ remove are never captured.
 
 ``scan_en`` and ``scan_mode`` are static in each mode: the tester changes them
 only between shift and capture, and the buffer tree of ``scan_en`` has a
-whole ``scan_clk`` period to settle before the next edge. The scan shift simulation
-(``scripts/scan_shift.py``) drives every chain of both levels through the
-routed partition's and the placed top's netlists with ``scan_en`` at 1 and
-checks each bit at the chain's output.
+whole ``scan_clk`` period to settle before the next edge. The scan shift
+simulation (``scripts/scan_shift.py``) drives every chain of both levels
+through their placed netlists with ``scan_en`` at 1 and checks each bit at
+the chain's output.
