@@ -3,12 +3,25 @@ Top whole sign-off run
 
 ``make signoff-creekbed`` (``signoff run signoff/creekbed.toml -j 4``) was run
 on the layout of run 19, on the RTL with the review fixes and the partition's
-routed views. It took about VERDICT_TIME. It is the first whole run at the top
+routed views. It took 112 minutes. It is the first whole run at the top
 that ended with a verdict: the one on run 11 stopped during ir.
 
 ::
 
-VERDICT_LINES
+   PASS  lock, design, size, structure, bench, coverage, equiv, grid, rtl, lvs, placement,
+         gatesim (24 of 24), crossings (8 of 8), power, mutants, parasitics, slack (42 of 42),
+         corners, drc, constrained, clocks (13 of 13), exceptions, sdc, macros, routing, goals
+   FAIL  ir           0 of 2 items passed
+   FAIL  electrical   13 of 14 items passed
+   FAIL  levels       0 of 1 items passed
+           fail lane: no run of its own has judged this GDS; see 'signoff help levels'
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for creekbed: run once with --record, and commit it
+   SIGNOFF FAIL creekbed (not signed off): 26 passed; failed: ir, electrical, levels, record
+
+The figures of the run: setup slack +14.6 ps, hold slack +1.9 ps, 94,756 timed
+endpoints, 29 exceptions over 863 endpoints, power 292 mW at the workload,
+cell area 16,316 um2, wire length 1.13 m.
 
 Failing items
 -------------
@@ -26,13 +39,25 @@ segment is 26 mA, on the M9 strap under that bump column, and M8 carries up to
 11.5 mA there. Both straps are 1.6 um wide, and M9 is thin in this kit. Away
 from the east strip the drop is 1 to 3%. Both rows stand in
 ``signoff/pending``. The straps cannot simply be widened: the power grid
-generator refuses more than 2.0 um on M8 and M9. The next step is a denser
-M8 and M9 mesh, so that each pad covers two straps of its net, with the
-sources placed on both (``creekbed_ir.rst`` if that trial has been made).
+generator refuses more than 2.0 um on M8 and M9. A trial with a denser
+M8 and M9 mesh, in which each VDD pad covers two straps of its net, brought
+the drop to 2.40% on VDD and 2.71% on VSS (``creekbed_ir.rst``), still over
+the limit, and is not adopted.
 
 An electrical item also failed, only because its pending row had outlived
 its cause: the routed-layout stage now repairs the slew that the row named,
-and the row is gone.
+and the row is gone. levels and record fail for procedure: the partition's
+whole run must be made in the same build folder as the top's, and the top's
+figures must be recorded by a whole run with ``--record``
+(``SIGNOFF_FLAGS=--record``). The partition's run was then repeated in that
+folder (``make signoff-lane``, SIGNOFF PASS), and ``signoff run --only levels``
+on the top passed. A second whole top run, which would also write the record,
+was not made in this round. The RTL changed after the run only in assertions
+of the packet buffer's crossings, which synthesis drops: the top's synthesized
+netlist is bit for bit the same, and the top's bench passes on the new RTL.
+
+The exceptions check notes four false paths inside one clock, whose proof
+stands in the specification, Timing exceptions inside one clock.
 
 Earlier runs of single checks
 -----------------------------

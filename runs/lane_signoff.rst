@@ -84,3 +84,14 @@ The check lines of the run, in its order:
     PASS  ir           2 of 2 items passed, 788 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The whole run was repeated on the same partition layout in the build folder of
+the top's run 19 (``make signoff-lane SIGNOFF_FLAGS=--record``), so that the
+top's levels check finds it. The first repeat failed gatesim only: the top's
+RTL, which the partition's bench simulates from a random start state, hit the
+new ``release_owned`` assertion of the release queue before any reset. With
+the packet buffer crossings' assertions started at the first reset, the
+second repeat gave ``SIGNOFF PASS lane: 26 passed``, with the same setup
+(+33.0 ps) and hold (+8.1 ps), and renewed ``runs/signoff.csv``. The bench's
+latency figure is now 17, from the transmitter's shorter floor. The top's
+``signoff run --only levels`` then passed.
