@@ -3,7 +3,7 @@ Top clock tree and routing
 
 The top was taken from its stitched placement through the clock tree, routing
 and the GDS stream, on the views and GDS of the routed partition. Both stages
-after placement time the func and shift modes at SS and FF in one session, and
+after placement time the func and shift modes at SS and FF in one run of the tool, and
 repair setup and hold in all four. On 8 threads the clock tree takes about
 2 minutes, routing 1.5 and the finish with the GDS stream 1.5.
 
