@@ -267,13 +267,14 @@ MEASURE_DB_lane ?= $(BUILD)/lane/7_finish.odb
 MEASURE_DB_creekbed ?= $(BUILD)/creekbed/7_finish.odb
 MEASURE_FLAT := MEASURE_NETLISTS="$(MEASURE_DIR)/creekbed.v $(MEASURE_DIR)/lane.v" MEASURE_TOP=creekbed \
 	MEASURE_BLOCK=lane MEASURE_SPEF=$(MEASURE_DIR)/creekbed.spef MEASURE_BLOCK_SPEF=$(MEASURE_DIR)/lane.spef \
-	MEASURE_PARASITICS=estimated
+	MEASURE_PARASITICS=extracted
 measure_libs = LIB_FILES="$$(echo '$(call corner_libs,CORNER)' | sed s/_CORNER_/_$(1)_/g)"
 measure_run = MEASURE_REPORT=$(MEASURE_DIR)/$(1).rpt $(call PNR_RUN,$(MEASURE_DIR)/$(1).log) scripts/measure_$(2).tcl > /dev/null \
 	|| status=1; cat $(MEASURE_DIR)/$(1).rpt 2> /dev/null
 
+# The partition is timed on the wires extracted for its timing views.
 .PHONY: measure-lane measure-creekbed
-measure-lane:
+measure-lane: $(BUILD)/lane/abstract/lane_ss.lib
 	mkdir -p $(MEASURE_DIR)
 	status=0; \
 	export PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_DB=$(MEASURE_DB_lane) MACRO_LIB_FILES=; \
@@ -282,10 +283,11 @@ measure-lane:
 	for corner in $(MEASURE_CORNERS); do \
 		$(call measure_libs,$${corner}) \
 		MEASURE_SDC=constraints/lane_func.sdc MEASURE_CORNER=$$corner MEASURE_SCOPE=partition \
+		MEASURE_SPEF=$(BUILD)/lane/abstract/lane_$$corner.spef \
 		MEASURE_CLOCKS="core_clk lane_clk" $(call measure_run,lane_clock_tree_$$corner,clock_tree); \
 		for mode in $(MEASURE_MODES); do \
 			for script in hold clock_slew; do \
-				$(call measure_libs,$${corner}) \
+				$(call measure_libs,$${corner}) MEASURE_SPEF=$(BUILD)/lane/abstract/lane_$$corner.spef \
 				MEASURE_SDC=constraints/lane_$$mode.sdc MEASURE_CORNER=$$corner MEASURE_MODE=$$mode \
 				$(call measure_run,lane_$${script}_$${corner}_$$mode,$$script); \
 			done; \
@@ -333,7 +335,7 @@ measure-creekbed: $(MEASURE_DB_lane) $(MEASURE_DB_creekbed)
 
 # the measurement scripts fail on their bad inputs
 .PHONY: check-measure
-check-measure: place-lane place-creekbed
+check-measure: place-lane place-creekbed finish-lane finish-creekbed
 	for script in clock_tree hold vt clock_slew flat_timing; do \
 		python3 tests/flow/test_measure_$$script.py || exit 1; \
 	done

@@ -1,16 +1,31 @@
 set measure_name measure_export
 source [file join [file dirname [info script]] measure_common.tcl]
 
-# Parasitics are estimated with no constraints loaded, because an ideal clock net or a net held
-# constant by case analysis would otherwise be left out, and the other mode needs it.
+# The routed wires are extracted with no constraints loaded, so that nets that one mode holds
+# constant or takes as ideal clocks are in the file for the other mode too.
 set env(MEASURE_SPEF) none
 measure_libraries
-measure_load_level
+set database [measure_file [measure_env MEASURE_DB]]
+read_db $database
+set measure_design [[ord::get_db_block] getName]
+
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {!$routed} {
+  measure_stop "$database has no routed wires to extract"
+}
 
 set netlist [measure_env MEASURE_NETLIST_OUT]
 set spef [measure_env MEASURE_SPEF_OUT]
 file mkdir [file dirname $netlist] [file dirname $spef]
-estimate_parasitics -placement -spef_file $spef
+extract_parasitics -ext_model_file [measure_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+write_spef $spef
+set measure_parasitics "extracted from the routed wires"
 
 # physical cells have no timing view
 set physical {}
