@@ -129,16 +129,22 @@ $(call stage_odb,$(1),$(2)): $(BUILD)/$(1)/stamps/$(2)
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-# abstract views for the level above
+# abstract views for the level above and for the chip
+# The stamp names the finished layout by path, since the finish stage's index is set further
+# down. The top's views take in each partition's view of the same corner.
+abstract_libs = $(foreach corner,ss tt ff,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
+block_views = $(foreach block,$($(1)_BLOCKS),$(call abstract_libs,$(block)) $(BUILD)/$(block)/abstract/$(block).lef)
+
 define abstract_rules
 .PHONY: abstract-$(1)
 abstract-$(1): $(BUILD)/$(1)/abstract/$(1)_ss.lib
 
-$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/$(1)_ss.lib
+$(BUILD)/$(1)/abstract/$(1).lef $(filter-out %_ss.lib,$(call abstract_libs,$(1))): $(BUILD)/$(1)/abstract/$(1)_ss.lib
 
-$(BUILD)/$(1)/stamps/abstract: $(call stage_odb,$(1),place) FORCE
+$(BUILD)/$(1)/stamps/abstract: $(BUILD)/$(1)/7_finish.odb $(call block_views,$(1)) FORCE
 	@$(STAMP) $$@ -t "$(LIB_FILES) $(LEF_FILES)" $$(filter-out FORCE,$$^) flow/common.tcl \
-		flow/$(1)/abstract.tcl constraints/$(1)_func.sdc tools/tools.mk
+		flow/$(1)/abstract.tcl constraints/$(1)_func.sdc tools/tools.mk \
+		$(call macro_libs,$(1)) $(call macro_lefs,$(1))
 
 # each corner's timing view is written in a run of the tool of its own, so that no view takes another
 # corner's delays
@@ -151,6 +157,31 @@ $(BUILD)/$(1)/abstract/$(1)_ss.lib: $(BUILD)/$(1)/stamps/abstract
 	done
 endef
 $(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
+
+# hand-off views of each level for chip integration
+# One extraction serves every corner, since the kit has a single rule set. The SS run's SPEF
+# is handed off.
+HANDOFF_DIR = $(BUILD)/handoff
+
+define handoff_rules
+.PHONY: handoff-$(1)
+handoff-$(1): $(BUILD)/$(1)/7_finish.odb $(BUILD)/$(1)/abstract/$(1)_ss.lib
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(BUILD)/$(1)/7_finish.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/abstract/$(1).lef $(call abstract_libs,$(1)) $(HANDOFF_DIR)/$(1)/
+	cp $(BUILD)/$(1)/7_finish.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(BUILD)/$(1)/abstract/$(1)_SS.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR)/$(1)
+	python3 scripts/check_handoff.py --top $($(1)_TOP) --def $(BUILD)/$(1)/7_finish.def \
+		--constraints constraints $(HANDOFF_DIR)/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+.PHONY: handoff
+handoff: $(addprefix handoff-,$(LEVELS))
+	python3 tests/flow/test_check_handoff.py
 
 # constraints and taps on the placed layout
 define early_rules
@@ -349,7 +380,7 @@ check-route: finish-lane finish-creekbed
 # continuous integration: RTL checks, both levels routed at full size, early sign-off on the
 # placed layouts
 .PHONY: ci
-ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan check-layout check-scan check-equiv check-measure check-route early-lane early-creekbed
+ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan check-layout check-scan check-equiv check-measure check-route early-lane early-creekbed handoff
 
 # small layout pictures for the documents, made from the placement pictures
 PICTURE_SIZE := 480x480

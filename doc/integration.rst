@@ -160,10 +160,69 @@ The static drop within the block is limited to 3% of the supply, 1% in each
 partition and 2% at the top. The figure assumes bumps on a 50 um pitch with
 16 um pads over the block and the top grid on M7 to M9.
 
-Not yet delivered
------------------
+Hand-off views
+--------------
 
-No level has been routed, so there are no routed databases and no GDS, LEF,
-Liberty, netlist, SPEF or hand-off SDC yet, nor the tables of hold-buffer area
-and hold slack by class and corner. The block has not passed sign-off. The
-power figures above are estimates, not measurements.
+``make handoff`` gathers the views of each level from its finished layout into
+``build/handoff/lane/`` and ``build/handoff/creekbed/``. Each folder also
+holds ``manifest.txt``, which lists every file with its size in bytes and its
+SHA-256 sum. The target then checks each folder with
+``scripts/check_handoff.py``. Every file must be present, non-empty and as
+the manifest lists it. The LEF macro must carry the level's name and the size
+of the layout's die, and the LEF, the Liberty cells and the netlist must have
+the same signal pins. The three timing views must differ, with the nominal
+voltage rising and the clock-to-output of one output arc falling from SS to
+FF. The SDC files must equal those in ``constraints/``.
+
+The chip receives the top's folder. Its GDS contains the partitions' layout,
+but its netlist instantiates ``lane`` as a cell, so a gate-level simulation
+also needs ``lane.v`` from the partition's folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 58
+
+   * - view
+     - file
+     - how it is made
+   * - layout
+     - ``LEVEL.gds``
+     - the finish stage's DEF streamed by KLayout, with the kit's cell layouts
+       and, at the top, the partition's GDS
+   * - abstract
+     - ``LEVEL.lef``
+     - written from the finished layout in the SS run of the timing views,
+       with the pins and every layer in use blocked over the die
+   * - timing
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - a timing model of the functional mode, each corner in a run of the
+       layout tool of its own, on the finished layout with its extracted
+       wires and the functional SDC without its ``set_driving_cell`` lines.
+       The top's runs read each partition's view of the same corner.
+   * - netlist
+     - ``LEVEL.v``
+     - written at the finish stage, without tap and fill cells
+   * - parasitics
+     - ``LEVEL.spef``
+     - extracted from the finished layout in the SS run of the timing views,
+       one file for every corner
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - copies of the constraints of both modes
+
+The kit has a single extraction rule set, so the SPEF and all three timing
+views rest on the same wires. The memories have a typical Liberty view only,
+which the top uses at every corner, so the top's SS and FF views are
+estimates on paths through them. The memories also have no layout, and stay
+empty cells in the GDS. Path exceptions given with ``-through`` or ``-to`` are
+left out of the timing views, which time those paths as ordinary ones. A
+timing model holds no generated clocks, so the top's views have no arc from
+``core_clk`` to ``fe_lane_clk`` and check the lane bus inputs against
+``core_clk``. The chip must time the lane buses as the section Lane buses
+describes. Both SDC files source the sign-off tool's ``sdc.tcl`` for
+``at_mean_arrival``, which the chip's flow must provide.
+
+CCS and noise models, power tables, antenna data in the LEF, timing views of
+the shift mode and IBIS models (the block has no pads) are not delivered. The
+views come from the routed databases as they stand, and the top has not
+passed sign-off.
