@@ -53,6 +53,8 @@ macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)
 macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
 block_libs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block)_ss.lib)
 block_lefs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block).lef)
+abstract_libs = $(foreach corner,ss tt ff,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
+block_views = $(foreach block,$($(1)_BLOCKS),$(call abstract_libs,$(block)) $(BUILD)/$(block)/abstract/$(block).lef)
 
 export FLOW_HOME PLATFORM_DIR THREADS LIB_FILES LEF_FILES CLOCK_GATE_CELL
 
@@ -116,7 +118,7 @@ define stage_rules
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(call stage_odb,$(1),$(2))
 
-$(BUILD)/$(1)/stamps/$(2): $(call previous_output,$(1),$(2)) $(call block_libs,$(1)) FORCE
+$(BUILD)/$(1)/stamps/$(2): $(call previous_output,$(1),$(2)) $(call block_views,$(1)) FORCE
 	@$(STAMP) $$@ -t "$(DONT_USE_CELLS) $(LIB_FILES) $(LEF_FILES)" \
 		$$(filter-out FORCE,$$^) flow/common.tcl flow/$(1)/$(2).tcl constraints/$(1)_func.sdc \
 		$$(wildcard flow/$(1)/settings.tcl $(TOOL_HOOKS)/$(2).tcl) tools/tools.mk \
@@ -132,8 +134,6 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 # abstract views for the level above and for the chip
 # The stamp names the finished layout by path, since the finish stage's index is set further
 # down. The top's views take in each partition's view of the same corner.
-abstract_libs = $(foreach corner,ss tt ff,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
-block_views = $(foreach block,$($(1)_BLOCKS),$(call abstract_libs,$(block)) $(BUILD)/$(block)/abstract/$(block).lef)
 
 define abstract_rules
 .PHONY: abstract-$(1)
@@ -416,9 +416,6 @@ route_AFTER := cts
 finish_AFTER := route
 $(foreach stage,cts route finish,$(eval $(call stage_rules,lane,$(stage))))
 $(foreach stage,cts route finish,$(BUILD)/lane/stamps/$(stage)): constraints/lane_shift.sdc
-
-# the partition's views come from its routed layout
-$(BUILD)/lane/stamps/abstract: $(call stage_odb,lane,finish)
 
 # the whole sign-off run of the routed partition; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
