@@ -121,7 +121,7 @@ $(2)-$(1): $(call stage_odb,$(1),$(2))
 $(BUILD)/$(1)/stamps/$(2): $(call previous_output,$(1),$(2)) $(call block_views,$(1)) FORCE
 	@$(STAMP) $$@ -t "$(DONT_USE_CELLS) $(LIB_FILES) $(LEF_FILES)" \
 		$$(filter-out FORCE,$$^) flow/common.tcl flow/$(1)/$(2).tcl constraints/$(1)_func.sdc \
-		$$(wildcard flow/$(1)/settings.tcl $(TOOL_HOOKS)/$(2).tcl) tools/tools.mk \
+		$$(wildcard flow/$(1)/settings.tcl $(TOOL_HOOKS)/$(2).tcl $(TOOL_HOOKS)/$(2)_*.tcl) tools/tools.mk \
 		$(call block_lefs,$(1)) $($(2)_INPUTS_$(1))
 
 $(call stage_odb,$(1),$(2)): $(BUILD)/$(1)/stamps/$(2)
@@ -218,6 +218,12 @@ check-units:
 	bash tests/unit/combine/run.sh $(BUILD)/unit/combine "1 2"
 
 # floorplan and scan targets of the placed levels
+# the sign-off feed points follow the bump map and lie on the top's M9 straps of their nets
+.PHONY: check-bumps
+check-bumps: pdn-creekbed
+	python3 scripts/bump_sources.py --check --def $(BUILD)/creekbed/2_pdn.def
+	python3 tests/flow/test_bump_sources.py
+
 .PHONY: check-floorplan
 check-floorplan: place-lane place-creekbed
 	python3 scripts/check_floorplan.py --def $(BUILD)/creekbed/4_place.def --partition-def $(BUILD)/lane/4_place.def \
@@ -382,7 +388,7 @@ check-route: finish-lane finish-creekbed
 # continuous integration: RTL checks, both levels routed at full size, early sign-off on the
 # placed layouts
 .PHONY: ci
-ci: check-rtl-lane check-rtl-creekbed check-units check-floorplan check-layout check-scan check-equiv check-measure check-route early-lane early-creekbed handoff
+ci: check-rtl-lane check-rtl-creekbed check-units check-bumps check-floorplan check-layout check-scan check-equiv check-measure check-route early-lane early-creekbed handoff
 
 # small layout pictures for the documents, made from the placement pictures
 PICTURE_SIZE := 480x480

@@ -137,28 +137,50 @@ Power
 -----
 
 The block runs from one supply at 0.7 V typical, and its setup timing is
-closed at the slow corner of 0.63 V. The estimated power is about 0.25 W (1.5
-W/mm2), of which the macros take 96 mW.
+closed at the slow corner of 0.63 V. It draws about 0.29 W at the typical
+corner on the sign-off workload (1.8 W/mm2), of which the memories take about
+145 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - macro
      - count
-     - power each
+     - power each, as sign-off counts it
      - total
    * - ``fakeram_256x128``
      - 16
-     - 4 mW
-     - 64 mW
+     - 4.1 mW
+     - 66 mW
    * - ``fakeregfile_128x64``
      - 16
-     - 2 mW
-     - 32 mW
+     - 5.0 mW (2 mW and its timing view's own 3 mW)
+     - 79 mW
 
-The static drop within the block is limited to 3% of the supply, 1% in each
-partition and 2% at the top. The figure assumes bumps on a 50 um pitch with
-16 um pads over the block and the top grid on M7 to M9.
+The chip feeds each rail from bumps with 16 um pads on a 50 um pitch in both
+directions, the rails staggered by 25 um in x and y. Coordinates are bump
+centres from the block's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - centres in x (um)
+     - centres in y (um)
+   * - VDD
+     - 60
+     - 18.5 to 468.5, every 50
+     - 35 to 285, every 50
+   * - VSS
+     - 70
+     - 43.5 to 493.5, every 50
+     - 10 to 310, every 50
+
+The pads land on the block's M9 straps, which are 2.0 um wide and repeat every
+10 um for each net. The static drop within the block is limited to 3% of the
+supply, 1% in each partition and 2% at the top, with the bumps as ideal
+sources. The package and the chip's own grid above M9 come on top.
 
 Hand-off views
 --------------

@@ -828,17 +828,49 @@ M8 and M9. M5 straps join the macros' M4 supply pins.
 
 The specification allows a static drop of 3% on each rail, about 21 mV of the
 0.7 V typical supply. Since the drops of the two levels add, 1% (7 mV) is
-given to a partition and 2% (14 mV) to the top. The power density is about
-1.5 W/mm2 (an estimate), which is about 0.25 W over the die, or 350 mA at
-0.7 V, with 4 mW in each 256x128 macro and 2 mW in each 128x64 macro.
+given to a partition and 2% (14 mV) to the top. The block draws about 0.29 W
+at the typical corner on the sign-off workload, or 420 mA at 0.7 V. Of this
+the memories take about 145 mW: each 256x128 macro is counted at 4 mW and each
+128x64 macro at about 5 mW, the specification's 2 mW on top of the 3 mW that
+its own timing view gives on the workload.
 
-The rails are fed from bumps on a 50 um pitch, about 30 for each rail over the
-die. Each bump therefore carries about 12 mA. With one source point a bump,
-that current crowds into a single via stack and the top alone drops 2.5 to 3%.
-The sign-off drop is therefore computed with each bump modelled as several
-points spread over its 16 um pad on the M9 straps beneath it. The M9 strap
-pitch is half the bump pitch, so that each bump lies over a strap of the same
-net.
+The rails are fed from bumps on a 50 um pitch in both directions, and the two
+rails are staggered by 25 um in x and in y, so that the bumps lie on a 25 um
+checkerboard. The array is centred on the die in x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - centres in x (um)
+     - centres in y (um)
+   * - VDD
+     - 60
+     - 18.5 to 468.5, every 50
+     - 35 to 285, every 50
+   * - VSS
+     - 70
+     - 43.5 to 493.5, every 50
+     - 10 to 310, every 50
+
+With one source point a bump, the current crowds into a single via stack and
+the top alone drops 2.5 to 3%, and M9 is thin enough that a bump's width
+counts. The M8 and M9 straps are therefore 2.0 um wide, the widest that the
+grid generator allows, and repeat every 10 um for each net, with VDD 5 um east
+of VSS. Since 25 um is an odd number of half strap pitches, every 16 um pad of
+either rail lies midway between two straps of its own net and covers both,
+and the sign-off drop is computed with each bump fed at four points along each
+of them. ``scripts/bump_sources.py`` writes these points into the sign-off
+configuration from the flow's settings, and checks them against the layout.
+
+The packet buffer's macros draw about 5 mW each from 280 um2, some 17 W/mm2
+and ten times the density of the logic around them. Over each of them the
+grid has M5 straps of its own every 1.08 um of each net, five times the
+density of the top's M5, so that the macro's current reaches the M6 straps
+through many more vias. The M6 and M7 straps over them stay those of the top,
+since denser straps on the layers that the top routes across the macros made
+the wires over them slow enough to break the slew limit.
 
 Clock trees
 -----------

@@ -101,131 +101,273 @@ to = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
 reason = "each partition releases the raw core reset through synchronizers of its own in each of its domains; the partition's own sign-off run checks them as reset crossings"
 
 # supply bumps
-# Each rail has a bump every 50 um in both directions, VSS half a pitch south and a quarter
-# pitch east of VDD. A 16 um pad lies over one M9 strap of its own net, and each bump is fed
-# at four points along that strap under the pad.
+# Each rail has a bump every 50 um in both directions, the two rails staggered by half a pitch
+# (Specification, Routing and power). Every 16 um pad lies over two M9 straps of its own net, and
+# each bump is fed at four points along each of them under the pad.
 [power]
+# begin bump sources: written by scripts/bump_sources.py from flow/creekbed/settings.tcl
 sources.VDD = [
-  ["M9", 19.66, 29.0], ["M9", 19.66, 33.0], ["M9", 19.66, 37.0], ["M9", 19.66, 41.0],
-  ["M9", 69.66, 29.0], ["M9", 69.66, 33.0], ["M9", 69.66, 37.0], ["M9", 69.66, 41.0],
-  ["M9", 119.66, 29.0], ["M9", 119.66, 33.0], ["M9", 119.66, 37.0], ["M9", 119.66, 41.0],
-  ["M9", 169.66, 29.0], ["M9", 169.66, 33.0], ["M9", 169.66, 37.0], ["M9", 169.66, 41.0],
-  ["M9", 219.66, 29.0], ["M9", 219.66, 33.0], ["M9", 219.66, 37.0], ["M9", 219.66, 41.0],
-  ["M9", 269.66, 29.0], ["M9", 269.66, 33.0], ["M9", 269.66, 37.0], ["M9", 269.66, 41.0],
-  ["M9", 319.66, 29.0], ["M9", 319.66, 33.0], ["M9", 319.66, 37.0], ["M9", 319.66, 41.0],
-  ["M9", 369.66, 29.0], ["M9", 369.66, 33.0], ["M9", 369.66, 37.0], ["M9", 369.66, 41.0],
-  ["M9", 419.66, 29.0], ["M9", 419.66, 33.0], ["M9", 419.66, 37.0], ["M9", 419.66, 41.0],
-  ["M9", 469.66, 29.0], ["M9", 469.66, 33.0], ["M9", 469.66, 37.0], ["M9", 469.66, 41.0],
-  ["M9", 19.66, 79.0], ["M9", 19.66, 83.0], ["M9", 19.66, 87.0], ["M9", 19.66, 91.0],
-  ["M9", 69.66, 79.0], ["M9", 69.66, 83.0], ["M9", 69.66, 87.0], ["M9", 69.66, 91.0],
-  ["M9", 119.66, 79.0], ["M9", 119.66, 83.0], ["M9", 119.66, 87.0], ["M9", 119.66, 91.0],
-  ["M9", 169.66, 79.0], ["M9", 169.66, 83.0], ["M9", 169.66, 87.0], ["M9", 169.66, 91.0],
-  ["M9", 219.66, 79.0], ["M9", 219.66, 83.0], ["M9", 219.66, 87.0], ["M9", 219.66, 91.0],
-  ["M9", 269.66, 79.0], ["M9", 269.66, 83.0], ["M9", 269.66, 87.0], ["M9", 269.66, 91.0],
-  ["M9", 319.66, 79.0], ["M9", 319.66, 83.0], ["M9", 319.66, 87.0], ["M9", 319.66, 91.0],
-  ["M9", 369.66, 79.0], ["M9", 369.66, 83.0], ["M9", 369.66, 87.0], ["M9", 369.66, 91.0],
-  ["M9", 419.66, 79.0], ["M9", 419.66, 83.0], ["M9", 419.66, 87.0], ["M9", 419.66, 91.0],
-  ["M9", 469.66, 79.0], ["M9", 469.66, 83.0], ["M9", 469.66, 87.0], ["M9", 469.66, 91.0],
-  ["M9", 19.66, 129.0], ["M9", 19.66, 133.0], ["M9", 19.66, 137.0], ["M9", 19.66, 141.0],
-  ["M9", 69.66, 129.0], ["M9", 69.66, 133.0], ["M9", 69.66, 137.0], ["M9", 69.66, 141.0],
-  ["M9", 119.66, 129.0], ["M9", 119.66, 133.0], ["M9", 119.66, 137.0], ["M9", 119.66, 141.0],
-  ["M9", 169.66, 129.0], ["M9", 169.66, 133.0], ["M9", 169.66, 137.0], ["M9", 169.66, 141.0],
-  ["M9", 219.66, 129.0], ["M9", 219.66, 133.0], ["M9", 219.66, 137.0], ["M9", 219.66, 141.0],
-  ["M9", 269.66, 129.0], ["M9", 269.66, 133.0], ["M9", 269.66, 137.0], ["M9", 269.66, 141.0],
-  ["M9", 319.66, 129.0], ["M9", 319.66, 133.0], ["M9", 319.66, 137.0], ["M9", 319.66, 141.0],
-  ["M9", 369.66, 129.0], ["M9", 369.66, 133.0], ["M9", 369.66, 137.0], ["M9", 369.66, 141.0],
-  ["M9", 419.66, 129.0], ["M9", 419.66, 133.0], ["M9", 419.66, 137.0], ["M9", 419.66, 141.0],
-  ["M9", 469.66, 129.0], ["M9", 469.66, 133.0], ["M9", 469.66, 137.0], ["M9", 469.66, 141.0],
-  ["M9", 19.66, 179.0], ["M9", 19.66, 183.0], ["M9", 19.66, 187.0], ["M9", 19.66, 191.0],
-  ["M9", 69.66, 179.0], ["M9", 69.66, 183.0], ["M9", 69.66, 187.0], ["M9", 69.66, 191.0],
-  ["M9", 119.66, 179.0], ["M9", 119.66, 183.0], ["M9", 119.66, 187.0], ["M9", 119.66, 191.0],
-  ["M9", 169.66, 179.0], ["M9", 169.66, 183.0], ["M9", 169.66, 187.0], ["M9", 169.66, 191.0],
-  ["M9", 219.66, 179.0], ["M9", 219.66, 183.0], ["M9", 219.66, 187.0], ["M9", 219.66, 191.0],
-  ["M9", 269.66, 179.0], ["M9", 269.66, 183.0], ["M9", 269.66, 187.0], ["M9", 269.66, 191.0],
-  ["M9", 319.66, 179.0], ["M9", 319.66, 183.0], ["M9", 319.66, 187.0], ["M9", 319.66, 191.0],
-  ["M9", 369.66, 179.0], ["M9", 369.66, 183.0], ["M9", 369.66, 187.0], ["M9", 369.66, 191.0],
-  ["M9", 419.66, 179.0], ["M9", 419.66, 183.0], ["M9", 419.66, 187.0], ["M9", 419.66, 191.0],
-  ["M9", 469.66, 179.0], ["M9", 469.66, 183.0], ["M9", 469.66, 187.0], ["M9", 469.66, 191.0],
-  ["M9", 19.66, 229.0], ["M9", 19.66, 233.0], ["M9", 19.66, 237.0], ["M9", 19.66, 241.0],
-  ["M9", 69.66, 229.0], ["M9", 69.66, 233.0], ["M9", 69.66, 237.0], ["M9", 69.66, 241.0],
-  ["M9", 119.66, 229.0], ["M9", 119.66, 233.0], ["M9", 119.66, 237.0], ["M9", 119.66, 241.0],
-  ["M9", 169.66, 229.0], ["M9", 169.66, 233.0], ["M9", 169.66, 237.0], ["M9", 169.66, 241.0],
-  ["M9", 219.66, 229.0], ["M9", 219.66, 233.0], ["M9", 219.66, 237.0], ["M9", 219.66, 241.0],
-  ["M9", 269.66, 229.0], ["M9", 269.66, 233.0], ["M9", 269.66, 237.0], ["M9", 269.66, 241.0],
-  ["M9", 319.66, 229.0], ["M9", 319.66, 233.0], ["M9", 319.66, 237.0], ["M9", 319.66, 241.0],
-  ["M9", 369.66, 229.0], ["M9", 369.66, 233.0], ["M9", 369.66, 237.0], ["M9", 369.66, 241.0],
-  ["M9", 419.66, 229.0], ["M9", 419.66, 233.0], ["M9", 419.66, 237.0], ["M9", 419.66, 241.0],
-  ["M9", 469.66, 229.0], ["M9", 469.66, 233.0], ["M9", 469.66, 237.0], ["M9", 469.66, 241.0],
-  ["M9", 19.66, 279.0], ["M9", 19.66, 283.0], ["M9", 19.66, 287.0], ["M9", 19.66, 291.0],
-  ["M9", 69.66, 279.0], ["M9", 69.66, 283.0], ["M9", 69.66, 287.0], ["M9", 69.66, 291.0],
-  ["M9", 119.66, 279.0], ["M9", 119.66, 283.0], ["M9", 119.66, 287.0], ["M9", 119.66, 291.0],
-  ["M9", 169.66, 279.0], ["M9", 169.66, 283.0], ["M9", 169.66, 287.0], ["M9", 169.66, 291.0],
-  ["M9", 219.66, 279.0], ["M9", 219.66, 283.0], ["M9", 219.66, 287.0], ["M9", 219.66, 291.0],
-  ["M9", 269.66, 279.0], ["M9", 269.66, 283.0], ["M9", 269.66, 287.0], ["M9", 269.66, 291.0],
-  ["M9", 319.66, 279.0], ["M9", 319.66, 283.0], ["M9", 319.66, 287.0], ["M9", 319.66, 291.0],
-  ["M9", 369.66, 279.0], ["M9", 369.66, 283.0], ["M9", 369.66, 287.0], ["M9", 369.66, 291.0],
-  ["M9", 419.66, 279.0], ["M9", 419.66, 283.0], ["M9", 419.66, 287.0], ["M9", 419.66, 291.0],
-  ["M9", 469.66, 279.0], ["M9", 469.66, 283.0], ["M9", 469.66, 287.0], ["M9", 469.66, 291.0]
+  ["M9", 13.5, 29], ["M9", 13.5, 33], ["M9", 13.5, 37], ["M9", 13.5, 41],
+  ["M9", 23.5, 29], ["M9", 23.5, 33], ["M9", 23.5, 37], ["M9", 23.5, 41],
+  ["M9", 63.5, 29], ["M9", 63.5, 33], ["M9", 63.5, 37], ["M9", 63.5, 41],
+  ["M9", 73.5, 29], ["M9", 73.5, 33], ["M9", 73.5, 37], ["M9", 73.5, 41],
+  ["M9", 113.5, 29], ["M9", 113.5, 33], ["M9", 113.5, 37], ["M9", 113.5, 41],
+  ["M9", 123.5, 29], ["M9", 123.5, 33], ["M9", 123.5, 37], ["M9", 123.5, 41],
+  ["M9", 163.5, 29], ["M9", 163.5, 33], ["M9", 163.5, 37], ["M9", 163.5, 41],
+  ["M9", 173.5, 29], ["M9", 173.5, 33], ["M9", 173.5, 37], ["M9", 173.5, 41],
+  ["M9", 213.5, 29], ["M9", 213.5, 33], ["M9", 213.5, 37], ["M9", 213.5, 41],
+  ["M9", 223.5, 29], ["M9", 223.5, 33], ["M9", 223.5, 37], ["M9", 223.5, 41],
+  ["M9", 263.5, 29], ["M9", 263.5, 33], ["M9", 263.5, 37], ["M9", 263.5, 41],
+  ["M9", 273.5, 29], ["M9", 273.5, 33], ["M9", 273.5, 37], ["M9", 273.5, 41],
+  ["M9", 313.5, 29], ["M9", 313.5, 33], ["M9", 313.5, 37], ["M9", 313.5, 41],
+  ["M9", 323.5, 29], ["M9", 323.5, 33], ["M9", 323.5, 37], ["M9", 323.5, 41],
+  ["M9", 363.5, 29], ["M9", 363.5, 33], ["M9", 363.5, 37], ["M9", 363.5, 41],
+  ["M9", 373.5, 29], ["M9", 373.5, 33], ["M9", 373.5, 37], ["M9", 373.5, 41],
+  ["M9", 413.5, 29], ["M9", 413.5, 33], ["M9", 413.5, 37], ["M9", 413.5, 41],
+  ["M9", 423.5, 29], ["M9", 423.5, 33], ["M9", 423.5, 37], ["M9", 423.5, 41],
+  ["M9", 463.5, 29], ["M9", 463.5, 33], ["M9", 463.5, 37], ["M9", 463.5, 41],
+  ["M9", 473.5, 29], ["M9", 473.5, 33], ["M9", 473.5, 37], ["M9", 473.5, 41],
+  ["M9", 13.5, 79], ["M9", 13.5, 83], ["M9", 13.5, 87], ["M9", 13.5, 91],
+  ["M9", 23.5, 79], ["M9", 23.5, 83], ["M9", 23.5, 87], ["M9", 23.5, 91],
+  ["M9", 63.5, 79], ["M9", 63.5, 83], ["M9", 63.5, 87], ["M9", 63.5, 91],
+  ["M9", 73.5, 79], ["M9", 73.5, 83], ["M9", 73.5, 87], ["M9", 73.5, 91],
+  ["M9", 113.5, 79], ["M9", 113.5, 83], ["M9", 113.5, 87], ["M9", 113.5, 91],
+  ["M9", 123.5, 79], ["M9", 123.5, 83], ["M9", 123.5, 87], ["M9", 123.5, 91],
+  ["M9", 163.5, 79], ["M9", 163.5, 83], ["M9", 163.5, 87], ["M9", 163.5, 91],
+  ["M9", 173.5, 79], ["M9", 173.5, 83], ["M9", 173.5, 87], ["M9", 173.5, 91],
+  ["M9", 213.5, 79], ["M9", 213.5, 83], ["M9", 213.5, 87], ["M9", 213.5, 91],
+  ["M9", 223.5, 79], ["M9", 223.5, 83], ["M9", 223.5, 87], ["M9", 223.5, 91],
+  ["M9", 263.5, 79], ["M9", 263.5, 83], ["M9", 263.5, 87], ["M9", 263.5, 91],
+  ["M9", 273.5, 79], ["M9", 273.5, 83], ["M9", 273.5, 87], ["M9", 273.5, 91],
+  ["M9", 313.5, 79], ["M9", 313.5, 83], ["M9", 313.5, 87], ["M9", 313.5, 91],
+  ["M9", 323.5, 79], ["M9", 323.5, 83], ["M9", 323.5, 87], ["M9", 323.5, 91],
+  ["M9", 363.5, 79], ["M9", 363.5, 83], ["M9", 363.5, 87], ["M9", 363.5, 91],
+  ["M9", 373.5, 79], ["M9", 373.5, 83], ["M9", 373.5, 87], ["M9", 373.5, 91],
+  ["M9", 413.5, 79], ["M9", 413.5, 83], ["M9", 413.5, 87], ["M9", 413.5, 91],
+  ["M9", 423.5, 79], ["M9", 423.5, 83], ["M9", 423.5, 87], ["M9", 423.5, 91],
+  ["M9", 463.5, 79], ["M9", 463.5, 83], ["M9", 463.5, 87], ["M9", 463.5, 91],
+  ["M9", 473.5, 79], ["M9", 473.5, 83], ["M9", 473.5, 87], ["M9", 473.5, 91],
+  ["M9", 13.5, 129], ["M9", 13.5, 133], ["M9", 13.5, 137], ["M9", 13.5, 141],
+  ["M9", 23.5, 129], ["M9", 23.5, 133], ["M9", 23.5, 137], ["M9", 23.5, 141],
+  ["M9", 63.5, 129], ["M9", 63.5, 133], ["M9", 63.5, 137], ["M9", 63.5, 141],
+  ["M9", 73.5, 129], ["M9", 73.5, 133], ["M9", 73.5, 137], ["M9", 73.5, 141],
+  ["M9", 113.5, 129], ["M9", 113.5, 133], ["M9", 113.5, 137], ["M9", 113.5, 141],
+  ["M9", 123.5, 129], ["M9", 123.5, 133], ["M9", 123.5, 137], ["M9", 123.5, 141],
+  ["M9", 163.5, 129], ["M9", 163.5, 133], ["M9", 163.5, 137], ["M9", 163.5, 141],
+  ["M9", 173.5, 129], ["M9", 173.5, 133], ["M9", 173.5, 137], ["M9", 173.5, 141],
+  ["M9", 213.5, 129], ["M9", 213.5, 133], ["M9", 213.5, 137], ["M9", 213.5, 141],
+  ["M9", 223.5, 129], ["M9", 223.5, 133], ["M9", 223.5, 137], ["M9", 223.5, 141],
+  ["M9", 263.5, 129], ["M9", 263.5, 133], ["M9", 263.5, 137], ["M9", 263.5, 141],
+  ["M9", 273.5, 129], ["M9", 273.5, 133], ["M9", 273.5, 137], ["M9", 273.5, 141],
+  ["M9", 313.5, 129], ["M9", 313.5, 133], ["M9", 313.5, 137], ["M9", 313.5, 141],
+  ["M9", 323.5, 129], ["M9", 323.5, 133], ["M9", 323.5, 137], ["M9", 323.5, 141],
+  ["M9", 363.5, 129], ["M9", 363.5, 133], ["M9", 363.5, 137], ["M9", 363.5, 141],
+  ["M9", 373.5, 129], ["M9", 373.5, 133], ["M9", 373.5, 137], ["M9", 373.5, 141],
+  ["M9", 413.5, 129], ["M9", 413.5, 133], ["M9", 413.5, 137], ["M9", 413.5, 141],
+  ["M9", 423.5, 129], ["M9", 423.5, 133], ["M9", 423.5, 137], ["M9", 423.5, 141],
+  ["M9", 463.5, 129], ["M9", 463.5, 133], ["M9", 463.5, 137], ["M9", 463.5, 141],
+  ["M9", 473.5, 129], ["M9", 473.5, 133], ["M9", 473.5, 137], ["M9", 473.5, 141],
+  ["M9", 13.5, 179], ["M9", 13.5, 183], ["M9", 13.5, 187], ["M9", 13.5, 191],
+  ["M9", 23.5, 179], ["M9", 23.5, 183], ["M9", 23.5, 187], ["M9", 23.5, 191],
+  ["M9", 63.5, 179], ["M9", 63.5, 183], ["M9", 63.5, 187], ["M9", 63.5, 191],
+  ["M9", 73.5, 179], ["M9", 73.5, 183], ["M9", 73.5, 187], ["M9", 73.5, 191],
+  ["M9", 113.5, 179], ["M9", 113.5, 183], ["M9", 113.5, 187], ["M9", 113.5, 191],
+  ["M9", 123.5, 179], ["M9", 123.5, 183], ["M9", 123.5, 187], ["M9", 123.5, 191],
+  ["M9", 163.5, 179], ["M9", 163.5, 183], ["M9", 163.5, 187], ["M9", 163.5, 191],
+  ["M9", 173.5, 179], ["M9", 173.5, 183], ["M9", 173.5, 187], ["M9", 173.5, 191],
+  ["M9", 213.5, 179], ["M9", 213.5, 183], ["M9", 213.5, 187], ["M9", 213.5, 191],
+  ["M9", 223.5, 179], ["M9", 223.5, 183], ["M9", 223.5, 187], ["M9", 223.5, 191],
+  ["M9", 263.5, 179], ["M9", 263.5, 183], ["M9", 263.5, 187], ["M9", 263.5, 191],
+  ["M9", 273.5, 179], ["M9", 273.5, 183], ["M9", 273.5, 187], ["M9", 273.5, 191],
+  ["M9", 313.5, 179], ["M9", 313.5, 183], ["M9", 313.5, 187], ["M9", 313.5, 191],
+  ["M9", 323.5, 179], ["M9", 323.5, 183], ["M9", 323.5, 187], ["M9", 323.5, 191],
+  ["M9", 363.5, 179], ["M9", 363.5, 183], ["M9", 363.5, 187], ["M9", 363.5, 191],
+  ["M9", 373.5, 179], ["M9", 373.5, 183], ["M9", 373.5, 187], ["M9", 373.5, 191],
+  ["M9", 413.5, 179], ["M9", 413.5, 183], ["M9", 413.5, 187], ["M9", 413.5, 191],
+  ["M9", 423.5, 179], ["M9", 423.5, 183], ["M9", 423.5, 187], ["M9", 423.5, 191],
+  ["M9", 463.5, 179], ["M9", 463.5, 183], ["M9", 463.5, 187], ["M9", 463.5, 191],
+  ["M9", 473.5, 179], ["M9", 473.5, 183], ["M9", 473.5, 187], ["M9", 473.5, 191],
+  ["M9", 13.5, 229], ["M9", 13.5, 233], ["M9", 13.5, 237], ["M9", 13.5, 241],
+  ["M9", 23.5, 229], ["M9", 23.5, 233], ["M9", 23.5, 237], ["M9", 23.5, 241],
+  ["M9", 63.5, 229], ["M9", 63.5, 233], ["M9", 63.5, 237], ["M9", 63.5, 241],
+  ["M9", 73.5, 229], ["M9", 73.5, 233], ["M9", 73.5, 237], ["M9", 73.5, 241],
+  ["M9", 113.5, 229], ["M9", 113.5, 233], ["M9", 113.5, 237], ["M9", 113.5, 241],
+  ["M9", 123.5, 229], ["M9", 123.5, 233], ["M9", 123.5, 237], ["M9", 123.5, 241],
+  ["M9", 163.5, 229], ["M9", 163.5, 233], ["M9", 163.5, 237], ["M9", 163.5, 241],
+  ["M9", 173.5, 229], ["M9", 173.5, 233], ["M9", 173.5, 237], ["M9", 173.5, 241],
+  ["M9", 213.5, 229], ["M9", 213.5, 233], ["M9", 213.5, 237], ["M9", 213.5, 241],
+  ["M9", 223.5, 229], ["M9", 223.5, 233], ["M9", 223.5, 237], ["M9", 223.5, 241],
+  ["M9", 263.5, 229], ["M9", 263.5, 233], ["M9", 263.5, 237], ["M9", 263.5, 241],
+  ["M9", 273.5, 229], ["M9", 273.5, 233], ["M9", 273.5, 237], ["M9", 273.5, 241],
+  ["M9", 313.5, 229], ["M9", 313.5, 233], ["M9", 313.5, 237], ["M9", 313.5, 241],
+  ["M9", 323.5, 229], ["M9", 323.5, 233], ["M9", 323.5, 237], ["M9", 323.5, 241],
+  ["M9", 363.5, 229], ["M9", 363.5, 233], ["M9", 363.5, 237], ["M9", 363.5, 241],
+  ["M9", 373.5, 229], ["M9", 373.5, 233], ["M9", 373.5, 237], ["M9", 373.5, 241],
+  ["M9", 413.5, 229], ["M9", 413.5, 233], ["M9", 413.5, 237], ["M9", 413.5, 241],
+  ["M9", 423.5, 229], ["M9", 423.5, 233], ["M9", 423.5, 237], ["M9", 423.5, 241],
+  ["M9", 463.5, 229], ["M9", 463.5, 233], ["M9", 463.5, 237], ["M9", 463.5, 241],
+  ["M9", 473.5, 229], ["M9", 473.5, 233], ["M9", 473.5, 237], ["M9", 473.5, 241],
+  ["M9", 13.5, 279], ["M9", 13.5, 283], ["M9", 13.5, 287], ["M9", 13.5, 291],
+  ["M9", 23.5, 279], ["M9", 23.5, 283], ["M9", 23.5, 287], ["M9", 23.5, 291],
+  ["M9", 63.5, 279], ["M9", 63.5, 283], ["M9", 63.5, 287], ["M9", 63.5, 291],
+  ["M9", 73.5, 279], ["M9", 73.5, 283], ["M9", 73.5, 287], ["M9", 73.5, 291],
+  ["M9", 113.5, 279], ["M9", 113.5, 283], ["M9", 113.5, 287], ["M9", 113.5, 291],
+  ["M9", 123.5, 279], ["M9", 123.5, 283], ["M9", 123.5, 287], ["M9", 123.5, 291],
+  ["M9", 163.5, 279], ["M9", 163.5, 283], ["M9", 163.5, 287], ["M9", 163.5, 291],
+  ["M9", 173.5, 279], ["M9", 173.5, 283], ["M9", 173.5, 287], ["M9", 173.5, 291],
+  ["M9", 213.5, 279], ["M9", 213.5, 283], ["M9", 213.5, 287], ["M9", 213.5, 291],
+  ["M9", 223.5, 279], ["M9", 223.5, 283], ["M9", 223.5, 287], ["M9", 223.5, 291],
+  ["M9", 263.5, 279], ["M9", 263.5, 283], ["M9", 263.5, 287], ["M9", 263.5, 291],
+  ["M9", 273.5, 279], ["M9", 273.5, 283], ["M9", 273.5, 287], ["M9", 273.5, 291],
+  ["M9", 313.5, 279], ["M9", 313.5, 283], ["M9", 313.5, 287], ["M9", 313.5, 291],
+  ["M9", 323.5, 279], ["M9", 323.5, 283], ["M9", 323.5, 287], ["M9", 323.5, 291],
+  ["M9", 363.5, 279], ["M9", 363.5, 283], ["M9", 363.5, 287], ["M9", 363.5, 291],
+  ["M9", 373.5, 279], ["M9", 373.5, 283], ["M9", 373.5, 287], ["M9", 373.5, 291],
+  ["M9", 413.5, 279], ["M9", 413.5, 283], ["M9", 413.5, 287], ["M9", 413.5, 291],
+  ["M9", 423.5, 279], ["M9", 423.5, 283], ["M9", 423.5, 287], ["M9", 423.5, 291],
+  ["M9", 463.5, 279], ["M9", 463.5, 283], ["M9", 463.5, 287], ["M9", 463.5, 291],
+  ["M9", 473.5, 279], ["M9", 473.5, 283], ["M9", 473.5, 287], ["M9", 473.5, 291],
 ]
 sources.VSS = [
-  ["M9", 32.16, 4.0], ["M9", 32.16, 8.0], ["M9", 32.16, 12.0], ["M9", 32.16, 16.0],
-  ["M9", 82.16, 4.0], ["M9", 82.16, 8.0], ["M9", 82.16, 12.0], ["M9", 82.16, 16.0],
-  ["M9", 132.16, 4.0], ["M9", 132.16, 8.0], ["M9", 132.16, 12.0], ["M9", 132.16, 16.0],
-  ["M9", 182.16, 4.0], ["M9", 182.16, 8.0], ["M9", 182.16, 12.0], ["M9", 182.16, 16.0],
-  ["M9", 232.16, 4.0], ["M9", 232.16, 8.0], ["M9", 232.16, 12.0], ["M9", 232.16, 16.0],
-  ["M9", 282.16, 4.0], ["M9", 282.16, 8.0], ["M9", 282.16, 12.0], ["M9", 282.16, 16.0],
-  ["M9", 332.16, 4.0], ["M9", 332.16, 8.0], ["M9", 332.16, 12.0], ["M9", 332.16, 16.0],
-  ["M9", 382.16, 4.0], ["M9", 382.16, 8.0], ["M9", 382.16, 12.0], ["M9", 382.16, 16.0],
-  ["M9", 432.16, 4.0], ["M9", 432.16, 8.0], ["M9", 432.16, 12.0], ["M9", 432.16, 16.0],
-  ["M9", 482.16, 4.0], ["M9", 482.16, 8.0], ["M9", 482.16, 12.0], ["M9", 482.16, 16.0],
-  ["M9", 32.16, 54.0], ["M9", 32.16, 58.0], ["M9", 32.16, 62.0], ["M9", 32.16, 66.0],
-  ["M9", 82.16, 54.0], ["M9", 82.16, 58.0], ["M9", 82.16, 62.0], ["M9", 82.16, 66.0],
-  ["M9", 132.16, 54.0], ["M9", 132.16, 58.0], ["M9", 132.16, 62.0], ["M9", 132.16, 66.0],
-  ["M9", 182.16, 54.0], ["M9", 182.16, 58.0], ["M9", 182.16, 62.0], ["M9", 182.16, 66.0],
-  ["M9", 232.16, 54.0], ["M9", 232.16, 58.0], ["M9", 232.16, 62.0], ["M9", 232.16, 66.0],
-  ["M9", 282.16, 54.0], ["M9", 282.16, 58.0], ["M9", 282.16, 62.0], ["M9", 282.16, 66.0],
-  ["M9", 332.16, 54.0], ["M9", 332.16, 58.0], ["M9", 332.16, 62.0], ["M9", 332.16, 66.0],
-  ["M9", 382.16, 54.0], ["M9", 382.16, 58.0], ["M9", 382.16, 62.0], ["M9", 382.16, 66.0],
-  ["M9", 432.16, 54.0], ["M9", 432.16, 58.0], ["M9", 432.16, 62.0], ["M9", 432.16, 66.0],
-  ["M9", 482.16, 54.0], ["M9", 482.16, 58.0], ["M9", 482.16, 62.0], ["M9", 482.16, 66.0],
-  ["M9", 32.16, 104.0], ["M9", 32.16, 108.0], ["M9", 32.16, 112.0], ["M9", 32.16, 116.0],
-  ["M9", 82.16, 104.0], ["M9", 82.16, 108.0], ["M9", 82.16, 112.0], ["M9", 82.16, 116.0],
-  ["M9", 132.16, 104.0], ["M9", 132.16, 108.0], ["M9", 132.16, 112.0], ["M9", 132.16, 116.0],
-  ["M9", 182.16, 104.0], ["M9", 182.16, 108.0], ["M9", 182.16, 112.0], ["M9", 182.16, 116.0],
-  ["M9", 232.16, 104.0], ["M9", 232.16, 108.0], ["M9", 232.16, 112.0], ["M9", 232.16, 116.0],
-  ["M9", 282.16, 104.0], ["M9", 282.16, 108.0], ["M9", 282.16, 112.0], ["M9", 282.16, 116.0],
-  ["M9", 332.16, 104.0], ["M9", 332.16, 108.0], ["M9", 332.16, 112.0], ["M9", 332.16, 116.0],
-  ["M9", 382.16, 104.0], ["M9", 382.16, 108.0], ["M9", 382.16, 112.0], ["M9", 382.16, 116.0],
-  ["M9", 432.16, 104.0], ["M9", 432.16, 108.0], ["M9", 432.16, 112.0], ["M9", 432.16, 116.0],
-  ["M9", 482.16, 104.0], ["M9", 482.16, 108.0], ["M9", 482.16, 112.0], ["M9", 482.16, 116.0],
-  ["M9", 32.16, 154.0], ["M9", 32.16, 158.0], ["M9", 32.16, 162.0], ["M9", 32.16, 166.0],
-  ["M9", 82.16, 154.0], ["M9", 82.16, 158.0], ["M9", 82.16, 162.0], ["M9", 82.16, 166.0],
-  ["M9", 132.16, 154.0], ["M9", 132.16, 158.0], ["M9", 132.16, 162.0], ["M9", 132.16, 166.0],
-  ["M9", 182.16, 154.0], ["M9", 182.16, 158.0], ["M9", 182.16, 162.0], ["M9", 182.16, 166.0],
-  ["M9", 232.16, 154.0], ["M9", 232.16, 158.0], ["M9", 232.16, 162.0], ["M9", 232.16, 166.0],
-  ["M9", 282.16, 154.0], ["M9", 282.16, 158.0], ["M9", 282.16, 162.0], ["M9", 282.16, 166.0],
-  ["M9", 332.16, 154.0], ["M9", 332.16, 158.0], ["M9", 332.16, 162.0], ["M9", 332.16, 166.0],
-  ["M9", 382.16, 154.0], ["M9", 382.16, 158.0], ["M9", 382.16, 162.0], ["M9", 382.16, 166.0],
-  ["M9", 432.16, 154.0], ["M9", 432.16, 158.0], ["M9", 432.16, 162.0], ["M9", 432.16, 166.0],
-  ["M9", 482.16, 154.0], ["M9", 482.16, 158.0], ["M9", 482.16, 162.0], ["M9", 482.16, 166.0],
-  ["M9", 32.16, 204.0], ["M9", 32.16, 208.0], ["M9", 32.16, 212.0], ["M9", 32.16, 216.0],
-  ["M9", 82.16, 204.0], ["M9", 82.16, 208.0], ["M9", 82.16, 212.0], ["M9", 82.16, 216.0],
-  ["M9", 132.16, 204.0], ["M9", 132.16, 208.0], ["M9", 132.16, 212.0], ["M9", 132.16, 216.0],
-  ["M9", 182.16, 204.0], ["M9", 182.16, 208.0], ["M9", 182.16, 212.0], ["M9", 182.16, 216.0],
-  ["M9", 232.16, 204.0], ["M9", 232.16, 208.0], ["M9", 232.16, 212.0], ["M9", 232.16, 216.0],
-  ["M9", 282.16, 204.0], ["M9", 282.16, 208.0], ["M9", 282.16, 212.0], ["M9", 282.16, 216.0],
-  ["M9", 332.16, 204.0], ["M9", 332.16, 208.0], ["M9", 332.16, 212.0], ["M9", 332.16, 216.0],
-  ["M9", 382.16, 204.0], ["M9", 382.16, 208.0], ["M9", 382.16, 212.0], ["M9", 382.16, 216.0],
-  ["M9", 432.16, 204.0], ["M9", 432.16, 208.0], ["M9", 432.16, 212.0], ["M9", 432.16, 216.0],
-  ["M9", 482.16, 204.0], ["M9", 482.16, 208.0], ["M9", 482.16, 212.0], ["M9", 482.16, 216.0],
-  ["M9", 32.16, 254.0], ["M9", 32.16, 258.0], ["M9", 32.16, 262.0], ["M9", 32.16, 266.0],
-  ["M9", 82.16, 254.0], ["M9", 82.16, 258.0], ["M9", 82.16, 262.0], ["M9", 82.16, 266.0],
-  ["M9", 132.16, 254.0], ["M9", 132.16, 258.0], ["M9", 132.16, 262.0], ["M9", 132.16, 266.0],
-  ["M9", 182.16, 254.0], ["M9", 182.16, 258.0], ["M9", 182.16, 262.0], ["M9", 182.16, 266.0],
-  ["M9", 232.16, 254.0], ["M9", 232.16, 258.0], ["M9", 232.16, 262.0], ["M9", 232.16, 266.0],
-  ["M9", 282.16, 254.0], ["M9", 282.16, 258.0], ["M9", 282.16, 262.0], ["M9", 282.16, 266.0],
-  ["M9", 332.16, 254.0], ["M9", 332.16, 258.0], ["M9", 332.16, 262.0], ["M9", 332.16, 266.0],
-  ["M9", 382.16, 254.0], ["M9", 382.16, 258.0], ["M9", 382.16, 262.0], ["M9", 382.16, 266.0],
-  ["M9", 432.16, 254.0], ["M9", 432.16, 258.0], ["M9", 432.16, 262.0], ["M9", 432.16, 266.0],
-  ["M9", 482.16, 254.0], ["M9", 482.16, 258.0], ["M9", 482.16, 262.0], ["M9", 482.16, 266.0]
+  ["M9", 38.5, 4], ["M9", 38.5, 8], ["M9", 38.5, 12], ["M9", 38.5, 16],
+  ["M9", 48.5, 4], ["M9", 48.5, 8], ["M9", 48.5, 12], ["M9", 48.5, 16],
+  ["M9", 88.5, 4], ["M9", 88.5, 8], ["M9", 88.5, 12], ["M9", 88.5, 16],
+  ["M9", 98.5, 4], ["M9", 98.5, 8], ["M9", 98.5, 12], ["M9", 98.5, 16],
+  ["M9", 138.5, 4], ["M9", 138.5, 8], ["M9", 138.5, 12], ["M9", 138.5, 16],
+  ["M9", 148.5, 4], ["M9", 148.5, 8], ["M9", 148.5, 12], ["M9", 148.5, 16],
+  ["M9", 188.5, 4], ["M9", 188.5, 8], ["M9", 188.5, 12], ["M9", 188.5, 16],
+  ["M9", 198.5, 4], ["M9", 198.5, 8], ["M9", 198.5, 12], ["M9", 198.5, 16],
+  ["M9", 238.5, 4], ["M9", 238.5, 8], ["M9", 238.5, 12], ["M9", 238.5, 16],
+  ["M9", 248.5, 4], ["M9", 248.5, 8], ["M9", 248.5, 12], ["M9", 248.5, 16],
+  ["M9", 288.5, 4], ["M9", 288.5, 8], ["M9", 288.5, 12], ["M9", 288.5, 16],
+  ["M9", 298.5, 4], ["M9", 298.5, 8], ["M9", 298.5, 12], ["M9", 298.5, 16],
+  ["M9", 338.5, 4], ["M9", 338.5, 8], ["M9", 338.5, 12], ["M9", 338.5, 16],
+  ["M9", 348.5, 4], ["M9", 348.5, 8], ["M9", 348.5, 12], ["M9", 348.5, 16],
+  ["M9", 388.5, 4], ["M9", 388.5, 8], ["M9", 388.5, 12], ["M9", 388.5, 16],
+  ["M9", 398.5, 4], ["M9", 398.5, 8], ["M9", 398.5, 12], ["M9", 398.5, 16],
+  ["M9", 438.5, 4], ["M9", 438.5, 8], ["M9", 438.5, 12], ["M9", 438.5, 16],
+  ["M9", 448.5, 4], ["M9", 448.5, 8], ["M9", 448.5, 12], ["M9", 448.5, 16],
+  ["M9", 488.5, 4], ["M9", 488.5, 8], ["M9", 488.5, 12], ["M9", 488.5, 16],
+  ["M9", 498.5, 4], ["M9", 498.5, 8], ["M9", 498.5, 12], ["M9", 498.5, 16],
+  ["M9", 38.5, 54], ["M9", 38.5, 58], ["M9", 38.5, 62], ["M9", 38.5, 66],
+  ["M9", 48.5, 54], ["M9", 48.5, 58], ["M9", 48.5, 62], ["M9", 48.5, 66],
+  ["M9", 88.5, 54], ["M9", 88.5, 58], ["M9", 88.5, 62], ["M9", 88.5, 66],
+  ["M9", 98.5, 54], ["M9", 98.5, 58], ["M9", 98.5, 62], ["M9", 98.5, 66],
+  ["M9", 138.5, 54], ["M9", 138.5, 58], ["M9", 138.5, 62], ["M9", 138.5, 66],
+  ["M9", 148.5, 54], ["M9", 148.5, 58], ["M9", 148.5, 62], ["M9", 148.5, 66],
+  ["M9", 188.5, 54], ["M9", 188.5, 58], ["M9", 188.5, 62], ["M9", 188.5, 66],
+  ["M9", 198.5, 54], ["M9", 198.5, 58], ["M9", 198.5, 62], ["M9", 198.5, 66],
+  ["M9", 238.5, 54], ["M9", 238.5, 58], ["M9", 238.5, 62], ["M9", 238.5, 66],
+  ["M9", 248.5, 54], ["M9", 248.5, 58], ["M9", 248.5, 62], ["M9", 248.5, 66],
+  ["M9", 288.5, 54], ["M9", 288.5, 58], ["M9", 288.5, 62], ["M9", 288.5, 66],
+  ["M9", 298.5, 54], ["M9", 298.5, 58], ["M9", 298.5, 62], ["M9", 298.5, 66],
+  ["M9", 338.5, 54], ["M9", 338.5, 58], ["M9", 338.5, 62], ["M9", 338.5, 66],
+  ["M9", 348.5, 54], ["M9", 348.5, 58], ["M9", 348.5, 62], ["M9", 348.5, 66],
+  ["M9", 388.5, 54], ["M9", 388.5, 58], ["M9", 388.5, 62], ["M9", 388.5, 66],
+  ["M9", 398.5, 54], ["M9", 398.5, 58], ["M9", 398.5, 62], ["M9", 398.5, 66],
+  ["M9", 438.5, 54], ["M9", 438.5, 58], ["M9", 438.5, 62], ["M9", 438.5, 66],
+  ["M9", 448.5, 54], ["M9", 448.5, 58], ["M9", 448.5, 62], ["M9", 448.5, 66],
+  ["M9", 488.5, 54], ["M9", 488.5, 58], ["M9", 488.5, 62], ["M9", 488.5, 66],
+  ["M9", 498.5, 54], ["M9", 498.5, 58], ["M9", 498.5, 62], ["M9", 498.5, 66],
+  ["M9", 38.5, 104], ["M9", 38.5, 108], ["M9", 38.5, 112], ["M9", 38.5, 116],
+  ["M9", 48.5, 104], ["M9", 48.5, 108], ["M9", 48.5, 112], ["M9", 48.5, 116],
+  ["M9", 88.5, 104], ["M9", 88.5, 108], ["M9", 88.5, 112], ["M9", 88.5, 116],
+  ["M9", 98.5, 104], ["M9", 98.5, 108], ["M9", 98.5, 112], ["M9", 98.5, 116],
+  ["M9", 138.5, 104], ["M9", 138.5, 108], ["M9", 138.5, 112], ["M9", 138.5, 116],
+  ["M9", 148.5, 104], ["M9", 148.5, 108], ["M9", 148.5, 112], ["M9", 148.5, 116],
+  ["M9", 188.5, 104], ["M9", 188.5, 108], ["M9", 188.5, 112], ["M9", 188.5, 116],
+  ["M9", 198.5, 104], ["M9", 198.5, 108], ["M9", 198.5, 112], ["M9", 198.5, 116],
+  ["M9", 238.5, 104], ["M9", 238.5, 108], ["M9", 238.5, 112], ["M9", 238.5, 116],
+  ["M9", 248.5, 104], ["M9", 248.5, 108], ["M9", 248.5, 112], ["M9", 248.5, 116],
+  ["M9", 288.5, 104], ["M9", 288.5, 108], ["M9", 288.5, 112], ["M9", 288.5, 116],
+  ["M9", 298.5, 104], ["M9", 298.5, 108], ["M9", 298.5, 112], ["M9", 298.5, 116],
+  ["M9", 338.5, 104], ["M9", 338.5, 108], ["M9", 338.5, 112], ["M9", 338.5, 116],
+  ["M9", 348.5, 104], ["M9", 348.5, 108], ["M9", 348.5, 112], ["M9", 348.5, 116],
+  ["M9", 388.5, 104], ["M9", 388.5, 108], ["M9", 388.5, 112], ["M9", 388.5, 116],
+  ["M9", 398.5, 104], ["M9", 398.5, 108], ["M9", 398.5, 112], ["M9", 398.5, 116],
+  ["M9", 438.5, 104], ["M9", 438.5, 108], ["M9", 438.5, 112], ["M9", 438.5, 116],
+  ["M9", 448.5, 104], ["M9", 448.5, 108], ["M9", 448.5, 112], ["M9", 448.5, 116],
+  ["M9", 488.5, 104], ["M9", 488.5, 108], ["M9", 488.5, 112], ["M9", 488.5, 116],
+  ["M9", 498.5, 104], ["M9", 498.5, 108], ["M9", 498.5, 112], ["M9", 498.5, 116],
+  ["M9", 38.5, 154], ["M9", 38.5, 158], ["M9", 38.5, 162], ["M9", 38.5, 166],
+  ["M9", 48.5, 154], ["M9", 48.5, 158], ["M9", 48.5, 162], ["M9", 48.5, 166],
+  ["M9", 88.5, 154], ["M9", 88.5, 158], ["M9", 88.5, 162], ["M9", 88.5, 166],
+  ["M9", 98.5, 154], ["M9", 98.5, 158], ["M9", 98.5, 162], ["M9", 98.5, 166],
+  ["M9", 138.5, 154], ["M9", 138.5, 158], ["M9", 138.5, 162], ["M9", 138.5, 166],
+  ["M9", 148.5, 154], ["M9", 148.5, 158], ["M9", 148.5, 162], ["M9", 148.5, 166],
+  ["M9", 188.5, 154], ["M9", 188.5, 158], ["M9", 188.5, 162], ["M9", 188.5, 166],
+  ["M9", 198.5, 154], ["M9", 198.5, 158], ["M9", 198.5, 162], ["M9", 198.5, 166],
+  ["M9", 238.5, 154], ["M9", 238.5, 158], ["M9", 238.5, 162], ["M9", 238.5, 166],
+  ["M9", 248.5, 154], ["M9", 248.5, 158], ["M9", 248.5, 162], ["M9", 248.5, 166],
+  ["M9", 288.5, 154], ["M9", 288.5, 158], ["M9", 288.5, 162], ["M9", 288.5, 166],
+  ["M9", 298.5, 154], ["M9", 298.5, 158], ["M9", 298.5, 162], ["M9", 298.5, 166],
+  ["M9", 338.5, 154], ["M9", 338.5, 158], ["M9", 338.5, 162], ["M9", 338.5, 166],
+  ["M9", 348.5, 154], ["M9", 348.5, 158], ["M9", 348.5, 162], ["M9", 348.5, 166],
+  ["M9", 388.5, 154], ["M9", 388.5, 158], ["M9", 388.5, 162], ["M9", 388.5, 166],
+  ["M9", 398.5, 154], ["M9", 398.5, 158], ["M9", 398.5, 162], ["M9", 398.5, 166],
+  ["M9", 438.5, 154], ["M9", 438.5, 158], ["M9", 438.5, 162], ["M9", 438.5, 166],
+  ["M9", 448.5, 154], ["M9", 448.5, 158], ["M9", 448.5, 162], ["M9", 448.5, 166],
+  ["M9", 488.5, 154], ["M9", 488.5, 158], ["M9", 488.5, 162], ["M9", 488.5, 166],
+  ["M9", 498.5, 154], ["M9", 498.5, 158], ["M9", 498.5, 162], ["M9", 498.5, 166],
+  ["M9", 38.5, 204], ["M9", 38.5, 208], ["M9", 38.5, 212], ["M9", 38.5, 216],
+  ["M9", 48.5, 204], ["M9", 48.5, 208], ["M9", 48.5, 212], ["M9", 48.5, 216],
+  ["M9", 88.5, 204], ["M9", 88.5, 208], ["M9", 88.5, 212], ["M9", 88.5, 216],
+  ["M9", 98.5, 204], ["M9", 98.5, 208], ["M9", 98.5, 212], ["M9", 98.5, 216],
+  ["M9", 138.5, 204], ["M9", 138.5, 208], ["M9", 138.5, 212], ["M9", 138.5, 216],
+  ["M9", 148.5, 204], ["M9", 148.5, 208], ["M9", 148.5, 212], ["M9", 148.5, 216],
+  ["M9", 188.5, 204], ["M9", 188.5, 208], ["M9", 188.5, 212], ["M9", 188.5, 216],
+  ["M9", 198.5, 204], ["M9", 198.5, 208], ["M9", 198.5, 212], ["M9", 198.5, 216],
+  ["M9", 238.5, 204], ["M9", 238.5, 208], ["M9", 238.5, 212], ["M9", 238.5, 216],
+  ["M9", 248.5, 204], ["M9", 248.5, 208], ["M9", 248.5, 212], ["M9", 248.5, 216],
+  ["M9", 288.5, 204], ["M9", 288.5, 208], ["M9", 288.5, 212], ["M9", 288.5, 216],
+  ["M9", 298.5, 204], ["M9", 298.5, 208], ["M9", 298.5, 212], ["M9", 298.5, 216],
+  ["M9", 338.5, 204], ["M9", 338.5, 208], ["M9", 338.5, 212], ["M9", 338.5, 216],
+  ["M9", 348.5, 204], ["M9", 348.5, 208], ["M9", 348.5, 212], ["M9", 348.5, 216],
+  ["M9", 388.5, 204], ["M9", 388.5, 208], ["M9", 388.5, 212], ["M9", 388.5, 216],
+  ["M9", 398.5, 204], ["M9", 398.5, 208], ["M9", 398.5, 212], ["M9", 398.5, 216],
+  ["M9", 438.5, 204], ["M9", 438.5, 208], ["M9", 438.5, 212], ["M9", 438.5, 216],
+  ["M9", 448.5, 204], ["M9", 448.5, 208], ["M9", 448.5, 212], ["M9", 448.5, 216],
+  ["M9", 488.5, 204], ["M9", 488.5, 208], ["M9", 488.5, 212], ["M9", 488.5, 216],
+  ["M9", 498.5, 204], ["M9", 498.5, 208], ["M9", 498.5, 212], ["M9", 498.5, 216],
+  ["M9", 38.5, 254], ["M9", 38.5, 258], ["M9", 38.5, 262], ["M9", 38.5, 266],
+  ["M9", 48.5, 254], ["M9", 48.5, 258], ["M9", 48.5, 262], ["M9", 48.5, 266],
+  ["M9", 88.5, 254], ["M9", 88.5, 258], ["M9", 88.5, 262], ["M9", 88.5, 266],
+  ["M9", 98.5, 254], ["M9", 98.5, 258], ["M9", 98.5, 262], ["M9", 98.5, 266],
+  ["M9", 138.5, 254], ["M9", 138.5, 258], ["M9", 138.5, 262], ["M9", 138.5, 266],
+  ["M9", 148.5, 254], ["M9", 148.5, 258], ["M9", 148.5, 262], ["M9", 148.5, 266],
+  ["M9", 188.5, 254], ["M9", 188.5, 258], ["M9", 188.5, 262], ["M9", 188.5, 266],
+  ["M9", 198.5, 254], ["M9", 198.5, 258], ["M9", 198.5, 262], ["M9", 198.5, 266],
+  ["M9", 238.5, 254], ["M9", 238.5, 258], ["M9", 238.5, 262], ["M9", 238.5, 266],
+  ["M9", 248.5, 254], ["M9", 248.5, 258], ["M9", 248.5, 262], ["M9", 248.5, 266],
+  ["M9", 288.5, 254], ["M9", 288.5, 258], ["M9", 288.5, 262], ["M9", 288.5, 266],
+  ["M9", 298.5, 254], ["M9", 298.5, 258], ["M9", 298.5, 262], ["M9", 298.5, 266],
+  ["M9", 338.5, 254], ["M9", 338.5, 258], ["M9", 338.5, 262], ["M9", 338.5, 266],
+  ["M9", 348.5, 254], ["M9", 348.5, 258], ["M9", 348.5, 262], ["M9", 348.5, 266],
+  ["M9", 388.5, 254], ["M9", 388.5, 258], ["M9", 388.5, 262], ["M9", 388.5, 266],
+  ["M9", 398.5, 254], ["M9", 398.5, 258], ["M9", 398.5, 262], ["M9", 398.5, 266],
+  ["M9", 438.5, 254], ["M9", 438.5, 258], ["M9", 438.5, 262], ["M9", 438.5, 266],
+  ["M9", 448.5, 254], ["M9", 448.5, 258], ["M9", 448.5, 262], ["M9", 448.5, 266],
+  ["M9", 488.5, 254], ["M9", 488.5, 258], ["M9", 488.5, 262], ["M9", 488.5, 266],
+  ["M9", 498.5, 254], ["M9", 498.5, 258], ["M9", 498.5, 262], ["M9", 498.5, 266],
+  ["M9", 38.5, 304], ["M9", 38.5, 308], ["M9", 38.5, 312], ["M9", 38.5, 316],
+  ["M9", 48.5, 304], ["M9", 48.5, 308], ["M9", 48.5, 312], ["M9", 48.5, 316],
+  ["M9", 88.5, 304], ["M9", 88.5, 308], ["M9", 88.5, 312], ["M9", 88.5, 316],
+  ["M9", 98.5, 304], ["M9", 98.5, 308], ["M9", 98.5, 312], ["M9", 98.5, 316],
+  ["M9", 138.5, 304], ["M9", 138.5, 308], ["M9", 138.5, 312], ["M9", 138.5, 316],
+  ["M9", 148.5, 304], ["M9", 148.5, 308], ["M9", 148.5, 312], ["M9", 148.5, 316],
+  ["M9", 188.5, 304], ["M9", 188.5, 308], ["M9", 188.5, 312], ["M9", 188.5, 316],
+  ["M9", 198.5, 304], ["M9", 198.5, 308], ["M9", 198.5, 312], ["M9", 198.5, 316],
+  ["M9", 238.5, 304], ["M9", 238.5, 308], ["M9", 238.5, 312], ["M9", 238.5, 316],
+  ["M9", 248.5, 304], ["M9", 248.5, 308], ["M9", 248.5, 312], ["M9", 248.5, 316],
+  ["M9", 288.5, 304], ["M9", 288.5, 308], ["M9", 288.5, 312], ["M9", 288.5, 316],
+  ["M9", 298.5, 304], ["M9", 298.5, 308], ["M9", 298.5, 312], ["M9", 298.5, 316],
+  ["M9", 338.5, 304], ["M9", 338.5, 308], ["M9", 338.5, 312], ["M9", 338.5, 316],
+  ["M9", 348.5, 304], ["M9", 348.5, 308], ["M9", 348.5, 312], ["M9", 348.5, 316],
+  ["M9", 388.5, 304], ["M9", 388.5, 308], ["M9", 388.5, 312], ["M9", 388.5, 316],
+  ["M9", 398.5, 304], ["M9", 398.5, 308], ["M9", 398.5, 312], ["M9", 398.5, 316],
+  ["M9", 438.5, 304], ["M9", 438.5, 308], ["M9", 438.5, 312], ["M9", 438.5, 316],
+  ["M9", 448.5, 304], ["M9", 448.5, 308], ["M9", 448.5, 312], ["M9", 448.5, 316],
+  ["M9", 488.5, 304], ["M9", 488.5, 308], ["M9", 488.5, 312], ["M9", 488.5, 316],
+  ["M9", 498.5, 304], ["M9", 498.5, 308], ["M9", 498.5, 312], ["M9", 498.5, 316],
 ]
+# end bump sources

@@ -33,61 +33,119 @@ read_spef $build/6_route.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# hold and slew fix on the routed layout
+# slew, setup and hold fix on the routed layout
 # Hold repair on global routes leaves a few endpoints some ps short once the wires are
-# extracted. They are repaired here with the extracted wires, and only the nets whose pins
-# changed are routed again. Every cell already placed is locked, so that only the new delay
-# cells move into legal places.
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# extracted, and nets held constant by case analysis still need their electrical repair
+# (scan_mode drives the core mux over a long wire). The repair runs on the extracted wires,
+# and only the nets whose pins changed are routed again. The buffers of the electrical repair
+# can slow a path that was met, which setup repair then mends. A hook of the tool may take
+# the repair over, in rounds that route and extract again.
+set eco_repaired 0
+run_hook eco_repair
+if {!$eco_repaired} {
+  set block [ord::get_db_block]
+
+  # each instance's cell and place, and each net's pins, before the repair
+  proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+      lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    return [lsort $pins]
   }
-}
-global_route -start_incremental
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+  global_route -start_incremental
 
-# Setup repair buffered scan_mode after the electrical repair of placement, and one of its
-# buffers drives the core mux over a long wire. Nets held constant by case analysis are
-# repaired here too, with cells of the same footprint where a cell is resized.
-repair_design -case_ports -match_cell_footprint
+  # Setup repair buffered scan_mode after the electrical repair of placement, and one of its
+  # buffers drives the core mux over a long wire. Nets held constant by case analysis are
+  # repaired here too, with cells of the same footprint where a cell is resized.
+  repair_design -case_ports -match_cell_footprint
 
-unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
-set_dont_use [get_lib_cells $hold_delay_cells]
-detailed_placement
+  # paths that the electrical repair made late, with no change of logic
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+    -sequence {size buffer unbuffer}
 
-set touched {}
-set added 0
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+  set_dont_use [get_lib_cells $hold_delay_cells]
+
+  # resized cells move too
+  set added 0
+  set resized 0
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    } else {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  detailed_placement
+
+  # cells that legalisation moved, and nets that lost or gained pins
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
-    continue
-  }
-  incr added
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
   }
-}
-global_route -end_incremental
-puts "$added cells added, [dict size $touched] nets routed again"
-check_placement -verbose
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  puts "$added cells added, $resized resized, [dict size $touched] nets routed again"
+  check_placement -verbose
 
-# detailed route of the changed nets
-detailed_route -output_drc [report_path eco_drc.rpt] -droute_end_iter $route_end_iteration \
-  -verbose 1
+  # detailed route of the changed nets
+  detailed_route -output_drc [report_path eco_drc.rpt] -droute_end_iter $route_end_iteration \
+    -verbose 1
+} else {
+  drt::check_drc -output_file [report_path eco_drc.rpt]
+}
 set report [open [report_path eco_drc.rpt]]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report

@@ -17,8 +17,8 @@ add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -pitch $m5_pitch -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width $m6_width -pitch $m6_pitch -offset 1.5
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -33,10 +33,21 @@ define_pdn_grid -name partitions -macro -cells [list "^$partition_master\$"] -vo
   -halo $partition_halo
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# memories: M5 straps onto their M4 pins
-define_pdn_grid -name memories -macro -cells [list "^$align_master\$" "^$buffer_master\$"] \
-  -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid memories -layers {M4 M5}
+# alignment buffers: M5 straps onto their M4 pins
+define_pdn_grid -name alignment -macro -cells [list "^$align_master\$"] -voltage_domains CORE \
+  -halo $macro_halo
+add_pdn_connect -grid alignment -layers {M4 M5}
+
+# packet buffer: each of these macros draws some 7 mA from a footprint of 280 um2, ten times
+# the density of the logic around it, so M5 straps of its own spread that current over many
+# more vias onto the top's M6. Denser M6 straps over these macros, which the top's wires cross
+# on M6, made those wires slow enough to break the slew limit.
+define_pdn_grid -name packet_buffer -macro -cells [list "^$buffer_master\$"] -voltage_domains CORE \
+  -halo $macro_halo
+add_pdn_stripe -grid packet_buffer -layer M5 -width $buffer_m5_width -pitch $buffer_m5_pitch \
+  -offset $buffer_m5_offset
+add_pdn_connect -grid packet_buffer -layers {M4 M5}
+add_pdn_connect -grid packet_buffer -layers {M5 M6}
 
 pdngen
 

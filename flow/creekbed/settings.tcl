@@ -65,12 +65,28 @@ set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 10.8
-set m8_width 1.6
-set m8_pitch 25.0
-set m9_width 1.6
+# M5 straps over the packet buffer macros, five times as dense as the top's
+set buffer_m5_width 0.12
+set buffer_m5_pitch 1.08
+set buffer_m5_offset 0.27
 
-# half the 50 um bump pitch, so that every bump lies over a strap of its own net
-set m9_pitch 25.0
+set m8_width 2.0
+set m8_pitch 10.0
+set m8_offset 6.34
+set m9_width 2.0
+set m9_pitch 10.0
+set m9_offset 6.34
+
+# supply bumps
+# Each rail has a bump every 50 um in both directions, VSS staggered by half a pitch in x and
+# y. The M9 straps of each net repeat every 10 um, so the 25 um stagger is two and a half
+# strap pitches, and every 16 um pad of either rail lies between two straps of its own net and
+# over both. The straps' offset puts the first VSS strap at x = 8.5 um and the first VDD strap
+# at 13.5 um, and the bump array is centred on the die in x.
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_vdd_origin {18.5 35.0}
+set bump_vss_origin {43.5 10.0}
 
 # placement
 set place_density 0.55
@@ -150,6 +166,11 @@ set divider_cells {u_clock_root.divide_count* u_clock_root.lane_divided*}
 set hold_margin 2
 set route_hold_margin 0
 set eco_hold_margin 1
+# The electrical repair of the routed layout can slow a met path by its buffers, and setup
+# repair on extracted wires then aims this far past 0, as a margin for sign-off's own
+# extraction.
+set eco_setup_margin 10
+set eco_rounds 3
 set hold_delay_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L
   */HB4xp67_ASAP7_75t_L}
 set setup_margin 5
