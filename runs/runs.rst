@@ -197,6 +197,83 @@ utilization is that area over the core.
      - 0
      - -
      - -
+   * - 20
+     - creekbed
+     - GDS
+     - 512 x 320
+     - -18.2
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - 21
+     - creekbed
+     - GDS
+     - 512 x 320
+     - -15.2
+     - -
+     - -15.2
+     - 3.2
+     - 0
+     - -
+     - -
+   * - 22
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 8.3
+     - -
+     - 0
+     - 3.2
+     - 0
+     - -
+     - -
+   * - 23
+     - creekbed
+     - GDS
+     - 512 x 320
+     - -70.5
+     - -
+     - -756.1
+     - 2.7
+     - 0
+     - -
+     - -
+   * - 24
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 26.1
+     - -
+     - 0
+     - 2.7
+     - 0
+     - -
+     - -
+   * - 25
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 3.2
+     - -
+     - 0
+     - 4.3
+     - 0
+     - -
+     - -
+   * - 26
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 10.8
+     - -
+     - 0
+     - 4.3
+     - 0
+     - -
+     - -
 
 Runs 1 to 3 sized the die (``lane_floorplan.rst``). Run 4 kept ``FAx1`` out
 of synthesis (``lane_adders.rst``). Run 5 is the current settings, and two
@@ -228,6 +305,12 @@ fix on the routed layout (``creekbed_trunks.rst``). Their slack is setup and
 hold over both modes at SS and FF on extracted wires at the end of the flow,
 the router left no violation except in run 12 (99), and the hold cells took
 13.3% of the top's cell area in run 13, 6.5% in run 16 and 6.1% in run 19.
-Runs 16 to 19 are on the RTL with the review fixes; run 19 is the layout of
-the README's figures. Area is left out of these rows, since the finish report
+Runs 16 to 19 are on the RTL with the review fixes; run 19 was the layout of
+the README's figures before run 26. Area is left out of these rows, since the finish report
 counts fill.
+
+Runs 20 to 26 rebuilt the top from its power grid to meet the static IR drop
+(``creekbed_ir.rst``), each in a build folder of its own, with their slack
+taken as for runs 12 to 19. Runs 22, 24 and 26 changed only the eco stage of
+the layouts of runs 21, 23 and 25. Run 26 is the layout of the README's
+figures.
