@@ -18,6 +18,20 @@ PNR = "laypnr"
 EQUIV = "eqcheck"
 PHYSICAL_CELLS = ["TAPCELL*", "FILLER*", "DECAP*"]
 
+# a kept module, which has no registers, compared cell by cell with its RTL
+MODULE_JOB = """input_paths:
+  - ['${module_reference}']
+  - ['${module_netlist}']
+verilog_design1_top: '${module}'
+verilog_design2_top: '${module}'
+liberty_files: ${libraries}
+coarse_cells: true
+threads: ${threads}
+budget_wall_s: ${budget}
+report_json: '${report}'
+log_file: '${log}'
+"""
+
 # The resets are held this many ticks in the RTL job, long enough for every reset
 # synchronizer and the crossing handshakes that extend the top's internal resets.
 RESET_CYCLES = 64
@@ -68,19 +82,42 @@ def count_physical(text):
     return count
 
 
-def prepare_netlist(source, target, ports):
-    with open(source) as handle:
-        text = leave_out_ports(handle.read(), ports)
+def prepare_netlist(text, target, ports):
+    text = leave_out_ports(text, ports)
     with open(target, "w") as handle:
         handle.write(text)
     return count_physical(text)
 
 
+def read(path):
+    with open(path) as handle:
+        return handle.read()
+
+
+def module_text(text, name, where):
+    found = re.search(r"^(\(\*[^\n]*\*\)\n)?module " + re.escape(name) + r"\b.*?^endmodule\n", text, re.S | re.M)
+    if not found:
+        sys.exit(f"equiv: no module {name} in {where}")
+    return found.group(0)
+
+
+def without_modules(text, names, where):
+    for name in names:
+        text = text.replace(module_text(text, name, where), "")
+    return text
+
+
+def undefined_findings(path):
+    kinds = ("x", "undriven", "full_case", "parallel_case")
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.split(" ", 1)[0] in kinds]
+
+
 def fill(template, target, values):
-    with open(os.path.join(TOOLS, template)) as handle:
-        text = string.Template(handle.read()).substitute(values)
+    if template.endswith(".yaml"):
+        template = read(os.path.join(TOOLS, template))
     with open(target, "w") as handle:
-        handle.write(text)
+        handle.write(string.Template(template).substitute(values))
 
 
 def prove(name, job, report, dropped, work, budget):
@@ -114,6 +151,8 @@ def main():
                         help="an output left out of both sides, such as a scan output")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=900, help="seconds for each job")
+    parser.add_argument("--synthesized", metavar="FILE",
+                        help="a hierarchical netlist of an earlier run, taken in place of a new synthesis")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -126,6 +165,7 @@ def main():
     libraries = [os.path.realpath(path) for path in
                  os.environ["LIB_FILES"].split() + os.environ.get("MACRO_LIB_FILES", "").split()]
     blackboxes = os.environ.get("SYNTH_BLACKBOXES", "").split()
+    kept = os.environ.get("SYNTH_KEEP_MODULES", "").split()
 
     start = os.getcwd()
     netlist_source = os.path.realpath(args.netlist)
@@ -150,41 +190,64 @@ def main():
             sys.exit("equiv: the netlist could not be written")
         netlist_source = written
 
-    # reference from the RTL
+    # reference from the RTL, with the kept modules as boxes
     reference = os.path.join(inputs, f"{top}_ref.v")
-    command = [SYNTH, "ref", "--top", top, "--threads", str(args.threads), "-o", reference,
-               "--findings", os.path.join(work, "ref.findings")]
+    findings = os.path.join(work, "ref.findings")
+    command = [SYNTH, "ref", "--top", top, "--threads", str(args.threads), "-o", reference, "--findings", findings]
     command += [word for library in libraries for word in ("--lib", library)]
-    command += [word for box in blackboxes for word in ("--blackbox", box)]
+    command += [word for box in blackboxes + kept for word in ("--blackbox", box)]
     command += [word for port in args.leave_out for word in ("--remove-port", port)]
     if run(command + files, os.path.join(work, "ref.log"), timeout=600) != 0 or not os.path.exists(reference):
         tail(os.path.join(work, "ref.log"))
         sys.exit("equiv: the reference could not be written")
 
+    # An x that the RTL leaves (a read past the end of an array, say) may take any value in
+    # the netlist, so the job lets it. The findings are listed, so that a new one is seen.
+    undefined = undefined_findings(findings)
+    for line in undefined:
+        print(f"equiv: undefined in the RTL: {line}")
+
     # synthesis with stages and hints, from where the flow's paths hold
     synth_dir = os.path.join(inputs, "synth")
     os.makedirs(synth_dir)
-    env = dict(os.environ, SYNTH_TOP=top, SYNTH_DIR=synth_dir, SYNTH_FILES=" ".join(files),
-               SYNTH_SCRIPT=os.path.join(TOOLS, "synth.tcl"), THREADS=str(args.threads))
-    command = [SYNTH, os.path.join(TOOLS, "equiv_synth.tcl")]
-    synthesized_source = os.path.join(synth_dir, f"{top}.v")
-    if run(command, os.path.join(work, "synth.log"), env=env, timeout=1800, cwd=start) != 0 \
-            or not os.path.exists(synthesized_source):
-        tail(os.path.join(work, "synth.log"))
-        sys.exit("equiv: synthesis failed")
+    hierarchical_source = os.path.join(synth_dir, f"{top}.hier.v")
+    hints = []
+    if args.synthesized:
+        shutil.copyfile(os.path.realpath(args.synthesized), hierarchical_source)
+    else:
+        env = dict(os.environ, SYNTH_TOP=top, SYNTH_DIR=synth_dir, SYNTH_FILES=" ".join(files),
+                   SYNTH_SCRIPT=os.path.join(TOOLS, "synth.tcl"), THREADS=str(args.threads))
+        command = [SYNTH, os.path.join(TOOLS, "equiv_synth.tcl")]
+        if run(command, os.path.join(work, "synth.log"), env=env, timeout=1800, cwd=start) != 0 \
+                or not os.path.exists(hierarchical_source):
+            tail(os.path.join(work, "synth.log"))
+            sys.exit("equiv: synthesis failed")
+        hints = [os.path.relpath(os.path.join(synth_dir, "hints"), work)]
 
+    # The RTL job takes the netlist without the kept modules, whose boxes come from the
+    # reference. The layout job takes all of it.
+    hierarchical = read(hierarchical_source)
+    kept_texts = {name: module_text(hierarchical, name, "the synthesized netlist") for name in kept}
     synthesized = os.path.join(inputs, f"{top}_synth.v")
+    whole = os.path.join(inputs, f"{top}_whole.v")
     netlist = os.path.join(inputs, f"{top}_netlist.v")
-    prepare_netlist(synthesized_source, synthesized, args.leave_out)
-    physical = prepare_netlist(netlist_source, netlist, args.leave_out)
+    prepare_netlist(without_modules(hierarchical, kept, "the synthesized netlist"), synthesized, args.leave_out)
+    prepare_netlist(hierarchical, whole, args.leave_out)
+    physical = prepare_netlist(read(netlist_source), netlist, args.leave_out)
+    layout_boxes = os.path.join(inputs, f"{top}_layout.boxes")
+    with open(layout_boxes, "w") as handle:
+        handle.write(without_modules(read(reference + ".boxes"), kept, "the reference's boxes"))
 
     values = {
         "top": top,
         "reference": os.path.relpath(reference, work),
         "boxes": os.path.relpath(reference + ".boxes", work),
         "synthesized": os.path.relpath(synthesized, work),
+        "whole": os.path.relpath(whole, work),
+        "layout_boxes": os.path.relpath(layout_boxes, work),
         "netlist": os.path.relpath(netlist, work),
-        "hints": os.path.relpath(os.path.join(synth_dir, "hints"), work),
+        "hints": yaml_list(hints),
+        "golden_x": "dont_care" if undefined else "free",
         "libraries": yaml_list(libraries),
         "clocks": yaml_list(clocks),
         "resets": "{" + reset_values + "}",
@@ -194,13 +257,30 @@ def main():
         "budget": args.budget,
     }
 
-    # RTL to synthesized netlist, then synthesized netlist to the last one
+    # each kept module alone, from its RTL to its cells
+    jobs = []
+    for name, text in kept_texts.items():
+        module_reference = os.path.join(inputs, f"{name}_ref.v")
+        command = [SYNTH, "ref", "--top", name, "--threads", str(args.threads), "-o", module_reference]
+        command += [word for library in libraries for word in ("--lib", library)]
+        if run(command + files, os.path.join(work, f"{name}_ref.log"), timeout=600) != 0 \
+                or not os.path.exists(module_reference):
+            tail(os.path.join(work, f"{name}_ref.log"))
+            sys.exit(f"equiv: the reference of {name} could not be written")
+        module_netlist = os.path.join(inputs, f"{name}_netlist.v")
+        with open(module_netlist, "w") as handle:
+            handle.write(text)
+        jobs.append((name, MODULE_JOB, [0, 0],
+                     dict(module=name, module_reference=os.path.relpath(module_reference, work),
+                          module_netlist=os.path.relpath(module_netlist, work))))
+
+    # RTL to synthesized netlist, each kept module, then the whole synthesized netlist to the last one
+    jobs = [("rtl", "equiv_rtl.yaml", [0, 0], {})] + jobs + [("layout", "equiv_layout.yaml", [0, physical], {})]
     passed = True
-    for name, template, dropped in (("rtl", "equiv_rtl.yaml", [0, 0]),
-                                    ("layout", "equiv_layout.yaml", [0, physical])):
+    for name, template, dropped, more in jobs:
         job = os.path.join(work, f"{name}.yaml")
         report = os.path.join(work, f"{name}.json")
-        fill(template, job, dict(values, report=os.path.basename(report), log=f"{name}.log"))
+        fill(template, job, dict(values, report=os.path.basename(report), log=f"{name}.log", **more))
         passed = prove(name, job, report, dropped, work, args.budget) and passed
 
     print(f"equiv: {top} {'equivalent' if passed else 'NOT PROVEN'}")

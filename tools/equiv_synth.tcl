@@ -8,3 +8,7 @@ proc synthesize {args} {
 
 source $::env(SYNTH_SCRIPT)
 write_hints $::env(SYNTH_DIR)/hints
+
+# The same netlist with the kept modules as modules, so that the proof from the RTL
+# can take them as boxes and prove each on its own.
+write_netlist $::env(SYNTH_DIR)/$::env(SYNTH_TOP).hier.v
