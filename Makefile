@@ -235,12 +235,10 @@ check-scan: scan-sim-lane scan-sim-creekbed four-state-lane four-state-creekbed
 	BUILD=$(BUILD) python3 tests/flow/test_scan_shift.py
 	python3 tests/flow/test_four_state.py
 
-# equivalence of each level's last netlist to its RTL: the routed partition, the placed top
+# equivalence of each level's last netlist to its RTL
 EQUIV_THREADS := 4
 EQUIV_BUDGET ?= 900
-equiv_netlist_lane := $(BUILD)/lane/7_finish.odb
-equiv_netlist_creekbed := $(BUILD)/creekbed/4_place.odb
-equiv_netlist = $(or $(EQUIV_NETLIST),$(equiv_netlist_$(1)))
+equiv_netlist = $(or $(EQUIV_NETLIST),$(BUILD)/$(1)/7_finish.odb)
 
 define equiv_rules
 .PHONY: equiv-$(1)
@@ -250,13 +248,14 @@ equiv-$(1): $(call equiv_netlist,$(1))
 	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_KEEP_MODULES="$($(1)_KEEP_MODULES)" \
 	python3 tools/equiv.py --design designs/$(1).json --netlist $(call equiv_netlist,$(1)) \
 		--leave-out scan_out --work $(or $(EQUIV_WORK),$(BUILD)/$(1)/equiv) --threads $(EQUIV_THREADS) \
-		--budget $(EQUIV_BUDGET)
+		--budget $(EQUIV_BUDGET) $(if $(EQUIV_SYNTHESIZED),--synthesized $(EQUIV_SYNTHESIZED))
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
 .PHONY: check-equiv
-check-equiv: equiv-lane
+check-equiv: equiv-lane equiv-creekbed
 	python3 tests/flow/test_equiv_bad_gate.py
+	BUILD=$(BUILD) python3 tests/flow/test_equiv_bad_module.py
 
 # the project's own measurements: the routed partition, the placed top
 MEASURE_DIR ?= $(BUILD)/measure
