@@ -137,9 +137,9 @@ Power
 -----
 
 The block runs from one supply at 0.7 V typical, and its setup timing is
-closed at the slow corner of 0.63 V. It draws about 0.29 W at the typical
-corner on the sign-off workload (1.8 W/mm2), of which the memories take about
-145 mW.
+closed at the slow corner of 0.63 V. It draws about 450 mW at the typical
+corner on the sign-off workload (2.7 W/mm2), of which the partitions take
+about 160 mW and the memories about 145 mW.
 
 .. list-table::
    :header-rows: 1
@@ -246,5 +246,4 @@ describes. Both SDC files source the sign-off tool's ``sdc.tcl`` for
 
 CCS and noise models, power tables, antenna data in the LEF, timing views of
 the shift mode and IBIS models (the block has no pads) are not delivered. The
-views come from the routed databases as they stand, and the top has not
-passed sign-off.
+views come from the routed databases that passed sign-off at both levels.

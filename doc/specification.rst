@@ -828,11 +828,12 @@ M8 and M9. M5 straps join the macros' M4 supply pins.
 
 The specification allows a static drop of 3% on each rail, about 21 mV of the
 0.7 V typical supply. Since the drops of the two levels add, 1% (7 mV) is
-given to a partition and 2% (14 mV) to the top. The block draws about 0.29 W
-at the typical corner on the sign-off workload, or 420 mA at 0.7 V. Of this
-the memories take about 145 mW: each 256x128 macro is counted at 4 mW and each
-128x64 macro at about 5 mW, the specification's 2 mW on top of the 3 mW that
-its own timing view gives on the workload.
+given to a partition and 2% (14 mV) to the top. The block draws about 450 mW at the
+typical corner on the sign-off workload, or 640 mA at 0.7 V. Of this the
+partitions take about 160 mW (20 mW each) and the memories about 145 mW: each
+256x128 macro is counted at 4 mW and each 128x64 macro at about 5 mW, the
+specification's 2 mW on top of the 3 mW that its own timing view gives on the
+workload.
 
 The rails are fed from bumps on a 50 um pitch in both directions, and the two
 rails are staggered by 25 um in x and in y, so that the bumps lie on a 25 um

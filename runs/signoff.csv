@@ -1,4 +1,19 @@
 name,figure,value
+creekbed,bench_cycles_per_subcarrier,3
+creekbed,bench_rb_latency_cycles,17
+creekbed,cell_area_um2,16390.4
+creekbed,core_area_um2,160231
+creekbed,die_area_um2,163840
+creekbed,excepted_endpoints,863
+creekbed,exceptions,29
+creekbed,hold_slack_ns,0.003784
+creekbed,max_delays_ns,0.678
+creekbed,period_ns,0.678168
+creekbed,power_mw,450.419
+creekbed,setup_slack_ns,0.014023
+creekbed,synth_cells,66122
+creekbed,timed_endpoints,94756
+creekbed,wire_length_um,1.12989e+06
 lane,bench_cycles_per_subcarrier,3
 lane,bench_rb_latency_cycles,17
 lane,cell_area_um2,3777.42
