@@ -84,3 +84,8 @@ max = 3.0
 [[goal]]
 figure = "bench_rb_latency_cycles"
 max = 18
+
+# outline at RTL freeze: 512 x 320 um, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 163840

@@ -26,3 +26,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline at RTL freeze: 44 x 132 um, 68% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5808
