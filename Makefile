@@ -297,7 +297,7 @@ check-equiv: equiv-lane equiv-creekbed
 # the project's own measurements: the routed partition, the placed top
 MEASURE_DIR ?= $(BUILD)/measure
 MEASURE_CORNERS := SS TT FF
-MEASURE_FLAT_CORNERS := SS FF
+MEASURE_FLAT_CORNERS := SS TT FF
 MEASURE_MODES := func shift
 MEASURE_DB_lane ?= $(BUILD)/lane/7_finish.odb
 MEASURE_DB_creekbed ?= $(BUILD)/creekbed/7_finish.odb
@@ -327,6 +327,9 @@ measure-lane: $(BUILD)/lane/abstract/lane_ss.lib
 				MEASURE_SDC=constraints/lane_$$mode.sdc MEASURE_CORNER=$$corner MEASURE_MODE=$$mode \
 				$(call measure_run,lane_$${script}_$${corner}_$$mode,$$script); \
 			done; \
+			$(call measure_libs,$${corner}) MEASURE_SPEF=$(BUILD)/lane/abstract/lane_$$corner.spef \
+			MEASURE_SDC=constraints/lane_$$mode.sdc MEASURE_CORNER=$$corner MEASURE_MODE=$$mode \
+			$(call measure_run,lane_timing_$${corner}_$$mode,flat_timing); \
 		done; \
 	done; \
 	exit $$status
@@ -369,12 +372,19 @@ measure-creekbed: $(MEASURE_DB_lane) $(MEASURE_DB_creekbed)
 	done; \
 	exit $$status
 
+# hold by path class for the hand-off, from the reports of both levels
+HOLD_TABLE_RUN ?=
+.PHONY: hold-table
+hold-table: measure-lane measure-creekbed
+	python3 scripts/hold_table.py --reports $(MEASURE_DIR) --run "$(HOLD_TABLE_RUN)" --output doc/hold_table.rst
+
 # the measurement scripts fail on their bad inputs
 .PHONY: check-measure
 check-measure: place-lane place-creekbed finish-lane finish-creekbed
 	for script in clock_tree hold vt clock_slew flat_timing; do \
 		python3 tests/flow/test_measure_$$script.py || exit 1; \
 	done
+	python3 tests/flow/test_hold_table.py
 
 # both levels routed, with no router violation and no negative slack that signoff/pending
 # doesn't list; the top's figures are those after its hold fix

@@ -14,7 +14,13 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         outcome = run_script("measure_hold", folder, base)
         checks.expect("placed partition before hold repair", outcome, 1,
-                      ["hold_um2", "lane to core", "no macros", "hold slack"])
+                      ["hold_um2", "lane to core", "no macros", "scan inputs", "hold slack", "lane-core crossings"])
+        routed = {**base, "MEASURE_DB": level_database("lane", "7_finish"),
+                  "MEASURE_SPEF": os.path.join(os.path.dirname(placed), "abstract", "lane_FF.spef")}
+        outcome = run_script("measure_hold", folder, routed)
+        checks.expect("routed partition", outcome, 0, ["by class", "lane-core crossings", "several classes", "PASS"])
+        outcome = run_script("measure_hold", folder, {**base, "MEASURE_SDC": "constraints/lane_shift.sdc"})
+        checks.expect("functional mode without the functional clocks", outcome, 2, ["clock lane_clk is not defined"])
         outcome = run_script("measure_hold", folder,
                              {**base, "MEASURE_SDC": "constraints/lane_shift.sdc", "MEASURE_MODE": "shift"})
         checks.expect("shift mode before hold repair", outcome, 1, ["scan shift", "hold slack"])
