@@ -10,5 +10,9 @@ Creekbed-UPA is an eCPRI uplink beam combiner and packetizer in ASAP7 at
 * `Interface <interface.rst>`_ defines every port, register and message format,
   and is normative.
 * `Integration notes <integration.rst>`_ list what the chip must provide.
+* `Hold by path class <hold_table.rst>`_ gives the hold cells and the worst hold slack
+  of each level by path class and corner.
+* `Measurements <measurements.rst>`_ describes the project's own measurement
+  scripts.
 * `Design review <design_review.rst>`_ records the faults found in the plan and
   the runs that cover them.

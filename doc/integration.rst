@@ -7,6 +7,55 @@ uplink beams of sixteen antennas and sends them as eCPRI IQ-data messages. A
 its architecture and budgets in Specification. These notes give what the
 chip must provide around it.
 
+Pins
+----
+
+Every signal pin lies on the block's edge, on M5 at the north and south edges
+and on M4 at the east edge. The supplies enter from above on M9 (see Power).
+Positions are pin centres in um from the block's lower-left corner, in the
+finished layout of the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - pins
+     - edge
+     - position
+   * - ``laneN_data[63:0]``, ``laneN_valid``, ``laneN_first``, ``laneN_last``, ``laneN_slot``
+     - south
+     - lane n from x = 19.8 + 55.872 n to 38.9 + 55.872 n, lane 0 at the west end, each lane under its own partition
+   * - ``fe_lane_clk``
+     - south
+     - x = 226.2, between lanes 3 and 4
+   * - ``eth_tx_tdata[511:0]``
+     - east
+     - y = 162.0 to 227.4
+   * - ``eth_tx_tkeep[63:0]``, ``eth_tx_tlast``, ``eth_tx_tvalid``, ``eth_tx_tready``
+     - east
+     - y = 281.5 to 293.0
+   * - ``eth_clk``
+     - east
+     - y = 160.0
+   * - ``eth_rx_tdata[63:0]``, ``eth_rx_tkeep[7:0]``, ``eth_rx_tlast``, ``eth_rx_tvalid``, ``eth_rx_tuser``
+     - east
+     - y = 150.9 to 158.0
+   * - ``core_clk``, ``scan_clk``
+     - north
+     - x = 506.0 and 500.0, at the northeast corner
+   * - ``slot_sync``, ``slot_frame_id[7:0]``, ``slot_subframe_id[3:0]``, ``slot_slot_id[5:0]``, ``slot_tx_window``
+     - north
+     - x = 439.3 to 447.2
+   * - ``core_rst_n``, ``eth_rst_n``
+     - north
+     - x = 226.9 and 433.9
+   * - ``scan_in[7:0]``
+     - north
+     - ``scan_in[n]`` at x = 11.0 + 55.872 n, above partition n
+   * - ``scan_out[7:0]``, ``scan_en``, ``scan_mode``
+     - north
+     - x = 255.0 to 257.6, 206.7 and 331.0
+
 Clocks
 ------
 
@@ -35,9 +84,42 @@ Clocks
      - south edge, between lanes 3 and 4
      - ``core_clk`` divided by 3, stopped while ``core_rst_n`` is asserted, high for one ``core_clk`` period in three, only its rising edge is specified
 
-The insertion delay from the ``core_clk`` pin is at most 646 ps to the core
-registers and 765 ps to the lane registers. ``eth_clk`` drives only the east
-strip of the block.
+The specification limits the insertion delay from the ``core_clk`` pin to 646
+ps at the core registers and 765 ps at the lane registers. The release run
+measured the latest arrival at any register clock pin, on the extracted wires
+of both levels timed flat, for each clock port and corner. ``eth_clk`` drives
+only the east strip of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock port
+     - registers
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - core registers, top and partitions
+     - CLKSS_CORE
+     - CLKTT_CORE
+     - CLKFF_CORE
+   * - ``core_clk``
+     - lane registers (``lane_clk``)
+     - CLKSS_LANE
+     - CLKTT_LANE
+     - CLKFF_LANE
+   * - ``eth_clk``
+     - eth registers
+     - CLKSS_ETH
+     - CLKTT_ETH
+     - CLKFF_ETH
+
+The skew between related registers is at most SKEW_BLOCK ps across the block and
+SKEW_PART ps within a partition at SS. The divider that makes ``lane_clk`` and
+``fe_lane_clk`` sits at the clock root, and ``fe_lane_clk`` reaches its pin
+through the lane trunk, so its edge at the pin follows the ``core_clk`` edge at
+the pin by the trunk's delay. The chip times the lane buses against
+``fe_lane_clk`` at the pin, which removes that delay from its budget.
 
 Resets
 ------
@@ -58,6 +140,21 @@ waiting have been discarded, and their sequence numbers show a gap. A core
 reset clears the configuration, which must then be written again. An
 ``eth_clk`` reset loses only the configuration messages that had not yet been
 applied.
+
+A start from power-up takes these steps:
+
+#. Start ``core_clk`` and ``eth_clk`` with both resets asserted and
+   ``scan_mode``, ``scan_en`` and ``slot_tx_window`` at 0.
+#. Hold both resets for at least 16 ``eth_clk`` cycles, then release them in
+   either order. The block extends each reset internally until the handshakes
+   between the domains are complete, so a transfer offered early is ignored,
+   not corrupted.
+#. Send the configuration on the receive stream (weights, commit, eAxC IDs,
+   MAC addresses, VLAN tag, blocks per symbol, enable), as Interface, Register
+   map gives it.
+#. Give ``slot_sync`` ahead of the first lane word with ``laneN_slot``, in the
+   order of the section Slot timing, and open ``slot_tx_window`` in each
+   transmission window.
 
 Lane buses
 ----------
@@ -125,13 +222,26 @@ Scan
    * - ``scan_en``
      - 1 shifts the chains
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - eight chains, chain n entering through partition n, with the partitions' chains and the top's flops divided among them at stitching
+     - eight chains, one for each partition
    * - ``scan_clk``
      - 100 MHz, shift only
 
-Only the shift mode is timed. Capture cycles with ``scan_en`` at 0 and
-``scan_mode`` at 1 run on ``scan_clk`` but are not signed off. The chain
-lengths are known only after stitching.
+Chain n enters at ``scan_in[n]``, runs through the four chains of partition n
+in series and then through 2,420 or 2,421 of the top's own flops to
+``scan_out[n]``. Every chain holds 7,260 flops (chain 7: 7,259). The chains
+invert, since the kit's scan flop has only an inverted output, so a bit comes
+out of a chain of odd length inverted. ``scan_out`` is 0 while ``scan_en`` is
+0. A lockup latch that opens on the falling edge follows the last flop of a
+clock tree wherever the next flop is on another tree: five in each partition,
+one of which ends each partition chain, and one at the top. The 25 flops with
+an asynchronous reset (reset synchronizers, the clock divider, the
+two-flop synchronizers) are on no chain. Runs, Scan chains stitched by
+location gives the order.
+
+Shift is timed at 100 MHz at SS, TT and FF. Capture cycles with ``scan_en`` at
+0 and ``scan_mode`` at 1 run on ``scan_clk`` but are not signed off. The scan
+shift simulation drives all chains of both levels through their placed
+netlists and finds each chain's length exactly.
 
 Power
 -----
@@ -179,8 +289,83 @@ centres from the block's lower-left corner.
 
 The pads land on the block's M9 straps, which are 2.0 um wide and repeat every
 10 um for each net. The static drop within the block is limited to 3% of the
-supply, 1% in each partition and 2% at the top, with the bumps as ideal
-sources. The package and the chip's own grid above M9 come on top.
+supply, with the bumps as ideal sources. Since the drops of the two levels
+add, the limit is shared as 1% in each partition and 2% at the top. The
+release run's sign-off gave IR_LANE% in the partition (at its own 19.8 mW) and
+IR_TOP% at the top, in which the partitions count at that power. The package
+and the chip's own grid above M9 come on top.
+
+The memories have no power model of their own. The drop analysis takes 4 mW
+for each ``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64``, as the
+specification gives, and the power figure above adds the timing views' own
+internal power.
+
+Hold
+----
+
+Hold is met in both modes at SS, TT and FF at both levels. Hold by path class gives,
+for each level, the hold cells by path class (lane-core crossings, macro
+inputs, scan) with their area and share of the level's cell area, and the
+worst hold slack of each class at each corner and mode, from the release run.
+The hold cells take HOLD_TOP% of the top's standard-cell area and HOLD_LANE% of a
+partition's, against the specification's 7% at each level.
+
+Estimates
+---------
+
+The two memories have a typical-corner Liberty view only, which every corner
+uses, derated by 10% early and late, and they have no layout. These figures
+therefore rest on that view and are estimates:
+
+* setup and hold slack at SS and FF on paths into and out of the alignment
+  buffers and the packet buffer, and the macro-input class of the hold table
+  at SS and FF;
+* the ``core_clk`` and ``eth_clk`` insertion delay to the memories' clock pins
+  at SS and FF;
+* the block's power and the memories' share of the static drop, which take 4
+  mW for each ``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64``
+  with the timing views' internal power;
+* the memories' area and the GDS, where they stay empty cells.
+
+Checks
+------
+
+The design is signed off by the installed ``signoff`` command, run on each
+level with ``signoff/lane.toml`` and ``signoff/creekbed.toml``. Its checks at
+both levels cover the testbench on RTL and on both netlists, line and branch
+coverage, mutants, equivalence of the synthesized netlist, the RTL rules,
+clock-domain crossings, setup and hold in both modes at SS, TT and FF with
+extracted parasitics and 5% OCV, port budgets and skew at port registers,
+slew, capacitance and fanout, the SDC and its exceptions, placement, routing,
+the power grid, power and static IR drop, DRC and LVS, and the goals of the
+locked limits. It found no antenna rules in the kit.
+
+The project's own scripts measure what the command does not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - make target
+   * - flat timing of both levels at SS, TT and FF in both modes
+     - ``measure-creekbed``
+   * - insertion delay from the clock pins, skew within a partition and across the block
+     - ``measure-lane``, ``measure-creekbed``
+   * - hold-cell area and worst hold slack by path class
+     - ``measure-lane``, ``measure-creekbed``, ``hold-table``
+   * - SLVT share, clock slew at every clock pin
+     - ``measure-lane``, ``measure-creekbed``
+   * - scan shift through every chain, four-state simulation after reset
+     - ``check-scan``
+   * - utilization, channels, keep-outs, pin sides, macro orientation, routing layers
+     - ``check-floorplan``, ``check-layout``
+   * - equivalence of both levels from RTL to the routed netlist
+     - ``check-equiv``
+   * - bump feed points against the grid
+     - ``check-bumps``
+   * - hand-off folder, stand-alone constraints
+     - ``handoff``
 
 Hand-off views
 --------------

@@ -97,10 +97,19 @@ partitions left out. The path classes are:
 - lane to core and core to lane, the paths between lane_clk and core_clk
   registers
 - macro inputs, the paths that end at a ``fakeram`` or ``fakeregfile`` pin
-- scan shift, every path in the shift mode
+- scan, the paths to scan inputs (``SI``) in the functional mode, and every
+  path in the shift mode
 
-A fourth line gives the worst hold path of the functional mode over all
-classes. The SLVT share counts the cells whose master ends in ``_SL`` over all
+A further line gives the worst hold path of the mode over all classes. In the
+functional mode each hold buffer of the level is also classed by the
+endpoints that its fan-out reaches: a register data pin whose fan-in starts on
+the other of lane_clk and core_clk is a crossing, a memory pin a macro input,
+and a scan input, a lockup latch input or a ``scan_out`` port is scan. Every
+other endpoint is other. A buffer that reaches several classes is counted
+once, in the first of crossings, macro inputs, scan and other, so the rows add
+up to the level's total. The classes follow the netlist, so a path under a
+false path still classes its buffers. ``make hold-table`` writes Hold by path class
+from these reports with ``scripts/hold_table.py``. The SLVT share counts the cells whose master ends in ``_SL`` over all
 standard cells, taps and fill excluded.
 
 The constraints set no slew limit on clock paths. The clock-slew script then
@@ -113,9 +122,10 @@ pins) is held to it at every corner and mode.
 Runs
 ----
 
-Every corner (SS, TT and FF) and both modes are measured, one invocation each.
-Flat timing is run at SS and FF. A partition is measured on its own database,
-and the top flat with all eight partition copies. Each script has a test in
+Every corner (SS, TT and FF) and both modes are measured, one invocation each,
+flat timing included. A partition is measured on its own database with its
+own extracted wires, where the flat timing script gives its worst setup and
+hold per clock, and the top flat with all eight partition copies. Each script has a test in
 ``tests/flow/`` that runs it on a placed database and on inputs that must
 fail: clocks without a tree, a 20 ps clock-path slew limit, a DEF with every
 logic cell made SLVT, an unknown partition, and missing files.
