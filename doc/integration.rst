@@ -100,22 +100,22 @@ only the east strip of the block.
      - FF (ps)
    * - ``core_clk``
      - core registers, top and partitions
-     - CLKSS_CORE
-     - CLKTT_CORE
-     - CLKFF_CORE
+     - 538.3
+     - 417.6
+     - 350.0
    * - ``core_clk``
      - lane registers (``lane_clk``)
-     - CLKSS_LANE
-     - CLKTT_LANE
-     - CLKFF_LANE
+     - 646.8
+     - 489.9
+     - 401.7
    * - ``eth_clk``
      - eth registers
-     - CLKSS_ETH
-     - CLKTT_ETH
-     - CLKFF_ETH
+     - 255.4
+     - 191.5
+     - 156.4
 
-The skew between related registers is at most SKEW_BLOCK ps across the block and
-SKEW_PART ps within a partition at SS. The divider that makes ``lane_clk`` and
+The skew between related registers is at most 48.1 ps across the block and
+13.2 ps within a partition at SS. The divider that makes ``lane_clk`` and
 ``fe_lane_clk`` sits at the clock root, and ``fe_lane_clk`` reaches its pin
 through the lane trunk, so its edge at the pin follows the ``core_clk`` edge at
 the pin by the trunk's delay. The chip times the lane buses against
@@ -291,8 +291,8 @@ The pads land on the block's M9 straps, which are 2.0 um wide and repeat every
 10 um for each net. The static drop within the block is limited to 3% of the
 supply, with the bumps as ideal sources. Since the drops of the two levels
 add, the limit is shared as 1% in each partition and 2% at the top. The
-release run's sign-off gave IR_LANE% in the partition (at its own 19.8 mW) and
-IR_TOP% at the top, in which the partitions count at that power. The package
+release run's sign-off gave 0.50% in the partition (at its own 19.8 mW) and
+1.71% at the top, in which the partitions count at that power. The package
 and the chip's own grid above M9 come on top.
 
 The memories have no power model of their own. The drop analysis takes 4 mW
@@ -307,7 +307,7 @@ Hold is met in both modes at SS, TT and FF at both levels. Hold by path class gi
 for each level, the hold cells by path class (lane-core crossings, macro
 inputs, scan) with their area and share of the level's cell area, and the
 worst hold slack of each class at each corner and mode, from the release run.
-The hold cells take HOLD_TOP% of the top's standard-cell area and HOLD_LANE% of a
+The hold cells take 6.64% of the top's standard-cell area and 2.02% of a
 partition's, against the specification's 7% at each level.
 
 Estimates
