@@ -430,34 +430,89 @@ below are budgets, since the RTL sets the exact length of each step.
    * - reserve against the bound of 18
      - 6
 
-Both ends of this interval lie inside the design, and the testbench measures
-from the pins instead. It takes the time from the lane clock edge that samples
-the last lane's final subcarrier of a message's last block to the first
-``eth_tx_tvalid`` of that frame, counting only frames started while the
-transmitter was idle, and subtracts two figures. L_IN is the number of core
-cycles from that sampling edge to the alignment buffer write. It is fixed,
-since the path is synchronous, and must be the RTL's exact figure. L_OUT_MIN
-is the least number of core cycles from a message's last packet buffer write
-to its first ``eth_tx_tvalid``, which varies with the phase of ``eth_clk``. A
-value below the true least one only makes the measured latency longer, so its
-budget errs low. The RTL's values replace the budgets below once they are
-known.
+The RTL takes exactly 10 core cycles over this interval, for every resource
+block of every carrier and beam. The interval runs between two ``core_clk``
+edges. It starts at the edge at which the word of the last lane to deliver the
+block's final subcarrier (subcarrier 11 of the block on its carrier) is loaded
+into the entry register of that lane's alignment buffer. This is the edge that
+samples the partition's ``beam_valid`` high. The entry register is taken as the
+write into the buffer, and not the macro write, because the combiner reads the
+last lane's word from the flop stages. Its macro write comes three edges later
+and lies off the path to the packet buffer.
+
+The interval ends at the edge at which the packet buffer macros write the
+block's compressed bytes. Each beam's 28 bytes are seven 4-byte units at the
+block's offset in its message slot, which fall into four 64-bit words on four
+different macros of the beam's bank, over one row or two. The four beams use
+all 16 macros, and every one of the 16 words is written at the same edge, so
+that edge is the write of the last word of each beam. The header row is written
+later, when the message closes, and is not part of the interval.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step in the RTL
+     - core cycles
+   * - entry register, read of the flop stages, marker check and read capture
+     - 3
+   * - combiner tree to the carry-propagate sum
+     - 3
+   * - exponent and shift, then mantissas and packing into the compressed block
+     - 2
+   * - packet buffer write register and macro write
+     - 2
+   * - total
+     - 10
+
+A monitor, ``tb/latency_monitor.sv``, takes the interval in the workload run. It
+is bound to the ``lane`` partitions, whose ``beam_valid``, ``beam_first`` and
+``beam_slot`` outputs give the entry register loads and the carrier and
+subcarrier of each word, and to the ``fakeregfile_128x64`` macro models, whose
+write ports give the end edges. Counting starts at each lane's first ``slot``
+word after reset, where the buffers lock. For each carrier, the n-th block
+whose final subcarrier has entered all eight buffers is paired with the n-th
+block write of that carrier (address bits 6 and 5). An edge that writes the
+packet buffer is a block write when every byte mask covers whole 4-byte units,
+because every header write holds a word whose mask splits a unit. The monitor
+fails the run when a block takes more than 18 cycles or another number than
+the first block, or when it is written before its last lane's entry or with
+other than 16 words. At the end it prints ``FIGURE rb_latency_cycles`` with
+the value. Both modules keep their names in the synthesized and final
+netlists, where the partitions stay RTL and the macros keep their models, so
+the monitor can measure a netlist in the same way. It gave 10 cycles for all
+3,276 blocks on the top's final netlist of run 26, from three random start
+states and from all ones, in a build from the sign-off command's gate-level
+simulation files. No make target repeats that run.
+
+The bench that sign-off runs must not reach inside the design, and a ``bind``
+counts as doing so. The monitor is therefore compiled only into a build of its
+own, ``make latency``, which runs the workload on the RTL in CI and in ``make
+signoff`` (see Testbench, Figures). The gate-level runs of the sign-off bench
+do not carry the monitor. The sign-off bench keeps a figure taken at the
+pins, from the lane clock edge that samples the last lane's final subcarrier
+of a message's last block to the frame's first ``eth_tx_tvalid``, for frames
+started while the transmitter was idle. From this it subtracts L_IN and
+L_OUT_MIN. The result is an upper bound of the interval (17 core cycles in the
+workload run, against 10), and the goal ``bench_rb_latency_cycles`` reads this
+bound and holds it to 18.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - core cycles (budget)
+     - core cycles
      - made of
    * - L_IN
-     - 12
-     - capture and toggle detection, multipliers, sum and rounding, partition output register, top entry register, flop stage
+     - 11
+     - capture and toggle detection, multipliers, sum and rounding, partition output register (10), top entry register (1)
    * - L_OUT_MIN
      - 14
-     - release (one core cycle), pointer synchronizer (just over one ``eth_clk`` cycle at best), macro read and output register (two ``eth_clk`` cycles)
+     - release (one core cycle), pointer synchronizer, macro read and output register (three ``eth_clk`` edges, 13.7 core cycles)
 
-The workload run prints the worst figure as ``FIGURE rb_latency_cycles``, and
-the goal ``bench_rb_latency_cycles`` holds it to 18.
+L_IN is the RTL's exact figure, since the path is synchronous. L_OUT_MIN is a
+floor, because the true figure varies with the phase of ``eth_clk``. The bound
+therefore exceeds the interval by the header write at the message close, the
+wait for the release and the unused part of that floor.
 
 Throughput and Ethernet rate
 ----------------------------
