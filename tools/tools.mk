@@ -20,4 +20,7 @@ TOOL_HOOKS := tools/hooks
 # filled in by the scripts
 SIM_GATE = $(SIM) sim -nospecify --threads $(THREADS) --top {top} -f {files}
 SIM_RTL = $(SIM) sim --threads $(THREADS) --top {top} -f {files}
-export SIM_GATE SIM_RTL
+# the testbench with a monitor bound into the design, from a random two-state start
+SIM_BENCH = $(SIM) sim --threads $(THREADS) --two-state=random:1 --two-state-module {dut} \
+	--timescale 1ns/1ps --top {top} -f {files}
+export SIM_GATE SIM_RTL SIM_BENCH
