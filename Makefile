@@ -378,6 +378,22 @@ HOLD_TABLE_RUN ?=
 hold-table: measure-lane measure-creekbed
 	python3 scripts/hold_table.py --reports $(MEASURE_DIR) --run "$(HOLD_TABLE_RUN)" --output doc/hold_table.rst
 
+# The resource-block latency at its specified events, measured by a monitor bound to the
+# partitions and the packet buffer macros over the workload run. The sign-off bench may not bind
+# into the design, so the monitor runs in a build of its own.
+LATENCY_DIR := $(BUILD)/latency
+LATENCY_BLOCKS := 3276
+.PHONY: latency
+latency:
+	mkdir -p $(LATENCY_DIR)
+	printf '%s\n' $(call rtl_files,creekbed) tb/macros/*.sv tb/latency_monitor.sv tb/creekbed_tb.sv \
+		> $(LATENCY_DIR)/files.f
+	$(subst {dut},creekbed,$(subst {top},creekbed_tb,$(subst {files},$(LATENCY_DIR)/files.f,$(SIM_BENCH)))) \
+		+test=workload +seed=1 +period_ns=0.678168 > $(LATENCY_DIR)/workload.log 2>&1 \
+		|| { tail -20 $(LATENCY_DIR)/workload.log; exit 1; }
+	python3 scripts/check_latency.py $(LATENCY_DIR)/workload.log --blocks $(LATENCY_BLOCKS)
+	python3 tests/flow/test_check_latency.py
+
 # the measurement scripts fail on their bad inputs
 .PHONY: check-measure
 check-measure: place-lane place-creekbed finish-lane finish-creekbed
@@ -397,7 +413,7 @@ check-route: finish-lane finish-creekbed
 # continuous integration: RTL checks, both levels routed at full size, early sign-off on the
 # placed layouts
 .PHONY: ci
-ci: check-rtl-lane check-rtl-creekbed check-units check-bumps check-floorplan check-layout check-scan check-equiv check-measure check-route early-lane early-creekbed handoff
+ci: check-rtl-lane check-rtl-creekbed check-units latency check-bumps check-floorplan check-layout check-scan check-equiv check-measure check-route early-lane early-creekbed handoff
 
 # small layout pictures for the documents, made from the placement pictures
 PICTURE_SIZE := 480x480
@@ -457,4 +473,4 @@ signoff-creekbed: finish-creekbed
 # every level from a clean checkout to GDS, its whole sign-off run and the project's own
 # measurements
 .PHONY: signoff
-signoff: signoff-lane measure-lane signoff-creekbed measure-creekbed
+signoff: signoff-lane measure-lane signoff-creekbed measure-creekbed latency
