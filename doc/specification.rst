@@ -955,7 +955,9 @@ trunk at the partitions and bring the eth tree to the core registers, because
 the two trunks share nothing below the ``scan_clk`` pin and the derates take
 about 45 ps from the crossing registers' hold at FF. The as-built figures
 below are from the tree stage at SS, with the 5% late derate and estimated
-wires. The limits are checked flat on the finished layout (Measurements).
+wires, except the two flat rows, which come from the finished layout of run
+26 with extracted wires. The limits are checked flat on the finished layout
+(Measurements).
 
 .. list-table::
    :header-rows: 1
@@ -970,11 +972,11 @@ wires. The limits are checked flat on the finished layout (Measurements).
      - 516
      -
    * - latest register, flat, after routing (limit 646 and 765)
-     - 598
-     - 689
+     - 538
+     - 647
    * - skew over the block, flat, the divider apart (limit 120)
-     - 52
-     - 11
+     - 48
+     - 14
 
 The skew limits are 60 ps within a partition and 120 ps across the block.
 
@@ -989,8 +991,8 @@ are therefore added until the lane buses have 25 ps of hold at both corners
 room.
 
 Each macro's clock pin is taken one buffer level above the leaf that clocks
-its launching flops, so the macro is clocked about 30 ps early at SS (see
-Hold plan).
+its launching flops, so that the macro would be clocked about 30 ps early at
+SS. On the routed top it is not early (see Hold plan).
 
 Hold plan
 ---------
@@ -1042,6 +1044,14 @@ close about 800 of the macro pins, roughly a sixth, without buffers. Each
 level writes a table of hold-buffer area and worst hold slack by class and
 corner after routing, and flat timing across the hierarchy is checked at every
 corner.
+
+As built, the routed top holds 14,119 hold cells (6.64% of its cell area) and
+the partition 954 (2.02%), by class in Hold by path class. The memories' clock
+pins arrive a median 14.7 ps after their launching flops at FF, not ahead of
+them, so the macro inputs take 3,541 hold cells (290 um2). Most of the top's
+hold cells come from the repair at the clock tree stage, which runs on
+estimated clock wires, and about 70% of them are not needed on the routed
+wires (Runs, Hold buffer headroom).
 
 Timing exceptions inside one clock
 ----------------------------------
