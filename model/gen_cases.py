@@ -233,12 +233,26 @@ def window():
     for _ in range(WINDOW_STRESS_SLOTS):
         sc.slot(WINDOW_STRESS_SYMBOLS, 1, [full], FLAG_CHECK_DROPS)
     sc.slot(2, 4, [full])
+
+    # loss of lock while each stream holds a finished message in slot 1 and
+    # fills slot 0; the held message survives, and of the two messages after
+    # the relock the second meets both slots held and is dropped
+    writes = [(cb.REG_RB_COUNT + 4 * c, ABORT_RBS) for c in range(cb.CARRIERS)]
+    for frame in cb.register_frames(writes):
+        sc.rx(1, frame)
+    apply(regs, writes)
+    wide = sc.variant(regs, weights)
+    sc.slot(2, ABORT_RBS, [wide])
+    sc.slot(2, ABORT_RBS, [wide], FLAG_MUST_BE_ABSENT)
+    sc.slot(2, ABORT_RBS, [wide], FLAG_MUST_DELIVER | FLAG_FIRST_SYMBOL_ONLY)
+    sc.slot(2, ABORT_RBS, [wide])
     return sc
 
 
 WINDOW_OFFSETS = 5
 WINDOW_STRESS_SLOTS = 20
 WINDOW_STRESS_SYMBOLS = 10
+ABORT_RBS = 8
 WEIGHT_PAIRS = 6
 ZERO_SKEW_COMMITS = 3
 
@@ -583,7 +597,8 @@ def resets():
                 sc.slot(1, 3, [full])
             sc.slot(1, 3, [full])
 
-    # after the scan phase and both resets
+    # held by the window until scan mode, sent on scan_clk, then both resets
+    sc.slot(1, 3, [full])
     sc.slot(1, 3, [zero])
     sc.slot(1, 3, [full])
     return sc

@@ -31,6 +31,10 @@ module creekbed_tb;
   localparam real DRIVE_DELAY = 0.2;
   localparam real EDGE_TOLERANCE = 0.005;
   localparam int PAUSE_LANE_CYCLES = 16;
+  localparam int STALL_LANE = 3;
+  localparam int STALL_WORD = 100;
+  localparam int STALL_LANE_CYCLES = 600;
+  localparam int SCAN_SEND_CYCLES = 400;
 
   // slot return after tlast, in core cycles, with margin
   localparam int RETURN_MAX = 16;
@@ -410,6 +414,7 @@ module creekbed_tb;
   int gap_permille = 0;
   int junk_slot = -1;
   int marker_junk_slot = -1;
+  int stall_slot = -1;
   bit lanes_go = 0;
   real word_time [];
   int marker_pending [LANES];
@@ -485,6 +490,12 @@ module creekbed_tb;
           // pause so that the commit reaches the partitions while the slot marker is still captured
           if (w == 1 && j == 0 && (slot_flags(k) & FLAG_PAUSE_AFTER_SLOT) != 0)
             repeat (PAUSE_LANE_CYCLES) begin
+              lane_step(n, pending);
+              lane_idle(n);
+            end
+          // one lane stops until the others lead it by more than 512
+          if (k == stall_slot && n == STALL_LANE && j == 0 && w == STALL_WORD)
+            repeat (STALL_LANE_CYCLES) begin
               lane_step(n, pending);
               lane_idle(n);
             end
@@ -859,7 +870,6 @@ module creekbed_tb;
   real window_rise_time = 0.0;
   real first_start_after_open = -1.0;
   real frame_end_time = 0.0;
-  bit scan_phase = 0;
   bit stale_watch = 0;
   bit stale_active = 0;
   bit stale_allowed = 0;
@@ -869,10 +879,14 @@ module creekbed_tb;
     return {byte12, byte13} == 16'h8100 ? 4 : 0;
   endfunction
 
-  always @(posedge eth_clk) begin : monitor
+  // the eth tree runs on scan_clk in scan mode
+  always @(posedge eth_clk) if (!scan_mode) monitor_edge();
+  always @(posedge scan_clk) if (scan_mode) monitor_edge();
+
+  task automatic monitor_edge();
     real edge_time;
     edge_time = $realtime;
-    if (!eth_rst_n || scan_phase) begin
+    if (!eth_rst_n) begin
       in_frame = 0;
       frame_length = 0;
       frame_beats = 0;
@@ -942,7 +956,7 @@ module creekbed_tb;
       stalled_last = eth_tx_tlast;
     end
     last_eth_edge = edge_time;
-  end
+  endtask
 
   // scoreboard
   int slot_mask [MAX_SLOTS];
@@ -1004,6 +1018,16 @@ module creekbed_tb;
     if (skipped != step - 1)
       report_error($sformatf("%s: SEQ_ID moved by %0d over %0d messages", where, step, skipped));
   endtask
+
+  // frames of the first symbols of slot k in its first setting
+  function automatic int expected_frames(int k, int symbols);
+    int count;
+    count = 0;
+    for (int f = 0; f < tx_count; f++)
+      if (tx_slot(f) == k && tx_variant(f) == slot_variant(k, 0) && tx_symbol(f) < symbols)
+        count++;
+    return count;
+  endfunction
 
   function automatic int variant_position(int k, int variant);
     for (int p = 0; p < slot_variant_count(k); p++)
@@ -1100,7 +1124,7 @@ module creekbed_tb;
     if ((slot_flags(k) & FLAG_MUST_BE_ABSENT) != 0)
       report_error({where, ": frame of a slot that must not be combined"});
     if ((slot_flags(k) & FLAG_FIRST_SYMBOL_ONLY) != 0 && tx_symbol(matched) > 0)
-      report_error({where, ": frame after the lanes' markers disagreed"});
+      report_error({where, ": frame of a symbol after the first, which must be lost"});
     if (received.exists(key | (longint'(k & 255) << 56)))
       report_error({where, ": frame sent twice"});
     received[key | (longint'(k & 255) << 56)] = 1;
@@ -1337,10 +1361,14 @@ module creekbed_tb;
   localparam int WINDOW_STRESS_SLOTS = 20;
   int last_stressed = 0;
 
+  localparam int ABORT_SLOTS = 4;
+
   task automatic run_window();
+    int last;
+    last = slot_count - ABORT_SLOTS - 1;
     zero_delays();
     send_group_settled(0);
-    start_slots(0, slot_count - 1, delays);
+    start_slots(0, last, delays);
     check_window = 1;
     for (int c = 0; c < 5; c++) begin
       int first;
@@ -1378,10 +1406,44 @@ module creekbed_tb;
     end
     set_window(1);
     ready_permille = 1000;
-    while (!(all_lanes_waiting() && lane_at_slot[0] == slot_count - 1)) @(posedge core_clk);
+    while (!(all_lanes_waiting() && lane_at_slot[0] == last)) @(posedge core_clk);
     wait_core(2000);
-    start_slots(slot_count - 1, slot_count, delays);
+    start_slots(last, last + 1, delays);
     $display("%0d drops checked against the slots held", drops_checked);
+    abort_with_held_slot(last + 1);
+  endtask
+
+  // Every stream puts the first message of slot k in its slot 0 and the second in
+  // slot 1. The window opens only while the second fills, so the first goes and the
+  // second is held. Lane 3 then stops in the first symbol of slot k + 1 until the
+  // others lead by more than 512, which aborts the messages filling slot 0. Slot
+  // k + 2 follows with the window still closed, so its second message finds both
+  // slots held and is dropped, and the held message must come out intact.
+  task automatic abort_with_held_slot(int k);
+    int per_symbol;
+    per_symbol = words_per_symbol(k);
+    while (!(all_lanes_waiting() && lane_at_slot[0] == k)) @(posedge core_clk);
+    wait_core(2000);
+    send_group_settled(1);
+    set_window(0);
+    stall_slot = k + 1;
+    start_slots(k, k + 2, delays);
+    wait_lane_word(lagging_lane(), k, per_symbol + 96);
+    wait_core(L_IN + 30);
+    set_window(1);
+    wait_lane_word(leading_lane(), k, 2 * per_symbol - 40);
+    set_window(0);
+    if (slot_received[k] != expected_frames(k, 1))
+      report_error($sformatf("slot %0d: %0d of %0d first messages sent before the window closed",
+                             k, slot_received[k], expected_frames(k, 1)));
+    while (!(all_lanes_waiting() && lane_at_slot[0] == k + 2)) @(posedge core_clk);
+    $display("%0.3f ns: lock lost in slot %0d with slot 1 of every stream held", $realtime, k + 1);
+    start_slots(k + 2, k + 3, delays);
+    while (!(all_lanes_waiting() && lane_at_slot[0] == k + 3)) @(posedge core_clk);
+    wait_core(600);
+    set_window(1);
+    wait_core(2000);
+    start_slots(k + 3, slot_count, delays);
   endtask
 
   // lane words between sending a group and its last register write, estimated
@@ -1634,10 +1696,14 @@ module creekbed_tb;
       end
     end
 
-    // scan phase, then both resets
+    // a slot held by the window, sent in the scan phase, then both resets
+    while (!(all_lanes_waiting() && lane_at_slot[0] == slot_count - 3)) @(posedge core_clk);
+    wait_core(600);
+    set_window(0);
+    start_slots(slot_count - 3, slot_count - 2, delays);
     while (!(all_lanes_waiting() && lane_at_slot[0] == slot_count - 2)) @(posedge core_clk);
     wait_core(3000);
-    scan_phase_then_reset();
+    scan_phase_then_reset(slot_count - 3);
     wait_core(20);
     wait_eth(30);
     send_group_settled(0);
@@ -1687,11 +1753,15 @@ module creekbed_tb;
     start_slots(k + 1, k + 3, delays);
   endtask
 
-  // the resets go low before scan_mode falls, because scan mode holds them off
-  task automatic scan_phase_then_reset();
+  // With scan_en at 0, scan mode runs every tree on scan_clk, so the window
+  // opened in it releases the held slot k and the frames go out on scan_clk.
+  // The resets go low before scan_mode falls, because scan mode holds them off.
+  task automatic scan_phase_then_reset(int k);
+    int expected;
+    int cycles;
+    expected = expected_frames(k, slot_symbols(k));
     $display("%0.3f ns: scan mode", $realtime);
     @(negedge scan_clk);
-    scan_phase = 1;
     scan_mode = 1;
     repeat (8) begin
       @(posedge scan_clk);
@@ -1701,13 +1771,24 @@ module creekbed_tb;
       #(1.0);
       if (fe_lane_clk !== 1'b0) report_error("fe_lane_clk high in scan mode while scan_clk is low");
     end
+    slot_tx_window = 1;
+    cycles = 0;
+    while (slot_received[k] < expected && cycles < SCAN_SEND_CYCLES) begin
+      @(posedge scan_clk);
+      cycles++;
+    end
+    $display("%0.3f ns: %0d of %0d frames of slot %0d sent in scan mode, %0d scan_clk cycles after the window opened",
+             $realtime, slot_received[k], expected, k, cycles);
+    if (slot_received[k] != expected)
+      report_error($sformatf("slot %0d: %0d of %0d frames sent in scan mode", k, slot_received[k], expected));
+    @(negedge scan_clk);
+    #(1.0);
     core_rst_n = 0;
     eth_rst_n = 0;
     core_resets++;
     foreach (restart_allowed[s]) restart_allowed[s] = 1;
     #(1.0);
     scan_mode = 0;
-    scan_phase = 0;
     wait_eth(reset_eth_cycles);
     #(DRIVE_DELAY);
     core_rst_n = 1;
