@@ -10,6 +10,8 @@ Creekbed-UPA is an eCPRI uplink beam combiner and packetizer in ASAP7 at
 * `Interface <interface.rst>`_ defines every port, register and message format,
   and is normative.
 * `Integration notes <integration.rst>`_ list what the chip must provide.
+* `Delivered constraints <delivered_constraints.rst>`_ describes the SDC files
+  of the hand-off and how they are checked.
 * `Hold by path class <hold_table.rst>`_ gives the hold cells and the worst hold slack
   of each level by path class and corner.
 * `Measurements <measurements.rst>`_ describes the project's own measurement

@@ -379,7 +379,10 @@ the manifest lists it. The LEF macro must carry the level's name and the size
 of the layout's die, and the LEF, the Liberty cells and the netlist must have
 the same signal pins. The three timing views must differ, with the nominal
 voltage rising and the clock-to-output of one output arc falling from SS to
-FF. The SDC files must equal those in ``constraints/``.
+FF. The database must equal the finished layout's, and every SDC file must
+be plain SDC, without a ``source``, a procedure of the flow or a Tcl variable.
+Each SDC file is also timed against the flow's constraints at its corner, as
+Delivered constraints describes.
 
 The chip receives the top's folder. Its GDS contains the partitions' layout,
 but its netlist instantiates ``lane`` as a cell, so a gate-level simulation
@@ -413,9 +416,15 @@ also needs ``lane.v`` from the partition's folder.
      - ``LEVEL.spef``
      - extracted from the finished layout in the SS run of the timing views,
        one file for every corner
+   * - database
+     - ``LEVEL.odb``
+     - the finished layout of the level, as the layout tool that wrote it
+       reads it
    * - constraints
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - copies of the constraints of both modes
+     - ``LEVEL_MODE_CORNER.sdc``
+     - the constraints of each mode (``func``, ``shift``) for each corner
+       (``ss``, ``tt``, ``ff``), with the port budgets' reference pins
+       resolved on the routed layout (Delivered constraints)
 
 The kit has a single extraction rule set, so the SPEF and all three timing
 views rest on the same wires. The memories have a typical Liberty view only,
@@ -426,8 +435,8 @@ left out of the timing views, which time those paths as ordinary ones. A
 timing model holds no generated clocks, so the top's views have no arc from
 ``core_clk`` to ``fe_lane_clk`` and check the lane bus inputs against
 ``core_clk``. The chip must time the lane buses as the section Lane buses
-describes. Both SDC files source the sign-off tool's ``sdc.tcl`` for
-``at_mean_arrival``, which the chip's flow must provide.
+describes, and apply the generated clocks and the exceptions that the views
+cannot carry as Delivered constraints, Integration, lists.
 
 CCS and noise models, power tables, antenna data in the LEF, timing views of
 the shift mode and IBIS models (the block has no pads) are not delivered. The

@@ -144,6 +144,13 @@ that value.
      - scan_clk
      - chain outputs
 
+While ``scan_mode`` is 1 and ``scan_en`` is 0 (capture), the block works as in
+the functional mode with ``scan_clk`` on every clock tree. ``fe_lane_clk``
+follows ``scan_clk``, and the transmit and receive streams and
+``slot_tx_window`` are sampled and driven on ``scan_clk``. The lanes must be
+idle, because the lane clock is not divided in this mode. This mode is
+exercised in simulation only and is not timed.
+
 Partition ports
 ---------------
 

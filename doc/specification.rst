@@ -243,7 +243,9 @@ must also stay below one symbol. A symbol holds 48 lane words per resource
 block, so this is longer than the 512-subcarrier limit whenever ``RB_COUNT``
 is 11 or more; with fewer blocks the symbol length is the tighter limit. The combiner
 then discards the partial resource blocks, the open messages of all streams
-are discarded, and the lanes lock again. Nothing is combined until all eight
+are discarded, and the lanes lock again. Finished messages that have not yet
+been sent keep their slots and are sent whole. Only the slots of the discarded
+messages are freed. Nothing is combined until all eight
 lanes have locked.
 
 After reset and after a loss of lock, the lanes lock only at ``slot`` markers
