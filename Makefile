@@ -162,26 +162,47 @@ $(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
 # One extraction serves every corner, since the kit has a single rule set. The SS run's SPEF
 # is handed off.
 HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_MODES := func shift
+TIMER := sta -no_splash -no_init -exit
+
+# The delivered SDC stands alone, one file for each mode and corner: the port budgets' reference
+# pins are resolved on the level's own netlist and SPEF with that corner loaded alone, as the
+# flow and sign-off time it, and each file is timed against the flow's at its corner.
+lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
+handoff_liberty = --liberty $(2) $(call corner_libs,$(2)) \
+	$(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block)_$(call lower,$(2)).lib) $(call macro_libs,$(1))
+handoff_views = --top $($(1)_TOP) --netlist $(HANDOFF_DIR)/$(1)/$(1).v --spef $(HANDOFF_DIR)/$(1)/$(1).spef
+handoff_sdc = $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(call lower,$(3)).sdc
 
 define handoff_rules
 .PHONY: handoff-$(1)
 handoff-$(1): $(BUILD)/$(1)/7_finish.odb $(BUILD)/$(1)/abstract/$(1)_ss.lib
-	rm -rf $(HANDOFF_DIR)/$(1)
+	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
 	mkdir -p $(HANDOFF_DIR)/$(1)
 	cp $(BUILD)/$(1)/7_finish.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/7_finish.odb $(HANDOFF_DIR)/$(1)/$(1).odb
 	cp $(BUILD)/$(1)/abstract/$(1).lef $(call abstract_libs,$(1)) $(HANDOFF_DIR)/$(1)/
 	cp $(BUILD)/$(1)/7_finish.v $(HANDOFF_DIR)/$(1)/$(1).v
 	cp $(BUILD)/$(1)/abstract/$(1)_SS.spef $(HANDOFF_DIR)/$(1)/$(1).spef
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
+	$(foreach corner,$(ABSTRACT_CORNERS),$(foreach mode,$(HANDOFF_MODES),
+	python3 scripts/handoff_sdc.py $(call handoff_views,$(1)) --sdc constraints/$(1)_$(mode).sdc \
+		--out $(call handoff_sdc,$(1),$(mode),$(corner)) --work $(HANDOFF_WORK)/$(1)/$(mode)_$(corner) \
+		--timer "$(TIMER) -threads $(THREADS)" $(call handoff_liberty,$(1),$(corner))))
+	$(foreach corner,$(ABSTRACT_CORNERS),
+	python3 scripts/check_handoff_sdc.py $(call handoff_views,$(1)) --work $(HANDOFF_WORK)/$(1)/check_$(corner) \
+		--timer "$(TIMER) -threads 1" --jobs $(THREADS) $(call handoff_liberty,$(1),$(corner)) \
+		$(foreach mode,$(HANDOFF_MODES),--pair constraints/$(1)_$(mode).sdc $(call handoff_sdc,$(1),$(mode),$(corner))))
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR)/$(1)
 	python3 scripts/check_handoff.py --top $($(1)_TOP) --def $(BUILD)/$(1)/7_finish.def \
-		--constraints constraints $(HANDOFF_DIR)/$(1)
+		--database $(BUILD)/$(1)/7_finish.odb $(HANDOFF_DIR)/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 .PHONY: handoff
 handoff: $(addprefix handoff-,$(LEVELS))
 	python3 tests/flow/test_check_handoff.py
+	BUILD=$(BUILD) python3 tests/flow/test_handoff_sdc.py
 
 # constraints and taps on the placed layout
 define early_rules

@@ -7,16 +7,20 @@ import struct
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).parent))
+from check_handoff_sdc import plain_sdc_problems  # noqa: E402
+
 CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 MANIFEST = "manifest.txt"
+DATABASE_MAGIC = b"EHTABDAN"
 PHYSICAL_CELLS = re.compile(r"^\s*\\?((?:TAPCELL|FILLER|DECAP)\w*)\s", re.MULTILINE)
 
 
 def expected_files(top):
-    names = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}.spef", MANIFEST]
+    names = [f"{top}.gds", f"{top}.odb", f"{top}.lef", f"{top}.v", f"{top}.spef", MANIFEST]
     names += [f"{top}_{corner}.lib" for corner in CORNERS]
-    names += [f"{top}_{mode}.sdc" for mode in MODES]
+    names += [f"{top}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     return names
 
 
@@ -294,7 +298,18 @@ def check_manifest(folder, present, problems):
             problems.append(f"{MANIFEST}: {name} does not match its size or sha256")
 
 
-def check(folder, top, def_path, constraints):
+def check_database(path, layout, problems):
+    with open(path, "rb") as stream:
+        if stream.read(len(DATABASE_MAGIC)) != DATABASE_MAGIC:
+            problems.append(f"{path.name}: not a layout database")
+            return
+    if not layout.is_file():
+        problems.append(f"{layout}: missing")
+    elif layout.stat().st_size != path.stat().st_size or file_digest(layout) != file_digest(path):
+        problems.append(f"{path.name}: differs from {layout}")
+
+
+def check(folder, top, def_path, database):
     problems = []
     expected = expected_files(top)
     present = {path.name for path in folder.iterdir()} if folder.is_dir() else set()
@@ -329,13 +344,12 @@ def check(folder, top, def_path, constraints):
     if design != top:
         problems.append(f"{top}.spef: design {design}, expected {top}")
 
+    check_database(folder / f"{top}.odb", database, problems)
+
+    # delivered constraints stand alone
     for mode in MODES:
-        name = f"{top}_{mode}.sdc"
-        source = constraints / name
-        if not source.is_file():
-            problems.append(f"{source}: missing")
-        elif (folder / name).read_bytes() != source.read_bytes():
-            problems.append(f"{name}: differs from {source}")
+        for corner in CORNERS:
+            problems += plain_sdc_problems(folder / f"{top}_{mode}_{corner}.sdc")
     return problems
 
 
@@ -344,11 +358,11 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("--top", required=True)
     parser.add_argument("--def", dest="def_path", type=Path, required=True, help="the finished layout")
-    parser.add_argument("--constraints", type=Path, required=True, help="folder of the level's SDC files")
+    parser.add_argument("--database", type=Path, required=True, help="the finished layout's database")
     args = parser.parse_args()
 
     try:
-        problems = check(args.folder, args.top, args.def_path, args.constraints)
+        problems = check(args.folder, args.top, args.def_path, args.database)
     except (OSError, UnicodeDecodeError, ValueError) as error:
         problems = [f"check stopped: {error}"]
     for problem in problems:

@@ -105,8 +105,11 @@ SPEF = """*SPEF "ieee 1481-1999"
 *T_UNIT 1 NS
 """
 
-SDC = {"func": "create_clock -name clk -period 678 [get_ports clk]\n",
+SDC = {"func": "# clock\ncreate_clock -name clk -period 678 [get_ports clk]\nset_propagated_clock [all_clocks]\n"
+               "set_input_delay -clock clk -reference_pin [get_pins {flop/CLK}] -max 300 [get_ports {d[*]}]\n",
        "shift": "create_clock -name clk -period 10000 [get_ports clk]\n"}
+
+DATABASE = b"EHTABDAN" + bytes(range(256)) * 4
 
 
 def gds_stream(name):
@@ -127,13 +130,13 @@ def write(path, text):
 
 
 def good_folder(base):
-    constraints = os.path.join(base, "constraints")
     folder = os.path.join(base, "handoff", TOP)
-    os.makedirs(constraints)
     os.makedirs(folder)
     for mode, text in SDC.items():
-        write(os.path.join(constraints, f"{TOP}_{mode}.sdc"), text)
-        write(os.path.join(folder, f"{TOP}_{mode}.sdc"), text)
+        for corner in ("ss", "tt", "ff"):
+            write(os.path.join(folder, f"{TOP}_{mode}_{corner}.sdc"), text)
+    write(os.path.join(base, "7_finish.odb"), DATABASE)
+    write(os.path.join(folder, f"{TOP}.odb"), DATABASE)
     for corner, (voltage, delays) in CORNER_FIGURES.items():
         write(os.path.join(folder, f"{TOP}_{corner}.lib"),
               LIBERTY.format(corner=corner, voltage=voltage, delays=delays))
@@ -152,6 +155,16 @@ def replace(old, new, name):
             text = handle.read()
         assert old in text, f"{old!r} not in {name}"
         write(path, text.replace(old, new))
+    return change
+
+
+def replace_bytes(old, new, name):
+    def change(folder):
+        path = os.path.join(folder, name.format(top=TOP))
+        with open(path, "rb") as handle:
+            data = handle.read()
+        assert old in data, f"{old!r} not in {name}"
+        write(path, data.replace(old, new, 1))
     return change
 
 
@@ -215,7 +228,14 @@ CASES = [
     ("netlist port missing", replace(" input [1:0] d;", " input [0:0] d;", "{top}.v"), None, 1),
     ("SPEF of another design", replace('*DESIGN "blk"', '*DESIGN "other"', "{top}.spef"), None, 1),
     ("GDS without the top", gds_other_top, None, 1),
-    ("SDC not the constraints' copy", replace("10000", "20000", "{top}_shift.sdc"), None, 1),
+    ("database missing", remove("{top}.odb"), None, 1),
+    ("database not the layout's", replace_bytes(b"\x00\x01", b"\x01\x00", "{top}.odb"), None, 1),
+    ("database of another format", replace_bytes(b"EHTABDAN", b"GDSII\x00\x00\x00", "{top}.odb"), None, 1),
+    ("SDC that sources a file", replace("# clock\n", "source /opt/signoff/sdc.tcl\n", "{top}_func_tt.sdc"), None, 1),
+    ("SDC that calls at_mean_arrival",
+     replace("-clock clk -reference_pin [get_pins {flop/CLK}]", "{*}[at_mean_arrival clk]", "{top}_func_tt.sdc"), None, 1),
+    ("SDC with a Tcl variable", replace("[get_ports {d[*]}]", "$inputs", "{top}_func_tt.sdc"), None, 1),
+    ("SDC with a loop", replace("# clock\n", "foreach pin {a b} {\n  set_load 1 $pin\n}\n", "{top}_func_tt.sdc"), None, 1),
 ]
 
 
@@ -230,7 +250,7 @@ def run_case(before, after):
         if after:
             after(folder)
         result = subprocess.run([sys.executable, CHECK, folder, "--top", TOP, "--def", os.path.join(base, "7_finish.def"),
-                                 "--constraints", os.path.join(base, "constraints")], capture_output=True, text=True)
+                                 "--database", os.path.join(base, "7_finish.odb")], capture_output=True, text=True)
         return result.returncode, result.stdout + result.stderr
 
 
@@ -239,7 +259,16 @@ def run_missing_def():
         folder = good_folder(base)
         subprocess.run([sys.executable, MANIFEST, folder], capture_output=True, check=True)
         result = subprocess.run([sys.executable, CHECK, folder, "--top", TOP, "--def", os.path.join(base, "none.def"),
-                                 "--constraints", os.path.join(base, "constraints")], capture_output=True, text=True)
+                                 "--database", os.path.join(base, "7_finish.odb")], capture_output=True, text=True)
+        return result.returncode
+
+
+def run_missing_layout_database():
+    with tempfile.TemporaryDirectory() as base:
+        folder = good_folder(base)
+        subprocess.run([sys.executable, MANIFEST, folder], capture_output=True, check=True)
+        result = subprocess.run([sys.executable, CHECK, folder, "--top", TOP, "--def", os.path.join(base, "7_finish.def"),
+                                 "--database", os.path.join(base, "none.odb")], capture_output=True, text=True)
         return result.returncode
 
 
@@ -257,7 +286,8 @@ def main():
         print(f"{'ok' if passed else 'FAILED'}: {name} (exit {code}, expected {expected})")
         if not passed:
             print(output)
-    for name, code in (("layout missing", run_missing_def()), ("manifest of an empty folder", run_empty_manifest())):
+    for name, code in (("layout missing", run_missing_def()), ("layout database missing", run_missing_layout_database()),
+                       ("manifest of an empty folder", run_empty_manifest())):
         failed += code == 0
         print(f"{'ok' if code != 0 else 'FAILED'}: {name} (exit {code}, expected not 0)")
     return 1 if failed else 0
