@@ -65,8 +65,8 @@ its covering run has not been made.
      - At the top, 4,512 macro input pins each need 58 to 63 ps of hold at FF, while an LVT scan flop gives about 45 ps. Two buffers a pin (about 660 um2) and scan shift (about 200 um2) then exceed the 420 um2 that 7% allows.
      - serious
      - Each macro is clocked one buffer level above the leaf of its launching flops, about 30 ps early, and scan chains run from later-clocked to earlier-clocked flops.
-     - hold-buffer area at the top by class and corner against 7%; the first routed top (run 11) has 9.2%, most of it added by the clock tree stage, so the miss stands
-     - open
+     - hold-buffer area at the top by class and corner against 7% (Hold by path class). Run 11 had 9.2%; run 26 and the release run have 6.64%, with 3,541 cells on macro inputs, since the macros' clock pins arrive about 15 ps after their launching flops at FF rather than before them (Runs, Hold buffer headroom)
+     - fixed within the budget, the early clock not achieved
    * - R9
      - One source point per bump, on a 50 um pitch at about 1.5 W/mm2, drops 2.5 to 3% at the top alone, over its 2% share.
      - serious
@@ -101,7 +101,7 @@ its covering run has not been made.
      - The latency table leaves out the header writes, and the write mapping is unstated, which in its natural form takes up to 9 cycles. Rounding at exponent 1 can turn 511 into 256, which does not fit 9 bits, and a message of more than 17 blocks overruns its slot.
      - minor
      - Bank and column rotation by beam and a header row written at the close (12 cycles with 6 in reserve), saturating rounding, and the 17-block limit in the specification.
-     - ``workload`` latency figure ``rb_latency_cycles`` at message ends, and unit cases of the model for rounding and the limit
+     - the latency monitor of ``make latency`` at the specified events, 10 core cycles for every block of the ``workload`` run, and unit cases of the model for rounding and the limit
      - fixed
    * - R15
      - The slot ID queue took its oldest entry at each combined ``slot`` marker. When ``slot_sync`` ran before the lanes sent, or lock was lost at a slot marker, older IDs stayed queued, and every later message carried the IDs of an earlier slot until the next reset.
