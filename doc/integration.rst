@@ -5,7 +5,9 @@ Creekbed-UPA is a hard macro of 512 x 320 um in ASAP7 that combines the
 uplink beams of sixteen antennas and sends them as eCPRI IQ-data messages. A
 64T64R radio unit uses four of them. Its ports are listed in Interface, and
 its architecture and budgets in Specification. These notes give what the
-chip must provide around it.
+chip must provide around it. Their figures come from the release run of
+release 1.0 (run 28, commit ``6a5e701``), whose layouts equal those of runs
+10 and 26.
 
 Pins
 ----

@@ -274,6 +274,39 @@ utilization is that area over the core.
      - 0
      - -
      - -
+   * - 27
+     - creekbed
+     - global route (trial)
+     - 512 x 320
+     - -68.7
+     - -
+     - -
+     - 0.0
+     - -
+     - -
+     - -
+   * - 28
+     - lane
+     - GDS
+     - 44 x 132
+     - 29.5
+     - 139.7
+     - 0
+     - 8.2
+     - 0
+     - 3,820
+     - 70.5%
+   * - 28
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 10.8
+     - -
+     - 0
+     - 4.3
+     - 0
+     - -
+     - -
 
 Runs 1 to 3 sized the die (``lane_floorplan.rst``). Run 4 kept ``FAx1`` out
 of synthesis (``lane_adders.rst``). Run 5 is the current settings, and two
@@ -313,4 +346,16 @@ Runs 20 to 26 rebuilt the top from its power grid to meet the static IR drop
 (``creekbed_ir.rst``), each in a build folder of its own, with their slack
 taken as for runs 12 to 19. Runs 22, 24 and 26 changed only the eco stage of
 the layouts of runs 21, 23 and 25. Run 26 is the layout of the README's
+figures.
+
+Run 27 took the placed top of run 26 through a copy of the tree stage without
+its hold repair and stopped after the repair on global routes
+(``hold_headroom.rst``). It halved the hold cells but ended 48 ps worse in
+setup, and was not adopted. Its slack is that of the repair's last report
+on global routes.
+
+Run 28 is the release run: one ``make signoff`` from a clean checkout of
+commit ``6a5e701`` into an empty build folder (``release_run.rst``). Both
+levels reached SIGNOFF PASS, and every measurement script passed. Its layouts
+equal those of runs 10 and 26 (the same DEF files), so its rows repeat their
 figures.

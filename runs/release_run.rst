@@ -1,0 +1,140 @@
+Release run
+===========
+
+Run 28 is the run that release 1.0 rests on. Commit ``6a5e701`` was cloned
+afresh, ``build/`` was linked to an empty folder, and one command built and
+judged both levels::
+
+   make signoff THREADS=4 SIGNOFF_FLAGS=--record
+
+``make signoff`` builds the partition to GDS and runs its whole sign-off, then
+its measurement scripts, then the top to GDS on the partition's views and its
+whole sign-off and measurements, and last the latency monitor's workload run.
+It ended with exit 0 after 2 hours 7 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start (UTC)
+     - wall time
+   * - partition, synthesis to GDS
+     - 02:13:21
+     - 0 min 47 s
+   * - partition sign-off (``signoff run signoff/lane.toml -j 4 --record``)
+     - 02:14:08
+     - 14 min 10 s
+   * - partition timing views and measurements
+     - 02:28:21
+     - 0 min 28 s
+   * - top, synthesis to GDS with the eco stage
+     - 02:28:49
+     - 8 min 18 s
+   * - top sign-off (``signoff run signoff/creekbed.toml -j 4 --record``)
+     - 02:37:07
+     - 100 min 6 s
+   * - top measurements, flat at SS, TT and FF
+     - 04:17:33
+     - 2 min 58 s
+   * - latency monitor (``make latency``)
+     - 04:20:31
+     - 1 s
+
+The layout stages took minutes because the place-and-route tool returned the
+results of identical earlier runs from its cache. The finished DEF files and
+netlists of both levels are byte for byte those of runs 10 and 26.
+
+Verdicts
+--------
+
+::
+
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS creekbed: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The checks that did not apply are the frozen-design check (no ECO
+configuration), antenna (the kit has no antenna rules), rebuilt views and
+project faults (none listed), the partition's macros and levels (it has
+neither), and record, which wrote ``runs/signoff.csv`` instead of comparing
+against it. The file came out unchanged, since the figures equal those of the
+last recorded runs.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - creekbed
+   * - setup slack at SS, both modes (sign-off)
+     - +33.0 ps
+     - +14.0 ps
+   * - hold slack at FF, both modes (sign-off)
+     - +8.1 ps
+     - +3.8 ps
+   * - hold slack at TT, both modes (sign-off)
+     - +14.4 ps
+     - +10.1 ps
+   * - static IR drop, worst rail
+     - 0.50% at 19.8 mW
+     - 1.71% (12.0 mV) at 450 mW
+   * - line and branch coverage
+     - 100%, 100%
+     - 99.5%, 99.6%
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+   * - hold cells, share of cell area
+     - 954, 2.02%
+     - 14,119, 6.64%
+   * - SLVT share
+     - 8.9%
+     - 4.2%
+   * - insertion from the pin at SS, flat
+     -
+     - core_clk 538.3 ps, lane_clk 646.8 ps
+   * - skew at SS
+     - 13.1 ps
+     - 48.1 ps across the block
+   * - clock-pin slew, flat
+     -
+     - 32.4 ps at TT, 47.7 ps at SS
+   * - flat setup at SS, hold at TT and FF
+     - +29.5 ps, +14.8 ps, +8.2 ps
+     - +10.8 ps, +8.5 ps, +4.3 ps
+   * - throughput, cycles per subcarrier
+     - 3.000
+     - 3.000
+   * - latency at the specified events (monitor)
+     -
+     - 10 core cycles for all 3,276 blocks
+
+The lane figures under "flat" come from the partition timed on its own
+extracted wires. Hold by class at each corner and mode is in Hold by path
+class, which ``scripts/hold_table.py`` wrote from this run's reports.
+
+Mutants
+-------
+
+The top's draw left one survivor, ``rtl/lane_weights.sv`` line 94
+(``'|phase'`` stuck at 1). No port can observe it, for the reason given in
+Testbench, Mutants. The partition's draw left two:
+
+::
+
+   20 (all): rtl/lane_weights.sv:58: u_weights.pending[332] inverted (Yosys's $dff, pin Q, bit 20 of 24)
+   107 (control): rtl/lane_beam.sv:29: g_beam[0].u_beam.round_enable inverted as the condition of 'beam <= {beam_im, beam_re};'
+
+The partition's bench runs only the workload. Neither survivor was analysed
+further. Both pass the bars, and they need better tests.
+
+Not run here
+------------
+
+The hand-off views, the layout pictures and the hold table were made after
+``make signoff`` in the same build folder, by ``make handoff``, ``make
+pictures`` and ``scripts/hold_table.py``. The pictures came out unchanged.
+The CI target was run apart on the same commit with 4 threads, in a clone of
+its own with an empty home folder (``make ci``), and passed in 66 minutes.
