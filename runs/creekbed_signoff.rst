@@ -1,6 +1,18 @@
 Top whole sign-off run
 ======================
 
+Run 28, the release run
+-----------------------
+
+The release run (``release_run.rst``) ran this level's whole sign-off from a
+clean checkout of commit ``6a5e701``, with ``--record``::
+
+   SIGNOFF PASS creekbed: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 100 minutes, and its figures equal those of run 26 below, since the
+layout is the same. The mutants check now leaves one survivor,
+``rtl/lane_weights.sv`` line 94.
+
 Run 26
 ------
 

@@ -95,3 +95,16 @@ second repeat gave ``SIGNOFF PASS lane: 26 passed``, with the same setup
 (+33.0 ps) and hold (+8.1 ps), and renewed ``runs/signoff.csv``. The bench's
 latency figure is now 17, from the transmitter's shorter floor. The top's
 ``signoff run --only levels`` then passed.
+
+Release run
+-----------
+
+The release run (``release_run.rst``, run 28) ran the whole sign-off again
+from a clean checkout of commit ``6a5e701``, with ``--record``, in 14
+minutes::
+
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The figures equal those above, since the layout is the same. The mutants check
+leaves two survivors, ``rtl/lane_weights.sv`` line 58 and ``rtl/lane_beam.sv``
+line 29.
