@@ -127,7 +127,7 @@ Check
 -----
 
 ``scripts/check_handoff_sdc.py`` loads each delivered file into a fresh
-OpenSTA session without the flow's helper, on the level's hand-off netlist
+OpenSTA session without the sign-off command's SDC procedures, on the level's hand-off netlist
 and SPEF, at the file's own corner alone. It loads the flow's file the same
 way in a session of its own, with the clock tree marked as built. It
 then compares the two.
