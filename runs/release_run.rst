@@ -134,7 +134,15 @@ Not run here
 ------------
 
 The hand-off views, the layout pictures and the hold table were made after
-``make signoff`` in the same build folder, by ``make handoff``, ``make
-pictures`` and ``scripts/hold_table.py``. The pictures came out unchanged.
+``make signoff`` in the same build folder, by ``make handoff`` (8 threads, 40
+minutes), ``make pictures`` and ``scripts/hold_table.py``. The pictures came
+out unchanged. The hand-off check passed for both folders (15 files each), and
+every delivered SDC file timed within 0.00 ps of the flow's constraints at its
+corner, per clock and per port::
+
+   check_handoff_sdc: creekbed: creekbed_func_ff.sdc at FF: 4 clocks, 17 unconstrained endpoints, ...; 2454 port checks; largest difference 0.00 ps
+   check_handoff_sdc: creekbed: creekbed_shift_ff.sdc at FF: 1 clocks, 21110 unconstrained endpoints, ...; 2463 port checks; largest difference 0.00 ps
+   check_handoff: lane: PASS, 15 files in build/handoff/lane
+   check_handoff: creekbed: PASS, 15 files in build/handoff/creekbed
 The CI target was run apart on the same commit with 4 threads, in a clone of
 its own with an empty home folder (``make ci``), and passed in 66 minutes.
