@@ -91,10 +91,13 @@ set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
 # The partitions' chains leave on lockup latches that open on the falling edge, and some go on
 # into the eth_clk tree. In this mode scan_en holds every scan input deselected, so nothing
-# they launch is captured. They keep the crossings' bound and have no hold check.
+# they launch is captured. They keep the crossings' bound. Only the stitches into the eth_clk
+# tree, which is asynchronous to the latches' clock, lose their hold check: those into core
+# and lane registers keep it, so that the flat top times both directions of the lane-core
+# crossings.
 set partition_chain_outputs [get_pins {u_lane*/scan_out[*]}]
 set_max_delay 678 -ignore_clock_latency -through $partition_chain_outputs
-set_false_path -hold -through $partition_chain_outputs
+set_false_path -hold -through $partition_chain_outputs -to [get_clocks eth_clk]
 
 # resets
 # Both resets are asserted asynchronously and released through synchronizers, at the top and

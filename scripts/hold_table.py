@@ -11,6 +11,7 @@ LEVELS = (("lane", "Partition", "lane_timing"), ("creekbed", "Top", "creekbed_fl
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 CLASSES = ("lane-core crossings", "macro inputs", "scan", "other")
+CROSSINGS = ("core to lane", "lane to core")
 SLACK_ROWS = {
     "func": ("lane to core", "core to lane", "macro inputs", "scan inputs", "all func paths"),
     "shift": ("macro inputs", "scan shift"),
@@ -128,13 +129,28 @@ def parse_hold(path, design, corner, mode):
 def parse_timing(path, design, corner, mode):
     lines = read_lines(path)
     header = re.match(r"^timing of (\S+) at (\S+) in (\S+) mode, parasitics (.+)$", lines[0])
-    result = {"parasitics": check_header(path, header, design, corner, mode), "clocks": {}}
+    result = {"parasitics": check_header(path, header, design, corner, mode), "clocks": {}, "crossings": {}}
     heading = False
     for number, line in enumerate(lines[1:], 2):
         if not line.strip() or re.match(r"^(FAIL .+|measure_flat_timing: FAIL)$", line):
             continue
         if re.match(r"^clock\s+check\s+wns_ps\s+tns_ps\s+failing$", line):
             heading = True
+            continue
+        if re.match(r"^crossing\s+check\s+wns_ps\s+tns_ps\s+failing\s+checked\s+endpoints$", line):
+            heading = "crossings"
+            continue
+        if heading == "crossings":
+            match = re.match(rf"^({'|'.join(CROSSINGS)})\s+(setup|hold)\s+({NUMBER}|no check|no paths)"
+                             rf"\s+({NUMBER}|-)\s+(\d+|-)\s+(\d+)\s+(\d+)$", line)
+            if not match:
+                raise ReportError(f"{path}:{number}: unparsed line: {line}")
+            value, failing, checked, count = match.group(3), match.group(5), int(match.group(6)), int(match.group(7))
+            timed = value not in ("no check", "no paths")
+            if timed != (checked > 0) or (value == "no paths") != (count == 0) or checked > count:
+                raise ReportError(f"{path}:{number}: {value} does not fit {checked} of {count} endpoints")
+            result["crossings"][(match.group(1), match.group(2))] = (
+                float(value) if timed else value, int(failing) if timed else 0, checked, count)
             continue
         match = re.match(rf"^(\S+)\s+(setup|hold)\s+({NUMBER})\s+({NUMBER})\s+(\d+)$", line)
         if heading and match:
@@ -151,6 +167,10 @@ def parse_timing(path, design, corner, mode):
         for check in ("setup", "hold"):
             if (clock, check) not in result["clocks"]:
                 raise ReportError(f"{path} has no {check} row for {clock}")
+    missing = [f"{name} {check}" for name in CROSSINGS for check in ("setup", "hold")
+               if (name, check) not in result["crossings"]]
+    if missing:
+        raise ReportError(f"{path} has no crossing row for {', '.join(missing)}")
     return result
 
 
@@ -176,6 +196,16 @@ def timing_text(entry):
         return "no paths"
     wns, failing = entry
     return f"{wns:.1f} ({failing} failing)" if failing else f"{wns:.1f}"
+
+
+def crossing_text(entry):
+    value, failing, checked, count = entry
+    if value == "no paths":
+        return "no paths"
+    if value == "no check":
+        return f"no check at {count}"
+    text = f"{value:.1f} ({failing} failing)" if failing else f"{value:.1f}"
+    return text if checked == count else f"{text}, {count - checked} of {count} unchecked"
 
 
 def level_section(level, title, holds, timings):
@@ -223,6 +253,16 @@ def level_section(level, title, holds, timings):
     if not clocks:
         raise ReportError(f"no clocks in the timing reports of {level}")
     out += list_table(f"Worst slack of {level} per clock (ps)", ["mode", "clock", "check"] + list(CORNERS), rows)
+
+    rows = []
+    for mode in MODES:
+        for name in CROSSINGS:
+            for check in ("setup", "hold"):
+                row = [mode, name, check]
+                row += [crossing_text(timings[(corner, mode)]["crossings"][(name, check)]) for corner in CORNERS]
+                rows.append(row)
+    out += list_table(f"Worst slack of {level} across the lane-core crossings (ps)",
+                      ["mode", "crossing", "check"] + list(CORNERS), rows)
     return out
 
 
@@ -253,7 +293,11 @@ def page(run, sections, parasitics):
         "partition's layout, but its slack rows cover every endpoint of the flat design.",
         "The slack classes follow the same rules. The crossings are the paths from lane_clk to core_clk "
         "registers and back, and do not exist in shift mode, where every register runs on scan_clk. The "
-        "scan row takes the paths to scan inputs in the functional mode and every path in shift mode.")
+        "scan row takes the paths to scan inputs in the functional mode and every path in shift mode.",
+        "The crossing tables take every register data pin on one of lane_clk and core_clk that a register "
+        "on the other starts a path to, found in the netlist, and time it from those registers only. "
+        "\"no check\" gives the number of such endpoints that the constraints leave without a check, and "
+        "\"no paths\" means that the mode has none.")
     for section in sections:
         out += section
     out += ["Parasitics of the SS functional runs:", ""]

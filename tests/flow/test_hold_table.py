@@ -7,7 +7,7 @@ import tempfile
 
 from test_measure_common import ROOT, Expectations
 
-CASES = os.path.join(ROOT, "tests", "cases", "hold_table_reports.txt")
+CASES = os.path.join(ROOT, "tests", "flow", "hold_table_reports.txt")
 
 
 def unpack(folder):
@@ -92,7 +92,8 @@ def main():
     case(checks, "reports of both levels", 0,
          ["run 0, commit 0000000", "Hold buffers of lane by path class", "Hold buffers of creekbed by path class",
           "lane-core crossings", "Worst hold slack of creekbed by path class", "TT shift",
-          "Worst slack of creekbed per clock", "eth_clk"])
+          "Worst slack of creekbed per clock", "eth_clk", "Worst slack of creekbed across the lane-core crossings",
+          "core to lane", "no check at 8", "403.4", "93.8"])
     case(checks, "missing report", 2, ["lane_hold_TT_shift.rpt is missing", "earlier page"],
          lambda folder: os.remove(os.path.join(folder, "lane_hold_TT_shift.rpt")))
     case(checks, "missing flat run at TT", 2, ["creekbed_flat_TT_func.rpt is missing", "earlier page"],
@@ -111,6 +112,14 @@ def main():
          lambda folder: recount(folder, "creekbed_hold_FF_func.rpt", {"scan": 1, "other": -1}))
     case(checks, "report of another corner", 2, ["not lane TT func", "earlier page"],
          lambda folder: edit(folder, "lane_hold_TT_func.rpt", " at TT in", " at SS in"))
+    case(checks, "crossing row missing", 2, ["no crossing row for core to lane hold", "earlier page"],
+         lambda folder: drop(folder, "creekbed_flat_TT_func.rpt", "core to lane   hold"))
+    case(checks, "crossing said to have no paths at 8 endpoints", 2, ["does not fit 0 of 8", "earlier page"],
+         lambda folder: edit(folder, "creekbed_flat_FF_func.rpt", "no check", "no paths"))
+    case(checks, "crossing with more checked endpoints than found", 2, ["does not fit", "earlier page"],
+         lambda folder: edit(folder, "creekbed_flat_SS_func.rpt", "560       560", "561       560"))
+    case(checks, "crossing row of another form", 2, ["unparsed line", "earlier page"],
+         lambda folder: edit(folder, "lane_timing_SS_func.rpt", "lane to core   hold", "lane to eth    hold"))
     case(checks, "no run named", 2, ["HOLD_TABLE_RUN", "earlier page"], run="")
     return checks.result()
 

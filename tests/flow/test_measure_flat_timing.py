@@ -38,9 +38,15 @@ def main():
                 "MEASURE_BLOCK_SPEF": os.path.join(folder, "lane.spef"), "MEASURE_PARASITICS": "extracted",
                 "MEASURE_SDC": "constraints/creekbed_func.sdc", "MEASURE_CORNER": "SS", "MEASURE_MODE": "func"}
         outcome = run_script("measure_flat_timing", folder, base)
-        checks.expect("routed levels", outcome, 0, ["in 8 copies", "core_clk", "lane_clk", "eth_clk", "wns_ps", "PASS"])
+        checks.expect("routed levels", outcome, 0, ["in 8 copies", "core_clk", "lane_clk", "eth_clk", "wns_ps", "PASS",
+                                                    "crossing", "core to lane   hold", "lane to core   hold"])
+        outcome = run_script("measure_flat_timing", folder, {**base, "MEASURE_SDC": "constraints/creekbed_shift.sdc",
+                                                             "MEASURE_MODE": "shift"})
+        checks.expect("shift mode, where no register is on lane_clk", outcome, 0,
+                      ["scan_clk", "core to lane   hold     no paths"])
         outcome = run_script("measure_flat_timing", folder, {**base, "MEASURE_SDC": fast_sdc})
-        checks.expect("routed levels at twice the clock", outcome, 1, ["in 8 copies", "core_clk", "WNS"])
+        checks.expect("routed levels at twice the clock", outcome, 1,
+                      ["in 8 copies", "core_clk", "WNS", "FAIL lane to core setup WNS"])
         outcome = run_script("measure_flat_timing", folder, {**base, "MEASURE_BLOCK": "lane_copy"})
         checks.expect("partition that the top lacks", outcome, 2, ["no instance of lane_copy"])
         outcome = run_script("measure_flat_timing", folder,
