@@ -46,15 +46,15 @@ proc clock_input {inst} {
 set block [ord::get_db_block]
 set memory_clocks {}
 foreach inst [$block getInsts] {
-  foreach {master clock_pin} $memory_clock_pins {
+  foreach {master clock_pin levels} $memory_clock_pins {
     if {[[$inst getMaster] getName] eq $master} {
       set term [$inst findITerm $clock_pin]
-      lappend memory_clocks $term [$term getNet]
+      lappend memory_clocks $term [$term getNet] $levels
       $term disconnect
     }
   }
 }
-puts "[expr {[llength $memory_clocks] / 2}] memory clock pins taken off the tree"
+puts "[expr {[llength $memory_clocks] / 3}] memory clock pins taken off the tree"
 set core_root [[[$block findInst u_lane0] findITerm core_clk] getNet]
 set lane_root [[[$block findInst u_lane0] findITerm lane_clk] getNet]
 set root_drivers [list core [net_driver $core_root] lane [net_driver $lane_root]]
@@ -178,6 +178,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# scan chains by clock leaf
+source flow/scan_reorder.tcl
+
 # partition trunks
 # The core and lane trunks run side by side from the root multiplexers at the northeast
 # corner: west above the alignment buffers, down the channel between the middle partitions,
@@ -285,12 +288,12 @@ puts "[llength $trunk_cells] trunk buffers"
 estimate_parasitics -placement
 
 # memory clock pins on the register tree
-# Each memory clock pin gets a buffer of its own beside the pin, fed from the net two levels
-# above a leaf that clocks flops launching into that port. The memory is then clocked one
-# buffer level above the flops, a little early, and its input hold is met by their
-# clock-to-output. The leaf whose buffer is nearest the pin is taken, and the buffer keeps the
-# pin's wire off the tree's upper nets. Nets behind a clock gate are passed over, since the
-# memories were ungated.
+# Each memory clock pin gets a buffer of its own beside the pin, fed from the net some levels
+# above a leaf that clocks flops launching into that port (memory_clock_pins). The memory is
+# then clocked ahead of the flops, and its input hold is met by their clock-to-output. The
+# leaf whose buffer is nearest the pin is taken, and the buffer keeps the pin's wire off the
+# tree's upper nets. Nets behind a clock gate are passed over, since the memories were
+# ungated.
 proc tree_net_above {leaf root} {
   # a gated leaf counts from the gate's own clock net
   set driver [net_driver $leaf]
@@ -326,7 +329,7 @@ proc tree_net_above {leaf root} {
 }
 
 set memory_report [open [report_path cts_memory_clocks.rpt] w]
-foreach {term root} $memory_clocks {
+foreach {term root levels} $memory_clocks {
   set inst [$term getInst]
   set clock_pin [[$term getMTerm] getName]
   set cell [get_cells [$inst getName]]
@@ -357,8 +360,8 @@ foreach {term root} $memory_clocks {
       set distance $gap
     }
   }
-  set net [expr {$best eq $root ? $root : [tree_net_above $best $root]}]
-  if {$net ne $root} {
+  set net $best
+  for {set level 0} {$level < $levels && $net ne $root} {incr level} {
     set net [tree_net_above $net $root]
   }
   $term connect $net
@@ -545,9 +548,6 @@ repair_timing -setup -setup_margin $setup_margin
 set area_after_setup [rsz::design_area]
 # The delay cells are barred from the netlist like every small cell, but they give hold
 # repair several times the delay of a buffer for the same area, so hold repair alone uses them.
-unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells $hold_delay_cells]
 set area_after_hold [rsz::design_area]
 detailed_placement
 check_placement -verbose

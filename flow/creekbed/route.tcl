@@ -60,6 +60,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
 set_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_path route_congestion_repair.rpt]
 check_placement -verbose

@@ -116,11 +116,12 @@ set clock_max_slew 45
 set scan_clock_buffer BUFx6f_ASAP7_75t_L
 set scan_clock_stages 3
 
-# Memory clock pins are hung on the tree after it is built. The packet buffer's read port is
-# left to the tree builder, because its ten address flops serve all sixteen macros.
+# Memory clock pins are hung on the tree after it is built, each from the net this many levels
+# above the leaf of its launching flops. The packet buffer's read port is left to the tree
+# builder, because its ten address flops serve all sixteen macros.
 set memory_clock_pins {
-  fakeram_256x128     clk
-  fakeregfile_128x64  wclk
+  fakeram_256x128     clk   3
+  fakeregfile_128x64  wclk  2
 }
 
 # partition trunks
@@ -158,14 +159,13 @@ set memory_clock_buffer BUFx6f_ASAP7_75t_L
 set divider_cells {u_clock_root.divide_count* u_clock_root.lane_divided*}
 
 # timing repair
-# The top's hold is read from the partitions' views, as sign-off reads it, so a small margin
-# serves. Hold is repaired with a small margin at the tree. On global routes and on the routed
-# layout only the ends that miss are repaired: about 9,700 ends meet hold narrowly there, and
-# padding them as well cost 8,900 delay cells. The routed layout's misses, on extracted wires,
-# are aimed a little past 0.
-set hold_margin 2
-set route_hold_margin 0
-set eco_hold_margin 1
+# Hold is repaired on global routes and on the routed layout, not at the tree stage, whose
+# clock wires are only estimates. On global routes only the ends that miss by more than
+# route_hold_margin below 0 are repaired, since those estimates read hold worse than the
+# routed wires do. The routed layout's ends are repaired on extracted wires to eco_hold_margin,
+# because sign-off's own extraction read the top's hold up to 3.7 ps worse than the flow's.
+set route_hold_margin -10
+set eco_hold_margin 5
 # The electrical repair of the routed layout can slow a met path by its buffers, and setup
 # repair on extracted wires then aims this far past 0, as a margin for sign-off's own
 # extraction.

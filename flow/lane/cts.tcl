@@ -26,6 +26,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable {*}$tree_options
 report_cts -out_file [report_path cts_tree.rpt]
 
+# scan chains by clock leaf
+source flow/scan_reorder.tcl
+
 set clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -67,7 +70,6 @@ estimate_parasitics -placement
 set area_before_repair [rsz::design_area]
 repair_timing -setup -setup_margin $setup_margin
 set area_after_setup [rsz::design_area]
-repair_timing -hold -hold_margin $hold_margin
 set area_after_hold [rsz::design_area]
 detailed_placement
 check_placement -verbose

@@ -53,8 +53,11 @@ set lane_pad_step 20
 set lane_pad_limit 8
 
 # timing repair
-# Flat timing with the top reads hold inside a partition a few ps worse than alone.
-set hold_margin 10
+# Flat timing with the top reads hold inside a partition at most 1.6 ps worse than alone, so
+# hold is repaired to 2 ps (runs/lane_hold_margin.rst).
+set hold_margin 2
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L
+  */HB4xp67_ASAP7_75t_L}
 set setup_margin 5
 
 # global and detailed route
