@@ -263,9 +263,9 @@ check-layout: place-lane place-creekbed
 	done
 	python3 tests/flow/test_check_layout.py $(BUILD)/lane/4_place.def $(BUILD)/creekbed/4_place.def --lef $(LAYOUT_LEFS)
 
-# scan shift through every chain of each placed level, and the four-state reset check of its RTL
+# scan shift through every chain of each finished level, and the four-state reset check of its RTL
 scan_sim_args_lane := --clock core_clk --clock lane_clk
-scan_sim_args_creekbed := --clock scan_clk --netlist $(BUILD)/lane/4_place.v \
+scan_sim_args_creekbed := --clock scan_clk --netlist $(BUILD)/lane/7_finish.v \
 	--model tb/macros/fakeram_256x128.sv --model tb/macros/fakeregfile_128x64.sv
 four_state_args_lane := --clock core_clk=678 --clock lane_clk=2034 --reset core_rst_n --reset lane_rst_n \
 	--set scan_mode=0 --set scan_en=0 --watch beam_valid --watch beam_first --watch beam_last \
@@ -277,8 +277,8 @@ four_state_args_creekbed := --clock core_clk=678 --clock eth_clk=3104 --reset co
 
 define scan_check_rules
 .PHONY: scan-sim-$(1) four-state-$(1)
-scan-sim-$(1): place-$(1)
-	python3 scripts/scan_shift.py --top $($(1)_TOP) --netlist $(BUILD)/$(1)/4_place.v \
+scan-sim-$(1): finish-$(1)
+	python3 scripts/scan_shift.py --top $($(1)_TOP) --netlist $(BUILD)/$(1)/7_finish.v \
 		--chains $(BUILD)/$(1)/reports/scan_chains.rpt --set scan_mode=1 --set scan_en=1 \
 		--simulator '$(SIM_GATE)' --out $(BUILD)/$(1)/scan_sim $(scan_sim_args_$(1))
 
@@ -393,6 +393,30 @@ measure-creekbed: $(MEASURE_DB_lane) $(MEASURE_DB_creekbed)
 	done; \
 	exit $$status
 
+# The partition repairs hold to hold_margin (flow/lane/settings.tcl), which must cover the
+# largest loss of hold of any endpoint inside it when the top is timed flat, at FF and TT.
+HOLD_DELTA_DIR = $(MEASURE_DIR)/hold_delta
+HOLD_MARGIN_LANE = $(shell sed -n 's/^set hold_margin //p' flow/lane/settings.tcl)
+.PHONY: hold-margin
+hold-margin: measure-creekbed
+	mkdir -p $(HOLD_DELTA_DIR)
+	export PLATFORM_DIR=$(PLATFORM_DIR); \
+	for corner in FF TT; do \
+		for mode in $(MEASURE_MODES); do \
+			$(call measure_libs,$${corner}) MACRO_LIB_FILES= MEASURE_DB=$(MEASURE_DB_lane) \
+				MEASURE_SPEF=$(BUILD)/lane/abstract/lane_$$corner.spef MEASURE_SDC=constraints/lane_$$mode.sdc \
+				MEASURE_CORNER=$$corner MEASURE_MODE=$$mode HOLD_DELTA_OUT=$(HOLD_DELTA_DIR)/alone_$${corner}_$$mode.txt \
+				$(call PNR_RUN,$(HOLD_DELTA_DIR)/alone_$${corner}_$$mode.log) scripts/partition_hold_delta.tcl > /dev/null \
+				|| exit 1; \
+			$(call measure_libs,$${corner}) $(MEASURE_FLAT) MACRO_LIB_FILES="$(call macro_libs,creekbed)" \
+				MEASURE_SDC=constraints/creekbed_$$mode.sdc MEASURE_CORNER=$$corner MEASURE_MODE=$$mode \
+				HOLD_DELTA_OUT=$(HOLD_DELTA_DIR)/flat_$${corner}_$$mode.txt \
+				$(call PNR_RUN,$(HOLD_DELTA_DIR)/flat_$${corner}_$$mode.log) scripts/partition_hold_delta.tcl > /dev/null \
+				|| exit 1; \
+		done; \
+	done
+	python3 scripts/partition_hold_delta.py --reports $(HOLD_DELTA_DIR) --corners FF TT --margin $(HOLD_MARGIN_LANE)
+
 # hold by path class for the hand-off, from the reports of both levels
 HOLD_TABLE_RUN ?=
 .PHONY: hold-table
@@ -422,6 +446,7 @@ check-measure: place-lane place-creekbed finish-lane finish-creekbed
 		python3 tests/flow/test_measure_$$script.py || exit 1; \
 	done
 	python3 tests/flow/test_hold_table.py
+	python3 tests/flow/test_partition_hold_delta.py
 
 # both levels routed, with no router violation and no negative slack that signoff/pending
 # doesn't list; the top's figures are those after its hold fix
@@ -431,10 +456,10 @@ check-route: finish-lane finish-creekbed
 	python3 scripts/check_route.py --level lane --log $(BUILD)/lane/logs/route.log
 	python3 scripts/check_route.py --level creekbed --log $(BUILD)/creekbed/logs/eco.log
 
-# continuous integration: RTL checks, both levels routed at full size, early sign-off on the
-# placed layouts
+# continuous integration: RTL checks, both levels routed at full size with their floorplan,
+# layout and route checks, the netlists' equivalence, early sign-off on the placed layouts
 .PHONY: ci
-ci: check-rtl-lane check-rtl-creekbed check-units latency check-bumps check-floorplan check-layout check-scan check-equiv check-measure check-route early-lane early-creekbed handoff
+ci: check-rtl-lane check-rtl-creekbed check-floorplan check-layout check-equiv check-route early-lane early-creekbed
 
 # small layout pictures for the documents, made from the placement pictures
 PICTURE_SIZE := 480x480
@@ -451,6 +476,11 @@ pictures: place-lane place-creekbed finish-lane finish-creekbed
 	magick $(BUILD)/lane/reports/route.png -resize $(PICTURE_SIZE) -strip -colors 32 doc/images/lane_route.png
 	magick $(BUILD)/lane/reports/place.png -resize $(PICTURE_SIZE) -strip -colors 32 doc/images/lane_place.png
 	magick $(BUILD)/creekbed/reports/place.png -resize $(PICTURE_SIZE) -strip -colors 32 doc/images/creekbed_place.png
+	$(call stage_env,creekbed,picture) QT_QPA_PLATFORM=offscreen \
+		PICTURE_DEF=$(BUILD)/creekbed/7_finish.def PICTURE_PNG=$(BUILD)/creekbed/reports/floorplan.png \
+		timeout 600 openroad -threads $(THREADS) -gui -no_splash flow/floorplan_picture.tcl \
+		> $(BUILD)/creekbed/logs/picture_floorplan.log 2>&1
+	magick $(BUILD)/creekbed/reports/floorplan.png -resize $(PICTURE_SIZE) -strip -colors 32 doc/images/creekbed_floorplan.png
 
 # clock tree, routing and the final layout of the partition, each timed at SS and FF
 FAST_LIB_FILES := $(call corner_libs,FF)
@@ -461,6 +491,8 @@ PYTHON_EXE ?= python3
 export PYTHON_EXE
 
 cts_INDEX := 5
+cts_INPUTS_lane := flow/scan_reorder.tcl
+cts_INPUTS_creekbed := flow/scan_reorder.tcl
 route_INDEX := 6
 finish_INDEX := 7
 cts_AFTER := place
@@ -494,4 +526,5 @@ signoff-creekbed: finish-creekbed
 # every level from a clean checkout to GDS, its whole sign-off run and the project's own
 # measurements
 .PHONY: signoff
-signoff: signoff-lane measure-lane signoff-creekbed measure-creekbed latency
+signoff: signoff-lane measure-lane signoff-creekbed measure-creekbed hold-margin latency check-units \
+	check-bumps check-scan check-measure handoff

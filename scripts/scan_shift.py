@@ -41,6 +41,23 @@ def read_ports(netlist, top):
     return ports
 
 
+# The report's end flops must be in the netlists, or a stale report would read as a broken chain.
+def check_ends(chains, netlists):
+    names = set()
+    for netlist in netlists:
+        with open(netlist) as handle:
+            for line in handle:
+                match = re.match(r"^\s*\w+_ASAP7_75t_[A-Z]+\s+\\?(\S+)\s*\(", line)
+                if match:
+                    names.add(match.group(1))
+    for chain in chains:
+        for end in ("first", "last"):
+            name = chain[end].replace("\\", "").rsplit("/", 1)[-1]
+            if name not in names:
+                sys.exit(f"scan_shift: FAIL, the {end} flop of chain {chain['chain']} ({chain[end]}) "
+                         f"is not in the netlist")
+
+
 def used_cells(netlists):
     cells = set()
     for netlist in netlists:
@@ -206,6 +223,7 @@ def main():
             os.remove(os.path.join(folder, stale))
 
     chains = read_chains(args.chains)
+    check_ends(chains, args.netlist)
     ports = read_ports(args.netlist[0], args.top)
     for name in ["scan_in", "scan_out"] + args.clock:
         if name not in ports:
