@@ -318,3 +318,11 @@ inside its budget, so none is needed now.
 Not checked: TT in the attribution (hold at TT lies between FF and SS), the
 in-hand figures by removing the buffers and timing again, and any trial on
 the partition.
+
+Follow-up
+---------
+
+Release 1.1 removed these causes in the flow, except the shift-mode checks
+on the lane bus and ``eth_rx`` inputs, which the sign-off command requires
+(``shift_port_paths.rst``), and the packet buffer's write clock. Hold cell
+recovery gives the runs and the figures before and after.

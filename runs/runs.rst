@@ -307,6 +307,171 @@ utilization is that area over the core.
      - 0
      - -
      - -
+   * - 29
+     - creekbed
+     - global route (repeat of 26 and 27)
+     - 512 x 320
+     - -20.5 / -68.7
+     - -
+     - -
+     - 2.0 / 0.0
+     - -
+     - -
+     - -
+   * - 30
+     - creekbed
+     - route (trial)
+     - 512 x 320
+     - -16.0
+     - -
+     - -
+     - -11.3
+     - -
+     - -
+     - -
+   * - 31
+     - lane
+     - GDS (trial)
+     - 44 x 132
+     - 28.9
+     - 143.4
+     - 0
+     - 5.0
+     - 0
+     - -
+     - -
+   * - 31
+     - creekbed
+     - GDS (trial)
+     - 512 x 320
+     - 33.9
+     - -
+     - 0
+     - 1.0
+     - 0
+     - -
+     - -
+   * - 32
+     - creekbed
+     - route (trial)
+     - 512 x 320
+     - 11.5
+     - -
+     - 0
+     - -29.4
+     - -
+     - -
+     - -
+   * - 33
+     - creekbed
+     - GDS (trial)
+     - 512 x 320
+     - 13.3
+     - -
+     - 0
+     - 1.1
+     - 0
+     - -
+     - -
+   * - 34
+     - lane
+     - GDS (trial)
+     - 44 x 132
+     - 28.5
+     - 140.7
+     - 0
+     - 6.5
+     - 0
+     - -
+     - -
+   * - 34
+     - creekbed
+     - GDS (trial)
+     - 512 x 320
+     - 16.0
+     - -
+     - 0
+     - 1.1
+     - 0
+     - -
+     - -
+   * - 35
+     - creekbed
+     - GDS (trial)
+     - 512 x 320
+     - 10.5
+     - -
+     - 0
+     - 1.1
+     - 0
+     - -
+     - -
+   * - 36
+     - creekbed
+     - GDS (trial)
+     - 512 x 320
+     - 10.9
+     - -
+     - 0
+     - 1.1
+     - 0
+     - -
+     - -
+   * - 37
+     - lane
+     - GDS (trial)
+     - 44 x 132
+     - 20.5
+     - 121.2
+     - 0
+     - 5.8
+     - 0
+     - -
+     - -
+   * - 37
+     - creekbed
+     - GDS (trial)
+     - 512 x 320
+     - 12.6
+     - -
+     - 0
+     - 1.1
+     - 0
+     - -
+     - -
+   * - 38
+     - creekbed
+     - GDS (trial)
+     - 512 x 320
+     - 12.6
+     - -
+     - 0
+     - 5.1
+     - 0
+     - -
+     - -
+   * - 39
+     - lane
+     - GDS
+     - 44 x 132
+     - 20.5
+     - 119.6
+     - 0
+     - 7.2
+     - 0
+     - 3,749
+     - 69.2%
+   * - 39
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 12.6
+     - -
+     - 0
+     - 5.1
+     - 0
+     - -
+     - -
 
 Runs 1 to 3 sized the die (``lane_floorplan.rst``). Run 4 kept ``FAx1`` out
 of synthesis (``lane_adders.rst``). Run 5 is the current settings, and two
@@ -359,3 +524,19 @@ commit ``6a5e701`` into an empty build folder (``release_run.rst``). Both
 levels reached SIGNOFF PASS, and every measurement script passed. Its layouts
 equal those of runs 10 and 26 (the same DEF files), so its rows repeat their
 figures.
+
+Runs 29 to 38 moved the hold repair of both levels off the clock tree stage
+and removed the other causes of the surplus hold cells, each in a build folder
+of its own at 4 threads (``hold_recovery.rst``). Run 29 made runs 26 and 27
+again from run 26's placement, with reports after each step of the repair on
+global routes, and stopped there; its setup is that after legalization.
+Runs 30 and 32 stopped after routing. The other rows are at the end of the
+flow, setup at SS and hold at FF over both modes on extracted wires, and the
+router left no violation. Run 38 is the flow of release 1.1.
+
+Run 39 is the release run of release 1.1: one ``make signoff`` from a clean
+checkout of commit ``a421c4a`` into an empty build folder
+(``release_run.rst``). Both levels reached SIGNOFF PASS, and every
+measurement script passed. Its layouts equal those of run 38, and its slack
+is the flat figure, as for run 28.
+
