@@ -64,9 +64,9 @@ its covering run has not been made.
    * - R8
      - At the top, 4,512 macro input pins each need 58 to 63 ps of hold at FF, while an LVT scan flop gives about 45 ps. Two buffers a pin (about 660 um2) and scan shift (about 200 um2) then exceed the 420 um2 that 7% allows.
      - serious
-     - Each macro is clocked one buffer level above the leaf of its launching flops, about 30 ps early, and scan chains run from later-clocked to earlier-clocked flops.
-     - hold-buffer area at the top by class and corner against 7% (Hold by path class). Run 11 had 9.2%; run 26 and the release run have 6.64%, with 3,541 cells on macro inputs, since the macros' clock pins arrive about 15 ps after their launching flops at FF rather than before them (Runs, Hold buffer headroom)
-     - fixed within the budget, the early clock not achieved
+     - Each macro is clocked from the tree above the leaf of its launching flops (three levels for the alignment SRAMs, two for the packet buffer's write port), and scan chains are ordered by clock leaf once the tree is built.
+     - hold-buffer area at the top by class and corner against 7% (Hold by path class). Run 11 had 9.2% and release 1.0 6.64%, with 3,541 cells on macro inputs, since the macros' clock pins arrived about 15 ps after their launching flops at FF. Release 1.1 (run 39) has 2.68%, with the alignment SRAMs clocked 13.6 ps early and 1,667 cells on macro inputs, most on the packet buffer's write port (Runs, Hold cell recovery)
+     - fixed within the budget; the early clock achieved for the alignment SRAMs only
    * - R9
      - One source point per bump, on a 50 um pitch at about 1.5 W/mm2, drops 2.5 to 3% at the top alone, over its 2% share.
      - serious

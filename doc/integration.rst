@@ -6,8 +6,7 @@ uplink beams of sixteen antennas and sends them as eCPRI IQ-data messages. A
 64T64R radio unit uses four of them. Its ports are listed in Interface, and
 its architecture and budgets in Specification. These notes give what the
 chip must provide around it. Their figures come from the release run of
-release 1.0 (run 28, commit ``6a5e701``), whose layouts equal those of runs
-10 and 26.
+release 1.1 (run 39, commit ``a421c4a``).
 
 Pins
 ----
@@ -102,22 +101,22 @@ only the east strip of the block.
      - FF (ps)
    * - ``core_clk``
      - core registers, top and partitions
-     - 538.3
-     - 417.6
-     - 350.0
+     - 549.8
+     - 425.0
+     - 355.9
    * - ``core_clk``
      - lane registers (``lane_clk``)
-     - 646.8
-     - 489.9
-     - 401.7
+     - 664.5
+     - 502.3
+     - 411.5
    * - ``eth_clk``
      - eth registers
-     - 255.4
-     - 191.5
-     - 156.4
+     - 255.3
+     - 192.6
+     - 158.3
 
-The skew between related registers is at most 48.1 ps across the block and
-13.2 ps within a partition at SS. The divider that makes ``lane_clk`` and
+The skew between related registers is at most 65.0 ps across the block and
+13.3 ps within a partition at SS. The divider that makes ``lane_clk`` and
 ``fe_lane_clk`` sits at the clock root, and ``fe_lane_clk`` reaches its pin
 through the lane trunk, so its edge at the pin follows the ``core_clk`` edge at
 the pin by the trunk's delay. The chip times the lane buses against
@@ -293,8 +292,8 @@ The pads land on the block's M9 straps, which are 2.0 um wide and repeat every
 10 um for each net. The static drop within the block is limited to 3% of the
 supply, with the bumps as ideal sources. Since the drops of the two levels
 add, the limit is shared as 1% in each partition and 2% at the top. The
-release run's sign-off gave 0.50% in the partition (at its own 19.8 mW) and
-1.71% at the top, in which the partitions count at that power. The package
+release run's sign-off gave 0.52% in the partition (at its own 19.6 mW) and
+1.66% at the top, in which the partitions count at that power. The package
 and the chip's own grid above M9 come on top.
 
 The memories have no power model of their own. The drop analysis takes 4 mW
@@ -305,12 +304,15 @@ internal power.
 Hold
 ----
 
-Hold is met in both modes at SS, TT and FF at both levels. Hold by path class gives,
-for each level, the hold cells by path class (lane-core crossings, macro
-inputs, scan) with their area and share of the level's cell area, and the
-worst hold slack of each class at each corner and mode, from the release run.
-The hold cells take 6.64% of the top's standard-cell area and 2.02% of a
-partition's, against the specification's 7% at each level.
+Hold is met in both modes at SS, TT and FF at both levels, in both directions
+of the lane-core crossings. Hold by path class gives, for each level, the hold
+cells by path class (lane-core crossings, macro inputs, scan) with their area
+and share of the level's cell area, and the worst hold slack of each class at
+each corner and mode, from the release run. The hold cells take 2.68% of
+the top's standard-cell area and 0.53% of a partition's, against the
+specification's 7% at each level, which leaves room for later ECOs. Most of
+the top's are on the lane bus and ``eth_rx`` inputs in shift and on the
+packet buffer's write inputs (Runs, Hold cell recovery).
 
 Estimates
 ---------
@@ -342,6 +344,18 @@ slew, capacitance and fanout, the SDC and its exceptions, placement, routing,
 the power grid, power and static IR drop, DRC and LVS, and the goals of the
 locked limits. It found no antenna rules in the kit.
 
+The command's comparison of the top's RTL with its synthesized netlist passes
+with the note "not a full proof: 16 of 67397 compare points rest on 20000
+random cycles". The 16 points are the ``group_carry`` registers of the
+combiner tree (``u_beam_combine.u_tree``), which it compared in 64 random runs
+of 20,000 cycles without a difference instead of proving them. The project's
+own proof (``check-equiv``) covers them as far as they reach a port or a
+macro pin: its RTL job proves the synthesized netlist equal to the RTL at
+every output and macro input from reset, with registers free, ``scan_en`` and
+``scan_mode`` held at 0 and the RTL's undefined values taken as don't-care
+(``tools/README.rst``, Equivalence). A difference confined to those registers
+that never reached a port would pass both checks.
+
 The project's own scripts measure what the command does not:
 
 .. list-table::
@@ -356,9 +370,11 @@ The project's own scripts measure what the command does not:
      - ``measure-lane``, ``measure-creekbed``
    * - hold-cell area and worst hold slack by path class
      - ``measure-lane``, ``measure-creekbed``, ``hold-table``
+   * - the partition's hold timed alone against the same endpoints timed flat, held to its repair margin
+     - ``hold-margin``
    * - SLVT share, clock slew at every clock pin
      - ``measure-lane``, ``measure-creekbed``
-   * - scan shift through every chain, four-state simulation after reset
+   * - scan shift through every chain of the final netlists, four-state simulation after reset
      - ``check-scan``
    * - utilization, channels, keep-outs, pin sides, macro orientation, routing layers
      - ``check-floorplan``, ``check-layout``

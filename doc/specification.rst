@@ -958,7 +958,7 @@ the two trunks share nothing below the ``scan_clk`` pin and the derates take
 about 45 ps from the crossing registers' hold at FF. The as-built figures
 below are from the tree stage at SS, with the 5% late derate and estimated
 wires, except the two flat rows, which come from the finished layout of run
-26 with extracted wires. The limits are checked flat on the finished layout
+39 with extracted wires. The limits are checked flat on the finished layout
 (Measurements).
 
 .. list-table::
@@ -968,17 +968,17 @@ wires, except the two flat rows, which come from the finished layout of run
      - ``core_clk`` (ps)
      - ``lane_clk`` (ps)
    * - mean arrival at the partitions' clock pins
-     - 408
-     - 480
+     - 418
+     - 505
    * - mean arrival at the top's own registers
-     - 516
+     - 501
      -
    * - latest register, flat, after routing (limit 646 and 765)
-     - 538
-     - 647
+     - 550
+     - 665
    * - skew over the block, flat, the divider apart (limit 120)
-     - 48
-     - 14
+     - 65
+     - 15
 
 The skew limits are 60 ps within a partition and 120 ps across the block.
 
@@ -992,9 +992,11 @@ are therefore added until the lane buses have 25 ps of hold at both corners
 (seven pads in the last build), which still leaves more than 800 ps of setup
 room.
 
-Each macro's clock pin is taken one buffer level above the leaf that clocks
-its launching flops, so that the macro would be clocked about 30 ps early at
-SS. On the routed top it is not early (see Hold plan).
+Each macro's clock pin is driven by a buffer of its own, fed from the tree
+some levels above the leaf that clocks its launching flops: three levels for
+the alignment SRAMs and two for the packet buffer's write port, whose write
+data paths end the top's worst setup paths. The alignment SRAMs are then
+clocked ahead of their flops on the routed top (see Hold plan).
 
 Hold plan
 ---------
@@ -1018,7 +1020,7 @@ buffers.
      - the early macro clock, with the launching flops placed at the macro's pin edge
    * - scan shift
      - shift paths cross trees that are balanced for ``func``. In ``shift`` the lane tree skips the divider, and lane flops are clocked about 90 ps before core flops.
-     - chains stitched by location within one tree, ordered from later-clocked to earlier-clocked flops, with a lockup latch wherever a chain leaves a partition or changes tree
+     - chains stitched by location within one tree, with a lockup latch wherever a chain leaves a partition or changes tree, and reordered by clock leaf once the tree is built, so that neighbouring flops share a leaf
 
 .. list-table::
    :header-rows: 1
@@ -1047,13 +1049,16 @@ level writes a table of hold-buffer area and worst hold slack by class and
 corner after routing, and flat timing across the hierarchy is checked at every
 corner.
 
-As built, the routed top holds 14,119 hold cells (6.64% of its cell area) and
-the partition 954 (2.02%), by class in Hold by path class. The memories' clock
-pins arrive a median 14.7 ps after their launching flops at FF, not ahead of
-them, so the macro inputs take 3,541 hold cells (290 um2). Most of the top's
-hold cells come from the repair at the clock tree stage, which runs on
-estimated clock wires, and about 70% of them are not needed on the routed
-wires (Runs, Hold buffer headroom).
+As built in release 1.1, the routed top holds 4,980 hold cells (2.68% of its
+cell area) and the partition 292 (0.53%), by class in Hold by path class. The
+alignment SRAMs' clock pins arrive a median 13.6 ps before their launching
+flops at FF, and their inputs take 124 cells. The packet buffer's write
+clocks arrive with their flops, so its inputs take 1,543. Hold is repaired on
+global routes and on the routed layout, not at the clock tree stage, and the
+chains are ordered by clock leaf after the tree, which leaves 574 cells on
+scan paths between neighbouring flops. The largest class, 1,786 cells, serves
+the lane bus inputs in shift, whose D-pin check ``scan_en`` deselects but the
+sign-off command keeps (Runs, Hold cell recovery).
 
 Timing exceptions inside one clock
 ----------------------------------

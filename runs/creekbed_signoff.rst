@@ -1,6 +1,21 @@
 Top whole sign-off run
 ======================
 
+Run 39, release 1.1
+-------------------
+
+The release run of release 1.1 (``release_run.rst``) ran this level's whole
+sign-off from a clean checkout of commit ``a421c4a``, with ``--record``, in 109
+minutes, on the layout whose hold cells were recovered at their causes
+(``hold_recovery.rst``)::
+
+   SIGNOFF PASS creekbed: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup reads +13.9 ps at SS. Hold at FF reads +2.7 ps against +3.8 ps in
+release 1.0, at SS +2.9 ps and at TT +5.5 ps, and the static drop 1.66%. The flow repairs the routed layout to 5 ps because sign-off's
+extraction read the top's hold up to 3.7 ps worse than the flow's (run 34).
+The mutants check leaves the same survivor, ``rtl/lane_weights.sv`` line 94.
+
 Run 28, the release run
 -----------------------
 

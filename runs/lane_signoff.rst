@@ -108,3 +108,17 @@ minutes::
 The figures equal those above, since the layout is the same. The mutants check
 leaves two survivors, ``rtl/lane_weights.sv`` line 58 and ``rtl/lane_beam.sv``
 line 29.
+
+Release 1.1
+-----------
+
+The release run of release 1.1 (``release_run.rst``, run 39) ran the whole
+sign-off from a clean checkout of commit ``a421c4a``, with ``--record``, in 15
+minutes, on the layout with hold repaired on global routes to 2 ps and the
+chains ordered by clock leaf (``hold_recovery.rst``)::
+
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup fell from +33.0 to +24.3 ps at ``u_weights.weight[63]`` into
+``g_multiplier[2]``, and hold at FF from +8.1 to +7.1 ps. The mutant survivors
+are those of release 1.0.

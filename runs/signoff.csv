@@ -1,31 +1,31 @@
 name,figure,value
 creekbed,bench_cycles_per_subcarrier,3
 creekbed,bench_rb_latency_cycles,17
-creekbed,cell_area_um2,16390.4
+creekbed,cell_area_um2,15288.1
 creekbed,core_area_um2,160231
 creekbed,die_area_um2,163840
-creekbed,excepted_endpoints,863
+creekbed,excepted_endpoints,833
 creekbed,exceptions,29
-creekbed,hold_slack_ns,0.003784
+creekbed,hold_slack_ns,0.002734
 creekbed,max_delays_ns,0.678
 creekbed,period_ns,0.678168
-creekbed,power_mw,450.419
-creekbed,setup_slack_ns,0.014023
+creekbed,power_mw,449.446
+creekbed,setup_slack_ns,0.013915
 creekbed,synth_cells,66122
 creekbed,timed_endpoints,94756
-creekbed,wire_length_um,1.12989e+06
+creekbed,wire_length_um,1.03962e+06
 lane,bench_cycles_per_subcarrier,3
 lane,bench_rb_latency_cycles,17
-lane,cell_area_um2,3777.42
+lane,cell_area_um2,3707.21
 lane,core_area_um2,5416.76
 lane,die_area_um2,5808
 lane,excepted_endpoints,12
 lane,exceptions,7
-lane,hold_slack_ns,0.008084
+lane,hold_slack_ns,0.007071
 lane,max_delays_ns,0.678
 lane,period_ns,0.678168
-lane,power_mw,19.7698
-lane,setup_slack_ns,0.032997
+lane,power_mw,19.6359
+lane,setup_slack_ns,0.024324
 lane,synth_cells,21083
 lane,timed_endpoints,19827
-lane,wire_length_um,96697.2
+lane,wire_length_um,97464.3
