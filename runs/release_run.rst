@@ -1,6 +1,131 @@
 Release run
 ===========
 
+Release 1.1, run 39
+-------------------
+
+Run 39 is the run that release 1.1 rests on. Commit ``a421c4a`` was cloned
+afresh, ``build/`` was linked to an empty folder, and one command built and
+judged both levels::
+
+   make signoff THREADS=4 SIGNOFF_FLAGS=--record
+
+``make signoff`` builds the partition to GDS and runs its whole sign-off, then
+its measurements, then the top to GDS on the partition's views, its whole
+sign-off and measurements, the partition's hold margin check, the latency
+monitor, the unit benches, the bump, scan and measurement tests and the
+hand-off folders. It ended with exit 0 after 2 hours 57 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start (UTC)
+     - wall time
+   * - partition, synthesis to GDS
+     - 13:46:38
+     - 1 min 2 s
+   * - partition sign-off (``signoff run signoff/lane.toml -j 4 --record``)
+     - 13:47:40
+     - 14 min 34 s
+   * - partition timing views and measurements
+     - 14:02:14
+     - 0 min 19 s
+   * - top, synthesis to GDS with the eco stage
+     - 14:02:33
+     - 7 min 44 s
+   * - top sign-off (``signoff run signoff/creekbed.toml -j 4 --record``)
+     - 14:10:17
+     - 108 min 42 s
+   * - top measurements, flat at SS, TT and FF
+     - 15:59:21
+     - 3 min 13 s
+   * - partition hold margin (``make hold-margin``)
+     - 16:02:34
+     - 0 min 47 s
+   * - latency monitor, unit benches, bumps, scan shift and four-state runs
+     - 16:03:21
+     - 1 min 20 s
+   * - measurement tests (``make check-measure``)
+     - 16:04:41
+     - 1 min 5 s
+   * - hand-off folders with the delivered SDC check (``make handoff``)
+     - 16:05:46
+     - 38 min 4 s
+
+The layout stages took minutes because the place-and-route tool returned the
+results of identical earlier runs from its cache. The finished DEF files and
+netlists of both levels are byte for byte those of run 38.
+
+::
+
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS creekbed: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   partition_hold_delta: largest deficit inside the partition 1.54 ps, margin rounded up 2 ps
+   check_latency: PASS, 3276 blocks, each 10 core cycles (limit 18)
+   scan_shift: PASS, 4 chains of lane
+   scan_shift: PASS, 8 chains of creekbed
+   check_handoff_sdc: creekbed: creekbed_func_ff.sdc at FF: 4 clocks, 17 unconstrained endpoints, ...; 2454 port checks; largest difference 0.00 ps
+   check_handoff_sdc: creekbed: creekbed_shift_ff.sdc at FF: 1 clocks, 21110 unconstrained endpoints, ...; 2459 port checks; largest difference 0.00 ps
+   check_handoff: lane: PASS, 15 files in build/handoff/lane
+   check_handoff: creekbed: PASS, 15 files in build/handoff/creekbed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - creekbed
+   * - setup slack at SS, both modes (sign-off)
+     - +24.3 ps
+     - +13.9 ps
+   * - hold slack at SS, TT and FF, both modes (sign-off)
+     - +20.3, +11.0, +7.1 ps
+     - +2.9, +5.5, +2.7 ps
+   * - static IR drop, worst rail
+     - 0.52% at 19.6 mW
+     - 1.66% (11.6 mV) at 449 mW
+   * - line and branch coverage
+     - 100%, 100%
+     - 99.5%, 99.6%
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+   * - hold cells, share of cell area
+     - 292, 0.53%
+     - 4,980, 2.68%
+   * - SLVT share
+     - 9.4%
+     - 5.5%
+   * - insertion from the pin at SS, flat
+     -
+     - core_clk 549.8 ps, lane_clk 664.5 ps
+   * - skew at SS
+     - 13.3 ps
+     - 65.0 ps across the block
+   * - clock-pin slew, flat
+     -
+     - 32.8 ps at TT, 48.3 ps at SS
+   * - flat setup at SS, hold at SS, TT and FF
+     - +20.5 ps; +20.0, +11.4, +7.2 ps
+     - +12.6 ps; +8.6, +6.6, +5.1 ps
+   * - throughput, cycles per subcarrier
+     - 3.000
+     - 3.000
+   * - latency at the specified events (monitor)
+     -
+     - 10 core cycles for all 3,276 blocks
+
+Every delivered SDC file of both levels timed within 0.00 ps of the flow's
+constraints at its corner, per clock and per port. The mutant survivors are
+those of run 28, listed below. The hold table was written after ``make
+signoff`` by ``make hold-table`` in the same build folder, and the pictures
+by ``make pictures``. The layouts were not compared with those of release 1.0,
+since the flow changed.
+
+Release 1.0, run 28
+-------------------
+
 Run 28 is the run that release 1.0 rests on. Commit ``6a5e701`` was cloned
 afresh, ``build/`` was linked to an empty folder, and one command built and
 judged both levels::
@@ -45,7 +170,7 @@ results of identical earlier runs from its cache. The finished DEF files and
 netlists of both levels are byte for byte those of runs 10 and 26.
 
 Verdicts
---------
+~~~~~~~~
 
 ::
 
@@ -60,7 +185,7 @@ against it. The file came out unchanged, since the figures equal those of the
 last recorded runs.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +241,7 @@ extracted wires. Hold by class at each corner and mode is in Hold by path
 class, which ``scripts/hold_table.py`` wrote from this run's reports.
 
 Mutants
--------
+~~~~~~~
 
 The top's draw left one survivor, ``rtl/lane_weights.sv`` line 94
 (``'|phase'`` stuck at 1). No port can observe it, for the reason given in
@@ -131,7 +256,7 @@ The partition's bench runs only the workload. Neither survivor was analysed
 further. Both pass the bars, and they need better tests.
 
 Not run here
-------------
+~~~~~~~~~~~~
 
 The hand-off views, the layout pictures and the hold table were made after
 ``make signoff`` in the same build folder, by ``make handoff`` (8 threads, 40
@@ -144,5 +269,6 @@ corner, per clock and per port::
    check_handoff_sdc: creekbed: creekbed_shift_ff.sdc at FF: 1 clocks, 21110 unconstrained endpoints, ...; 2463 port checks; largest difference 0.00 ps
    check_handoff: lane: PASS, 15 files in build/handoff/lane
    check_handoff: creekbed: PASS, 15 files in build/handoff/creekbed
+
 The CI target was run apart on the same commit with 4 threads, in a clone of
 its own with an empty home folder (``make ci``), and passed in 66 minutes.
