@@ -21,13 +21,12 @@ constraints of the top act on all of them:
    set_max_delay 678 -ignore_clock_latency -through $partition_chain_outputs
    set_false_path -hold -through $partition_chain_outputs
 
-The false path (line 97 of ``constraints/creekbed_func.sdc``) removes the hold check of all 8
+The false path (then line 97 of ``constraints/creekbed_func.sdc``) removes the hold check of all 8
 endpoints, and the max delay moves their setup check from the lane_clk group into the path
 delay group. The flat script selected paths by clock group only, so neither check showed up as
-a crossing. The timer's own reports agree::
-
-   report_checks -path_delay min -from [get_clocks core_clk] -to [get_clocks lane_clk] -unconstrained
-   [WARNING STA-9771] report_checks: no timed path runs by -from, -through and -to.
+a crossing. The timer's own reports agree: ``report_checks -path_delay min -from [get_clocks
+core_clk] -to [get_clocks lane_clk] -unconstrained`` finds no timed path, and the setup check
+reads::
 
    Startpoint: u_lane5/scan_lockup_1_0 (negative level-sensitive latch clocked by core_clk)
    Endpoint: u_lane5/capture_data[45]$_DFF_P_ (rising edge-triggered flip-flop clocked by lane_clk)
