@@ -528,3 +528,78 @@ signoff-creekbed: finish-creekbed
 .PHONY: signoff
 signoff: signoff-lane measure-lane signoff-creekbed measure-creekbed hold-margin latency check-units \
 	check-bumps check-scan check-measure handoff
+
+# release 1.2: section ID per stream, a functional ECO on release 1.1's routed top
+# The released sources and scripts stay as they are, so that the levels above are rebuilt byte
+# for byte. The ECO's patches are applied to a copy, which its reference synthesis, bench and
+# equivalence read. The layout is changed on the routed database of the released top, whose
+# DEF and netlist must equal the release's (eco/section_id/start.sha256).
+ECO_LEVEL := creekbed_section_id
+ECO_BUILD := $(BUILD)/$(ECO_LEVEL)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/section_id/*.patch))
+ECO_DESIGN := $(ECO_SRC)/designs/creekbed.json
+eco_rtl_files = $$(python3 scripts/rtl_files.py creekbed $(ECO_SRC)/rtl/*.sv)
+
+.PHONY: eco-src
+eco-src: $(ECO_DESIGN)
+
+$(ECO_BUILD)/stamps/src: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) scripts/eco_copy.py $(shell find rtl tb model tests/cases designs -type f | sort)
+
+$(ECO_DESIGN): $(ECO_BUILD)/stamps/src
+	python3 scripts/eco_copy.py --out $(ECO_SRC) --design designs/creekbed.json $(ECO_PATCHES)
+
+# reference netlist: the patched RTL through the released synthesis, for equivalence only
+.PHONY: synth-$(ECO_LEVEL)
+synth-$(ECO_LEVEL): $(ECO_BUILD)/synth/creekbed.v
+
+$(ECO_BUILD)/stamps/synth: $(ECO_DESIGN) FORCE
+	@$(STAMP) $@ -t "$(SYNTH_DONT_USE_CELLS) $(SYNTH_CLOCK_GATING) $(creekbed_KEEP_MODULES) $(LIB_FILES)" \
+		$(ECO_SRC)/rtl/*.sv constraints/creekbed_func.sdc $(SYNTH_SCRIPT) tools/tools.mk \
+		$(call macro_libs,creekbed)
+
+$(ECO_BUILD)/synth/creekbed.v: $(ECO_BUILD)/stamps/synth
+	mkdir -p $(ECO_BUILD)/synth
+	SYNTH_TOP=creekbed SYNTH_DIR=$(ECO_BUILD)/synth SYNTH_FILES="$(eco_rtl_files)" \
+	SYNTH_SDC=constraints/creekbed_func.sdc SYNTH_BLACKBOXES="$(creekbed_BLACKBOXES)" \
+	MACRO_LIB_FILES="$(call macro_libs,creekbed)" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
+	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_KEEP_MODULES="$(creekbed_KEEP_MODULES)" \
+	$(call SYNTH_RUN,$(ECO_BUILD)/synth) > $(ECO_BUILD)/synth/synth.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
+
+# the start database is release 1.1's finished top, byte for byte
+.PHONY: eco-start
+eco-start: $(BUILD)/creekbed/7_finish.odb
+	cd $(BUILD)/creekbed && sha256sum --check $(CURDIR)/eco/section_id/start.sha256
+
+# the netlist patch, placement, routing and repair on the routed top, then fill and GDS as
+# released
+eco_env = $(call stage_env,creekbed,$(1)) BUILD_DIR=$(ECO_BUILD) START_BUILD_DIR=$(BUILD)/creekbed \
+	REFERENCE_NETLIST=$(ECO_BUILD)/synth/creekbed.v
+
+$(ECO_BUILD)/stamps/eco: $(BUILD)/creekbed/7_finish.odb $(ECO_BUILD)/synth/creekbed.v \
+	$(call block_views,creekbed) FORCE
+	@$(STAMP) $@ -t "$(DONT_USE_CELLS) $(LIB_FILES) $(LEF_FILES)" $(filter-out FORCE,$^) \
+		flow/common.tcl flow/creekbed/eco_section_id.tcl flow/creekbed/settings.tcl eco/section_id/start.sha256 \
+		constraints/creekbed_func.sdc constraints/creekbed_shift.sdc tools/tools.mk \
+		$(wildcard $(TOOL_HOOKS)/eco_section_id*.tcl)
+
+$(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/stamps/eco
+	$(MAKE) --no-print-directory eco-start
+	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(call eco_env,eco_section_id) $(call PNR_RUN,$(ECO_BUILD)/logs/eco.log) flow/creekbed/eco_section_id.tcl > /dev/null \
+		|| { tail -30 $(ECO_BUILD)/logs/eco.log; exit 1; }
+
+$(ECO_BUILD)/stamps/finish: $(ECO_BUILD)/6_eco.odb $(call block_views,creekbed) $(call stage_odb,lane,finish) FORCE
+	@$(STAMP) $@ -t "$(DONT_USE_CELLS) $(LIB_FILES) $(LEF_FILES)" $(filter-out FORCE,$^) \
+		flow/common.tcl flow/creekbed/finish.tcl flow/creekbed/settings.tcl constraints/creekbed_func.sdc \
+		constraints/creekbed_shift.sdc tools/tools.mk
+
+$(ECO_BUILD)/7_finish.odb: $(ECO_BUILD)/stamps/finish
+	$(call eco_env,finish) $(call PNR_RUN,$(ECO_BUILD)/logs/finish.log) flow/creekbed/finish.tcl > /dev/null \
+		|| { tail -30 $(ECO_BUILD)/logs/finish.log; exit 1; }
+
+.PHONY: eco-$(ECO_LEVEL) finish-$(ECO_LEVEL)
+eco-$(ECO_LEVEL): $(ECO_BUILD)/6_eco.odb
+finish-$(ECO_LEVEL): $(ECO_BUILD)/7_finish.odb
