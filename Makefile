@@ -581,7 +581,8 @@ eco_env = $(call stage_env,creekbed,$(1)) BUILD_DIR=$(ECO_BUILD) START_BUILD_DIR
 $(ECO_BUILD)/stamps/eco: $(BUILD)/creekbed/7_finish.odb $(ECO_BUILD)/synth/creekbed.v \
 	$(call block_views,creekbed) FORCE
 	@$(STAMP) $@ -t "$(DONT_USE_CELLS) $(LIB_FILES) $(LEF_FILES)" $(filter-out FORCE,$^) \
-		flow/common.tcl flow/creekbed/eco_section_id.tcl flow/creekbed/settings.tcl eco/section_id/start.sha256 \
+		flow/common.tcl flow/creekbed/eco_section_id.tcl flow/creekbed/eco_section_id_settings.tcl \
+		flow/creekbed/settings.tcl scripts/eco_cone.py eco/section_id/start.sha256 \
 		constraints/creekbed_func.sdc constraints/creekbed_shift.sdc tools/tools.mk \
 		$(wildcard $(TOOL_HOOKS)/eco_section_id*.tcl)
 
