@@ -106,7 +106,9 @@ global_route -start_incremental
 # netlist patch
 # The new registers and their write decode are copied from the reference netlist as its
 # synthesis built them, down to the registers that both netlists share, which keep their
-# names. Each register is a hold multiplexer on an ungated clock, as in the reference.
+# names. Each register is a hold multiplexer on an ungated clock, as in the reference. Copied
+# gates and nets take the prefix and keep the reference's numbers, nets with "net" in front so
+# that no net shares a gate's name.
 set prefix eco_section_
 set cone [report_path section_cone.tcl]
 exec python3 scripts/eco_cone.py --reference $::env(REFERENCE_NETLIST) --registers $section_registers \
@@ -131,7 +133,7 @@ proc source_net {source} {
   lassign [split $source :] kind name pin
   switch $kind {
     new {
-      return [new_net $::prefix$name]
+      return [new_net ${::prefix}net$name]
     }
     reg {
       # the register name holds no colon, its pin follows the last one
@@ -200,7 +202,7 @@ foreach inst $registers {
     }
   }
   if {$q eq "NULL"} {
-    set q [new_net $prefix[$inst getName]_q]
+    set q [new_net ${prefix}net_[$inst getName]_q]
     set inverter [odb::dbInst_create $block [master INVx1_ASAP7_75t_L] $prefix[$inst getName]_inverter]
     lappend added $inverter
     connect $inverter A [[$inst findITerm QN] getNet]
@@ -223,7 +225,7 @@ proc register_output {name} {
 proc gate {name cell pins} {
   set inst [odb::dbInst_create $::block [master $cell] $::prefix$name]
   lappend ::added $inst
-  set output [new_net $::prefix$name]
+  set output [new_net ${::prefix}net_$name]
   dict for {pin net} $pins {
     connect $inst $pin $net
   }
@@ -723,7 +725,8 @@ foreach inst [$block getInsts] {
     if {$cell ne [[$inst getMaster] getName]} {
       puts $out "resized $name $cell [[$inst getMaster] getName]"
       dict incr counts resized
-    } elseif {$location ne [$inst getLocation]} {
+    }
+    if {$location ne [$inst getLocation]} {
       puts $out "moved $name $location [$inst getLocation]"
       dict incr counts moved
     }
