@@ -545,7 +545,7 @@ eco_rtl_files = $$(python3 scripts/rtl_files.py creekbed $(ECO_SRC)/rtl/*.sv)
 eco-src: $(ECO_DESIGN)
 
 $(ECO_BUILD)/stamps/src: FORCE
-	@$(STAMP) $@ $(ECO_PATCHES) scripts/eco_copy.py $(shell find rtl tb model tests/cases designs -type f | sort)
+	@$(STAMP) $@ $(ECO_PATCHES) scripts/eco_copy.py $(shell find rtl tb model tests/model tests/cases designs -type f | sort)
 
 $(ECO_DESIGN): $(ECO_BUILD)/stamps/src
 	python3 scripts/eco_copy.py --out $(ECO_SRC) --design designs/creekbed.json $(ECO_PATCHES)

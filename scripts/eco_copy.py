@@ -8,7 +8,7 @@ import shutil
 import subprocess
 import sys
 
-COPIED = ["rtl", "tb", "model", "tests/cases", "designs"]
+COPIED = ["rtl", "tb", "model", "tests/model", "tests/cases", "designs"]
 
 
 def main():

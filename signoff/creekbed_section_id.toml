@@ -643,3 +643,10 @@ sources.VSS = [
   ["M9", 498.5, 304], ["M9", 498.5, 308], ["M9", 498.5, 312], ["M9", 498.5, 316],
 ]
 # end bump sources
+
+# the section-ID run, beside the twelve runs that the design file allows: the
+# copy's testbench again, reading the copy's cases
+[[extra_bench]]
+top = "creekbed_tb"
+files = ["$build/creekbed_section_id/src/tb/creekbed_tb.sv"]
+plusargs = ["+test=section_id +seed=13 +cases=$build/creekbed_section_id/src/tests/cases"]

@@ -377,22 +377,27 @@ if {[llength $unplaced] > 0} {
 }
 
 # scan path out of a register
-# The next cell of a chain is the scan input on the register's output net, or a buffer or delay
-# cell in front of one, which hold repair put there.
+# The next cell of a chain is the scan input on the register's output net, or a delay cell or
+# buffer in front of one that hold repair put there and that drives nothing else. A buffer
+# that also drives logic is never taken, since the new registers go in at that point.
 proc scan_path_reaches_si {net depth} {
+  set loads {}
   foreach term [$net getITerms] {
     if {[$term isInputSignal]} {
-      if {[[$term getMTerm] getName] eq "SI"} {
-        return 1
-      }
-      set cell [[[$term getInst] getMaster] getName]
-      if {$depth < 8 && ([string match HB* $cell] || [string match BUF* $cell])} {
-        set next [[[$term getInst] findITerm Y] getNet]
-        if {$next ne "NULL" && [scan_path_reaches_si $next [expr {$depth + 1}]]} {
-          return 1
-        }
-      }
+      lappend loads $term
     }
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set term [lindex $loads 0]
+  if {[[$term getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set cell [[[$term getInst] getMaster] getName]
+  if {$depth < 8 && ([string match HB* $cell] || [string match BUF* $cell])} {
+    set next [[[$term getInst] findITerm Y] getNet]
+    return [expr {$next ne "NULL" && [scan_path_reaches_si $next [expr {$depth + 1}]]}]
   }
   return 0
 }
@@ -421,13 +426,19 @@ proc scan_load {flop} {
 
 # clocks of the new registers
 # Each register takes the core tree leaf of the nearest register whose leaf reaches the core
-# clock's root through buffers alone, so that it sits on an ungated branch beside cells it
-# talks to. A leaf takes at most leaf_new_sinks of them, to keep its load near the tree's.
+# clock's root through buffers alone and clocks only registers, so that it sits on an ungated
+# branch beside cells it talks to and no memory's clock is made later. A leaf takes at most leaf_new_sinks of them, to keep its load near the tree's.
 proc leaf_kind {net} {
   if {[dict exists $::leaf_kinds [$net getName]]} {
     return [dict get $::leaf_kinds [$net getName]]
   }
   set kind none
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && ![string match SDFH* [[[$term getInst] getMaster] getName]]} {
+      dict set ::leaf_kinds [$net getName] other
+      return other
+    }
+  }
   set walk $net
   for {set depth 0} {$depth < 40} {incr depth} {
     set driver [$walk getFirstOutput]
@@ -503,6 +514,37 @@ foreach inst $registers {
 # The new registers of a leaf follow the register whose leaf they share, in one run, so that
 # no chain changes tree and no lockup latch is needed. Each chain's length and inversion in the
 # chain report follow.
+proc chain_step {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
+      return [list chain $chain]
+    }
+  }
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[regexp {^scan_out_gate_(\d+)$} [$inst getName] -> chain]} {
+      return [list chain $chain]
+    }
+    if {[[$term getMTerm] getName] eq "SI" || [string match DLL* [[$inst getMaster] getName]]} {
+      return [list inst $inst]
+    }
+  }
+  if {$depth < 40} {
+    foreach term [$net getITerms] {
+      set cell [[[$term getInst] getMaster] getName]
+      if {[$term isInputSignal] && ([string match HB* $cell] || [string match BUF* $cell])} {
+        set found [chain_step [[[$term getInst] findITerm Y] getNet] [expr {$depth + 1}]]
+        if {$found ne {}} {
+          return $found
+        }
+      }
+    }
+  }
+  return {}
+}
 proc chain_of {flop} {
   set walk $flop
   for {set step 0} {$step < 20000} {incr step} {
@@ -512,39 +554,15 @@ proc chain_of {flop} {
         set net [$term getNet]
       }
     }
-    foreach bterm [$net getBTerms] {
-      if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
-        return $chain
-      }
-    }
-    set next NULL
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} {
-        continue
-      }
-      if {[regexp {^scan_out_gate_(\d+)$} [[$term getInst] getName] -> chain]} {
-        return $chain
-      }
-      set pin [[$term getMTerm] getName]
-      set cell [[[$term getInst] getMaster] getName]
-      if {$pin eq "SI" || [string match DLL* $cell] || (([string match HB* $cell] || [string match BUF* $cell]) \
-          && [scan_path_reaches_si [[[$term getInst] findITerm Y] getNet] 1])} {
-        set next [$term getInst]
-        break
-      }
-    }
-    if {$next eq "NULL"} {
-      # buffers in front of the port
-      foreach term [$net getITerms] {
-        if {[$term isInputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
-          set next [$term getInst]
-        }
-      }
-    }
-    if {$next eq "NULL"} {
+    set found [chain_step $net 0]
+    if {$found eq {}} {
       error "eco: the scan path from [$flop getName] ends at [$walk getName]"
     }
-    set walk $next
+    lassign $found kind value
+    if {$kind eq "chain"} {
+      return $value
+    }
+    set walk $value
   }
   error "eco: the scan path from [$flop getName] does not end"
 }
@@ -584,7 +602,7 @@ foreach line $lines {
       }
     }
     set line [format "%-5s %-6s %-5s %-7s %-9s %s %s" $chain $length $flop_count $latches $inverting $first $last]
-  } elseif {[regexp "^  ([string map {. \\.} $core_clock_root]) (\\d+) flops$" $line -> root flop_count]} {
+  } elseif {[regexp {^  (\S+) (\d+) flops$} $line -> root flop_count] && [string match $core_clock_root $root]} {
     set line "  $root [expr {$flop_count + $total}] flops"
   }
   puts $report $line
