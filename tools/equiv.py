@@ -120,6 +120,14 @@ def fill(template, target, values):
         handle.write(string.Template(template).substitute(values))
 
 
+def unmatched_registers(result):
+    groups = {}
+    for entry in result.get("diagnosis", {}).get("unmatched", []):
+        key = (entry.get("design", "?"), re.sub(r"\d+", "*", entry.get("register", "?")))
+        groups[key] = groups.get(key, 0) + 1
+    return groups
+
+
 def prove(name, job, report, dropped, work, budget):
     started = time.monotonic()
     code = run([EQUIV, "--config", os.path.basename(job)], os.path.join(work, f"{name}.out"), timeout=budget + 300)
@@ -136,6 +144,14 @@ def prove(name, job, report, dropped, work, budget):
             print(f"equiv: {name}: instances dropped {found}, expected {dropped} (physical cells only)")
             passed = False
         passed = passed and verdict == "EQUIVALENT"
+
+        # registers that the checker could not pair, with every number in their names as *
+        if not passed:
+            groups = sorted(unmatched_registers(result).items())
+            for (design, register), count in groups[:20]:
+                print(f"equiv: {name}: without partner in the {design}: {register} ({count})")
+            if len(groups) > 20:
+                print(f"equiv: {name}: {len(groups) - 20} more groups without partner, see {report}")
     else:
         passed = False
     print(f"equiv: {name}: {'pass' if passed else 'FAIL'}, {EQUIV} exit {code}, {verdict}, {seconds:.0f} s")
@@ -169,6 +185,7 @@ def main():
 
     start = os.getcwd()
     netlist_source = os.path.realpath(args.netlist)
+    earlier = os.path.realpath(args.synthesized) if args.synthesized else None
     if not os.path.isfile(netlist_source):
         sys.exit(f"equiv: no netlist {args.netlist}")
 
@@ -212,8 +229,8 @@ def main():
     os.makedirs(synth_dir)
     hierarchical_source = os.path.join(synth_dir, f"{top}.hier.v")
     hints = []
-    if args.synthesized:
-        shutil.copyfile(os.path.realpath(args.synthesized), hierarchical_source)
+    if earlier:
+        shutil.copyfile(earlier, hierarchical_source)
     else:
         env = dict(os.environ, SYNTH_TOP=top, SYNTH_DIR=synth_dir, SYNTH_FILES=" ".join(files),
                    SYNTH_SCRIPT=os.path.join(TOOLS, "synth.tcl"), THREADS=str(args.threads))
