@@ -53,7 +53,7 @@ macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)
 macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
 block_libs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block)_ss.lib)
 block_lefs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block).lef)
-abstract_libs = $(foreach corner,ss tt ff,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
+abstract_libs = $(foreach corner,ss tt ff,$(BUILD)/$(1)/abstract/$($(1)_TOP)_$(corner).lib)
 block_views = $(foreach block,$($(1)_BLOCKS),$(call abstract_libs,$(block)) $(BUILD)/$(block)/abstract/$(block).lef)
 
 export FLOW_HOME PLATFORM_DIR THREADS LIB_FILES LEF_FILES CLOCK_GATE_CELL
@@ -108,8 +108,8 @@ stage_after = $(or $($(2)_AFTER_$(1)),$($(2)_AFTER))
 previous_output = $(if $(call stage_after,$(1),$(2)),$(call stage_odb,$(1),$(call stage_after,$(1),$(2))),$(BUILD)/$(1)/synth/$(1).v)
 
 stage_env = FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_TOP=$($(1)_TOP) BUILD_DIR=$(BUILD)/$(1) \
-	FLOW_DIR=flow/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
-	SDC_FUNC=constraints/$(1)_func.sdc SDC_SHIFT=constraints/$(1)_shift.sdc \
+	FLOW_DIR=flow/$($(1)_TOP) NETLIST=$(BUILD)/$(1)/synth/$($(1)_TOP).v \
+	SDC_FUNC=constraints/$($(1)_TOP)_func.sdc SDC_SHIFT=constraints/$($(1)_TOP)_shift.sdc \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" TOOL_HOOKS=$(TOOL_HOOKS) \
 	MACRO_LIB_FILES="$(call macro_libs,$(1)) $(call block_libs,$(1))" \
 	MACRO_LEF_FILES="$(call macro_lefs,$(1)) $(call block_lefs,$(1))"
@@ -137,22 +137,22 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 
 define abstract_rules
 .PHONY: abstract-$(1)
-abstract-$(1): $(BUILD)/$(1)/abstract/$(1)_ss.lib
+abstract-$(1): $(BUILD)/$(1)/abstract/$($(1)_TOP)_ss.lib
 
-$(BUILD)/$(1)/abstract/$(1).lef $(filter-out %_ss.lib,$(call abstract_libs,$(1))): $(BUILD)/$(1)/abstract/$(1)_ss.lib
+$(BUILD)/$(1)/abstract/$($(1)_TOP).lef $(filter-out %_ss.lib,$(call abstract_libs,$(1))): $(BUILD)/$(1)/abstract/$($(1)_TOP)_ss.lib
 
 $(BUILD)/$(1)/stamps/abstract: $(BUILD)/$(1)/7_finish.odb $(call block_views,$(1)) FORCE
 	@$(STAMP) $$@ -t "$(LIB_FILES) $(LEF_FILES)" $$(filter-out FORCE,$$^) flow/common.tcl \
-		flow/$(1)/abstract.tcl constraints/$(1)_func.sdc tools/tools.mk \
+		flow/$($(1)_TOP)/abstract.tcl constraints/$($(1)_TOP)_func.sdc tools/tools.mk \
 		$(call macro_libs,$(1)) $(call macro_lefs,$(1))
 
 # each corner's timing view is written in a run of the tool of its own, so that no view takes another
 # corner's delays
-$(BUILD)/$(1)/abstract/$(1)_ss.lib: $(BUILD)/$(1)/stamps/abstract
+$(BUILD)/$(1)/abstract/$($(1)_TOP)_ss.lib: $(BUILD)/$(1)/stamps/abstract
 	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/abstract
 	for corner in $(ABSTRACT_CORNERS); do \
 		$(call stage_env,$(1),abstract) ABSTRACT_CORNER=$$$$corner LIB_FILES="$$$$(echo '$(call corner_libs,CORNER)' | sed s/_CORNER_/_$$$${corner}_/g)" \
-		$(call PNR_RUN,$(BUILD)/$(1)/logs/abstract_$$$$corner.log) flow/$(1)/abstract.tcl > /dev/null \
+		$(call PNR_RUN,$(BUILD)/$(1)/logs/abstract_$$$$corner.log) flow/$($(1)_TOP)/abstract.tcl > /dev/null \
 			|| { tail -30 $(BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
 endef
@@ -172,27 +172,27 @@ TIMER := sta -no_splash -no_init -exit
 lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
 handoff_liberty = --liberty $(2) $(call corner_libs,$(2)) \
 	$(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block)_$(call lower,$(2)).lib) $(call macro_libs,$(1))
-handoff_views = --top $($(1)_TOP) --netlist $(HANDOFF_DIR)/$(1)/$(1).v --spef $(HANDOFF_DIR)/$(1)/$(1).spef
-handoff_sdc = $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(call lower,$(3)).sdc
+handoff_views = --top $($(1)_TOP) --netlist $(HANDOFF_DIR)/$(1)/$($(1)_TOP).v --spef $(HANDOFF_DIR)/$(1)/$($(1)_TOP).spef
+handoff_sdc = $(HANDOFF_DIR)/$(1)/$($(1)_TOP)_$(2)_$(call lower,$(3)).sdc
 
 define handoff_rules
 .PHONY: handoff-$(1)
-handoff-$(1): $(BUILD)/$(1)/7_finish.odb $(BUILD)/$(1)/abstract/$(1)_ss.lib
+handoff-$(1): $(BUILD)/$(1)/7_finish.odb $(BUILD)/$(1)/abstract/$($(1)_TOP)_ss.lib
 	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
 	mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(BUILD)/$(1)/7_finish.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/7_finish.odb $(HANDOFF_DIR)/$(1)/$(1).odb
-	cp $(BUILD)/$(1)/abstract/$(1).lef $(call abstract_libs,$(1)) $(HANDOFF_DIR)/$(1)/
-	cp $(BUILD)/$(1)/7_finish.v $(HANDOFF_DIR)/$(1)/$(1).v
-	cp $(BUILD)/$(1)/abstract/$(1)_SS.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(BUILD)/$(1)/7_finish.gds $(HANDOFF_DIR)/$(1)/$($(1)_TOP).gds
+	cp $(BUILD)/$(1)/7_finish.odb $(HANDOFF_DIR)/$(1)/$($(1)_TOP).odb
+	cp $(BUILD)/$(1)/abstract/$($(1)_TOP).lef $(call abstract_libs,$(1)) $(HANDOFF_DIR)/$(1)/
+	cp $(BUILD)/$(1)/7_finish.v $(HANDOFF_DIR)/$(1)/$($(1)_TOP).v
+	cp $(BUILD)/$(1)/abstract/$($(1)_TOP)_SS.spef $(HANDOFF_DIR)/$(1)/$($(1)_TOP).spef
 	$(foreach corner,$(ABSTRACT_CORNERS),$(foreach mode,$(HANDOFF_MODES),
-	python3 scripts/handoff_sdc.py $(call handoff_views,$(1)) --sdc constraints/$(1)_$(mode).sdc \
+	python3 scripts/handoff_sdc.py $(call handoff_views,$(1)) --sdc constraints/$($(1)_TOP)_$(mode).sdc \
 		--out $(call handoff_sdc,$(1),$(mode),$(corner)) --work $(HANDOFF_WORK)/$(1)/$(mode)_$(corner) \
 		--timer "$(TIMER) -threads $(THREADS)" $(call handoff_liberty,$(1),$(corner))))
 	$(foreach corner,$(ABSTRACT_CORNERS),
 	python3 scripts/check_handoff_sdc.py $(call handoff_views,$(1)) --work $(HANDOFF_WORK)/$(1)/check_$(corner) \
 		--timer "$(TIMER) -threads 1" --jobs $(THREADS) $(call handoff_liberty,$(1),$(corner)) \
-		$(foreach mode,$(HANDOFF_MODES),--pair constraints/$(1)_$(mode).sdc $(call handoff_sdc,$(1),$(mode),$(corner))))
+		$(foreach mode,$(HANDOFF_MODES),--pair constraints/$($(1)_TOP)_$(mode).sdc $(call handoff_sdc,$(1),$(mode),$(corner))))
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR)/$(1)
 	python3 scripts/check_handoff.py --top $($(1)_TOP) --def $(BUILD)/$(1)/7_finish.def \
 		--database $(BUILD)/$(1)/7_finish.odb $(HANDOFF_DIR)/$(1)
@@ -200,7 +200,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 .PHONY: handoff
-handoff: $(addprefix handoff-,$(LEVELS))
+handoff: $(addprefix handoff-,$(LEVELS)) handoff-creekbed_section_id
 	python3 tests/flow/test_check_handoff.py
 	BUILD=$(BUILD) python3 tests/flow/test_handoff_sdc.py
 
@@ -297,23 +297,25 @@ check-scan: scan-sim-lane scan-sim-creekbed four-state-lane four-state-creekbed
 EQUIV_THREADS := 4
 EQUIV_BUDGET ?= 900
 equiv_netlist = $(or $(EQUIV_NETLIST),$(BUILD)/$(1)/7_finish.odb)
+equiv_design = $(or $($(1)_DESIGN),designs/$(1).json)
 
 define equiv_rules
 .PHONY: equiv-$(1)
 equiv-$(1): $(call equiv_netlist,$(1))
-	SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
+	SYNTH_SDC=constraints/$($(1)_TOP)_func.sdc SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
 	MACRO_LIB_FILES="$(call macro_libs,$(1))" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
 	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_KEEP_MODULES="$($(1)_KEEP_MODULES)" \
-	python3 tools/equiv.py --design designs/$(1).json --netlist $(call equiv_netlist,$(1)) \
+	python3 tools/equiv.py --design $(call equiv_design,$(1)) --netlist $(call equiv_netlist,$(1)) \
 		--leave-out scan_out --work $(or $(EQUIV_WORK),$(BUILD)/$(1)/equiv) --threads $(EQUIV_THREADS) \
 		--budget $(EQUIV_BUDGET) $(if $(EQUIV_SYNTHESIZED),--synthesized $(EQUIV_SYNTHESIZED))
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
 .PHONY: check-equiv
-check-equiv: equiv-lane equiv-creekbed
+check-equiv: equiv-lane equiv-creekbed equiv-creekbed_section_id
 	python3 tests/flow/test_equiv_bad_gate.py
 	BUILD=$(BUILD) python3 tests/flow/test_equiv_bad_module.py
+	BUILD=$(BUILD) python3 tests/flow/test_equiv_section_id.py
 
 # the project's own measurements: the routed partition, the placed top
 MEASURE_DIR ?= $(BUILD)/measure
@@ -459,7 +461,7 @@ check-route: finish-lane finish-creekbed
 # continuous integration: RTL checks, both levels routed at full size with their floorplan,
 # layout and route checks, the netlists' equivalence, early sign-off on the placed layouts
 .PHONY: ci
-ci: check-rtl-lane check-rtl-creekbed check-floorplan check-layout check-equiv check-route early-lane early-creekbed
+ci: check-rtl-lane check-rtl-creekbed check-rtl-creekbed_section_id check-floorplan check-layout check-equiv check-route early-lane early-creekbed
 
 # small layout pictures for the documents, made from the placement pictures
 PICTURE_SIZE := 480x480
@@ -527,7 +529,8 @@ signoff-creekbed: finish-creekbed
 # measurements
 .PHONY: signoff
 signoff: signoff-lane measure-lane signoff-creekbed measure-creekbed hold-margin latency check-units \
-	check-bumps check-scan check-measure handoff
+	check-bumps check-scan check-measure handoff signoff-creekbed_section_id measure-creekbed_section_id \
+	latency-creekbed_section_id scan-sim-creekbed_section_id four-state-creekbed_section_id
 
 # release 1.2: section ID per stream, a functional ECO on release 1.1's routed top
 # The released sources and scripts stay as they are, so that the levels above are rebuilt byte
@@ -604,3 +607,57 @@ $(ECO_BUILD)/7_finish.odb: $(ECO_BUILD)/stamps/finish
 .PHONY: eco-$(ECO_LEVEL) finish-$(ECO_LEVEL)
 eco-$(ECO_LEVEL): $(ECO_BUILD)/6_eco.odb
 finish-$(ECO_LEVEL): $(ECO_BUILD)/7_finish.odb
+
+# the ECO'd top as a level of its own: the released top's scripts and constraints, the patched
+# copy's design file, and its own build folder
+creekbed_section_id_TOP := creekbed
+creekbed_section_id_DESIGN := $(ECO_DESIGN)
+creekbed_section_id_BLACKBOXES := $(creekbed_BLACKBOXES)
+creekbed_section_id_MACROS := $(creekbed_MACROS)
+creekbed_section_id_BLOCKS := $(creekbed_BLOCKS)
+creekbed_section_id_KEEP_MODULES := $(creekbed_KEEP_MODULES)
+
+$(eval $(call abstract_rules,$(ECO_LEVEL)))
+$(eval $(call handoff_rules,$(ECO_LEVEL)))
+$(eval $(call equiv_rules,$(ECO_LEVEL)))
+equiv-$(ECO_LEVEL): $(ECO_DESIGN)
+
+# The sign-off configuration reads the copy under the build folder that make uses.
+RTL_CHECKS_$(ECO_LEVEL) := lock,design,bench,mutants
+.PHONY: check-rtl-$(ECO_LEVEL) signoff-$(ECO_LEVEL)
+check-rtl-$(ECO_LEVEL): $(ECO_DESIGN)
+	signoff run signoff/$(ECO_LEVEL).toml --only $(RTL_CHECKS_$(ECO_LEVEL)) -j $(THREADS) -D build=$(BUILD) \
+		--out $(BUILD)/signoff/$(ECO_LEVEL)-rtl
+
+signoff-$(ECO_LEVEL): finish-$(ECO_LEVEL)
+	signoff run signoff/$(ECO_LEVEL).toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
+
+# scan shift through the stitched chains, four-state reset of the patched RTL
+.PHONY: scan-sim-$(ECO_LEVEL) four-state-$(ECO_LEVEL)
+scan-sim-$(ECO_LEVEL): finish-$(ECO_LEVEL)
+	python3 scripts/scan_shift.py --top creekbed --netlist $(ECO_BUILD)/7_finish.v \
+		--chains $(ECO_BUILD)/reports/scan_chains.rpt --set scan_mode=1 --set scan_en=1 \
+		--simulator '$(SIM_GATE)' --out $(ECO_BUILD)/scan_sim $(scan_sim_args_creekbed)
+
+four-state-$(ECO_LEVEL): $(ECO_DESIGN)
+	python3 scripts/four_state.py --top creekbed --random --simulator '$(SIM_RTL)' \
+		--out $(ECO_BUILD)/four_state $(four_state_args_creekbed) $(eco_rtl_files)
+
+# the released top's flat measurements on the ECO'd layout
+.PHONY: measure-$(ECO_LEVEL)
+measure-$(ECO_LEVEL): $(ECO_BUILD)/7_finish.odb
+	$(MAKE) --no-print-directory measure-creekbed MEASURE_DB_creekbed=$(ECO_BUILD)/7_finish.odb \
+		MEASURE_DIR=$(ECO_BUILD)/measure
+
+# No pipeline stage is added, so the latency must stay as released.
+LATENCY_RELEASED := 10
+.PHONY: latency-$(ECO_LEVEL)
+latency-$(ECO_LEVEL): $(ECO_DESIGN)
+	mkdir -p $(ECO_BUILD)/latency
+	printf '%s\n' $(eco_rtl_files) $(ECO_SRC)/tb/macros/*.sv $(ECO_SRC)/tb/latency_monitor.sv \
+		$(ECO_SRC)/tb/creekbed_tb.sv > $(ECO_BUILD)/latency/files.f
+	$(subst {dut},creekbed,$(subst {top},creekbed_tb,$(subst {files},$(ECO_BUILD)/latency/files.f,$(SIM_BENCH)))) \
+		+test=workload +seed=1 +period_ns=0.678168 > $(ECO_BUILD)/latency/workload.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/latency/workload.log; exit 1; }
+	python3 scripts/check_latency.py $(ECO_BUILD)/latency/workload.log --blocks $(LATENCY_BLOCKS) \
+		--limit $(LATENCY_RELEASED)
