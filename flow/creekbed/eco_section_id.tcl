@@ -638,13 +638,25 @@ report_endpoints [report_path section_endpoints_placed.rpt]
 # new nets buffered to their limits
 repair_design
 
-# nets whose pins changed or whose cells moved, routed again
+# nets whose pins changed or whose cells moved since the last snapshot, routed again
+proc snapshot {} {
+  set ::snap_insts {}
+  foreach inst [$::block getInsts] {
+    dict set ::snap_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set ::snap_pins {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::snap_pins [$net getName] [net_pins $net]
+    }
+  }
+}
 proc route_changes {} {
   set touched {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::before $name] && [lindex [dict get $::before $name] 1] eq [$inst getLocation] \
-        && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $::snap_insts $name] && [lindex [dict get $::snap_insts $name] 1] eq [$inst getLocation] \
+        && [lindex [dict get $::snap_insts $name] 0] eq [[$inst getMaster] getName]} {
       continue
     }
     foreach term [$inst getITerms] {
@@ -659,7 +671,7 @@ proc route_changes {} {
       continue
     }
     set name [$net getName]
-    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]} {
+    if {![dict exists $::snap_pins $name] || [dict get $::snap_pins $name] ne [net_pins $net]} {
       dict set touched $name $net
     }
   }
@@ -673,39 +685,55 @@ proc route_changes {} {
   detailed_route -output_drc [report_path section_drc.rpt] -droute_end_iter $::route_end_iteration -verbose 1
   return [dict size $touched]
 }
+set snap_insts $before
+set snap_pins $pins_before
 set rerouted [route_changes]
 puts "routed $rerouted changed nets"
 
 # setup and hold on extracted wires
-# A hook of the tool may take the repair over, in rounds that route and extract again.
-# Otherwise one round repairs on the extracted wires and routes the changed nets again.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_eco_routed.spef
 read_spef $build/6_eco_routed.spef
 report_endpoints [report_path section_endpoints_routed.rpt]
-report_worst_slack -max
-report_worst_slack -min
-
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
   -path_group core_clk > [report_path section_routed_setup.rpt]
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
   > [report_path section_routed_hold.rpt]
 
-# One round repairs setup and hold on the extracted wires, with no cell moved and the clock
-# tree left as it is, and the changed nets are routed again.
-# Hold repair may add delay cells on released nets too, where the added clock sinks made a
-# leaf later.
-global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
-  -skip_cell_moves -skip_last_gasp
+# Each round repairs setup and hold on the extracted wires, with no cell moved and the clock
+# tree left as it is, routes the changed nets again and extracts them, until setup is met and
+# hold has its margin. The released cells are free for hold repair from here, which may add
+# delay cells on released nets too, where the added clock sinks made a leaf later or a
+# register lost its scan load, and may resize a released delay cell in place.
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
-set_dont_use [get_lib_cells $hold_delay_cells]
-detailed_placement
-set rerouted [route_changes]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts [format "round %d: setup %.2f ps, hold %.2f ps" $round $setup $hold]
+  if {$setup >= 0 && $hold >= $eco_hold_margin} {
+    break
+  }
+  snapshot
+  foreach inst $held_insts {
+    $inst setDoNotTouch 1
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_cell_moves -skip_last_gasp
+  foreach inst $held_insts {
+    $inst setDoNotTouch 0
+  }
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
+  set_dont_use [get_lib_cells $hold_delay_cells]
+  detailed_placement
+  puts "round $round: routed [route_changes] changed nets"
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/6_eco_routed.spef
+  read_spef $build/6_eco_routed.spef
+}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
     $inst setDoNotTouch 0
