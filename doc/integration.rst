@@ -151,8 +151,8 @@ A start from power-up takes these steps:
    between the domains are complete, so a transfer offered early is ignored,
    not corrupted.
 #. Send the configuration on the receive stream (weights, commit, eAxC IDs,
-   MAC addresses, VLAN tag, blocks per symbol, enable), as Interface, Register
-   map gives it.
+   section IDs from release 1.2, MAC addresses, VLAN tag, blocks per symbol,
+   enable), as Interface, Register map gives it.
 #. Give ``slot_sync`` ahead of the first lane word with ``laneN_slot``, in the
    order of the section Slot timing, and open ``slot_tx_window`` in each
    transmission window.
@@ -459,3 +459,39 @@ cannot carry as Delivered constraints, Integration, lists.
 CCS and noise models, power tables, antenna data in the LEF, timing views of
 the shift mode and IBIS models (the block has no pads) are not delivered. The
 views come from the routed databases that passed sign-off at both levels.
+
+Release 1.2
+-----------
+
+Release 1.2 adds one register for each stream, ``SECTION_ID[s]`` at 0x0100 +
+4s, whose 12 bits fill the section ID of every IQ-data message of stream s
+(Interface, Register map and IQ-data messages). Release 1.1 sends section ID
+0, so a receiver that matches the user plane against the control plane accepts
+its messages only where the control plane has numbered the section 0.
+
+The controller must write into ``SECTION_ID[s]`` the section ID that the
+control plane has given the eAxC in ``EAXC_ID[s]``, before the first message of
+that stream that must carry it. All sixteen can be written by one
+configuration message of 64 bytes at 0x0100. A write reaches only the messages
+that open after it has been applied, and a message keeps the ID that it opened
+with. The block does not report when a write has been applied, so a message
+that opens while the write is still in the receive path or the configuration
+FIFO carries the previous ID. Every message of a stream carries the same
+section ID until the register is written again, so the control plane must
+describe all the resource blocks that the block sends on one eAxC in a symbol
+under that ID. A core reset clears the registers to 0, and they are written
+again with the rest of the configuration.
+
+The change is made as a functional ECO on the routed top of release 1.1, so
+the outline, pins, clocks, supplies and bumps above are unchanged. The hand-off
+of release 1.2 is the ECO'd top, which make builds as the level
+``creekbed_section_id`` in ``build/creekbed_section_id/`` and whose views
+``make handoff-creekbed_section_id`` gathers into
+``build/handoff/creekbed_section_id/``. The cell and its files keep the name
+``creekbed``. The partition's views are those of release 1.1, unchanged, in
+``build/handoff/lane/``. Each of the 192 new flops joins a scan chain right
+after the register whose clock leaf it shares, so the chain lengths differ from
+those under Scan. The test program must take the lengths, and which chains
+invert, from the ECO'd top's chain report
+(``build/creekbed_section_id/reports/scan_chains.rpt``). The other figures in
+these notes are those of release 1.1.

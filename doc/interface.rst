@@ -461,13 +461,23 @@ Registers are 32 bits wide and write-only. Bits not listed are ignored.
      - ``EAXC_ID[s]``
      - s
      - bits 15:0, eAxC ID of stream s = 4c + b (carrier c, beam b)
+   * - 0x0100 + 4s
+     - ``SECTION_ID[s]``
+     - 0
+     - bits 11:0, section ID of stream s, from release 1.2
    * - 0x1000 + 0x100n + 4i
      - ``WEIGHT[n][i]``
      - 0
      - bits 23:0, shadow weight i of lane n, laid out as on the weight bus
 
 Register writes take effect one at a time in FIFO order. A write reaches the
-IQ-data header fields of messages that open after it.
+IQ-data header fields of messages that open after it, and a message keeps the
+values that it opened with.
+
+The addresses 0x0080 to 0x00FC, between ``EAXC_ID`` and ``SECTION_ID``, and
+0x0140 onwards up to the weights lie outside the map, so writes to them are
+ignored. Release 1.1 has no ``SECTION_ID`` registers and ignores writes to
+0x0100 to 0x013C as well.
 
 IQ-data messages
 ----------------
@@ -525,8 +535,14 @@ frame of at most 512 bytes without FCS.
    * - 25
      - slot ID bits 1:0 (bits 7:6), symbol ID (bits 5:0)
      - symbol counted from 0 at the slot marker
-   * - 26 to 28
-     - section ID (12 bits, 0), rb (0), symInc (0), startPrbu (10 bits)
+   * - 26
+     - section ID bits 11:4
+     - ``SECTION_ID[s]`` bits 11:4 from release 1.2, 0 in release 1.1
+   * - 27
+     - section ID bits 3:0 (bits 7:4), rb (bit 3), symInc (bit 2), startPrbu bits 9:8 (bits 1:0)
+     - ``SECTION_ID[s]`` bits 3:0 from release 1.2 (0 in release 1.1), rb 0, symInc 0
+   * - 28
+     - startPrbu bits 7:0
      - startPrbu is the index of the message's first resource block in the symbol
    * - 29
      - numPrbu
@@ -540,6 +556,11 @@ frame of at most 512 bytes without FCS.
    * - 32 onwards
      - N resource blocks of 28 bytes
      - see below
+
+With the VLAN tag the section ID takes byte 30 and the upper half of byte 31,
+and startPrbu bits 9:8 stay in the lower half of byte 31. Release 1.1 sends
+section ID 0 in every message, and release 1.2 sends the value of
+``SECTION_ID[s]`` at the time the message opened.
 
 A resource block is one byte of exponent (bits 3:0, bits 7:4 zero) followed by
 27 bytes that hold the 12 subcarriers in order, I then Q, each as a 9-bit

@@ -291,11 +291,20 @@ Segmentation
 ~~~~~~~~~~~~
 
 The segmenter builds one message stream for each carrier and beam, 16 streams
-in all, each with an eAxC ID and a sequence number. A message holds a 32-byte
-header (36 bytes with the VLAN tag) and up to 17 resource blocks, at most 512
-bytes in all. The header holds the Ethernet header, the eCPRI common header,
-the eCPRI IDs, the O-RAN radio application header and one section header, laid
-out as in Interface, IQ-data messages.
+in all, each with an eAxC ID and a sequence number, and from release 1.2 with
+a section ID. A message holds a 32-byte header (36 bytes with the VLAN tag)
+and up to 17 resource blocks, at most 512 bytes in all. The header holds the
+Ethernet header, the eCPRI common header, the eCPRI IDs, the O-RAN radio
+application header and one section header, laid out as in Interface, IQ-data
+messages.
+
+From release 1.2 the first 12 bits of the section header carry the section ID
+that the distributed unit's control plane has given the stream's eAxC, so that
+a receiver can match every message to its control-plane section. The value is
+taken from ``SECTION_ID[s]`` when the message opens, as the eAxC ID is, and
+the message keeps it until it is sent. Release 1.1 sends section ID 0, and a
+receiver that matches sections drops its messages whenever the control plane
+has numbered the section otherwise.
 
 A message never crosses a symbol. The resource blocks of a symbol, set for
 each carrier by ``RB_COUNT``, are split evenly over the fewest messages that
@@ -399,6 +408,18 @@ step, the wrap included, changes one bit.
 On ``core_clk`` the configuration block decodes the register map (Interface,
 Register map) and drives the weight-write bus and the header fields of the
 segmenter.
+
+Release 1.2 adds the sixteen ``SECTION_ID`` registers of 12 bits beside
+``EAXC_ID``, 192 flops on ``core_clk`` cleared by the core reset. The bank
+starts at 0x0100 rather than at 0x0080, right after ``EAXC_ID``, because the
+``parser`` run writes 0x0080 and 0x0084 as addresses past the end of the map
+and must pass unchanged on release 1.2. The packet buffer's write logic selects
+the open carrier's section IDs beside its eAxC IDs. The only released
+registers whose next state changes are the 96 write data bits of header word 3
+that hold the section ID, with and without the VLAN tag. No pipeline stage is
+added, so the latency is that of release 1.1. The change is made as a
+functional ECO on the routed top of release 1.1, and the partitions, the
+outline, the pins, the memories and the clock structure stay as released.
 
 Latency
 -------
