@@ -461,7 +461,8 @@ check-route: finish-lane finish-creekbed
 # continuous integration: RTL checks, both levels routed at full size with their floorplan,
 # layout and route checks, the netlists' equivalence, early sign-off on the placed layouts
 .PHONY: ci
-ci: check-rtl-lane check-rtl-creekbed check-rtl-creekbed_section_id check-floorplan check-layout check-equiv check-route early-lane early-creekbed
+ci: check-rtl-lane check-rtl-creekbed check-rtl-creekbed_section_id check-floorplan check-layout check-equiv check-route \
+	check-eco early-lane early-creekbed
 
 # small layout pictures for the documents, made from the placement pictures
 PICTURE_SIZE := 480x480
@@ -629,7 +630,7 @@ check-rtl-$(ECO_LEVEL): $(ECO_DESIGN)
 	signoff run signoff/$(ECO_LEVEL).toml --only $(RTL_CHECKS_$(ECO_LEVEL)) -j $(THREADS) -D build=$(BUILD) \
 		--out $(BUILD)/signoff/$(ECO_LEVEL)-rtl
 
-signoff-$(ECO_LEVEL): finish-$(ECO_LEVEL)
+signoff-$(ECO_LEVEL): finish-$(ECO_LEVEL) check-eco
 	signoff run signoff/$(ECO_LEVEL).toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 # scan shift through the stitched chains, four-state reset of the patched RTL
@@ -661,3 +662,10 @@ latency-$(ECO_LEVEL): $(ECO_DESIGN)
 		|| { tail -20 $(ECO_BUILD)/latency/workload.log; exit 1; }
 	python3 scripts/check_latency.py $(ECO_BUILD)/latency/workload.log --blocks $(LATENCY_BLOCKS) \
 		--limit $(LATENCY_RELEASED)
+
+# the frozen table of the sign-off configuration lists the changes of the ECO stage's run
+.PHONY: check-eco
+check-eco: finish-$(ECO_LEVEL)
+	python3 scripts/eco_frozen.py --check --changes $(ECO_BUILD)/reports/section_changes.rpt \
+		--config signoff/$(ECO_LEVEL).toml
+	python3 tests/flow/test_eco_frozen.py
