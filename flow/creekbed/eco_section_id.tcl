@@ -277,8 +277,9 @@ for {set beam 0} {$beam < 4} {incr beam} {
 # The last gate of each cone ORs two terms of block data, rotated by the unit offset, with
 # the header and close leg where these bits have one (AO221, on C). Where the header and
 # close legs are 0 for the bit (AO32), the gate becomes an AO322, whose third term is the
-# section-ID term, so the block terms keep their gate and depth. Elsewhere the term joins the
-# header leg ahead of the last gate. Buffers that repair put before the register are passed.
+# section-ID term, so the block terms keep their gate, its threshold voltage and their depth.
+# Repair leaves the widened gates as they are. Buffers that repair put before the register
+# are passed.
 set resized {}
 foreach entry $patched {
   lassign $entry bit beam sid_bit tagged
@@ -309,8 +310,9 @@ foreach entry $patched {
         dict set pins $pin [$term getNet]
       }
     }
+    regexp {_ASAP7_75t_\w+$} $cell flavour
     odb::dbInst_destroy $last
-    set wider [odb::dbInst_create $block [master $header_gate_cell] $name]
+    set wider [odb::dbInst_create $block [master $header_gate_cell$flavour] $name]
     $wider setOrient $orient
     $wider setLocation {*}$location
     $wider setPlacementStatus PLACED
@@ -319,6 +321,7 @@ foreach entry $patched {
     }
     connect $wider C1 $term_select
     connect $wider C2 $term_id
+    $wider setDoNotTouch 1
     lappend resized $wider
   } else {
     error "eco: the cone of [write_data_register $bit] ends in $cell, which has no rule"
@@ -633,10 +636,10 @@ foreach net [$block getNets] {
 }
 detailed_placement
 check_placement -verbose
-report_endpoints [report_path section_endpoints_placed.rpt]
 
 # new nets buffered to their limits
 repair_design
+report_endpoints [report_path section_endpoints_placed.rpt]
 
 # nets whose pins changed or whose cells moved since the last snapshot, routed again
 proc snapshot {} {

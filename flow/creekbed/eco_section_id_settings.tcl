@@ -1,7 +1,8 @@
 # netlist patch
 set section_registers {u_config_regs.cfg_section_id*}
 set scan_flop_cell SDFHx1_ASAP7_75t_L
-set header_gate_cell AO322x2_ASAP7_75t_L
+# the threshold voltage of the gate that it replaces follows
+set header_gate_cell AO322x2
 
 # placement
 # Nets with more pins than this do not pull a new cell toward their cells.
