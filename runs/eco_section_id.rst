@@ -1,0 +1,258 @@
+Section-ID ECO runs
+===================
+
+Runs 40 to 46 built the section-ID ECO of release 1.2 on the routed top of
+release 1.1 (``flow/creekbed/eco_section_id.tcl``, the method in ECO record,
+Section ID per stream). Each started from the same database, whose DEF and
+netlist equal run 39's (``eco/section_id/start.sha256``, checked by make before
+the stage), ran at 8 threads, and took about 2 minutes for the stage and 1 for
+the finish. Setup is the worst at SS and hold the worst at FF over both modes,
+both from the stage's own extraction. Release 1.1 reads +12.59 ps and +5.09 ps
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - cells added
+     - released cells resized or moved
+     - setup (ps)
+     - hold (ps)
+     - outcome
+   * - 40
+     - first whole stage: buffering and repair on every net
+     - 1,602
+     - 81 resized, 13 moved
+     - +26.68
+     - +5.10
+     - not adopted
+   * - 41
+     - released cells and unchanged nets held for repair
+     - 1,453
+     - 9 moved
+     - +12.59
+     - +3.17
+     - not adopted
+   * - 42
+     - released cells also locked in place; hold repair free on released nets
+     - 1,462
+     - none
+     - +12.59
+     - +5.10
+     - sign-off equivalence failed
+   * - 43
+     - scan stitching only through buffers that drive nothing else
+     - 1,469
+     - none
+     - +12.59
+     - +3.45
+     - not adopted
+   * - 44
+     - hold repair at every end under the margin
+     - 7,655
+     - none
+     - +12.59
+     - +7.43
+     - not adopted
+   * - 45
+     - repair in rounds, each routed and extracted again
+     - 1,469
+     - none
+     - +12.59
+     - +5.11
+     - not adopted
+   * - 46
+     - widened gates keep their threshold voltage and are left to repair
+     - 1,481
+     - none
+     - +12.59
+     - +5.12
+     - release 1.2
+
+The 56 gates that the ECO widens from AO32 to AO322 keep their names and
+count as resized in every run. Legalization moves 47 of them, which the frozen
+table lists. The other runs moved no released cell.
+
+Run 40
+------
+
+The first whole stage ran ``repair_design`` and the repair of setup and hold
+on every net. ``repair_design`` found 68 slew and 2 capacitance violations,
+all on the new nets, but also 209 long wires and 333 nets over the blocks,
+and resized 156 cells. The setup repair on the routed layout resized 81
+released cells and lifted the top's setup to +26.68 ps, and legalization of
+its buffers moved 13 released cells by a site. The ECO should change no
+released cell that it does not need, so in run 41 the released cells and every
+net whose pins the patch did not change were held (``setDoNotTouch``) for
+repair.
+
+Run 41
+------
+
+Held cells were not resized, but the repair's own legalization still moved 9
+of them, among them a tap cell, by a site. The hold repair also stopped at
+3.17 ps (``RSZ-0064 Unable to repair all hold checks within margin``) on
+``u_config_regs.cfg_src_mac[36]`` to ``[37]``, a path the ECO changed only by
+putting new registers on its leaf: the held net at the end could take no
+delay cell. Run 42 locked the released cells in place through every step and
+freed the released nets for hold repair.
+
+Run 42
+------
+
+No released cell moved, and the stage read +12.59 ps and +5.10 ps, but
+sign-off's equivalence check against the reference netlist failed:
+
+::
+
+   fail registers: 211 of 20126 registers' next states differ from the synthesised
+   netlist: u_config_regs.cfg_dst_mac[1], u_config_regs.cfg_dst_mac[33],
+   u_config_regs.cfg_eaxc_id[113], ...
+
+Every failing register depended on bit 1 of the configuration FIFO's read
+word. The chain step after ``u_config_fifo.read_entry[1]`` runs through
+``rebuffer3705``, which also drives the bit's logic. The stitching took that
+buffer for the chain's path and moved its input to the new register's output,
+so the bit's loads saw the new register. Run 43 follows a chain only through
+buffers and delay cells that drive nothing else, and finds a chain's index by
+a separate walk that may pass any buffer.
+
+Run 43
+------
+
+Equivalence passed, but hold at FF fell to 3.45 ps at a packet buffer macro
+input, ``u_message_path.u_write.write_mask[411]`` to ``wmask_in[27]`` of
+``g_macro[6]``, from 7.74 ps in release 1.1. That register had been a chain
+anchor, so its output lost the scan input's load and its wire was routed
+again (1.5 ps), and new sinks on nearby leaves made the macro's clock 1.3 ps
+later. The single repair round had seen the end above the margin on estimated
+wires. Run 44 tried repairing every end under 5 ps rather than only those that
+miss the margin, which added 6,204 delay cells to ends that release 1.1 left
+between 0 and 5 ps in shift, and was dropped. Run 45 repairs in rounds
+instead, each on the wires extracted after the last one's routing.
+
+Run 45
+------
+
+The second round read +12.59 ps and +5.11 ps. The patched endpoints' least
+setup slack fell to +26.1 ps (release 1.1: +53.5 ps), at ``write_data[979]``.
+Its block leg, not the new term, set it: the widened gate was an LVT AO322x2
+in place of an SLVT AO32x1, and took 54.2 ps against 31.0 ps. Two other
+widened gates had been changed from SLVT to LVT by the repair.
+
+Run 46
+------
+
+Each widened gate takes the threshold voltage of the gate that it replaces,
+and repair leaves it as it is. Three rounds were needed, the second leaving
+3.83 ps of hold. The patched endpoints' timing, from the stage's reports
+``section_endpoints_*.rpt`` (setup at SS, hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - least setup (ps)
+     - median setup (ps)
+     - least hold (ps)
+   * - release 1.1
+     - +53.5
+     - +112.8
+     - +32.3
+   * - placed and buffered, released wires extracted
+     - +33.9
+     - +102.0
+     - +37.2
+   * - routed and extracted
+     - +38.1
+     - +95.8
+     - +40.6
+   * - final
+     - +37.1
+     - +95.3
+     - +40.7
+
+The eight least endpoints, setup at SS in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``write_data`` bit
+     - release 1.1
+     - placed
+     - routed
+     - final
+   * - 979
+     - +53.9
+     - +41.1
+     - +38.1
+     - +37.1
+   * - 723
+     - +53.5
+     - +41.8
+     - +39.3
+     - +38.3
+   * - 253
+     - +62.4
+     - +53.1
+     - +49.2
+     - +48.7
+   * - 477
+     - +91.3
+     - +33.9
+     - +50.3
+     - +49.2
+   * - 1021
+     - +74.5
+     - +64.1
+     - +53.0
+     - +52.1
+   * - 727
+     - +87.1
+     - +81.7
+     - +51.7
+     - +52.5
+   * - 1015
+     - +96.0
+     - +87.4
+     - +56.5
+     - +56.9
+   * - 509
+     - +90.4
+     - +43.8
+     - +60.0
+     - +58.8
+
+77 of the 96 endpoints lost more than 5 ps of setup, up to 54.7 ps, and none
+gained. The losses come from the widened gate on the block leg (an AO322 has a
+third stack of devices and larger inputs) and from the new section-ID paths
+themselves, which run from the new registers through the carrier multiplexer.
+None of these endpoints comes within 24 ps of the top's worst path, which
+stays ``u_beam_combine.u_tree.root_carry[3][1]`` to ``u_tree.sum[75]`` at
++12.59 ps as in release 1.1. In release 1.1 the patched endpoints were not the
+top's worst setup endpoints (their least slack was +53.5 ps), unlike release
+1.0's +10.8 ps on which the plan's review based its fault E3.
+
+The cells that run 46 added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - new registers
+     - 192
+   * - their write decode and hold multiplexers, copied from the reference netlist
+     - 469
+   * - carrier and header select, carrier multiplexers, header-leg gates
+     - 147
+   * - buffers of the electrical and setup repair
+     - 658
+   * - delay cells of the hold repair
+     - 15
+
+Not checked in these runs: the ECO stage's global route reported an overflow
+of 79 after the first incremental route of 1,766 nets (``GRT-0752``), which
+its own passes then rerouted. The detailed router left no violation in any
+run, and sign-off's routing and DRC checks judge the result.
