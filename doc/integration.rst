@@ -228,8 +228,9 @@ Scan
      - 100 MHz, shift only
 
 Chain n enters at ``scan_in[n]``, runs through the four chains of partition n
-in series and then through 2,420 or 2,421 of the top's own flops to
-``scan_out[n]``. Every chain holds 7,260 flops (chain 7: 7,259). The chains
+in series and then through 2,489 of the top's own flops (chain 0: 2,490) to
+``scan_out[n]``. Every chain of release 1.1 is 7,328 long (chain 0: 7,329),
+as its chain report gives it. The chains
 invert, since the kit's scan flop has only an inverted output, so a bit comes
 out of a chain of odd length inverted. ``scan_out`` is 0 while ``scan_en`` is
 0. A lockup latch that opens on the falling edge follows the last flop of a
