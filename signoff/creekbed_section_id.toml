@@ -70,198 +70,198 @@ except = [
   "_112483_",
   "_112487_",
   # added registers, new clock sinks, 192
-  "u_config_regs.cfg_section_id[0]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[100]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[101]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[102]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[103]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[104]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[105]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[106]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[107]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[108]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[109]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[10]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[110]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[111]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[112]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[113]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[114]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[115]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[116]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[117]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[118]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[119]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[11]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[120]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[121]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[122]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[123]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[124]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[125]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[126]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[127]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[128]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[129]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[12]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[130]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[131]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[132]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[133]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[134]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[135]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[136]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[137]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[138]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[139]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[13]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[140]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[141]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[142]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[143]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[144]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[145]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[146]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[147]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[148]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[149]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[14]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[150]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[151]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[152]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[153]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[154]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[155]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[156]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[157]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[158]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[159]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[15]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[160]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[161]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[162]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[163]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[164]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[165]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[166]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[167]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[168]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[169]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[16]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[170]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[171]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[172]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[173]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[174]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[175]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[176]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[177]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[178]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[179]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[17]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[180]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[181]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[182]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[183]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[184]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[185]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[186]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[187]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[188]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[189]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[18]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[190]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[191]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[19]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[1]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[20]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[21]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[22]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[23]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[24]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[25]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[26]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[27]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[28]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[29]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[2]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[30]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[31]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[32]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[33]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[34]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[35]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[36]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[37]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[38]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[39]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[3]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[40]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[41]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[42]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[43]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[44]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[45]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[46]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[47]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[48]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[49]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[4]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[50]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[51]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[52]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[53]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[54]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[55]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[56]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[57]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[58]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[59]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[5]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[60]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[61]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[62]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[63]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[64]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[65]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[66]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[67]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[68]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[69]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[6]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[70]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[71]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[72]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[73]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[74]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[75]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[76]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[77]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[78]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[79]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[7]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[80]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[81]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[82]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[83]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[84]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[85]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[86]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[87]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[88]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[89]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[8]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[90]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[91]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[92]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[93]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[94]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[95]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[96]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[97]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[98]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[99]$_DFFE_PP_",
-  "u_config_regs.cfg_section_id[9]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[0\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[100\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[101\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[102\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[103\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[104\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[105\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[106\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[107\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[108\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[109\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[10\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[110\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[111\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[112\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[113\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[114\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[115\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[116\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[117\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[118\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[119\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[11\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[120\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[121\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[122\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[123\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[124\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[125\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[126\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[127\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[128\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[129\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[12\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[130\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[131\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[132\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[133\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[134\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[135\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[136\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[137\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[138\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[139\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[13\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[140\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[141\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[142\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[143\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[144\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[145\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[146\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[147\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[148\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[149\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[14\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[150\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[151\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[152\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[153\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[154\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[155\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[156\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[157\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[158\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[159\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[15\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[160\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[161\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[162\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[163\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[164\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[165\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[166\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[167\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[168\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[169\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[16\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[170\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[171\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[172\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[173\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[174\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[175\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[176\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[177\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[178\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[179\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[17\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[180\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[181\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[182\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[183\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[184\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[185\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[186\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[187\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[188\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[189\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[18\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[190\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[191\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[19\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[1\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[20\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[21\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[22\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[23\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[24\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[25\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[26\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[27\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[28\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[29\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[2\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[30\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[31\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[32\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[33\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[34\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[35\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[36\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[37\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[38\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[39\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[3\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[40\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[41\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[42\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[43\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[44\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[45\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[46\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[47\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[48\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[49\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[4\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[50\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[51\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[52\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[53\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[54\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[55\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[56\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[57\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[58\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[59\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[5\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[60\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[61\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[62\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[63\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[64\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[65\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[66\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[67\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[68\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[69\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[6\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[70\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[71\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[72\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[73\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[74\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[75\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[76\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[77\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[78\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[79\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[7\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[80\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[81\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[82\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[83\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[84\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[85\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[86\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[87\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[88\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[89\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[8\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[90\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[91\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[92\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[93\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[94\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[95\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[96\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[97\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[98\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[99\\]$_DFFE_PP_",
+  "u_config_regs.cfg_section_id\\[9\\]$_DFFE_PP_",
 ]
 # end changed cells
 

@@ -179,10 +179,13 @@ foreach entry $eco_gates {
     connect $inst $pin [source_net $source]
   }
 }
+# The layout keeps the brackets of register names escaped, as the netlist that it was read
+# from wrote them, and the new registers' names follow, so that written netlists and
+# parasitics name them alike.
 set registers {}
 foreach entry $eco_registers {
   lassign $entry name cell pins
-  set inst [odb::dbInst_create $block [master $scan_flop_cell] $name]
+  set inst [odb::dbInst_create $block [master $scan_flop_cell] [string map {[ \\[ ] \\]} $name]]
   lappend added $inst
   lappend registers $inst
   dict for {pin source} $pins {
@@ -208,7 +211,7 @@ foreach inst $registers {
     connect $inverter A [[$inst findITerm QN] getNet]
     connect $inverter Y $q
   }
-  regexp {\[(\d+)\]} [$inst getName] -> index
+  regexp {\[(\d+)\\?\]} [$inst getName] -> index
   dict set section_q $index $q
 }
 
