@@ -340,7 +340,8 @@ waits or is sent, and the 16 streams fill the 256 rows exactly. Beams 0 and 1
 use bank 0 and beams 2 and 3 use bank 1. The first column of a slot is
 rotated by beam, so the four beams of one resource block land on different
 macros and are written in the same cycle. The header row is written when a
-message closes, once its block count and IDs are known. The write port runs on
+message opens, with its addresses, IDs and sequence number, and its payload
+size and block count are written when it closes. The write port runs on
 ``core_clk`` and the read port on ``eth_clk``.
 
 Release and transmission
@@ -468,8 +469,9 @@ block's compressed bytes. Each beam's 28 bytes are seven 4-byte units at the
 block's offset in its message slot, which fall into four 64-bit words on four
 different macros of the beam's bank, over one row or two. The four beams use
 all 16 macros, and every one of the 16 words is written at the same edge, so
-that edge is the write of the last word of each beam. The header row is written
-later, when the message closes, and is not part of the interval.
+that edge is the write of the last word of each beam. The header's payload size
+and block count are written later, when the message closes, and are not part
+of the interval.
 
 .. list-table::
    :header-rows: 1
