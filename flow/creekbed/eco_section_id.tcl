@@ -717,8 +717,10 @@ foreach net $held_nets {
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
-  puts [format "round %d: setup %.2f ps, hold %.2f ps" $round $setup $hold]
-  if {$setup >= 0 && $hold >= $eco_hold_margin} {
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "round %d: setup %.2f ps, hold %.2f ps, %d slew and capacitance violations" $round $setup \
+    $hold $limits]
+  if {$setup >= 0 && $hold >= $eco_hold_margin && $limits == 0} {
     break
   }
   snapshot
@@ -726,6 +728,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     $inst setDoNotTouch 1
   }
   global_route -start_incremental
+
+  # The router can take a released net that it moves out of a new cell's way round a long
+  # detour, so the limits are repaired too, by buffers on the nets that break them.
+  if {$limits > 0} {
+    report_check_types -max_slew -max_capacitance -violators
+    repair_design
+  }
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
     -skip_cell_moves -skip_last_gasp
   foreach inst $held_insts {
