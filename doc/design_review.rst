@@ -143,12 +143,11 @@ its covering run has not been made.
 Section ID per stream (release 1.2)
 -----------------------------------
 
-The change of release 1.2 was reviewed before the ECO against the
-specification, the plan of the change and the released design, and four
-faults were found. Its runs use the patched copy of the sources that make
-writes under the build folder, and its physical checks run on the ECO'd top
-(the level ``creekbed_section_id``) with the sign-off configuration
-``signoff/creekbed_section_id.toml``.
+The plan of release 1.2's change had the four faults below, each shown by
+its failing case before the ECO was made. Their runs use the patched copy of
+the sources that make writes under the build folder, and the physical checks
+run on the ECO'd top (the level ``creekbed_section_id``) with the sign-off
+configuration ``signoff/creekbed_section_id.toml``.
 
 .. list-table::
    :header-rows: 1

@@ -108,8 +108,10 @@ shares nets with and is legalized with every released cell locked. The
 released cells, and every net whose pins did not change, are held for the
 electrical repair and the setup repair, which therefore work on the new cells
 and nets only. The changed nets are routed, extracted and repaired in rounds
-until setup is met and hold has the released 5 ps margin. Hold repair may add
-delay cells on released nets too. Fill, the netlists and the GDS are then
+until setup is met, hold has the released 5 ps margin and no slew or
+capacitance limit is broken. Hold repair may add delay cells on released nets
+too, and the limits repair may buffer a released net that the router took
+round a detour. Fill, the netlists and the GDS are then
 written by the released finish script.
 
 Sign-off configuration
@@ -161,16 +163,15 @@ Results
 
    * - check
      - result
-   * - ECO stage, run 46
-     - 1,481 cells added, 56 widened (47 of them moved), no released cell
-       moved or removed, 1,799 nets with changed pins
+   * - ECO stage, run 48
+     - 1,416 cells added, 56 widened (47 of them moved), no released cell
+       moved or removed, 1,767 nets with changed pins
    * - project's equivalence proof, ECO'd layout against the patched RTL
        (``make equiv-creekbed_section_id``)
      - equivalent
    * - scan shift through every chain of the ECO'd netlist
      - PASS, 8 chains
    * - flat timing of the ECO'd top
-     - setup +12.6 ps at SS, hold +9.8, +7.4 and +5.1 ps at SS, TT and FF, as
-       in ``runs/eco_section_id.rst``
+     - setup +12.0 ps at SS, hold +9.7, +7.3 and +5.1 ps at SS, TT and FF
 
-Runs 40 to 46 are recorded in ``runs/eco_section_id.rst``.
+Runs 40 to 48 are recorded in ``runs/eco_section_id.rst``.

@@ -1,7 +1,7 @@
 Section-ID ECO runs
 ===================
 
-Runs 40 to 46 built the section-ID ECO of release 1.2 on the routed top of
+Runs 40 to 48 built the section-ID ECO of release 1.2 on the routed top of
 release 1.1 (``flow/creekbed/eco_section_id.tcl``, the method in ECO record,
 Section ID per stream). Each started from the same database, whose DEF and
 netlist equal run 39's (``eco/section_id/start.sha256``, checked by make before
@@ -68,6 +68,13 @@ there.
      - none
      - +12.59
      - +5.12
+     - sign-off (run 47) failed on slew
+   * - 48
+     - rounds also repair slew and capacitance limits
+     - 1,416
+     - none
+     - +12.04
+     - +5.10
      - release 1.2
 
 The 56 gates that the ECO widens from AO32 to AO322 keep their names and
@@ -145,8 +152,30 @@ Run 46
 ------
 
 Each widened gate takes the threshold voltage of the gate that it replaces,
-and repair leaves it as it is. Three rounds were needed, the second leaving
-3.83 ps of hold. The patched endpoints' timing, from the stage's reports
+and repair leaves it as it is. The least patched endpoint came back to +37.1
+ps. Run 47, the ECO configuration's whole sign-off on it, passed every check
+but one:
+
+::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 3 pins over; worst rebuffer15194/A 0.375 ns (at most 0.32),
+         _084889_/Y 0.3624 ns (at most 0.32)
+
+The three pins are on released nets of the packet buffer's write mask path,
+which the ECO did not change. The router had moved them out of the way of the
+new nets: ``_040859_``, 13 um from ``_084889_`` to ``rebuffer15194``, went
+from 3.3 fF of wire to 28.7 fF, and its slew at SS from 55 ps to 369 ps. The
+stage's rounds judged only setup and hold, so they did not see it. Run 48
+counts slew and capacitance violations in each round too, and buffers the
+nets that break them.
+
+Run 48
+------
+
+The first round found two such pins and buffered them. After its routing the
+second round read +2.30 ps of setup and +3.72 ps of hold and repaired again,
+and the third met every aim. The patched endpoints' timing, from the stage's reports
 ``section_endpoints_*.rpt`` (setup at SS, hold at FF):
 
 .. list-table::
@@ -169,9 +198,9 @@ and repair leaves it as it is. Three rounds were needed, the second leaving
      - +95.8
      - +40.6
    * - final
-     - +37.1
-     - +95.3
-     - +40.7
+     - +37.7
+     - +95.5
+     - +42.1
 
 The eight least endpoints, setup at SS in ps:
 
@@ -183,58 +212,69 @@ The eight least endpoints, setup at SS in ps:
      - placed
      - routed
      - final
+   * - 464
+     - +118.6
+     - +71.8
+     - +65.3
+     - +37.7
    * - 979
      - +53.9
      - +41.1
      - +38.1
-     - +37.1
+     - +38.2
    * - 723
      - +53.5
      - +41.8
      - +39.3
-     - +38.3
+     - +39.4
    * - 253
      - +62.4
      - +53.1
      - +49.2
-     - +48.7
+     - +49.4
    * - 477
      - +91.3
      - +33.9
      - +50.3
-     - +49.2
-   * - 1021
-     - +74.5
-     - +64.1
-     - +53.0
-     - +52.1
+     - +49.8
    * - 727
      - +87.1
      - +81.7
      - +51.7
-     - +52.5
+     - +51.3
+   * - 1021
+     - +74.5
+     - +64.1
+     - +53.0
+     - +53.5
    * - 1015
      - +96.0
      - +87.4
      - +56.5
-     - +56.9
-   * - 509
-     - +90.4
-     - +43.8
-     - +60.0
-     - +58.8
+     - +56.0
 
-77 of the 96 endpoints lost more than 5 ps of setup, up to 54.7 ps, and none
-gained. The losses come from the widened gate on the block leg (an AO322 has a
-third stack of devices and larger inputs) and from the new section-ID paths
-themselves, which run from the new registers through the carrier multiplexer.
-None of these endpoints comes within 24 ps of the top's worst path, which
-stays ``u_beam_combine.u_tree.root_carry[3][1]`` to ``u_tree.sum[75]`` at
-+12.59 ps as in release 1.1. In release 1.1 the patched endpoints were not the
-top's worst setup endpoints (their least slack was +53.5 ps), unlike release
-1.0's +10.8 ps on which the plan's review based its fault E3.
+77 of the 96 endpoints lost more than 5 ps of setup, up to 80.9 ps, and none
+gained. Two causes account for them.
 
-The cells that run 46 added:
+* On the 56 bits whose last gate was widened, the block leg passes an AO322
+  in place of an AO32, which has a third stack of devices and larger inputs.
+  At ``write_data[979]`` that gate takes 54 ps on an LVT AO322 against 31 ps
+  on the SLVT AO32 before run 46, and the bit keeps +38.2 ps.
+* On the others the worst path is now the section-ID path itself. At
+  ``write_data[464]``, the largest loss, the path runs from
+  ``u_config_regs.cfg_section_id[16]`` through three buffers of the
+  electrical repair to the carrier multiplexer (AO222 and AO21), the new AO21
+  of the header leg and the released AO221, and arrives 85 ps later than the
+  block leg did in release 1.1. The new registers sit by their write decode at the
+  configuration registers, and the multiplexers' outputs cross to the packet
+  buffer's columns.
+
+None of these endpoints comes within 25 ps of the top's worst setup, which
+is +12.04 ps in the stage against +12.59 ps in release 1.1. In release 1.1 the patched endpoints
+were not the top's worst setup endpoints (their least slack was +53.5 ps),
+unlike release 1.0's +10.8 ps on which the plan's review based its fault E3.
+
+The cells that run 48 added:
 
 .. list-table::
    :header-rows: 1
@@ -248,9 +288,9 @@ The cells that run 46 added:
    * - carrier and header select, carrier multiplexers, header-leg gates
      - 147
    * - buffers of the electrical and setup repair
-     - 658
+     - 594
    * - delay cells of the hold repair
-     - 15
+     - 14
 
 Not checked in these runs: the ECO stage's global route reported an overflow
 of 79 after the first incremental route of 1,766 nets (``GRT-0752``), which

@@ -472,6 +472,94 @@ utilization is that area over the core.
      - 0
      - -
      - -
+   * - 40
+     - creekbed_section_id
+     - ECO, GDS (trial)
+     - 512 x 320
+     - 26.7
+     - -
+     - 0
+     - 5.1
+     - -
+     - -
+     - -
+   * - 41
+     - creekbed_section_id
+     - ECO, GDS (trial)
+     - 512 x 320
+     - 12.6
+     - -
+     - 0
+     - 3.2
+     - -
+     - -
+     - -
+   * - 42
+     - creekbed_section_id
+     - ECO, GDS (trial)
+     - 512 x 320
+     - 12.6
+     - -
+     - 0
+     - 5.1
+     - -
+     - -
+     - -
+   * - 43
+     - creekbed_section_id
+     - ECO, GDS (trial)
+     - 512 x 320
+     - 12.6
+     - -
+     - 0
+     - 3.5
+     - -
+     - -
+     - -
+   * - 44
+     - creekbed_section_id
+     - ECO, GDS (trial)
+     - 512 x 320
+     - 12.6
+     - -
+     - 0
+     - 7.4
+     - -
+     - -
+     - -
+   * - 45
+     - creekbed_section_id
+     - ECO, GDS (trial)
+     - 512 x 320
+     - 12.6
+     - -
+     - 0
+     - 5.1
+     - -
+     - -
+     - -
+   * - 46
+     - creekbed_section_id
+     - ECO, GDS (trial)
+     - 512 x 320
+     - 12.6
+     - -
+     - 0
+     - 5.1
+     - -
+     - -
+     - -
+   * - 48
+     - creekbed_section_id
+     - ECO, GDS
+     - 512 x 320
+     - 12.0
+     - -
+     - 0
+     - 5.1
+     - -
+     - -
+     - -
 
 Runs 1 to 3 sized the die (``lane_floorplan.rst``). Run 4 kept ``FAx1`` out
 of synthesis (``lane_adders.rst``). Run 5 is the current settings, and two
@@ -540,3 +628,9 @@ checkout of commit ``a421c4a`` into an empty build folder
 measurement script passed. Its layouts equal those of run 38, and its slack
 is the flat figure, as for run 28.
 
+Runs 40 to 48 built the section-ID ECO of release 1.2 on the routed top of run
+39 (``eco_section_id.rst``). Their slack is the ECO stage's own, setup at SS
+and hold at FF over both modes on its extracted wires. Run 47 was the ECO
+configuration's whole sign-off on run 46, which failed on slew at three pins.
+Run 48 is the layout of release 1.2, and run 49 the whole sign-off of the
+ECO's configuration on it.
