@@ -164,22 +164,22 @@ configuration ``signoff/creekbed_section_id.toml``.
      - serious
      - The released synthesis script, run on the patched RTL for the reference netlist, builds the 192 new flops with hold multiplexers, as it builds ``EAXC_ID``, since both banks have a late enable. Its clock-gating report counts 1,630 gates, as in release 1.1, and the ECO adds no clock gate. Each new flop is a scan flop on the ungated ``core_clk`` leaf of the nearest register whose leaf reaches the core clock root through buffers only, at most three new flops a leaf, and it follows that register in its chain. No chain changes tree, so no lockup latch is needed.
      - scan shift simulation through every chain of the ECO'd netlist (``scan-sim-creekbed_section_id``), sign-off equivalence against the reference netlist, and the frozen clock tree comparison with the 192 added sinks listed
-     - open
+     - fixed
    * - E2
      - The ``parser`` run writes 0x0080 and 0x0084 as addresses beyond the map. A bank placed right after ``EAXC_ID`` would take them as ``SECTION_ID[0]`` and ``SECTION_ID[1]``, byte 27 of those streams would change, and the released bench would fail on a correct design.
      - serious
      - The bank starts at 0x0100, which no released run writes, and 0x0080 to 0x00FC stay outside the map.
      - every released bench run, unchanged, on the patched RTL and the ECO'd netlist, and ``section_id`` writing across 0x013C and 0x0140
-     - open
+     - fixed
    * - E3
      - The registers that change are the packet buffer's write data bits of header word 3, which end the top's worst setup paths. Copying their whole cones from the reference netlist would rebuild about 1,300 rotation multiplexer cells in the crowded east strip and load the shared select nets, and with every released cell locked no repair would be left.
      - serious
      - The section-ID term enters each of the 96 patched cones on its header leg. Where the cone ends in an AO221, a new AO21 merges the term with the header and close leg in front of input C. Where it ends in an AO32, whose header and close legs are 0 for that bit, the gate is widened to an AO322 with the term as its third product. The block terms keep their gates and depth.
      - the ECO stage's endpoint report, with setup and hold of the 96 endpoints on extracted wires as released in 1.1, after placement, after routing and at the end, and the slack check of the ECO's sign-off
-     - open
+     - fixed
    * - E4
      - A test that writes every ``SECTION_ID`` as 0 or as all ones passes a swapped carrier and beam index, a decode that aliases two registers, and swapped nibbles. The plan of the change also gave the tagged field as bytes 30 and 31 whole, while the lower half of byte 31 holds ``startPrbu[9:8]``.
      - serious
      - A run that gives every stream a different ID with three unequal nibbles, written singly and as 16-word messages between slots and in mid-traffic, over tagged and untagged frames with ``startPrbu`` of 256 or more, every header checked against the model. With the tag the field is byte 30 and the upper half of byte 31 (Interface, IQ-data messages).
      - ``section_id``, and the mutants check of the ECO's sign-off on the new code
-     - open
+     - fixed

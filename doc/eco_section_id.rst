@@ -166,6 +166,13 @@ Results
    * - ECO stage, run 48
      - 1,416 cells added, 56 widened (47 of them moved), no released cell
        moved or removed, 1,767 nets with changed pins
+   * - the ECO configuration's whole sign-off, run 49
+     - 29 checks passed, among them ``equiv`` against the reference netlist,
+       ``rtl`` against the patched RTL, ``frozen`` and ``goals``; ``levels``
+       failed on the partition's rewritten GDS and passed alone after the
+       partition's own sign-off on it (runs 50 and 51)
+   * - setup at SS; hold at SS, TT and FF, sign-off
+     - +11.9; +5.0, +6.2, +2.4 ps (release 1.1: +13.9; +2.9, +5.5, +2.7 ps)
    * - project's equivalence proof, ECO'd layout against the patched RTL
        (``make equiv-creekbed_section_id``)
      - equivalent
@@ -174,4 +181,4 @@ Results
    * - flat timing of the ECO'd top
      - setup +12.0 ps at SS, hold +9.7, +7.3 and +5.1 ps at SS, TT and FF
 
-Runs 40 to 48 are recorded in ``runs/eco_section_id.rst``.
+Runs 40 to 51 are recorded in ``runs/eco_section_id.rst``.

@@ -1,7 +1,8 @@
 Section-ID ECO runs
 ===================
 
-Runs 40 to 48 built the section-ID ECO of release 1.2 on the routed top of
+Runs 40 to 48 built the section-ID ECO of release 1.2, and runs 47 and 49 to
+51 signed it off, on the routed top of
 release 1.1 (``flow/creekbed/eco_section_id.tcl``, the method in ECO record,
 Section ID per stream). Each started from the same database, whose DEF and
 netlist equal run 39's (``eco/section_id/start.sha256``, checked by make before
@@ -291,6 +292,53 @@ The cells that run 48 added:
      - 594
    * - delay cells of the hold repair
      - 14
+
+Run 49
+------
+
+Run 49 was the ECO configuration's whole sign-off on run 48
+(``make signoff-creekbed_section_id THREADS=12 SIGNOFF_FLAGS=--record``, 95
+minutes). Every check passed but one:
+
+::
+
+   FAIL  levels       0 of 1 items passed
+         fail lane: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL creekbed_section_id (not signed off): 29 passed; failed: levels
+
+The partition's layout had been written again by the flow in the same build
+folder after run 39's sign-off of it. Its DEF and netlist were the same bytes,
+but the GDS carries the time it was written, so its checksum no longer matched
+the one that the partition's own sign-off had judged. Run 50, the partition's own sign-off on that GDS (``make signoff-lane
+THREADS=12``, 9 minutes), gave ``SIGNOFF PASS lane: 28 passed``, and run 51,
+``signoff run signoff/creekbed_section_id.toml --only levels``, then passed
+``levels``. A single whole run of the ECO's configuration that passes every
+check, ``levels`` included, has not been made: it is part of the release run
+of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ECO'd top sign-off
+     - release 1.1 (run 39)
+     - release 1.2 (run 49)
+   * - setup at SS
+     - +13.9 ps
+     - +11.9 ps
+   * - hold at SS, TT and FF, both modes
+     - +2.9, +5.5, +2.7 ps
+     - +5.0, +6.2, +2.4 ps
+   * - static IR drop
+     - 1.66%
+     - 1.66%
+   * - cells added, removed, resized, moved; nets rerouted
+     - -
+     - 1,416, 0, 56, 47; 3,098
+
+No slack fell by more than 5 ps against release 1.1. The worst setup is on
+the same path as released, the weight bus from
+``u_config_regs.wgt_data[15]`` into ``u_lane0``, 2.0 ps later beside the new
+registers. Hold at FF lost 0.3 ps.
 
 Not checked in these runs: the ECO stage's global route reported an overflow
 of 79 after the first incremental route of 1,766 nets (``GRT-0752``), which

@@ -633,4 +633,5 @@ Runs 40 to 48 built the section-ID ECO of release 1.2 on the routed top of run
 and hold at FF over both modes on its extracted wires. Run 47 was the ECO
 configuration's whole sign-off on run 46, which failed on slew at three pins.
 Run 48 is the layout of release 1.2, and run 49 the whole sign-off of the
-ECO's configuration on it.
+ECO's configuration on it, which failed only ``levels``. Run 50 signed off the
+partition's rewritten GDS again, and run 51 passed ``levels`` alone.

@@ -14,6 +14,21 @@ creekbed,setup_slack_ns,0.013915
 creekbed,synth_cells,66122
 creekbed,timed_endpoints,94756
 creekbed,wire_length_um,1.03962e+06
+creekbed_section_id,bench_cycles_per_subcarrier,3
+creekbed_section_id,bench_rb_latency_cycles,17
+creekbed_section_id,cell_area_um2,15467.1
+creekbed_section_id,core_area_um2,160231
+creekbed_section_id,die_area_um2,163840
+creekbed_section_id,excepted_endpoints,833
+creekbed_section_id,exceptions,29
+creekbed_section_id,hold_slack_ns,0.002385
+creekbed_section_id,max_delays_ns,0.678
+creekbed_section_id,period_ns,0.678168
+creekbed_section_id,power_mw,292.887
+creekbed_section_id,setup_slack_ns,0.011904
+creekbed_section_id,synth_cells,66978
+creekbed_section_id,timed_endpoints,95524
+creekbed_section_id,wire_length_um,1.07839e+06
 lane,bench_cycles_per_subcarrier,3
 lane,bench_rb_latency_cycles,17
 lane,cell_area_um2,3707.21
