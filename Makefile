@@ -4,6 +4,7 @@ THREADS := 8
 BUILD := build
 
 include tools/tools.mk
+include tools/gate_bench.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -462,7 +463,7 @@ check-route: finish-lane finish-creekbed
 # layout and route checks, the netlists' equivalence, early sign-off on the placed layouts
 .PHONY: ci
 ci: check-rtl-lane check-rtl-creekbed check-rtl-creekbed_section_id check-floorplan check-layout check-equiv check-route \
-	check-eco early-lane early-creekbed
+	check-eco test-gate-bench early-lane early-creekbed
 
 # small layout pictures for the documents, made from the placement pictures
 PICTURE_SIZE := 480x480
@@ -531,7 +532,8 @@ signoff-creekbed: finish-creekbed
 .PHONY: signoff
 signoff: signoff-lane measure-lane signoff-creekbed measure-creekbed hold-margin latency check-units \
 	check-bumps check-scan check-measure handoff signoff-creekbed_section_id measure-creekbed_section_id \
-	latency-creekbed_section_id scan-sim-creekbed_section_id four-state-creekbed_section_id
+	latency-creekbed_section_id scan-sim-creekbed_section_id four-state-creekbed_section_id \
+	gate-bench-creekbed_section_id test-gate-bench
 
 # release 1.2: section ID per stream, a functional ECO on release 1.1's routed top
 # The released sources and scripts stay as they are, so that the levels above are rebuilt byte
@@ -643,6 +645,25 @@ scan-sim-$(ECO_LEVEL): finish-$(ECO_LEVEL)
 four-state-$(ECO_LEVEL): $(ECO_DESIGN)
 	python3 scripts/four_state.py --top creekbed --random --simulator '$(SIM_RTL)' \
 		--out $(ECO_BUILD)/four_state $(four_state_args_creekbed) $(eco_rtl_files)
+
+# the section-ID run on the ECO'd netlist with the partition's, from three random starts and from
+# all ones: sign-off's gate-level check runs the design file's runs, not its extra bench
+GATE_BENCH_SEEDS := 1 2 3
+.PHONY: gate-bench-$(ECO_LEVEL)
+gate-bench-$(ECO_LEVEL): finish-$(ECO_LEVEL) finish-lane
+	python3 scripts/gate_bench.py --dut creekbed --netlist $(ECO_BUILD)/7_finish.v \
+		--netlist $(BUILD)/lane/7_finish.v --model $(ECO_SRC)/tb/macros/fakeram_256x128.sv \
+		--model $(ECO_SRC)/tb/macros/fakeregfile_128x64.sv --bench $(ECO_SRC)/tb/creekbed_tb.sv \
+		--bench-top creekbed_tb --design $(ECO_DESIGN) \
+		--plusargs "+test=section_id +seed=13 +cases=$(abspath $(ECO_SRC))/tests/cases" \
+		$(foreach seed,$(GATE_BENCH_SEEDS),--start 'random$(seed)=$(SIM_START_RANDOM)$(seed)') \
+		--start 'ones=$(SIM_START_ONES)' --workdir $(ECO_SRC) \
+		--build '$(SIM_GATE_BUILD)' --run '$(SIM_GATE_RUN)' --jobs 4 --out $(ECO_BUILD)/gate_bench
+
+# the gate-level bench check on a small netlist, good and bad
+.PHONY: test-gate-bench
+test-gate-bench:
+	python3 tests/flow/test_gate_bench.py
 
 # the released top's flat measurements on the ECO'd layout
 .PHONY: measure-$(ECO_LEVEL)
