@@ -665,6 +665,16 @@ gate-bench-$(ECO_LEVEL): finish-$(ECO_LEVEL) finish-lane
 test-gate-bench:
 	python3 tests/flow/test_gate_bench.py
 
+# where the ECO stage changed the released top: new registers, other new cells and resized
+# cells over the top's macros and cell density, written into the documents' pictures
+.PHONY: picture-$(ECO_LEVEL)
+picture-$(ECO_LEVEL): finish-$(ECO_LEVEL)
+	mkdir -p doc/images
+	python3 scripts/eco_picture.py --def $(ECO_BUILD)/7_finish.def --lef $(BUILD)/lane/abstract/lane.lef \
+		--lef $(LEF_DIR)/fakeram_256x128.lef --lef $(LEF_DIR)/fakeregfile_128x64.lef \
+		--changes $(ECO_BUILD)/reports/section_changes.rpt --ppm $(ECO_BUILD)/reports/changes.ppm \
+		--png doc/images/creekbed_section_id_changes.png
+
 # the released top's flat measurements on the ECO'd layout
 .PHONY: measure-$(ECO_LEVEL)
 measure-$(ECO_LEVEL): $(ECO_BUILD)/7_finish.odb
