@@ -459,11 +459,6 @@ check-route: finish-lane finish-creekbed
 	python3 scripts/check_route.py --level lane --log $(BUILD)/lane/logs/route.log
 	python3 scripts/check_route.py --level creekbed --log $(BUILD)/creekbed/logs/eco.log
 
-# continuous integration: RTL checks, both levels routed at full size with their floorplan,
-# layout and route checks, the netlists' equivalence, early sign-off on the placed layouts
-.PHONY: ci
-ci: check-rtl-lane check-rtl-creekbed check-rtl-creekbed_section_id check-floorplan check-layout check-equiv check-route \
-	check-eco test-gate-bench early-lane early-creekbed
 
 # small layout pictures for the documents, made from the placement pictures
 PICTURE_SIZE := 480x480
@@ -700,3 +695,25 @@ check-eco: finish-$(ECO_LEVEL)
 	python3 scripts/eco_frozen.py --check --changes $(ECO_BUILD)/reports/section_changes.rpt \
 		--config signoff/$(ECO_LEVEL).toml
 	python3 tests/flow/test_eco_frozen.py
+
+# continuous integration: RTL checks, both levels routed at full size with their floorplan,
+# layout and route checks, the netlists' equivalence, early sign-off on the placed layouts, and
+# the ECO's stage, frozen table and equivalence
+# The sign-off command's RTL checks read only the sources and the ECO's patched copy, so they
+# run beside the layouts' build and checks, each half in a make of its own; the copy is written
+# first, for both. The RTL half's output follows the layout half's.
+CI_RTL := check-rtl-lane check-rtl-creekbed check-rtl-creekbed_section_id
+CI_LAYOUT := check-floorplan check-layout check-equiv check-route check-eco test-gate-bench early-lane \
+	early-creekbed
+.PHONY: ci ci-rtl ci-layout
+ci: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory ci-rtl > $(BUILD)/ci_rtl.log 2>&1 & rtl=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$rtl; rtl=$$?; \
+	echo "---- RTL checks ($(BUILD)/ci_rtl.log)"; cat $(BUILD)/ci_rtl.log; \
+	echo "ci: RTL checks exit $$rtl, layout checks exit $$layout"; \
+	test $$rtl -eq 0 && test $$layout -eq 0
+
+ci-rtl: $(CI_RTL)
+
+ci-layout: $(CI_LAYOUT)
