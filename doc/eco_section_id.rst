@@ -171,6 +171,15 @@ Results
        ``rtl`` against the patched RTL, ``frozen`` and ``goals``; ``levels``
        failed on the partition's rewritten GDS and passed alone after the
        partition's own sign-off on it (runs 50 and 51)
+   * - the release run, run 52: one ``make signoff`` from a clean checkout of
+       commit ``1377056``
+     - SIGNOFF PASS for ``lane`` (27 checks), ``creekbed`` (29) and
+       ``creekbed_section_id`` (30, ``frozen``, ``goals`` and ``levels``
+       among them); start checksums OK; the ECO's layout byte for byte run
+       48's
+   * - the ``section_id`` run on run 52's ECO'd netlist, three random starts
+       and all ones (run 53)
+     - PASS, 992 frames checked in each of the four runs
    * - setup at SS; hold at SS, TT and FF, sign-off
      - +11.9; +5.0, +6.2, +2.4 ps (release 1.1: +13.9; +2.9, +5.5, +2.7 ps)
    * - project's equivalence proof, ECO'd layout against the patched RTL
@@ -181,4 +190,4 @@ Results
    * - flat timing of the ECO'd top
      - setup +12.0 ps at SS, hold +9.7, +7.3 and +5.1 ps at SS, TT and FF
 
-Runs 40 to 51 are recorded in ``runs/eco_section_id.rst``.
+Runs 40 to 53 are recorded in Section-ID ECO runs.

@@ -494,5 +494,47 @@ of release 1.2 is the ECO'd top, which make builds as the level
 after the register whose clock leaf it shares, so the chain lengths differ from
 those under Scan. The test program must take the lengths, and which chains
 invert, from the ECO'd top's chain report
-(``build/creekbed_section_id/reports/scan_chains.rpt``). The other figures in
-these notes are those of release 1.1.
+(``build/creekbed_section_id/reports/scan_chains.rpt``), which in the release
+run of release 1.2 (run 52) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - length, release 1.1
+     - 7,329
+     - 7,328
+     - 7,328
+     - 7,328
+     - 7,328
+     - 7,328
+     - 7,328
+     - 7,328
+   * - length, release 1.2
+     - 7,329
+     - 7,376
+     - 7,328
+     - 7,328
+     - 7,345
+     - 7,351
+     - 7,383
+     - 7,377
+   * - inverting, release 1.2
+     - yes
+     - no
+     - no
+     - no
+     - yes
+     - yes
+     - yes
+     - yes
+
+The other figures in these notes are those of release 1.1.

@@ -344,3 +344,76 @@ Not checked in these runs: the ECO stage's global route reported an overflow
 of 79 after the first incremental route of 1,766 nets (``GRT-0752``), which
 its own passes then rerouted. The detailed router left no violation in any
 run, and sign-off's routing and DRC checks judge the result.
+
+Run 52, the release run
+-----------------------
+
+Run 52 is the release run of release 1.2 (Release run, Release 1.2): one
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean clone of
+commit ``1377056`` into an empty build folder. It rebuilt release 1.1's
+partition and top, which matched the start checksums (``7_finish.def: OK``,
+``7_finish.v: OK``), and ran the ECO stage and finish on that top. The stage's
+DEF, the finished DEF and the netlist are byte for byte those of run 48, and
+so are the change report and the chain report. The ECO configuration's whole
+sign-off on it, the first in a build folder where the partition's GDS is the
+one its own sign-off judged, gave::
+
+   PASS  frozen       7 of 7 items passed, 550 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS creekbed_section_id: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+in 131 minutes at 8 threads. Its figures equal run 49's but for power, which
+now counts the eight partitions at 19.64 mW each (450.0 mW against 292.9):
+run 49 had counted them at nothing, since the partition's own sign-off record
+did not match its rewritten GDS in that build folder. The static IR drop
+stayed at 1.66%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ECO'd top sign-off
+     - release 1.1 (run 39)
+     - release 1.2 (run 49)
+     - release 1.2 (run 52)
+   * - setup at SS
+     - +13.9 ps
+     - +11.9 ps
+     - +11.9 ps
+   * - hold at SS, TT and FF, both modes
+     - +2.9, +5.5, +2.7 ps
+     - +5.0, +6.2, +2.4 ps
+     - +5.0, +6.2, +2.4 ps
+   * - static IR drop
+     - 1.66%
+     - 1.66%
+     - 1.66% (11.6 mV)
+   * - cells added, removed, resized, moved; nets rerouted
+     - -
+     - 1,416, 0, 56, 47; 3,098
+     - 1,416, 0, 56, 47; 3,098
+
+Run 53, the section-ID run on the ECO'd netlist
+-----------------------------------------------
+
+Sign-off's gate-level check runs the design file's bench runs and not the
+extra ``section_id`` run. ``scripts/gate_bench.py`` builds the testbench of
+the patched copy with run 52's ECO'd netlist, the partition's netlist, the
+cell models and the memory models, and runs ``+test=section_id +seed=13``
+from three random starts of every register and memory (seeds 1 to 3) and
+from all ones, four runs side by side. These are the commands of ``make
+gate-bench-creekbed_section_id`` (commit ``3ef3d2c``), run by hand on run
+52's build folder while its sign-off went on::
+
+   start random1: BENCH PASS, 992 frames checked
+   start random2: BENCH PASS, 992 frames checked
+   start random3: BENCH PASS, 992 frames checked
+   start ones: BENCH PASS, 992 frames checked
+   gate_bench: PASS, 4 starts of +test=section_id +seed=13 +cases=build/creekbed_section_id/src/tests/cases on build/creekbed_section_id/7_finish.v
+
+It took 23.6 minutes (02:40:55 to 03:04:30 UTC), the build included.
+
+The same runs on run 48's netlist, before the release run, gave the same
+result. A first trial in the simulator's event-driven mode had not finished
+one run after 11 minutes of CPU time and was stopped; the compiled build
+takes under five minutes, and each run about 22 minutes on one core.

@@ -1,6 +1,169 @@
 Release run
 ===========
 
+Release 1.2, run 52
+-------------------
+
+Run 52 is the run that release 1.2 rests on. Commit ``1377056`` was cloned
+afresh, ``build/`` was linked to an empty folder, and one command built and
+judged release 1.1's two levels and the section-ID ECO on its top::
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--record
+
+Besides the steps of release 1.1's run (below), ``make signoff`` now applies
+the ECO's patches to a copy of the sources, synthesizes the reference netlist,
+checks release 1.1's finished top against the start checksums, runs the ECO
+stage and the finish on it, delivers the ECO'd top's hand-off folder, and runs
+the ECO configuration's whole sign-off, its flat measurements, the latency
+monitor on the patched RTL, the scan shift through the ECO'd netlist and the
+four-state run of the patched RTL. It ended with exit 0 after
+5 hours 58 minutes (23:38:06 to 05:36:27 UTC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start (UTC)
+     - wall time
+   * - partition, synthesis to GDS
+     - 23:38:07
+     - 0 min 50 s
+   * - partition sign-off (``signoff run signoff/lane.toml -j 8 --record``)
+     - 23:38:57
+     - 11 min 49 s
+   * - partition timing views and measurements, top synthesis to GDS with the
+       eco stage
+     - 23:50:46
+     - 7 min 2 s
+   * - top sign-off (``signoff run signoff/creekbed.toml -j 8 --record``)
+     - 23:57:48
+     - 115 min 34 s
+   * - top measurements, hold margin, latency monitor, unit benches, bumps,
+       scan shift, four-state and measurement tests
+     - 01:53:22
+     - 6 min 33 s
+   * - hand-off folders of the partition and the top, with the delivered SDC
+       check
+     - 01:59:55
+     - 36 min 48 s
+   * - ECO: patched copy, reference synthesis, start checksums, ECO stage and
+       finish
+     - 02:36:43
+     - 3 min 30 s
+   * - ECO'd top's hand-off folder with the delivered SDC check, the
+       hand-off check's tests, and the ECO's frozen table check
+     - 02:40:13
+     - 41 min 13 s
+   * - ECO sign-off (``signoff run signoff/creekbed_section_id.toml -j 8
+       --record``)
+     - 03:21:26
+     - 131 min 4 s
+   * - ECO'd top's flat measurements, latency monitor on the patched RTL, scan
+       shift and four-state runs
+     - 05:32:30
+     - 3 min 57 s
+
+The layout stages of both released levels took minutes because the
+place-and-route tool returned the results of identical earlier runs from its
+cache. The start checksums matched (``7_finish.def: OK``, ``7_finish.v:
+OK``), so the ECO started from the bytes of run 39's finished top, and the
+ECO stage's DEF, finished DEF and netlist are byte for byte those of run 48
+(SHA-256 ``3ff67077…`` for ``6_eco.def``, ``bd9e6bae…`` for
+``7_finish.def``, ``657ebbb8…`` for ``7_finish.v``). Its change report and
+chain report are the same files as run 48's. A first start of this run, at
+23:25, had no lock folder beside the clone, so the partition's ``lock`` check
+did not apply; it was stopped during the top's placement and the run was made
+again from an empty folder.
+
+Verdicts
+~~~~~~~~
+
+::
+
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS creekbed: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS creekbed_section_id: 30 passed; not applicable: antenna, rebuilt, faults, record
+   partition_hold_delta: largest deficit inside the partition 1.54 ps, margin rounded up 2 ps
+   check_latency: PASS, 3276 blocks, each 10 core cycles (limit 18)
+   scan_shift: PASS, 4 chains of lane
+   scan_shift: PASS, 8 chains of creekbed
+   check_handoff: lane: PASS, 15 files in build/handoff/lane
+   check_handoff: creekbed: PASS, 15 files in build/handoff/creekbed
+   check_handoff: creekbed: PASS, 15 files in build/handoff/creekbed_section_id
+   eco_frozen: signoff/creekbed_section_id.toml lists the changes (1416 added, 0 removed, 56 resized, 47 moved)
+   check_latency: PASS, 3276 blocks, each 10 core cycles (limit 10)
+   scan_shift: PASS, 8 chains of creekbed
+   four_state: PASS, eth_tx_tvalid eth_tx_tlast eth_tx_tkeep fe_lane_clk scan_out known from the release of core_rst_n and eth_rst_n after 49664 ps through 400 cycles of the slowest clock
+
+The last three lines are the ECO's targets: the latency monitor on the
+patched RTL, held to release 1.1's 10 cycles; the scan shift through the ECO'd
+netlist; the four-state run of the patched RTL. The ECO'd top's 22 flat
+measurement reports (``make measure-creekbed_section_id``) are the same as
+run 48's, line for line, but for their build folder paths.
+
+``record`` wrote ``runs/signoff.csv`` at each level. The rows of both
+released levels came out unchanged. Of the ECO's rows only ``power_mw``
+changed, from 292.9 to 450.0 mW: run 49 counted no power for the eight
+partitions, whose own sign-off record did not match their rewritten GDS in
+that build folder, and run 52 counts each at the 19.64 mW of its own run. The
+ECO configuration's ``frozen``, ``goals`` (cells added 1,416, removed 0,
+resized 56, moved 47; nets rerouted 3,098) and ``levels`` checks passed in
+this one run.
+
+Figures
+~~~~~~~
+
+The two released levels gave the figures of run 39 (below) in every row:
+their layouts are the same files. The ECO'd top's column is this run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - creekbed, release 1.1
+     - creekbed_section_id, release 1.2
+   * - setup slack at SS, both modes (sign-off)
+     - +24.3 ps
+     - +13.9 ps
+     - +11.9 ps
+   * - hold slack at SS, TT and FF, both modes (sign-off)
+     - +20.3, +11.0, +7.1 ps
+     - +2.9, +5.5, +2.7 ps
+     - +5.0, +6.2, +2.4 ps
+   * - static IR drop, worst rail
+     - 0.52% at 19.6 mW
+     - 1.66% (11.6 mV) at 449 mW
+     - 1.66% (11.6 mV) at 450 mW
+   * - hold cells, share of cell area
+     - 292, 0.53%
+     - 4,980, 2.68%
+     - 4,994, 2.66%
+   * - SLVT share
+     - 9.4%
+     - 5.5%
+     - 5.6%
+   * - insertion from the pin at SS, flat; skew
+     - 13.3 ps skew
+     - core_clk 549.8 ps, lane_clk 664.5 ps; 65.0 ps
+     - core_clk 549.8 ps, lane_clk 664.5 ps; 65.0 ps
+   * - clock-pin slew, flat
+     -
+     - 32.8 ps at TT, 48.3 ps at SS
+     - 33.3 ps at TT (a new register), 48.3 ps at SS
+   * - flat setup at SS, hold at SS, TT and FF
+     - +20.5 ps; +20.0, +11.4, +7.2 ps
+     - +12.6 ps; +8.6, +6.6, +5.1 ps
+     - +12.0 ps; +9.7, +7.3, +5.1 ps
+   * - worst flat hold at FF: lane to core, core to lane, macro inputs, scan
+     -
+     - +39.0, +355.4, +5.2, +5.1 ps
+     - +39.0, +355.4, +5.2, +5.1 ps
+   * - latency at the specified events (monitor)
+     -
+     - 10 core cycles for all 3,276 blocks
+     - 10 core cycles for all 3,276 blocks, patched RTL
+
 Release 1.1, run 39
 -------------------
 

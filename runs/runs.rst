@@ -560,6 +560,39 @@ utilization is that area over the core.
      - -
      - -
      - -
+   * - 52
+     - lane
+     - GDS
+     - 44 x 132
+     - 20.5
+     - 119.6
+     - 0
+     - 7.2
+     - 0
+     - 3,749
+     - 69.2%
+   * - 52
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 12.6
+     - -
+     - 0
+     - 5.1
+     - 0
+     - -
+     - -
+   * - 52
+     - creekbed_section_id
+     - ECO, GDS
+     - 512 x 320
+     - 12.0
+     - -
+     - 0
+     - 5.1
+     - -
+     - -
+     - -
 
 Runs 1 to 3 sized the die (``lane_floorplan.rst``). Run 4 kept ``FAx1`` out
 of synthesis (``lane_adders.rst``). Run 5 is the current settings, and two
@@ -635,3 +668,11 @@ configuration's whole sign-off on run 46, which failed on slew at three pins.
 Run 48 is the layout of release 1.2, and run 49 the whole sign-off of the
 ECO's configuration on it, which failed only ``levels``. Run 50 signed off the
 partition's rewritten GDS again, and run 51 passed ``levels`` alone.
+
+Run 52 is the release run of release 1.2: one ``make signoff`` from a clean
+checkout of commit ``1377056`` into an empty build folder (Release run,
+Release 1.2). It rebuilt the layouts of run 39, checked them against the
+ECO's start checksums, and made the ECO stage's layout of run 48 again, byte
+for byte; all three levels reached SIGNOFF PASS. Its slack is the flat figure
+of each level, as for run 39. Run 53 ran the ``section_id`` bench on run 52's
+ECO'd netlist (Section-ID ECO runs).

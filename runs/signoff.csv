@@ -24,7 +24,7 @@ creekbed_section_id,exceptions,29
 creekbed_section_id,hold_slack_ns,0.002385
 creekbed_section_id,max_delays_ns,0.678
 creekbed_section_id,period_ns,0.678168
-creekbed_section_id,power_mw,292.887
+creekbed_section_id,power_mw,449.974
 creekbed_section_id,setup_slack_ns,0.011904
 creekbed_section_id,synth_cells,66978
 creekbed_section_id,timed_endpoints,95524
