@@ -4,7 +4,6 @@ THREADS := 8
 BUILD := build
 
 include tools/tools.mk
-include tools/gate_bench.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -201,7 +200,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 .PHONY: handoff
-handoff: $(addprefix handoff-,$(LEVELS)) handoff-creekbed_section_id
+handoff: $(addprefix handoff-,$(LEVELS))
 	python3 tests/flow/test_check_handoff.py
 	BUILD=$(BUILD) python3 tests/flow/test_handoff_sdc.py
 
@@ -313,10 +312,9 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
 .PHONY: check-equiv
-check-equiv: equiv-lane equiv-creekbed equiv-creekbed_section_id
+check-equiv: equiv-lane equiv-creekbed
 	python3 tests/flow/test_equiv_bad_gate.py
 	BUILD=$(BUILD) python3 tests/flow/test_equiv_bad_module.py
-	BUILD=$(BUILD) python3 tests/flow/test_equiv_section_id.py
 
 # the project's own measurements: the routed partition, the placed top
 MEASURE_DIR ?= $(BUILD)/measure
@@ -526,187 +524,17 @@ signoff-creekbed: finish-creekbed
 # measurements
 .PHONY: signoff
 signoff: signoff-lane measure-lane signoff-creekbed measure-creekbed hold-margin latency check-units \
-	check-bumps check-scan check-measure handoff signoff-creekbed_section_id measure-creekbed_section_id \
-	latency-creekbed_section_id scan-sim-creekbed_section_id four-state-creekbed_section_id \
-	gate-bench-creekbed_section_id test-gate-bench
-
-# release 1.2: section ID per stream, a functional ECO on release 1.1's routed top
-# The released sources and scripts stay as they are, so that the levels above are rebuilt byte
-# for byte. The ECO's patches are applied to a copy, which its reference synthesis, bench and
-# equivalence read. The layout is changed on the routed database of the released top, whose
-# DEF and netlist must equal the release's (eco/section_id/start.sha256).
-ECO_LEVEL := creekbed_section_id
-ECO_BUILD := $(BUILD)/$(ECO_LEVEL)
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/section_id/*.patch))
-ECO_DESIGN := $(ECO_SRC)/designs/creekbed.json
-eco_rtl_files = $$(python3 scripts/rtl_files.py creekbed $(ECO_SRC)/rtl/*.sv)
-
-.PHONY: eco-src
-eco-src: $(ECO_DESIGN)
-
-$(ECO_BUILD)/stamps/src: FORCE
-	@$(STAMP) $@ $(ECO_PATCHES) scripts/eco_copy.py $(shell find rtl tb model tests/model tests/cases designs -type f | sort)
-
-$(ECO_DESIGN): $(ECO_BUILD)/stamps/src
-	python3 scripts/eco_copy.py --out $(ECO_SRC) --design designs/creekbed.json $(ECO_PATCHES)
-
-# reference netlist: the patched RTL through the released synthesis, for equivalence only
-.PHONY: synth-$(ECO_LEVEL)
-synth-$(ECO_LEVEL): $(ECO_BUILD)/synth/creekbed.v
-
-$(ECO_BUILD)/stamps/synth: $(ECO_DESIGN) FORCE
-	@$(STAMP) $@ -t "$(SYNTH_DONT_USE_CELLS) $(SYNTH_CLOCK_GATING) $(creekbed_KEEP_MODULES) $(LIB_FILES)" \
-		$(ECO_SRC)/rtl/*.sv constraints/creekbed_func.sdc $(SYNTH_SCRIPT) tools/tools.mk \
-		$(call macro_libs,creekbed)
-
-$(ECO_BUILD)/synth/creekbed.v: $(ECO_BUILD)/stamps/synth
-	mkdir -p $(ECO_BUILD)/synth
-	SYNTH_TOP=creekbed SYNTH_DIR=$(ECO_BUILD)/synth SYNTH_FILES="$(eco_rtl_files)" \
-	SYNTH_SDC=constraints/creekbed_func.sdc SYNTH_BLACKBOXES="$(creekbed_BLACKBOXES)" \
-	MACRO_LIB_FILES="$(call macro_libs,creekbed)" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
-	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_KEEP_MODULES="$(creekbed_KEEP_MODULES)" \
-	$(call SYNTH_RUN,$(ECO_BUILD)/synth) > $(ECO_BUILD)/synth/synth.log 2>&1 \
-		|| { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
-
-# the start database is release 1.1's finished top, byte for byte
-.PHONY: eco-start
-eco-start: $(BUILD)/creekbed/7_finish.odb
-	cd $(BUILD)/creekbed && sha256sum --check $(CURDIR)/eco/section_id/start.sha256
-
-# the netlist patch, placement, routing and repair on the routed top, then fill and GDS as
-# released
-eco_env = $(call stage_env,creekbed,$(1)) BUILD_DIR=$(ECO_BUILD) START_BUILD_DIR=$(BUILD)/creekbed \
-	REFERENCE_NETLIST=$(ECO_BUILD)/synth/creekbed.v
-
-$(ECO_BUILD)/stamps/eco: $(BUILD)/creekbed/7_finish.odb $(ECO_BUILD)/synth/creekbed.v \
-	$(call block_views,creekbed) FORCE
-	@$(STAMP) $@ -t "$(DONT_USE_CELLS) $(LIB_FILES) $(LEF_FILES)" $(filter-out FORCE,$^) \
-		flow/common.tcl flow/creekbed/eco_section_id.tcl flow/creekbed/eco_section_id_settings.tcl \
-		flow/creekbed/settings.tcl scripts/eco_cone.py eco/section_id/start.sha256 \
-		constraints/creekbed_func.sdc constraints/creekbed_shift.sdc tools/tools.mk \
-		$(wildcard $(TOOL_HOOKS)/eco_section_id*.tcl)
-
-$(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/stamps/eco
-	$(MAKE) --no-print-directory eco-start
-	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	$(call eco_env,eco_section_id) $(call PNR_RUN,$(ECO_BUILD)/logs/eco.log) flow/creekbed/eco_section_id.tcl > /dev/null \
-		|| { tail -30 $(ECO_BUILD)/logs/eco.log; exit 1; }
-
-$(ECO_BUILD)/stamps/finish: $(ECO_BUILD)/6_eco.odb $(call block_views,creekbed) $(call stage_odb,lane,finish) FORCE
-	@$(STAMP) $@ -t "$(DONT_USE_CELLS) $(LIB_FILES) $(LEF_FILES)" $(filter-out FORCE,$^) \
-		flow/common.tcl flow/creekbed/finish.tcl flow/creekbed/settings.tcl constraints/creekbed_func.sdc \
-		constraints/creekbed_shift.sdc tools/tools.mk
-
-$(ECO_BUILD)/7_finish.odb: $(ECO_BUILD)/stamps/finish
-	$(call eco_env,finish) $(call PNR_RUN,$(ECO_BUILD)/logs/finish.log) flow/creekbed/finish.tcl > /dev/null \
-		|| { tail -30 $(ECO_BUILD)/logs/finish.log; exit 1; }
-
-.PHONY: eco-$(ECO_LEVEL) finish-$(ECO_LEVEL)
-eco-$(ECO_LEVEL): $(ECO_BUILD)/6_eco.odb
-finish-$(ECO_LEVEL): $(ECO_BUILD)/7_finish.odb
-
-# the ECO'd top as a level of its own: the released top's scripts and constraints, the patched
-# copy's design file, and its own build folder
-creekbed_section_id_TOP := creekbed
-creekbed_section_id_DESIGN := $(ECO_DESIGN)
-creekbed_section_id_BLACKBOXES := $(creekbed_BLACKBOXES)
-creekbed_section_id_MACROS := $(creekbed_MACROS)
-creekbed_section_id_BLOCKS := $(creekbed_BLOCKS)
-creekbed_section_id_KEEP_MODULES := $(creekbed_KEEP_MODULES)
-
-$(eval $(call abstract_rules,$(ECO_LEVEL)))
-$(eval $(call handoff_rules,$(ECO_LEVEL)))
-$(eval $(call equiv_rules,$(ECO_LEVEL)))
-equiv-$(ECO_LEVEL): $(ECO_DESIGN)
-
-# The sign-off configuration reads the copy under the build folder that make uses.
-RTL_CHECKS_$(ECO_LEVEL) := lock,design,bench,mutants
-.PHONY: check-rtl-$(ECO_LEVEL) signoff-$(ECO_LEVEL)
-check-rtl-$(ECO_LEVEL): $(ECO_DESIGN)
-	signoff run signoff/$(ECO_LEVEL).toml --only $(RTL_CHECKS_$(ECO_LEVEL)) -j $(THREADS) -D build=$(BUILD) \
-		--out $(BUILD)/signoff/$(ECO_LEVEL)-rtl
-
-signoff-$(ECO_LEVEL): finish-$(ECO_LEVEL) check-eco
-	signoff run signoff/$(ECO_LEVEL).toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
-
-# scan shift through the stitched chains, four-state reset of the patched RTL
-.PHONY: scan-sim-$(ECO_LEVEL) four-state-$(ECO_LEVEL)
-scan-sim-$(ECO_LEVEL): finish-$(ECO_LEVEL)
-	python3 scripts/scan_shift.py --top creekbed --netlist $(ECO_BUILD)/7_finish.v \
-		--chains $(ECO_BUILD)/reports/scan_chains.rpt --set scan_mode=1 --set scan_en=1 \
-		--simulator '$(SIM_GATE)' --out $(ECO_BUILD)/scan_sim $(scan_sim_args_creekbed)
-
-four-state-$(ECO_LEVEL): $(ECO_DESIGN)
-	python3 scripts/four_state.py --top creekbed --random --simulator '$(SIM_RTL)' \
-		--out $(ECO_BUILD)/four_state $(four_state_args_creekbed) $(eco_rtl_files)
-
-# the section-ID run on the ECO'd netlist with the partition's, from three random starts and from
-# all ones: sign-off's gate-level check runs the design file's runs, not its extra bench
-GATE_BENCH_SEEDS := 1 2 3
-.PHONY: gate-bench-$(ECO_LEVEL)
-gate-bench-$(ECO_LEVEL): finish-$(ECO_LEVEL) finish-lane
-	python3 scripts/gate_bench.py --dut creekbed --netlist $(ECO_BUILD)/7_finish.v \
-		--netlist $(BUILD)/lane/7_finish.v --model $(ECO_SRC)/tb/macros/fakeram_256x128.sv \
-		--model $(ECO_SRC)/tb/macros/fakeregfile_128x64.sv --bench $(ECO_SRC)/tb/creekbed_tb.sv \
-		--bench-top creekbed_tb --design $(ECO_DESIGN) \
-		--plusargs "+test=section_id +seed=13 +cases=$(abspath $(ECO_SRC))/tests/cases" \
-		$(foreach seed,$(GATE_BENCH_SEEDS),--start 'random$(seed)=$(SIM_START_RANDOM)$(seed)') \
-		--start 'ones=$(SIM_START_ONES)' --workdir $(ECO_SRC) \
-		--build '$(SIM_GATE_BUILD)' --run '$(SIM_GATE_RUN)' --jobs 4 --out $(ECO_BUILD)/gate_bench
-
-# the gate-level bench check on a small netlist, good and bad
-.PHONY: test-gate-bench
-test-gate-bench:
-	python3 tests/flow/test_gate_bench.py
-
-# where the ECO stage changed the released top: new registers, other new cells and resized
-# cells over the top's macros and cell density, written into the documents' pictures
-.PHONY: picture-$(ECO_LEVEL)
-picture-$(ECO_LEVEL): finish-$(ECO_LEVEL)
-	mkdir -p doc/images
-	python3 scripts/eco_picture.py --def $(ECO_BUILD)/7_finish.def --lef $(BUILD)/lane/abstract/lane.lef \
-		--lef $(LEF_DIR)/fakeram_256x128.lef --lef $(LEF_DIR)/fakeregfile_128x64.lef \
-		--changes $(ECO_BUILD)/reports/section_changes.rpt --ppm $(ECO_BUILD)/reports/changes.ppm \
-		--png doc/images/creekbed_section_id_changes.png
-
-# the released top's flat measurements on the ECO'd layout
-.PHONY: measure-$(ECO_LEVEL)
-measure-$(ECO_LEVEL): $(ECO_BUILD)/7_finish.odb
-	$(MAKE) --no-print-directory measure-creekbed MEASURE_DB_creekbed=$(ECO_BUILD)/7_finish.odb \
-		MEASURE_DIR=$(ECO_BUILD)/measure
-
-# No pipeline stage is added, so the latency must stay as released.
-LATENCY_RELEASED := 10
-.PHONY: latency-$(ECO_LEVEL)
-latency-$(ECO_LEVEL): $(ECO_DESIGN)
-	mkdir -p $(ECO_BUILD)/latency
-	printf '%s\n' $(eco_rtl_files) $(ECO_SRC)/tb/macros/*.sv $(ECO_SRC)/tb/latency_monitor.sv \
-		$(ECO_SRC)/tb/creekbed_tb.sv > $(ECO_BUILD)/latency/files.f
-	$(subst {dut},creekbed,$(subst {top},creekbed_tb,$(subst {files},$(ECO_BUILD)/latency/files.f,$(SIM_BENCH)))) \
-		+test=workload +seed=1 +period_ns=0.678168 > $(ECO_BUILD)/latency/workload.log 2>&1 \
-		|| { tail -20 $(ECO_BUILD)/latency/workload.log; exit 1; }
-	python3 scripts/check_latency.py $(ECO_BUILD)/latency/workload.log --blocks $(LATENCY_BLOCKS) \
-		--limit $(LATENCY_RELEASED)
-
-# the frozen table of the sign-off configuration lists the changes of the ECO stage's run
-.PHONY: check-eco
-check-eco: finish-$(ECO_LEVEL)
-	python3 scripts/eco_frozen.py --check --changes $(ECO_BUILD)/reports/section_changes.rpt \
-		--config signoff/$(ECO_LEVEL).toml
-	python3 tests/flow/test_eco_frozen.py
+	check-bumps check-scan check-measure handoff
 
 # continuous integration: RTL checks, both levels routed at full size with their floorplan,
-# layout and route checks, the netlists' equivalence, early sign-off on the placed layouts, and
-# the ECO's stage, frozen table and equivalence
-# The sign-off command's RTL checks read only the sources and the ECO's patched copy, so they
-# run beside the layouts' build and checks, each half in a make of its own; the copy is written
-# first, for both. The RTL half's output follows the layout half's.
-CI_RTL := check-rtl-lane check-rtl-creekbed check-rtl-creekbed_section_id
-CI_LAYOUT := check-floorplan check-layout check-equiv check-route check-eco test-gate-bench early-lane \
-	early-creekbed
+# layout and route checks, the netlists' equivalence and early sign-off on the placed layouts
+# The sign-off command's RTL checks read only the sources, so they run beside the layouts' build
+# and checks, each half in a make of its own. The RTL half's output follows the layout half's.
+CI_RTL := check-rtl-lane check-rtl-creekbed
+CI_LAYOUT := check-floorplan check-layout check-equiv check-route early-lane early-creekbed
 .PHONY: ci ci-rtl ci-layout
-ci: $(ECO_DESIGN)
+ci:
+	mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory ci-rtl > $(BUILD)/ci_rtl.log 2>&1 & rtl=$$!; \
 	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
 	wait $$rtl; rtl=$$?; \

@@ -28,6 +28,7 @@ REG_SRC_MAC_LO = 0x0018
 REG_SRC_MAC_HI = 0x001C
 REG_RB_COUNT = 0x0020
 REG_EAXC_ID = 0x0040
+REG_SECTION_ID = 0x0100
 REG_WEIGHT = 0x1000
 
 
@@ -285,6 +286,7 @@ class Registers:
         self.src_mac_hi = 0
         self.rb_count = [MAX_RB_COUNT] * CARRIERS
         self.eaxc_id = list(range(CARRIERS * BEAMS))
+        self.section_id = [0] * (CARRIERS * BEAMS)
         self.weights = [[0] * 32 for _ in range(LANES)]
         self.commits = 0
         self.commit_armed = False
@@ -318,6 +320,8 @@ class Registers:
             self.rb_count[(address - REG_RB_COUNT) // 4] = clamp_rb_count(value)
         elif REG_EAXC_ID <= address < REG_EAXC_ID + 4 * CARRIERS * BEAMS:
             self.eaxc_id[(address - REG_EAXC_ID) // 4] = value & 0xFFFF
+        elif REG_SECTION_ID <= address < REG_SECTION_ID + 4 * CARRIERS * BEAMS:
+            self.section_id[(address - REG_SECTION_ID) // 4] = value & 0xFFF
         elif REG_WEIGHT <= address < REG_WEIGHT + 0x100 * LANES:
             # dropped while a commit is armed, so the pending set holds the writes made before COMMIT
             if self.commit_armed:
@@ -363,7 +367,9 @@ def iq_header(regs, stream, seq_id, ids, symbol, start, blocks):
     header += regs.eaxc_id[stream].to_bytes(2, "big")
     header += bytes([seq_id & 0xFF, 0x80, 0x10])
     header += slot_ids_byte(frame_id, subframe_id, slot_id, symbol)
-    header += bytes([0x00, (start >> 8) & 0x3, start & 0xFF, blocks & 0xFF, UD_COMP_HDR, 0x00])
+    section_id = regs.section_id[stream]
+    header += bytes([section_id >> 4, ((section_id & 0xF) << 4) | ((start >> 8) & 0x3), start & 0xFF,
+                     blocks & 0xFF, UD_COMP_HDR, 0x00])
     return header
 
 

@@ -646,6 +646,110 @@ def mac_limit():
     return sc
 
 
+SECTION_SLOT_RBS = 2
+SECTION_TRAFFIC_RBS = 8
+SECTION_TRAFFIC_SLOT = 20
+SECTION_TRAFFIC_STREAMS = [3, 6, 9, 12]
+SECTION_WIDE_RBS = 258
+SECTION_RESET_SLOT = 28
+SECTION_STREAMS = cb.CARRIERS * cb.BEAMS
+
+
+def section_values(rng, count, taken, complements=False):
+    """Section IDs with three unequal nibbles, each unlike every value in taken.
+    With complements, the complement of each value is kept free too."""
+    values = []
+    while len(values) < count:
+        value = rng.getrandbits(12)
+        if len({value >> 8, (value >> 4) & 0xF, value & 0xF}) < 3:
+            continue
+        if value in taken or (complements and value ^ 0xFFF in taken):
+            continue
+        taken.add(value)
+        if complements:
+            taken.add(value ^ 0xFFF)
+        values.append(value)
+    return values
+
+
+def section_id():
+    sc = Scenario("section_id", 13)
+    rng = random.Random(1313)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [SECTION_TRAFFIC_RBS] * cb.CARRIERS, weights=weights)
+    initial = regs.copy()
+    taken = {0}
+
+    def noise():
+        # bits 31:12 are not part of the register
+        return rng.getrandbits(20) << 12
+
+    def send(frames, during=False):
+        """Frames sent ahead of the next slot, or during the last one."""
+        group = len(sc.slots) - 1 if during else len(sc.slots)
+        for frame in frames:
+            apply(regs, cb.parse_rma(frame))
+            sc.rx(group, frame)
+
+    def slot(lane_rbs):
+        assert len(set(regs.section_id)) == SECTION_STREAMS
+        sc.slot(1, lane_rbs, [sc.variant(regs, weights)])
+
+    sc.slot(1, SECTION_SLOT_RBS, [sc.variant(regs, ZERO)])
+
+    # between slots, one message of 16 registers, then each register alone with
+    # its complement, so that every bit is seen at 0 and at 1
+    first = section_values(rng, SECTION_STREAMS, taken, complements=True)
+    send([cb.rma_frame(cb.REG_SECTION_ID, [v | noise() for v in first])])
+    slot(SECTION_SLOT_RBS)
+    for stream in rng.sample(range(SECTION_STREAMS), SECTION_STREAMS):
+        before = list(regs.section_id)
+        send([cb.rma_frame(cb.REG_SECTION_ID + 4 * stream, [(first[stream] ^ 0xFFF) | noise()])])
+        assert [s for s in range(SECTION_STREAMS) if regs.section_id[s] != before[s]] == [stream]
+        slot(SECTION_SLOT_RBS)
+
+    # across both ends of the bank, where 0x00F8, 0x00FC and 0x0140 are ignored
+    ignored = section_values(rng, 3, taken)
+    ends = section_values(rng, 3, taken)
+    values = [ignored[0], ignored[1], ends[0], ends[1]]
+    send([cb.rma_frame(cb.REG_SECTION_ID - 8, [v | noise() for v in values])])
+    slot(SECTION_SLOT_RBS)
+    top = cb.REG_SECTION_ID + 4 * (SECTION_STREAMS - 1)
+    send([cb.rma_frame(top, [ends[2] | noise(), ignored[2] | noise()]),
+          cb.rma_frame(cb.REG_VLAN, [(1 << 16) | rng.getrandbits(16)])])
+    assert [regs.section_id[s] for s in (0, 1, SECTION_STREAMS - 1)] == ends
+    slot(SECTION_SLOT_RBS)
+
+    # in mid-traffic
+    # Each group lands halfway through a slot whose messages are open, so that
+    # slot keeps the old values and the next one takes the new ones.
+    assert len(sc.slots) == SECTION_TRAFFIC_SLOT
+    third = section_values(rng, SECTION_STREAMS, taken, complements=True)
+    slot(SECTION_TRAFFIC_RBS)
+    send([cb.rma_frame(cb.REG_SECTION_ID, [v | noise() for v in third])], during=True)
+    alone = section_values(rng, len(SECTION_TRAFFIC_STREAMS), taken)
+    for stream, value in zip(SECTION_TRAFFIC_STREAMS, alone):
+        slot(SECTION_TRAFFIC_RBS)
+        send([cb.rma_frame(cb.REG_SECTION_ID + 4 * stream, [value | noise()])], during=True)
+    slot(SECTION_TRAFFIC_RBS)
+
+    # startPrbu 257 in the last message of every stream, tagged and then untagged
+    wide = [(cb.REG_RB_COUNT + 4 * c, cb.MAX_RB_COUNT) for c in range(cb.CARRIERS)]
+    wide += [(cb.REG_SECTION_ID + 4 * s, v ^ 0xFFF) for s, v in enumerate(third)]
+    send(cb.register_frames(wide))
+    slot(SECTION_WIDE_RBS)
+    last = section_values(rng, SECTION_STREAMS, taken)
+    untagged = [(cb.REG_VLAN, 0)] + [(cb.REG_SECTION_ID + 4 * s, v) for s, v in enumerate(last)]
+    send(cb.register_frames(untagged))
+    slot(SECTION_WIDE_RBS)
+
+    # a core reset returns every section ID to 0
+    assert len(sc.slots) == SECTION_RESET_SLOT
+    sc.slot(1, SECTION_SLOT_RBS, [sc.variant(initial, ZERO)])
+    sc.slot(1, SECTION_SLOT_RBS, [sc.variant(initial, weights)])
+    return sc
+
+
 RUNS = {
     "workload": workload,
     "skew": skew,
@@ -659,6 +763,7 @@ RUNS = {
     "resets": resets,
     "ids": ids,
     "mac_limit": mac_limit,
+    "section_id": section_id,
 }
 
 

@@ -15,6 +15,7 @@ module config_regs #(
   output logic [47:0]             cfg_src_mac,
   output logic [35:0]             cfg_rb_count,
   output logic [4*BEAMS*16-1:0]   cfg_eaxc_id,
+  output logic [4*BEAMS*12-1:0]   cfg_section_id,
   output logic [7:0]              wgt_valid,
   output logic [4:0]              wgt_addr,
   output logic [23:0]             wgt_data,
@@ -28,6 +29,7 @@ module config_regs #(
   logic        data_entry;
   logic [31:0] data;
   logic        low_page;
+  logic        section_page;
   logic [5:0]  register_index;
   logic        weight_page;
   logic [2:0]  weight_lane;
@@ -62,6 +64,7 @@ module config_regs #(
   end
 
   assign low_page = (address[16:8] == 9'd0);
+  assign section_page = (address[16:8] == 9'd1);
   assign register_index = address[7:2];
   assign weight_page = (address[16:11] == 6'b000010) && !address[7];
   assign weight_lane = address[10:8];
@@ -111,6 +114,20 @@ module config_regs #(
           cfg_eaxc_id[16 * (BEAMS * c + b) +: 16] <= 16'(4 * c + b);
         end else if (data_entry && low_page && (register_index == 6'(16 + 4 * c + b))) begin
           cfg_eaxc_id[16 * (BEAMS * c + b) +: 16] <= data[15:0];
+        end
+      end
+    end
+  end
+
+  // section ids
+  // SECTION_ID[4c + b] at 0x0100 + 4(4c + b) feeds stream BEAMS * c + b
+  for (genvar c = 0; c < 4; c++) begin : g_section_carrier
+    for (genvar b = 0; b < BEAMS; b++) begin : g_section_beam
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          cfg_section_id[12 * (BEAMS * c + b) +: 12] <= 12'd0;
+        end else if (data_entry && section_page && (register_index == 6'(4 * c + b))) begin
+          cfg_section_id[12 * (BEAMS * c + b) +: 12] <= data[11:0];
         end
       end
     end

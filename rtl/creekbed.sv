@@ -117,6 +117,7 @@ module creekbed #(
   logic [47:0]            cfg_src_mac;
   logic [35:0]            cfg_rb_count;
   logic [4*BEAMS*16-1:0]  cfg_eaxc_id;
+  logic [4*BEAMS*12-1:0]  cfg_section_id;
 
   logic                   rb_valid;
   logic [1:0]             rb_carrier;
@@ -424,6 +425,7 @@ module creekbed #(
     .cfg_src_mac      (cfg_src_mac),
     .cfg_rb_count     (cfg_rb_count),
     .cfg_eaxc_id      (cfg_eaxc_id),
+    .cfg_section_id   (cfg_section_id),
     .eth_tx_tdata     (eth_tx_tdata),
     .eth_tx_tkeep     (eth_tx_tkeep),
     .eth_tx_tlast     (eth_tx_tlast),
@@ -480,6 +482,7 @@ module creekbed #(
     .cfg_src_mac     (cfg_src_mac),
     .cfg_rb_count    (cfg_rb_count),
     .cfg_eaxc_id     (cfg_eaxc_id),
+    .cfg_section_id  (cfg_section_id),
     .wgt_valid       (wgt_valid),
     .wgt_addr        (wgt_addr),
     .wgt_data        (wgt_data),

@@ -30,6 +30,7 @@ module packet_buffer_write #(
   input  logic [47:0]             cfg_src_mac,
   input  logic [15:0]             cfg_vlan_tci,
   input  logic [4*BEAMS*16-1:0]   cfg_eaxc_id,
+  input  logic [4*BEAMS*12-1:0]   cfg_section_id,
   output logic [BANKS*8-1:0]      write_enable,
   output logic [BANKS*8*7-1:0]    write_address,
   output logic [BANKS*8*64-1:0]   write_data,
@@ -40,10 +41,12 @@ module packet_buffer_write #(
   logic [7:0] open_byte [BEAMS][32];
   logic [31:0] open_keep;
   logic [15:0] eaxc_id [BEAMS];
+  logic [11:0] section_id [BEAMS];
 
   always_comb begin
     for (int b = 0; b < BEAMS; b++) begin
       eaxc_id[b] = cfg_eaxc_id[16*(BEAMS*open_carrier + b) +: 16];
+      section_id[b] = cfg_section_id[12*(BEAMS*open_carrier + b) +: 12];
       for (int k = 0; k < 6; k++) begin
         open_byte[b][k] = cfg_dst_mac[8*(5-k) +: 8];
         open_byte[b][6+k] = cfg_src_mac[8*(5-k) +: 8];
@@ -67,8 +70,8 @@ module packet_buffer_write #(
         open_byte[b][27] = open_frame_id;
         open_byte[b][28] = {open_subframe_id, open_slot_id[5:2]};
         open_byte[b][29] = {open_slot_id[1:0], open_symbol_id};
-        open_byte[b][30] = 8'h00;
-        open_byte[b][31] = {6'd0, open_start[9:8]};
+        open_byte[b][30] = section_id[b][11:4];
+        open_byte[b][31] = {section_id[b][3:0], 2'd0, open_start[9:8]};
       end else begin
         open_byte[b][12] = 8'hae;
         open_byte[b][13] = 8'hfe;
@@ -84,8 +87,8 @@ module packet_buffer_write #(
         open_byte[b][23] = open_frame_id;
         open_byte[b][24] = {open_subframe_id, open_slot_id[5:2]};
         open_byte[b][25] = {open_slot_id[1:0], open_symbol_id};
-        open_byte[b][26] = 8'h00;
-        open_byte[b][27] = {6'd0, open_start[9:8]};
+        open_byte[b][26] = section_id[b][11:4];
+        open_byte[b][27] = {section_id[b][3:0], 2'd0, open_start[9:8]};
         open_byte[b][28] = open_start[7:0];
         open_byte[b][29] = 8'h00;
         open_byte[b][30] = 8'h91;

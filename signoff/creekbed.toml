@@ -371,3 +371,9 @@ sources.VSS = [
   ["M9", 498.5, 304], ["M9", 498.5, 308], ["M9", 498.5, 312], ["M9", 498.5, 316],
 ]
 # end bump sources
+
+# runs beside the twelve that the design file allows
+[[extra_bench]]
+top = "creekbed_tb"
+files = ["tb/creekbed_tb.sv"]
+plusargs = ["+test=section_id +seed=13"]

@@ -1534,6 +1534,53 @@ module creekbed_tb;
     start_slots(6, slot_count, delays);
   endtask
 
+  // section ID run
+  // Each group goes in between two slots, except in the traffic slots, which
+  // run back to back with a group landing halfway through each of them.
+  localparam int SECTION_TRAFFIC_SLOT = 20;
+  localparam int SECTION_TRAFFIC_WRITES = 5;
+  localparam int SECTION_RESET_SLOT = 28;
+
+  task automatic section_group_before(int k);
+    while (!(all_lanes_waiting() && lane_at_slot[0] == k)) @(posedge core_clk);
+    wait_core(300);
+    send_group_settled(k);
+    start_slots(k, k + 1, delays);
+  endtask
+
+  task automatic run_section_id();
+    zero_delays();
+    send_group_settled(0);
+    start_slots(0, 1, delays);
+    for (int k = 1; k < SECTION_TRAFFIC_SLOT; k++)
+      section_group_before(k);
+
+    // the traffic slots run back to back, and each group must reach the
+    // registers after the slot's messages opened and before the next slot's
+    while (!(all_lanes_waiting() && lane_at_slot[0] == SECTION_TRAFFIC_SLOT)) @(posedge core_clk);
+    wait_core(300);
+    start_slots(SECTION_TRAFFIC_SLOT, SECTION_TRAFFIC_SLOT + SECTION_TRAFFIC_WRITES + 1, delays);
+    for (int k = SECTION_TRAFFIC_SLOT; k < SECTION_TRAFFIC_SLOT + SECTION_TRAFFIC_WRITES; k++) begin
+      wait_lane_word(lagging_lane(), k, words_per_symbol(k) / 2);
+      send_group(k);
+      if (!(lane_at_slot[leading_lane()] == k && lane_at_word[leading_lane()] < 3 * words_per_symbol(k) / 4))
+        report_error($sformatf("section ID write of slot %0d sent too late", k));
+    end
+
+    for (int k = SECTION_TRAFFIC_SLOT + SECTION_TRAFFIC_WRITES + 1; k < SECTION_RESET_SLOT; k++)
+      section_group_before(k);
+
+    // core reset once the wide slot's frames are out, which the reset would cut
+    while (!(all_lanes_waiting() && lane_at_slot[0] == SECTION_RESET_SLOT)) @(posedge core_clk);
+    for (int c = 0; c < 8000 && slot_received[SECTION_RESET_SLOT - 1] < expected_frames(SECTION_RESET_SLOT - 1, 1); c++)
+      @(posedge core_clk);
+    wait_core(600);
+    pulse_core_reset();
+    wait_core(20);
+    send_group_settled(0);
+    start_slots(SECTION_RESET_SLOT, slot_count, delays);
+  endtask
+
   // slot 1 under spread tready, slot 2 under a window that closes as each
   // message set finishes, with a fully open stretch of more than T between them
   task automatic run_mac_limit();
@@ -1903,6 +1950,7 @@ module creekbed_tb;
       "resets": begin gaps_allowed = 1; run_resets(); end
       "ids": run_ids();
       "mac_limit": run_mac_limit();
+      "section_id": run_section_id();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

@@ -216,6 +216,18 @@ class Headers(unittest.TestCase):
         self.regs.write(cb.REG_VLAN, 0x0E00A)
         self.assertEqual(len(cb.iq_header(self.regs, 0, 0, (0, 0, 0), 0, 0, 1)), 32)
 
+    def test_untagged_section_id(self):
+        self.regs.write(cb.REG_SECTION_ID + 4 * 6, 0xFFFFFABC)
+        header = cb.iq_header(self.regs, 6, 0, (0, 0, 0), 0, 257, 16)
+        self.assertEqual(header[26:30].hex(), "abc10110")
+
+    def test_tagged_section_id(self):
+        self.regs.write(cb.REG_VLAN, 0x1E00A)
+        self.regs.write(cb.REG_SECTION_ID + 4 * 6, 0x5E7)
+        header = cb.iq_header(self.regs, 6, 0, (0, 0, 0), 0, 513, 1)
+        self.assertEqual(header[30:34].hex(), "5e720101")
+        self.assertEqual(cb.iq_header(self.regs, 7, 0, (0, 0, 0), 0, 0, 1)[30:32].hex(), "0000")
+
 
 class Configuration(unittest.TestCase):
     def test_round_trip(self):
@@ -249,6 +261,14 @@ class Configuration(unittest.TestCase):
         self.assertEqual(regs.rb_count, [273, 273, 1, 273])
         self.assertEqual(regs.weights[7][31], 0x234567)
         self.assertEqual(sum(map(sum, regs.weights[:7])), 0)
+
+    def test_section_id_bank(self):
+        regs = cb.Registers()
+        regs.write(cb.REG_SECTION_ID - 4, 0x111)
+        regs.write(cb.REG_SECTION_ID + 4 * 15, 0x222)
+        regs.write(cb.REG_SECTION_ID + 4 * 16, 0x333)
+        regs.write(cb.REG_SECTION_ID + 4 * 5, 0x444)
+        self.assertEqual(regs.section_id, [0] * 5 + [0x444] + [0] * 9 + [0x222])
 
     def test_frames_split_at_16_registers(self):
         frames = cb.register_frames([(0x1000 + 4 * i, i) for i in range(20)])
