@@ -28,15 +28,30 @@ module clock_root (
   );
 
   // divide by 3
-  // the clear is asynchronous so that lane_clk stops as soon as the core
-  // reset asserts; after release the first rising edge comes on the third
-  // core edge, always in the same phase
+  // The synchronized core reset asserts without a clock edge, so it is sampled
+  // twice on core_clk before it stops the divider. A high phase then always
+  // ends at its own edge, and no rising edge comes after the stop. Stopped, the
+  // count rests at 2, so after release the first rising edge still comes on the
+  // third core edge, always in the same phase.
   // The divider is clocked ahead of the core mux, so that lane_clk leaves the
-  // root about as early as core_clk does. It is no scan flop, and in shift the
-  // lane mux selects scan_clk instead.
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
-    if (!core_rst_n_sync) begin
-      divide_count <= 2'd0;
+  // root about as early as core_clk does. scan_mode clears its registers, which
+  // keeps them out of the scan chains, and in shift the lane mux selects
+  // scan_clk instead.
+  logic divider_run;
+
+  sync_2ff #(.WIDTH(1), .RESET_VALUE(1'b1)) u_stop_sync (
+    .clk  (core_clk),
+    .rst_n(!scan_mode),
+    .d    (core_rst_n_sync),
+    .q    (divider_run)
+  );
+
+  always_ff @(posedge core_clk or posedge scan_mode) begin
+    if (scan_mode) begin
+      divide_count <= 2'd2;
+      lane_divided <= 1'b0;
+    end else if (!divider_run) begin
+      divide_count <= 2'd2;
       lane_divided <= 1'b0;
     end else begin
       divide_count <= (divide_count == 2'd2) ? 2'd0 : divide_count + 2'd1;

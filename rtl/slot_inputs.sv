@@ -14,12 +14,27 @@ module slot_inputs (
 );
 
   // pin registers
+  // After a core reset the partitions take lane words only from the third
+  // fe_lane_clk edge, which is the eleventh core edge after the release, so a
+  // slot_sync pulse before the eighth core edge is ignored. A slot word that
+  // follows a pulse is then never lost, and all lanes lock on one slot.
+  localparam logic [2:0] WAKE_CYCLES = 3'd5;
+
+  logic [2:0] wake_count;
+  logic       awake;
+
+  assign awake = wake_count == WAKE_CYCLES;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      wake_count <= 3'd0;
       slot_sync <= 1'b0;
       slot_tx_window <= 1'b0;
     end else begin
-      slot_sync <= slot_sync_in;
+      if (!awake) begin
+        wake_count <= wake_count + 3'd1;
+      end
+      slot_sync <= slot_sync_in && awake;
       slot_tx_window <= slot_tx_window_in;
     end
   end

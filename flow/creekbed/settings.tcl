@@ -94,7 +94,7 @@ set place_density 0.55
 # clock root cells by instance name, and their distance from the alignment buffers or the
 # core edge
 set clock_root_cells {u_clock_root.u_core_mux.* u_clock_root.u_lane_mux.* u_clock_root.divide_count*
-  u_clock_root.lane_divided*}
+  u_clock_root.lane_divided* u_clock_root.u_stop_sync.*}
 set eth_root_cells {u_clock_root.u_eth_mux.*}
 set divider_output u_clock_root.lane_divided*
 set clock_root_offset 4.0
@@ -155,8 +155,9 @@ set shift_sample 10
 
 set memory_clock_buffer BUFx6f_ASAP7_75t_L
 
-# the divide-by-3 registers, clocked from the root of the core tree
-set divider_cells {u_clock_root.divide_count* u_clock_root.lane_divided*}
+# the divide-by-3 registers and the synchronizer that stops them, clocked from the root of the
+# core tree
+set divider_cells {u_clock_root.divide_count* u_clock_root.lane_divided* u_clock_root.u_stop_sync.*}
 
 # timing repair
 # Hold is repaired on global routes and on the routed layout, not at the tree stage, whose
