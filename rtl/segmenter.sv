@@ -110,6 +110,7 @@ module segmenter #(
   logic [1:0]       carrier;
   logic             in_range;
   logic             take;
+  logic             discard;
   logic             opening;
   logic [4:0]       fill_now;
   logic             last;
@@ -122,6 +123,9 @@ module segmenter #(
   assign carrier = rb_carrier;
   assign in_range = block_in_range[carrier];
   assign take = rb_valid && in_range && cfg_enable && accept_enable && !stream_abort;
+  // a discarded block closes its carrier's open message, so that no message
+  // holds a gap in its run of blocks
+  assign discard = rb_valid && in_range && !take && !stream_abort;
   assign opening = take && !message_open[carrier];
   assign fill_now = opening ? 5'd1 : message_fill[carrier] + 5'd1;
   assign last = take && (opening ? next_size[carrier] == 5'd1 : message_left[carrier] == 5'd1);
@@ -151,6 +155,7 @@ module segmenter #(
 
   // messages closed in this cycle
   logic [CARRIERS-1:0] hit;
+  logic [CARRIERS-1:0] discarded;
   logic [CARRIERS-1:0] open_after;
   logic [CARRIERS-1:0] closing;
   logic [BEAMS-1:0]    closing_write [CARRIERS];
@@ -159,8 +164,9 @@ module segmenter #(
   always_comb begin
     for (int c = 0; c < CARRIERS; c++) begin
       hit[c] = take && carrier == 2'(c);
+      discarded[c] = discard && carrier == 2'(c);
       open_after[c] = hit[c] ? !last : message_open[c];
-      closing[c] = (hit[c] && last) || ((sym_end || sym_start) && open_after[c] && !stream_abort);
+      closing[c] = (hit[c] && last) || ((sym_end || sym_start || discarded[c]) && open_after[c] && !stream_abort);
       for (int b = 0; b < BEAMS; b++) begin
         closing_write[c][b] = hit[c] ? member[b] : filling[BEAMS * c + b];
         closing_slot[c][b] = hit[c] ? slot_now[b] : current[BEAMS * c + b];
@@ -242,7 +248,7 @@ module segmenter #(
         sequence_number[carrier] <= sequence_number[carrier] + 8'd1;
       end
       for (int c = 0; c < CARRIERS; c++) begin
-        message_open[c] <= open_after[c] && !sym_end && !sym_start && !stream_abort;
+        message_open[c] <= open_after[c] && !discarded[c] && !sym_end && !sym_start && !stream_abort;
       end
     end
   end
