@@ -42,6 +42,15 @@ module packet_buffer_write #(
   logic [31:0] open_keep;
   logic [15:0] eaxc_id [BEAMS];
   logic [11:0] section_id [BEAMS];
+  logic [15:0] vlan_tci;
+
+  // The tag bit is taken in the opening cycle and the other fields a cycle
+  // later. The TCI shares the VLAN register with the tag bit and is delayed
+  // to match, so a header holds the state before a VLAN write that lands
+  // between the two cycles, or the state after a write to any other register.
+  always_ff @(posedge core_clk) begin
+    vlan_tci <= cfg_vlan_tci;
+  end
 
   always_comb begin
     for (int b = 0; b < BEAMS; b++) begin
@@ -54,8 +63,8 @@ module packet_buffer_write #(
       if (open_vlan) begin
         open_byte[b][12] = 8'h81;
         open_byte[b][13] = 8'h00;
-        open_byte[b][14] = cfg_vlan_tci[15:8];
-        open_byte[b][15] = cfg_vlan_tci[7:0];
+        open_byte[b][14] = vlan_tci[15:8];
+        open_byte[b][15] = vlan_tci[7:0];
         open_byte[b][16] = 8'hae;
         open_byte[b][17] = 8'hfe;
         open_byte[b][18] = 8'h10;
