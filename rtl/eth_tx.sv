@@ -5,7 +5,7 @@ module eth_tx #(
   input  logic                   eth_clk,
   input  logic                   eth_rst_n,
   // from the core side
-  input  logic [2*5-1:0]         descriptor,
+  input  logic [4*5-1:0]         descriptor,
   input  logic [1:0]             release_pointer,
   input  logic                   link_request,
   // to the core side
@@ -86,7 +86,7 @@ module eth_tx #(
   assign start = link_up && available && !reading && upstream_ready;
 
   // descriptor: carrier, beam, slot
-  assign next_descriptor = descriptor[5*read_count[0] +: 5];
+  assign next_descriptor = descriptor[5*read_count +: 5];
 
   // odd beams are stored four columns on
   always_comb begin

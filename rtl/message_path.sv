@@ -64,7 +64,7 @@ module message_path #(
   logic [BANKS-1:0]       read_enable;
   logic [6:0]             read_address;
   logic [BANKS*8*64-1:0]  read_data;
-  logic [2*5-1:0]         descriptor;
+  logic [4*5-1:0]         descriptor;
   logic [1:0]             release_pointer;
   logic                   link_request;
   logic [1:0]             return_pointer;

@@ -10,7 +10,7 @@ module release_queue #(
   output logic [8*BEAMS-1:0]   slot_free,
   output logic                 accept_enable,
   // to the eth side
-  output logic [2*5-1:0]       descriptor,
+  output logic [4*5-1:0]       descriptor,
   output logic [1:0]           release_pointer,
   output logic                 link_request,
   // from the eth side
@@ -152,17 +152,23 @@ module release_queue #(
   end
 
   logic        empty;
+  logic        staged;
   logic [1:0]  release_count;
   logic [1:0]  return_count;
   logic [1:0]  outstanding;
   logic        release_now;
+  logic [1:0]  pointer_next;
   logic [4:0]  head;
+  logic [4:0]  next_head;
 
   assign release_count = {release_pointer[1], release_pointer[1] ^ release_pointer[0]};
   assign empty = write_count == read_count;
   assign outstanding = release_count - return_count;
-  assign release_now = core_rst_n && connected && slot_tx_window && !empty && outstanding < 2'd2;
+  assign release_now = core_rst_n && connected && slot_tx_window && staged && outstanding < 2'd2;
   assign head = entry[read_count[AW-1:0]];
+
+  // into an empty queue the first item is also the next head
+  assign next_head = empty ? {done_carrier, item_beam[0], item_slot[0]} : head;
 
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < BEAMS; j++) begin
@@ -173,7 +179,7 @@ module release_queue #(
   end
 
   // released messages, two at most, and their returns
-  logic [4:0]  store [2];
+  logic [4:0]  store [4];
   logic [1:0]  return_seen_bin;
   logic        returning;
   logic [4:0]  returned;
@@ -183,7 +189,7 @@ module release_queue #(
 
   assign return_seen_bin = {return_seen[1], return_seen[1] ^ return_seen[0]};
   assign returning = connected && return_seen_bin != return_count;
-  assign returned = store[return_count[0]];
+  assign returned = store[return_count];
 
   always_comb begin
     finishing = '0;
@@ -208,12 +214,14 @@ module release_queue #(
       return_seen <= '0;
       held <= '0;
       slot_free <= '0;
+      staged <= 1'b0;
     end else begin
       // as on the eth side, a return counts one cycle after it is seen
       return_seen <= return_sync;
       write_count <= write_count + (AW+1)'(items);
       held <= (held & ~freeing) | finishing;
       slot_free <= freeing;
+      staged <= (!empty || items != 3'd0) && !lost && pointer_next == release_pointer;
       if (lost) begin
         read_count <= write_count;
       end else if (release_now) begin
@@ -231,22 +239,31 @@ module release_queue #(
   // steps back to zero one bit a cycle once the eth side has acknowledged
   // that it no longer reads it, so the synchronizer never sees two bits move.
   // The step also takes an unknown power-up value to zero within two cycles.
-  always_ff @(posedge core_clk) begin
+  always_comb begin
+    pointer_next = release_pointer;
     if (release_now) begin
-      release_pointer <= release_pointer ^ ((^release_pointer) ? 2'b10 : 2'b01);
+      pointer_next = release_pointer ^ ((^release_pointer) ? 2'b10 : 2'b01);
     end else if (core_rst_n && state == WAIT_IDLE && !ack_sync) begin
-      release_pointer <= {1'b0, release_pointer[1] & release_pointer[0]};
+      pointer_next = {1'b0, release_pointer[1] & release_pointer[0]};
     end
   end
 
-  // descriptor store, read on eth_clk behind the release pointer
   always_ff @(posedge core_clk) begin
-    if (release_now) begin
-      store[release_count[0]] <= head;
-    end
+    release_pointer <= pointer_next;
   end
 
-  assign descriptor = {store[1], store[0]};
+  // Descriptor store, read on eth_clk behind the release pointer. The entry
+  // that the next step publishes is loaded with the next head in every cycle,
+  // and a release waits until it holds that head. The reset reaches
+  // release_now asynchronously and may step the pointer alone, so nothing that
+  // the step publishes may be written at the same edge.
+  always_ff @(posedge core_clk) begin
+    store[release_count] <= next_head;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_descriptor
+    assign descriptor[5*k +: 5] = store[k];
+  end
 
   // checks start at the first reset, not from a random start
   /* verilator lint_off PROCASSINIT */
@@ -262,6 +279,10 @@ module release_queue #(
   // the returned pointer never passes the released one
   return_behind : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     connected |-> 2'(return_seen_bin - return_count) <= outstanding);
+
+  // a release publishes an entry that already held its descriptor
+  release_staged : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    release_now |-> !empty && store[release_count] == head);
 
   fifo_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     (AW+1)'(write_count - read_count) <= (AW+1)'(SLOTS));

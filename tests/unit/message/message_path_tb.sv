@@ -556,6 +556,90 @@ module message_path_tb #(
     return_known = core_rst_n || eth_rst_n;
   end
 
+  // Release descriptors at the release queue's ports. A release must publish
+  // an entry that already held the next finished message's descriptor in the
+  // cycle before the pointer step, and only the entry that the next release
+  // publishes may change. The queue discards its finished messages when the
+  // link request falls, except those of the last two cycles.
+  typedef struct {
+    bit [4:0] descriptor;
+    longint   cycle;
+  } finished_t;
+
+  finished_t finished [$];
+  int        entries;
+  int        pointer_codes;
+  bit [39:0] descriptor_last;
+  bit [7:0]  pointer_last;
+  bit        request_last = 1'b0;
+  bit        ports_known = 1'b0;
+  longint    port_cycle = 0;
+  int        releases_checked = 0;
+
+  initial begin
+    entries = $bits(u_dut.descriptor) / 5;
+    pointer_codes = 1 << $bits(u_dut.release_pointer);
+  end
+
+  function automatic int gray_count(input bit [7:0] gray);
+    int count;
+    bit level;
+    count = 0;
+    level = 1'b0;
+    for (int i = 7; i >= 0; i--) begin
+      level = level ^ gray[i];
+      count = 2 * count + int'(level);
+    end
+    return count;
+  endfunction
+
+  always @(negedge core_clk) begin
+    bit [39:0] descriptor_now;
+    bit [7:0]  pointer_now;
+    int        from;
+    descriptor_now = 40'(u_dut.descriptor);
+    pointer_now = 8'(u_dut.release_pointer);
+    port_cycle++;
+    if (ports_known) begin
+      from = gray_count(pointer_last);
+      for (int k = 0; k < entries; k++) begin
+        if (k != from % entries && descriptor_now[5*k +: 5] != descriptor_last[5*k +: 5]) begin
+          fail($sformatf("descriptor entry %0d changed while the pointer was at %0d", k, from));
+        end
+      end
+      if (pointer_now != pointer_last && request_last && gray_count(pointer_now) == (from + 1) % pointer_codes) begin
+        releases_checked++;
+        if (finished.size() == 0) begin
+          fail($sformatf("release at pointer %0d with no finished message", from));
+        end else begin
+          if (descriptor_last[5*(from % entries) +: 5] != finished[0].descriptor) begin
+            fail($sformatf("release at pointer %0d published entry %0d holding %02x before the step, the next finished message is %02x",
+              from, from % entries, descriptor_last[5*(from % entries) +: 5], finished[0].descriptor));
+          end
+          void'(finished.pop_front());
+        end
+      end
+      if (request_last && !u_dut.link_request && core_rst_n) begin
+        while (finished.size() > 0 && finished[0].cycle <= port_cycle - 3) begin
+          void'(finished.pop_front());
+        end
+      end
+    end
+    if (!core_rst_n) begin
+      finished.delete();
+    end else begin
+      for (int b = 0; b < BEAMS; b++) begin
+        if (u_dut.u_release.finish_write[b]) begin
+          finished.push_back('{{u_dut.u_release.finish_carrier, 2'(b), u_dut.u_release.finish_slot[b]}, port_cycle});
+        end
+      end
+    end
+    descriptor_last = descriptor_now;
+    pointer_last = pointer_now;
+    request_last = u_dut.link_request;
+    ports_known = core_rst_n || ports_known;
+  end
+
   // transmit overhead: open cycles from the window opening to the last beat
   // of a set of 16 messages, less their 128 beats
   bit window_sampled = 1'b0;
@@ -1068,9 +1152,12 @@ module message_path_tb #(
 
     $display("write latency, worst %0d core cycles", latency_worst);
     $display("release to tvalid, idle transmitter: %0.1f to %0.1f core cycles over %0d frames", eth_latency_min, eth_latency_max, eth_latency_count);
-    $display("%0d frames, %0d beats", frames, beats_accepted);
+    $display("%0d frames, %0d beats, %0d releases checked at the queue's ports", frames, beats_accepted, releases_checked);
     if (frames == 0) begin
       fail("no frames");
+    end
+    if (releases_checked == 0) begin
+      fail("no release checked");
     end
     if (errors == 0) begin
       $display("PASS");
