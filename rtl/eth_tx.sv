@@ -1,15 +1,16 @@
 module eth_tx #(
   parameter int BEAMS = 4,
+  parameter int RELEASE_LIMIT = 6,
   localparam int BANKS = (BEAMS + 1) / 2
 ) (
   input  logic                   eth_clk,
   input  logic                   eth_rst_n,
   // from the core side
-  input  logic [4*5-1:0]         descriptor,
-  input  logic [1:0]             release_pointer,
+  input  logic [8*5-1:0]         descriptor,
+  input  logic [2:0]             release_pointer,
   input  logic                   link_request,
   // to the core side
-  output logic [1:0]             return_pointer,
+  output logic [2:0]             return_pointer,
   output logic                   eth_alive,
   output logic                   eth_ack,
   // packet buffer read port
@@ -24,11 +25,24 @@ module eth_tx #(
   input  logic                   eth_tx_tready
 );
 
+  function automatic logic [2:0] gray_of(input logic [2:0] count);
+    return count ^ (count >> 1);
+  endfunction
+
+  function automatic logic [2:0] count_of(input logic [2:0] gray);
+    return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  endfunction
+
+  // clears the highest set bit, so an unknown value also reaches zero
+  function automatic logic [2:0] cleared(input logic [2:0] gray);
+    return {1'b0, gray[2] & gray[1], (gray[2] | gray[1]) & gray[0]};
+  endfunction
+
   // crossings from the core side
-  logic [1:0] release_sync;
+  logic [2:0] release_sync;
   logic       request_sync;
 
-  sync_2ff #(.WIDTH(2)) u_release_sync (
+  sync_2ff #(.WIDTH(3)) u_release_sync (
     .clk  (eth_clk),
     .rst_n(eth_rst_n),
     .d    (release_pointer),
@@ -44,12 +58,14 @@ module eth_tx #(
   );
 
   // frame reads
-  logic [1:0]   release_bin;
-  logic [1:0]   read_count;
+  logic [2:0]   release_bin;
+  logic [2:0]   read_count;
   logic         link_up;
   logic         available;
   logic         upstream_ready;
   logic         reading;
+  logic         header_seen;
+  logic         single_read;
   logic         start;
   logic         issue;
   logic         issue_last;
@@ -79,11 +95,11 @@ module eth_tx #(
   logic [511:0] c_data;
   logic         idle;
 
-  assign release_bin = {release_sync[1], release_sync[1] ^ release_sync[0]};
+  assign release_bin = count_of(release_sync);
   assign link_up = eth_ack && request_sync;
   assign available = release_bin != read_count;
   assign upstream_ready = !a_valid || !c_valid;
-  assign start = link_up && available && !reading && upstream_ready;
+  assign start = link_up && available && (!reading || single_read) && upstream_ready;
 
   // descriptor: carrier, beam, slot
   assign next_descriptor = descriptor[5*read_count +: 5];
@@ -108,7 +124,12 @@ module eth_tx #(
   assign header_length = (header_tag ? 9'd35 : 9'd31) + 9'(header_count) * 9'd28;
   assign header_last_beat = header_length[8:6];
   assign header_last_bytes = 7'(header_length[5:0]) + 7'd1;
-  assign header_here = a_valid && a_first && !start;
+  assign header_seen = a_valid && a_first;
+  assign header_here = header_seen && !start;
+
+  // a one-beat frame is read once its header is back, so the next frame can
+  // start in that cycle
+  assign single_read = reading && header_seen && header_last_beat == 3'd0;
 
   assign length_ready = known || header_here;
   assign frame_last_beat = known ? last_beat : header_last_beat;
@@ -242,7 +263,7 @@ module eth_tx #(
   logic return_clear;
 
   assign idle = !reading && !a_valid && !b_valid && !c_valid;
-  assign return_clear = return_pointer == 2'b00;
+  assign return_clear = return_pointer == 3'b000;
 
   always_ff @(posedge eth_clk) begin
     if (!eth_rst_n) begin
@@ -261,7 +282,7 @@ module eth_tx #(
           eth_ack <= 1'b1;
         end
         if (start) begin
-          read_count <= read_count + 2'd1;
+          read_count <= read_count + 3'd1;
         end
       end
     end
@@ -270,12 +291,12 @@ module eth_tx #(
   // The return pointer has no reset: it holds through an eth reset and steps
   // back to zero one bit a cycle once the core side has dropped its request,
   // so the synchronizer never sees two bits move. The step also takes an
-  // unknown power-up value to zero within two cycles.
+  // unknown power-up value to zero within three cycles.
   always_ff @(posedge eth_clk) begin
     if (eth_rst_n && b_valid && eth_tx_tready && eth_tx_tlast) begin
-      return_pointer <= return_pointer ^ ((^return_pointer) ? 2'b10 : 2'b01);
+      return_pointer <= gray_of(count_of(return_pointer) + 3'd1);
     end else if (eth_rst_n && eth_alive && !eth_ack) begin
-      return_pointer <= {1'b0, return_pointer[1] & return_pointer[0]};
+      return_pointer <= cleared(return_pointer);
     end
   end
 
@@ -292,13 +313,13 @@ module eth_tx #(
 
   // the released pointer never passes the frames it may start
   release_behind : assert property (@(posedge eth_clk) disable iff (!eth_rst_n || !reset_seen)
-    link_up |-> 2'(release_bin - read_count) <= 2'd2);
+    link_up |-> 3'(release_bin - read_count) <= 3'(RELEASE_LIMIT));
 
   // a start takes a message released since the link last came up
   start_released : assert property (@(posedge eth_clk) disable iff (!eth_rst_n || !reset_seen)
     start |-> link_up && release_bin != read_count);
 
   link_fresh : assert property (@(posedge eth_clk) disable iff (!eth_rst_n || !reset_seen)
-    eth_ack && !$past(eth_ack) |-> release_sync == 2'b00 && read_count == 2'd0 && return_clear);
+    eth_ack && !$past(eth_ack) |-> release_sync == 3'b000 && read_count == 3'd0 && return_clear);
 
 endmodule

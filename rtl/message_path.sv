@@ -33,6 +33,10 @@ module message_path #(
 );
 
   localparam int BANKS = (BEAMS + 1) / 2;
+  // At most six released messages wait unsent. Six cover the round trip of
+  // both pointers for one-beat frames, and the store keeps one of its eight
+  // entries free for the next release.
+  localparam int RELEASE_LIMIT = 6;
 
   logic                   accept_enable;
   logic [8*BEAMS-1:0]     slot_free;
@@ -64,10 +68,10 @@ module message_path #(
   logic [BANKS-1:0]       read_enable;
   logic [6:0]             read_address;
   logic [BANKS*8*64-1:0]  read_data;
-  logic [4*5-1:0]         descriptor;
-  logic [1:0]             release_pointer;
+  logic [8*5-1:0]         descriptor;
+  logic [2:0]             release_pointer;
   logic                   link_request;
-  logic [1:0]             return_pointer;
+  logic [2:0]             return_pointer;
   logic                   eth_alive;
   logic                   eth_ack;
 
@@ -160,7 +164,7 @@ module message_path #(
     .read_data    (read_data)
   );
 
-  release_queue #(.BEAMS(BEAMS)) u_release (
+  release_queue #(.BEAMS(BEAMS), .RELEASE_LIMIT(RELEASE_LIMIT)) u_release (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .slot_tx_window (slot_tx_window),
@@ -177,7 +181,7 @@ module message_path #(
     .eth_ack        (eth_ack)
   );
 
-  eth_tx #(.BEAMS(BEAMS)) u_eth_tx (
+  eth_tx #(.BEAMS(BEAMS), .RELEASE_LIMIT(RELEASE_LIMIT)) u_eth_tx (
     .eth_clk        (eth_clk),
     .eth_rst_n      (eth_rst_n),
     .descriptor     (descriptor),

@@ -1,5 +1,6 @@
 module release_queue #(
-  parameter int BEAMS = 4
+  parameter int BEAMS = 4,
+  parameter int RELEASE_LIMIT = 6
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
@@ -10,11 +11,11 @@ module release_queue #(
   output logic [8*BEAMS-1:0]   slot_free,
   output logic                 accept_enable,
   // to the eth side
-  output logic [4*5-1:0]       descriptor,
-  output logic [1:0]           release_pointer,
+  output logic [8*5-1:0]       descriptor,
+  output logic [2:0]           release_pointer,
   output logic                 link_request,
   // from the eth side
-  input  logic [1:0]           return_pointer,
+  input  logic [2:0]           return_pointer,
   input  logic                 eth_alive,
   input  logic                 eth_ack
 );
@@ -24,13 +25,26 @@ module release_queue #(
   localparam int DEPTH = 1 << $clog2(SLOTS);
   localparam int AW = $clog2(DEPTH);
 
+  function automatic logic [2:0] gray_of(input logic [2:0] count);
+    return count ^ (count >> 1);
+  endfunction
+
+  function automatic logic [2:0] count_of(input logic [2:0] gray);
+    return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  endfunction
+
+  // clears the highest set bit, so an unknown value also reaches zero
+  function automatic logic [2:0] cleared(input logic [2:0] gray);
+    return {1'b0, gray[2] & gray[1], (gray[2] | gray[1]) & gray[0]};
+  endfunction
+
   // crossings from the eth side
-  logic [1:0] return_sync;
-  logic [1:0] return_seen;
+  logic [2:0] return_sync;
+  logic [2:0] return_seen;
   logic       alive_sync;
   logic       ack_sync;
 
-  sync_2ff #(.WIDTH(2)) u_return_sync (
+  sync_2ff #(.WIDTH(3)) u_return_sync (
     .clk  (core_clk),
     .rst_n(core_rst_n),
     .d    (return_pointer),
@@ -66,7 +80,7 @@ module release_queue #(
 
   assign lost = (state != WAIT_IDLE && !alive_sync) || (state == ACTIVE && !ack_sync);
   assign connected = state == ACTIVE && alive_sync && ack_sync;
-  assign pointer_clear = release_pointer == 2'b00;
+  assign pointer_clear = release_pointer == 3'b000;
 
   // the link is requested again only once the eth side has dropped its
   // acknowledge and the release pointer is back at zero, so both sides start
@@ -153,18 +167,18 @@ module release_queue #(
 
   logic        empty;
   logic        staged;
-  logic [1:0]  release_count;
-  logic [1:0]  return_count;
-  logic [1:0]  outstanding;
+  logic [2:0]  release_count;
+  logic [2:0]  return_count;
+  logic [2:0]  outstanding;
   logic        release_now;
-  logic [1:0]  pointer_next;
+  logic [2:0]  pointer_next;
   logic [4:0]  head;
   logic [4:0]  next_head;
 
-  assign release_count = {release_pointer[1], release_pointer[1] ^ release_pointer[0]};
+  assign release_count = count_of(release_pointer);
   assign empty = write_count == read_count;
   assign outstanding = release_count - return_count;
-  assign release_now = core_rst_n && connected && slot_tx_window && staged && outstanding < 2'd2;
+  assign release_now = core_rst_n && connected && slot_tx_window && staged && outstanding < 3'(RELEASE_LIMIT);
   assign head = entry[read_count[AW-1:0]];
 
   // into an empty queue the first item is also the next head
@@ -178,16 +192,16 @@ module release_queue #(
     end
   end
 
-  // released messages, two at most, and their returns
-  logic [4:0]  store [4];
-  logic [1:0]  return_seen_bin;
+  // released messages and their returns
+  logic [4:0]  store [8];
+  logic [2:0]  return_seen_bin;
   logic        returning;
   logic [4:0]  returned;
   logic [SLOTS-1:0] held;
   logic [SLOTS-1:0] finishing;
   logic [SLOTS-1:0] freeing;
 
-  assign return_seen_bin = {return_seen[1], return_seen[1] ^ return_seen[0]};
+  assign return_seen_bin = count_of(return_seen);
   assign returning = connected && return_seen_bin != return_count;
   assign returned = store[return_count];
 
@@ -230,7 +244,7 @@ module release_queue #(
       if (state != ACTIVE) begin
         return_count <= '0;
       end else if (returning) begin
-        return_count <= return_count + 2'd1;
+        return_count <= return_count + 3'd1;
       end
     end
   end
@@ -238,13 +252,13 @@ module release_queue #(
   // The release pointer has no reset: it holds through a core reset and
   // steps back to zero one bit a cycle once the eth side has acknowledged
   // that it no longer reads it, so the synchronizer never sees two bits move.
-  // The step also takes an unknown power-up value to zero within two cycles.
+  // The step also takes an unknown power-up value to zero within three cycles.
   always_comb begin
     pointer_next = release_pointer;
     if (release_now) begin
-      pointer_next = release_pointer ^ ((^release_pointer) ? 2'b10 : 2'b01);
+      pointer_next = gray_of(release_count + 3'd1);
     end else if (core_rst_n && state == WAIT_IDLE && !ack_sync) begin
-      pointer_next = {1'b0, release_pointer[1] & release_pointer[0]};
+      pointer_next = cleared(release_pointer);
     end
   end
 
@@ -261,7 +275,7 @@ module release_queue #(
     store[release_count] <= next_head;
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_descriptor
+  for (genvar k = 0; k < 8; k++) begin : g_descriptor
     assign descriptor[5*k +: 5] = store[k];
   end
 
@@ -278,7 +292,10 @@ module release_queue #(
 
   // the returned pointer never passes the released one
   return_behind : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-    connected |-> 2'(return_seen_bin - return_count) <= outstanding);
+    connected |-> 3'(return_seen_bin - return_count) <= outstanding);
+
+  release_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    state == ACTIVE |-> outstanding <= 3'(RELEASE_LIMIT));
 
   // a release publishes an entry that already held its descriptor
   release_staged : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)

@@ -8,6 +8,8 @@ module message_path_tb #(
   localparam realtime CORE_PERIOD = 678.168;
   localparam realtime ETH_PERIOD = 3103.03;
   localparam int RESET_ETH_CYCLES = 16;
+  // the transmit limit's G, for every message size
+  localparam int OVERHEAD_BOUND = 16;
   localparam int OVERHEAD_LIMIT = 4;
   // one more where a pointer synchronizer resolves a cycle late
   localparam int OVERHEAD_SPEC = 5;
@@ -513,8 +515,8 @@ module message_path_tb #(
     else fail("unknown transmit control");
 
   // crossing pointers, checked at every edge of their own clock, reset included
-  logic [1:0] release_last;
-  logic [1:0] return_last;
+  logic [2:0] release_last;
+  logic [2:0] return_last;
   bit         release_known = 1'b0;
   bit         return_known = 1'b0;
   int         release_moves = 0;
@@ -641,12 +643,13 @@ module message_path_tb #(
   end
 
   // transmit overhead: open cycles from the window opening to the last beat
-  // of a set of 16 messages, less their 128 beats
+  // of a set of 16 messages, less their beats
   bit window_sampled = 1'b0;
   bit overhead_armed = 1'b0;
   bit overhead_counting = 1'b0;
   int overhead_cycles = 0;
   int overhead_beats = 0;
+  int overhead_set = 128;
   int overhead = -1;
 
   always @(posedge core_clk) begin
@@ -670,22 +673,28 @@ module message_path_tb #(
       if (beat_mid) begin
         overhead_beats++;
       end
-      if (overhead_beats == 128) begin
-        overhead = overhead_cycles - 128;
+      if (overhead_beats == overhead_set) begin
+        overhead = overhead_cycles - overhead_set;
         overhead_counting = 1'b0;
         overhead_armed = 1'b0;
       end
     end
   end
 
-  // random tready
+  // random tready, or high for ready_high of every ready_period cycles
   int ready_percent = 100;
   bit ready_hold_low = 1'b0;
+  int ready_period = 0;
+  int ready_high = 0;
+  int ready_phase = 0;
 
   always @(posedge eth_clk) begin
     #1;
+    ready_phase = (ready_period > 0) ? (ready_phase + 1) % ready_period : 0;
     if (ready_hold_low) begin
       eth_tx_tready = 1'b0;
+    end else if (ready_period > 0) begin
+      eth_tx_tready = ready_phase < ready_high;
     end else begin
       eth_tx_tready = $urandom_range(1, 100) <= ready_percent;
     end
@@ -721,8 +730,9 @@ module message_path_tb #(
   endtask
 
   // one symbol: blocks[c] resource blocks of carrier c, four carriers three
-  // cycles apart in each group
-  task automatic send_symbol(input bit first_of_slot, input int blocks [4], input int end_gap);
+  // cycles apart in each group; at full rate the next symbol's six set-up
+  // cycles come out of the last group
+  task automatic send_symbol(input bit first_of_slot, input int blocks [4], input int end_gap, input bit full_rate = 1'b0);
     int most;
     int final_carrier;
     most = 0;
@@ -760,7 +770,7 @@ module message_path_tb #(
         sym_end = 1'b0;
         core_step();
       end
-      core_wait(group_period - 12);
+      core_wait(group_period - 12 - ((full_rate && k == most - 1) ? 6 : 0));
     end
     if (end_gap > 0) begin
       core_wait(end_gap);
@@ -837,7 +847,6 @@ module message_path_tb #(
   endtask
 
   int blocks [4];
-  int overhead_worst = -1;
 
   task automatic hold_reset(input bit core_domain, input real eth_cycles);
     if (core_domain) begin
@@ -874,11 +883,13 @@ module message_path_tb #(
     core_wait(20);
   endtask
 
-  // 16 messages of 8 beats wait with the window low, then the window opens
-  task automatic measure_overhead(input string name);
+  // 16 messages of one size wait with the window low, then the window opens
+  task automatic measure_overhead(input string name, input int size, output int measured);
     int queued;
-    set_counts(17, 17, 17, 17);
-    blocks = '{17, 17, 17, 17};
+    int beats;
+    beats = (32 + 28 * size + 63) / 64;
+    set_counts(size, size, size, size);
+    blocks = '{size, size, size, size};
     core_step();
     slot_tx_window = 1'b0;
     queued = int'(6'(u_dut.u_release.write_count - u_dut.u_release.read_count));
@@ -893,31 +904,49 @@ module message_path_tb #(
     overhead = -1;
     overhead_cycles = 0;
     overhead_beats = 0;
+    overhead_set = STREAMS * beats;
     overhead_armed = 1'b1;
     drain(40);
+    measured = overhead;
     if (overhead < 0) begin
       fail($sformatf("%s: the 16 messages were not sent", name));
     end else begin
-      $display("%0t: %s: transmit overhead G = %0d eth_clk cycles for 16 messages", $realtime, name, overhead);
-      if (overhead > overhead_worst) begin
-        overhead_worst = overhead;
-      end
-      if (overhead > OVERHEAD_LIMIT) begin
-        fail($sformatf("%s: transmit overhead %0d cycles, more than %0d", name, overhead, OVERHEAD_LIMIT));
+      $display("%0t: %s: transmit overhead G = %0d eth_clk cycles for 16 messages of %0d beats", $realtime, name, overhead, beats);
+      if (overhead > OVERHEAD_BOUND) begin
+        fail($sformatf("%s: transmit overhead %0d cycles for %0d beats, more than the bound of %0d", name, overhead, beats, OVERHEAD_BOUND));
+      end else if (overhead > OVERHEAD_LIMIT) begin
+        fail($sformatf("%s: transmit overhead %0d cycles for %0d beats, more than %0d", name, overhead, beats, OVERHEAD_LIMIT));
       end
     end
   endtask
 
+  // symbols of one size back to back at the lane rate, with the window open
+  // and tready at the transmit limit
+  task automatic full_rate_symbols(input int size, input int symbols, input int high, input int period);
+    set_counts(size, size, size, size);
+    blocks = '{size, size, size, size};
+    ready_high = high;
+    ready_period = period;
+    send_slot_sync();
+    for (int y = 0; y < symbols; y++) begin
+      send_symbol(y == 0, blocks, 0, 1'b1);
+    end
+    drain(40);
+    ready_period = 0;
+    $display("%0t: %0d blocks a symbol, tready %0d of %0d: %0d messages dropped", $realtime, size, high, period, missing(phase));
+    expect_all(phase, $sformatf("%0d blocks a symbol at full rate with tready %0d of %0d", size, high, period));
+  endtask
 
   // rule cases: crossings through resets of either side
   task automatic reset_cases();
-    // core reset with two messages out and the release pointer at 11
+    // core reset with every bit of the release pointer set, which takes the
+    // longest to clear
     phase = 9;
     ready_percent = 70;
     fork
       send_slot(1, blocks);
       begin
-        while (!(u_dut.release_pointer == 2'b11 && eth_tx_tvalid)) begin
+        while (!(u_dut.release_pointer == '1 && eth_tx_tvalid)) begin
           @(negedge core_clk);
         end
         ready_hold_low = 1'b1;
@@ -934,34 +963,34 @@ module message_path_tb #(
     join_any
     wait fork;
     drain(40);
-    $display("%0t: core reset at pointer 11: %0d frames from before the reset after it", $realtime, old_frames);
+    $display("%0t: core reset with all release pointer bits set: %0d frames from before the reset after it", $realtime, old_frames);
     if (old_frames < 1 || old_frames > 2) begin
-      fail($sformatf("core reset at pointer 11: %0d frames from before the reset after it, 1 or 2 expected", old_frames));
+      fail($sformatf("core reset with all release pointer bits set: %0d frames from before the reset after it, 1 or 2 expected", old_frames));
     end
     phase = 10;
     wait_link();
     send_slot(1, blocks);
     drain(40);
-    expect_all(10, "traffic after the core reset at pointer 11");
+    expect_all(10, "traffic after the core reset with all release pointer bits set");
 
-    // eth reset with the return pointer at 11
+    // eth reset with every bit of the return pointer set
     phase = 11;
     fork
       send_slot(1, blocks);
       begin
-        while (!(u_dut.return_pointer == 2'b11 && eth_tx_tvalid)) begin
+        while (!(u_dut.return_pointer == '1 && eth_tx_tvalid)) begin
           @(negedge eth_clk);
         end
         hold_reset(1'b0, real'(RESET_ETH_CYCLES));
       end
     join
     drain(40);
-    $display("%0t: eth reset at pointer 11: %0d messages lost", $realtime, missing(11));
+    $display("%0t: eth reset with all return pointer bits set: %0d messages lost", $realtime, missing(11));
     phase = 12;
     wait_link();
     send_slot(1, blocks);
     drain(40);
-    expect_all(12, "traffic after the eth reset at pointer 11");
+    expect_all(12, "traffic after the eth reset with all return pointer bits set");
 
     // resets far shorter than the minimum, alone and overlapping
     phase = 13;
@@ -997,20 +1026,35 @@ module message_path_tb #(
   endtask
 
   // rule cases: transmit overhead and the joint transmit limit
+  int overhead_sizes [4] = '{1, 2, 4, 17};
+
   task automatic transmit_cases();
-    // transmit overhead, three window phases
+    // transmit overhead for 1, 2, 3 and 8 beats, three window phases each
     ready_percent = 100;
-    for (int n = 0; n < 3; n++) begin
-      phase = 15 + n;
-      measure_overhead($sformatf("overhead %0d", n));
-      expect_all(phase, $sformatf("16 messages after the window opened, %0d", n));
+    for (int z = 0; z < 4; z++) begin
+      int worst;
+      int measured;
+      worst = -1;
+      for (int n = 0; n < 3; n++) begin
+        phase = 15 + 3 * z + n;
+        measure_overhead($sformatf("overhead %0d blocks, %0d", overhead_sizes[z], n), overhead_sizes[z], measured);
+        expect_all(phase, $sformatf("16 messages of %0d blocks after the window opened, %0d", overhead_sizes[z], n));
+        worst = (measured > worst) ? measured : worst;
+      end
+      $display("transmit overhead G, %0d beats: worst %0d eth_clk cycles", (32 + 28 * overhead_sizes[z] + 63) / 64, worst);
     end
-    $display("transmit overhead G, worst %0d eth_clk cycles", overhead_worst);
+
+    // at the limit with the window open, 2 and 3 blocks a symbol
+    phase = 27;
+    full_rate_symbols(2, 24, 49, 62);
+    phase = 28;
+    full_rate_symbols(3, 24, 49, 94);
+    ready_percent = 100;
 
     // joint transmit limit at its bound: in every 2,304 core cycles the window
     // is low for all but 128 + G eth_clk cycles, closing as each group of 16
     // messages finishes, and nothing may be dropped
-    phase = 18;
+    phase = 29;
     set_counts(273, 273, 273, 273);
     blocks = '{273, 273, 273, 273};
     window_low = 2304 - int'($ceil(real'(128 + OVERHEAD_SPEC) * ETH_PERIOD / CORE_PERIOD)) - 2;
@@ -1020,7 +1064,7 @@ module message_path_tb #(
     join
     drain(40);
     $display("%0t: window low %0d of every 2304 core cycles", $realtime, window_low);
-    expect_all(18, "273 blocks a symbol at the joint transmit limit");
+    expect_all(29, "273 blocks a symbol at the joint transmit limit");
     $display("pointer moves: release %0d, return %0d", release_moves, return_moves);
   endtask
 

@@ -16,7 +16,7 @@ verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY
 for seed in $seeds; do
   log="$build/seed$seed.log"
   if "$build/sim" "+seed=$seed" > "$log" 2>&1 && grep -qx "PASS" "$log"; then
-    grep "transmit overhead G, worst" "$log" || true
+    grep "transmit overhead G, .* worst" "$log" || true
     passed=$((passed + 1))
   else
     echo "message_path seed $seed failed, see $log"
