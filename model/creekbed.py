@@ -510,6 +510,35 @@ def slot_messages(regs, slot, symbols, lane_rbs, blocks, seq_ids=None, ids=None)
     return frames
 
 
+def block_frames(regs, slot, symbols, lane_rbs, blocks, ids=None):
+    """Every resource block that a slot builds, each as a frame of one block.
+
+    For a slot whose split into messages is free: a message of N blocks from
+    startPrbu must equal these frames' blocks startPrbu to startPrbu + N - 1,
+    behind the header of the first with numPrbu and payload size set for N.
+    Returns (stream, symbol, start, frame bytes) as slot_messages does.
+    """
+    frames = []
+    if not regs.control:
+        return frames
+    if ids is None:
+        ids = slot_ids(slot)
+    for symbol in range(symbols):
+        for carrier in range(CARRIERS):
+            for start in range(min(regs.rb_count[carrier], lane_rbs)):
+                for beam in range(BEAMS):
+                    stream = BEAMS * carrier + beam
+                    frame = iq_header(regs, stream, 0, ids, symbol, start, 1)
+                    frames.append((stream, symbol, start, frame + blocks[symbol][carrier][beam][start]))
+    return frames
+
+
+def message_beats(blocks, vlan=False):
+    """Transmit beats of a message of the given resource blocks."""
+    header = 36 if vlan else 32
+    return -(-(header + RB_BYTES * blocks) // 64)
+
+
 def frame_key(frame):
     """PC_ID, the three ID bytes and startPrbu, as the testbench packs its lookup key."""
     offset = 16 if int.from_bytes(frame[12:14], "big") == ETHERTYPE_VLAN else 12

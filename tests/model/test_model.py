@@ -191,6 +191,38 @@ class Segmentation(unittest.TestCase):
         self.assertEqual(cb.symbol_messages(1, 2), [(0, 1)])
 
 
+class FreeSplit(unittest.TestCase):
+    def setUp(self):
+        self.regs = cb.Registers()
+        self.regs.write(cb.REG_CONTROL, 1)
+        self.regs.write(cb.REG_RB_COUNT + 4, 5)
+        self.blocks = [[[[bytes([symbol, carrier, beam, rb]) + bytes(24) for rb in range(6)]
+                         for beam in range(cb.BEAMS)] for carrier in range(cb.CARRIERS)]
+                       for symbol in range(2)]
+
+    def test_blocks_rebuild_every_message(self):
+        pieces = {(stream, symbol, start): frame
+                  for stream, symbol, start, frame in cb.block_frames(self.regs, 3, 2, 6, self.blocks)}
+        self.assertEqual(len(pieces), 2 * (3 * 6 + 5) * cb.BEAMS)
+        for stream, symbol, start, frame in cb.slot_messages(self.regs, 3, 2, 6, self.blocks):
+            count = frame[29]
+            parts = [pieces[(stream, symbol, start + i)] for i in range(count)]
+            self.assertEqual(frame[32:], b"".join(part[32:] for part in parts))
+            first = parts[0]
+            for index in range(32):
+                if index not in (16, 17, 29):
+                    self.assertEqual(frame[index], first[index])
+            self.assertEqual(first[29], 1)
+
+    def test_nothing_while_disabled(self):
+        self.regs.write(cb.REG_CONTROL, 0)
+        self.assertEqual(cb.block_frames(self.regs, 3, 2, 6, self.blocks), [])
+
+    def test_message_beats(self):
+        self.assertEqual([cb.message_beats(k) for k in (1, 2, 3, 4, 6, 8, 9, 16, 17)], [1, 2, 2, 3, 4, 4, 5, 8, 8])
+        self.assertEqual([cb.message_beats(k, vlan=True) for k in (1, 2, 8, 17)], [1, 2, 5, 8])
+
+
 class Headers(unittest.TestCase):
     def setUp(self):
         self.regs = cb.Registers()
