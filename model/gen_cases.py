@@ -17,6 +17,7 @@ FLAG_FIRST_SYMBOL_ONLY = 8
 FLAG_REPEAT_SYMBOL = 16
 FLAG_PAUSE_AFTER_SLOT = 32
 FLAG_CHECK_DROPS = 64
+FLAG_BLOCKS = 128
 MAX_VARIANTS_PER_SLOT = 3
 MAX_EXTRA_PULSES = 4
 
@@ -750,6 +751,146 @@ def section_id():
     return sc
 
 
+CONTROL_RBS = 34
+CONTROL_CASES = 4
+
+
+def control():
+    sc = Scenario("control", 14)
+    rng = random.Random(1414)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [CONTROL_RBS] * cb.CARRIERS, weights=weights)
+    sc.slot(1, CONTROL_RBS, [sc.variant(regs, ZERO)])
+    full = sc.variant(regs, weights)
+    sc.slot(1, CONTROL_RBS, [full])
+
+    # CONTROL cleared and set again inside each symbol, which may split it anywhere
+    group = 1
+    for _ in range(CONTROL_CASES):
+        for value in (0, 1):
+            sc.rx(group, cb.rma_frame(cb.REG_CONTROL, [value]))
+            group += 1
+        sc.slot(1, CONTROL_RBS, [full], FLAG_BLOCKS)
+    sc.slot(1, CONTROL_RBS, [full])
+    return sc
+
+
+EDGE_RBS = 2
+LANE_CLOCK_RESETS = 5
+MARKER_RESETS = 2
+
+
+def reset_edges():
+    sc = Scenario("reset_edges", 15)
+    rng = random.Random(1515)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [EDGE_RBS] * cb.CARRIERS, weights=weights)
+    zero = sc.variant(regs, ZERO)
+    full = sc.variant(regs, weights)
+    sc.slot(1, EDGE_RBS, [zero])
+    sc.slot(1, EDGE_RBS, [full])
+
+    # a core reset in the high time of fe_lane_clk during the second symbol, then
+    # the whole configuration
+    for _ in range(LANE_CLOCK_RESETS):
+        sc.slot(2, EDGE_RBS, [full], 0)
+        sc.slot(1, EDGE_RBS, [zero])
+        sc.slot(1, EDGE_RBS, [full])
+
+    # lane 0's slot marker at the second lane clock edge after a core reset, with
+    # the registers cleared until the configuration follows three slots later
+    for _ in range(MARKER_RESETS):
+        for _ in range(3):
+            sc.slot(1, EDGE_RBS, [zero], 0)
+        sc.slot(1, EDGE_RBS, [zero])
+        sc.slot(1, EDGE_RBS, [full])
+        sc.slot(1, EDGE_RBS, [full])
+    return sc
+
+
+HEADER_RBS = 2
+HEADER_SLOTS = 9
+HEADER_SYMBOLS = 14
+VLAN_WRITES = 120
+VLAN_WRITE_CYCLES = 64
+
+
+def vlan_tci(pair):
+    """Even TCI of the tagged state of one pair of writes, both bytes unlike every other pair's."""
+    return (0x1000 + 0x0202 * pair) & 0xFFFF
+
+
+def header_state():
+    sc = Scenario("header_state", 2)
+    rng = random.Random(1616)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [HEADER_RBS] * cb.CARRIERS, weights=weights)
+    sc.slot(1, HEADER_RBS, [sc.variant(regs, ZERO)])
+    sc.slot(1, HEADER_RBS, [sc.variant(regs, weights)])
+
+    # VLAN by turns on with an even TCI and off with the next odd one, one write
+    # every 64 eth_clk cycles. The tagged variant stands for every TCI held, which
+    # the bench checks apart.
+    assert VLAN_WRITES % 2 == 0 and vlan_tci(VLAN_WRITES // 2 - 1) < 0xFFFF
+    for pair in range(VLAN_WRITES // 2):
+        for value in ((1 << 16) | vlan_tci(pair), vlan_tci(pair) + 1):
+            frame = cb.rma_frame(cb.REG_VLAN, [value])
+            sc.rx(1, frame, idle_before=VLAN_WRITE_CYCLES + len(frame) // -8)
+    tagged = regs.copy()
+    tagged.vlan = 1 << 16
+    untagged = sc.variant(regs, weights)
+    either = [untagged, sc.variant(tagged, weights)]
+    for _ in range(HEADER_SLOTS):
+        sc.slot(HEADER_SYMBOLS, HEADER_RBS, either)
+    sc.slot(1, HEADER_RBS, [untagged])
+    return sc
+
+
+# blocks of the sizes that give 1, 2, 3, 4 and 8 beats, then RB_COUNT at the limit
+OVERHEAD_RBS = [1, 2, 4, 6, 17]
+OVERHEAD_BEATS = [1, 2, 3, 4, 8]
+LIMIT_RBS = [2, 3]
+LIMIT_SYMBOLS = 24
+
+
+def tx_overhead():
+    sc = Scenario("tx_overhead", 5)
+    rng = random.Random(1717)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [OVERHEAD_RBS[0]] * cb.CARRIERS, weights=weights)
+    sc.slot(1, OVERHEAD_RBS[0], [sc.variant(regs, ZERO)])
+    assert [cb.message_beats(rbs) for rbs in OVERHEAD_RBS] == OVERHEAD_BEATS
+    group = 1
+    for index, rbs in enumerate(OVERHEAD_RBS + LIMIT_RBS):
+        if index:
+            writes = [(cb.REG_RB_COUNT + 4 * c, rbs) for c in range(cb.CARRIERS)]
+            for frame in cb.register_frames(writes):
+                sc.rx(group, frame)
+            apply(regs, writes)
+            group += 1
+        symbols = 1 if index < len(OVERHEAD_RBS) else LIMIT_SYMBOLS
+        sc.slot(symbols, rbs, [sc.variant(regs, weights)])
+    return sc
+
+
+SHORT_RBS = 24
+SHORT_SYMBOLS = [13, 18, 1]
+
+
+def short_symbol():
+    sc = Scenario("short_symbol", 6)
+    rng = random.Random(1818)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [SHORT_RBS] * cb.CARRIERS, weights=weights)
+    sc.slot(1, SHORT_RBS, [sc.variant(regs, ZERO)])
+    full = sc.variant(regs, weights)
+    sc.slot(1, SHORT_RBS, [full])
+    for blocks in SHORT_SYMBOLS:
+        sc.slot(1, blocks, [full])
+        sc.slot(1, SHORT_RBS, [full])
+    return sc
+
+
 RUNS = {
     "workload": workload,
     "skew": skew,
@@ -764,6 +905,11 @@ RUNS = {
     "ids": ids,
     "mac_limit": mac_limit,
     "section_id": section_id,
+    "control": control,
+    "reset_edges": reset_edges,
+    "header_state": header_state,
+    "tx_overhead": tx_overhead,
+    "short_symbol": short_symbol,
 }
 
 
@@ -812,8 +958,8 @@ def expected_frames(sc):
             if key not in cache:
                 blocks = cb.combine_slot(sc.seed, slot_index, symbols, lane_rbs, variant.active,
                                          bool(flags & FLAG_REPEAT_SYMBOL))
-                cache[key] = cb.slot_messages(variant.regs, slot_index, symbols, lane_rbs, blocks,
-                                              ids=taken[slot_index])
+                build = cb.block_frames if flags & FLAG_BLOCKS else cb.slot_messages
+                cache[key] = build(variant.regs, slot_index, symbols, lane_rbs, blocks, ids=taken[slot_index])
             for stream, symbol, start, frame in cache[key]:
                 rows.append((slot_index, variant_index, stream, symbol, start, frame))
     return rows
