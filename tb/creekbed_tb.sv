@@ -56,6 +56,7 @@ module creekbed_tb;
   localparam int FLAG_REPEAT_SYMBOL = 16;
   localparam int FLAG_PAUSE_AFTER_SLOT = 32;
   localparam int FLAG_CHECK_DROPS = 64;
+  localparam int FLAG_BLOCKS = 128;
 
   // ports
   logic         core_clk = 0;
@@ -169,6 +170,8 @@ module creekbed_tb;
   int limit_overhead = 16;
   bit check_window = 0;
   bit dump_frames = 0;
+  bit check_lane_high = 0;
+  bit free_vlan_state = 0;
 
   function automatic int unsigned xorshift32(int unsigned x);
     x = x ^ (x << 13);
@@ -237,6 +240,32 @@ module creekbed_tb;
       lane_rise_time = $realtime;
       lane_clock_edges++;
     end
+  end
+
+  // fe_lane_clk high time
+  real lane_high_start = -1.0;
+  int pulses_in_reset = 0;
+  int rises_after_release = 0;
+  real second_rise_time = -1.0;
+
+  always @(posedge fe_lane_clk) lane_high_start = $realtime;
+
+  always @(negedge fe_lane_clk) begin
+    if (check_lane_high && !scan_mode && lane_high_start >= 0.0) begin
+      real high;
+      high = $realtime - lane_high_start;
+      if (!core_rst_n) pulses_in_reset++;
+      if (high > core_cycle + EDGE_TOLERANCE || high < core_cycle - EDGE_TOLERANCE)
+        report_error($sformatf("fe_lane_clk high for %0.0f ps, not one core_clk period", 1000.0 * high));
+    end
+    lane_high_start = -1.0;
+  end
+
+  always @(posedge core_rst_n) rises_after_release = 0;
+
+  always @(posedge fe_lane_clk) begin
+    rises_after_release++;
+    if (rises_after_release == 2) second_rise_time = $realtime;
   end
 
   // case files
@@ -619,6 +648,8 @@ module creekbed_tb;
   int sync_epoch = -1;
   bit sync_sent = 0;
   int sync_pulses = 0;
+  bit sync_forced = 0;
+  logic [17:0] sync_forced_ids = '0;
 
   always @(negedge core_rst_n) core_reset_count++;
   always @(posedge core_rst_n) core_release_time = $realtime;
@@ -643,7 +674,10 @@ module creekbed_tb;
     forever begin
       @(negedge core_clk);
       slot_sync = 0;
-      if (sync_slot < slot_count && slot_started[sync_slot] > 0) begin
+      if (sync_forced) begin
+        sync_forced = 0;
+        pulse_slot_sync(sync_forced_ids);
+      end else if (sync_slot < slot_count && slot_started[sync_slot] > 0) begin
         sync_slot++;
         sync_sent = 0;
       end else if (sync_slot < slot_count && core_rst_n && !scan_mode &&
@@ -683,6 +717,30 @@ module creekbed_tb;
     return cycles;
   endfunction
 
+  // configuration frames taken, and every VLAN value written
+  real rx_taken_time [MAX_RX_FRAMES];
+  bit vlan_held [int];
+  int tagged_frames = 0;
+
+  function automatic logic [7:0] rx_byte(int f, int index);
+    return rx_mem[int'(rx_index[f][23:0]) + index / 8][8 * (index % 8) +: 8];
+  endfunction
+
+  // VLAN value of an untagged write frame, or -1
+  function automatic int vlan_write(int f);
+    int address;
+    int length;
+    if (int'(rx_index[f][35:24]) < 34 || rx_index[f][36] || {rx_byte(f, 12), rx_byte(f, 13)} != 16'hAEFE ||
+        rx_byte(f, 14) != 8'h10 || rx_byte(f, 15) != 8'h04 || rx_byte(f, 19) != 8'h20)
+      return -1;
+    address = int'({rx_byte(f, 26), rx_byte(f, 27)});
+    length = int'({rx_byte(f, 28), rx_byte(f, 29)});
+    if (address > 8 || address + length <= 8 || address % 4 != 0 || int'(rx_index[f][35:24]) < 30 + length)
+      return -1;
+    return int'({rx_byte(f, 32 + 8 - address), rx_byte(f, 33 + 8 - address)}) |
+           (int'(rx_byte(f, 31 + 8 - address)) & 1) << 16;
+  endfunction
+
   task automatic send_frame(int f);
     int first;
     int bytes;
@@ -713,6 +771,8 @@ module creekbed_tb;
       eth_rx_tkeep = b == beats - 1 ? 8'((16'h1 << (bytes - 8 * b)) - 1) : 8'hFF;
       eth_rx_tuser = b == beats - 1 && rx_index[f][36];
     end
+    rx_taken_time[f] = $realtime - DRIVE_DELAY + ETH_PERIOD;
+    if (vlan_write(f) >= 0) vlan_held[vlan_write(f)] = 1;
   endtask
 
   task automatic send_group(int group);
@@ -793,8 +853,10 @@ module creekbed_tb;
   bit stall_armed = 0;
   bit stall_on = 0;
 
-  // with ready_spread, exactly limit_open of every limit_cycles eth cycles, evenly spaced
+  // with ready_spread, exactly limit_open of every limit_cycles eth cycles, evenly spaced,
+  // and with ready_burst the first limit_open of them
   bit ready_spread = 0;
+  bit ready_burst = 0;
   int ready_phase = 0;
   int limit_cycles = 503;
   int limit_open = 144;
@@ -807,7 +869,10 @@ module creekbed_tb;
         eth_tx_tready = 0;
       else if (stall_armed)
         eth_tx_tready = 1;
-      else if (ready_spread) begin
+      else if (ready_burst) begin
+        eth_tx_tready = ready_phase < limit_open;
+        ready_phase = (ready_phase + 1) % limit_cycles;
+      end else if (ready_spread) begin
         eth_tx_tready = ((ready_phase + 1) * limit_open) / limit_cycles != (ready_phase * limit_open) / limit_cycles;
         ready_phase = (ready_phase + 1) % limit_cycles;
       end else
@@ -1035,6 +1100,94 @@ module creekbed_tb;
     return -1;
   endfunction
 
+  // bytes checked apart
+  function automatic bit unchecked_byte(int index, int offset);
+    return index == offset + 20 || (free_vlan_state && offset == 4 && (index == 14 || index == 15));
+  endfunction
+
+  task automatic check_sequence(int stream, int seq, string where);
+    if (seq_seen[stream]) begin
+      int step;
+      step = (seq - last_seq[stream] + 256) % 256;
+      if (step == 1 || (gaps_allowed && step > 0 && step < 128)) begin
+      end else if (restart_allowed[stream] && (gaps_allowed || seq == 0)) begin
+        restart_allowed[stream] = 0;
+      end else begin
+        report_error($sformatf("%s: SEQ_ID %0d after %0d", where, seq, last_seq[stream]));
+      end
+    end else if (!gaps_allowed && seq != 0) begin
+      report_error($sformatf("%s: first SEQ_ID %0d", where, seq));
+    end
+    seq_seen[stream] = 1;
+    last_seq[stream] = seq;
+  endtask
+
+  // A slot whose split into messages is free has one expected frame for each
+  // block. The frame's header must be that of its first block but for the size,
+  // and each of its blocks must be the model's block at that place.
+  longint block_order [STREAMS];
+
+  task automatic check_block_frame(longint key, int offset);
+    int first;
+    int k;
+    int stream;
+    int start;
+    int count;
+    int size;
+    int header;
+    longint order;
+    string where;
+    first = key_head[key];
+    k = tx_slot(first);
+    stream = tx_stream(first);
+    start = int'(key[9:0]);
+    count = int'(frame_bytes[offset + 29]);
+    size = int'({frame_bytes[offset + 16], frame_bytes[offset + 17]});
+    header = tx_header_bytes(first);
+    where = $sformatf("slot %0d symbol %0d stream %0d startPrbu %0d numPrbu %0d", k, tx_symbol(first), stream,
+                      start, count);
+    if (count == 0 || frame_length != header + 28 * count || size != 14 + 28 * count) begin
+      report_error($sformatf("%s: %0d bytes with payload size %0d", where, frame_length, size));
+      return;
+    end
+    for (int i = 0; i < header; i++)
+      if (i != offset + 16 && i != offset + 17 && i != offset + 20 && i != offset + 29 &&
+          frame_bytes[i] !== expected_byte(first, i)) begin
+        report_error($sformatf("%s: header byte %0d is %02x, model %02x", where, i, frame_bytes[i],
+                               expected_byte(first, i)));
+        return;
+      end
+    for (int b = 0; b < count; b++)
+      if (start + b > 10'h3FF || !key_head.exists((key & ~longint'(10'h3FF)) | longint'(start + b))) begin
+        report_error($sformatf("%s: block %0d is not in the symbol", where, start + b));
+        return;
+      end
+    for (int b = 0; b < count; b++) begin
+      int f;
+      f = key_head[(key & ~longint'(10'h3FF)) | longint'(start + b)];
+      for (int i = 0; i < 28; i++)
+        if (frame_bytes[header + 28 * b + i] !== expected_byte(f, header + i)) begin
+          report_error($sformatf("%s: byte %0d of block %0d is %02x, model %02x", where, i, start + b,
+                                 frame_bytes[header + 28 * b + i], expected_byte(f, header + i)));
+          return;
+        end
+    end
+    for (int b = 0; b < count; b++) begin
+      longint block_key;
+      block_key = ((key & ~longint'(10'h3FF)) | longint'(start + b)) | (longint'(k & 255) << 56);
+      if (received.exists(block_key))
+        report_error($sformatf("%s: block %0d sent twice", where, start + b));
+      received[block_key] = 1;
+    end
+    order = message_order(k, tx_symbol(first), start);
+    if (order < block_order[stream])
+      report_error({where, ": blocks out of order in the stream"});
+    block_order[stream] = message_order(k, tx_symbol(first), start + count);
+    slot_received[k] += count;
+    delivered_subcarriers += count * 12;
+    check_sequence(stream, int'(frame_bytes[offset + 20]), where);
+  endtask
+
   task automatic check_frame(real started);
     int offset;
     int candidate;
@@ -1070,6 +1223,10 @@ module creekbed_tb;
                              key[9:0], frame_length));
       return;
     end
+    if ((slot_flags(tx_slot(key_head[key])) & FLAG_BLOCKS) != 0) begin
+      check_block_frame(key, offset);
+      return;
+    end
     matched = -1;
     mask = 0;
     first_bad = -1;
@@ -1080,7 +1237,7 @@ module creekbed_tb;
       if (tx_bytes(candidate) != frame_length)
         bad = frame_length < tx_bytes(candidate) ? frame_length : tx_bytes(candidate);
       for (int i = 0; i < frame_length && i < tx_bytes(candidate) && bad < 0; i++)
-        if (i != offset + 20 && frame_bytes[i] !== expected_byte(candidate, i))
+        if (!unchecked_byte(i, offset) && frame_bytes[i] !== expected_byte(candidate, i))
           bad = i;
       if (bad < 0) begin
         int position;
@@ -1105,7 +1262,7 @@ module creekbed_tb;
       end
       bad = 0;
       while (bad < frame_length && bad < tx_bytes(first_bad) &&
-             (bad == offset + 20 || frame_bytes[bad] === expected_byte(first_bad, bad)))
+             (unchecked_byte(bad, offset) || frame_bytes[bad] === expected_byte(first_bad, bad)))
         bad++;
       report_error($sformatf("slot %0d symbol %0d stream %0d startPrbu %0d: byte %0d is %02x, model %02x (%0d bytes, model %0d)%s",
                              tx_slot(first_bad), tx_symbol(first_bad), tx_stream(first_bad), key[9:0], bad,
@@ -1129,9 +1286,16 @@ module creekbed_tb;
       report_error({where, ": frame sent twice"});
     received[key | (longint'(k & 255) << 56)] = 1;
     slot_received[k]++;
-    slot_mask[k] &= mask;
-    if (slot_mask[k] == 0)
-      report_error({where, ": weights or registers differ from the rest of the slot"});
+    if (free_vlan_state) begin
+      if (offset == 4 && !vlan_held.exists(int'({1'b1, frame_bytes[14], frame_bytes[15]})))
+        report_error($sformatf("%s: tagged with TCI %02x%02x, which VLAN never held with the tag on", where,
+                               frame_bytes[14], frame_bytes[15]));
+      if (offset == 4) tagged_frames++;
+    end else begin
+      slot_mask[k] &= mask;
+      if (slot_mask[k] == 0)
+        report_error({where, ": weights or registers differ from the rest of the slot"});
+    end
 
     // sequence numbers per stream
     seq = int'(frame_bytes[offset + 20]);
@@ -1149,20 +1313,7 @@ module creekbed_tb;
       end
     end
     stale_allowed = 0;
-    if (seq_seen[stream]) begin
-      int step;
-      step = (seq - last_seq[stream] + 256) % 256;
-      if (step == 1 || (gaps_allowed && step > 0 && step < 128)) begin
-      end else if (restart_allowed[stream] && (gaps_allowed || seq == 0)) begin
-        restart_allowed[stream] = 0;
-      end else begin
-        report_error($sformatf("%s: SEQ_ID %0d after %0d", where, seq, last_seq[stream]));
-      end
-    end else if (!gaps_allowed && seq != 0) begin
-      report_error($sformatf("%s: first SEQ_ID %0d", where, seq));
-    end
-    seq_seen[stream] = 1;
-    last_seq[stream] = seq;
+    check_sequence(stream, seq, where);
 
     // release in finishing order
     rank = (longint'(k) << 24) | (longint'(tx_symbol(matched)) << 16) | longint'(start + blocks);
@@ -1842,6 +1993,314 @@ module creekbed_tb;
     eth_rst_n = 1;
   endtask
 
+  // CONTROL cleared and set again inside a symbol
+  localparam int CONTROL_FIRST_SLOT = 2;
+  localparam int CONTROL_CASES = 4;
+  localparam int BLOCK_CYCLES = 144;
+  int control_clear_block [CONTROL_CASES] = '{5, 2, 12, 20};
+  int control_set_block [CONTROL_CASES] = '{17, 9, 27, 31};
+  real control_write_start [2 * CONTROL_CASES];
+  real control_write_end [2 * CONTROL_CASES];
+
+  task automatic run_control();
+    zero_delays();
+    send_group_settled(0);
+    start_slots(0, CONTROL_FIRST_SLOT, delays);
+    for (int c = 0; c < CONTROL_CASES; c++) begin
+      int k;
+      k = CONTROL_FIRST_SLOT + c;
+      while (!(all_lanes_waiting() && lane_at_slot[0] == k)) @(posedge core_clk);
+      wait_core(600);
+      start_slots(k, k + 1, delays);
+      for (int w = 0; w < 2; w++) begin
+        wait_lane_word(0, k, 12 * CARRIERS * (w == 0 ? control_clear_block[c] : control_set_block[c]));
+        control_write_start[2 * c + w] = $realtime;
+        send_group(1 + 2 * c + w);
+        control_write_end[2 * c + w] = $realtime;
+      end
+    end
+    while (!(all_lanes_waiting() && lane_at_slot[0] == CONTROL_FIRST_SLOT + CONTROL_CASES)) @(posedge core_clk);
+    wait_core(600);
+    start_slots(CONTROL_FIRST_SLOT + CONTROL_CASES, slot_count, delays);
+  endtask
+
+  // A block must arrive unless it was combined between a block time before the
+  // clearing write and two block times after the setting write.
+  task automatic check_control_blocks();
+    int required [CONTROL_CASES];
+    int sent [CONTROL_CASES];
+    for (int c = 0; c < CONTROL_CASES; c++) begin
+      required[c] = 0;
+      sent[c] = 0;
+    end
+    for (int f = 0; f < tx_count; f++) begin
+      int k;
+      int c;
+      int index;
+      real combined;
+      bit present;
+      k = tx_slot(f);
+      if ((slot_flags(k) & FLAG_BLOCKS) == 0) continue;
+      c = k - CONTROL_FIRST_SLOT;
+      index = slot_base_word[k] + tx_symbol(f) * words_per_symbol(k) +
+              ((frame_start_block[f] + 1) * 12 - 1) * CARRIERS + tx_stream(f) / BEAMS;
+      combined = 0.0;
+      for (int n = 0; n < LANES; n++)
+        if (word_time[index * LANES + n] > combined) combined = word_time[index * LANES + n];
+      present = received.exists(expected_key(f) | (longint'(k & 255) << 56));
+      if (present) sent[c]++;
+      if (combined >= control_write_start[2 * c] - real'(BLOCK_CYCLES) * core_cycle &&
+          combined <= control_write_end[2 * c + 1] + real'(2 * BLOCK_CYCLES) * core_cycle)
+        continue;
+      required[c]++;
+      if (!present)
+        report_error($sformatf("slot %0d stream %0d: block %0d combined with CONTROL at 1 never sent", k,
+                               tx_stream(f), frame_start_block[f]));
+    end
+    if (required.sum() == 0)
+      report_error("no block of the case must arrive, so the check cannot run");
+    for (int c = 0; c < CONTROL_CASES; c++)
+      $display("slot %0d: CONTROL cleared at block %0d and set at block %0d, %0d blocks sent, %0d of them required",
+               CONTROL_FIRST_SLOT + c, control_clear_block[c], control_set_block[c], sent[c], required[c]);
+  endtask
+
+  // core resets at fe_lane_clk edges
+  localparam int LANE_CLOCK_RESETS = 5;
+  localparam int MARKER_RESETS = 2;
+  localparam int MARKER_LAG = 6;
+  real lane_reset_offsets [LANE_CLOCK_RESETS] = '{0.020, 0.150, 0.300, 0.450, 0.600};
+
+  task automatic hold_core_reset();
+    core_rst_n = 0;
+    core_resets++;
+    foreach (restart_allowed[s]) restart_allowed[s] = 1;
+    #(real'(reset_eth_cycles) * ETH_PERIOD);
+    core_rst_n = 1;
+  endtask
+
+  task automatic run_reset_edges();
+    check_lane_high = 1;
+    zero_delays();
+    send_group_settled(0);
+    start_slots(0, 3, delays);
+    for (int c = 0; c < LANE_CLOCK_RESETS; c++) begin
+      int cut;
+      cut = 2 + 3 * c;
+      wait_lane_word(0, cut, words_per_symbol(cut) + 72);
+      @(posedge fe_lane_clk);
+      #(lane_reset_offsets[c]);
+      $display("%0.3f ns: core reset %0.0f ps after a rising edge of fe_lane_clk", $realtime,
+               1000.0 * lane_reset_offsets[c]);
+      hold_core_reset();
+      wait_core(20);
+      send_group_settled(0);
+      start_slots(cut + 1, c == LANE_CLOCK_RESETS - 1 ? cut + 3 : cut + 4, delays);
+    end
+    if (pulses_in_reset != LANE_CLOCK_RESETS)
+      report_error($sformatf("stimulus: %0d of %0d core resets fell in a high time of fe_lane_clk",
+                             pulses_in_reset, LANE_CLOCK_RESETS));
+    for (int c = 0; c < MARKER_RESETS; c++)
+      marker_after_reset(2 + 3 * LANE_CLOCK_RESETS + 6 * c, c);
+  endtask
+
+  // The lanes leave their wait at a lane clock edge, and the core reset stops
+  // the clock in its low time before the next one. Lane 0's slot word then goes
+  // out after the first edge that follows the release and is sampled at the
+  // second, and lanes 1 to 7 follow 7 to 13 words later. Slot k's slot_sync
+  // pulse is sent by hand at the fourth core_clk edge after the release.
+  task automatic marker_after_reset(int k, int c);
+    real pulse_edge;
+    real marker_edge;
+    while (!(all_lanes_waiting() && lane_at_slot[0] == k)) @(posedge core_clk);
+    wait_core(600);
+    @(posedge fe_lane_clk);
+    #(DRIVE_DELAY / 2.0);
+    for (int n = 0; n < LANES; n++)
+      lane_delay[n] = n == 0 ? 0 : MARKER_LAG + (c == 0 ? n : LANES - n);
+    release_slot = k + 3;
+    #(2.0 * core_cycle - DRIVE_DELAY / 2.0);
+    $display("%0.3f ns: core reset, lane 0's slot marker at the second fe_lane_clk edge after it", $realtime);
+    fork
+      hold_core_reset();
+      begin
+        #(DRIVE_DELAY);
+        sync_epoch = core_reset_count;
+      end
+    join
+    repeat (3) @(posedge core_clk);
+    sync_forced_ids = slot_ids(k);
+    sync_forced = 1;
+    @(posedge core_clk);
+    pulse_edge = $realtime;
+    while (!(all_lanes_waiting() && lane_at_slot[0] == k + 3)) @(posedge core_clk);
+    marker_edge = word_time[slot_base_word[k] * LANES];
+    if (marker_edge > second_rise_time + EDGE_TOLERANCE || marker_edge < second_rise_time - EDGE_TOLERANCE ||
+        pulse_edge >= marker_edge)
+      report_error($sformatf("stimulus: slot_sync at %0.3f ns, lane 0's marker at %0.3f ns, second lane edge at %0.3f ns",
+                             pulse_edge, marker_edge, second_rise_time));
+    wait_core(20);
+    send_group_settled(0);
+    start_slots(k + 3, c == MARKER_RESETS - 1 ? slot_count : k + 6, delays);
+  endtask
+
+  // VLAN written in traffic
+  localparam int HEADER_FIRST_SLOT = 2;
+  localparam int VLAN_WINDOW = 32;
+
+  task automatic run_header_state();
+    free_vlan_state = 1;
+    zero_delays();
+    send_group_settled(0);
+    start_slots(0, HEADER_FIRST_SLOT, delays);
+    while (!(all_lanes_waiting() && lane_at_slot[0] == HEADER_FIRST_SLOT)) @(posedge core_clk);
+    wait_core(600);
+    start_slots(HEADER_FIRST_SLOT, slot_count, delays);
+    wait_lane_word(0, HEADER_FIRST_SLOT, 0);
+    send_group(1);
+    while (!(slot_finished[slot_count - 2] == LANES)) @(posedge core_clk);
+    check_vlan_offsets();
+  endtask
+
+  // VLAN writes against the message opens
+  task automatic check_vlan_offsets();
+    bit hit [2 * VLAN_WINDOW + 1];
+    int missing;
+    foreach (hit[i]) hit[i] = 0;
+    for (int f = 0; f < rx_count; f++) begin
+      if (rx_group(f) != 1) continue;
+      for (int k = HEADER_FIRST_SLOT; k < slot_count - 1; k++)
+        for (int j = 0; j < slot_symbols(k); j++)
+          for (int c = 0; c < CARRIERS; c++) begin
+            int index;
+            int offset;
+            real opened;
+            index = slot_base_word[k] + j * words_per_symbol(k) + (12 - 1) * CARRIERS + c;
+            opened = 0.0;
+            for (int n = 0; n < LANES; n++)
+              if (word_time[index * LANES + n] > opened) opened = word_time[index * LANES + n];
+            opened += real'(L_IN) * core_cycle;
+            offset = int'($floor((rx_taken_time[f] - opened) / core_cycle + 0.5));
+            if (offset >= -VLAN_WINDOW && offset <= VLAN_WINDOW) hit[offset + VLAN_WINDOW] = 1;
+          end
+    end
+    missing = 0;
+    foreach (hit[i]) if (!hit[i]) missing++;
+    $display("VLAN writes taken at %0d of the %0d core cycle offsets from -%0d to %0d around a message open; %0d tagged frames",
+             2 * VLAN_WINDOW + 1 - missing, 2 * VLAN_WINDOW + 1, VLAN_WINDOW, VLAN_WINDOW, tagged_frames);
+    if (missing > 0)
+      report_error($sformatf("stimulus: no VLAN write at %0d offsets around a message open", missing));
+    if (tagged_frames == 0)
+      report_error("stimulus: no tagged frame");
+  endtask
+
+  // transmitter overhead, then tready at the limit
+  localparam int OVERHEAD_SIZES = 5;
+  localparam int BURST_PARTS = 2;
+  int burst_open [BURST_PARTS] = '{49, 49};
+  int burst_cycles [BURST_PARTS] = '{62, 94};
+
+  function automatic int shorter_blocks(int rb_count);
+    return rb_count / ((rb_count + 16) / 17);
+  endfunction
+
+  function automatic int longest_beats(int rb_count);
+    int messages;
+    messages = (rb_count + 16) / 17;
+    return (32 + 28 * ((rb_count + messages - 1) / messages) + 63) / 64;
+  endfunction
+
+  task automatic run_tx_overhead();
+    zero_delays();
+    send_group_settled(0);
+    start_slots(0, 1, delays);
+    for (int i = 0; i < OVERHEAD_SIZES; i++) begin
+      int k;
+      k = 1 + i;
+      while (!(all_lanes_waiting() && lane_at_slot[0] == k)) @(posedge core_clk);
+      wait_core(600);
+      if (i > 0) send_group_settled(i);
+      set_window(0);
+      start_slots(k, k + 1, delays);
+      while (!(slot_finished[k] == LANES)) @(posedge core_clk);
+      wait_core(L_IN + 100);
+      measure_overhead(k);
+    end
+    for (int p = 0; p < BURST_PARTS; p++) begin
+      int k;
+      k = 1 + OVERHEAD_SIZES + p;
+      while (!(all_lanes_waiting() && lane_at_slot[0] == k)) @(posedge core_clk);
+      wait_core(600);
+      send_group_settled(OVERHEAD_SIZES + p);
+      burst_ready(k, burst_open[p], burst_cycles[p]);
+    end
+  endtask
+
+  // G counts from the first eth_clk edge after the core_clk edge that takes the
+  // window high to the edge that takes the last beat of the 16 frames, both
+  // included, less the beats.
+  task automatic measure_overhead(int k);
+    int expected;
+    int beats;
+    int cycles;
+    int overhead;
+    real first_edge;
+    expected = expected_frames(k, 1);
+    beats = longest_beats(slot_rbs(k));
+    if (slot_received[k] != 0)
+      report_error($sformatf("stimulus: slot %0d sent %0d frames with the window closed", k, slot_received[k]));
+    set_window(1);
+    @(posedge core_clk);
+    @(posedge eth_clk);
+    first_edge = $realtime;
+    for (int c = 0; c < 64 * expected * beats && slot_received[k] < expected; c++)
+      @(posedge eth_clk);
+    cycles = int'($floor((frame_end_time - first_edge) / ETH_PERIOD + 0.5)) + 1;
+    overhead = cycles - expected * beats;
+    $display("%0d frames of %0d beats in %0d eth_clk cycles after the window opened", expected, beats, cycles);
+    $display("FIGURE tx_overhead_%0d_beats %0d", beats, overhead);
+    if (slot_received[k] != expected)
+      report_error($sformatf("slot %0d: %0d of %0d frames sent after the window opened", k, slot_received[k], expected));
+    else if (overhead > limit_overhead)
+      report_error($sformatf("transmitter overhead %0d eth_clk cycles for 16 messages of %0d beats, over %0d",
+                             overhead, beats, limit_overhead));
+  endtask
+
+  // tready high in the first open of every cycles eth_clk cycles
+  task automatic burst_ready(int k, int open, int cycles);
+    int least;
+    least = 16 * longest_beats(slot_rbs(k)) + limit_overhead;
+    limit_time = real'(BLOCK_CYCLES * shorter_blocks(slot_rbs(k))) * core_cycle;
+    limit_open = open;
+    limit_cycles = cycles;
+    open_times.delete();
+    open_patterns.delete();
+    for (int p = 0; p < 3; p++) begin
+      open_min[p] = 1 << 30;
+      open_max[p] = 0;
+    end
+    ready_phase = 0;
+    ready_burst = 1;
+    limit_pattern = 1;
+    limit_measure = 1;
+    start_slots(k, k + 1, delays);
+    while (!(slot_finished[k] == LANES)) @(posedge core_clk);
+    for (int c = 0; c < 4000 && slot_received[k] < expected_frames(k, slot_symbols(k)); c++)
+      @(posedge core_clk);
+    limit_measure = 0;
+    limit_pattern = 0;
+    ready_burst = 0;
+    $display("RB_COUNT %0d: tready high in the first %0d of every %0d eth_clk cycles, %0d to %0d open cycles in T = %0d core cycles, limit %0d",
+             slot_rbs(k), open, cycles, open_min[1], open_max[1], BLOCK_CYCLES * shorter_blocks(slot_rbs(k)), least);
+    if (open_min[1] < least)
+      report_error($sformatf("stimulus below the transmit limit: %0d open cycles in an interval of T", open_min[1]));
+  endtask
+
+  task automatic run_short_symbol();
+    zero_delays();
+    send_group_settled(0);
+    start_slots(0, slot_count, delays);
+  endtask
+
   task automatic drain_and_finish();
     while (!(lane_at_slot[0] == slot_count && lane_at_slot[LANES - 1] == slot_count)) @(posedge core_clk);
     for (int n = 0; n < LANES; n++)
@@ -1851,6 +2310,7 @@ module creekbed_tb;
     stall_on = 0;
     wait_core(8000);
     final_checks();
+    if (test_name == "control") check_control_blocks();
     if (test_name == "workload") begin
       real span;
       real first_time;
@@ -1912,6 +2372,7 @@ module creekbed_tb;
       seq_seen[s] = 0;
       restart_allowed[s] = 0;
       last_order[s] = -1;
+      block_order[s] = 0;
       for (int i = 0; i < 4; i++) end_times[s][i] = -1.0e18;
     end
     stalled_data = '0;
@@ -1951,6 +2412,11 @@ module creekbed_tb;
       "ids": run_ids();
       "mac_limit": run_mac_limit();
       "section_id": run_section_id();
+      "control": run_control();
+      "reset_edges": begin gaps_allowed = 1; run_reset_edges(); end
+      "header_state": run_header_state();
+      "tx_overhead": run_tx_overhead();
+      "short_symbol": run_short_symbol();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
