@@ -377,3 +377,28 @@ sources.VSS = [
 top = "creekbed_tb"
 files = ["tb/creekbed_tb.sv"]
 plusargs = ["+test=section_id +seed=13"]
+
+[[extra_bench]]
+top = "creekbed_tb"
+files = ["tb/creekbed_tb.sv"]
+plusargs = ["+test=control +seed=14"]
+
+[[extra_bench]]
+top = "creekbed_tb"
+files = ["tb/creekbed_tb.sv"]
+plusargs = ["+test=reset_edges +seed=15"]
+
+[[extra_bench]]
+top = "creekbed_tb"
+files = ["tb/creekbed_tb.sv"]
+plusargs = ["+test=header_state +seed=16"]
+
+[[extra_bench]]
+top = "creekbed_tb"
+files = ["tb/creekbed_tb.sv"]
+plusargs = ["+test=tx_overhead +seed=17"]
+
+[[extra_bench]]
+top = "creekbed_tb"
+files = ["tb/creekbed_tb.sv"]
+plusargs = ["+test=short_symbol +seed=18"]
