@@ -52,7 +52,7 @@ its covering run has not been made.
    * - R6
      - ``slot_tx_window``, an input on ``core_clk``, gates the transmitter on ``eth_clk``. This crossing is unsynchronized and not constrained, and it can send a message twice or lose it.
      - serious
-     - The window is sampled on ``core_clk`` only and gates the release, which runs at most one message ahead of the one being sent.
+     - The window is sampled on ``core_clk`` only and gates the release, which runs at most six messages ahead of the last one returned.
      - ``window``, closing the window with all slots full and checking frame start times against the bound in the specification, and the sign-off crossings check
      - fixed
    * - R7
@@ -82,7 +82,7 @@ its covering run has not been made.
    * - R11
      - Committing the configuration FIFO at ``tlast`` moves its Gray pointer by a whole message, and four releases in one cycle move the queue pointer by four. A synchronizer can then sample a value beyond the committed end and replay stale entries.
      - serious
-     - Committed pointers step one entry per cycle of the writing clock, and releases come one per core cycle.
+     - Committed pointers step one entry per cycle of the writing clock, and releases come at most one every two core cycles.
      - ``crossing``, random clock phases with an assertion that no synchronized pointer passes the committed one
      - fixed
    * - R12

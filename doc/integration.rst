@@ -83,7 +83,7 @@ Clocks
    * - ``fe_lane_clk`` (output)
      - 491.52 MHz
      - south edge, between lanes 3 and 4
-     - ``core_clk`` divided by 3, stopped while ``core_rst_n`` is asserted, high for one ``core_clk`` period in three, only its rising edge is specified
+     - ``core_clk`` divided by 3, high for one ``core_clk`` period in three, only its rising edge is specified. It stops low at the third ``core_clk`` edge after ``core_rst_n`` asserts, after a whole pulse, and stays low until the release (Interface, Resets)
 
 The specification limits the insertion delay from the ``core_clk`` pin to 646
 ps at the core registers and 765 ps at the lane registers. The release run

@@ -370,7 +370,7 @@ for this block, so the destination address is not checked.
      - any
    * - next 6
      - address
-     - bits 15:0 give the first register's byte address, a multiple of 4
+     - bits 15:0 give the first register's byte address, a multiple of 4, and bits 47:16 are ignored
    * - next 2
      - length L in bytes
      - 4 to 64, a multiple of 4
@@ -384,7 +384,10 @@ field above has its accepted value, the frame holds all L data bytes, its last
 beat has ``eth_rx_tuser`` at 0, and the configuration FIFO has room for the
 whole message. Any other frame is dropped whole. An accepted message writes
 registers at consecutive addresses starting from the given one, in order.
-Writes to addresses outside the register map are ignored.
+Writes to addresses outside the register map are ignored. Addresses past
+0xFFFC do not wrap, and their writes are ignored. A message's writes have all
+taken effect 12 ``eth_clk`` cycles plus 10 ``core_clk`` cycles after the
+``eth_clk`` edge that takes its last beat.
 
 Each received beat forms at most one entry of the configuration FIFO. An
 entry holds either the start address of a message or up to two register
@@ -428,7 +431,7 @@ Registers are 32 bits wide and write-only. Bits not listed are ignored.
    * - 0x0000
      - ``CONTROL``
      - 0
-     - bit 0 enables message building; while 0, combined resource blocks are discarded
+     - bit 0 enables message building; while 0, combined resource blocks are discarded. When bit 0 changes inside a symbol, the split of that symbol's blocks into messages is free, but each message holds numPrbu consecutive blocks from startPrbu, and no block is sent twice.
    * - 0x0004
      - ``COMMIT``
      -
@@ -456,7 +459,7 @@ Registers are 32 bits wide and write-only. Bits not listed are ignored.
    * - 0x0020 + 4c
      - ``RB_COUNT[c]``
      - 273
-     - bits 8:0, resource blocks per symbol of carrier c (1 to 273; 0 reads as 1, larger values as 273)
+     - bits 8:0, resource blocks per symbol of carrier c (1 to 273; 0 reads as 1, larger values as 273). A write applies to the symbols that start 40 core cycles or more after it takes effect. A symbol that starts sooner is split by the old or the new value.
    * - 0x0040 + 4s
      - ``EAXC_ID[s]``
      - s
@@ -472,7 +475,10 @@ Registers are 32 bits wide and write-only. Bits not listed are ignored.
 
 Register writes take effect one at a time in FIFO order. A write reaches the
 IQ-data header fields of messages that open after it, and a message keeps the
-values that it opened with.
+values that it opened with. Every header field of a message comes from one
+register state. A write that takes effect in the core cycle after a message's
+first block still reaches that message, except a write to ``VLAN``, which then
+reaches only the next one.
 
 The addresses 0x0080 to 0x00FC, between ``EAXC_ID`` and ``SECTION_ID``, and
 0x0140 onwards up to the weights lie outside the map, so writes to them are
@@ -534,7 +540,7 @@ frame of at most 512 bytes without FCS.
      - taken at the combined ``slot`` marker
    * - 25
      - slot ID bits 1:0 (bits 7:6), symbol ID (bits 5:0)
-     - symbol counted from 0 at the slot marker
+     - symbol counted from 0 at the slot marker, modulo 64
    * - 26
      - section ID bits 11:4
      - ``SECTION_ID[s]`` bits 11:4 from release 1.2, 0 in release 1.1
@@ -624,9 +630,11 @@ Each stream owns two message slots in the packet buffer. A message opens in a
 free slot when its first resource block arrives. If both of the stream's slots
 are occupied, that message is dropped whole, and its sequence number is used
 all the same, so a gap shows in SEQ_ID. While ``slot_tx_window`` is 1,
-finished messages are released in the order in which they finished, one each
-core cycle, as long as at most two released messages have not been sent
-completely. A slot becomes free once its message has been sent; it can take a
+finished messages are released in the order in which they finished, at most
+one every two core cycles, as long as at most six released messages have not
+been sent completely. A message counts as unsent until its slot's return has
+reached the core side, so up to six frames can start after the window closes.
+A slot becomes free once its message has been sent; it can take a
 new message from the next core cycle on.
 
 The transmitter sends each released message whole, one frame of up to 8 beats.
@@ -666,34 +674,55 @@ are given in the specification, Transmission window.
 Resets
 ------
 
-``core_rst_n`` resets the core and lane domains and the lane clock divider,
-so ``fe_lane_clk`` is stopped while it is asserted. ``eth_rst_n`` resets the
-eth domain. Both are asserted asynchronously and released through
-synchronizers in each domain that they reset.
+``core_rst_n`` resets the core and lane domains and the lane clock divider.
+``eth_rst_n`` resets the eth domain. Both are asserted asynchronously and
+released through synchronizers in each domain that they reset.
+
+The divider stops on a ``core_clk`` edge. Every high pulse of ``fe_lane_clk``
+lasts one core period, the last one before the stop included, and the clock is
+low from the third ``core_clk`` edge after ``core_rst_n`` asserts until it is
+released. Its first rising edge after the release comes on the fifth
+``core_clk`` edge.
 
 While the core domain is in reset, lane data is ignored, received
 configuration messages are dropped at the FIFO, and no message is released.
-A transmitter that is sending a frame when ``core_rst_n`` asserts finishes that
-frame, then discards the released messages that it has not started, and
-reports idle. A message counts as started once the transmitter has begun to
-read it from the packet buffer, so a message already read into its output
-stage during a long ``eth_tx_tready`` stall is sent after the frame in
-progress. After the core reset ends, the core side releases nothing until
-it has seen that idle report.
+The transmitter sees a core reset up to three ``eth_clk`` edges after
+``core_rst_n`` asserts. It finishes the messages that it has started by then,
+at most three (three only when the first two are one-beat frames), discards
+the other released messages and reports idle. A message counts as started
+once the transmitter has begun to read it from the packet buffer, so a message
+already read into its output stage during a long ``eth_tx_tready`` stall is
+sent after the frame in progress. After the core reset ends, the core side
+releases nothing until it has seen that idle report.
 
-After a core reset, combined resource blocks are also discarded, and no
-message opens, until the idle report has been seen, so that no slot of a frame
-still being sent is written again.
+After a core reset, combined resource blocks are also discarded, and no message
+opens, until the idle report has been seen, so that no slot of a frame still
+being sent is written again. The first message after the idle report may hold
+only the remaining blocks of its planned message.
 
-While the eth domain is in reset, ``eth_tx_tvalid`` is 0, so a frame in
-progress is cut at the first ``eth_clk`` edge of the reset, and the receive
-stream is ignored. When ``eth_rst_n`` asserts, the core side discards its
+After ``core_rst_n`` is released, ``slot_tx_window`` is taken from the third
+``core_clk`` edge, ``slot_sync`` from the eighth, and lane words from the third
+``fe_lane_clk`` edge, which is the eleventh ``core_clk`` edge. A slot word
+that follows a taken ``slot_sync`` pulse is therefore never lost, and all lanes
+lock on one slot. After ``eth_rst_n`` is released, a receive frame is taken
+from the first ``eth_clk`` edge. A receive frame that began before
+``eth_rst_n`` is released is dropped whole.
+
+``eth_tx_tvalid`` falls at the first ``eth_clk`` edge after ``eth_rst_n``
+asserts, where the MAC may still take a beat, and stays 0 while the eth domain
+is in reset. The receive stream is ignored while the eth domain is in reset.
+When ``eth_rst_n`` asserts, the core side discards its
 finished and released messages, frees their slots, and releases nothing until
 the eth domain has left reset.
 
 A reset of either side empties the configuration FIFO. A message whose entries
 the core side has started to read when the eth side enters reset is still
-applied whole, so no message takes effect in part.
+applied whole, so no message takes effect in part. After ``core_rst_n`` is
+released, a configuration message that starts at the fourth ``eth_clk`` edge
+or later is applied. One with a beat between the assertion and that edge is
+applied whole or dropped whole. At an eth reset, a message whose last beat came
+12 ``eth_clk`` plus 10 ``core_clk`` cycles or more before the assertion has
+been applied.
 
 Four Gray-coded pointers cross between ``core_clk`` and ``eth_clk``.
 

@@ -117,9 +117,15 @@ Clocks and modes
 The clock root (``clock_root``) sits at the northeast corner. It holds three
 clock multiplexers, ``u_core_mux``, ``u_lane_mux`` and ``u_eth_mux``, which
 select ``scan_clk`` while ``scan_mode`` is 1, and the divide-by-3 counter. The
-counter runs on the core root and is cleared by the top's synchronized core
-reset, so ``lane_clk`` stops while ``core_rst_n`` is asserted and restarts in
-a fixed phase. Its output register drives ``u_lane_mux`` directly, because
+counter runs on the core root. The top's synchronized core reset asserts
+without a clock edge, so a two-flop synchronizer (``u_stop_sync``) takes it
+onto the core root before it stops the counter. ``lane_clk`` therefore stops
+low at the third ``core_clk`` edge after ``core_rst_n`` asserts, after a whole
+pulse, and restarts in a fixed phase. The counter rests at 2
+while stopped, so its first rising edge still comes on the third edge after
+the synchronized reset is released. ``scan_mode`` clears the counter and the
+synchronizer, which keeps them out of the scan chains. Its output register
+drives ``u_lane_mux`` directly, because
 ``lane_clk`` is defined as a generated clock at that multiplexer's output.
 Each rising edge of ``lane_clk`` comes with a rising edge of ``core_clk``.
 Only rising edges are used, and the high time of ``lane_clk`` is one core
@@ -348,10 +354,22 @@ Release and transmission
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``slot_tx_window`` is sampled on ``core_clk`` only. While it is 1, finished
-messages are released in the order in which they finished, one a core cycle,
-as long as at most two released messages have not been sent completely. A
-release moves the queue's Gray-coded pointer by one, and that pointer crosses
-to ``eth_clk``.
+messages are released in the order in which they finished, at most one every
+two core cycles, as long as at most six released messages have not been sent
+completely. A message counts as unsent until its slot's return has reached the
+core side. A release moves the queue's 3-bit Gray-coded pointer by one, and
+that pointer crosses to ``eth_clk``, where the transmitter reads the released
+descriptors from a store of eight.
+
+The descriptor of the next release is written into the store entry that the
+release will publish in every cycle before it, and a release waits until that
+entry holds it. A core reset that asserts at a release edge can let the pointer
+step or hold, but a step publishes only a descriptor that is already in place,
+so the transmitter never reads a slot that the core side is refilling. Six
+unsent messages keep the transmitter busy through the pointer round trip, which
+takes about 5.5 ``eth_clk`` cycles for every two frames, even when every frame
+is one beat long. The transmitter starts the next frame in the cycle in which
+a one-beat frame's header comes back from the macros.
 
 The transmitter sends each released message whole, as one frame of at most
 8 beats of 64 bytes. After the last beat it returns the slot through a second
@@ -515,7 +533,8 @@ own, ``make latency``, which runs the workload on the RTL in CI and in ``make
 signoff`` (see Testbench, Figures). The gate-level runs of the sign-off bench
 do not carry the monitor. The sign-off bench keeps a figure taken at the
 pins, from the lane clock edge that samples the last lane's final subcarrier
-of a message's last block to the frame's first ``eth_tx_tvalid``, for frames
+of a message's last block to the ``eth_clk`` edge at which the frame's first
+``eth_tx_tvalid`` rises, for frames
 started while the transmitter was idle. From this it subtracts L_IN and
 L_OUT_MIN. The result is an upper bound of the interval (17 core cycles in the
 workload run, against 10), and the goal ``bench_rb_latency_cycles`` reads this
@@ -636,7 +655,7 @@ idle between the frames of a set and after the window opens.
    * - beats of a set (16 x 8)
      -
      - 128
-   * - transmitter overhead G for a set (at most; the message unit bench measures 4, and 5 with a synchronizer that resolves a cycle late)
+   * - transmitter overhead G for a set (at most; the message unit bench measures 4 for sets of 1, 2, 3 and 8 beats, and at most 7 with every synchronizer a cycle late)
      -
      - 16
    * - least open cycles in every interval of T
@@ -688,6 +707,9 @@ ports only as gaps in a stream's sequence numbers or as missing frames.
    * - ``CONTROL`` bit 0 is 0
      - all combined resource blocks
      - no frames
+   * - ``CONTROL`` bit 0 changes inside a symbol
+     - the blocks combined while it is 0
+     - a free split of that symbol's blocks into messages, each with numPrbu consecutive blocks from startPrbu and no block sent twice
    * - a configuration frame with a wrong field, a bad length, an FCS error, missing data, or no room in the FIFO
      - the whole frame
      - nothing
@@ -726,7 +748,7 @@ reset accepts nothing.
      - after release
    * - ``core_rst_n`` alone
      - ``fe_lane_clk`` stops. Lane data is ignored, configuration messages are dropped at the FIFO, and no message is released. The weight sets, registers, sequence numbers, latest slot IDs and lock are cleared, and messages not yet released are lost. A frame that the transmitter has started is finished, the released messages behind it are discarded, and the transmitter reports idle.
-     - ``fe_lane_clk`` restarts in a fixed phase. The lanes lock at their next ``slot`` marker. The core side releases nothing until it has seen the idle report.
+     - ``fe_lane_clk`` restarts in a fixed phase. The lanes lock at their first slot marker after a ``slot_sync`` pulse (Interface, Segmentation). The core side releases nothing until it has seen the idle report.
    * - ``eth_rst_n`` alone
      - ``eth_tx_tvalid`` is 0 and the receive stream is ignored. The core side discards its finished and released messages and frees their slots. Messages being filled carry on.
      - The core side releases nothing until the ``eth_clk`` domain has left reset.
@@ -765,14 +787,14 @@ the external reset. Interface, Resets lists the four pointers.
    * - the acknowledgement returns through a synchronizer
      - up to 3 of the own clock
    * - the pointer is cleared
-     - 1 of the own clock
+     - up to 3 of the own clock, one bit a cycle
    * - in all, with ``eth_clk`` on either side
-     - 4 ``eth_clk`` and 4 ``core_clk``, under 5 ``eth_clk`` cycles
+     - 6 ``eth_clk`` and 4 ``core_clk``, under 7 ``eth_clk`` cycles
 
 Each reset must be held for at least 16 ``eth_clk`` cycles (49.6 ns, about 73
 core cycles). The internal extension makes the crossings safe after a shorter
 reset too, so the length no longer has to cover the handshake. It is kept at
-16 cycles, more than three times the handshake, so that at this length the
+16 cycles, more than twice the handshake, so that at this length the
 handshake is complete before the external reset ends and each domain leaves
 reset at the external release. The testbench applies the resets at this
 length. The frame that the transmitter finishes after a core reset does not
