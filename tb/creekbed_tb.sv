@@ -445,6 +445,7 @@ module creekbed_tb;
   int marker_junk_slot = -1;
   int stall_slot = -1;
   bit lanes_go = 0;
+  bit hold_lanes_in_reset = 0;
   real word_time [];
   int marker_pending [LANES];
   int marker_lanes [MAX_SLOTS];
@@ -461,6 +462,7 @@ module creekbed_tb;
   // drive just after the edge, and stamp the word that this edge sampled
   task automatic lane_step(int n, inout int pending);
     @(posedge fe_lane_clk);
+    while (hold_lanes_in_reset && !core_rst_n) @(posedge fe_lane_clk);
     if (pending >= 0)
       word_time[pending * LANES + n] = $realtime;
     pending = -1;
@@ -2103,16 +2105,19 @@ module creekbed_tb;
       marker_after_reset(2 + 3 * LANE_CLOCK_RESETS + 6 * c, c);
   endtask
 
-  // The lanes leave their wait at a lane clock edge, and the core reset stops
-  // the clock in its low time before the next one. Lane 0's slot word then goes
-  // out after the first edge that follows the release and is sampled at the
-  // second, and lanes 1 to 7 follow 7 to 13 words later. Slot k's slot_sync
-  // pulse is sent by hand at the fourth core_clk edge after the release.
+  // The lanes leave their wait at a lane clock edge, and the core reset starts
+  // in the low time after it. The clock may give one more pulse inside the
+  // reset, so the lanes are held at every edge while core_rst_n is 0. Lane 0's
+  // slot word then goes out after the first edge that follows the release and
+  // is sampled at the second, and lanes 1 to 7 follow 7 to 13 words later.
+  // Slot k's slot_sync pulse is sent by hand at the fourth core_clk edge after
+  // the release.
   task automatic marker_after_reset(int k, int c);
     real pulse_edge;
     real marker_edge;
     while (!(all_lanes_waiting() && lane_at_slot[0] == k)) @(posedge core_clk);
     wait_core(600);
+    hold_lanes_in_reset = 1;
     @(posedge fe_lane_clk);
     #(DRIVE_DELAY / 2.0);
     for (int n = 0; n < LANES; n++)
@@ -2133,6 +2138,7 @@ module creekbed_tb;
     @(posedge core_clk);
     pulse_edge = $realtime;
     while (!(all_lanes_waiting() && lane_at_slot[0] == k + 3)) @(posedge core_clk);
+    hold_lanes_in_reset = 0;
     marker_edge = word_time[slot_base_word[k] * LANES];
     if (marker_edge > second_rise_time + EDGE_TOLERANCE || marker_edge < second_rise_time - EDGE_TOLERANCE ||
         pulse_edge >= marker_edge)
