@@ -809,11 +809,29 @@ module message_path_tb #(
     return n;
   endfunction
 
+  // streams with a message of a phase that never arrived
+  function automatic string missing_streams(input int p);
+    bit    seen [STREAMS];
+    string text;
+    text = "";
+    foreach (expected_phase[k]) begin
+      if (expected_phase[k] == p) begin
+        seen[(k / 256) % 64] = 1'b1;
+      end
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      if (seen[s]) begin
+        text = {text, $sformatf(" %0d", s)};
+      end
+    end
+    return text;
+  endfunction
+
   task automatic expect_all(input int p, input string name);
     int n;
     n = missing(p);
     if (n != 0) begin
-      fail($sformatf("%s: %0d messages were not sent", name, n));
+      fail($sformatf("%s: %0d messages were not sent, streams%s", name, n, missing_streams(p)));
     end else begin
       $display("%0t: %s passed", $realtime, name);
     end
@@ -1068,6 +1086,24 @@ module message_path_tb #(
     $display("pointer moves: release %0d, return %0d", release_moves, return_moves);
   endtask
 
+  // packing cases: a short symbol's tail message
+  task automatic packing_cases();
+    // At RB_COUNT 24 a symbol of 13 blocks leaves a one-block tail in each
+    // stream's second slot, and the next symbol's first message opens 288 core
+    // cycles after the set of 12-block messages closed, before the set is sent.
+    phase = 30;
+    ready_percent = 100;
+    set_counts(24, 24, 24, 24);
+    send_slot_sync();
+    for (int y = 0; y < 4; y++) begin
+      blocks = (y % 2 == 0) ? '{13, 13, 13, 13} : '{24, 24, 24, 24};
+      send_symbol(y == 0, blocks, 0, 1'b1);
+    end
+    drain(40);
+    $display("%0t: 13 and 24 blocks a symbol at RB_COUNT 24: %0d messages dropped", $realtime, missing(30));
+    expect_all(30, "a symbol of 13 blocks, then one of 24, at RB_COUNT 24 and the lane rate");
+  endtask
+
   // a process of its own keeps each generated function small
   bit rules_start = 1'b0;
   bit rules_done = 1'b0;
@@ -1076,6 +1112,7 @@ module message_path_tb #(
     wait (rules_start);
     reset_cases();
     transmit_cases();
+    packing_cases();
     rules_done = 1'b1;
   end
 
