@@ -6,7 +6,7 @@ module eth_tx #(
   input  logic                   eth_clk,
   input  logic                   eth_rst_n,
   // from the core side
-  input  logic [8*5-1:0]         descriptor,
+  input  logic [8*8-1:0]         descriptor,
   input  logic [2:0]             release_pointer,
   input  logic                   link_request,
   // to the core side
@@ -69,9 +69,10 @@ module eth_tx #(
   logic         start;
   logic         issue;
   logic         issue_last;
-  logic [4:0]   next_descriptor;
+  logic [7:0]   next_descriptor;
+  logic [6:0]   next_address;
   logic         frame_bank;
-  logic [3:0]   frame_row;
+  logic [6:0]   frame_row;
   logic [2:0]   beat;
   logic         known;
   logic [2:0]   last_beat;
@@ -101,8 +102,9 @@ module eth_tx #(
   assign upstream_ready = !a_valid || !c_valid;
   assign start = link_up && available && (!reading || single_read) && upstream_ready;
 
-  // descriptor: carrier, beam, slot
-  assign next_descriptor = descriptor[5*read_count +: 5];
+  // descriptor: carrier, beam, slot and header row
+  assign next_descriptor = descriptor[8*read_count +: 8];
+  assign next_address = {next_descriptor[7:6], next_descriptor[4:0]};
 
   // odd beams are stored four columns on
   always_comb begin
@@ -136,10 +138,10 @@ module eth_tx #(
   assign issue_last = beat == frame_last_beat;
   assign issue = upstream_ready && (start || (reading && length_ready && beat <= frame_last_beat));
 
-  assign read_address = start ? {next_descriptor[4:3], next_descriptor[1], next_descriptor[0], 3'd0} : {frame_row, beat};
+  assign read_address = start ? next_address : {frame_row[6:3], frame_row[2:0] + beat};
 
   for (genvar k = 0; k < BANKS; k++) begin : g_read
-    assign read_enable[k] = issue && (start ? next_descriptor[2] : frame_bank) == 1'(k);
+    assign read_enable[k] = issue && (start ? next_descriptor[5] : frame_bank) == 1'(k);
   end
 
   always_ff @(posedge eth_clk) begin
@@ -168,8 +170,8 @@ module eth_tx #(
 
   always_ff @(posedge eth_clk) begin
     if (start) begin
-      frame_bank <= next_descriptor[2];
-      frame_row <= {next_descriptor[4:3], next_descriptor[1], next_descriptor[0]};
+      frame_bank <= next_descriptor[5];
+      frame_row <= next_address;
     end
     if (header_here) begin
       last_beat <= header_last_beat;
@@ -192,8 +194,8 @@ module eth_tx #(
     if (issue) begin
       a_first <= start;
       a_last <= issue_last;
-      a_bank <= start ? next_descriptor[2] : frame_bank;
-      a_odd <= start ? next_descriptor[1] : frame_row[1];
+      a_bank <= start ? next_descriptor[5] : frame_bank;
+      a_odd <= start ? next_descriptor[4] : frame_row[4];
     end
   end
 

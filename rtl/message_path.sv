@@ -39,14 +39,16 @@ module message_path #(
   localparam int RELEASE_LIMIT = 6;
 
   logic                   accept_enable;
-  logic [8*BEAMS-1:0]     slot_free;
+  logic [16*BEAMS-1:0]    slot_freed;
   logic                   block_valid;
   logic [BEAMS-1:0]       block_write;
   logic [BEAMS-1:0]       block_slot;
+  logic [3*BEAMS-1:0]     block_header_row;
   logic [1:0]             block_carrier;
   logic [6:0]             block_unit;
   logic [BEAMS-1:0]       open_write;
   logic [BEAMS-1:0]       open_slot;
+  logic [3*BEAMS-1:0]     open_header_row;
   logic [1:0]             open_carrier;
   logic                   open_vlan;
   logic [7:0]             open_sequence;
@@ -57,6 +59,7 @@ module message_path #(
   logic [5:0]             open_symbol_id;
   logic [BEAMS-1:0]       close_write;
   logic [BEAMS-1:0]       close_slot;
+  logic [3*BEAMS-1:0]     close_header_row;
   logic [1:0]             close_carrier;
   logic                   close_vlan;
   logic [4:0]             close_count;
@@ -68,7 +71,7 @@ module message_path #(
   logic [BANKS-1:0]       read_enable;
   logic [6:0]             read_address;
   logic [BANKS*8*64-1:0]  read_data;
-  logic [8*5-1:0]         descriptor;
+  logic [8*8-1:0]         descriptor;
   logic [2:0]             release_pointer;
   logic                   link_request;
   logic [2:0]             return_pointer;
@@ -92,14 +95,16 @@ module message_path #(
     .cfg_vlan_enable (cfg_vlan_enable),
     .cfg_rb_count    (cfg_rb_count),
     .accept_enable   (accept_enable),
-    .slot_free       (slot_free),
+    .slot_freed      (slot_freed),
     .block_valid     (block_valid),
     .block_write     (block_write),
     .block_slot      (block_slot),
+    .block_header_row(block_header_row),
     .block_carrier   (block_carrier),
     .block_unit      (block_unit),
     .open_write      (open_write),
     .open_slot       (open_slot),
+    .open_header_row (open_header_row),
     .open_carrier    (open_carrier),
     .open_vlan       (open_vlan),
     .open_sequence   (open_sequence),
@@ -110,6 +115,7 @@ module message_path #(
     .open_symbol_id  (open_symbol_id),
     .close_write     (close_write),
     .close_slot      (close_slot),
+    .close_header_row(close_header_row),
     .close_carrier   (close_carrier),
     .close_vlan      (close_vlan),
     .close_count     (close_count),
@@ -123,10 +129,12 @@ module message_path #(
     .block_valid     (block_valid),
     .block_write     (block_write),
     .block_slot      (block_slot),
+    .block_header_row(block_header_row),
     .block_carrier   (block_carrier),
     .block_unit      (block_unit),
     .open_write      (open_write),
     .open_slot       (open_slot),
+    .open_header_row (open_header_row),
     .open_carrier    (open_carrier),
     .open_vlan       (open_vlan),
     .open_sequence   (open_sequence),
@@ -137,6 +145,7 @@ module message_path #(
     .open_symbol_id  (open_symbol_id),
     .close_write     (close_write),
     .close_slot      (close_slot),
+    .close_header_row(close_header_row),
     .close_carrier   (close_carrier),
     .close_vlan      (close_vlan),
     .close_count     (close_count),
@@ -170,8 +179,9 @@ module message_path #(
     .slot_tx_window (slot_tx_window),
     .finish_write   (close_write),
     .finish_slot    (close_slot),
+    .finish_header_row(close_header_row),
     .finish_carrier (close_carrier),
-    .slot_free      (slot_free),
+    .slot_freed     (slot_freed),
     .accept_enable  (accept_enable),
     .descriptor     (descriptor),
     .release_pointer(release_pointer),

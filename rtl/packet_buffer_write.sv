@@ -8,10 +8,12 @@ module packet_buffer_write #(
   input  logic                    block_valid,
   input  logic [BEAMS-1:0]        block_write,
   input  logic [BEAMS-1:0]        block_slot,
+  input  logic [3*BEAMS-1:0]      block_header_row,
   input  logic [1:0]              block_carrier,
   input  logic [6:0]              block_unit,
   input  logic [BEAMS-1:0]        open_write,
   input  logic [BEAMS-1:0]        open_slot,
+  input  logic [3*BEAMS-1:0]      open_header_row,
   input  logic [1:0]              open_carrier,
   input  logic                    open_vlan,
   input  logic [7:0]              open_sequence,
@@ -22,6 +24,7 @@ module packet_buffer_write #(
   input  logic [5:0]              open_symbol_id,
   input  logic [BEAMS-1:0]        close_write,
   input  logic [BEAMS-1:0]        close_slot,
+  input  logic [3*BEAMS-1:0]      close_header_row,
   input  logic [1:0]              close_carrier,
   input  logic                    close_vlan,
   input  logic [4:0]              close_count,
@@ -149,6 +152,15 @@ module packet_buffer_write #(
 
     logic [31:0] unit [5][16];
     logic        unit_keep [5][16];
+    logic [2:0]  base_row [2];
+    logic [2:0]  base_next [2];
+
+    // each beam's header row plus the block's first row, and the row after it,
+    // ready before the column picks its beam
+    assign base_row[0] = block_header_row[3*EVEN +: 3] + first_row;
+    assign base_row[1] = block_header_row[3*(HAS_ODD ? ODD : EVEN) +: 3] + first_row;
+    assign base_next[0] = base_row[0] + 3'd1;
+    assign base_next[1] = base_row[1] + 3'd1;
 
     always_comb begin
       for (int i = 0; i < 16; i++) begin
@@ -181,17 +193,20 @@ module packet_buffer_write #(
 
       logic       block_odd;
       logic [2:0] block_column;
+      logic       block_wrap;
       logic [2:0] block_row;
       logic       block_beam_write;
       logic       block_beam_slot;
       logic       open_beam_write;
       logic       open_beam_slot;
+      logic [2:0] open_beam_row;
       logic [63:0] open_data;
       logic [7:0]  open_mask;
       logic        close_here;
       logic        close_odd;
       logic        close_beam_write;
       logic        close_beam_slot;
+      logic [2:0]  close_beam_row;
       logic [63:0] close_data;
       logic [7:0]  close_mask;
 
@@ -199,7 +214,8 @@ module packet_buffer_write #(
       assign block_odd = HAS_ODD && (((4'(2*p + 1) - unit_shift) & 4'd8) != 4'd0);
       assign block_column = block_odd ? 3'(p + 4) : 3'(p);
       // a column left of the first one holds the next row
-      assign block_row = first_row + 3'(({1'b0, block_column} - {1'b0, first_column}) >> 3);
+      assign block_wrap = 1'(({1'b0, block_column} - {1'b0, first_column}) >> 3);
+      assign block_row = block_wrap ? base_next[block_odd] : base_row[block_odd];
       assign block_beam_write = block_odd ? block_write[HAS_ODD ? ODD : EVEN] : block_write[EVEN];
       assign block_beam_slot = block_odd ? block_slot[HAS_ODD ? ODD : EVEN] : block_slot[EVEN];
 
@@ -207,6 +223,7 @@ module packet_buffer_write #(
       if (p < 4) begin : g_open_even
         assign open_beam_write = open_write[EVEN];
         assign open_beam_slot = open_slot[EVEN];
+        assign open_beam_row = open_header_row[3*EVEN +: 3];
         for (genvar j = 0; j < 8; j++) begin : g_byte
           assign open_data[8*j +: 8] = open_byte[EVEN][8*p + j];
         end
@@ -214,6 +231,7 @@ module packet_buffer_write #(
       end else if (HAS_ODD) begin : g_open_odd
         assign open_beam_write = open_write[HAS_ODD ? ODD : EVEN];
         assign open_beam_slot = open_slot[HAS_ODD ? ODD : EVEN];
+        assign open_beam_row = open_header_row[3*(HAS_ODD ? ODD : EVEN) +: 3];
         for (genvar j = 0; j < 8; j++) begin : g_byte
           assign open_data[8*j +: 8] = open_byte[HAS_ODD ? ODD : EVEN][8*(p-4) + j];
         end
@@ -221,6 +239,7 @@ module packet_buffer_write #(
       end else begin : g_open_none
         assign open_beam_write = 1'b0;
         assign open_beam_slot = 1'b0;
+        assign open_beam_row = '0;
         assign open_data = '0;
         assign open_mask = '0;
       end
@@ -247,6 +266,7 @@ module packet_buffer_write #(
       assign close_odd = p >= 6 || p == 0;
       assign close_beam_write = close_here && (close_odd ? HAS_ODD && close_write[HAS_ODD ? ODD : EVEN] : close_write[EVEN]);
       assign close_beam_slot = close_odd ? close_slot[HAS_ODD ? ODD : EVEN] : close_slot[EVEN];
+      assign close_beam_row = close_odd ? close_header_row[3*(HAS_ODD ? ODD : EVEN) +: 3] : close_header_row[3*EVEN +: 3];
 
       logic        column_enable;
       logic [6:0]  column_address;
@@ -261,12 +281,12 @@ module packet_buffer_write #(
           column_keep = {{4{unit_keep[4][2*p + 1]}}, {4{unit_keep[4][2*p]}}};
         end else if (any_open) begin
           column_enable = open_beam_write;
-          column_address = {open_carrier, 1'(p >= 4), open_beam_slot, 3'd0};
+          column_address = {open_carrier, 1'(p >= 4), open_beam_slot, open_beam_row};
           column_data = open_data;
           column_keep = open_mask;
         end else begin
           column_enable = close_beam_write;
-          column_address = {close_carrier, close_odd, close_beam_slot, 3'd0};
+          column_address = {close_carrier, close_odd, close_beam_slot, close_beam_row};
           column_data = close_data;
           column_keep = close_mask;
         end

@@ -7,11 +7,12 @@ module release_queue #(
   input  logic                 slot_tx_window,
   input  logic [BEAMS-1:0]     finish_write,
   input  logic [BEAMS-1:0]     finish_slot,
+  input  logic [3*BEAMS-1:0]   finish_header_row,
   input  logic [1:0]           finish_carrier,
-  output logic [8*BEAMS-1:0]   slot_free,
+  output logic [16*BEAMS-1:0]  slot_freed,
   output logic                 accept_enable,
   // to the eth side
-  output logic [8*5-1:0]       descriptor,
+  output logic [8*8-1:0]       descriptor,
   output logic [2:0]           release_pointer,
   output logic                 link_request,
   // from the eth side
@@ -22,7 +23,9 @@ module release_queue #(
 
   localparam int STREAMS = 4 * BEAMS;
   localparam int SLOTS = 2 * STREAMS;
-  localparam int DEPTH = 1 << $clog2(SLOTS);
+  // a slot holds at most two messages
+  localparam int MESSAGES = 2 * SLOTS;
+  localparam int DEPTH = 1 << $clog2(MESSAGES);
   localparam int AW = $clog2(DEPTH);
 
   function automatic logic [2:0] gray_of(input logic [2:0] count);
@@ -124,6 +127,7 @@ module release_queue #(
   // finished messages, registered once
   logic [BEAMS-1:0] done_write;
   logic [BEAMS-1:0] done_slot;
+  logic [3*BEAMS-1:0] done_row;
   logic [1:0]       done_carrier;
 
   always_ff @(posedge core_clk) begin
@@ -136,15 +140,17 @@ module release_queue #(
 
   always_ff @(posedge core_clk) begin
     done_slot <= finish_slot;
+    done_row <= finish_header_row;
     done_carrier <= finish_carrier;
   end
 
-  // finished messages in finishing order, as carrier, beam and slot
-  logic [4:0]  entry [DEPTH];
+  // finished messages in finishing order, as carrier, beam, slot and header row
+  logic [7:0]  entry [DEPTH];
   logic [AW:0] write_count;
   logic [AW:0] read_count;
   logic [1:0]  item_beam [BEAMS];
   logic [BEAMS-1:0] item_slot;
+  logic [2:0]  item_row [BEAMS];
   logic [2:0]  items;
 
   // the j-th finished beam of the carrier goes to entry write_count + j
@@ -153,12 +159,14 @@ module release_queue #(
     item_slot = '0;
     for (int j = 0; j < BEAMS; j++) begin
       item_beam[j] = '0;
+      item_row[j] = '0;
     end
     for (int b = 0; b < BEAMS; b++) begin
       for (int j = 0; j < BEAMS; j++) begin
         if (done_write[b] && items == 3'(j)) begin
           item_beam[j] = 2'(b);
           item_slot[j] = done_slot[b];
+          item_row[j] = done_row[3*b +: 3];
         end
       end
       items = items + 3'(done_write[b]);
@@ -172,8 +180,8 @@ module release_queue #(
   logic [2:0]  outstanding;
   logic        release_now;
   logic [2:0]  pointer_next;
-  logic [4:0]  head;
-  logic [4:0]  next_head;
+  logic [7:0]  head;
+  logic [7:0]  next_head;
 
   assign release_count = count_of(release_pointer);
   assign empty = write_count == read_count;
@@ -182,28 +190,30 @@ module release_queue #(
   assign head = entry[read_count[AW-1:0]];
 
   // into an empty queue the first item is also the next head
-  assign next_head = empty ? {done_carrier, item_beam[0], item_slot[0]} : head;
+  assign next_head = empty ? {done_carrier, item_beam[0], item_slot[0], item_row[0]} : head;
 
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < BEAMS; j++) begin
       if (3'(j) < items) begin
-        entry[AW'(write_count + (AW+1)'(j))] <= {done_carrier, item_beam[j], item_slot[j]};
+        entry[AW'(write_count + (AW+1)'(j))] <= {done_carrier, item_beam[j], item_slot[j], item_row[j]};
       end
     end
   end
 
-  // released messages and their returns
-  logic [4:0]  store [8];
+  // released messages and their returns, counted per slot
+  logic [7:0]  store [8];
   logic [2:0]  return_seen_bin;
   logic        returning;
   logic [4:0]  returned;
-  logic [SLOTS-1:0] held;
+  logic [$clog2(SLOTS)-1:0] returned_slot;
+  logic [1:0]  held [SLOTS];
   logic [SLOTS-1:0] finishing;
-  logic [SLOTS-1:0] freeing;
+  logic [SLOTS-1:0] returning_slot;
 
   assign return_seen_bin = count_of(return_seen);
   assign returning = connected && return_seen_bin != return_count;
-  assign returned = store[return_count];
+  assign returned = store[return_count][7:3];
+  assign returned_slot = $clog2(SLOTS)'(2 * (BEAMS * 32'(returned[4:3]) + 32'(returned[2:1])) + 32'(returned[0]));
 
   always_comb begin
     finishing = '0;
@@ -212,11 +222,9 @@ module release_queue #(
         finishing[2 * (BEAMS * done_carrier + b) + done_slot[b]] = 1'b1;
       end
     end
-    freeing = '0;
-    if (lost) begin
-      freeing = held;
-    end else if (returning) begin
-      freeing[2 * (BEAMS * 32'(returned[4:3]) + 32'(returned[2:1])) + 32'(returned[0])] = 1'b1;
+    returning_slot = '0;
+    if (returning) begin
+      returning_slot[returned_slot] = 1'b1;
     end
   end
 
@@ -226,15 +234,26 @@ module release_queue #(
       read_count <= '0;
       return_count <= '0;
       return_seen <= '0;
-      held <= '0;
-      slot_free <= '0;
+      for (int x = 0; x < SLOTS; x++) begin
+        held[x] <= '0;
+      end
+      slot_freed <= '0;
       staged <= 1'b0;
     end else begin
       // as on the eth side, a return counts one cycle after it is seen
       return_seen <= return_sync;
       write_count <= write_count + (AW+1)'(items);
-      held <= (held & ~freeing) | finishing;
-      slot_free <= freeing;
+      // an eth reset frees every finished message, and the one being filled
+      // is never among them
+      for (int x = 0; x < SLOTS; x++) begin
+        if (lost) begin
+          held[x] <= 2'(finishing[x]);
+          slot_freed[2*x +: 2] <= held[x];
+        end else begin
+          held[x] <= held[x] + 2'(finishing[x]) - 2'(returning_slot[x]);
+          slot_freed[2*x +: 2] <= 2'(returning_slot[x]);
+        end
+      end
       staged <= (!empty || items != 3'd0) && !lost && pointer_next == release_pointer;
       if (lost) begin
         read_count <= write_count;
@@ -276,7 +295,7 @@ module release_queue #(
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_descriptor
-    assign descriptor[5*k +: 5] = store[k];
+    assign descriptor[8*k +: 8] = store[k];
   end
 
   // checks start at the first reset, not from a random start
@@ -302,7 +321,16 @@ module release_queue #(
     release_now |-> !empty && store[release_count] == head);
 
   fifo_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-    (AW+1)'(write_count - read_count) <= (AW+1)'(SLOTS));
+    (AW+1)'(write_count - read_count) <= (AW+1)'(MESSAGES));
+
+  // a return frees a message that the slot still holds
+  return_held : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    returning && !lost |-> held[returned_slot] != 2'd0);
+
+  for (genvar x = 0; x < SLOTS; x++) begin : g_held_check
+    held_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      held[x] <= 2'd2);
+  end
 
   // the eth side's pointer as seen here, through an eth reset
   return_seen_step : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)

@@ -17,14 +17,16 @@ module segmenter #(
   input  logic                 cfg_vlan_enable,
   input  logic [4*9-1:0]       cfg_rb_count,
   input  logic                 accept_enable,
-  input  logic [8*BEAMS-1:0]   slot_free,
+  input  logic [16*BEAMS-1:0]  slot_freed,
   output logic                 block_valid,
   output logic [BEAMS-1:0]     block_write,
   output logic [BEAMS-1:0]     block_slot,
+  output logic [3*BEAMS-1:0]   block_header_row,
   output logic [1:0]           block_carrier,
   output logic [6:0]           block_unit,
   output logic [BEAMS-1:0]     open_write,
   output logic [BEAMS-1:0]     open_slot,
+  output logic [3*BEAMS-1:0]   open_header_row,
   output logic [1:0]           open_carrier,
   output logic                 open_vlan,
   output logic [7:0]           open_sequence,
@@ -35,6 +37,7 @@ module segmenter #(
   output logic [5:0]           open_symbol_id,
   output logic [BEAMS-1:0]     close_write,
   output logic [BEAMS-1:0]     close_slot,
+  output logic [3*BEAMS-1:0]   close_header_row,
   output logic [1:0]           close_carrier,
   output logic                 close_vlan,
   output logic [4:0]           close_count,
@@ -43,6 +46,14 @@ module segmenter #(
 
   localparam int CARRIERS = 4;
   localparam int STREAMS = CARRIERS * BEAMS;
+  localparam int SLOTS = 2 * STREAMS;
+
+  // rows of a message of the given blocks, header included
+  function automatic logic [3:0] rows_of(input logic [4:0] blocks, input logic tag);
+    logic [7:0] units;
+    units = (tag ? 8'd9 : 8'd8) + 8'(blocks) * 8'd7;
+    return 4'((units + 8'd15) >> 4);
+  endfunction
 
   // plan and slot IDs
   logic [4*9-1:0] plan_count;
@@ -85,6 +96,8 @@ module segmenter #(
   logic       block_in_range [CARRIERS];
   logic [4:0] message_index [CARRIERS];
   logic [4:0] next_size [CARRIERS];
+  logic [3:0] next_rows [CARRIERS];
+  logic [3:0] next_rows_tagged [CARRIERS];
   logic       message_open [CARRIERS];
   logic [4:0] message_fill [CARRIERS];
   logic [4:0] message_left [CARRIERS];
@@ -94,9 +107,14 @@ module segmenter #(
   logic [7:0] sequence_number [CARRIERS];
 
   // stream state
-  logic [1:0] occupied [STREAMS];
   logic       filling [STREAMS];
   logic       current [STREAMS];
+  logic [2:0] header_row [STREAMS];
+
+  // slot state: messages not yet returned, and the row after the last closed
+  // one, which wraps to 0 once the slot is full
+  logic [1:0] slot_messages [SLOTS];
+  logic [2:0] slot_next_row [SLOTS];
 
   // close records
   logic             record_pending [CARRIERS];
@@ -105,6 +123,7 @@ module segmenter #(
   logic [7:0]       record_start [CARRIERS];
   logic [BEAMS-1:0] record_write [CARRIERS];
   logic [BEAMS-1:0] record_slot [CARRIERS];
+  logic [2:0]       record_row [CARRIERS][BEAMS];
 
   // block of this cycle
   logic [1:0]       carrier;
@@ -119,6 +138,7 @@ module segmenter #(
   logic [9:0]       start_now;
   logic [BEAMS-1:0] member;
   logic [BEAMS-1:0] slot_now;
+  logic [2:0]       row_now [BEAMS];
 
   assign carrier = rb_carrier;
   assign in_range = block_in_range[carrier];
@@ -134,22 +154,65 @@ module segmenter #(
   assign vlan_now = opening ? cfg_vlan_enable : message_vlan[carrier];
   assign start_now = opening ? 10'(block_index[carrier]) : message_start[carrier];
 
-  // a new message takes slot 0 if free, else slot 1, else is dropped
+  // planned size of a symbol's first message, and of the message after this one
+  logic [4:0] first_size [CARRIERS];
+  logic [4:0] following_size;
+
+  always_comb begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      first_size[c] = plan_size[5*c +: 5] + 5'(plan_extra[5*c +: 5] != 5'd0);
+    end
+  end
+
+  assign following_size = symbol_size[carrier] + 5'(message_index[carrier] + 5'd1 < symbol_extra[carrier]);
+
+  // A new message takes slot 0 if free, else slot 1. Failing both, it goes
+  // behind the one closed message of slot 0, else of slot 1, where the rows of
+  // its planned size still fit, and is dropped otherwise. The fit is worked out
+  // from local registers for both tag states, and the tag bit and the block's
+  // carrier only select it, so that neither lengthens the block write path.
+  logic [SLOTS-1:0] fits_plain;
+  logic [SLOTS-1:0] fits_tagged;
+  logic [SLOTS-1:0] slot_free;
+  logic [SLOTS-1:0] slot_packs;
+  logic             choice_member [STREAMS];
+  logic             choice_slot [STREAMS];
+  logic [2:0]       choice_row [STREAMS];
+
+  always_comb begin
+    for (int x = 0; x < SLOTS; x++) begin
+      fits_plain[x] = slot_next_row[x] != 3'd0 && 4'(slot_next_row[x]) + next_rows[x / (2 * BEAMS)] <= 4'd8;
+      fits_tagged[x] = slot_next_row[x] != 3'd0 && 4'(slot_next_row[x]) + next_rows_tagged[x / (2 * BEAMS)] <= 4'd8;
+      slot_free[x] = slot_messages[x] == 2'd0;
+      slot_packs[x] = slot_messages[x] == 2'd1 && (cfg_vlan_enable ? fits_tagged[x] : fits_plain[x]);
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      choice_member[s] = slot_free[2*s +: 2] != 2'b00 || slot_packs[2*s +: 2] != 2'b00;
+      choice_slot[s] = !slot_free[2*s] && (slot_free[2*s + 1] || !slot_packs[2*s]);
+      choice_row[s] = slot_free[2*s +: 2] != 2'b00 ? 3'd0 : slot_next_row[2*s + 32'(choice_slot[s])];
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < BEAMS; b++) begin
       if (opening) begin
-        member[b] = occupied[BEAMS * carrier + b] != 2'b11;
-        slot_now[b] = occupied[BEAMS * carrier + b][0];
+        member[b] = choice_member[BEAMS * carrier + b];
+        slot_now[b] = choice_slot[BEAMS * carrier + b];
       end else begin
         member[b] = filling[BEAMS * carrier + b];
         slot_now[b] = current[BEAMS * carrier + b];
       end
+      // as with the unit, the row does not depend on the take
+      row_now[b] = message_open[carrier] ? header_row[BEAMS * carrier + b] : choice_row[BEAMS * carrier + b];
     end
   end
 
   assign block_valid = rb_valid;
   assign block_write = take ? member : '0;
   assign block_slot = slot_now;
+  for (genvar b = 0; b < BEAMS; b++) begin : g_block_row
+    assign block_header_row[3*b +: 3] = row_now[b];
+  end
   assign block_carrier = carrier;
   assign block_unit = unit_now;
 
@@ -160,6 +223,8 @@ module segmenter #(
   logic [CARRIERS-1:0] closing;
   logic [BEAMS-1:0]    closing_write [CARRIERS];
   logic [BEAMS-1:0]    closing_slot [CARRIERS];
+  logic [2:0]          closing_row [CARRIERS][BEAMS];
+  logic [3:0]          closing_rows [CARRIERS];
 
   always_comb begin
     for (int c = 0; c < CARRIERS; c++) begin
@@ -167,9 +232,18 @@ module segmenter #(
       discarded[c] = discard && carrier == 2'(c);
       open_after[c] = hit[c] ? !last : message_open[c];
       closing[c] = (hit[c] && last) || ((sym_end || sym_start || discarded[c]) && open_after[c] && !stream_abort);
+      // rows of the closing message, with this cycle's block if it has one
+      if (!hit[c]) begin
+        closing_rows[c] = 4'((8'(message_unit[c]) + 8'd15) >> 4);
+      end else if (message_open[c]) begin
+        closing_rows[c] = 4'((8'(message_unit[c]) + 8'd22) >> 4);
+      end else begin
+        closing_rows[c] = 4'd1;
+      end
       for (int b = 0; b < BEAMS; b++) begin
         closing_write[c][b] = hit[c] ? member[b] : filling[BEAMS * c + b];
         closing_slot[c][b] = hit[c] ? slot_now[b] : current[BEAMS * c + b];
+        closing_row[c][b] = hit[c] ? row_now[b] : header_row[BEAMS * c + b];
       end
     end
   end
@@ -198,6 +272,9 @@ module segmenter #(
   assign close_vlan = record_vlan[served];
   assign close_count = record_count[served];
   assign close_start = record_start[served];
+  for (genvar b = 0; b < BEAMS; b++) begin : g_close_row
+    assign close_header_row[3*b +: 3] = record_row[served][b];
+  end
 
   // carrier state
   always_ff @(posedge core_clk) begin
@@ -210,6 +287,8 @@ module segmenter #(
         block_in_range[c] <= 1'b0;
         message_index[c] <= '0;
         next_size[c] <= 5'd1;
+        next_rows[c] <= rows_of(5'd1, 1'b0);
+        next_rows_tagged[c] <= rows_of(5'd1, 1'b1);
         message_open[c] <= 1'b0;
         message_fill[c] <= '0;
         message_left[c] <= '0;
@@ -227,7 +306,9 @@ module segmenter #(
           block_index[c] <= '0;
           block_in_range[c] <= 1'b1;
           message_index[c] <= '0;
-          next_size[c] <= plan_size[5*c +: 5] + 5'(plan_extra[5*c +: 5] != 5'd0);
+          next_size[c] <= first_size[c];
+          next_rows[c] <= rows_of(first_size[c], 1'b0);
+          next_rows_tagged[c] <= rows_of(first_size[c], 1'b1);
         end
       end else if (rb_valid && in_range) begin
         block_index[carrier] <= block_index[carrier] + 9'd1;
@@ -242,7 +323,9 @@ module segmenter #(
       end
       if (opening && !sym_start) begin
         message_index[carrier] <= message_index[carrier] + 5'd1;
-        next_size[carrier] <= symbol_size[carrier] + 5'(message_index[carrier] + 5'd1 < symbol_extra[carrier]);
+        next_size[carrier] <= following_size;
+        next_rows[carrier] <= rows_of(following_size, 1'b0);
+        next_rows_tagged[carrier] <= rows_of(following_size, 1'b1);
       end
       if (opening) begin
         sequence_number[carrier] <= sequence_number[carrier] + 8'd1;
@@ -257,26 +340,68 @@ module segmenter #(
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       for (int s = 0; s < STREAMS; s++) begin
-        occupied[s] <= '0;
         filling[s] <= 1'b0;
         current[s] <= 1'b0;
       end
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
         for (int b = 0; b < BEAMS; b++) begin
-          if (hit[c] && opening && member[b]) begin
-            occupied[BEAMS*c + b] <= (occupied[BEAMS*c + b] & ~slot_free[2*(BEAMS*c + b) +: 2]) | (2'b01 << slot_now[b]);
-            current[BEAMS*c + b] <= slot_now[b];
-          end else if (stream_abort && filling[BEAMS*c + b]) begin
-            occupied[BEAMS*c + b] <= occupied[BEAMS*c + b] & ~slot_free[2*(BEAMS*c + b) +: 2] & ~(2'b01 << current[BEAMS*c + b]);
-          end else begin
-            occupied[BEAMS*c + b] <= occupied[BEAMS*c + b] & ~slot_free[2*(BEAMS*c + b) +: 2];
-          end
           if (stream_abort || closing[c]) begin
             filling[BEAMS*c + b] <= 1'b0;
           end else if (hit[c] && opening) begin
             filling[BEAMS*c + b] <= member[b];
           end
+          if (hit[c] && opening && member[b]) begin
+            current[BEAMS*c + b] <= slot_now[b];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      for (int b = 0; b < BEAMS; b++) begin
+        if (hit[c] && opening && member[b]) begin
+          header_row[BEAMS*c + b] <= row_now[b];
+        end
+      end
+    end
+  end
+
+  // slot state: one more message at an open, one less at each return and at
+  // an abort of the message being filled
+  logic [SLOTS-1:0] slot_opened;
+  logic [SLOTS-1:0] slot_aborted;
+
+  always_comb begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      for (int b = 0; b < BEAMS; b++) begin
+        for (int x = 0; x < 2; x++) begin
+          slot_opened[2 * (BEAMS*c + b) + x] = hit[c] && opening && member[b] && slot_now[b] == 1'(x);
+          slot_aborted[2 * (BEAMS*c + b) + x] = stream_abort && filling[BEAMS*c + b] && current[BEAMS*c + b] == 1'(x);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int x = 0; x < SLOTS; x++) begin
+        slot_messages[x] <= '0;
+      end
+    end else begin
+      for (int x = 0; x < SLOTS; x++) begin
+        slot_messages[x] <= slot_messages[x] - slot_freed[2*x +: 2] + 2'(slot_opened[x]) - 2'(slot_aborted[x]);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      for (int b = 0; b < BEAMS; b++) begin
+        if (closing[c] && closing_write[c][b]) begin
+          slot_next_row[2 * (BEAMS*c + b) + 32'(closing_slot[c][b])] <= 3'(4'(closing_row[c][b]) + closing_rows[c]);
         end
       end
     end
@@ -307,6 +432,7 @@ module segmenter #(
         record_start[c] <= hit[c] ? start_now[7:0] : message_start[c][7:0];
         record_write[c] <= closing_write[c];
         record_slot[c] <= closing_slot[c];
+        record_row[c] <= closing_row[c];
       end
     end
   end
@@ -323,6 +449,9 @@ module segmenter #(
   always_ff @(posedge core_clk) begin
     if (opening) begin
       open_slot <= slot_now;
+      for (int b = 0; b < BEAMS; b++) begin
+        open_header_row[3*b +: 3] <= row_now[b];
+      end
       open_carrier <= carrier;
       open_vlan <= vlan_now;
       open_sequence <= sequence_number[carrier];
@@ -340,6 +469,25 @@ module segmenter #(
   for (genvar c = 0; c < CARRIERS; c++) begin : g_record_check
     record_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
       !(closing[c] && closing_write[c] != '0 && record_pending[c] && !(serve && served == 2'(c))));
+
+    for (genvar b = 0; b < BEAMS; b++) begin : g_row_check
+      // a slot that holds one message at an open holds a closed one
+      open_closed : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+        hit[c] && opening |-> !filling[BEAMS*c + b]);
+
+      // a message placed behind another one never runs past its slot
+      close_fits : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+        closing[c] && closing_write[c][b] |-> 4'(closing_row[c][b]) + closing_rows[c] <= 4'd8);
+    end
+  end
+
+  // a return frees only messages of the slot that are no longer being filled
+  for (genvar x = 0; x < SLOTS; x++) begin : g_slot_check
+    slot_returns : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      3'(slot_freed[2*x +: 2]) + 3'(filling[x / 2] && current[x / 2] == 1'(x % 2)) <= 3'(slot_messages[x]));
+
+    slot_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      slot_messages[x] <= 2'd2);
   end
 
 endmodule

@@ -80,7 +80,7 @@ reason = "FIFO words, written on eth_clk and read on core_clk only behind the sy
 [[crossing]]
 scheme = "qualified"
 from = ["u_message_path.u_release.store"]
-reason = "release descriptors, each written on core_clk at least one cycle before the release pointer step that publishes it and unchanged until its slot returns, read on eth_clk only behind the synchronized release pointer"
+reason = "release descriptors, each written on core_clk at least one cycle before the release pointer step that publishes it and unchanged until its message returns, read on eth_clk only behind the synchronized release pointer"
 
 [[crossing]]
 scheme = "reset"

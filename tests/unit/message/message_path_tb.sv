@@ -564,14 +564,14 @@ module message_path_tb #(
   // publishes may change. The queue discards its finished messages when the
   // link request falls, except those of the last two cycles.
   typedef struct {
-    bit [4:0] descriptor;
+    bit [7:0] descriptor;
     longint   cycle;
   } finished_t;
 
   finished_t finished [$];
   int        entries;
   int        pointer_codes;
-  bit [39:0] descriptor_last;
+  bit [63:0] descriptor_last;
   bit [7:0]  pointer_last;
   bit        request_last = 1'b0;
   bit        ports_known = 1'b0;
@@ -579,7 +579,7 @@ module message_path_tb #(
   int        releases_checked = 0;
 
   initial begin
-    entries = $bits(u_dut.descriptor) / 5;
+    entries = $bits(u_dut.descriptor) / 8;
     pointer_codes = 1 << $bits(u_dut.release_pointer);
   end
 
@@ -596,16 +596,16 @@ module message_path_tb #(
   endfunction
 
   always @(negedge core_clk) begin
-    bit [39:0] descriptor_now;
+    bit [63:0] descriptor_now;
     bit [7:0]  pointer_now;
     int        from;
-    descriptor_now = 40'(u_dut.descriptor);
+    descriptor_now = 64'(u_dut.descriptor);
     pointer_now = 8'(u_dut.release_pointer);
     port_cycle++;
     if (ports_known) begin
       from = gray_count(pointer_last);
       for (int k = 0; k < entries; k++) begin
-        if (k != from % entries && descriptor_now[5*k +: 5] != descriptor_last[5*k +: 5]) begin
+        if (k != from % entries && descriptor_now[8*k +: 8] != descriptor_last[8*k +: 8]) begin
           fail($sformatf("descriptor entry %0d changed while the pointer was at %0d", k, from));
         end
       end
@@ -614,9 +614,9 @@ module message_path_tb #(
         if (finished.size() == 0) begin
           fail($sformatf("release at pointer %0d with no finished message", from));
         end else begin
-          if (descriptor_last[5*(from % entries) +: 5] != finished[0].descriptor) begin
+          if (descriptor_last[8*(from % entries) +: 8] != finished[0].descriptor) begin
             fail($sformatf("release at pointer %0d published entry %0d holding %02x before the step, the next finished message is %02x",
-              from, from % entries, descriptor_last[5*(from % entries) +: 5], finished[0].descriptor));
+              from, from % entries, descriptor_last[8*(from % entries) +: 8], finished[0].descriptor));
           end
           void'(finished.pop_front());
         end
@@ -632,7 +632,8 @@ module message_path_tb #(
     end else begin
       for (int b = 0; b < BEAMS; b++) begin
         if (u_dut.u_release.finish_write[b]) begin
-          finished.push_back('{{u_dut.u_release.finish_carrier, 2'(b), u_dut.u_release.finish_slot[b]}, port_cycle});
+          finished.push_back('{{u_dut.u_release.finish_carrier, 2'(b), u_dut.u_release.finish_slot[b],
+            u_dut.u_release.finish_header_row[3*b +: 3]}, port_cycle});
         end
       end
     end
@@ -910,9 +911,9 @@ module message_path_tb #(
     blocks = '{size, size, size, size};
     core_step();
     slot_tx_window = 1'b0;
-    queued = int'(6'(u_dut.u_release.write_count - u_dut.u_release.read_count));
+    queued = int'($bits(u_dut.u_release.write_count)'(u_dut.u_release.write_count - u_dut.u_release.read_count));
     send_slot(1, blocks);
-    while (int'(6'(u_dut.u_release.write_count - u_dut.u_release.read_count)) < queued + STREAMS) begin
+    while (int'($bits(u_dut.u_release.write_count)'(u_dut.u_release.write_count - u_dut.u_release.read_count)) < queued + STREAMS) begin
       core_step();
     end
     core_wait(100);
