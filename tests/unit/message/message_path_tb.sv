@@ -838,6 +838,39 @@ module message_path_tb #(
     end
   endtask
 
+  // messages of one phase all arrive, and those of another are all lost
+  task automatic expect_dropped(input int kept, input int lost, input int each, input string name);
+    if (missing(kept) != 0) begin
+      fail($sformatf("%s: %0d messages were not sent, streams%s", name, missing(kept), missing_streams(kept)));
+    end else if (missing(lost) != each * STREAMS) begin
+      fail($sformatf("%s: %0d messages lost, %0d expected", name, missing(lost), each * STREAMS));
+    end else begin
+      $display("%0t: %s passed, %0d messages lost", $realtime, name, missing(lost));
+    end
+  endtask
+
+  // every stream's latest message opened in this slot and row
+  task automatic expect_rows(input int slot, input int row, input string name);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (u_dut.u_segmenter.current[s] != 1'(slot) || u_dut.u_segmenter.header_row[s] != 3'(row)) begin
+        fail($sformatf("%s: stream %0d opened in slot %0d row %0d, not slot %0d row %0d", name, s,
+          u_dut.u_segmenter.current[s], u_dut.u_segmenter.header_row[s], slot, row));
+      end
+    end
+  endtask
+
+  // no slot holds a message once everything has been sent
+  task automatic expect_slots_free(input string name);
+    int held;
+    held = 0;
+    for (int x = 0; x < 2 * STREAMS; x++) begin
+      held += int'(u_dut.u_segmenter.slot_messages[x]) + int'(u_dut.u_release.held[x]);
+    end
+    if (held != 0) begin
+      fail($sformatf("%s: %0d messages still counted in the slots", name, held));
+    end
+  endtask
+
   task automatic set_counts(input int r0, input int r1, input int r2, input int r3);
     cfg_rb_count = {9'(r3), 9'(r2), 9'(r1), 9'(r0)};
     core_wait(40);
@@ -1087,7 +1120,7 @@ module message_path_tb #(
     $display("pointer moves: release %0d, return %0d", release_moves, return_moves);
   endtask
 
-  // packing cases: a short symbol's tail message
+  // rule cases: two messages in one slot
   task automatic packing_cases();
     // At RB_COUNT 24 a symbol of 13 blocks leaves a one-block tail in each
     // stream's second slot, and the next symbol's first message opens 288 core
@@ -1103,6 +1136,121 @@ module message_path_tb #(
     drain(40);
     $display("%0t: 13 and 24 blocks a symbol at RB_COUNT 24: %0d messages dropped", $realtime, missing(30));
     expect_all(30, "a symbol of 13 blocks, then one of 24, at RB_COUNT 24 and the lane rate");
+    expect_slots_free("after the short symbols");
+
+    // With the window closed, 8 blocks take 4 rows, or 5 with the tag. Two
+    // messages of 4 rows share a slot, and a tagged one never fits behind one.
+    phase = 31;
+    slot_tx_window = 1'b0;
+    set_counts(8, 8, 8, 8);
+    blocks = '{8, 8, 8, 8};
+    send_slot_sync();
+    send_symbol(1'b1, blocks, 0);
+    send_symbol(1'b0, blocks, 0);
+    phase = 32;
+    cfg_vlan_enable = 1'b1;
+    send_symbol(1'b0, blocks, 0);
+    cfg_vlan_enable = 1'b0;
+    phase = 31;
+    send_symbol(1'b0, blocks, 0);
+    send_symbol(1'b0, blocks, 0);
+    phase = 32;
+    send_symbol(1'b0, blocks, 0);
+    core_step();
+    slot_tx_window = 1'b1;
+    drain(40);
+    expect_dropped(31, 32, 2, "messages of 4 rows behind 4 rows, and a tagged one of 5 refused");
+    expect_slots_free("after messages of 4 rows");
+
+    // tagged, as the window run ends: 5 rows behind 5 never fit
+    phase = 33;
+    slot_tx_window = 1'b0;
+    cfg_vlan_enable = 1'b1;
+    send_slot_sync();
+    send_symbol(1'b1, blocks, 0);
+    send_symbol(1'b0, blocks, 0);
+    phase = 34;
+    send_symbol(1'b0, blocks, 0);
+    cfg_vlan_enable = 1'b0;
+    core_step();
+    slot_tx_window = 1'b1;
+    drain(40);
+    expect_dropped(33, 34, 1, "tagged messages of 5 rows, a third one refused");
+    expect_slots_free("after tagged messages of 5 rows");
+
+    // An eth reset while slot 1 holds a one-block tail and the next message
+    // fills behind it. The finished messages are lost and the filling one is
+    // sent, and both slots are free again once it has gone.
+    phase = 35;
+    set_counts(24, 24, 24, 24);
+    slot_tx_window = 1'b0;
+    send_slot_sync();
+    blocks = '{13, 13, 13, 13};
+    send_symbol(1'b1, blocks, 0, 1'b1);
+    phase = 36;
+    blocks = '{24, 24, 24, 24};
+    fork
+      send_symbol(1'b0, blocks, 0, 1'b1);
+      begin
+        while (!(u_dut.u_segmenter.message_fill[0] == 5'd4 && u_dut.u_segmenter.slot_messages[1] == 2'd2)) begin
+          core_step();
+        end
+        expect_rows(1, 1, "behind the tail");
+        hold_reset(1'b0, real'(RESET_ETH_CYCLES));
+        wait_link();
+        slot_tx_window = 1'b1;
+      end
+    join
+    send_symbol(1'b0, blocks, 0, 1'b1);
+    drain(40);
+    expect_dropped(36, 35, 2, "eth reset with a message filling behind a finished one");
+    expect_slots_free("after the eth reset");
+
+    // a slot holds at most two messages, however many rows are left
+    slot_tx_window = 1'b0;
+    set_counts(1, 1, 1, 1);
+    blocks = '{1, 1, 1, 1};
+    send_slot_sync();
+    for (int y = 0; y < 6; y++) begin
+      phase = (y < 4) ? 37 : 38;
+      send_symbol(y == 0, blocks, 0);
+    end
+    core_step();
+    slot_tx_window = 1'b1;
+    drain(40);
+    expect_dropped(37, 38, 2, "one-block messages, two a slot");
+    expect_slots_free("after one-block messages");
+
+    // Messages of 2 rows. An eth reset frees the first two while the third
+    // fills behind the first in slot 0, rows 2 and 3. Slot 1 is then free, and
+    // the fifth message goes behind the survivor, to rows 4 and 5.
+    phase = 39;
+    slot_tx_window = 1'b0;
+    set_counts(2, 2, 2, 2);
+    blocks = '{2, 2, 2, 2};
+    send_slot_sync();
+    send_symbol(1'b1, blocks, 0);
+    send_symbol(1'b0, blocks, 0);
+    phase = 40;
+    fork
+      send_symbol(1'b0, blocks, 0);
+      begin
+        while (!(u_dut.u_segmenter.slot_messages[2 * STREAMS - 2] == 2'd2 && u_dut.u_segmenter.filling[STREAMS - 1])) begin
+          core_step();
+        end
+        expect_rows(0, 2, "before the eth reset");
+        hold_reset(1'b0, real'(RESET_ETH_CYCLES));
+        wait_link();
+      end
+    join
+    send_symbol(1'b0, blocks, 0);
+    send_symbol(1'b0, blocks, 0);
+    expect_rows(0, 4, "after the eth reset");
+    core_step();
+    slot_tx_window = 1'b1;
+    drain(40);
+    expect_dropped(40, 39, 2, "eth reset with a message filling behind a finished one, then packed behind it");
+    expect_slots_free("after the second eth reset");
   endtask
 
   // a process of its own keeps each generated function small
