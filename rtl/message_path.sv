@@ -95,6 +95,7 @@ module message_path #(
     .cfg_vlan_enable (cfg_vlan_enable),
     .cfg_rb_count    (cfg_rb_count),
     .accept_enable   (accept_enable),
+    .slot_tx_window  (slot_tx_window),
     .slot_freed      (slot_freed),
     .block_valid     (block_valid),
     .block_write     (block_write),

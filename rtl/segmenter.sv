@@ -17,6 +17,7 @@ module segmenter #(
   input  logic                 cfg_vlan_enable,
   input  logic [4*9-1:0]       cfg_rb_count,
   input  logic                 accept_enable,
+  input  logic                 slot_tx_window,
   input  logic [16*BEAMS-1:0]  slot_freed,
   output logic                 block_valid,
   output logic [BEAMS-1:0]     block_write,
@@ -171,6 +172,10 @@ module segmenter #(
   // its planned size still fit, and is dropped otherwise. The fit is worked out
   // from local registers for both tag states, and the tag bit and the block's
   // carrier only select it, so that neither lengthens the block write path.
+  // A message goes behind another only while the window is open. A closed
+  // window releases nothing, so a third message a stream would only lengthen
+  // the backlog that the window leaves, and with it the frames that can still
+  // start after the window next closes.
   logic [SLOTS-1:0] fits_plain;
   logic [SLOTS-1:0] fits_tagged;
   logic [SLOTS-1:0] slot_free;
@@ -184,7 +189,7 @@ module segmenter #(
       fits_plain[x] = slot_next_row[x] != 3'd0 && 4'(slot_next_row[x]) + next_rows[x / (2 * BEAMS)] <= 4'd8;
       fits_tagged[x] = slot_next_row[x] != 3'd0 && 4'(slot_next_row[x]) + next_rows_tagged[x / (2 * BEAMS)] <= 4'd8;
       slot_free[x] = slot_messages[x] == 2'd0;
-      slot_packs[x] = slot_messages[x] == 2'd1 && (cfg_vlan_enable ? fits_tagged[x] : fits_plain[x]);
+      slot_packs[x] = slot_tx_window && slot_messages[x] == 2'd1 && (cfg_vlan_enable ? fits_tagged[x] : fits_plain[x]);
     end
     for (int s = 0; s < STREAMS; s++) begin
       choice_member[s] = slot_free[2*s +: 2] != 2'b00 || slot_packs[2*s +: 2] != 2'b00;

@@ -1138,10 +1138,11 @@ module message_path_tb #(
     expect_all(30, "a symbol of 13 blocks, then one of 24, at RB_COUNT 24 and the lane rate");
     expect_slots_free("after the short symbols");
 
-    // With the window closed, 8 blocks take 4 rows, or 5 with the tag. Two
+    // Messages go behind others only while the window is open, so these cases
+    // hold them with tready low. 8 blocks take 4 rows, or 5 with the tag. Two
     // messages of 4 rows share a slot, and a tagged one never fits behind one.
     phase = 31;
-    slot_tx_window = 1'b0;
+    ready_hold_low = 1'b1;
     set_counts(8, 8, 8, 8);
     blocks = '{8, 8, 8, 8};
     send_slot_sync();
@@ -1157,14 +1158,31 @@ module message_path_tb #(
     phase = 32;
     send_symbol(1'b0, blocks, 0);
     core_step();
-    slot_tx_window = 1'b1;
+    ready_hold_low = 1'b0;
     drain(40);
     expect_dropped(31, 32, 2, "messages of 4 rows behind 4 rows, and a tagged one of 5 refused");
     expect_slots_free("after messages of 4 rows");
 
+    // with the window closed the same messages of 4 rows are not packed, and
+    // the third of each stream is dropped
+    phase = 41;
+    slot_tx_window = 1'b0;
+    set_counts(8, 8, 8, 8);
+    blocks = '{8, 8, 8, 8};
+    send_slot_sync();
+    send_symbol(1'b1, blocks, 0);
+    send_symbol(1'b0, blocks, 0);
+    phase = 42;
+    send_symbol(1'b0, blocks, 0);
+    core_step();
+    slot_tx_window = 1'b1;
+    drain(40);
+    expect_dropped(41, 42, 1, "messages of 4 rows with the window closed, the third refused");
+    expect_slots_free("after the closed window");
+
     // tagged, as the window run ends: 5 rows behind 5 never fit
     phase = 33;
-    slot_tx_window = 1'b0;
+    ready_hold_low = 1'b1;
     cfg_vlan_enable = 1'b1;
     send_slot_sync();
     send_symbol(1'b1, blocks, 0);
@@ -1173,7 +1191,7 @@ module message_path_tb #(
     send_symbol(1'b0, blocks, 0);
     cfg_vlan_enable = 1'b0;
     core_step();
-    slot_tx_window = 1'b1;
+    ready_hold_low = 1'b0;
     drain(40);
     expect_dropped(33, 34, 1, "tagged messages of 5 rows, a third one refused");
     expect_slots_free("after tagged messages of 5 rows");
@@ -1183,7 +1201,7 @@ module message_path_tb #(
     // sent, and both slots are free again once it has gone.
     phase = 35;
     set_counts(24, 24, 24, 24);
-    slot_tx_window = 1'b0;
+    ready_hold_low = 1'b1;
     send_slot_sync();
     blocks = '{13, 13, 13, 13};
     send_symbol(1'b1, blocks, 0, 1'b1);
@@ -1198,7 +1216,7 @@ module message_path_tb #(
         expect_rows(1, 1, "behind the tail");
         hold_reset(1'b0, real'(RESET_ETH_CYCLES));
         wait_link();
-        slot_tx_window = 1'b1;
+        ready_hold_low = 1'b0;
       end
     join
     send_symbol(1'b0, blocks, 0, 1'b1);
@@ -1207,7 +1225,7 @@ module message_path_tb #(
     expect_slots_free("after the eth reset");
 
     // a slot holds at most two messages, however many rows are left
-    slot_tx_window = 1'b0;
+    ready_hold_low = 1'b1;
     set_counts(1, 1, 1, 1);
     blocks = '{1, 1, 1, 1};
     send_slot_sync();
@@ -1216,7 +1234,7 @@ module message_path_tb #(
       send_symbol(y == 0, blocks, 0);
     end
     core_step();
-    slot_tx_window = 1'b1;
+    ready_hold_low = 1'b0;
     drain(40);
     expect_dropped(37, 38, 2, "one-block messages, two a slot");
     expect_slots_free("after one-block messages");
@@ -1225,7 +1243,7 @@ module message_path_tb #(
     // fills behind the first in slot 0, rows 2 and 3. Slot 1 is then free, and
     // the fifth message goes behind the survivor, to rows 4 and 5.
     phase = 39;
-    slot_tx_window = 1'b0;
+    ready_hold_low = 1'b1;
     set_counts(2, 2, 2, 2);
     blocks = '{2, 2, 2, 2};
     send_slot_sync();
@@ -1247,7 +1265,7 @@ module message_path_tb #(
     send_symbol(1'b0, blocks, 0);
     expect_rows(0, 4, "after the eth reset");
     core_step();
-    slot_tx_window = 1'b1;
+    ready_hold_low = 1'b0;
     drain(40);
     expect_dropped(40, 39, 2, "eth reset with a message filling behind a finished one, then packed behind it");
     expect_slots_free("after the second eth reset");
