@@ -626,15 +626,21 @@ message shows only as a gap in SEQ_ID.
 Packet buffer, release and transmission
 ---------------------------------------
 
-Each stream owns two message slots in the packet buffer. A message opens in a
-free slot when its first resource block arrives. If both of the stream's slots
-are occupied, that message is dropped whole, and its sequence number is used
-all the same, so a gap shows in SEQ_ID. While ``slot_tx_window`` is 1,
+Each stream owns two message slots of 8 rows in the packet buffer. A message
+of k planned resource blocks needs ceil((32 + 28k) / 64) rows, or
+ceil((36 + 28k) / 64) with the VLAN tag. When its first resource block arrives,
+a message opens at the first row of a free slot, slot 0 first. If neither slot
+is free and ``slot_tx_window`` is 1, it opens behind a closed message that is
+alone in its slot, slot 0 first, when the rows of that message and the rows
+that the new message needs fit in the slot's 8 rows, and it starts at the row
+after that message. A slot therefore holds at most two messages. Otherwise the
+message is dropped whole, and its sequence number is used all the same, so a
+gap shows in SEQ_ID. While ``slot_tx_window`` is 1,
 finished messages are released in the order in which they finished, at most
 one every two core cycles, as long as at most six released messages have not
 been sent completely. A message counts as unsent until its slot's return has
 reached the core side, so up to six frames can start after the window closes.
-A slot becomes free once its message has been sent; it can take a
+A slot becomes free once every message in it has been sent, and it can take a
 new message from the next core cycle on.
 
 The transmitter sends each released message whole, one frame of up to 8 beats.
@@ -668,7 +674,10 @@ at or below 16 ``eth_clk`` cycles, and the limit takes G = 16.
    * - least open cycles in every interval of T
      - 144 (128 beats and G = 16)
 
-While the limit holds, no message is dropped. The derivation and two examples
+While the limit holds and every symbol carries ``RB_COUNT`` blocks, no message
+is dropped. A symbol that ends early can still cost the next symbol's first
+message, as the specification shows (Transmission window). The derivation and
+two examples
 are given in the specification, Transmission window.
 
 Resets
@@ -712,8 +721,8 @@ from the first ``eth_clk`` edge. A receive frame that began before
 asserts, where the MAC may still take a beat, and stays 0 while the eth domain
 is in reset. The receive stream is ignored while the eth domain is in reset.
 When ``eth_rst_n`` asserts, the core side discards its
-finished and released messages, frees their slots, and releases nothing until
-the eth domain has left reset.
+finished and released messages, frees their rows, and releases nothing until
+the eth domain has left reset. A message being filled carries on.
 
 A reset of either side empties the configuration FIFO. A message whose entries
 the core side has started to read when the eth side enters reset is still

@@ -250,7 +250,7 @@ block, so this is longer than the 512-subcarrier limit whenever ``RB_COUNT``
 is 11 or more; with fewer blocks the symbol length is the tighter limit. The combiner
 then discards the partial resource blocks, the open messages of all streams
 are discarded, and the lanes lock again. Finished messages that have not yet
-been sent keep their slots and are sent whole. Only the slots of the discarded
+been sent keep their rows and are sent whole. Only the rows of the discarded
 messages are freed. Nothing is combined until all eight
 lanes have locked.
 
@@ -342,7 +342,15 @@ Packet buffer
 The packet buffer holds 16 KB in sixteen ``fakeregfile_128x64`` macros, in two
 banks of eight side by side, which gives 256 rows of 64 bytes. Each stream
 owns two message slots of 8 rows (512 bytes), one being filled while the other
-waits or is sent, and the 16 streams fill the 256 rows exactly. Beams 0 and 1
+waits or is sent, and the 16 streams fill the 256 rows exactly. A message that
+finds neither slot free may go behind a closed message that is alone in its
+slot, at the row after it, while the window is open and both fit in the 8 rows
+(Interface, Packet buffer, release and transmission). This takes the short
+tail that a symbol cut before ``RB_COUNT`` blocks leaves, so that the next
+symbol's first message finds room. A slot is free once every message in it has
+returned. A closed window releases nothing, so a message goes behind another
+only while it is open, and the backlog that a closed window leaves stays that
+of two messages a stream. Beams 0 and 1
 use bank 0 and beams 2 and 3 use bank 1. The first column of a slot is
 rotated by beam, so the four beams of one resource block land on different
 macros and are written in the same cycle. The header row is written when a
@@ -372,13 +380,15 @@ is one beat long. The transmitter starts the next frame in the cycle in which
 a one-beat frame's header comes back from the macros.
 
 The transmitter sends each released message whole, as one frame of at most
-8 beats of 64 bytes. After the last beat it returns the slot through a second
-Gray-coded pointer, and the slot can take a new message from the next core
-cycle on. A slot is not reused before it has been returned. When a stream
-opens a message while both of its slots are occupied, that message is dropped
-whole and its sequence number is used all the same. While the MAC and the
-window keep to the limit in Interface, Transmit limit, the two slots never
-fill.
+8 beats of 64 bytes. After the last beat it returns the message through a
+second Gray-coded pointer, and a slot whose messages have all returned can
+take a new message from the next core cycle on. No row is reused before its
+message has been returned, and the transmitter reads a slot only in the rows
+of a message that has finished. When a stream opens a message that finds
+neither a free slot nor room behind a message, it is dropped whole and its
+sequence number is used all the same. While the MAC and the
+window keep to the limit in Interface, Transmit limit, and every symbol carries
+``RB_COUNT`` blocks, the two slots never fill.
 
 Configuration parser and FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -679,6 +689,19 @@ the limit asks for 32 open cycles in every 31.5 ``eth_clk`` cycles, so a
 symbol of one block per carrier cannot follow the previous one at the full
 lane rate without loss.
 
+A symbol that ends before ``RB_COUNT`` blocks leaves a tail message of j
+blocks, and the next symbol's first message opens j + 1 block times after the
+set closed, while the set may still be in the packet buffer. With the window
+open, the new message goes behind the tail when both fit in one slot, which at
+``RB_COUNT`` 24 (6 rows a message) holds for tails of up to three blocks.
+Otherwise it needs the slot of the set's message, which must then have been
+sent and returned within j + 1 block times, where the limit promises only T.
+The limit therefore does not cover a symbol that ends early. At 273 blocks,
+where every message takes 8 rows and nothing fits behind a tail, the streams
+late in the set lose the next symbol's first message after a cut symbol even
+with every cycle open, because 128 beats cannot be sent in two block times.
+Only more rows than the 256 of the packet buffer would remove this loss.
+
 Error handling
 --------------
 
@@ -692,7 +715,7 @@ ports only as gaps in a stream's sequence numbers or as missing frames.
    * - event
      - what is lost
      - what shows
-   * - a stream opens a message while both its slots are occupied, which happens only when the MAC and the window break Interface, Transmit limit
+   * - a stream opens a message that finds neither a free slot nor room behind a message, which happens when the MAC and the window break Interface, Transmit limit, or after a symbol that ends before ``RB_COUNT`` blocks (Transmission window)
      - that message
      - a gap in the stream's SEQ_ID
    * - a lane leads by more than 512 subcarriers, or the lanes' markers disagree
@@ -750,7 +773,7 @@ reset accepts nothing.
      - ``fe_lane_clk`` stops. Lane data is ignored, configuration messages are dropped at the FIFO, and no message is released. The weight sets, registers, sequence numbers, latest slot IDs and lock are cleared, and messages not yet released are lost. A frame that the transmitter has started is finished, the released messages behind it are discarded, and the transmitter reports idle.
      - ``fe_lane_clk`` restarts in a fixed phase. The lanes lock at their first slot marker after a ``slot_sync`` pulse (Interface, Segmentation). The core side releases nothing until it has seen the idle report.
    * - ``eth_rst_n`` alone
-     - ``eth_tx_tvalid`` is 0 and the receive stream is ignored. The core side discards its finished and released messages and frees their slots. Messages being filled carry on.
+     - ``eth_tx_tvalid`` is 0 and the receive stream is ignored. The core side discards its finished and released messages and frees their rows. Messages being filled carry on, also behind a discarded message in the same slot.
      - The core side releases nothing until the ``eth_clk`` domain has left reset.
    * - both
      - Each domain behaves as above.
@@ -758,7 +781,7 @@ reset accepts nothing.
 
 The two crossings keep both sides consistent through a reset of either one. In
 the packet buffer the release queue and the slot return are flushed on both
-sides. The transmitter does not read a slot that the core side is refilling,
+sides. The transmitter does not read rows that the core side is refilling,
 and a core reset does not make ``eth_tx_tvalid`` fall inside a frame. In the
 configuration FIFO a reset of either side flushes both pointers, so entries
 not yet read are lost, while a message that the core side has started to read
