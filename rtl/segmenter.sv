@@ -468,30 +468,41 @@ module segmenter #(
     end
   end
 
+  // checks start at the first reset, not from a random start
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the write schedule leaves one cycle after a block for its open write
-  rb_spacing : assert property (@(posedge core_clk) disable iff (!core_rst_n) rb_valid |=> !rb_valid);
+  rb_spacing : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) rb_valid |=> !rb_valid);
 
   for (genvar c = 0; c < CARRIERS; c++) begin : g_record_check
-    record_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    record_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       !(closing[c] && closing_write[c] != '0 && record_pending[c] && !(serve && served == 2'(c))));
 
     for (genvar b = 0; b < BEAMS; b++) begin : g_row_check
       // a slot that holds one message at an open holds a closed one
-      open_closed : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      open_closed : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
         hit[c] && opening |-> !filling[BEAMS*c + b]);
 
       // a message placed behind another one never runs past its slot
-      close_fits : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      close_fits : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
         closing[c] && closing_write[c][b] |-> 4'(closing_row[c][b]) + closing_rows[c] <= 4'd8);
     end
   end
 
   // a return frees only messages of the slot that are no longer being filled
   for (genvar x = 0; x < SLOTS; x++) begin : g_slot_check
-    slot_returns : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    slot_returns : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       3'(slot_freed[2*x +: 2]) + 3'(filling[x / 2] && current[x / 2] == 1'(x % 2)) <= 3'(slot_messages[x]));
 
-    slot_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    slot_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       slot_messages[x] <= 2'd2);
   end
 
