@@ -183,3 +183,51 @@ configuration ``signoff/creekbed_section_id.toml``.
      - A run that gives every stream a different ID with three unequal nibbles, written singly and as 16-word messages between slots and in mid-traffic, over tagged and untagged frames with ``startPrbu`` of 256 or more, every header checked against the model. With the tag the field is byte 30 and the upper half of byte 31 (Interface, IQ-data messages).
      - ``section_id``, and the mutants check of the ECO's sign-off on the new code
      - fixed
+
+Port repairs (release 1.3)
+--------------------------
+
+The repairs of release 1.3 change the release rule, the slot rule, the lane
+clock divider and the reset timing of ``slot_sync``, so they were reviewed in
+the same way by one reader who had only the requirements, the specification
+and the interface, the RTL and its changes. The reader drove the message path
+with a random bench of its own (short symbols, every ``RB_COUNT``, ``tready``
+from 12% to 100%, window, ``CONTROL`` and ``VLAN`` changes, loss of lock, and
+core and eth resets of 16 to 24 ``eth_clk`` cycles), about 100,000 frames of
+which 7,000 were packed behind another message, and found no RTL fault. Four
+document faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - At 273 blocks with the window open 700 of every 2,304 core cycles and ``tready`` high, ``CONTROL`` at 0 only while block 5 of a symbol passes. The open message closes with 5 blocks in 3 rows, the next opens with 17 planned blocks, finds the other slot held by the window and no room behind the short one, and all 16 streams lose blocks 6 to 22, which were combined with ``CONTROL`` at 1, while the limit holds.
+     - serious
+     - No design change, because the 256 rows hold no third message of 8 rows a stream. Interface, Transmit limit and Specification, Transmission window and Error handling state that a ``CONTROL`` change inside a symbol, like a symbol that ends early, can cost the next message of a stream.
+     - none beyond the documents
+     - documented
+   * - P2
+     - With ``tready`` low while the output register holds the last beat of an 8-beat frame and the skid register a one-beat frame, a third frame starts, so three frames from before a core reset are sent after it, the first of them longer than one beat.
+     - minor
+     - Interface, Resets: three only when the second of them is a one-beat frame.
+     - none beyond the documents
+     - fixed
+   * - P3
+     - At ``RB_COUNT`` 34, the first message after the idle report of a core reset starts at block 5 with 17 blocks, not with the 12 that remain of its planned message.
+     - minor
+     - Interface, Resets: that message plans the size of the symbol's first message, and the split of that symbol is free.
+     - none beyond the documents
+     - fixed
+   * - P4
+     - After a reset of 16 ``eth_clk`` cycles the link between the two sides is up again 8.5 to 9.0 ``eth_clk`` cycles after an eth reset is released and 4.4 to 4.7 after a core reset, because each side's part of the handshake runs only outside its own reset, while Specification, Resets said that it completed before the release.
+     - minor
+     - Specification, Resets gives these figures and that the transmitter releases nothing before.
+     - none beyond the documents
+     - fixed

@@ -674,9 +674,11 @@ at or below 16 ``eth_clk`` cycles, and the limit takes G = 16.
    * - least open cycles in every interval of T
      - 144 (128 beats and G = 16)
 
-While the limit holds and every symbol carries ``RB_COUNT`` blocks, no message
-is dropped. A symbol that ends early can still cost the next symbol's first
-message, as the specification shows (Transmission window). The derivation and
+While the limit holds, every symbol carries ``RB_COUNT`` blocks and ``CONTROL``
+bit 0 does not change inside a symbol, no message is dropped. A message that
+closes early, at the end of a short symbol or at a block discarded for
+``CONTROL``, can still cost the next message of its stream, as the
+specification shows (Transmission window). The derivation and
 two examples
 are given in the specification, Transmission window.
 
@@ -697,7 +699,7 @@ While the core domain is in reset, lane data is ignored, received
 configuration messages are dropped at the FIFO, and no message is released.
 The transmitter sees a core reset up to three ``eth_clk`` edges after
 ``core_rst_n`` asserts. It finishes the messages that it has started by then,
-at most three (three only when the first two are one-beat frames), discards
+at most three (three only when the second of them is a one-beat frame), discards
 the other released messages and reports idle. A message counts as started
 once the transmitter has begun to read it from the packet buffer, so a message
 already read into its output stage during a long ``eth_tx_tready`` stall is
@@ -706,8 +708,10 @@ releases nothing until it has seen that idle report.
 
 After a core reset, combined resource blocks are also discarded, and no message
 opens, until the idle report has been seen, so that no slot of a frame still
-being sent is written again. The first message after the idle report may hold
-only the remaining blocks of its planned message.
+being sent is written again. The first message after the idle report starts at
+the first block taken and plans the size of the symbol's first message, so the
+split of that symbol is free, as at a ``CONTROL`` change, with each message
+holding numPrbu consecutive blocks from startPrbu.
 
 After ``core_rst_n`` is released, ``slot_tx_window`` is taken from the third
 ``core_clk`` edge, ``slot_sync`` from the eighth, and lane words from the third

@@ -691,12 +691,16 @@ lane rate without loss.
 
 A symbol that ends before ``RB_COUNT`` blocks leaves a tail message of j
 blocks, and the next symbol's first message opens j + 1 block times after the
-set closed, while the set may still be in the packet buffer. With the window
+set closed, while the set may still be in the packet buffer. A ``CONTROL``
+change inside a symbol does the same, since the message open at a discarded
+block closes with the blocks it has and the next one opens with its full
+planned size. With the window
 open, the new message goes behind the tail when both fit in one slot, which at
 ``RB_COUNT`` 24 (6 rows a message) holds for tails of up to three blocks.
 Otherwise it needs the slot of the set's message, which must then have been
 sent and returned within j + 1 block times, where the limit promises only T.
-The limit therefore does not cover a symbol that ends early. At 273 blocks,
+The limit therefore does not cover a symbol that ends early or a ``CONTROL``
+change inside a symbol. At 273 blocks,
 where every message takes 8 rows and nothing fits behind a tail, the streams
 late in the set lose the next symbol's first message after a cut symbol even
 with every cycle open, because 128 beats cannot be sent in two block times.
@@ -731,7 +735,7 @@ ports only as gaps in a stream's sequence numbers or as missing frames.
      - all combined resource blocks
      - no frames
    * - ``CONTROL`` bit 0 changes inside a symbol
-     - the blocks combined while it is 0
+     - the blocks combined while it is 0, and the next message of a stream whose other slot is held and has no room behind the closed one (Transmission window)
      - a free split of that symbol's blocks into messages, each with numPrbu consecutive blocks from startPrbu and no block sent twice
    * - a configuration frame with a wrong field, a bad length, an FCS error, missing data, or no room in the FIFO
      - the whole frame
@@ -817,10 +821,12 @@ the external reset. Interface, Resets lists the four pointers.
 Each reset must be held for at least 16 ``eth_clk`` cycles (49.6 ns, about 73
 core cycles). The internal extension makes the crossings safe after a shorter
 reset too, so the length no longer has to cover the handshake. It is kept at
-16 cycles, more than twice the handshake, so that at this length the
-handshake is complete before the external reset ends and each domain leaves
-reset at the external release. The testbench applies the resets at this
-length. The frame that the transmitter finishes after a core reset does not
+16 cycles, more than twice the handshake. Each side's part of the handshake
+runs only while its own domain is out of reset, so at this length the link
+between the two sides is up again within 9 ``eth_clk`` cycles after an eth
+reset is released and within 5 after a core reset, and the transmitter
+releases nothing before. The other ports take input from the edges given in
+Interface, Resets. The testbench applies the resets at this length. The frame that the transmitter finishes after a core reset does not
 count, because the core side waits for the idle report after release instead.
 Note that the handshakes complete on both clocks, which must therefore run
 during and after either reset.
