@@ -875,6 +875,8 @@ def tx_overhead():
 
 SHORT_RBS = 24
 SHORT_SYMBOLS = [13, 18, 1]
+TAIL_RBS = 32
+TAIL_SYMBOL = 17
 
 
 def short_symbol():
@@ -888,6 +890,20 @@ def short_symbol():
     for blocks in SHORT_SYMBOLS:
         sc.slot(1, blocks, [full])
         sc.slot(1, SHORT_RBS, [full])
+
+    # a one-block tail behind a set of 16-block messages that tready holds, so
+    # that the next symbol's messages find both slots held and are dropped; the
+    # tail and a planned message of 16 blocks need 9 rows
+    assert cb.symbol_messages(TAIL_RBS, TAIL_SYMBOL) == [(0, 16), (16, 1)]
+    assert cb.message_beats(1) + cb.message_beats(16) > 8
+    writes = [(cb.REG_RB_COUNT + 4 * c, TAIL_RBS) for c in range(cb.CARRIERS)]
+    for frame in cb.register_frames(writes):
+        sc.rx(1, frame)
+    apply(regs, writes)
+    wide = sc.variant(regs, weights)
+    sc.slot(1, TAIL_SYMBOL, [wide])
+    sc.slot(1, TAIL_RBS, [wide], FLAG_CHECK_DROPS)
+    sc.slot(1, TAIL_RBS, [wide], FLAG_MUST_DELIVER | FLAG_CHECK_DROPS)
     return sc
 
 

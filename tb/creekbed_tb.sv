@@ -1107,11 +1107,11 @@ module creekbed_tb;
     return index == offset + 20 || (free_vlan_state && offset == 4 && (index == 14 || index == 15));
   endfunction
 
-  task automatic check_sequence(int stream, int seq, string where);
+  task automatic check_sequence(int stream, int seq, bit gap_checked, string where);
     if (seq_seen[stream]) begin
       int step;
       step = (seq - last_seq[stream] + 256) % 256;
-      if (step == 1 || (gaps_allowed && step > 0 && step < 128)) begin
+      if (step == 1 || ((gaps_allowed || gap_checked) && step > 0 && step < 128)) begin
       end else if (restart_allowed[stream] && (gaps_allowed || seq == 0)) begin
         restart_allowed[stream] = 0;
       end else begin
@@ -1187,7 +1187,7 @@ module creekbed_tb;
     block_order[stream] = message_order(k, tx_symbol(first), start + count);
     slot_received[k] += count;
     delivered_subcarriers += count * 12;
-    check_sequence(stream, int'(frame_bytes[offset + 20]), where);
+    check_sequence(stream, int'(frame_bytes[offset + 20]), 0, where);
   endtask
 
   task automatic check_frame(real started);
@@ -1202,6 +1202,7 @@ module creekbed_tb;
     int seq;
     int blocks;
     int start;
+    bit drops;
     longint rank;
     string where;
     offset = header_offset_of(frame_bytes[12], frame_bytes[13]);
@@ -1301,7 +1302,8 @@ module creekbed_tb;
 
     // sequence numbers per stream
     seq = int'(frame_bytes[offset + 20]);
-    if ((slot_flags(k) & FLAG_CHECK_DROPS) != 0 && seq_seen[stream])
+    drops = (slot_flags(k) & FLAG_CHECK_DROPS) != 0 && seq_seen[stream];
+    if (drops)
       check_drops(stream, message_order(k, tx_symbol(matched), start),
                   (seq - last_seq[stream] + 256) % 256, where);
     last_order[stream] = message_order(k, tx_symbol(matched), start);
@@ -1315,7 +1317,7 @@ module creekbed_tb;
       end
     end
     stale_allowed = 0;
-    check_sequence(stream, seq, where);
+    check_sequence(stream, seq, drops, where);
 
     // release in finishing order
     rank = (longint'(k) << 24) | (longint'(tx_symbol(matched)) << 16) | longint'(start + blocks);
@@ -2301,10 +2303,43 @@ module creekbed_tb;
       report_error($sformatf("stimulus below the transmit limit: %0d open cycles in an interval of T", open_min[1]));
   endtask
 
+  // tready stays low until the first message of the symbol behind the tail has
+  // written its last row, so that one wrongly placed behind the tail would
+  // overwrite it before it is sent. It comes back five block times after the
+  // second message has found both slots held, and the 32 held frames (144 beats)
+  // are out about six block times before the next slot opens a message.
+  localparam int TAIL_HOLD_BLOCKS = 22;
+
   task automatic run_short_symbol();
+    int tail;
+    tail = slot_count - 3;
     zero_delays();
     send_group_settled(0);
-    start_slots(0, slot_count, delays);
+    start_slots(0, tail, delays);
+
+    // one-block tail with every slot held by tready
+    while (!(all_lanes_waiting() && lane_at_slot[0] == tail)) @(posedge core_clk);
+    wait_core(600);
+    send_group_settled(1);
+    ready_permille = 0;
+    start_slots(tail, slot_count, delays);
+    wait_lane_word(lagging_lane(), tail + 1, (12 * TAIL_HOLD_BLOCKS - 1) * CARRIERS + CARRIERS - 1);
+    if (slot_received[tail] != 0)
+      report_error($sformatf("stimulus: slot %0d sent %0d frames while tready was held", tail, slot_received[tail]));
+    ready_permille = 1000;
+    while (!(slot_received[tail] == expected_frames(tail, 1) || lane_at_slot[0] > tail + 1)) @(posedge core_clk);
+    $display("%0.3f ns: %0d held frames of slot %0d sent, lanes at word %0d of slot %0d", $realtime,
+             slot_received[tail], tail, lane_at_word[0], lane_at_slot[0]);
+  endtask
+
+  // every message of the symbol after the tail meets both slots held
+  task automatic check_tail_drops();
+    int k;
+    k = slot_count - 2;
+    $display("%0d drops checked against the slots held", drops_checked);
+    if (slot_received[k] != 0 || drops_checked != expected_frames(k, 1))
+      report_error($sformatf("slot %0d: %0d frames arrived and %0d of %0d messages were dropped with both slots held",
+                             k, slot_received[k], drops_checked, expected_frames(k, 1)));
   endtask
 
   task automatic drain_and_finish();
@@ -2317,6 +2352,7 @@ module creekbed_tb;
     wait_core(8000);
     final_checks();
     if (test_name == "control") check_control_blocks();
+    if (test_name == "short_symbol") check_tail_drops();
     if (test_name == "workload") begin
       real span;
       real first_time;

@@ -190,6 +190,10 @@ class Segmentation(unittest.TestCase):
         self.assertEqual(cb.symbol_messages(273, 20), [(0, 17), (17, 3)])
         self.assertEqual(cb.symbol_messages(1, 2), [(0, 1)])
 
+    def test_tail_leaves_no_room_for_a_full_message(self):
+        self.assertEqual(cb.symbol_messages(32, 17), [(0, 16), (16, 1)])
+        self.assertEqual(cb.message_beats(1) + cb.message_beats(16), 9)
+
 
 class FreeSplit(unittest.TestCase):
     def setUp(self):
