@@ -19,4 +19,5 @@ Creekbed-UPA is an eCPRI uplink beam combiner and packetizer in ASAP7 at
 * `Design review <design_review.rst>`_ records the faults found in the plan and
   the runs that cover them.
 * `ECO record <eco_section_id.rst>`_ describes the section-ID change of release
-  1.2, made on the routed top of release 1.1.
+  1.2, made on the routed top of release 1.1. From release 1.3 the change is
+  part of the sources.

@@ -446,9 +446,9 @@ and must pass unchanged on release 1.2. The packet buffer's write logic selects
 the open carrier's section IDs beside its eAxC IDs. The only released
 registers whose next state changes are the 96 write data bits of header word 3
 that hold the section ID, with and without the VLAN tag. No pipeline stage is
-added, so the latency is that of release 1.1. The change is made as a
-functional ECO on the routed top of release 1.1, and the partitions, the
-outline, the pins, the memories and the clock structure stay as released.
+added, so the latency is that of release 1.1. Release 1.2 made the change as
+a functional ECO on the routed top of release 1.1. From release 1.3 it is part
+of the sources, from which the top is laid out.
 
 Latency
 -------
@@ -1123,8 +1123,10 @@ level writes a table of hold-buffer area and worst hold slack by class and
 corner after routing, and flat timing across the hierarchy is checked at every
 corner.
 
-As built in release 1.1, the routed top holds 4,980 hold cells (2.68% of its
-cell area) and the partition 292 (0.53%), by class in Hold by path class. The
+As built in release 1.3, the routed top holds 4,826 hold cells (2.49% of its
+cell area) and the partition 292 (0.53%), by class in Hold by path class.
+The figures below are those of release 1.1, whose top was laid out by the
+same flow. The
 alignment SRAMs' clock pins arrive a median 13.6 ps before their launching
 flops at FF, and their inputs take 124 cells. The packet buffer's write
 clocks arrive with their flops, so its inputs take 1,543. Hold is repaired on
