@@ -77,7 +77,8 @@ module clock_root_tb;
     end
   end
 
-  // a mode change or a reset may cut a lane clock pulse short
+  // a mode change or a reset may end the lane clock pattern; the high time of
+  // every pulse at a reset is checked at the ports by the top-level bench
   always @(scan_mode or negedge core_rst_n_sync) begin
     checking = 1'b0;
   end
@@ -128,8 +129,10 @@ module clock_root_tb;
       core_rst_n = 1'b1;
       #($urandom_range(30, 300) * 1ns + $urandom_range(999) * 1ps);
       core_rst_n = 1'b0;
+      // the divider stops low at the third core edge after the assertion
+      repeat (3) @(posedge core_clk);
       #0.001;
-      if (lane_root !== 1'b0) fail("lane_clk did not stop with the reset");
+      if (lane_root !== 1'b0) fail("lane_clk did not stop at the third core edge of the reset");
       repeat (20) begin
         #(CORE_PERIOD);
         if (lane_root !== 1'b0) fail("lane_clk running in reset");
