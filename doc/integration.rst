@@ -6,7 +6,7 @@ uplink beams of sixteen antennas and sends them as eCPRI IQ-data messages. A
 64T64R radio unit uses four of them. Its ports are listed in Interface, and
 its architecture and budgets in Specification. These notes give what the
 chip must provide around it. Their figures come from the release run of
-release 1.1 (run 39, commit ``a421c4a``).
+release 1.3 (run 58, commit ``ec53009``).
 
 Pins
 ----
@@ -101,21 +101,21 @@ only the east strip of the block.
      - FF (ps)
    * - ``core_clk``
      - core registers, top and partitions
-     - 549.8
-     - 425.0
-     - 355.9
+     - 555.8
+     - 430.4
+     - 360.7
    * - ``core_clk``
      - lane registers (``lane_clk``)
-     - 664.5
-     - 502.3
-     - 411.5
+     - 649.3
+     - 492.1
+     - 404.4
    * - ``eth_clk``
      - eth registers
-     - 255.3
-     - 192.6
-     - 158.3
+     - 241.3
+     - 182.6
+     - 150.5
 
-The skew between related registers is at most 65.0 ps across the block and
+The skew between related registers is at most 57.9 ps across the block and
 13.3 ps within a partition at SS. The divider that makes ``lane_clk`` and
 ``fe_lane_clk`` sits at the clock root, and ``fe_lane_clk`` reaches its pin
 through the lane trunk, so its edge at the pin follows the ``core_clk`` edge at
@@ -228,16 +228,16 @@ Scan
      - 100 MHz, shift only
 
 Chain n enters at ``scan_in[n]``, runs through the four chains of partition n
-in series and then through 2,489 of the top's own flops (chain 0: 2,490) to
-``scan_out[n]``. Every chain of release 1.1 is 7,328 long (chain 0: 7,329),
-as its chain report gives it. The chains
+in series and then through 2,611 of the top's own flops (chains 5 to 7:
+2,610) to ``scan_out[n]``. Chains 0 to 4 are 7,450 long and chains 5 to 7
+7,449, as the chain report of release 1.3 gives them. The chains
 invert, since the kit's scan flop has only an inverted output, so a bit comes
 out of a chain of odd length inverted. ``scan_out`` is 0 while ``scan_en`` is
 0. A lockup latch that opens on the falling edge follows the last flop of a
 clock tree wherever the next flop is on another tree: five in each partition,
-one of which ends each partition chain, and one at the top. The 25 flops with
-an asynchronous reset (reset synchronizers, the clock divider, the
-two-flop synchronizers) are on no chain. Runs, Scan chains stitched by
+one of which ends each partition chain, and one at the top. The 27 flops with
+an asynchronous set or reset (reset synchronizers, the clock divider and the
+synchronizer that stops it, the two-flop synchronizers) are on no chain. Runs, Scan chains stitched by
 location gives the order.
 
 Shift is timed at 100 MHz at SS, TT and FF. Capture cycles with ``scan_en`` at
@@ -294,7 +294,7 @@ The pads land on the block's M9 straps, which are 2.0 um wide and repeat every
 supply, with the bumps as ideal sources. Since the drops of the two levels
 add, the limit is shared as 1% in each partition and 2% at the top. The
 release run's sign-off gave 0.52% in the partition (at its own 19.6 mW) and
-1.66% at the top, in which the partitions count at that power. The package
+1.58% at the top, in which the partitions count at that power. The package
 and the chip's own grid above M9 come on top.
 
 The memories have no power model of their own. The drop analysis takes 4 mW
@@ -309,7 +309,7 @@ Hold is met in both modes at SS, TT and FF at both levels, in both directions
 of the lane-core crossings. Hold by path class gives, for each level, the hold
 cells by path class (lane-core crossings, macro inputs, scan) with their area
 and share of the level's cell area, and the worst hold slack of each class at
-each corner and mode, from the release run. The hold cells take 2.68% of
+each corner and mode, from the release run. The hold cells take 2.49% of
 the top's standard-cell area and 0.53% of a partition's, against the
 specification's 7% at each level, which leaves room for later ECOs. Most of
 the top's are on the lane bus and ``eth_rx`` inputs in shift and on the
@@ -461,10 +461,10 @@ CCS and noise models, power tables, antenna data in the LEF, timing views of
 the shift mode and IBIS models (the block has no pads) are not delivered. The
 views come from the routed databases that passed sign-off at both levels.
 
-Release 1.2
+Section IDs
 -----------
 
-Release 1.2 adds one register for each stream, ``SECTION_ID[s]`` at 0x0100 +
+From release 1.2 each stream has a register ``SECTION_ID[s]`` at 0x0100 +
 4s, whose 12 bits fill the section ID of every IQ-data message of stream s
 (Interface, Register map and IQ-data messages). Release 1.1 sends section ID
 0, so a receiver that matches the user plane against the control plane accepts
@@ -474,67 +474,9 @@ The controller must write into ``SECTION_ID[s]`` the section ID that the
 control plane has given the eAxC in ``EAXC_ID[s]``, before the first message of
 that stream that must carry it. All sixteen can be written by one
 configuration message of 64 bytes at 0x0100. A write reaches only the messages
-that open after it has been applied, and a message keeps the ID that it opened
-with. The block does not report when a write has been applied, so a message
-that opens while the write is still in the receive path or the configuration
-FIFO carries the previous ID. Every message of a stream carries the same
-section ID until the register is written again, so the control plane must
-describe all the resource blocks that the block sends on one eAxC in a symbol
-under that ID. A core reset clears the registers to 0, and they are written
-again with the rest of the configuration.
-
-The change is made as a functional ECO on the routed top of release 1.1, so
-the outline, pins, clocks, supplies and bumps above are unchanged. The hand-off
-of release 1.2 is the ECO'd top, which make builds as the level
-``creekbed_section_id`` in ``build/creekbed_section_id/`` and whose views
-``make handoff-creekbed_section_id`` gathers into
-``build/handoff/creekbed_section_id/``. The cell and its files keep the name
-``creekbed``. The partition's views are those of release 1.1, unchanged, in
-``build/handoff/lane/``. Each of the 192 new flops joins a scan chain right
-after the register whose clock leaf it shares, so the chain lengths differ from
-those under Scan. The test program must take the lengths, and which chains
-invert, from the ECO'd top's chain report
-(``build/creekbed_section_id/reports/scan_chains.rpt``), which in the release
-run of release 1.2 (run 52) gave:
-
-.. list-table::
-   :header-rows: 1
-
-   * - chain
-     - 0
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
-   * - length, release 1.1
-     - 7,329
-     - 7,328
-     - 7,328
-     - 7,328
-     - 7,328
-     - 7,328
-     - 7,328
-     - 7,328
-   * - length, release 1.2
-     - 7,329
-     - 7,376
-     - 7,328
-     - 7,328
-     - 7,345
-     - 7,351
-     - 7,383
-     - 7,377
-   * - inverting, release 1.2
-     - yes
-     - no
-     - no
-     - no
-     - yes
-     - yes
-     - yes
-     - yes
-
-The other figures in these notes are those of release 1.1.
+that open after it has been applied (Interface, Configuration messages, gives
+when that is), and a message keeps the ID that it opened with. Every message
+of a stream carries the same section ID until the register is written again,
+so the control plane must describe all the resource blocks that the block
+sends on one eAxC in a symbol under that ID. A core reset clears the registers
+to 0, and they are written again with the rest of the configuration.

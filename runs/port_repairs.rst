@@ -166,7 +166,11 @@ checkout.
 Open
 ----
 
-The race of the reset against the release edge is argued from the RTL, and
-the unit bench checks only its premise. The five new runs have not been run
+The clock root's unit bench was not updated with the divider's repair, so
+``make check-units`` fails at the release commit ``ec53009``; commit
+``bbc5492`` adds the synchronizer to its file list and checks the stop at the
+third core edge instead of at the assertion. The race of the reset against the
+release edge is argued from the RTL, and the unit bench checks only its
+premise. The five new runs have not been run
 on the netlists. A symbol that ends early at 273 blocks still loses the next
 symbol's first message on the streams late in the set.

@@ -1,6 +1,110 @@
 Release run
 ===========
 
+Release 1.3, run 58
+-------------------
+
+Run 58 is the run that release 1.3 rests on. Commit ``ec53009`` was cloned
+afresh, ``build/`` was linked to an empty folder, and one command built and
+judged both levels::
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--record
+
+The section-ID ECO is no longer in ``make signoff``, since its change is part of
+the sources, and the top is a new run of the flow from them. The partition's
+sources and scripts are those of release 1.1. It started at 15:25:39 UTC.
+Both sign-off runs passed. The top's took 3 hours 29 minutes beside the
+working build's runs. The run would then stop at ``make check-units``, whose
+clock root bench did not build at this commit (Port fault repairs, Open), so
+the steps after the top's sign-off were run at commit ``bbc5492`` in the
+working build on run 56's files, which are byte for byte this run's top and
+partition. The flat figures below come from that ``make measure-creekbed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start (UTC)
+     - wall time
+   * - partition, synthesis to GDS
+     - 15:25:41
+     - 1 min 30 s
+   * - partition sign-off (``signoff run signoff/lane.toml -j 8 --record``)
+     - 15:27:11
+     - 20 min 35 s
+   * - partition timing views and measurements, top synthesis to GDS
+     - 15:47:51
+     - 12 min 19 s
+   * - top sign-off (``signoff run signoff/creekbed.toml -j 8 --record``)
+     - 16:00:10
+     - 3 h 28 min 58 s
+
+The partition's sources and flow are release 1.1's, and its sign-off figures
+and measurement reports equal run 39's. The top's layout is byte for byte run
+56's (SHA-256 ``808639f8…`` for ``7_finish.def``). Run 57, the first start, from
+commit ``3cb0355``, stopped at the partition's gate-level check (Port fault
+repairs), and the run was made again from an empty folder at commit
+``ec53009``.
+
+Verdicts
+~~~~~~~~
+
+::
+
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS creekbed: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+At commit ``bbc5492``, on run 56's files::
+
+   partition_hold_delta: largest deficit inside the partition 1.54 ps, margin rounded up 2 ps
+   check_latency: PASS, 3276 blocks, each 10 core cycles (limit 18)
+   scan_shift: PASS, 4 chains of lane
+   scan_shift: PASS, 8 chains of creekbed
+   check_handoff: lane: PASS, 15 files in build/handoff/lane
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - creekbed, release 1.3
+   * - setup slack at SS, both modes (sign-off)
+     - +24.3 ps
+     - +15.3 ps
+   * - hold slack at SS, TT and FF, both modes (sign-off)
+     - +20.3, +11.0, +7.1 ps
+     - +8.1, +5.9, +2.4 ps
+   * - static IR drop, worst rail
+     - 0.52% at 19.6 mW
+     - 1.58% at 450 mW
+   * - hold cells, share of cell area
+     - 292, 0.53%
+     - 4,826, 2.49%
+   * - SLVT share
+     - 9.4%
+     - 5.6%
+   * - insertion from the pin at SS, flat; skew
+     - 13.3 ps skew
+     - core_clk 555.8 ps, lane_clk 649.3 ps; 57.9 ps
+   * - clock-pin slew, flat
+     -
+     - 32.8 ps at TT, 48.3 ps at SS
+   * - flat setup at SS, hold at SS, TT and FF
+     - +20.5 ps; +20.0, +11.4, +7.2 ps
+     - +13.0 ps; +7.6, +5.8, +5.1 ps
+   * - worst flat hold at FF: lane to core, core to lane, macro inputs, scan
+     -
+     - +27.8, +365.9, +5.2, +5.1 ps
+   * - latency at the specified events (monitor)
+     -
+     - 10 core cycles for all 3,276 blocks
+   * - top's own cells, synthesis
+     -
+     - 70,375
+
 Release 1.2, run 52
 -------------------
 

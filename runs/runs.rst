@@ -593,6 +593,72 @@ utilization is that area over the core.
      - -
      - -
      - -
+   * - 54
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 25.4
+     - -
+     - 0
+     - 5.0
+     - 0
+     - -
+     - -
+   * - 55
+     - creekbed
+     - GDS, sign-off slack and electrical
+     - 512 x 320
+     - 28.0
+     - -
+     - 0
+     - 5.1
+     - 0
+     - -
+     - -
+   * - 56
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 13.0
+     - 538.8
+     - 0
+     - 5.1
+     - 0
+     - 89,902
+     - 56.1%
+   * - 57
+     - lane
+     - sign-off, failed gatesim
+     - 44 x 132
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 58
+     - lane
+     - GDS
+     - 44 x 132
+     - 20.5
+     - 119.6
+     - 0
+     - 7.2
+     - 0
+     - 3,749
+     - 69.2%
+   * - 58
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 13.0
+     - -
+     - 0
+     - 5.1
+     - 0
+     - 89,902
+     - 56.1%
 
 Runs 1 to 3 sized the die (``lane_floorplan.rst``). Run 4 kept ``FAx1`` out
 of synthesis (``lane_adders.rst``). Run 5 is the current settings, and two
@@ -676,3 +742,14 @@ ECO's start checksums, and made the ECO stage's layout of run 48 again, byte
 for byte; all three levels reached SIGNOFF PASS. Its slack is the flat figure
 of each level, as for run 39. Run 53 ran the ``section_id`` bench on run 52's
 ECO'd netlist (Section-ID ECO runs).
+
+Runs 54 to 56 laid out the top with the repairs of release 1.3 in the working
+build folder as they came in (Port fault repairs). Their slack is the eco
+stage's own, setup at SS and hold at FF over both modes on its extracted
+wires, and the router left no violation. Run 55 also passed sign-off's slack
+and electrical checks alone. Run 57 was the first release run of release 1.3,
+which stopped at the partition's gate-level check on an assertion that fired
+from a random start. Run 58 is the release run of release 1.3: one ``make
+signoff`` from a clean checkout into an empty build folder (Release run,
+Release 1.3). Its top is byte for byte run 56's layout, and its slack is the
+flat figure of each level, as for run 52.
