@@ -54,13 +54,18 @@ Verdicts
    SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS creekbed: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-At commit ``bbc5492``, on run 56's files::
+In the working build on run 56's files, at commit ``bbc5492`` (the latency monitor at
+``0a9061f``, whose sources are the same)::
 
    partition_hold_delta: largest deficit inside the partition 1.54 ps, margin rounded up 2 ps
    check_latency: PASS, 3276 blocks, each 10 core cycles (limit 18)
    scan_shift: PASS, 4 chains of lane
    scan_shift: PASS, 8 chains of creekbed
    check_handoff: lane: PASS, 15 files in build/handoff/lane
+   check_handoff_sdc: creekbed: PASS, 2 files at 1 corners within 1 ps
+
+The top's delivered SDC check at TT and FF was still running when this record
+was written.
 
 Figures
 ~~~~~~~
