@@ -214,9 +214,9 @@ document faults were shown.
      - none beyond the documents
      - documented
    * - P2
-     - With ``tready`` low while the output register holds the last beat of an 8-beat frame and the skid register a one-beat frame, a third frame starts, so three frames from before a core reset are sent after it, the first of them longer than one beat.
+     - A core reset asserts while the frames of a set go out back to back. The transmitter reads a message at each ``eth_clk`` edge until it sees the reset, so with one-beat frames four or five frames that had not finished at the assertion are sent whole after it, and with two-beat frames three. The frames are whole and in order, but a fixed count of started messages does not hold.
      - minor
-     - Interface, Resets: three only when the second of them is a one-beat frame.
+     - Interface, Resets and Specification, Resets give no count: the messages that the transmitter has started are finished, and the other released messages are discarded.
      - none beyond the documents
      - fixed
    * - P3

@@ -699,8 +699,7 @@ While the core domain is in reset, lane data is ignored, received
 configuration messages are dropped at the FIFO, and no message is released.
 The transmitter sees a core reset up to three ``eth_clk`` edges after
 ``core_rst_n`` asserts. It finishes the messages that it has started by then,
-at most three (three only when the second of them is a one-beat frame), discards
-the other released messages and reports idle. A message counts as started
+discards the other released messages and reports idle. A message counts as started
 once the transmitter has begun to read it from the packet buffer, so a message
 already read into its output stage during a long ``eth_tx_tready`` stall is
 sent after the frame in progress. After the core reset ends, the core side

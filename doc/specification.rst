@@ -774,7 +774,7 @@ reset accepts nothing.
      - while asserted
      - after release
    * - ``core_rst_n`` alone
-     - ``fe_lane_clk`` stops. Lane data is ignored, configuration messages are dropped at the FIFO, and no message is released. The weight sets, registers, sequence numbers, latest slot IDs and lock are cleared, and messages not yet released are lost. A frame that the transmitter has started is finished, the released messages behind it are discarded, and the transmitter reports idle.
+     - ``fe_lane_clk`` stops. Lane data is ignored, configuration messages are dropped at the FIFO, and no message is released. The weight sets, registers, sequence numbers, latest slot IDs and lock are cleared, and messages not yet released are lost. The messages that the transmitter has started are finished, the other released messages are discarded, and the transmitter reports idle.
      - ``fe_lane_clk`` restarts in a fixed phase. The lanes lock at their first slot marker after a ``slot_sync`` pulse (Interface, Segmentation). The core side releases nothing until it has seen the idle report.
    * - ``eth_rst_n`` alone
      - ``eth_tx_tvalid`` is 0 and the receive stream is ignored. The core side discards its finished and released messages and frees their rows. Messages being filled carry on, also behind a discarded message in the same slot.
