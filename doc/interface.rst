@@ -626,22 +626,33 @@ message shows only as a gap in SEQ_ID.
 Packet buffer, release and transmission
 ---------------------------------------
 
-Each stream owns two message slots of 8 rows in the packet buffer. A message
-of k planned resource blocks needs ceil((32 + 28k) / 64) rows, or
-ceil((36 + 28k) / 64) with the VLAN tag. When its first resource block arrives,
-a message opens at the first row of a free slot, slot 0 first. If neither slot
-is free and ``slot_tx_window`` is 1, it opens behind a closed message that is
-alone in its slot, slot 0 first, when the rows of that message and the rows
-that the new message needs fit in the slot's 8 rows, and it starts at the row
-after that message. A slot therefore holds at most two messages. Otherwise the
-message is dropped whole, and its sequence number is used all the same, so a
-gap shows in SEQ_ID. While ``slot_tx_window`` is 1,
+Each stream owns 16 rows of 64 bytes in the packet buffer. A message of k
+resource blocks takes ceil((32 + 28k) / 64) rows, or ceil((36 + 28k) / 64) with
+the VLAN tag, and it takes them one at a time: its first row when its first
+resource block arrives, and the next row each time its data reach it. The
+stream's rows are used in turn, so a message starts at the row after the last
+row of the stream's previous message, and row 0 follows row 15. A stream holds
+a message from its first resource block until the message has been sent
+completely and its return has reached the core side. Its rows are free again
+from the fifth ``core_clk`` edge after the ``eth_clk`` edge at which the MAC
+takes its ``tlast`` beat, or the sixth where a synchronizer resolves a cycle
+late.
+
+A message is dropped whole, and its sequence number is used all the same, so a
+gap shows in SEQ_ID, when
+
+* it needs a row, at its first resource block or when its data reach a new
+  row, while all 16 rows of its stream are held,
+* it opens while its stream holds eight messages, or
+* it opens while its stream holds two messages and ``slot_tx_window`` has been
+  0 at every ``core_clk`` edge of the last 144q core cycles, with q as in
+  Transmit limit, which happens only when the limit is broken.
+
+A dropped message holds no rows. While ``slot_tx_window`` is 1,
 finished messages are released in the order in which they finished, at most
 one every two core cycles, as long as at most six released messages have not
-been sent completely. A message counts as unsent until its slot's return has
-reached the core side, so up to six frames can start after the window closes.
-A slot becomes free once every message in it has been sent, and it can take a
-new message from the next core cycle on.
+been sent completely. A message counts as unsent until its return has reached
+the core side, so up to six frames can start after the window closes.
 
 The transmitter sends each released message whole, one frame of up to 8 beats.
 ``eth_tx_tkeep`` is all ones except on the last beat, where it holds the low
@@ -674,13 +685,18 @@ at or below 16 ``eth_clk`` cycles, and the limit takes G = 16.
    * - least open cycles in every interval of T
      - 144 (128 beats and G = 16)
 
-While the limit holds, every symbol carries ``RB_COUNT`` blocks and ``CONTROL``
-bit 0 does not change inside a symbol, no message is dropped. A message that
+While the limit holds and every symbol carries ``RB_COUNT`` blocks with
+``CONTROL`` bit 0 unchanged inside it, no message is dropped. A message that
 closes early, at the end of a short symbol or at a block discarded for
-``CONTROL``, can still cost the next message of its stream, as the
-specification shows (Transmission window). The derivation and
-two examples
-are given in the specification, Transmission window.
+``CONTROL``, brings the next message of its stream forward, and the stream's
+16 rows then hold the set's message, the short one and the next one. No
+message is lost where the set's message has been sent by the time the next one
+needs its row. The limit lets the window hold a set back for longer than that,
+so a stream late in its set can still lose the next message. At 273 blocks
+this takes a window that stays 0 for about 1,400 of the 1,645 core cycles that
+the limit allows after the set closed, or, after a ``CONTROL`` gap, a set that
+closes just after the window falls. The derivation and examples are given in
+the specification, Transmission window.
 
 Resets
 ------
@@ -706,8 +722,8 @@ sent after the frame in progress. After the core reset ends, the core side
 releases nothing until it has seen that idle report.
 
 After a core reset, combined resource blocks are also discarded, and no message
-opens, until the idle report has been seen, so that no slot of a frame still
-being sent is written again. The first message after the idle report starts at
+opens, until the idle report has been seen, so that no row of a frame still being
+sent is written again. The first message after the idle report starts at
 the first block taken and plans the size of the symbol's first message, so the
 split of that symbol is free, as at a ``CONTROL`` change, with each message
 holding numPrbu consecutive blocks from startPrbu.
@@ -753,7 +769,7 @@ Four Gray-coded pointers cross between ``core_clk`` and ``eth_clk``.
    * - release queue pointer
      - ``core_clk``
      - ``eth_clk``
-   * - slot return pointer
+   * - return pointer
      - ``eth_clk``
      - ``core_clk``
 

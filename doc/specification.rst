@@ -316,7 +316,8 @@ A message never crosses a symbol. The resource blocks of a symbol, set for
 each carrier by ``RB_COUNT``, are split evenly over the fewest messages that
 hold at most 17 blocks each. The 273 blocks of a 100 MHz carrier at 30 kHz
 give one message of 17 blocks and sixteen of 16. An even split keeps short
-tail messages from taking both of a stream's slots at a symbol boundary.
+tail messages from taking the rows that the next message needs at a symbol
+boundary.
 
 Frame, subframe and slot IDs are latched from the north inputs at each
 ``slot_sync`` pulse into one register of latest IDs, which a later pulse
@@ -340,23 +341,25 @@ Packet buffer
 ~~~~~~~~~~~~~
 
 The packet buffer holds 16 KB in sixteen ``fakeregfile_128x64`` macros, in two
-banks of eight side by side, which gives 256 rows of 64 bytes. Each stream
-owns two message slots of 8 rows (512 bytes), one being filled while the other
-waits or is sent, and the 16 streams fill the 256 rows exactly. A message that
-finds neither slot free may go behind a closed message that is alone in its
-slot, at the row after it, while the window is open and both fit in the 8 rows
-(Interface, Packet buffer, release and transmission). This takes the short
-tail that a symbol cut before ``RB_COUNT`` blocks leaves, so that the next
-symbol's first message finds room. A slot is free once every message in it has
-returned. A closed window releases nothing, so a message goes behind another
-only while it is open, and the backlog that a closed window leaves stays that
-of two messages a stream. Beams 0 and 1
-use bank 0 and beams 2 and 3 use bank 1. The first column of a slot is
-rotated by beam, so the four beams of one resource block land on different
-macros and are written in the same cycle. The header row is written when a
-message opens, with its addresses, IDs and sequence number, and its payload
-size and block count are written when it closes. The write port runs on
-``core_clk`` and the read port on ``eth_clk``.
+banks of eight side by side, which gives 256 rows of 64 bytes. Beams 0 and 1
+use bank 0 and beams 2 and 3 use bank 1, and each stream owns 16 rows of its
+bank, addressed by its carrier and beam, so the 16 streams fill the 256 rows
+exactly. A stream uses its rows as a ring. A message takes its first row when
+its first block arrives and each further row when its data reach it, always
+the next row of the ring, and a row is free again once its message has been
+returned (Interface, Packet buffer, release and transmission). A stream can
+therefore hold its previous message, a short message that a symbol cut before
+``RB_COUNT`` blocks or a ``CONTROL`` change leaves, and the rows that the next
+message has filled so far, as long as they fit in 16 rows together. The first
+column of a message is rotated by beam, so the four beams of one resource
+block land on different macros and are written in the same cycle. The header
+row is written when a message opens, with its addresses, IDs and sequence
+number, and its payload size and block count are written when it closes. The
+write port runs on ``core_clk`` and the read port on ``eth_clk``.
+
+While the window has been closed for a whole interval T, which breaks the
+transmit limit, a stream holds at most two messages, so that the backlog that a
+closed window leaves stays that of two messages a stream.
 
 Release and transmission
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,8 +367,8 @@ Release and transmission
 ``slot_tx_window`` is sampled on ``core_clk`` only. While it is 1, finished
 messages are released in the order in which they finished, at most one every
 two core cycles, as long as at most six released messages have not been sent
-completely. A message counts as unsent until its slot's return has reached the
-core side. A release moves the queue's 3-bit Gray-coded pointer by one, and
+completely. A message counts as unsent until its return has reached the core
+side. A release moves the queue's 3-bit Gray-coded pointer by one, and
 that pointer crosses to ``eth_clk``, where the transmitter reads the released
 descriptors from a store of eight.
 
@@ -373,22 +376,22 @@ The descriptor of the next release is written into the store entry that the
 release will publish in every cycle before it, and a release waits until that
 entry holds it. A core reset that asserts at a release edge can let the pointer
 step or hold, but a step publishes only a descriptor that is already in place,
-so the transmitter never reads a slot that the core side is refilling. Six
+so the transmitter never reads a row that the core side is refilling. Six
 unsent messages keep the transmitter busy through the pointer round trip, which
 takes about 5.5 ``eth_clk`` cycles for every two frames, even when every frame
 is one beat long. The transmitter starts the next frame in the cycle in which
 a one-beat frame's header comes back from the macros.
 
 The transmitter sends each released message whole, as one frame of at most
-8 beats of 64 bytes. After the last beat it returns the message through a
-second Gray-coded pointer, and a slot whose messages have all returned can
-take a new message from the next core cycle on. No row is reused before its
-message has been returned, and the transmitter reads a slot only in the rows
-of a message that has finished. When a stream opens a message that finds
-neither a free slot nor room behind a message, it is dropped whole and its
-sequence number is used all the same. While the MAC and the
-window keep to the limit in Interface, Transmit limit, and every symbol carries
-``RB_COUNT`` blocks, the two slots never fill.
+8 beats of 64 bytes, reading the message's rows of its stream in turn. After
+the last beat it returns the message through a second Gray-coded pointer, and
+the message's rows are free again one core cycle after the return is counted.
+No row is reused before its message has been returned, and the transmitter
+reads only rows of a message that has finished. When a stream needs a row
+while all 16 of its rows are held, the message is dropped whole and its
+sequence number is used all the same. While the MAC and the window keep to the
+limit in Interface, Transmit limit, and every symbol carries ``RB_COUNT``
+blocks, the rows never run out (Transmission window).
 
 Configuration parser and FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,7 +497,7 @@ and lies off the path to the packet buffer.
 
 The interval ends at the edge at which the packet buffer macros write the
 block's compressed bytes. Each beam's 28 bytes are seven 4-byte units at the
-block's offset in its message slot, which fall into four 64-bit words on four
+block's offset in its message, which fall into four 64-bit words on four
 different macros of the beam's bank, over one row or two. The four beams use
 all 16 macros, and every one of the 16 words is written at the same edge, so
 that edge is the write of the last word of each beam. The header's payload size
@@ -609,7 +612,7 @@ bytes with the VLAN tag. Each of them takes ceil(n / 64) = 8 beats.
 Because each frame is rounded up to eight beats, the beats occupy 41.79 Gb/s
 of the 165 Gb/s that the bus can carry. The average share is not enough for
 the MAC to meet, because the 16 streams close their messages in sets, each
-stream has only two slots, and the window can hold the messages back. The
+stream has only 16 rows, and the window can hold the messages back. The
 limit that the MAC and the window must meet together is derived in
 Transmission window. The workload run prints ``FIGURE cycles_per_subcarrier``,
 and the goal ``bench_cycles_per_subcarrier`` holds it to 3.0.
@@ -618,7 +621,7 @@ Transmission window
 -------------------
 
 While ``slot_tx_window`` is 0 nothing is released, and only the messages
-released before it fell can be sent and return their slots. While
+released before it fell can be sent and free their rows. While
 ``eth_tx_tready`` is 0 nothing is sent. The two are therefore bound by one
 joint limit, stated in Interface, Transmit limit, rather than by a separate
 figure for each. This section derives it for 273 blocks per symbol.
@@ -626,15 +629,15 @@ figure for each. This section derives it for 273 blocks per symbol.
 At 273 blocks all 16 streams close a message within 12 core cycles of each
 other, and they do so every 16 blocks (17 after the first message of a
 symbol). Such a set of 16 messages of 8 beats is 128 beats. After a set has
-closed, each stream opens its next message B in its other slot. The stream
-needs a third slot when the message after B opens. B holds at least 16 blocks,
-and its first block arrives one block time after the set closed, so the third
-slot is needed 17 x 144 = 2,448 core cycles after the close. By then the whole
-set must have been released, sent and returned.
+closed, each stream fills its next message B in the 8 rows after the set's
+message. The stream needs a 17th row when the message after B opens. B holds
+at least 16 blocks, and its first block arrives one block time after the set
+closed, so the 17th row is needed 17 x 144 = 2,448 core cycles after the close.
+By then the whole set must have been released, sent and returned.
 
 The limit asks for 128 + G open cycles in every interval of 16 x 144 = 2,304
-core cycles (T). The block time left between T and the first need of a third
-slot covers the spread of the set's closes and the pointer crossings on both
+core cycles (T). The block time left between T and the first need of a 17th
+row covers the spread of the set's closes and the pointer crossings on both
 sides of the transmitter. G covers the cycles that the transmitter leaves
 idle between the frames of a set and after the window opens.
 
@@ -644,7 +647,7 @@ idle between the frames of a set and after the window opens.
    * - term
      - core cycles
      - ``eth_clk`` cycles
-   * - from a set's close to the first need of a third slot (17 x 144)
+   * - from a set's close to the first need of a 17th row (17 x 144)
      - 2,448
      - 535.0
    * - interval T (16 x 144)
@@ -694,17 +697,28 @@ blocks, and the next symbol's first message opens j + 1 block times after the
 set closed, while the set may still be in the packet buffer. A ``CONTROL``
 change inside a symbol does the same, since the message open at a discarded
 block closes with the blocks it has and the next one opens with its full
-planned size. With the window
-open, the new message goes behind the tail when both fit in one slot, which at
-``RB_COUNT`` 24 (6 rows a message) holds for tails of up to three blocks.
-Otherwise it needs the slot of the set's message, which must then have been
-sent and returned within j + 1 block times, where the limit promises only T.
-The limit therefore does not cover a symbol that ends early or a ``CONTROL``
-change inside a symbol. At 273 blocks,
-where every message takes 8 rows and nothing fits behind a tail, the streams
-late in the set lose the next symbol's first message after a cut symbol even
-with every cycle open, because 128 beats cannot be sent in two block times.
-Only more rows than the 256 of the packet buffer would remove this loss.
+planned size. The tail and the next message take the rows that B would have
+taken and at most one more, because each starts at a row of its own, for every
+j from 1 to 16 with and without the tag. At 273 blocks the stream therefore
+needs its 17th row 15 block times after the set closed, or 14 with the VLAN
+tag, instead of 17, and it has that row only if its message of the set has
+been sent and returned by then. With the window open soon after the set
+closes, as in the early-close run, the set has gone long before.
+
+The limit lets the window stay 0 for up to 1,645 core cycles after a set
+closes, and the streams late in the set, whose frames go last, can then lose
+the next message. In the message path's unit bench, with the VLAN tag, a
+17-block set and a 6-block tail, nothing is lost while the window stays 0 for
+up to 1,400 core cycles after the set closed. From about 1,425 one more stream
+loses the next message for every 30 core cycles, the time of one 8-beat frame,
+and 7 of the 16 do at 1,645. With a ``CONTROL`` gap at block 5 of every symbol
+and the window open 700 of every 2,304 core cycles, each symbol's last message
+keeps 11 blocks (6 rows), and stream 15 loses the next symbol's first message
+where the set before it closes in a band of about 50 core cycles just after
+the window falls, about 2% of the window's phases. In these cases 16 rows
+cannot hold the set's message, the short message and the next one, and the
+rows of one stream cannot serve another, because each row's address holds the
+carrier and beam of its stream.
 
 Error handling
 --------------
@@ -719,14 +733,14 @@ ports only as gaps in a stream's sequence numbers or as missing frames.
    * - event
      - what is lost
      - what shows
-   * - a stream opens a message that finds neither a free slot nor room behind a message, which happens when the MAC and the window break Interface, Transmit limit, or after a symbol that ends before ``RB_COUNT`` blocks (Transmission window)
+   * - a message needs a row while all 16 rows of its stream are held, which happens when the MAC and the window break Interface, Transmit limit, or when a message closed early and the window holds back the set before it (Transmission window)
      - that message
      - a gap in the stream's SEQ_ID
    * - a lane leads by more than 512 subcarriers, or the lanes' markers disagree
      - partial resource blocks and the open messages of all streams, then all data until all lanes have locked at the first ``slot`` markers after a ``slot_sync`` pulse (one slot later when a lane presented a marker between that pulse and the loss)
      - gaps in SEQ_ID and no frames until the lanes lock again
    * - a symbol ends before ``RB_COUNT`` blocks
-     - nothing, the open message closes with the blocks it has
+     - none of its blocks, since the open message closes with the blocks it has, and the next message of a stream only where the window holds back the set before it (first row)
      - a smaller numPrbu
    * - a symbol carries more than ``RB_COUNT`` blocks
      - the blocks beyond ``RB_COUNT``
@@ -735,7 +749,7 @@ ports only as gaps in a stream's sequence numbers or as missing frames.
      - all combined resource blocks
      - no frames
    * - ``CONTROL`` bit 0 changes inside a symbol
-     - the blocks combined while it is 0, and the next message of a stream whose other slot is held and has no room behind the closed one (Transmission window)
+     - the blocks combined while it is 0, and the next message of a stream only where the window holds back the set before it (first row)
      - a free split of that symbol's blocks into messages, each with numPrbu consecutive blocks from startPrbu and no block sent twice
    * - a configuration frame with a wrong field, a bad length, an FCS error, missing data, or no room in the FIFO
      - the whole frame
@@ -777,14 +791,14 @@ reset accepts nothing.
      - ``fe_lane_clk`` stops. Lane data is ignored, configuration messages are dropped at the FIFO, and no message is released. The weight sets, registers, sequence numbers, latest slot IDs and lock are cleared, and messages not yet released are lost. The messages that the transmitter has started are finished, the other released messages are discarded, and the transmitter reports idle.
      - ``fe_lane_clk`` restarts in a fixed phase. The lanes lock at their first slot marker after a ``slot_sync`` pulse (Interface, Segmentation). The core side releases nothing until it has seen the idle report.
    * - ``eth_rst_n`` alone
-     - ``eth_tx_tvalid`` is 0 and the receive stream is ignored. The core side discards its finished and released messages and frees their rows. Messages being filled carry on, also behind a discarded message in the same slot.
+     - ``eth_tx_tvalid`` is 0 and the receive stream is ignored. The core side discards its finished and released messages and frees their rows. Messages being filled carry on, also behind a discarded message of the same stream.
      - The core side releases nothing until the ``eth_clk`` domain has left reset.
    * - both
      - Each domain behaves as above.
      - Each handshake completes as above, and the order of release is free.
 
 The two crossings keep both sides consistent through a reset of either one. In
-the packet buffer the release queue and the slot return are flushed on both
+the packet buffer the release queue and the message return are flushed on both
 sides. The transmitter does not read rows that the core side is refilling,
 and a core reset does not make ``eth_tx_tvalid`` fall inside a frame. In the
 configuration FIFO a reset of either side flushes both pointers, so entries
