@@ -659,6 +659,39 @@ utilization is that area over the core.
      - 0
      - 89,902
      - 56.1%
+   * - 59
+     - creekbed
+     - place, stopped
+     - 512 x 320
+     - -649.1
+     - 846.2
+     - -66,596
+     - 12.4
+     - 6
+     - 92,347
+     - 57.8%
+   * - 60
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 4.9
+     - 583.0
+     - 0
+     - 5.1
+     - 0
+     - 93,453
+     - 58.3%
+   * - 61
+     - creekbed
+     - GDS, sign-off slack and electrical
+     - 512 x 320
+     - 13.9
+     - 537.2
+     - 0
+     - 5.0
+     - 0
+     - 90,387
+     - 56.4%
 
 Runs 1 to 3 sized the die (``lane_floorplan.rst``). Run 4 kept ``FAx1`` out
 of synthesis (``lane_adders.rst``). Run 5 is the current settings, and two
@@ -753,3 +786,11 @@ from a random start. Run 58 is the release run of release 1.3: one ``make
 signoff`` from a clean checkout into an empty build folder (Release run,
 Release 1.3). Its top is byte for byte run 56's layout, and its slack is the
 flat figure of each level, as for run 52.
+
+Runs 59 and 60 laid out a packet buffer whose rows a bank's eight streams
+shared, and run 61 the ring of 16 rows a stream that replaced it (Packet buffer
+rows), each in the working build folder on 8 threads with release 1.1's
+partition. Run 59 stopped after placement, where the link table's read path
+had no exception yet; its slack and hold are placement's own, and its overflow
+that of the global route after repair. The slack of runs 60 and 61 is the eco
+stage's own, and the router left no violation.

@@ -1,0 +1,137 @@
+Packet buffer rows
+==================
+
+Release 1.3 gave each stream two fixed slots of 8 rows. A message that closes
+early, the tail of a symbol cut short or a message closed at a block discarded
+for ``CONTROL``, brings the stream's next message forward while the stream's
+message of the set before it is still unsent, and at 273 blocks, where every
+message takes 8 rows, that next message found both slots held and was dropped
+with the transmit limit kept. Release 1.4 uses each stream's 16 rows as a ring
+and takes them one at a time as a message's data reach them. The top was laid
+out once more from the sources on release 1.1's partition, whose own sources
+did not change.
+
+Faults and their runs
+---------------------
+
+Two inputs within the limit, at ``RB_COUNT`` 273 without the tag, show the
+loss on release 1.3 (commit ``ec53009``). The ``early_close`` run of the
+testbench sends both and fails on that commit at seeds 19, 31, 32 and 33:
+
+* Window and ``tready`` always 1. A slot of one 1-block symbol, then at the
+  full lane rate an 18-block symbol and a 273-block symbol. Streams 7 to 15
+  lose the 273-block symbol's first message (``slot 2 symbol 0 stream 7
+  startPrbu 0 never arrived: SEQ_ID 4 after 2``).
+* ``tready`` always 1 and the window 1 for 700 of every 2,304 core cycles (at
+  least 152 open cycles in every interval of T against 144). ``CONTROL`` is
+  cleared as block 6 of each 273-block symbol is combined and set one block
+  later. Streams 10 to 15, and at two of the seeds stream 9 also, lose the next
+  symbol's first message (``slot 4 symbol 0 stream 10 startPrbu 0 to 6:
+  message never arrived``).
+
+The run prints the least number of open cycles in any interval of T (503 and
+152) and fails if the stimulus breaks the limit. On release 1.4 it passes at
+the same seeds.
+
+Rows shared in a bank
+---------------------
+
+A pool of the 128 rows of each bank, shared by its eight streams, with one
+spare row a stream, a link table for the rows of each message and a walker
+that frees them, was built first. It removes the loss wherever the bank as a
+whole has room, which the limit ensures. It was given up because each row's
+address then no longer holds the carrier and beam of its stream, which the
+latency measurement reads at the macros' write ports, and because it added
+15,000 cells (85,780 at synthesis, 24,721 flops) and a crossing path from the
+link table to the read address. Runs 59 and 60 laid it out: without an
+exception for the link table the read path missed by 649 ps at placement, and
+with one the top routed with a setup slack of 4.6 ps at SS, on the pool's
+free-row search.
+
+Ring of 16 rows a stream
+------------------------
+
+A stream owns the 16 rows of its two former slots, addressed by carrier and
+beam as before, and uses them in turn. A message takes its first row when its
+first block arrives and each further row when its data reach it, and a row is
+free again one core cycle after the message's return has been counted, which
+is the fifth ``core_clk`` edge after the ``eth_clk`` edge that takes its
+``tlast`` beat (the unit bench measured exactly 5 over about 14,000 messages).
+A message is dropped when it needs a row while all 16 are held, when its
+stream holds eight messages, or when it holds two and the window has been
+closed for a whole interval T. The last rule keeps the window run's case, in
+which the window stays closed far longer than the limit allows and the second
+message after a relock must be dropped. The finished queue holds 128 messages.
+Descriptors are 8 bits again, and the transmitter reads the message's rows in
+turn, with G at 4, 5, 4, 4 and 4 ``eth_clk`` cycles for 1, 2, 3, 4 and 8 beats
+(``tx_overhead``).
+
+The tail and the next message take the rows that a full message would have
+taken and at most one more, so the stream needs its 17th row 15 block times
+after the set closed (14 with the tag) rather than 17. The message path unit
+bench shows where that leaves a loss:
+
+.. list-table:: Unit bench, VLAN tag, a 17-block set, a 6-block tail, next symbol at the full rate, ``tready`` 1
+   :header-rows: 1
+
+   * - window 0 after the set closes (core cycles)
+     - streams that lose the next symbol's first message
+   * - 800
+     - none
+   * - 1,200
+     - none
+   * - 1,645 (the most that the limit allows)
+     - 7 of 16 (streams 9 to 15), each at a new row
+
+A finer sweep outside the bench found no loss up to 1,400 core cycles and one
+more stream lost for every 30 core cycles from about 1,425. With ``BEAMS`` = 2
+nothing is lost at 1,645. The bench also runs the ``CONTROL`` gap input at 16
+phases of the window, 144 core cycles apart: at one of them stream 15 loses
+the next symbol's first message, because the gap leaves an 11-block message of
+6 rows at the end of each symbol and the set before it closed just after the
+window fell. A sweep put such phases in a band of about 50 core cycles, about
+2% of the window's phases. The bench counts these drops, requires them to be
+at a new row, and checks that nothing else is lost.
+
+The testbench's drop check now judges each drop against its stream's 16 rows
+(testbench, Drop check). In the ``short_symbol`` run's last case, where
+``tready`` is held low, the first message of every stream is dropped for a
+full stream and the second arrives, at every seed tried.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage
+     - cells at synthesis
+     - setup at SS (ps)
+     - hold at FF, both modes (ps)
+     - area, utilization
+   * - 59
+     - bank pool
+     - placement, stopped
+     - 85,843
+     - -649.1 (link table without an exception)
+     - -
+     - -
+   * - 60
+     - bank pool
+     - GDS
+     - 86,113
+     - +4.9
+     - +5.06
+     - 93,453 um2, 58.3%
+   * - 61
+     - ring
+     - GDS
+     - 72,960
+     - +13.9
+     - +5.02
+     - 90,387 um2, 56.4%
+
+Slack is the eco stage's own on its extracted wires, and the router left no
+violation in runs 60 and 61.
