@@ -907,6 +907,34 @@ def short_symbol():
     return sc
 
 
+EARLY_SHORT_RBS = 18
+EARLY_CONTROL_SLOTS = 2
+
+
+def early_close():
+    sc = Scenario("early_close", 3)
+    rng = random.Random(1919)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [cb.MAX_RB_COUNT] * cb.CARRIERS, weights=weights)
+    sc.slot(1, 1, [sc.variant(regs, ZERO)])
+    full = sc.variant(regs, weights)
+
+    # a 17-block message and a one-block tail in the two slots of every stream
+    # when the full symbol behind them opens its first message
+    assert cb.symbol_messages(cb.MAX_RB_COUNT, EARLY_SHORT_RBS) == [(0, 17), (17, 1)]
+    sc.slot(1, EARLY_SHORT_RBS, [full])
+    sc.slot(1, cb.MAX_RB_COUNT, [full])
+
+    # CONTROL cleared and set again in every symbol
+    group = 1
+    for _ in range(EARLY_CONTROL_SLOTS):
+        for value in (0, 1):
+            sc.rx(group, cb.rma_frame(cb.REG_CONTROL, [value]))
+            group += 1
+        sc.slot(1, cb.MAX_RB_COUNT, [full], FLAG_BLOCKS)
+    return sc
+
+
 RUNS = {
     "workload": workload,
     "skew": skew,
@@ -926,6 +954,7 @@ RUNS = {
     "header_state": header_state,
     "tx_overhead": tx_overhead,
     "short_symbol": short_symbol,
+    "early_close": early_close,
 }
 
 
