@@ -23,8 +23,8 @@ module creekbed_tb;
   localparam int MAX_SLOTS = 128;
   localparam int MAX_RX_WORDS = 4096;
   localparam int MAX_RX_FRAMES = 256;
-  localparam int MAX_TX_WORDS = 65536;
-  localparam int MAX_TX_FRAMES = 8192;
+  localparam int MAX_TX_WORDS = 131072;
+  localparam int MAX_TX_FRAMES = 16384;
   localparam int MAX_ERRORS = 20;
   localparam real ETH_PERIOD = 3.103031;
   localparam real SCAN_PERIOD = 10.0;
@@ -1124,6 +1124,53 @@ module creekbed_tb;
     last_seq[stream] = seq;
   endtask
 
+  // a SEQ_ID gap named by the messages of the case that it skipped
+  bit name_missing = 0;
+
+  task automatic name_skipped(int stream, longint order, int seq, string where);
+    int named;
+    named = 0;
+    for (int f = 0; f < tx_count; f++) begin
+      int k;
+      longint other;
+      k = tx_slot(f);
+      if (tx_stream(f) != stream || tx_variant(f) != slot_variant(k, 0)) continue;
+      other = message_order(k, tx_symbol(f), frame_start_block[f]);
+      if (other <= last_order[stream] || other >= order) continue;
+      named++;
+      report_error($sformatf("slot %0d symbol %0d stream %0d startPrbu %0d never arrived: SEQ_ID %0d after %0d at %s",
+                             k, tx_symbol(f), stream, frame_start_block[f], seq, last_seq[stream], where));
+    end
+    if (named == 0)
+      report_error($sformatf("%s: SEQ_ID %0d after %0d", where, seq, last_seq[stream]));
+  endtask
+
+  // The case holds no split for a free slot, so the lost message is placed
+  // between the stream's last frame and this one.
+  task automatic name_lost_block_message(int stream, longint previous, int k, int symbol, int start, int seq,
+                                         string where);
+    int from_slot;
+    int from_symbol;
+    int from;
+    from_slot = int'(previous[39:24]);
+    from_symbol = int'(previous[23:16]);
+    from = int'(previous[15:0]);
+    if (from >= slot_rbs(from_slot) && from_symbol + 1 < slot_symbols(from_slot)) begin
+      from_symbol++;
+      from = 0;
+    end else if (from >= slot_rbs(from_slot)) begin
+      from_slot++;
+      from_symbol = 0;
+      from = 0;
+    end
+    if (from_slot == k && from_symbol == symbol)
+      report_error($sformatf("slot %0d symbol %0d stream %0d startPrbu %0d to %0d: message never arrived, SEQ_ID %0d after %0d at %s",
+                             k, symbol, stream, from, start - 1, seq, last_seq[stream], where));
+    else
+      report_error($sformatf("slot %0d symbol %0d stream %0d startPrbu %0d or later: message never arrived, SEQ_ID %0d after %0d at %s",
+                             from_slot, from_symbol, stream, from, seq, last_seq[stream], where));
+  endtask
+
   // A slot whose split into messages is free has one expected frame for each
   // block. The frame's header must be that of its first block but for the size,
   // and each of its blocks must be the model's block at that place.
@@ -1137,7 +1184,10 @@ module creekbed_tb;
     int count;
     int size;
     int header;
+    int seq;
+    bit named;
     longint order;
+    longint previous;
     string where;
     first = key_head[key];
     k = tx_slot(first);
@@ -1184,10 +1234,15 @@ module creekbed_tb;
     order = message_order(k, tx_symbol(first), start);
     if (order < block_order[stream])
       report_error({where, ": blocks out of order in the stream"});
+    previous = block_order[stream];
     block_order[stream] = message_order(k, tx_symbol(first), start + count);
+    last_order[stream] = order;
     slot_received[k] += count;
     delivered_subcarriers += count * 12;
-    check_sequence(stream, int'(frame_bytes[offset + 20]), 0, where);
+    seq = int'(frame_bytes[offset + 20]);
+    named = name_missing && seq_seen[stream] && (seq - last_seq[stream] + 256) % 256 > 1;
+    if (named) name_lost_block_message(stream, previous, k, tx_symbol(first), start, seq, where);
+    check_sequence(stream, seq, named, where);
   endtask
 
   task automatic check_frame(real started);
@@ -1203,6 +1258,7 @@ module creekbed_tb;
     int blocks;
     int start;
     bit drops;
+    bit named;
     longint rank;
     string where;
     offset = header_offset_of(frame_bytes[12], frame_bytes[13]);
@@ -1306,7 +1362,11 @@ module creekbed_tb;
     if (drops)
       check_drops(stream, message_order(k, tx_symbol(matched), start),
                   (seq - last_seq[stream] + 256) % 256, where);
+    named = name_missing && seq_seen[stream] && !drops && (seq - last_seq[stream] + 256) % 256 > 1;
+    if (named)
+      name_skipped(stream, message_order(k, tx_symbol(matched), start), seq, where);
     last_order[stream] = message_order(k, tx_symbol(matched), start);
+    block_order[stream] = message_order(k, tx_symbol(matched), start + blocks);
     for (int i = 3; i > 0; i--) end_times[stream][i] = end_times[stream][i - 1];
     end_times[stream][0] = frame_end_time;
     if (stale_active && k <= stale_slot) begin
@@ -1317,7 +1377,7 @@ module creekbed_tb;
       end
     end
     stale_allowed = 0;
-    check_sequence(stream, seq, drops, where);
+    check_sequence(stream, seq, drops || named, where);
 
     // release in finishing order
     rank = (longint'(k) << 24) | (longint'(tx_symbol(matched)) << 16) | longint'(start + blocks);
@@ -2342,6 +2402,142 @@ module creekbed_tb;
                              k, slot_received[k], drops_checked, expected_frames(k, 1)));
   endtask
 
+  // early closes at RB_COUNT 273, a short symbol in slots 0 to 2 and CONTROL
+  // writes from slot 3
+  localparam int EARLY_CONTROL_SLOT = 3;
+  localparam int EARLY_CLEAR_BLOCK = 6;
+  localparam int EARLY_SET_BLOCK = 7;
+  localparam int EARLY_WINDOW_HIGH = 700;
+
+  // The window closes this long after the first lane word of slot 3, so that it
+  // opens 1,178 core cycles after each set of messages behind a CONTROL write
+  // closes. The last set of a symbol then has about 400 core cycles of open
+  // window before the next symbol opens its first message.
+  localparam int EARLY_WINDOW_DELAY = 582;
+
+  real early_write_start [MAX_SLOTS];
+  real early_write_end [MAX_SLOTS];
+
+  task automatic run_early_close();
+    int rb_count;
+    int least;
+    int expected;
+    name_missing = 1;
+    rb_count = slot_rbs(EARLY_CONTROL_SLOT);
+    least = 16 * longest_beats(rb_count) + limit_overhead;
+    limit_time = real'(BLOCK_CYCLES * shorter_blocks(rb_count)) * core_cycle;
+    for (int p = 0; p < 3; p++) begin
+      open_min[p] = 1 << 30;
+      open_max[p] = 0;
+    end
+    zero_delays();
+    send_group_settled(0);
+
+    // short symbol, every eth_clk cycle open
+    limit_pattern = 1;
+    limit_measure = 1;
+    start_slots(0, EARLY_CONTROL_SLOT, delays);
+    while (!(all_lanes_waiting() && lane_at_slot[0] == EARLY_CONTROL_SLOT)) @(posedge core_clk);
+    expected = expected_frames(EARLY_CONTROL_SLOT - 1, 1);
+    for (int c = 0; c < 8000 && slot_received[EARLY_CONTROL_SLOT - 1] < expected; c++)
+      @(posedge core_clk);
+    limit_pattern = 0;
+    wait_core(600);
+
+    // CONTROL writes, the window high for 700 of every T
+    start_slots(EARLY_CONTROL_SLOT, slot_count, delays);
+    fork
+      early_control_writes();
+    join_none
+    wait_lane_word(0, EARLY_CONTROL_SLOT, 0);
+    wait_core(EARLY_WINDOW_DELAY);
+    limit_pattern = 2;
+    while (slot_finished[slot_count - 1] < LANES) begin
+      set_window(0);
+      wait_core(LIMIT_CORE_CYCLES - EARLY_WINDOW_HIGH);
+      set_window(1);
+      wait_core(EARLY_WINDOW_HIGH);
+    end
+    limit_pattern = 0;
+    wait_core(4000);
+    limit_measure = 0;
+
+    $display("open eth_clk cycles in T = %0d core cycles, limit %0d: short symbol %0d to %0d, CONTROL writes with the window high for %0d, %0d to %0d, overall from %0d",
+             BLOCK_CYCLES * shorter_blocks(rb_count), least, open_min[1], open_max[1], EARLY_WINDOW_HIGH,
+             open_min[2], open_max[2], open_min[0]);
+    if (open_min[1] == 1 << 30 || open_min[2] == 1 << 30)
+      report_error("stimulus: no interval of T measured in one of the parts");
+    else if (open_min[0] < least)
+      report_error($sformatf("stimulus below the transmit limit: %0d open cycles in an interval of T", open_min[0]));
+  endtask
+
+  task automatic early_control_writes();
+    for (int k = EARLY_CONTROL_SLOT; k < slot_count; k++) begin
+      wait_lane_word(0, k, 12 * CARRIERS * EARLY_CLEAR_BLOCK);
+      early_write_start[k] = $realtime;
+      send_group(1 + 2 * (k - EARLY_CONTROL_SLOT));
+      wait_lane_word(0, k, 12 * CARRIERS * EARLY_SET_BLOCK);
+      send_group(2 + 2 * (k - EARLY_CONTROL_SLOT));
+      early_write_end[k] = $realtime;
+    end
+  endtask
+
+  task automatic report_lost_blocks(int k, int symbol, int stream, int first, int last);
+    report_error($sformatf("slot %0d symbol %0d stream %0d: blocks %0d to %0d, combined with CONTROL at 1, never arrived",
+                           k, symbol, stream, first, last));
+  endtask
+
+  // Blocks of the CONTROL slots that must arrive, with the bounds of the
+  // control run. Lost blocks are reported in runs per symbol and stream.
+  task automatic check_early_blocks();
+    int run_slot [STREAMS];
+    int run_symbol [STREAMS];
+    int run_first [STREAMS];
+    int run_last [STREAMS];
+    int required [MAX_SLOTS];
+    foreach (run_first[s]) run_first[s] = -1;
+    foreach (required[k]) required[k] = 0;
+    for (int f = 0; f < tx_count; f++) begin
+      int k;
+      int stream;
+      int start;
+      real combined;
+      bit lost;
+      k = tx_slot(f);
+      if ((slot_flags(k) & FLAG_BLOCKS) == 0) continue;
+      stream = tx_stream(f);
+      start = frame_start_block[f];
+      combined = open_time(f) - real'(L_IN) * core_cycle;
+      lost = 0;
+      if (combined < early_write_start[k] - real'(BLOCK_CYCLES) * core_cycle ||
+          combined > early_write_end[k] + real'(2 * BLOCK_CYCLES) * core_cycle) begin
+        required[k]++;
+        lost = !received.exists(expected_key(f) | (longint'(k & 255) << 56));
+      end
+      if (run_first[stream] >= 0 && !(lost && run_slot[stream] == k && run_symbol[stream] == tx_symbol(f) &&
+                                      run_last[stream] + 1 == start)) begin
+        report_lost_blocks(run_slot[stream], run_symbol[stream], stream, run_first[stream], run_last[stream]);
+        run_first[stream] = -1;
+      end
+      if (lost) begin
+        if (run_first[stream] < 0) begin
+          run_slot[stream] = k;
+          run_symbol[stream] = tx_symbol(f);
+          run_first[stream] = start;
+        end
+        run_last[stream] = start;
+      end
+    end
+    for (int s = 0; s < STREAMS; s++)
+      if (run_first[s] >= 0) report_lost_blocks(run_slot[s], run_symbol[s], s, run_first[s], run_last[s]);
+    for (int k = EARLY_CONTROL_SLOT; k < slot_count; k++) begin
+      $display("slot %0d: CONTROL cleared at block %0d and set at block %0d, %0d blocks sent, %0d of them required",
+               k, EARLY_CLEAR_BLOCK, EARLY_SET_BLOCK, slot_received[k], required[k]);
+      if (required[k] == 0)
+        report_error($sformatf("slot %0d: no block must arrive, so the check cannot run", k));
+    end
+  endtask
+
   task automatic drain_and_finish();
     while (!(lane_at_slot[0] == slot_count && lane_at_slot[LANES - 1] == slot_count)) @(posedge core_clk);
     for (int n = 0; n < LANES; n++)
@@ -2353,6 +2549,7 @@ module creekbed_tb;
     final_checks();
     if (test_name == "control") check_control_blocks();
     if (test_name == "short_symbol") check_tail_drops();
+    if (test_name == "early_close") check_early_blocks();
     if (test_name == "workload") begin
       real span;
       real first_time;
@@ -2459,6 +2656,7 @@ module creekbed_tb;
       "header_state": run_header_state();
       "tx_overhead": run_tx_overhead();
       "short_symbol": run_short_symbol();
+      "early_close": run_early_close();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
