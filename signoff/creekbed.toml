@@ -402,3 +402,8 @@ plusargs = ["+test=tx_overhead +seed=17"]
 top = "creekbed_tb"
 files = ["tb/creekbed_tb.sv"]
 plusargs = ["+test=short_symbol +seed=18"]
+
+[[extra_bench]]
+top = "creekbed_tb"
+files = ["tb/creekbed_tb.sv"]
+plusargs = ["+test=early_close +seed=19"]
