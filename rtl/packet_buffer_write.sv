@@ -7,13 +7,11 @@ module packet_buffer_write #(
   input  logic [BEAMS*224-1:0]    rb_data,
   input  logic                    block_valid,
   input  logic [BEAMS-1:0]        block_write,
-  input  logic [BEAMS-1:0]        block_slot,
-  input  logic [3*BEAMS-1:0]      block_header_row,
-  input  logic [1:0]              block_carrier,
-  input  logic [6:0]              block_unit,
+  input  logic [7*BEAMS-1:0]      block_row,
+  input  logic [7*BEAMS-1:0]      block_next_row,
+  input  logic [3:0]              block_offset,
   input  logic [BEAMS-1:0]        open_write,
-  input  logic [BEAMS-1:0]        open_slot,
-  input  logic [3*BEAMS-1:0]      open_header_row,
+  input  logic [7*BEAMS-1:0]      open_row,
   input  logic [1:0]              open_carrier,
   input  logic                    open_vlan,
   input  logic [7:0]              open_sequence,
@@ -23,9 +21,7 @@ module packet_buffer_write #(
   input  logic [5:0]              open_slot_id,
   input  logic [5:0]              open_symbol_id,
   input  logic [BEAMS-1:0]        close_write,
-  input  logic [BEAMS-1:0]        close_slot,
-  input  logic [3*BEAMS-1:0]      close_header_row,
-  input  logic [1:0]              close_carrier,
+  input  logic [7*BEAMS-1:0]      close_row,
   input  logic                    close_vlan,
   input  logic [4:0]              close_count,
   input  logic [7:0]              close_start,
@@ -129,11 +125,9 @@ module packet_buffer_write #(
   // beam of a bank eight units behind the even one, rotated to the offset
   logic [3:0] unit_shift;
   logic [2:0] first_column;
-  logic [2:0] first_row;
 
-  assign unit_shift = block_unit[3:0];
-  assign first_column = block_unit[3:1];
-  assign first_row = block_unit[6:4];
+  assign unit_shift = block_offset;
+  assign first_column = block_offset[3:1];
 
   logic                    any_block;
   logic                    any_open;
@@ -152,15 +146,13 @@ module packet_buffer_write #(
 
     logic [31:0] unit [5][16];
     logic        unit_keep [5][16];
-    logic [2:0]  base_row [2];
-    logic [2:0]  base_next [2];
+    logic [6:0]  base_row [2];
+    logic [6:0]  base_next [2];
 
-    // each beam's header row plus the block's first row, and the row after it,
-    // ready before the column picks its beam
-    assign base_row[0] = block_header_row[3*EVEN +: 3] + first_row;
-    assign base_row[1] = block_header_row[3*(HAS_ODD ? ODD : EVEN) +: 3] + first_row;
-    assign base_next[0] = base_row[0] + 3'd1;
-    assign base_next[1] = base_row[1] + 3'd1;
+    assign base_row[0] = block_row[7*EVEN +: 7];
+    assign base_row[1] = block_row[7*(HAS_ODD ? ODD : EVEN) +: 7];
+    assign base_next[0] = block_next_row[7*EVEN +: 7];
+    assign base_next[1] = block_next_row[7*(HAS_ODD ? ODD : EVEN) +: 7];
 
     always_comb begin
       for (int i = 0; i < 16; i++) begin
@@ -194,19 +186,16 @@ module packet_buffer_write #(
       logic       block_odd;
       logic [2:0] block_column;
       logic       block_wrap;
-      logic [2:0] block_row;
+      logic [6:0] block_beam_row;
       logic       block_beam_write;
-      logic       block_beam_slot;
       logic       open_beam_write;
-      logic       open_beam_slot;
-      logic [2:0] open_beam_row;
+      logic [6:0] open_beam_row;
       logic [63:0] open_data;
       logic [7:0]  open_mask;
       logic        close_here;
       logic        close_odd;
       logic        close_beam_write;
-      logic        close_beam_slot;
-      logic [2:0]  close_beam_row;
+      logic [6:0]  close_beam_row;
       logic [63:0] close_data;
       logic [7:0]  close_mask;
 
@@ -215,30 +204,26 @@ module packet_buffer_write #(
       assign block_column = block_odd ? 3'(p + 4) : 3'(p);
       // a column left of the first one holds the next row
       assign block_wrap = 1'(({1'b0, block_column} - {1'b0, first_column}) >> 3);
-      assign block_row = block_wrap ? base_next[block_odd] : base_row[block_odd];
+      assign block_beam_row = block_wrap ? base_next[block_odd] : base_row[block_odd];
       assign block_beam_write = block_odd ? block_write[HAS_ODD ? ODD : EVEN] : block_write[EVEN];
-      assign block_beam_slot = block_odd ? block_slot[HAS_ODD ? ODD : EVEN] : block_slot[EVEN];
 
       // open header: words 0 to 3 of the even beam, then of the odd beam
       if (p < 4) begin : g_open_even
         assign open_beam_write = open_write[EVEN];
-        assign open_beam_slot = open_slot[EVEN];
-        assign open_beam_row = open_header_row[3*EVEN +: 3];
+        assign open_beam_row = open_row[7*EVEN +: 7];
         for (genvar j = 0; j < 8; j++) begin : g_byte
           assign open_data[8*j +: 8] = open_byte[EVEN][8*p + j];
         end
         assign open_mask = open_keep[8*p +: 8];
       end else if (HAS_ODD) begin : g_open_odd
         assign open_beam_write = open_write[HAS_ODD ? ODD : EVEN];
-        assign open_beam_slot = open_slot[HAS_ODD ? ODD : EVEN];
-        assign open_beam_row = open_header_row[3*(HAS_ODD ? ODD : EVEN) +: 3];
+        assign open_beam_row = open_row[7*(HAS_ODD ? ODD : EVEN) +: 7];
         for (genvar j = 0; j < 8; j++) begin : g_byte
           assign open_data[8*j +: 8] = open_byte[HAS_ODD ? ODD : EVEN][8*(p-4) + j];
         end
         assign open_mask = open_keep[8*(p-4) +: 8];
       end else begin : g_open_none
         assign open_beam_write = 1'b0;
-        assign open_beam_slot = 1'b0;
         assign open_beam_row = '0;
         assign open_data = '0;
         assign open_mask = '0;
@@ -265,8 +250,7 @@ module packet_buffer_write #(
 
       assign close_odd = p >= 6 || p == 0;
       assign close_beam_write = close_here && (close_odd ? HAS_ODD && close_write[HAS_ODD ? ODD : EVEN] : close_write[EVEN]);
-      assign close_beam_slot = close_odd ? close_slot[HAS_ODD ? ODD : EVEN] : close_slot[EVEN];
-      assign close_beam_row = close_odd ? close_header_row[3*(HAS_ODD ? ODD : EVEN) +: 3] : close_header_row[3*EVEN +: 3];
+      assign close_beam_row = close_odd ? close_row[7*(HAS_ODD ? ODD : EVEN) +: 7] : close_row[7*EVEN +: 7];
 
       logic        column_enable;
       logic [6:0]  column_address;
@@ -276,17 +260,17 @@ module packet_buffer_write #(
       always_comb begin
         if (any_block) begin
           column_enable = block_beam_write;
-          column_address = {block_carrier, block_odd, block_beam_slot, block_row};
+          column_address = block_beam_row;
           column_data = {unit[4][2*p + 1], unit[4][2*p]};
           column_keep = {{4{unit_keep[4][2*p + 1]}}, {4{unit_keep[4][2*p]}}};
         end else if (any_open) begin
           column_enable = open_beam_write;
-          column_address = {open_carrier, 1'(p >= 4), open_beam_slot, open_beam_row};
+          column_address = open_beam_row;
           column_data = open_data;
           column_keep = open_mask;
         end else begin
           column_enable = close_beam_write;
-          column_address = {close_carrier, close_odd, close_beam_slot, close_beam_row};
+          column_address = close_beam_row;
           column_data = close_data;
           column_keep = close_mask;
         end

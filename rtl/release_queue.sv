@@ -6,13 +6,19 @@ module release_queue #(
   input  logic                 core_rst_n,
   input  logic                 slot_tx_window,
   input  logic [BEAMS-1:0]     finish_write,
-  input  logic [BEAMS-1:0]     finish_slot,
-  input  logic [3*BEAMS-1:0]   finish_header_row,
+  input  logic [7*BEAMS-1:0]   finish_row,
   input  logic [1:0]           finish_carrier,
-  output logic [16*BEAMS-1:0]  slot_freed,
+  input  logic [3:0]           finish_rows,
   output logic                 accept_enable,
+  // returned and discarded messages to the pool, in finishing order
+  output logic                 free_ready,
+  output logic [1:0]           free_carrier,
+  output logic [1:0]           free_beam,
+  output logic [6:0]           free_row,
+  output logic [3:0]           free_rows,
+  input  logic                 free_take,
   // to the eth side
-  output logic [8*8-1:0]       descriptor,
+  output logic [8*9-1:0]       descriptor,
   output logic [2:0]           release_pointer,
   output logic                 link_request,
   // from the eth side
@@ -22,9 +28,8 @@ module release_queue #(
 );
 
   localparam int STREAMS = 4 * BEAMS;
-  localparam int SLOTS = 2 * STREAMS;
-  // a slot holds at most two messages
-  localparam int MESSAGES = 2 * SLOTS;
+  // a stream holds at most eight messages
+  localparam int MESSAGES = 8 * STREAMS;
   localparam int DEPTH = 1 << $clog2(MESSAGES);
   localparam int AW = $clog2(DEPTH);
 
@@ -125,10 +130,10 @@ module release_queue #(
   end
 
   // finished messages, registered once
-  logic [BEAMS-1:0] done_write;
-  logic [BEAMS-1:0] done_slot;
-  logic [3*BEAMS-1:0] done_row;
-  logic [1:0]       done_carrier;
+  logic [BEAMS-1:0]   done_write;
+  logic [7*BEAMS-1:0] done_row;
+  logic [1:0]         done_carrier;
+  logic [2:0]         done_extra;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -139,24 +144,27 @@ module release_queue #(
   end
 
   always_ff @(posedge core_clk) begin
-    done_slot <= finish_slot;
-    done_row <= finish_header_row;
+    done_row <= finish_row;
     done_carrier <= finish_carrier;
+    done_extra <= 3'(finish_rows - 4'd1);
   end
 
-  // finished messages in finishing order, as carrier, beam, slot and header row
-  logic [7:0]  entry [DEPTH];
+  // Finished messages in finishing order as carrier, beam, first row and
+  // rows less one. An entry stays until the pool has taken it to free its
+  // rows: entries from free_count are returned or discarded, from
+  // freeable_count released and unsent, and from read_count not released.
+  logic [13:0] entry [DEPTH];
   logic [AW:0] write_count;
   logic [AW:0] read_count;
+  logic [AW:0] freeable_count;
+  logic [AW:0] free_count;
   logic [1:0]  item_beam [BEAMS];
-  logic [BEAMS-1:0] item_slot;
-  logic [2:0]  item_row [BEAMS];
+  logic [6:0]  item_row [BEAMS];
   logic [2:0]  items;
 
   // the j-th finished beam of the carrier goes to entry write_count + j
   always_comb begin
     items = '0;
-    item_slot = '0;
     for (int j = 0; j < BEAMS; j++) begin
       item_beam[j] = '0;
       item_row[j] = '0;
@@ -165,8 +173,7 @@ module release_queue #(
       for (int j = 0; j < BEAMS; j++) begin
         if (done_write[b] && items == 3'(j)) begin
           item_beam[j] = 2'(b);
-          item_slot[j] = done_slot[b];
-          item_row[j] = done_row[3*b +: 3];
+          item_row[j] = done_row[7*b +: 7];
         end
       end
       items = items + 3'(done_write[b]);
@@ -180,85 +187,67 @@ module release_queue #(
   logic [2:0]  outstanding;
   logic        release_now;
   logic [2:0]  pointer_next;
-  logic [7:0]  head;
-  logic [7:0]  next_head;
+  logic [8:0]  head;
+  logic [8:0]  next_head;
 
   assign release_count = count_of(release_pointer);
   assign empty = write_count == read_count;
   assign outstanding = release_count - return_count;
   assign release_now = core_rst_n && connected && slot_tx_window && staged && outstanding < 3'(RELEASE_LIMIT);
-  assign head = entry[read_count[AW-1:0]];
+  assign head = entry[read_count[AW-1:0]][11:3];
 
   // into an empty queue the first item is also the next head
-  assign next_head = empty ? {done_carrier, item_beam[0], item_slot[0], item_row[0]} : head;
+  assign next_head = empty ? {item_beam[0], item_row[0]} : head;
 
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < BEAMS; j++) begin
       if (3'(j) < items) begin
-        entry[AW'(write_count + (AW+1)'(j))] <= {done_carrier, item_beam[j], item_slot[j], item_row[j]};
+        entry[AW'(write_count + (AW+1)'(j))] <= {done_carrier, item_beam[j], item_row[j], done_extra};
       end
     end
   end
 
-  // released messages and their returns, counted per slot
-  logic [7:0]  store [8];
+  assign free_ready = freeable_count != free_count;
+  assign {free_carrier, free_beam, free_row} = entry[free_count[AW-1:0]][13:3];
+  assign free_rows = 4'(entry[free_count[AW-1:0]][2:0]) + 4'd1;
+
+  // returns, which come in release order
+  logic [8:0]  store [8];
   logic [2:0]  return_seen_bin;
   logic        returning;
-  logic [4:0]  returned;
-  logic [$clog2(SLOTS)-1:0] returned_slot;
-  logic [1:0]  held [SLOTS];
-  logic [SLOTS-1:0] finishing;
-  logic [SLOTS-1:0] returning_slot;
 
   assign return_seen_bin = count_of(return_seen);
   assign returning = connected && return_seen_bin != return_count;
-  assign returned = store[return_count][7:3];
-  assign returned_slot = $clog2(SLOTS)'(2 * (BEAMS * 32'(returned[4:3]) + 32'(returned[2:1])) + 32'(returned[0]));
-
-  always_comb begin
-    finishing = '0;
-    for (int b = 0; b < BEAMS; b++) begin
-      if (done_write[b]) begin
-        finishing[2 * (BEAMS * done_carrier + b) + done_slot[b]] = 1'b1;
-      end
-    end
-    returning_slot = '0;
-    if (returning) begin
-      returning_slot[returned_slot] = 1'b1;
-    end
-  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       write_count <= '0;
       read_count <= '0;
+      freeable_count <= '0;
+      free_count <= '0;
       return_count <= '0;
       return_seen <= '0;
-      for (int x = 0; x < SLOTS; x++) begin
-        held[x] <= '0;
-      end
-      slot_freed <= '0;
       staged <= 1'b0;
     end else begin
       // as on the eth side, a return counts one cycle after it is seen
       return_seen <= return_sync;
       write_count <= write_count + (AW+1)'(items);
-      // an eth reset frees every finished message, and the one being filled
-      // is never among them
-      for (int x = 0; x < SLOTS; x++) begin
-        if (lost) begin
-          held[x] <= 2'(finishing[x]);
-          slot_freed[2*x +: 2] <= held[x];
-        end else begin
-          held[x] <= held[x] + 2'(finishing[x]) - 2'(returning_slot[x]);
-          slot_freed[2*x +: 2] <= 2'(returning_slot[x]);
-        end
-      end
       staged <= (!empty || items != 3'd0) && !lost && pointer_next == release_pointer;
+      // an eth reset discards every finished message, and the one being
+      // filled is never among them
       if (lost) begin
         read_count <= write_count;
-      end else if (release_now) begin
-        read_count <= read_count + 1'b1;
+        freeable_count <= write_count;
+      end else begin
+        if (release_now) begin
+          read_count <= read_count + 1'b1;
+        end
+        if (returning) begin
+          freeable_count <= freeable_count + 1'b1;
+        end
+      end
+      if (free_take) begin
+        free_count <= free_count + 1'b1;
       end
       if (state != ACTIVE) begin
         return_count <= '0;
@@ -295,7 +284,7 @@ module release_queue #(
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_descriptor
-    assign descriptor[8*k +: 8] = store[k];
+    assign descriptor[9*k +: 9] = store[k];
   end
 
   // checks start at the first reset, not from a random start
@@ -320,17 +309,20 @@ module release_queue #(
   release_staged : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     release_now |-> !empty && store[release_count] == head);
 
-  fifo_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-    (AW+1)'(write_count - read_count) <= (AW+1)'(MESSAGES));
+  // the queue never overflows, and its positions keep their order
+  queue_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    (AW+1)'(write_count - free_count) <= (AW+1)'(MESSAGES));
 
-  // a return frees a message that the slot still holds
-  return_held : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-    returning && !lost |-> held[returned_slot] != 2'd0);
+  queue_order : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    (AW+1)'(read_count - freeable_count) <= (AW+1)'(write_count - freeable_count) &&
+    (AW+1)'(freeable_count - free_count) <= (AW+1)'(write_count - free_count));
 
-  for (genvar x = 0; x < SLOTS; x++) begin : g_held_check
-    held_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-      held[x] <= 2'd2);
-  end
+  // a return is of a message that was released
+  return_released : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    returning |-> freeable_count != read_count);
+
+  free_taken : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    free_take |-> free_ready);
 
   // the eth side's pointer as seen here, through an eth reset
   return_seen_step : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)

@@ -1,5 +1,6 @@
 module segmenter #(
-  parameter int BEAMS = 4
+  parameter int BEAMS = 4,
+  localparam int STREAMS = 4 * BEAMS
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
@@ -18,16 +19,27 @@ module segmenter #(
   input  logic [4*9-1:0]       cfg_rb_count,
   input  logic                 accept_enable,
   input  logic                 slot_tx_window,
-  input  logic [16*BEAMS-1:0]  slot_freed,
+  // rows from the pool
+  input  logic [STREAMS-1:0]   spare_valid,
+  input  logic [7*STREAMS-1:0] spare_row,
+  output logic [STREAMS-1:0]   spare_take,
+  output logic [BEAMS-1:0]     link_write,
+  output logic [7*BEAMS-1:0]   link_from,
+  output logic [7*BEAMS-1:0]   link_to,
+  output logic [STREAMS-1:0]   abandon,
+  output logic [4*4-1:0]       abandon_rows,
+  output logic [STREAMS-1:0]   filling_now,
+  output logic [7*STREAMS-1:0] first_rows,
+  output logic [7*STREAMS-1:0] current_rows,
+  input  logic [STREAMS-1:0]   message_freed,
+  // packet buffer writes
   output logic                 block_valid,
   output logic [BEAMS-1:0]     block_write,
-  output logic [BEAMS-1:0]     block_slot,
-  output logic [3*BEAMS-1:0]   block_header_row,
-  output logic [1:0]           block_carrier,
-  output logic [6:0]           block_unit,
+  output logic [7*BEAMS-1:0]   block_row,
+  output logic [7*BEAMS-1:0]   block_next_row,
+  output logic [3:0]           block_offset,
   output logic [BEAMS-1:0]     open_write,
-  output logic [BEAMS-1:0]     open_slot,
-  output logic [3*BEAMS-1:0]   open_header_row,
+  output logic [7*BEAMS-1:0]   open_row,
   output logic [1:0]           open_carrier,
   output logic                 open_vlan,
   output logic [7:0]           open_sequence,
@@ -37,24 +49,16 @@ module segmenter #(
   output logic [5:0]           open_slot_id,
   output logic [5:0]           open_symbol_id,
   output logic [BEAMS-1:0]     close_write,
-  output logic [BEAMS-1:0]     close_slot,
-  output logic [3*BEAMS-1:0]   close_header_row,
+  output logic [7*BEAMS-1:0]   close_row,
   output logic [1:0]           close_carrier,
   output logic                 close_vlan,
   output logic [4:0]           close_count,
-  output logic [7:0]           close_start
+  output logic [7:0]           close_start,
+  output logic [3:0]           close_rows
 );
 
   localparam int CARRIERS = 4;
-  localparam int STREAMS = CARRIERS * BEAMS;
-  localparam int SLOTS = 2 * STREAMS;
-
-  // rows of a message of the given blocks, header included
-  function automatic logic [3:0] rows_of(input logic [4:0] blocks, input logic tag);
-    logic [7:0] units;
-    units = (tag ? 8'd9 : 8'd8) + 8'(blocks) * 8'd7;
-    return 4'((units + 8'd15) >> 4);
-  endfunction
+  localparam int HOLD_LIMIT = 8;
 
   // plan and slot IDs
   logic [4*9-1:0] plan_count;
@@ -97,8 +101,6 @@ module segmenter #(
   logic       block_in_range [CARRIERS];
   logic [4:0] message_index [CARRIERS];
   logic [4:0] next_size [CARRIERS];
-  logic [3:0] next_rows [CARRIERS];
-  logic [3:0] next_rows_tagged [CARRIERS];
   logic       message_open [CARRIERS];
   logic [4:0] message_fill [CARRIERS];
   logic [4:0] message_left [CARRIERS];
@@ -107,24 +109,21 @@ module segmenter #(
   logic [9:0] message_start [CARRIERS];
   logic [7:0] sequence_number [CARRIERS];
 
-  // stream state
+  // stream state: the message's first row and the row that its last units
+  // went to, and the messages held
   logic       filling [STREAMS];
-  logic       current [STREAMS];
-  logic [2:0] header_row [STREAMS];
-
-  // slot state: messages not yet returned, and the row after the last closed
-  // one, which wraps to 0 once the slot is full
-  logic [1:0] slot_messages [SLOTS];
-  logic [2:0] slot_next_row [SLOTS];
+  logic [6:0] first_row [STREAMS];
+  logic [6:0] current_row [STREAMS];
+  logic [3:0] held [STREAMS];
 
   // close records
   logic             record_pending [CARRIERS];
   logic [4:0]       record_count [CARRIERS];
   logic             record_vlan [CARRIERS];
   logic [7:0]       record_start [CARRIERS];
+  logic [3:0]       record_rows [CARRIERS];
   logic [BEAMS-1:0] record_write [CARRIERS];
-  logic [BEAMS-1:0] record_slot [CARRIERS];
-  logic [2:0]       record_row [CARRIERS][BEAMS];
+  logic [6:0]       record_row [CARRIERS][BEAMS];
 
   // block of this cycle
   logic [1:0]       carrier;
@@ -138,8 +137,6 @@ module segmenter #(
   logic             vlan_now;
   logic [9:0]       start_now;
   logic [BEAMS-1:0] member;
-  logic [BEAMS-1:0] slot_now;
-  logic [2:0]       row_now [BEAMS];
 
   assign carrier = rb_carrier;
   assign in_range = block_in_range[carrier];
@@ -167,59 +164,74 @@ module segmenter #(
 
   assign following_size = symbol_size[carrier] + 5'(message_index[carrier] + 5'd1 < symbol_extra[carrier]);
 
-  // A new message takes slot 0 if free, else slot 1. Failing both, it goes
-  // behind the one closed message of slot 0, else of slot 1, where the rows of
-  // its planned size still fit, and is dropped otherwise. The fit is worked out
-  // from local registers for both tag states, and the tag bit and the block's
-  // carrier only select it, so that neither lengthens the block write path.
-  // A message goes behind another only while the window is open. A closed
-  // window releases nothing, so a third message a stream would only lengthen
-  // the backlog that the window leaves, and with it the frames that can still
-  // start after the window next closes.
-  logic [SLOTS-1:0] fits_plain;
-  logic [SLOTS-1:0] fits_tagged;
-  logic [SLOTS-1:0] slot_free;
-  logic [SLOTS-1:0] slot_packs;
-  logic             choice_member [STREAMS];
-  logic             choice_slot [STREAMS];
-  logic [2:0]       choice_row [STREAMS];
+  // window closed for a whole interval of T = 144 q, with the smallest q of
+  // the four carriers
+  logic [4:0]  shortest;
+  logic [11:0] window_limit;
+  logic [11:0] window_closed;
+  logic        window_stale;
 
   always_comb begin
-    for (int x = 0; x < SLOTS; x++) begin
-      fits_plain[x] = slot_next_row[x] != 3'd0 && 4'(slot_next_row[x]) + next_rows[x / (2 * BEAMS)] <= 4'd8;
-      fits_tagged[x] = slot_next_row[x] != 3'd0 && 4'(slot_next_row[x]) + next_rows_tagged[x / (2 * BEAMS)] <= 4'd8;
-      slot_free[x] = slot_messages[x] == 2'd0;
-      slot_packs[x] = slot_tx_window && slot_messages[x] == 2'd1 && (cfg_vlan_enable ? fits_tagged[x] : fits_plain[x]);
+    shortest = plan_size[4:0];
+    for (int c = 1; c < CARRIERS; c++) begin
+      if (plan_size[5*c +: 5] < shortest) begin
+        shortest = plan_size[5*c +: 5];
+      end
+    end
+  end
+
+  assign window_stale = window_closed >= window_limit;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      window_limit <= 12'd144;
+      window_closed <= '0;
+    end else begin
+      window_limit <= 12'(shortest) * 12'd144;
+      if (slot_tx_window) begin
+        window_closed <= '0;
+      end else if (!window_stale) begin
+        window_closed <= window_closed + 12'd1;
+      end
+    end
+  end
+
+  // Row choice from registers only. A block lands in the stream's current
+  // row and runs on into its spare, or lands whole in the spare when it opens
+  // a message or starts at a row boundary. A message opens only on a spare,
+  // with fewer than eight held, and with fewer than two held once the window
+  // has been closed for T. It is dropped when it needs a row and has no spare.
+  logic [CARRIERS-1:0] fresh;
+  logic [CARRIERS-1:0] needs_row;
+  logic [3:0]          rows_so_far [CARRIERS];
+  logic [STREAMS-1:0]  may_open;
+  logic [STREAMS-1:0]  writable;
+  logic [6:0]          low_row [STREAMS];
+
+  always_comb begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      fresh[c] = !message_open[c] || message_unit[c][3:0] == 4'd0;
+      needs_row[c] = fresh[c] || message_unit[c][3:0] >= 4'd10;
+      rows_so_far[c] = 4'((8'(message_unit[c]) + 8'd15) >> 4);
     end
     for (int s = 0; s < STREAMS; s++) begin
-      choice_member[s] = slot_free[2*s +: 2] != 2'b00 || slot_packs[2*s +: 2] != 2'b00;
-      choice_slot[s] = !slot_free[2*s] && (slot_free[2*s + 1] || !slot_packs[2*s]);
-      choice_row[s] = slot_free[2*s +: 2] != 2'b00 ? 3'd0 : slot_next_row[2*s + 32'(choice_slot[s])];
+      may_open[s] = spare_valid[s] && held[s] < 4'(HOLD_LIMIT) && !(held[s] >= 4'd2 && window_stale);
+      writable[s] = message_open[s / BEAMS] ? filling[s] && (spare_valid[s] || !needs_row[s / BEAMS]) : may_open[s];
+      low_row[s] = fresh[s / BEAMS] ? spare_row[7*s +: 7] : current_row[s];
     end
   end
 
   always_comb begin
     for (int b = 0; b < BEAMS; b++) begin
-      if (opening) begin
-        member[b] = choice_member[BEAMS * carrier + b];
-        slot_now[b] = choice_slot[BEAMS * carrier + b];
-      end else begin
-        member[b] = filling[BEAMS * carrier + b];
-        slot_now[b] = current[BEAMS * carrier + b];
-      end
-      // as with the unit, the row does not depend on the take
-      row_now[b] = message_open[carrier] ? header_row[BEAMS * carrier + b] : choice_row[BEAMS * carrier + b];
+      member[b] = writable[BEAMS * carrier + b];
+      block_row[7*b +: 7] = low_row[BEAMS * carrier + b];
+      block_next_row[7*b +: 7] = spare_row[7 * (BEAMS * carrier + b) +: 7];
     end
   end
 
   assign block_valid = rb_valid;
   assign block_write = take ? member : '0;
-  assign block_slot = slot_now;
-  for (genvar b = 0; b < BEAMS; b++) begin : g_block_row
-    assign block_header_row[3*b +: 3] = row_now[b];
-  end
-  assign block_carrier = carrier;
-  assign block_unit = unit_now;
+  assign block_offset = unit_now[3:0];
 
   // messages closed in this cycle
   logic [CARRIERS-1:0] hit;
@@ -227,8 +239,7 @@ module segmenter #(
   logic [CARRIERS-1:0] open_after;
   logic [CARRIERS-1:0] closing;
   logic [BEAMS-1:0]    closing_write [CARRIERS];
-  logic [BEAMS-1:0]    closing_slot [CARRIERS];
-  logic [2:0]          closing_row [CARRIERS][BEAMS];
+  logic [6:0]          closing_row [CARRIERS][BEAMS];
   logic [3:0]          closing_rows [CARRIERS];
 
   always_comb begin
@@ -239,7 +250,7 @@ module segmenter #(
       closing[c] = (hit[c] && last) || ((sym_end || sym_start || discarded[c]) && open_after[c] && !stream_abort);
       // rows of the closing message, with this cycle's block if it has one
       if (!hit[c]) begin
-        closing_rows[c] = 4'((8'(message_unit[c]) + 8'd15) >> 4);
+        closing_rows[c] = rows_so_far[c];
       end else if (message_open[c]) begin
         closing_rows[c] = 4'((8'(message_unit[c]) + 8'd22) >> 4);
       end else begin
@@ -247,10 +258,35 @@ module segmenter #(
       end
       for (int b = 0; b < BEAMS; b++) begin
         closing_write[c][b] = hit[c] ? member[b] : filling[BEAMS * c + b];
-        closing_slot[c][b] = hit[c] ? slot_now[b] : current[BEAMS * c + b];
-        closing_row[c][b] = hit[c] ? row_now[b] : header_row[BEAMS * c + b];
+        closing_row[c][b] = hit[c] && !message_open[c] ? spare_row[7 * (BEAMS*c + b) +: 7] : first_row[BEAMS * c + b];
       end
     end
+  end
+
+  // row events of each stream
+  logic [STREAMS-1:0] opened;
+  logic [STREAMS-1:0] advanced;
+  logic [STREAMS-1:0] dropped;
+  logic [STREAMS-1:0] aborted;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      opened[s] = hit[s / BEAMS] && !message_open[s / BEAMS] && member[s % BEAMS];
+      advanced[s] = hit[s / BEAMS] && needs_row[s / BEAMS] && member[s % BEAMS];
+      dropped[s] = hit[s / BEAMS] && message_open[s / BEAMS] && filling[s] && !member[s % BEAMS];
+      aborted[s] = stream_abort && filling[s];
+    end
+  end
+
+  assign spare_take = advanced;
+  assign abandon = dropped | aborted;
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_abandon_rows
+    assign abandon_rows[4*c +: 4] = rows_so_far[c];
+  end
+  for (genvar s = 0; s < STREAMS; s++) begin : g_rows_out
+    assign filling_now[s] = filling[s];
+    assign first_rows[7*s +: 7] = first_row[s];
+    assign current_rows[7*s +: 7] = current_row[s];
   end
 
   // close writes go to cycles without a block write or an open write
@@ -272,13 +308,13 @@ module segmenter #(
   end
 
   assign close_write = serve ? record_write[served] : '0;
-  assign close_slot = record_slot[served];
   assign close_carrier = served;
   assign close_vlan = record_vlan[served];
   assign close_count = record_count[served];
   assign close_start = record_start[served];
+  assign close_rows = record_rows[served];
   for (genvar b = 0; b < BEAMS; b++) begin : g_close_row
-    assign close_header_row[3*b +: 3] = record_row[served][b];
+    assign close_row[7*b +: 7] = record_row[served][b];
   end
 
   // carrier state
@@ -292,8 +328,6 @@ module segmenter #(
         block_in_range[c] <= 1'b0;
         message_index[c] <= '0;
         next_size[c] <= 5'd1;
-        next_rows[c] <= rows_of(5'd1, 1'b0);
-        next_rows_tagged[c] <= rows_of(5'd1, 1'b1);
         message_open[c] <= 1'b0;
         message_fill[c] <= '0;
         message_left[c] <= '0;
@@ -312,8 +346,6 @@ module segmenter #(
           block_in_range[c] <= 1'b1;
           message_index[c] <= '0;
           next_size[c] <= first_size[c];
-          next_rows[c] <= rows_of(first_size[c], 1'b0);
-          next_rows_tagged[c] <= rows_of(first_size[c], 1'b1);
         end
       end else if (rb_valid && in_range) begin
         block_index[carrier] <= block_index[carrier] + 9'd1;
@@ -329,8 +361,6 @@ module segmenter #(
       if (opening && !sym_start) begin
         message_index[carrier] <= message_index[carrier] + 5'd1;
         next_size[carrier] <= following_size;
-        next_rows[carrier] <= rows_of(following_size, 1'b0);
-        next_rows_tagged[carrier] <= rows_of(following_size, 1'b1);
       end
       if (opening) begin
         sequence_number[carrier] <= sequence_number[carrier] + 8'd1;
@@ -346,69 +376,47 @@ module segmenter #(
     if (!core_rst_n) begin
       for (int s = 0; s < STREAMS; s++) begin
         filling[s] <= 1'b0;
-        current[s] <= 1'b0;
+        held[s] <= '0;
       end
     end else begin
-      for (int c = 0; c < CARRIERS; c++) begin
-        for (int b = 0; b < BEAMS; b++) begin
-          if (stream_abort || closing[c]) begin
-            filling[BEAMS*c + b] <= 1'b0;
-          end else if (hit[c] && opening) begin
-            filling[BEAMS*c + b] <= member[b];
-          end
-          if (hit[c] && opening && member[b]) begin
-            current[BEAMS*c + b] <= slot_now[b];
-          end
+      for (int s = 0; s < STREAMS; s++) begin
+        if (stream_abort || closing[s / BEAMS] || dropped[s]) begin
+          filling[s] <= 1'b0;
+        end else if (opened[s]) begin
+          filling[s] <= 1'b1;
         end
+        held[s] <= held[s] + 4'(opened[s]) - 4'(abandon[s]) - 4'(message_freed[s]);
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int c = 0; c < CARRIERS; c++) begin
-      for (int b = 0; b < BEAMS; b++) begin
-        if (hit[c] && opening && member[b]) begin
-          header_row[BEAMS*c + b] <= row_now[b];
-        end
+    for (int s = 0; s < STREAMS; s++) begin
+      if (opened[s]) begin
+        first_row[s] <= spare_row[7*s +: 7];
+      end
+      if (advanced[s]) begin
+        current_row[s] <= spare_row[7*s +: 7];
       end
     end
   end
 
-  // slot state: one more message at an open, one less at each return and at
-  // an abort of the message being filled
-  logic [SLOTS-1:0] slot_opened;
-  logic [SLOTS-1:0] slot_aborted;
-
-  always_comb begin
-    for (int c = 0; c < CARRIERS; c++) begin
-      for (int b = 0; b < BEAMS; b++) begin
-        for (int x = 0; x < 2; x++) begin
-          slot_opened[2 * (BEAMS*c + b) + x] = hit[c] && opening && member[b] && slot_now[b] == 1'(x);
-          slot_aborted[2 * (BEAMS*c + b) + x] = stream_abort && filling[BEAMS*c + b] && current[BEAMS*c + b] == 1'(x);
-        end
-      end
-    end
-  end
-
+  // A message that moves on to its spare links it behind its current row, a
+  // cycle later, well before the message finishes.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      for (int x = 0; x < SLOTS; x++) begin
-        slot_messages[x] <= '0;
-      end
+      link_write <= '0;
     end else begin
-      for (int x = 0; x < SLOTS; x++) begin
-        slot_messages[x] <= slot_messages[x] - slot_freed[2*x +: 2] + 2'(slot_opened[x]) - 2'(slot_aborted[x]);
+      for (int b = 0; b < BEAMS; b++) begin
+        link_write[b] <= advanced[BEAMS * carrier + b] && message_open[carrier];
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int c = 0; c < CARRIERS; c++) begin
-      for (int b = 0; b < BEAMS; b++) begin
-        if (closing[c] && closing_write[c][b]) begin
-          slot_next_row[2 * (BEAMS*c + b) + 32'(closing_slot[c][b])] <= 3'(4'(closing_row[c][b]) + closing_rows[c]);
-        end
-      end
+    for (int b = 0; b < BEAMS; b++) begin
+      link_from[7*b +: 7] <= current_row[BEAMS * carrier + b];
+      link_to[7*b +: 7] <= spare_row[7 * (BEAMS * carrier + b) +: 7];
     end
   end
 
@@ -435,8 +443,8 @@ module segmenter #(
         record_count[c] <= hit[c] ? fill_now : message_fill[c];
         record_vlan[c] <= hit[c] ? vlan_now : message_vlan[c];
         record_start[c] <= hit[c] ? start_now[7:0] : message_start[c][7:0];
+        record_rows[c] <= closing_rows[c];
         record_write[c] <= closing_write[c];
-        record_slot[c] <= closing_slot[c];
         record_row[c] <= closing_row[c];
       end
     end
@@ -453,9 +461,8 @@ module segmenter #(
 
   always_ff @(posedge core_clk) begin
     if (opening) begin
-      open_slot <= slot_now;
       for (int b = 0; b < BEAMS; b++) begin
-        open_header_row[3*b +: 3] <= row_now[b];
+        open_row[7*b +: 7] <= spare_row[7 * (BEAMS * carrier + b) +: 7];
       end
       open_carrier <= carrier;
       open_vlan <= vlan_now;
@@ -486,24 +493,28 @@ module segmenter #(
     record_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       !(closing[c] && closing_write[c] != '0 && record_pending[c] && !(serve && served == 2'(c))));
 
-    for (genvar b = 0; b < BEAMS; b++) begin : g_row_check
-      // a slot that holds one message at an open holds a closed one
-      open_closed : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-        hit[c] && opening |-> !filling[BEAMS*c + b]);
+    // a message never takes more than 8 rows
+    rows_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      closing[c] && closing_write[c] != '0 |-> closing_rows[c] >= 4'd1 && closing_rows[c] <= 4'd8);
 
-      // a message placed behind another one never runs past its slot
-      close_fits : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-        closing[c] && closing_write[c][b] |-> 4'(closing_row[c][b]) + closing_rows[c] <= 4'd8);
-    end
+    ninth_row : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      hit[c] && message_open[c] && needs_row[c] && member != '0 |-> rows_so_far[c] < 4'd8);
   end
 
-  // a return frees only messages of the slot that are no longer being filled
-  for (genvar x = 0; x < SLOTS; x++) begin : g_slot_check
-    slot_returns : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-      3'(slot_freed[2*x +: 2]) + 3'(filling[x / 2] && current[x / 2] == 1'(x % 2)) <= 3'(slot_messages[x]));
+  for (genvar s = 0; s < STREAMS; s++) begin : g_stream_check
+    // a stream that opens a message holds no other one being filled
+    open_closed : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      opened[s] |-> !filling[s]);
 
-    slot_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-      slot_messages[x] <= 2'd2);
+    spare_used : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      advanced[s] |-> spare_valid[s]);
+
+    // held counts stay within eight, and a freed message was held and finished
+    held_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      held[s] <= 4'(HOLD_LIMIT));
+
+    freed_held : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      message_freed[s] |-> held[s] >= 4'(filling[s]) + 4'd1);
   end
 
 endmodule
