@@ -272,6 +272,10 @@ module message_path_tb #(
       if (rb_valid) begin
         int c;
         c = int'(rb_carrier);
+        if (index[c] < plan_count[c] && !cfg_enable && !stream_abort && open[c]) begin
+          last_block_time[c] = -1.0;
+          model_close(c);
+        end
         if (index[c] < plan_count[c] && cfg_enable && !stream_abort) begin
           if (!open[c]) begin
             open[c] = 1'b1;
@@ -437,7 +441,7 @@ module message_path_tb #(
         end
       end
     end
-    if (last_epoch[s] == e && q <= last_sequence[s]) begin
+    if (last_epoch[s] == e && 8'(q - last_sequence[s]) inside {[8'd0 : 8'd0], [8'd128 : 8'd255]}) begin
       fail($sformatf("stream %0d sequence %0d after %0d", s, q, last_sequence[s]));
     end
     if (stale.exists(k)) begin
@@ -563,15 +567,17 @@ module message_path_tb #(
   // cycle before the pointer step, and only the entry that the next release
   // publishes may change. The queue discards its finished messages when the
   // link request falls, except those of the last two cycles.
+  localparam int DESCRIPTOR_BITS = 9;
+
   typedef struct {
-    bit [7:0] descriptor;
+    bit [DESCRIPTOR_BITS-1:0] descriptor;
     longint   cycle;
   } finished_t;
 
   finished_t finished [$];
   int        entries;
   int        pointer_codes;
-  bit [63:0] descriptor_last;
+  bit [8*DESCRIPTOR_BITS-1:0] descriptor_last;
   bit [7:0]  pointer_last;
   bit        request_last = 1'b0;
   bit        ports_known = 1'b0;
@@ -579,7 +585,7 @@ module message_path_tb #(
   int        releases_checked = 0;
 
   initial begin
-    entries = $bits(u_dut.descriptor) / 8;
+    entries = $bits(u_dut.descriptor) / DESCRIPTOR_BITS;
     pointer_codes = 1 << $bits(u_dut.release_pointer);
   end
 
@@ -596,16 +602,16 @@ module message_path_tb #(
   endfunction
 
   always @(negedge core_clk) begin
-    bit [63:0] descriptor_now;
+    bit [8*DESCRIPTOR_BITS-1:0] descriptor_now;
     bit [7:0]  pointer_now;
     int        from;
-    descriptor_now = 64'(u_dut.descriptor);
+    descriptor_now = u_dut.descriptor;
     pointer_now = 8'(u_dut.release_pointer);
     port_cycle++;
     if (ports_known) begin
       from = gray_count(pointer_last);
       for (int k = 0; k < entries; k++) begin
-        if (k != from % entries && descriptor_now[8*k +: 8] != descriptor_last[8*k +: 8]) begin
+        if (k != from % entries && descriptor_now[DESCRIPTOR_BITS*k +: DESCRIPTOR_BITS] != descriptor_last[DESCRIPTOR_BITS*k +: DESCRIPTOR_BITS]) begin
           fail($sformatf("descriptor entry %0d changed while the pointer was at %0d", k, from));
         end
       end
@@ -614,9 +620,9 @@ module message_path_tb #(
         if (finished.size() == 0) begin
           fail($sformatf("release at pointer %0d with no finished message", from));
         end else begin
-          if (descriptor_last[8*(from % entries) +: 8] != finished[0].descriptor) begin
-            fail($sformatf("release at pointer %0d published entry %0d holding %02x before the step, the next finished message is %02x",
-              from, from % entries, descriptor_last[8*(from % entries) +: 8], finished[0].descriptor));
+          if (descriptor_last[DESCRIPTOR_BITS*(from % entries) +: DESCRIPTOR_BITS] != finished[0].descriptor) begin
+            fail($sformatf("release at pointer %0d published entry %0d holding %03x before the step, the next finished message is %03x",
+              from, from % entries, descriptor_last[DESCRIPTOR_BITS*(from % entries) +: DESCRIPTOR_BITS], finished[0].descriptor));
           end
           void'(finished.pop_front());
         end
@@ -632,8 +638,7 @@ module message_path_tb #(
     end else begin
       for (int b = 0; b < BEAMS; b++) begin
         if (u_dut.u_release.finish_write[b]) begin
-          finished.push_back('{{u_dut.u_release.finish_carrier, 2'(b), u_dut.u_release.finish_slot[b],
-            u_dut.u_release.finish_header_row[3*b +: 3]}, port_cycle});
+          finished.push_back('{{2'(b), u_dut.u_release.finish_row[7*b +: 7]}, port_cycle});
         end
       end
     end
@@ -698,6 +703,19 @@ module message_path_tb #(
       eth_tx_tready = ready_phase < ready_high;
     end else begin
       eth_tx_tready = $urandom_range(1, 100) <= ready_percent;
+    end
+  end
+
+  // window high for window_high of every window_period core cycles
+  int window_period = 0;
+  int window_high = 0;
+  int window_phase = 0;
+
+  always @(posedge core_clk) begin
+    #1;
+    if (window_period > 0) begin
+      slot_tx_window = window_phase < window_high;
+      window_phase = (window_phase + 1) % window_period;
     end
   end
 
@@ -849,27 +867,104 @@ module message_path_tb #(
     end
   endtask
 
-  // every stream's latest message opened in this slot and row
-  task automatic expect_rows(input int slot, input int row, input string name);
+  // Once everything has been sent, every row is free or a spare, no message
+  // is held, and the finished queue and the walker are empty.
+  task automatic expect_pool_clear(input string name);
+    int banks;
+    int rows;
+    int spares;
+    int held;
+    banks = (BEAMS + 1) / 2;
+    rows = 0;
+    spares = 0;
+    held = 0;
+    for (int k = 0; k < banks; k++) begin
+      rows += $countones(u_dut.u_pool.free_map[k]);
+    end
     for (int s = 0; s < STREAMS; s++) begin
-      if (u_dut.u_segmenter.current[s] != 1'(slot) || u_dut.u_segmenter.header_row[s] != 3'(row)) begin
-        fail($sformatf("%s: stream %0d opened in slot %0d row %0d, not slot %0d row %0d", name, s,
-          u_dut.u_segmenter.current[s], u_dut.u_segmenter.header_row[s], slot, row));
-      end
+      spares += int'(u_dut.spare_valid[s]);
+      held += int'(u_dut.u_segmenter.held[s]) + int'(u_dut.u_pool.pending[s]);
+    end
+    if (rows + spares != 128 * banks || held != 0 || u_dut.u_pool.walk_active
+        || u_dut.u_release.write_count != u_dut.u_release.free_count) begin
+      fail($sformatf("%s: %0d rows free and %0d spares of %0d, %0d messages held, walker %0d, %0d entries queued", name,
+        rows, spares, 128 * banks, held, u_dut.u_pool.walk_active, u_dut.u_release.write_count - u_dut.u_release.free_count));
     end
   endtask
 
-  // no slot holds a message once everything has been sent
-  task automatic expect_slots_free(input string name);
-    int held;
-    held = 0;
-    for (int x = 0; x < 2 * STREAMS; x++) begin
-      held += int'(u_dut.u_segmenter.slot_messages[x]) + int'(u_dut.u_release.held[x]);
+  // messages refused at their open or dropped at a new row, by cause
+  int refused_spare = 0;
+  int refused_held = 0;
+  int refused_window = 0;
+  int dropped_row = 0;
+  int freed_rows = 0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n) begin
+      if (u_dut.u_segmenter.opening) begin
+        for (int b = 0; b < BEAMS; b++) begin
+          int s;
+          s = BEAMS * int'(u_dut.u_segmenter.carrier) + b;
+          if (!u_dut.u_segmenter.member[b]) begin
+            if (!u_dut.spare_valid[s]) begin
+              refused_spare++;
+            end else if (u_dut.u_segmenter.held[s] >= 4'd8) begin
+              refused_held++;
+            end else begin
+              refused_window++;
+            end
+          end
+        end
+      end
+      dropped_row += $countones(u_dut.u_segmenter.dropped);
+      freed_rows += int'(u_dut.u_pool.walk_active);
     end
-    if (held != 0) begin
-      fail($sformatf("%s: %0d messages still counted in the slots", name, held));
-    end
+  end
+
+  function automatic string drop_counts();
+    return $sformatf("%0d refused without a spare, %0d with eight held, %0d with the window closed, %0d dropped at a new row",
+      refused_spare, refused_held, refused_window, dropped_row);
+  endfunction
+
+  task automatic clear_drop_counts();
+    refused_spare = 0;
+    refused_held = 0;
+    refused_window = 0;
+    dropped_row = 0;
   endtask
+
+  // Return to free: from the core cycle in which a return is counted to the
+  // cycle in which the walker frees the message's last row.
+  typedef struct {
+    longint cycle;
+    int     position;
+  } returned_t;
+
+  returned_t returned [$];
+  int        free_latency_worst = 0;
+  int        free_latency_count = 0;
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      returned.delete();
+    end else begin
+      if (u_dut.u_release.lost) begin
+        returned.delete();
+      end
+      if (u_dut.u_release.returning) begin
+        returned.push_back('{core_cycle, int'(u_dut.u_release.freeable_count)});
+      end
+      if (u_dut.free_take && returned.size() > 0 && returned[0].position == int'(u_dut.u_release.free_count)) begin
+        int cycles;
+        cycles = int'(core_cycle - returned[0].cycle) + int'(u_dut.free_rows);
+        void'(returned.pop_front());
+        free_latency_count++;
+        if (cycles > free_latency_worst) begin
+          free_latency_worst = cycles;
+        end
+      end
+    end
+  end
 
   task automatic set_counts(input int r0, input int r1, input int r2, input int r3);
     cfg_rb_count = {9'(r3), 9'(r2), 9'(r1), 9'(r0)};
@@ -1120,13 +1215,36 @@ module message_path_tb #(
     $display("pointer moves: release %0d, return %0d", release_moves, return_moves);
   endtask
 
-  // rule cases: two messages in one slot
-  task automatic packing_cases();
-    // At RB_COUNT 24 a symbol of 13 blocks leaves a one-block tail in each
-    // stream's second slot, and the next symbol's first message opens 288 core
-    // cycles after the set of 12-block messages closed, before the set is sent.
-    phase = 30;
+  // a symbol of one block, then at the lane rate one of 18 and one of 273
+  task automatic short_tail(input string name);
+    set_counts(273, 273, 273, 273);
+    blocks = '{1, 1, 1, 1};
+    send_slot(1, blocks);
+    send_slot_sync();
+    blocks = '{18, 18, 18, 18};
+    send_symbol(1'b1, blocks, 0, 1'b1);
+    blocks = '{273, 273, 273, 273};
+    send_symbol(1'b0, blocks, 0, 1'b1);
+    drain(40);
+    $display("%0t: %s: %s", $realtime, name, drop_counts());
+    expect_all(phase, name);
+  endtask
+
+  // rule cases: the row pool
+  task automatic pool_cases();
     ready_percent = 100;
+
+    // Each stream's 17-block message takes 8 rows and its one-block tail one
+    // more, and the next symbol's first message opens two block times after
+    // the set closed, long before the set is sent.
+    phase = 30;
+    clear_drop_counts();
+    short_tail("a one-block tail at RB_COUNT 273, then 273 blocks at the lane rate");
+    expect_pool_clear("after the one-block tail");
+
+    // At RB_COUNT 24 a symbol of 13 blocks leaves a one-block tail, and the
+    // next one of 24 follows at the lane rate.
+    phase = 31;
     set_counts(24, 24, 24, 24);
     send_slot_sync();
     for (int y = 0; y < 4; y++) begin
@@ -1134,86 +1252,174 @@ module message_path_tb #(
       send_symbol(y == 0, blocks, 0, 1'b1);
     end
     drain(40);
-    $display("%0t: 13 and 24 blocks a symbol at RB_COUNT 24: %0d messages dropped", $realtime, missing(30));
-    expect_all(30, "a symbol of 13 blocks, then one of 24, at RB_COUNT 24 and the lane rate");
-    expect_slots_free("after the short symbols");
+    expect_all(31, "a symbol of 13 blocks, then one of 24, at RB_COUNT 24 and the lane rate");
+    expect_pool_clear("after the short symbols");
 
-    // Messages go behind others only while the window is open, so these cases
-    // hold them with tready low. 8 blocks take 4 rows, or 5 with the tag. Two
-    // messages of 4 rows share a slot, and a tagged one never fits behind one.
-    phase = 31;
-    ready_hold_low = 1'b1;
-    set_counts(8, 8, 8, 8);
-    blocks = '{8, 8, 8, 8};
-    send_slot_sync();
-    send_symbol(1'b1, blocks, 0);
-    send_symbol(1'b0, blocks, 0);
+    // CONTROL cleared as block 5 passes and set a block time later, with the
+    // window open for 700 of every 2,304 core cycles: each symbol has one
+    // message more than its plan.
     phase = 32;
-    cfg_vlan_enable = 1'b1;
-    send_symbol(1'b0, blocks, 0);
-    cfg_vlan_enable = 1'b0;
-    phase = 31;
-    send_symbol(1'b0, blocks, 0);
-    send_symbol(1'b0, blocks, 0);
-    phase = 32;
-    send_symbol(1'b0, blocks, 0);
-    core_step();
-    ready_hold_low = 1'b0;
-    drain(40);
-    expect_dropped(31, 32, 2, "messages of 4 rows behind 4 rows, and a tagged one of 5 refused");
-    expect_slots_free("after messages of 4 rows");
-
-    // with the window closed the same messages of 4 rows are not packed, and
-    // the third of each stream is dropped
-    phase = 41;
-    slot_tx_window = 1'b0;
-    set_counts(8, 8, 8, 8);
-    blocks = '{8, 8, 8, 8};
-    send_slot_sync();
-    send_symbol(1'b1, blocks, 0);
-    send_symbol(1'b0, blocks, 0);
-    phase = 42;
-    send_symbol(1'b0, blocks, 0);
-    core_step();
+    clear_drop_counts();
+    set_counts(273, 273, 273, 273);
+    blocks = '{273, 273, 273, 273};
+    window_period = 2304;
+    window_high = 700;
+    for (int y = 0; y < 3; y++) begin
+      fork
+        send_slot(1, blocks);
+        begin
+          core_wait(6 + 5 * group_period + 3);
+          cfg_enable = 1'b0;
+          core_wait(group_period);
+          cfg_enable = 1'b1;
+        end
+      join
+    end
+    window_period = 0;
     slot_tx_window = 1'b1;
     drain(40);
-    expect_dropped(41, 42, 1, "messages of 4 rows with the window closed, the third refused");
-    expect_slots_free("after the closed window");
+    $display("%0t: CONTROL gaps with the window open 700 of 2304: %s", $realtime, drop_counts());
+    expect_all(32, "CONTROL gaps at RB_COUNT 273 with the window open 700 of every 2,304 core cycles");
+    expect_pool_clear("after the CONTROL gaps");
 
-    // tagged, as the window run ends: 5 rows behind 5 never fit
+    // Window closed from before the first of three messages of 8 blocks: the
+    // third opens with two held after more than T = 1,152 core cycles.
     phase = 33;
-    ready_hold_low = 1'b1;
-    cfg_vlan_enable = 1'b1;
+    clear_drop_counts();
+    set_counts(8, 8, 8, 8);
+    blocks = '{8, 8, 8, 8};
+    slot_tx_window = 1'b0;
     send_slot_sync();
     send_symbol(1'b1, blocks, 0);
     send_symbol(1'b0, blocks, 0);
     phase = 34;
     send_symbol(1'b0, blocks, 0);
-    cfg_vlan_enable = 1'b0;
+    core_step();
+    slot_tx_window = 1'b1;
+    drain(40);
+    $display("%0t: window closed for three messages: %s", $realtime, drop_counts());
+    expect_dropped(33, 34, 1, "window closed for a whole T with two held, the third refused");
+    if (refused_window != STREAMS) begin
+      fail($sformatf("window closed for a whole T: %0d refused for the window, %0d expected", refused_window, STREAMS));
+    end
+    expect_pool_clear("after the closed window");
+
+    // Three messages of 2 rows held by tready, then the window closes at the
+    // fourth symbol's start: its message opens within T = 288 core cycles and
+    // is kept, and the fifth, a whole T later, is refused.
+    phase = 35;
+    clear_drop_counts();
+    ready_hold_low = 1'b1;
+    set_counts(2, 2, 2, 2);
+    blocks = '{2, 2, 2, 2};
+    send_slot_sync();
+    send_symbol(1'b1, blocks, 0);
+    send_symbol(1'b0, blocks, 0);
+    send_symbol(1'b0, blocks, 0);
+    slot_tx_window = 1'b0;
+    send_symbol(1'b0, blocks, 0);
+    core_wait(300);
+    phase = 36;
+    send_symbol(1'b0, blocks, 0);
+    core_step();
+    slot_tx_window = 1'b1;
+    ready_hold_low = 1'b0;
+    drain(40);
+    $display("%0t: window closed within T with three held: %s", $realtime, drop_counts());
+    expect_dropped(35, 36, 1, "window closed less than T at an open with three held, then for T");
+    if (refused_window != STREAMS) begin
+      fail($sformatf("window closed within T: %0d refused for the window, %0d expected", refused_window, STREAMS));
+    end
+    expect_pool_clear("after the window closed within T");
+
+    // eight one-block messages a stream held by tready, and two more refused
+    phase = 37;
+    clear_drop_counts();
+    ready_hold_low = 1'b1;
+    set_counts(1, 1, 1, 1);
+    blocks = '{1, 1, 1, 1};
+    send_slot_sync();
+    for (int y = 0; y < 10; y++) begin
+      phase = (y < 8) ? 37 : 38;
+      send_symbol(y == 0, blocks, 0);
+    end
     core_step();
     ready_hold_low = 1'b0;
     drain(40);
-    expect_dropped(33, 34, 1, "tagged messages of 5 rows, a third one refused");
-    expect_slots_free("after tagged messages of 5 rows");
+    $display("%0t: ten one-block messages held: %s", $realtime, drop_counts());
+    expect_dropped(37, 38, 2, "one-block messages, eight a stream");
+    if (refused_held != 2 * STREAMS) begin
+      fail($sformatf("eight held: %0d refused with eight held, %0d expected", refused_held, 2 * STREAMS));
+    end
+    expect_pool_clear("after one-block messages");
 
-    // An eth reset while slot 1 holds a one-block tail and the next message
-    // fills behind it. The finished messages are lost and the filling one is
-    // sent, and both slots are free again once it has gone.
-    phase = 35;
+  endtask
+
+  // rule cases: an empty pool, an eth reset and stream_abort
+  task automatic pool_loss_cases();
+    // Tready held low through a symbol of 273 blocks. Two messages of 8 rows
+    // a stream fill a bank's 128 rows exactly, and the later ones find no
+    // spare at their open.
+    phase = 39;
+    clear_drop_counts();
+    ready_hold_low = 1'b1;
+    set_counts(273, 273, 273, 273);
+    blocks = '{273, 273, 273, 273};
+    send_slot_sync();
+    send_symbol(1'b1, blocks, 0, 1'b1);
+    core_step();
+    ready_hold_low = 1'b0;
+    drain(40);
+    $display("%0t: tready low through 273 blocks: %0d of %0d messages lost, %s", $realtime, missing(39), 17 * STREAMS, drop_counts());
+    if (refused_spare != 15 * STREAMS || missing(39) != 15 * STREAMS) begin
+      fail($sformatf("tready low through 273 blocks: %0d lost and %0d refused without a spare, %0d expected",
+        missing(39), refused_spare, 15 * STREAMS));
+    end
+    expect_pool_clear("after the pool ran out");
+
+    // At RB_COUNT 20 three messages of 5 rows and a spare fill a stream's
+    // share, so the fourth opens on its spare and is dropped at its second row.
+    phase = 47;
+    clear_drop_counts();
+    ready_hold_low = 1'b1;
+    set_counts(20, 20, 20, 20);
+    blocks = '{20, 20, 20, 20};
+    send_slot_sync();
+    send_symbol(1'b1, blocks, 0, 1'b1);
+    send_symbol(1'b0, blocks, 0, 1'b1);
+    core_step();
+    ready_hold_low = 1'b0;
+    drain(40);
+    $display("%0t: tready low through two symbols of 20 blocks: %0d of %0d messages lost, %s", $realtime, missing(47), 4 * STREAMS, drop_counts());
+    if (dropped_row == 0 || missing(47) != dropped_row + refused_spare) begin
+      fail($sformatf("tready low at RB_COUNT 20: %0d lost, %0d dropped at a new row", missing(47), dropped_row));
+    end
+    expect_pool_clear("after drops at a new row");
+
+    phase = 40;
+    set_counts(273, 273, 273, 273);
+    blocks = '{273, 273, 273, 273};
+    send_slot(1, blocks);
+    drain(40);
+    expect_all(40, "273 blocks after the pool ran out");
+    expect_pool_clear("after traffic behind the empty pool");
+
+    // An eth reset while every stream holds two finished messages of 6 rows
+    // and fills a third. The finished ones are lost, the filling one is sent,
+    // and the freed rows carry the traffic after it.
+    phase = 41;
     set_counts(24, 24, 24, 24);
     ready_hold_low = 1'b1;
     send_slot_sync();
-    blocks = '{13, 13, 13, 13};
-    send_symbol(1'b1, blocks, 0, 1'b1);
-    phase = 36;
     blocks = '{24, 24, 24, 24};
+    send_symbol(1'b1, blocks, 0, 1'b1);
+    phase = 42;
     fork
       send_symbol(1'b0, blocks, 0, 1'b1);
       begin
-        while (!(u_dut.u_segmenter.message_fill[0] == 5'd4 && u_dut.u_segmenter.slot_messages[1] == 2'd2)) begin
+        while (!(u_dut.u_segmenter.message_fill[3] == 5'd4)) begin
           core_step();
         end
-        expect_rows(1, 1, "behind the tail");
         hold_reset(1'b0, real'(RESET_ETH_CYCLES));
         wait_link();
         ready_hold_low = 1'b0;
@@ -1221,77 +1427,69 @@ module message_path_tb #(
     join
     send_symbol(1'b0, blocks, 0, 1'b1);
     drain(40);
-    expect_dropped(36, 35, 2, "eth reset with a message filling behind a finished one");
-    expect_slots_free("after the eth reset");
-
-    // a slot holds at most two messages, however many rows are left
-    ready_hold_low = 1'b1;
-    set_counts(1, 1, 1, 1);
-    blocks = '{1, 1, 1, 1};
-    send_slot_sync();
-    for (int y = 0; y < 6; y++) begin
-      phase = (y < 4) ? 37 : 38;
-      send_symbol(y == 0, blocks, 0);
-    end
-    core_step();
-    ready_hold_low = 1'b0;
+    expect_dropped(42, 41, 2, "eth reset with messages finished and one filling");
+    expect_pool_clear("after the eth reset");
+    phase = 43;
+    send_slot(2, blocks);
     drain(40);
-    expect_dropped(37, 38, 2, "one-block messages, two a slot");
-    expect_slots_free("after one-block messages");
+    expect_all(43, "traffic on the rows freed by the eth reset");
+    expect_pool_clear("after traffic behind the eth reset");
 
-    // Messages of 2 rows. An eth reset frees the first two while the third
-    // fills behind the first in slot 0, rows 2 and 3. Slot 1 is then free, and
-    // the fifth message goes behind the survivor, to rows 4 and 5.
-    phase = 39;
-    ready_hold_low = 1'b1;
-    set_counts(2, 2, 2, 2);
-    blocks = '{2, 2, 2, 2};
-    send_slot_sync();
-    send_symbol(1'b1, blocks, 0);
-    send_symbol(1'b0, blocks, 0);
-    phase = 40;
+    // stream_abort in the sixth block of a 16-block message frees its rows
+    // and keeps each stream's spare
+    phase = 44;
+    set_counts(48, 48, 48, 48);
+    blocks = '{48, 48, 48, 48};
     fork
-      send_symbol(1'b0, blocks, 0);
+      send_slot(1, blocks);
       begin
-        while (!(u_dut.u_segmenter.slot_messages[2 * STREAMS - 2] == 2'd2 && u_dut.u_segmenter.filling[STREAMS - 1])) begin
+        while (!(u_dut.u_segmenter.message_fill[3] == 5'd5 && u_dut.u_segmenter.message_index[3] == 5'd2)) begin
           core_step();
         end
-        expect_rows(0, 2, "before the eth reset");
-        hold_reset(1'b0, real'(RESET_ETH_CYCLES));
-        wait_link();
+        core_wait(20);
+        stream_abort = 1'b1;
+        core_step();
+        stream_abort = 1'b0;
+        core_step();
+        for (int s = 0; s < STREAMS; s++) begin
+          if (!u_dut.spare_valid[s]) begin
+            fail($sformatf("stream_abort: stream %0d lost its spare", s));
+          end
+        end
       end
     join
-    send_symbol(1'b0, blocks, 0);
-    send_symbol(1'b0, blocks, 0);
-    expect_rows(0, 4, "after the eth reset");
-    core_step();
-    ready_hold_low = 1'b0;
     drain(40);
-    expect_dropped(40, 39, 2, "eth reset with a message filling behind a finished one, then packed behind it");
-    expect_slots_free("after the second eth reset");
+    expect_all(44, "messages around a stream_abort");
+    expect_pool_clear("after the stream_abort");
+
+    // and the same while the pool is empty and messages wait in the queue
+    phase = 45;
+    ready_hold_low = 1'b1;
+    set_counts(273, 273, 273, 273);
+    blocks = '{273, 273, 273, 273};
+    fork
+      send_slot(1, blocks);
+      begin
+        core_wait(40 * group_period);
+        stream_abort = 1'b1;
+        core_step();
+        stream_abort = 1'b0;
+        core_wait(10 * group_period);
+        ready_hold_low = 1'b0;
+      end
+    join
+    drain(40);
+    expect_pool_clear("after a stream_abort with the pool empty");
+    phase = 46;
+    send_slot(1, blocks);
+    drain(40);
+    expect_all(46, "273 blocks after a stream_abort with the pool empty");
+    $display("return to free, worst %0d core cycles over %0d messages", free_latency_worst, free_latency_count);
   endtask
 
-  // a process of its own keeps each generated function small
-  bit rules_start = 1'b0;
-  bit rules_done = 1'b0;
-
-  initial begin
-    wait (rules_start);
-    reset_cases();
-    transmit_cases();
-    packing_cases();
-    rules_done = 1'b1;
-  end
-
-  initial begin
-    model_reset();
-    #(ETH_PERIOD * 20.0);
-    core_rst_raw = 1'b1;
-    eth_rst_raw = 1'b1;
-    ready_percent = 70;
-    wait (u_dut.u_release.state == 2'd2);
-    core_wait(20);
-
+  // traffic cases: both tag states, full carriers, the window, and resets
+  // in mid-frame
+  task automatic traffic_cases();
     // short messages without and with the tag, one truncated symbol
     phase = 1;
     set_counts(20, 35, 1, 17);
@@ -1394,8 +1592,50 @@ module message_path_tb #(
     send_slot(1, blocks);
     drain(40);
     expect_all(8, "traffic after the eth reset");
+  endtask
 
-    rules_start = 1'b1;
+  // a process of its own keeps each generated function small
+  bit rules_start = 1'b0;
+  bit pool_start = 1'b0;
+  bit loss_start = 1'b0;
+  bit rules_done = 1'b0;
+
+  initial begin
+    wait (rules_start);
+    reset_cases();
+    transmit_cases();
+    pool_start = 1'b1;
+  end
+
+  initial begin
+    wait (pool_start);
+    pool_cases();
+    loss_start = 1'b1;
+  end
+
+  initial begin
+    wait (loss_start);
+    pool_loss_cases();
+    rules_done = 1'b1;
+  end
+
+  initial begin
+    model_reset();
+    #(ETH_PERIOD * 20.0);
+    core_rst_raw = 1'b1;
+    eth_rst_raw = 1'b1;
+    ready_percent = 70;
+    wait (u_dut.u_release.state == 2'd2);
+    core_wait(20);
+
+    // the pool cases alone, for a configuration whose stimulus does not fit
+    // the other cases
+    if ($test$plusargs("pool_only")) begin
+      pool_start = 1'b1;
+    end else begin
+      traffic_cases();
+      rules_start = 1'b1;
+    end
     wait (rules_done);
 
     $display("write latency, worst %0d core cycles", latency_worst);
@@ -1426,7 +1666,7 @@ module message_path_tb #(
   end
 
   initial begin
-    #(300.0e6);
+    #(800.0e6);
     $display("queue %0d %0d state %0d window %0d tvalid %0d", u_dut.u_release.write_count, u_dut.u_release.read_count, u_dut.u_release.state, slot_tx_window, eth_tx_tvalid);
     $fatal(1, "time-out");
   end

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# builds and runs the message path bench: run.sh [BUILD_DIR] [SEEDS]
+# builds and runs the message path bench at BEAMS 4 and 2: run.sh [BUILD_DIR] [SEEDS]
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
@@ -8,20 +8,28 @@ seeds=${2:-"1 2 3"}
 failed=0
 passed=0
 
-mkdir -p "$build"
-verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-lint -j 4 \
-  --top-module message_path_tb -f tests/unit/message/files.f \
-  -Mdir "$build" -o sim > "$build/build.log" 2>&1 || { echo "build failed, see $build/build.log"; exit 1; }
-
-for seed in $seeds; do
-  log="$build/seed$seed.log"
-  if "$build/sim" "+seed=$seed" > "$log" 2>&1 && grep -qx "PASS" "$log"; then
-    grep "transmit overhead G, .* worst" "$log" || true
-    passed=$((passed + 1))
-  else
-    echo "message_path seed $seed failed, see $log"
-    failed=$((failed + 1))
+# the stimulus of the other cases is sized for 16 streams
+for beams in 4 2; do
+  dir="$build/beams$beams"
+  options=""
+  if [ "$beams" -eq 2 ]; then
+    options="+pool_only"
   fi
+  mkdir -p "$dir"
+  verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-lint -j 4 \
+    --top-module message_path_tb -GBEAMS=$beams -f tests/unit/message/files.f \
+    -Mdir "$dir" -o sim > "$dir/build.log" 2>&1 || { echo "build failed, see $dir/build.log"; exit 1; }
+
+  for seed in $seeds; do
+    log="$dir/seed$seed.log"
+    if "$dir/sim" "+seed=$seed" $options > "$log" 2>&1 && grep -qx "PASS" "$log"; then
+      grep "transmit overhead G, .* worst\|return to free, worst" "$log" | sed "s/^/BEAMS $beams: /" || true
+      passed=$((passed + 1))
+    else
+      echo "message_path BEAMS $beams seed $seed failed, see $log"
+      failed=$((failed + 1))
+    fi
+  done
 done
 
 echo "$passed passed, $failed failed"
