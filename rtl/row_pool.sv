@@ -49,10 +49,19 @@ module row_pool #(
   logic       walk_bank;
   logic [6:0] walk_row;
   logic [3:0] walk_left;
+  logic [6:0] bank_next [BANKS];
   logic [6:0] walk_next;
   logic       walk_ready;
 
-  assign walk_next = link[BANKS > 1 ? 32'(walk_bank) : 0][walk_row];
+  // each bank's link is read first and the bank picked last, since the bank
+  // bit would otherwise select ahead of the row bits
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      bank_next[k] = link[k][walk_row];
+    end
+  end
+
+  assign walk_next = bank_next[BANKS > 1 ? 32'(walk_bank) : 0];
   assign walk_ready = !walk_active || walk_left == 4'd1;
 
   // grants
