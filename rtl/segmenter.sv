@@ -167,6 +167,7 @@ module segmenter #(
   // window closed for a whole interval of T = 144 q, with the smallest q of
   // the four carriers
   logic [4:0]  shortest;
+  logic [4:0]  shortest_size;
   logic [11:0] window_limit;
   logic [11:0] window_closed;
   logic        window_stale;
@@ -182,12 +183,15 @@ module segmenter #(
 
   assign window_stale = window_closed >= window_limit;
 
+  // the plan changes only with RB_COUNT, so the limit may lag it by two cycles
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      shortest_size <= 5'd1;
       window_limit <= 12'd144;
       window_closed <= '0;
     end else begin
-      window_limit <= 12'(shortest) * 12'd144;
+      shortest_size <= shortest;
+      window_limit <= 12'(shortest_size) * 12'd144;
       if (slot_tx_window) begin
         window_closed <= '0;
       end else if (!window_stale) begin
