@@ -203,10 +203,15 @@ module row_pool #(
 
   assign free_take = walk_ready && free_ready && !take_pending;
 
-  always_comb begin
-    message_freed = '0;
-    if (free_take) begin
-      message_freed[BEAMS * 32'(free_carrier) + 32'(free_beam)] = 1'b1;
+  // a message counts as held up to the cycle after the walker takes it
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      message_freed <= '0;
+    end else begin
+      message_freed <= '0;
+      if (free_take) begin
+        message_freed[BEAMS * 32'(free_carrier) + 32'(free_beam)] <= 1'b1;
+      end
     end
   end
 

@@ -181,21 +181,26 @@ module segmenter #(
     end
   end
 
-  assign window_stale = window_closed >= window_limit;
-
-  // the plan changes only with RB_COUNT, so the limit may lag it by two cycles
+  // The plan changes only with RB_COUNT, so the limit may lag it by two
+  // cycles. The stale flag is registered, so it compares the count of the
+  // cycle before with the limit less one.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       shortest_size <= 5'd1;
-      window_limit <= 12'd144;
+      window_limit <= 12'd143;
       window_closed <= '0;
+      window_stale <= 1'b0;
     end else begin
       shortest_size <= shortest;
-      window_limit <= 12'(shortest_size) * 12'd144;
+      window_limit <= 12'(shortest_size) * 12'd144 - 12'd1;
       if (slot_tx_window) begin
         window_closed <= '0;
-      end else if (!window_stale) begin
-        window_closed <= window_closed + 12'd1;
+        window_stale <= 1'b0;
+      end else begin
+        if (!window_stale) begin
+          window_closed <= window_closed + 12'd1;
+        end
+        window_stale <= window_closed >= window_limit;
       end
     end
   end
