@@ -148,6 +148,8 @@ module message_path_tb #(
   // reference model of message building, sampled like the unit's inputs
   int      epoch = 0;
   int      phase = 0;
+  // a phase of its own for the first message of each symbol, where not -1
+  int      first_phase = -1;
   longint  core_cycle = 0;
 
   frame_t  expected [int];
@@ -240,7 +242,7 @@ module message_path_tb #(
         f.push_back(payload[s][i]);
       end
       expected[key(epoch, s, message_sequence[c])] = f;
-      expected_phase[key(epoch, s, message_sequence[c])] = phase;
+      expected_phase[key(epoch, s, message_sequence[c])] = (first_phase >= 0 && message[c] == 1) ? first_phase : phase;
       expected_time[key(epoch, s, message_sequence[c])] = $realtime;
     end
     open[c] = 1'b0;
@@ -386,6 +388,14 @@ module message_path_tb #(
     end
   end
 
+  // last beats taken, for the return to free
+  typedef struct {
+    realtime taken;
+    int      stream;
+  } returned_t;
+
+  returned_t returned [$];
+
   // transmit stream monitor
   frame_t  received;
   int      beats = 0;
@@ -497,6 +507,12 @@ module message_path_tb #(
           end
         end
         if (eth_tx_tlast) begin
+          // the core side counts no return of a frame that the transmitter
+          // finishes after a core reset
+          if (u_dut.u_eth_tx.link_up) begin
+            returned.push_back('{$realtime + 0.5 * ETH_PERIOD,
+              stream_of({received[(received[12] == 8'h81) ? 22 : 18], received[(received[12] == 8'h81) ? 23 : 19]})});
+          end
           check_frame();
           received.delete();
           beats = 0;
@@ -566,8 +582,8 @@ module message_path_tb #(
   // an entry that already held the next finished message's descriptor in the
   // cycle before the pointer step, and only the entry that the next release
   // publishes may change. The queue discards its finished messages when the
-  // link request falls, except those of the last two cycles.
-  localparam int DESCRIPTOR_BITS = 9;
+  // link request falls, except the one of the cycle before.
+  localparam int DESCRIPTOR_BITS = 8;
 
   typedef struct {
     bit [DESCRIPTOR_BITS-1:0] descriptor;
@@ -628,7 +644,7 @@ module message_path_tb #(
         end
       end
       if (request_last && !u_dut.link_request && core_rst_n) begin
-        while (finished.size() > 0 && finished[0].cycle <= port_cycle - 3) begin
+        while (finished.size() > 0 && finished[0].cycle <= port_cycle - 2) begin
           void'(finished.pop_front());
         end
       end
@@ -638,7 +654,7 @@ module message_path_tb #(
     end else begin
       for (int b = 0; b < BEAMS; b++) begin
         if (u_dut.u_release.finish_write[b]) begin
-          finished.push_back('{{2'(b), u_dut.u_release.finish_row[7*b +: 7]}, port_cycle});
+          finished.push_back('{{u_dut.u_release.finish_carrier, 2'(b), u_dut.u_release.finish_row[4*b +: 4]}, port_cycle});
         end
       end
     end
@@ -846,6 +862,21 @@ module message_path_tb #(
     return text;
   endfunction
 
+  // forgets the messages of a phase, lost or not
+  function automatic void forget(input int p);
+    int keys [$];
+    foreach (expected_phase[k]) begin
+      if (expected_phase[k] == p) begin
+        keys.push_back(k);
+      end
+    end
+    foreach (keys[i]) begin
+      expected.delete(keys[i]);
+      expected_phase.delete(keys[i]);
+      expected_time.delete(keys[i]);
+    end
+  endfunction
+
   task automatic expect_all(input int p, input string name);
     int n;
     n = missing(p);
@@ -867,37 +898,35 @@ module message_path_tb #(
     end
   endtask
 
-  // Once everything has been sent, every row is free or a spare, no message
-  // is held, and the finished queue and the walker are empty.
-  task automatic expect_pool_clear(input string name);
-    int banks;
+  // Once everything has been sent, each stream's ring holds only the rows
+  // of the message that it is filling, and the finished queue is empty.
+  task automatic expect_rings_clear(input string name);
     int rows;
-    int spares;
     int held;
-    banks = (BEAMS + 1) / 2;
+    int streams;
     rows = 0;
-    spares = 0;
     held = 0;
-    for (int k = 0; k < banks; k++) begin
-      rows += $countones(u_dut.u_pool.free_map[k]);
-    end
+    streams = 0;
     for (int s = 0; s < STREAMS; s++) begin
-      spares += int'(u_dut.spare_valid[s]);
-      held += int'(u_dut.u_segmenter.held[s]) + int'(u_dut.u_pool.pending[s]);
+      int open_rows;
+      open_rows = u_dut.u_segmenter.filling[s] ? int'(4'(u_dut.u_segmenter.ring_end[s] - u_dut.u_segmenter.first_row[s])) : 0;
+      rows += int'(u_dut.u_segmenter.rows_held[s]);
+      held += int'(u_dut.u_segmenter.held[s]);
+      if (int'(u_dut.u_segmenter.rows_held[s]) != open_rows || int'(u_dut.u_segmenter.held[s]) != int'(u_dut.u_segmenter.filling[s])) begin
+        streams++;
+      end
     end
-    if (rows + spares != 128 * banks || held != 0 || u_dut.u_pool.walk_active
-        || u_dut.u_release.write_count != u_dut.u_release.free_count) begin
-      fail($sformatf("%s: %0d rows free and %0d spares of %0d, %0d messages held, walker %0d, %0d entries queued", name,
-        rows, spares, 128 * banks, held, u_dut.u_pool.walk_active, u_dut.u_release.write_count - u_dut.u_release.free_count));
+    if (streams != 0 || u_dut.u_release.write_count != u_dut.u_release.return_index || u_dut.free_valid) begin
+      fail($sformatf("%s: %0d streams hold rows of finished messages, %0d rows and %0d messages held, %0d entries queued", name,
+        streams, rows, held, u_dut.u_release.write_count - u_dut.u_release.return_index));
     end
   endtask
 
   // messages refused at their open or dropped at a new row, by cause
-  int refused_spare = 0;
+  int refused_full = 0;
   int refused_held = 0;
   int refused_window = 0;
   int dropped_row = 0;
-  int freed_rows = 0;
 
   always @(negedge core_clk) begin
     if (core_rst_n) begin
@@ -906,8 +935,8 @@ module message_path_tb #(
           int s;
           s = BEAMS * int'(u_dut.u_segmenter.carrier) + b;
           if (!u_dut.u_segmenter.member[b]) begin
-            if (!u_dut.spare_valid[s]) begin
-              refused_spare++;
+            if (u_dut.u_segmenter.rows_held[s] >= 5'd16) begin
+              refused_full++;
             end else if (u_dut.u_segmenter.held[s] >= 4'd8) begin
               refused_held++;
             end else begin
@@ -917,51 +946,47 @@ module message_path_tb #(
         end
       end
       dropped_row += $countones(u_dut.u_segmenter.dropped);
-      freed_rows += int'(u_dut.u_pool.walk_active);
     end
   end
 
   function automatic string drop_counts();
-    return $sformatf("%0d refused without a spare, %0d with eight held, %0d with the window closed, %0d dropped at a new row",
-      refused_spare, refused_held, refused_window, dropped_row);
+    return $sformatf("%0d refused with 16 rows held, %0d with eight held, %0d with the window closed, %0d dropped at a new row",
+      refused_full, refused_held, refused_window, dropped_row);
   endfunction
 
   task automatic clear_drop_counts();
-    refused_spare = 0;
+    refused_full = 0;
     refused_held = 0;
     refused_window = 0;
     dropped_row = 0;
   endtask
 
-  // Return to free: from the core cycle in which a return is counted to the
-  // cycle in which the walker frees the message's last row.
-  typedef struct {
-    longint cycle;
-    int     position;
-  } returned_t;
-
-  returned_t returned [$];
+  // Return to free: from the eth_clk edge that takes a frame's last beat to
+  // the core_clk edge at which its rows are free again. The row can be taken
+  // from the core cycle after that edge. Returns reach the core side in the
+  // order of the last beats, and each frees its own stream's rows.
+  int        free_latency_best = 1000000;
   int        free_latency_worst = 0;
   int        free_latency_count = 0;
 
   always @(negedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || u_dut.u_release.lost) begin
       returned.delete();
-    end else begin
-      if (u_dut.u_release.lost) begin
-        returned.delete();
-      end
-      if (u_dut.u_release.returning) begin
-        returned.push_back('{core_cycle, int'(u_dut.u_release.freeable_count)});
-      end
-      if (u_dut.free_take && returned.size() > 0 && returned[0].position == int'(u_dut.u_release.free_count)) begin
+    end else if (u_dut.free_valid) begin
+      if (returned.size() == 0) begin
+        fail("rows freed with no frame sent");
+      end else begin
         int cycles;
-        cycles = int'(core_cycle - returned[0].cycle) + int'(u_dut.free_rows);
+        int s;
+        s = BEAMS * int'(u_dut.free_carrier) + int'(u_dut.free_beam);
+        if (returned[0].stream != s) begin
+          fail($sformatf("the frame of stream %0d returned and stream %0d freed its rows", returned[0].stream, s));
+        end
+        cycles = int'($ceil(($realtime + 0.5 * CORE_PERIOD - returned[0].taken) / CORE_PERIOD));
         void'(returned.pop_front());
         free_latency_count++;
-        if (cycles > free_latency_worst) begin
-          free_latency_worst = cycles;
-        end
+        free_latency_best = (cycles < free_latency_best) ? cycles : free_latency_best;
+        free_latency_worst = (cycles > free_latency_worst) ? cycles : free_latency_worst;
       end
     end
   end
@@ -994,6 +1019,10 @@ module message_path_tb #(
   endtask
 
   int blocks [4];
+  int gap_phases = 0;
+  int gap_lost = 0;
+  int aborted_first [STREAMS];
+  int aborted_rows [STREAMS];
 
   task automatic hold_reset(input bit core_domain, input real eth_cycles);
     if (core_domain) begin
@@ -1230,17 +1259,17 @@ module message_path_tb #(
     expect_all(phase, name);
   endtask
 
-  // rule cases: the row pool
-  task automatic pool_cases();
+  // rule cases: the rings
+  task automatic ring_cases();
     ready_percent = 100;
 
-    // Each stream's 17-block message takes 8 rows and its one-block tail one
-    // more, and the next symbol's first message opens two block times after
-    // the set closed, long before the set is sent.
+    // A symbol of one block, one of 18 in two messages of 5 rows, and one of
+    // 273 at the lane rate, whose first message of 8 rows opens a block time
+    // after the second message of 5 rows closed.
     phase = 30;
     clear_drop_counts();
     short_tail("a one-block tail at RB_COUNT 273, then 273 blocks at the lane rate");
-    expect_pool_clear("after the one-block tail");
+    expect_rings_clear("after the one-block tail");
 
     // At RB_COUNT 24 a symbol of 13 blocks leaves a one-block tail, and the
     // next one of 24 follows at the lane rate.
@@ -1253,34 +1282,60 @@ module message_path_tb #(
     end
     drain(40);
     expect_all(31, "a symbol of 13 blocks, then one of 24, at RB_COUNT 24 and the lane rate");
-    expect_pool_clear("after the short symbols");
+    expect_rings_clear("after the short symbols");
 
     // CONTROL cleared as block 5 passes and set a block time later, with the
-    // window open for 700 of every 2,304 core cycles: each symbol has one
-    // message more than its plan.
+    // window open for 700 of every 2,304 core cycles, at 16 phases of the
+    // window 144 core cycles apart. Each symbol has one message more than its
+    // plan and ends with a tail of 11 blocks (6 rows), so the next symbol's
+    // first message needs the last full set's 8 rows back by its third row.
+    // A set that closes just after the window has closed is sent too late
+    // for that on the streams late in the set. Those drops are counted, and
+    // every other message must arrive.
     phase = 32;
     clear_drop_counts();
     set_counts(273, 273, 273, 273);
     blocks = '{273, 273, 273, 273};
-    window_period = 2304;
     window_high = 700;
-    for (int y = 0; y < 3; y++) begin
-      fork
-        send_slot(1, blocks);
-        begin
-          core_wait(6 + 5 * group_period + 3);
-          cfg_enable = 1'b0;
-          core_wait(group_period);
-          cfg_enable = 1'b1;
-        end
-      join
+    first_phase = 33;
+    for (int w = 0; w < 16; w++) begin
+      int dropped_before;
+      dropped_before = dropped_row;
+      window_phase = 144 * w;
+      window_period = 2304;
+      for (int y = 0; y < 2; y++) begin
+        fork
+          send_slot(1, blocks);
+          begin
+            core_wait(6 + 5 * group_period + 3);
+            cfg_enable = 1'b0;
+            core_wait(group_period);
+            cfg_enable = 1'b1;
+          end
+        join
+      end
+      window_period = 0;
+      slot_tx_window = 1'b1;
+      drain(40);
+      if (missing(33) != 0) begin
+        $display("%0t: CONTROL gaps, window phase %0d: first messages lost on streams%s", $realtime, 144 * w, missing_streams(33));
+        gap_phases++;
+        gap_lost += missing(33);
+      end
+      if (missing(33) != dropped_row - dropped_before) begin
+        fail($sformatf("CONTROL gaps, window phase %0d: %0d first messages lost, %0d dropped at a new row", 144 * w,
+          missing(33), dropped_row - dropped_before));
+      end
+      forget(33);
+      expect_all(32, $sformatf("CONTROL gaps at RB_COUNT 273 with the window open 700 of every 2,304 core cycles, phase %0d", 144 * w));
     end
-    window_period = 0;
-    slot_tx_window = 1'b1;
-    drain(40);
-    $display("%0t: CONTROL gaps with the window open 700 of 2304: %s", $realtime, drop_counts());
-    expect_all(32, "CONTROL gaps at RB_COUNT 273 with the window open 700 of every 2,304 core cycles");
-    expect_pool_clear("after the CONTROL gaps");
+    first_phase = -1;
+    $display("CONTROL gaps with the window open 700 of 2304: %0d first messages lost at %0d of 16 window phases; %s",
+      gap_lost, gap_phases, drop_counts());
+    if (refused_full + refused_held + refused_window != 0) begin
+      fail($sformatf("CONTROL gaps: %s", drop_counts()));
+    end
+    expect_rings_clear("after the CONTROL gaps");
 
     // Window closed from before the first of three messages of 8 blocks: the
     // third opens with two held after more than T = 1,152 core cycles.
@@ -1302,7 +1357,7 @@ module message_path_tb #(
     if (refused_window != STREAMS) begin
       fail($sformatf("window closed for a whole T: %0d refused for the window, %0d expected", refused_window, STREAMS));
     end
-    expect_pool_clear("after the closed window");
+    expect_rings_clear("after the closed window");
 
     // Three messages of 2 rows held by tready, then the window closes at the
     // fourth symbol's start: its message opens within T = 288 core cycles and
@@ -1330,7 +1385,7 @@ module message_path_tb #(
     if (refused_window != STREAMS) begin
       fail($sformatf("window closed within T: %0d refused for the window, %0d expected", refused_window, STREAMS));
     end
-    expect_pool_clear("after the window closed within T");
+    expect_rings_clear("after the window closed within T");
 
     // eight one-block messages a stream held by tready, and two more refused
     phase = 37;
@@ -1351,15 +1406,14 @@ module message_path_tb #(
     if (refused_held != 2 * STREAMS) begin
       fail($sformatf("eight held: %0d refused with eight held, %0d expected", refused_held, 2 * STREAMS));
     end
-    expect_pool_clear("after one-block messages");
+    expect_rings_clear("after one-block messages");
 
   endtask
 
-  // rule cases: an empty pool, an eth reset and stream_abort
-  task automatic pool_loss_cases();
+  // rule cases: full rings, an eth reset and stream_abort
+  task automatic ring_loss_cases();
     // Tready held low through a symbol of 273 blocks. Two messages of 8 rows
-    // a stream fill a bank's 128 rows exactly, and the later ones find no
-    // spare at their open.
+    // fill a stream's 16 rows, and the later ones are refused at their open.
     phase = 39;
     clear_drop_counts();
     ready_hold_low = 1'b1;
@@ -1371,14 +1425,14 @@ module message_path_tb #(
     ready_hold_low = 1'b0;
     drain(40);
     $display("%0t: tready low through 273 blocks: %0d of %0d messages lost, %s", $realtime, missing(39), 17 * STREAMS, drop_counts());
-    if (refused_spare != 15 * STREAMS || missing(39) != 15 * STREAMS) begin
-      fail($sformatf("tready low through 273 blocks: %0d lost and %0d refused without a spare, %0d expected",
-        missing(39), refused_spare, 15 * STREAMS));
+    if (refused_full != 15 * STREAMS || missing(39) != 15 * STREAMS || dropped_row != 0) begin
+      fail($sformatf("tready low through 273 blocks: %0d lost and %0d refused with 16 rows held, %0d expected",
+        missing(39), refused_full, 15 * STREAMS));
     end
-    expect_pool_clear("after the pool ran out");
+    expect_rings_clear("after the rings filled");
 
-    // At RB_COUNT 20 three messages of 5 rows and a spare fill a stream's
-    // share, so the fourth opens on its spare and is dropped at its second row.
+    // At RB_COUNT 20 three messages of 5 rows leave one of a stream's 16, so
+    // the fourth opens on it and is dropped at its second row.
     phase = 47;
     clear_drop_counts();
     ready_hold_low = 1'b1;
@@ -1391,22 +1445,22 @@ module message_path_tb #(
     ready_hold_low = 1'b0;
     drain(40);
     $display("%0t: tready low through two symbols of 20 blocks: %0d of %0d messages lost, %s", $realtime, missing(47), 4 * STREAMS, drop_counts());
-    if (dropped_row == 0 || missing(47) != dropped_row + refused_spare) begin
-      fail($sformatf("tready low at RB_COUNT 20: %0d lost, %0d dropped at a new row", missing(47), dropped_row));
+    if (dropped_row != STREAMS || missing(47) != STREAMS || refused_full != 0) begin
+      fail($sformatf("tready low at RB_COUNT 20: %0d lost, %0d dropped at a new row, %0d expected", missing(47), dropped_row, STREAMS));
     end
-    expect_pool_clear("after drops at a new row");
+    expect_rings_clear("after drops at a new row");
 
     phase = 40;
     set_counts(273, 273, 273, 273);
     blocks = '{273, 273, 273, 273};
     send_slot(1, blocks);
     drain(40);
-    expect_all(40, "273 blocks after the pool ran out");
-    expect_pool_clear("after traffic behind the empty pool");
+    expect_all(40, "273 blocks after the rings filled");
+    expect_rings_clear("after traffic behind the full rings");
 
     // An eth reset while every stream holds two finished messages of 6 rows
-    // and fills a third. The finished ones are lost, the filling one is sent,
-    // and the freed rows carry the traffic after it.
+    // and has filled 3 rows of a third. The finished ones are lost, the
+    // filling one is sent, and the freed rows carry the traffic after it.
     phase = 41;
     set_counts(24, 24, 24, 24);
     ready_hold_low = 1'b1;
@@ -1428,15 +1482,15 @@ module message_path_tb #(
     send_symbol(1'b0, blocks, 0, 1'b1);
     drain(40);
     expect_dropped(42, 41, 2, "eth reset with messages finished and one filling");
-    expect_pool_clear("after the eth reset");
+    expect_rings_clear("after the eth reset");
     phase = 43;
     send_slot(2, blocks);
     drain(40);
     expect_all(43, "traffic on the rows freed by the eth reset");
-    expect_pool_clear("after traffic behind the eth reset");
+    expect_rings_clear("after traffic behind the eth reset");
 
-    // stream_abort in the sixth block of a 16-block message frees its rows
-    // and keeps each stream's spare
+    // stream_abort in the sixth block of a 16-block message gives its rows
+    // back, so each ring ends again at the message's first row
     phase = 44;
     set_counts(48, 48, 48, 48);
     blocks = '{48, 48, 48, 48};
@@ -1447,22 +1501,30 @@ module message_path_tb #(
           core_step();
         end
         core_wait(20);
+        for (int s = 0; s < STREAMS; s++) begin
+          aborted_first[s] = int'(u_dut.u_segmenter.first_row[s]);
+          aborted_rows[s] = int'(u_dut.u_segmenter.rows_held[s]) - int'(4'(u_dut.u_segmenter.ring_end[s] - u_dut.u_segmenter.first_row[s]));
+          if (!u_dut.u_segmenter.filling[s]) begin
+            fail($sformatf("stream_abort: stream %0d fills no message", s));
+          end
+        end
         stream_abort = 1'b1;
         core_step();
         stream_abort = 1'b0;
-        core_step();
         for (int s = 0; s < STREAMS; s++) begin
-          if (!u_dut.spare_valid[s]) begin
-            fail($sformatf("stream_abort: stream %0d lost its spare", s));
+          if (int'(u_dut.u_segmenter.ring_end[s]) != aborted_first[s] || u_dut.u_segmenter.filling[s]
+              || int'(u_dut.u_segmenter.rows_held[s]) > aborted_rows[s]) begin
+            fail($sformatf("stream_abort: stream %0d ends its ring at row %0d and holds %0d rows, row %0d and %0d at most expected", s,
+              u_dut.u_segmenter.ring_end[s], u_dut.u_segmenter.rows_held[s], aborted_first[s], aborted_rows[s]));
           end
         end
       end
     join
     drain(40);
     expect_all(44, "messages around a stream_abort");
-    expect_pool_clear("after the stream_abort");
+    expect_rings_clear("after the stream_abort");
 
-    // and the same while the pool is empty and messages wait in the queue
+    // and the same while the rings are full and messages wait in the queue
     phase = 45;
     ready_hold_low = 1'b1;
     set_counts(273, 273, 273, 273);
@@ -1479,13 +1541,64 @@ module message_path_tb #(
       end
     join
     drain(40);
-    expect_pool_clear("after a stream_abort with the pool empty");
+    expect_rings_clear("after a stream_abort with the rings full");
     phase = 46;
     send_slot(1, blocks);
     drain(40);
-    expect_all(46, "273 blocks after a stream_abort with the pool empty");
-    $display("return to free, worst %0d core cycles over %0d messages", free_latency_worst, free_latency_count);
+    expect_all(46, "273 blocks after a stream_abort with the rings full");
   endtask
+
+  // The ring's limit. With the tag a set of 17-block messages takes 8 rows a
+  // stream and a 6-block tail 4 more, so the next symbol's first message
+  // finds 4 rows and needs the set's 8 at its fifth. The window is closed
+  // from the set's close. The drops are reported, not checked, and every
+  // other message must arrive.
+  task automatic ring_limit(input int closed, input int p);
+    phase = p;
+    clear_drop_counts();
+    cfg_vlan_enable = 1'b1;
+    set_counts(273, 273, 273, 273);
+    send_slot_sync();
+    fork
+      begin
+        blocks = '{23, 23, 23, 23};
+        send_symbol(1'b1, blocks, 0, 1'b1);
+        first_phase = p + 1;
+        blocks = '{273, 273, 273, 273};
+        send_symbol(1'b0, blocks, 0, 1'b1);
+        first_phase = -1;
+      end
+      begin
+        @(negedge core_clk);
+        while (!(u_dut.u_segmenter.closing[0] && u_dut.u_segmenter.hit[0] && u_dut.u_segmenter.fill_now == 5'd17)) begin
+          @(negedge core_clk);
+        end
+        core_step();
+        slot_tx_window = 1'b0;
+        core_wait(closed);
+        slot_tx_window = 1'b1;
+      end
+    join
+    drain(40);
+    cfg_vlan_enable = 1'b0;
+    $display("ring limit, window closed %0d core cycles from the set's close: %0d of %0d first messages lost, streams%s; %s",
+      closed, missing(p + 1), STREAMS, missing_streams(p + 1), drop_counts());
+    $display("FIGURE ring_limit_lost_%0d %0d", closed, missing(p + 1));
+    expect_all(p, $sformatf("every other message with the window closed %0d core cycles", closed));
+    if (refused_full + refused_held + refused_window != 0 || dropped_row != missing(p + 1)) begin
+      fail($sformatf("ring limit: %s, and %0d first messages lost", drop_counts(), missing(p + 1)));
+    end
+    expect_rings_clear($sformatf("after the ring limit with the window closed %0d core cycles", closed));
+  endtask
+
+  task automatic ring_limit_cases();
+    ready_percent = 100;
+    ring_limit(1645, 50);
+    ring_limit(1200, 52);
+    ring_limit(800, 54);
+    $display("return to free, %0d to %0d core cycles over %0d messages", free_latency_best, free_latency_worst, free_latency_count);
+  endtask
+
 
   // traffic cases: both tag states, full carriers, the window, and resets
   // in mid-frame
@@ -1596,26 +1709,33 @@ module message_path_tb #(
 
   // a process of its own keeps each generated function small
   bit rules_start = 1'b0;
-  bit pool_start = 1'b0;
+  bit rings_start = 1'b0;
   bit loss_start = 1'b0;
+  bit limit_start = 1'b0;
   bit rules_done = 1'b0;
 
   initial begin
     wait (rules_start);
     reset_cases();
     transmit_cases();
-    pool_start = 1'b1;
+    rings_start = 1'b1;
   end
 
   initial begin
-    wait (pool_start);
-    pool_cases();
+    wait (rings_start);
+    ring_cases();
     loss_start = 1'b1;
   end
 
   initial begin
     wait (loss_start);
-    pool_loss_cases();
+    ring_loss_cases();
+    limit_start = 1'b1;
+  end
+
+  initial begin
+    wait (limit_start);
+    ring_limit_cases();
     rules_done = 1'b1;
   end
 
@@ -1628,10 +1748,10 @@ module message_path_tb #(
     wait (u_dut.u_release.state == 2'd2);
     core_wait(20);
 
-    // the pool cases alone, for a configuration whose stimulus does not fit
+    // the ring cases alone, for a configuration whose stimulus does not fit
     // the other cases
-    if ($test$plusargs("pool_only")) begin
-      pool_start = 1'b1;
+    if ($test$plusargs("ring_only")) begin
+      rings_start = 1'b1;
     end else begin
       traffic_cases();
       rules_start = 1'b1;
@@ -1666,7 +1786,7 @@ module message_path_tb #(
   end
 
   initial begin
-    #(800.0e6);
+    #(3000.0e6);
     $display("queue %0d %0d state %0d window %0d tvalid %0d", u_dut.u_release.write_count, u_dut.u_release.read_count, u_dut.u_release.state, slot_tx_window, eth_tx_tvalid);
     $fatal(1, "time-out");
   end
