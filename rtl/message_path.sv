@@ -39,16 +39,20 @@ module message_path #(
   localparam int RELEASE_LIMIT = 6;
 
   logic                   accept_enable;
-  logic [16*BEAMS-1:0]    slot_freed;
+  logic                   free_valid;
+  logic [1:0]             free_carrier;
+  logic [1:0]             free_beam;
+  logic [3:0]             free_row;
+  logic [3:0]             free_rows;
+  logic                   discard_finished;
   logic                   block_valid;
   logic [BEAMS-1:0]       block_write;
-  logic [BEAMS-1:0]       block_slot;
-  logic [3*BEAMS-1:0]     block_header_row;
+  logic [4*BEAMS-1:0]     block_row;
+  logic [4*BEAMS-1:0]     block_next_row;
   logic [1:0]             block_carrier;
-  logic [6:0]             block_unit;
+  logic [3:0]             block_offset;
   logic [BEAMS-1:0]       open_write;
-  logic [BEAMS-1:0]       open_slot;
-  logic [3*BEAMS-1:0]     open_header_row;
+  logic [4*BEAMS-1:0]     open_row;
   logic [1:0]             open_carrier;
   logic                   open_vlan;
   logic [7:0]             open_sequence;
@@ -58,12 +62,12 @@ module message_path #(
   logic [5:0]             open_slot_id;
   logic [5:0]             open_symbol_id;
   logic [BEAMS-1:0]       close_write;
-  logic [BEAMS-1:0]       close_slot;
-  logic [3*BEAMS-1:0]     close_header_row;
+  logic [4*BEAMS-1:0]     close_row;
   logic [1:0]             close_carrier;
   logic                   close_vlan;
   logic [4:0]             close_count;
   logic [7:0]             close_start;
+  logic [3:0]             close_rows;
   logic [BANKS*8-1:0]     write_enable;
   logic [BANKS*8*7-1:0]   write_address;
   logic [BANKS*8*64-1:0]  write_data;
@@ -96,16 +100,20 @@ module message_path #(
     .cfg_rb_count    (cfg_rb_count),
     .accept_enable   (accept_enable),
     .slot_tx_window  (slot_tx_window),
-    .slot_freed      (slot_freed),
+    .free_valid      (free_valid),
+    .free_carrier    (free_carrier),
+    .free_beam       (free_beam),
+    .free_row        (free_row),
+    .free_rows       (free_rows),
+    .discard_finished(discard_finished),
     .block_valid     (block_valid),
     .block_write     (block_write),
-    .block_slot      (block_slot),
-    .block_header_row(block_header_row),
+    .block_row       (block_row),
+    .block_next_row  (block_next_row),
     .block_carrier   (block_carrier),
-    .block_unit      (block_unit),
+    .block_offset    (block_offset),
     .open_write      (open_write),
-    .open_slot       (open_slot),
-    .open_header_row (open_header_row),
+    .open_row        (open_row),
     .open_carrier    (open_carrier),
     .open_vlan       (open_vlan),
     .open_sequence   (open_sequence),
@@ -115,12 +123,12 @@ module message_path #(
     .open_slot_id    (open_slot_id),
     .open_symbol_id  (open_symbol_id),
     .close_write     (close_write),
-    .close_slot      (close_slot),
-    .close_header_row(close_header_row),
+    .close_row       (close_row),
     .close_carrier   (close_carrier),
     .close_vlan      (close_vlan),
     .close_count     (close_count),
-    .close_start     (close_start)
+    .close_start     (close_start),
+    .close_rows      (close_rows)
   );
 
   packet_buffer_write #(.BEAMS(BEAMS)) u_write (
@@ -129,13 +137,12 @@ module message_path #(
     .rb_data         (rb_data),
     .block_valid     (block_valid),
     .block_write     (block_write),
-    .block_slot      (block_slot),
-    .block_header_row(block_header_row),
+    .block_row       (block_row),
+    .block_next_row  (block_next_row),
     .block_carrier   (block_carrier),
-    .block_unit      (block_unit),
+    .block_offset    (block_offset),
     .open_write      (open_write),
-    .open_slot       (open_slot),
-    .open_header_row (open_header_row),
+    .open_row        (open_row),
     .open_carrier    (open_carrier),
     .open_vlan       (open_vlan),
     .open_sequence   (open_sequence),
@@ -145,8 +152,7 @@ module message_path #(
     .open_slot_id    (open_slot_id),
     .open_symbol_id  (open_symbol_id),
     .close_write     (close_write),
-    .close_slot      (close_slot),
-    .close_header_row(close_header_row),
+    .close_row       (close_row),
     .close_carrier   (close_carrier),
     .close_vlan      (close_vlan),
     .close_count     (close_count),
@@ -179,14 +185,19 @@ module message_path #(
     .core_rst_n     (core_rst_n),
     .slot_tx_window (slot_tx_window),
     .finish_write   (close_write),
-    .finish_slot    (close_slot),
-    .finish_header_row(close_header_row),
+    .finish_row     (close_row),
     .finish_carrier (close_carrier),
-    .slot_freed     (slot_freed),
+    .finish_rows    (close_rows),
     .accept_enable  (accept_enable),
+    .free_valid     (free_valid),
+    .free_carrier   (free_carrier),
+    .free_beam      (free_beam),
+    .free_row       (free_row),
+    .free_rows      (free_rows),
+    .discard_finished(discard_finished),
     .descriptor     (descriptor),
     .release_pointer(release_pointer),
-    .link_request(link_request),
+    .link_request   (link_request),
     .return_pointer (return_pointer),
     .eth_alive      (eth_alive),
     .eth_ack        (eth_ack)
@@ -197,7 +208,7 @@ module message_path #(
     .eth_rst_n      (eth_rst_n),
     .descriptor     (descriptor),
     .release_pointer(release_pointer),
-    .link_request(link_request),
+    .link_request   (link_request),
     .return_pointer (return_pointer),
     .eth_alive      (eth_alive),
     .eth_ack        (eth_ack),
