@@ -1036,28 +1036,39 @@ module creekbed_tb;
   real worst_latency = -1.0e9;
   int latency_samples = 0;
   longint last_order [STREAMS];
-  real end_times [STREAMS][4];
-  int drops_checked = 0;
+  real sent_times [longint];
+  int drop_frames [$];
+  string drop_places [$];
 
   function automatic longint message_order(int k, int symbol, int start);
     return (longint'(k) << 24) | (longint'(symbol) << 16) | longint'(start);
   endfunction
 
-  // earliest open of a message
-  function automatic real open_time(int f);
+  function automatic longint message_key(int stream, longint order);
+    return (longint'(stream) << 40) | order;
+  endfunction
+
+  // earliest time at which block b of a message reaches the segmenter
+  function automatic real block_time(int f, int b);
     int k;
     int index;
     real sampled;
     k = tx_slot(f);
     index = slot_base_word[k] + tx_symbol(f) * words_per_symbol(k) +
-            ((frame_start_block[f] + 1) * 12 - 1) * CARRIERS + tx_stream(f) / BEAMS;
+            ((frame_start_block[f] + b + 1) * 12 - 1) * CARRIERS + tx_stream(f) / BEAMS;
     sampled = 0.0;
     for (int n = 0; n < LANES; n++)
       if (word_time[index * LANES + n] > sampled) sampled = word_time[index * LANES + n];
     return sampled + real'(L_IN) * core_cycle;
   endfunction
 
-  // skipped messages against the SEQ_ID gap and the slots held
+  // earliest open of a message
+  function automatic real open_time(int f);
+    return block_time(f, 0);
+  endfunction
+
+  // Skipped messages against the SEQ_ID gap. Drops in the slots of the drop
+  // check are judged at the end of the run, once every frame has come.
   task automatic check_drops(int stream, longint order, int step, string where);
     int skipped;
     skipped = 0;
@@ -1070,16 +1081,8 @@ module creekbed_tb;
       if (other <= last_order[stream] || other >= order) continue;
       skipped++;
       if ((slot_flags(k) & FLAG_CHECK_DROPS) != 0) begin
-        real opened;
-        int held;
-        opened = open_time(f);
-        held = 0;
-        for (int i = 0; i < 4; i++)
-          if (end_times[stream][i] + real'(RETURN_MAX) * core_cycle >= opened) held++;
-        drops_checked++;
-        if (held < 2)
-          report_error($sformatf("%s: slot %0d symbol %0d startPrbu %0d dropped with %0d slot of the stream held",
-                                 where, k, tx_symbol(f), frame_start_block[f], held));
+        drop_frames.push_back(f);
+        drop_places.push_back(where);
       end
     end
     if (skipped != step - 1)
@@ -1367,8 +1370,7 @@ module creekbed_tb;
       name_skipped(stream, message_order(k, tx_symbol(matched), start), seq, where);
     last_order[stream] = message_order(k, tx_symbol(matched), start);
     block_order[stream] = message_order(k, tx_symbol(matched), start + blocks);
-    for (int i = 3; i > 0; i--) end_times[stream][i] = end_times[stream][i - 1];
-    end_times[stream][0] = frame_end_time;
+    sent_times[message_key(stream, message_order(k, tx_symbol(matched), start))] = frame_end_time;
     if (stale_active && k <= stale_slot) begin
       if (stale_allowed) begin
         $display("%s: message from before the core reset, already read by the transmitter", where);
@@ -1624,7 +1626,6 @@ module creekbed_tb;
     while (!(all_lanes_waiting() && lane_at_slot[0] == last)) @(posedge core_clk);
     wait_core(2000);
     start_slots(last, last + 1, delays);
-    $display("%0d drops checked against the slots held", drops_checked);
     abort_with_held_slot(last + 1);
   endtask
 
@@ -2392,14 +2393,208 @@ module creekbed_tb;
              slot_received[tail], tail, lane_at_word[0], lane_at_slot[0]);
   endtask
 
-  // every message of the symbol after the tail meets both slots held
+  // drop check
+
+  localparam int BANK_ROWS = 128;
+  localparam int BANK_STREAMS = 8;
+  localparam int HOLD_LIMIT = 8;
+
+  // A block reaches the segmenter at most this long after its estimate, since
+  // the entry register is 10 core cycles ahead of the packet buffer write.
+  localparam int SEGMENTER_LAG_MAX = 10;
+
+  // The window pin and its count of closed cycles are registered, so a
+  // message sees the window as it was two edges before its open.
+  localparam int WINDOW_LAG = 2;
+
+  // A returned message's rows are walked back one a cycle, after those of the
+  // message before it, so they count as taken this long after the return.
+  localparam int FREE_MAX = 16;
+
+  localparam int REFUSED_NONE = 0;
+  localparam int REFUSED_NO_ROW = 1;
+  localparam int REFUSED_EIGHT_HELD = 2;
+  localparam int REFUSED_WINDOW = 3;
+
+  // core_clk edges with the window high, as runs from first to last
+  real window_high_first [$];
+  real window_high_last [$];
+
+  always @(posedge core_clk)
+    if (slot_tx_window === 1'b1) begin
+      if (window_high_last.size() > 0 && window_high_last[window_high_last.size() - 1] > $realtime - 1.5 * core_cycle)
+        window_high_last[window_high_last.size() - 1] = $realtime;
+      else begin
+        window_high_first.push_back($realtime);
+        window_high_last.push_back($realtime);
+      end
+    end
+
+  // core cycles since the last edge with the window high, at time t
+  function automatic real closed_at(real t);
+    for (int i = window_high_first.size() - 1; i >= 0; i--)
+      if (window_high_first[i] <= t)
+        return (window_high_last[i] < t ? t - window_high_last[i] : 0.0) / core_cycle;
+    return 1.0e9;
+  endfunction
+
+  // the longest that the window had been closed at any time from one time to another
+  function automatic real window_closed_cycles(real from_time, real to_time);
+    real longest;
+    longest = closed_at(to_time);
+    for (int i = window_high_first.size() - 1; i >= 0 && window_high_first[i] > from_time; i--)
+      if (window_high_first[i] <= to_time && closed_at(window_high_first[i] - core_cycle) > longest)
+        longest = closed_at(window_high_first[i] - core_cycle);
+    return longest;
+  endfunction
+
+  function automatic int bank_of(int stream);
+    return (stream % BEAMS) / 2;
+  endfunction
+
+  function automatic int rows_of(int f, int blocks);
+    return (tx_header_bytes(f) + 28 * blocks + 63) / 64;
+  endfunction
+
+  function automatic longint key_of(int f);
+    return message_key(tx_stream(f), message_order(tx_slot(f), tx_symbol(f), frame_start_block[f]));
+  endfunction
+
+  // The latest time at which a message can still hold rows: its return, or
+  // for one that never came, its last block, after which it has been dropped.
+  function automatic real freed_time(int f);
+    if (sent_times.exists(key_of(f)))
+      return sent_times[key_of(f)] + real'(RETURN_MAX + FREE_MAX) * core_cycle;
+    return block_time(f, tx_blocks(f) - 1) + real'(FREE_MAX) * core_cycle;
+  endfunction
+
+  // Rows taken in message m's bank at time t, by every message not yet freed
+  // with the blocks that had come by then, and by m with those before t.
+  function automatic int rows_taken(int m, int others [$], real t);
+    int rows;
+    rows = 0;
+    foreach (others[i]) begin
+      int f;
+      int blocks;
+      f = others[i];
+      blocks = 0;
+      if (f != m && freed_time(f) < t) continue;
+      while (blocks < tx_blocks(f) && (f == m ? block_time(f, blocks) < t : block_time(f, blocks) <= t))
+        blocks++;
+      if (blocks > 0) rows += rows_of(f, blocks);
+    end
+    return rows;
+  endfunction
+
+  // Whether the pool may have refused message m, by the frames seen: its
+  // bank without a free row at its open or at a later block, counting a
+  // spare for each of the bank's streams, or at its open eight messages of
+  // its stream held, or two with the window closed for T.
+  function automatic int pool_refusal(int m, output int least_free, output int held, output real closed);
+    int others [$];
+    real opened;
+    real last;
+    opened = block_time(m, 0);
+    last = block_time(m, tx_blocks(m) - 1);
+    held = 0;
+    for (int f = 0; f < tx_count; f++) begin
+      int k;
+      k = tx_slot(f);
+      if (tx_variant(f) != slot_variant(k, 0) || bank_of(tx_stream(f)) != bank_of(tx_stream(m))) continue;
+      if (f != m && (block_time(f, 0) > last || freed_time(f) < opened)) continue;
+      others.push_back(f);
+      if (tx_stream(f) == tx_stream(m) && key_of(f) < key_of(m) && sent_times.exists(key_of(f)))
+        held++;
+    end
+    least_free = BANK_ROWS - BANK_STREAMS - rows_taken(m, others, opened);
+    foreach (others[i])
+      for (int b = 0; b < tx_blocks(others[i]); b++) begin
+        real t;
+        int free_rows;
+        t = block_time(others[i], b);
+        if (t <= opened || t > last) continue;
+        free_rows = BANK_ROWS - BANK_STREAMS - rows_taken(m, others, t);
+        if (free_rows < least_free) least_free = free_rows;
+      end
+    closed = window_closed_cycles(opened - real'(WINDOW_LAG) * core_cycle,
+                                  opened + real'(SEGMENTER_LAG_MAX - WINDOW_LAG) * core_cycle);
+    if (least_free <= 0) return REFUSED_NO_ROW;
+    if (held >= HOLD_LIMIT) return REFUSED_EIGHT_HELD;
+    if (held >= 2 && closed >= real'(BLOCK_CYCLES * shorter_blocks(slot_rbs(tx_slot(m))))) return REFUSED_WINDOW;
+    return REFUSED_NONE;
+  endfunction
+
+  // every drop recorded by check_drops
+  int drops_checked = 0;
+  int drops_by_reason [4];
+
+  task automatic judge_drops();
+    drops_checked = 0;
+    foreach (drops_by_reason[r]) drops_by_reason[r] = 0;
+    foreach (drop_frames[i]) begin
+      int f;
+      int reason;
+      int least_free;
+      int held;
+      real closed;
+      f = drop_frames[i];
+      reason = pool_refusal(f, least_free, held, closed);
+      drops_checked++;
+      drops_by_reason[reason]++;
+      if (reason == REFUSED_NONE)
+        report_error($sformatf("%s: slot %0d symbol %0d startPrbu %0d dropped with %0d free rows in its bank, %0d messages of the stream held and the window closed for %0.0f core cycles",
+                               drop_places[i], tx_slot(f), tx_symbol(f), frame_start_block[f], least_free, held, closed));
+    end
+    if (drops_checked == 0) begin
+      for (int k = 0; k < slot_count; k++)
+        if ((slot_flags(k) & FLAG_CHECK_DROPS) != 0) begin
+          report_error("no message dropped in the slots of the drop check, so it never ran");
+          break;
+        end
+    end else
+      $display("%0d drops checked against the row pool: %0d without a free row, %0d with eight held, %0d with two held and the window closed, %0d unexplained",
+               drops_checked, drops_by_reason[REFUSED_NO_ROW], drops_by_reason[REFUSED_EIGHT_HELD],
+               drops_by_reason[REFUSED_WINDOW], drops_by_reason[REFUSED_NONE]);
+  endtask
+
+  // The symbol after the tail must lose messages to the empty pool, and only
+  // those, so every message for which the pool had rows arrives.
   task automatic check_tail_drops();
     int k;
+    int arrived;
+    int dropped;
+    int with_rows;
+    int recorded;
     k = slot_count - 2;
-    $display("%0d drops checked against the slots held", drops_checked);
-    if (slot_received[k] != 0 || drops_checked != expected_frames(k, 1))
-      report_error($sformatf("slot %0d: %0d frames arrived and %0d of %0d messages were dropped with both slots held",
-                             k, slot_received[k], drops_checked, expected_frames(k, 1)));
+    arrived = 0;
+    dropped = 0;
+    with_rows = 0;
+    recorded = 0;
+    foreach (drop_frames[i])
+      if (tx_slot(drop_frames[i]) == k) recorded++;
+    for (int f = 0; f < tx_count; f++) begin
+      int least_free;
+      int held;
+      real closed;
+      bit sent;
+      if (tx_slot(f) != k || tx_variant(f) != slot_variant(k, 0) || tx_symbol(f) != 0) continue;
+      sent = sent_times.exists(key_of(f));
+      if (pool_refusal(f, least_free, held, closed) == REFUSED_NONE) begin
+        with_rows++;
+        if (!sent)
+          report_error($sformatf("slot %0d stream %0d startPrbu %0d never arrived, with %0d free rows in its bank",
+                                 k, tx_stream(f), frame_start_block[f], least_free));
+      end
+      if (sent) arrived++;
+      else dropped++;
+    end
+    $display("slot %0d: %0d messages arrived and %0d were dropped, and the pool had rows for %0d", k, arrived,
+             dropped, with_rows);
+    if (dropped == 0)
+      report_error($sformatf("slot %0d: no message dropped, so the pool never ran out", k));
+    if (recorded != dropped)
+      report_error($sformatf("slot %0d: %0d messages never arrived and %0d of them showed as a SEQ_ID gap", k,
+                             dropped, recorded));
   endtask
 
   // early closes at RB_COUNT 273, a short symbol in slots 0 to 2 and CONTROL
@@ -2547,6 +2742,7 @@ module creekbed_tb;
     stall_on = 0;
     wait_core(8000);
     final_checks();
+    judge_drops();
     if (test_name == "control") check_control_blocks();
     if (test_name == "short_symbol") check_tail_drops();
     if (test_name == "early_close") check_early_blocks();
@@ -2612,7 +2808,6 @@ module creekbed_tb;
       restart_allowed[s] = 0;
       last_order[s] = -1;
       block_order[s] = 0;
-      for (int i = 0; i < 4; i++) end_times[s][i] = -1.0e18;
     end
     stalled_data = '0;
     stalled_keep = '0;
