@@ -2460,13 +2460,41 @@ module creekbed_tb;
     return message_key(tx_stream(f), message_order(tx_slot(f), tx_symbol(f), frame_start_block[f]));
   endfunction
 
-  // The latest time at which a message can still hold rows: its return, or
-  // for one that never came, its last block, after which it has been dropped.
-  function automatic real freed_time(int f);
-    if (sent_times.exists(key_of(f)))
-      return sent_times[key_of(f)] + real'(RETURN_MAX + FREE_MAX) * core_cycle;
-    return block_time(f, tx_blocks(f) - 1) + real'(FREE_MAX) * core_cycle;
-  endfunction
+  // block times and the latest time at which each message can still hold
+  // rows, and each bank's messages in the first setting of their slots by open
+  real block_times [];
+  int block_base [];
+  real message_open [];
+  real message_last [];
+  real message_freed [];
+  int bank_messages [BEAMS / 2][$];
+
+  // A message that never came has been dropped by its last block.
+  task automatic estimate_messages();
+    int blocks;
+    blocks = 0;
+    for (int f = 0; f < tx_count; f++) blocks += tx_blocks(f);
+    block_times = new[blocks];
+    block_base = new[tx_count];
+    message_open = new[tx_count];
+    message_last = new[tx_count];
+    message_freed = new[tx_count];
+    foreach (bank_messages[k]) bank_messages[k].delete();
+    blocks = 0;
+    for (int f = 0; f < tx_count; f++) begin
+      block_base[f] = blocks;
+      for (int b = 0; b < tx_blocks(f); b++) block_times[blocks + b] = block_time(f, b);
+      blocks += tx_blocks(f);
+      if (tx_variant(f) == slot_variant(tx_slot(f), 0)) bank_messages[bank_of(tx_stream(f))].push_back(f);
+      message_open[f] = block_times[block_base[f]];
+      message_last[f] = block_times[blocks - 1];
+      if (sent_times.exists(key_of(f)))
+        message_freed[f] = sent_times[key_of(f)] + real'(RETURN_MAX + FREE_MAX) * core_cycle;
+      else
+        message_freed[f] = message_last[f] + real'(FREE_MAX) * core_cycle;
+    end
+    foreach (bank_messages[k]) bank_messages[k].sort() with (message_open[item]);
+  endtask
 
   // Rows taken in message m's bank at time t, by every message not yet freed
   // with the blocks that had come by then, and by m with those before t.
@@ -2478,8 +2506,9 @@ module creekbed_tb;
       int blocks;
       f = others[i];
       blocks = 0;
-      if (f != m && freed_time(f) < t) continue;
-      while (blocks < tx_blocks(f) && (f == m ? block_time(f, blocks) < t : block_time(f, blocks) <= t))
+      if (f != m && message_freed[f] < t) continue;
+      while (blocks < tx_blocks(f) &&
+             (f == m ? block_times[block_base[f] + blocks] < t : block_times[block_base[f] + blocks] <= t))
         blocks++;
       if (blocks > 0) rows += rows_of(f, blocks);
     end
@@ -2494,14 +2523,14 @@ module creekbed_tb;
     int others [$];
     real opened;
     real last;
-    opened = block_time(m, 0);
-    last = block_time(m, tx_blocks(m) - 1);
+    opened = message_open[m];
+    last = message_last[m];
     held = 0;
-    for (int f = 0; f < tx_count; f++) begin
-      int k;
-      k = tx_slot(f);
-      if (tx_variant(f) != slot_variant(k, 0) || bank_of(tx_stream(f)) != bank_of(tx_stream(m))) continue;
-      if (f != m && (block_time(f, 0) > last || freed_time(f) < opened)) continue;
+    for (int i = 0; i < bank_messages[bank_of(tx_stream(m))].size(); i++) begin
+      int f;
+      f = bank_messages[bank_of(tx_stream(m))][i];
+      if (message_open[f] > last) break;
+      if (f != m && message_freed[f] < opened) continue;
       others.push_back(f);
       if (tx_stream(f) == tx_stream(m) && key_of(f) < key_of(m) && sent_times.exists(key_of(f)))
         held++;
@@ -2511,7 +2540,7 @@ module creekbed_tb;
       for (int b = 0; b < tx_blocks(others[i]); b++) begin
         real t;
         int free_rows;
-        t = block_time(others[i], b);
+        t = block_times[block_base[others[i]] + b];
         if (t <= opened || t > last) continue;
         free_rows = BANK_ROWS - BANK_STREAMS - rows_taken(m, others, t);
         if (free_rows < least_free) least_free = free_rows;
@@ -2531,6 +2560,7 @@ module creekbed_tb;
   task automatic judge_drops();
     drops_checked = 0;
     foreach (drops_by_reason[r]) drops_by_reason[r] = 0;
+    if (drop_frames.size() > 0) estimate_messages();
     foreach (drop_frames[i]) begin
       int f;
       int reason;
@@ -2572,6 +2602,7 @@ module creekbed_tb;
     recorded = 0;
     foreach (drop_frames[i])
       if (tx_slot(drop_frames[i]) == k) recorded++;
+    estimate_messages();
     for (int f = 0; f < tx_count; f++) begin
       int least_free;
       int held;
