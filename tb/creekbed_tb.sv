@@ -2619,8 +2619,12 @@ module creekbed_tb;
     end
     $display("slot %0d: %0d messages arrived and %0d were dropped, and %0d had rows by the estimate", k, arrived,
              dropped, with_rows);
-    $display("slot %0d: stream rows held when a row was needed, at least %0d for a dropped message and at most %0d for one that arrived",
-             k, least_dropped, most_arrived);
+    if (arrived > 0)
+      $display("slot %0d: no message that arrived found more than %0d rows of its stream held at a new row", k,
+               most_arrived);
+    if (dropped > 0)
+      $display("slot %0d: every dropped message found %0d or more rows of its stream held at a new row", k,
+               least_dropped);
     if (dropped == 0)
       report_error($sformatf("slot %0d: no message dropped, so no stream ran out of rows", k));
     if (recorded != dropped)
