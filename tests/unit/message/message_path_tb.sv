@@ -1023,6 +1023,7 @@ module message_path_tb #(
   int gap_lost = 0;
   int aborted_first [STREAMS];
   int aborted_rows [STREAMS];
+  realtime reset_delay;
 
   task automatic hold_reset(input bit core_domain, input real eth_cycles);
     if (core_domain) begin
@@ -1489,6 +1490,7 @@ module message_path_tb #(
     expect_all(43, "traffic on the rows freed by the eth reset");
     expect_rings_clear("after traffic behind the eth reset");
 
+
     // stream_abort in the sixth block of a 16-block message gives its rows
     // back, so each ring ends again at the message's first row
     phase = 44;
@@ -1546,6 +1548,39 @@ module message_path_tb #(
     send_slot(1, blocks);
     drain(40);
     expect_all(46, "273 blocks after a stream_abort with the rings full");
+  endtask
+
+  // rule cases: eth resets that the core side sees from one to eight core
+  // cycles after a close header write, so that some message reaches the
+  // finished queue in the cycle of the discard
+  task automatic reset_close_cases();
+    phase = 48;
+    set_counts(4, 4, 4, 4);
+    blocks = '{4, 4, 4, 4};
+    send_slot_sync();
+    for (int n = 0; n < 16; n++) begin
+      reset_delay = CORE_PERIOD * real'(n) / 2.0;
+      fork
+        send_symbol(n == 0, blocks, 0);
+        begin
+          @(negedge core_clk);
+          while (u_dut.close_write == '0) begin
+            @(negedge core_clk);
+          end
+          #(reset_delay);
+          hold_reset(1'b0, real'(RESET_ETH_CYCLES));
+        end
+      join
+      wait_link();
+      drain(40);
+      expect_rings_clear($sformatf("after an eth reset %0d half core cycles after a close", n));
+    end
+    forget(48);
+    phase = 49;
+    send_slot(2, blocks);
+    drain(40);
+    expect_all(49, "traffic after eth resets at closes");
+    expect_rings_clear("after traffic behind eth resets at closes");
   endtask
 
   // The ring's limit. With the tag a set of 17-block messages takes 8 rows a
@@ -1735,6 +1770,7 @@ module message_path_tb #(
 
   initial begin
     wait (limit_start);
+    reset_close_cases();
     ring_limit_cases();
     rules_done = 1'b1;
   end
