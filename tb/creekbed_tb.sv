@@ -36,7 +36,7 @@ module creekbed_tb;
   localparam int STALL_LANE_CYCLES = 600;
   localparam int SCAN_SEND_CYCLES = 400;
 
-  // slot return after tlast, in core cycles, with margin
+  // return of a message after tlast, in core cycles, with margin
   localparam int RETURN_MAX = 16;
 
   // slot_sync of a slot goes out this long after the last lane's marker of the
@@ -1036,28 +1036,39 @@ module creekbed_tb;
   real worst_latency = -1.0e9;
   int latency_samples = 0;
   longint last_order [STREAMS];
-  real end_times [STREAMS][4];
-  int drops_checked = 0;
+  real sent_times [longint];
+  int drop_frames [$];
+  string drop_places [$];
 
   function automatic longint message_order(int k, int symbol, int start);
     return (longint'(k) << 24) | (longint'(symbol) << 16) | longint'(start);
   endfunction
 
-  // earliest open of a message
-  function automatic real open_time(int f);
+  function automatic longint message_key(int stream, longint order);
+    return (longint'(stream) << 40) | order;
+  endfunction
+
+  // earliest time at which block b of a message reaches the segmenter
+  function automatic real block_time(int f, int b);
     int k;
     int index;
     real sampled;
     k = tx_slot(f);
     index = slot_base_word[k] + tx_symbol(f) * words_per_symbol(k) +
-            ((frame_start_block[f] + 1) * 12 - 1) * CARRIERS + tx_stream(f) / BEAMS;
+            ((frame_start_block[f] + b + 1) * 12 - 1) * CARRIERS + tx_stream(f) / BEAMS;
     sampled = 0.0;
     for (int n = 0; n < LANES; n++)
       if (word_time[index * LANES + n] > sampled) sampled = word_time[index * LANES + n];
     return sampled + real'(L_IN) * core_cycle;
   endfunction
 
-  // skipped messages against the SEQ_ID gap and the slots held
+  // earliest open of a message
+  function automatic real open_time(int f);
+    return block_time(f, 0);
+  endfunction
+
+  // Skipped messages against the SEQ_ID gap. Drops in the slots of the drop
+  // check are judged at the end of the run, once every frame has come.
   task automatic check_drops(int stream, longint order, int step, string where);
     int skipped;
     skipped = 0;
@@ -1070,16 +1081,8 @@ module creekbed_tb;
       if (other <= last_order[stream] || other >= order) continue;
       skipped++;
       if ((slot_flags(k) & FLAG_CHECK_DROPS) != 0) begin
-        real opened;
-        int held;
-        opened = open_time(f);
-        held = 0;
-        for (int i = 0; i < 4; i++)
-          if (end_times[stream][i] + real'(RETURN_MAX) * core_cycle >= opened) held++;
-        drops_checked++;
-        if (held < 2)
-          report_error($sformatf("%s: slot %0d symbol %0d startPrbu %0d dropped with %0d slot of the stream held",
-                                 where, k, tx_symbol(f), frame_start_block[f], held));
+        drop_frames.push_back(f);
+        drop_places.push_back(where);
       end
     end
     if (skipped != step - 1)
@@ -1367,8 +1370,7 @@ module creekbed_tb;
       name_skipped(stream, message_order(k, tx_symbol(matched), start), seq, where);
     last_order[stream] = message_order(k, tx_symbol(matched), start);
     block_order[stream] = message_order(k, tx_symbol(matched), start + blocks);
-    for (int i = 3; i > 0; i--) end_times[stream][i] = end_times[stream][i - 1];
-    end_times[stream][0] = frame_end_time;
+    sent_times[message_key(stream, message_order(k, tx_symbol(matched), start))] = frame_end_time;
     if (stale_active && k <= stale_slot) begin
       if (stale_allowed) begin
         $display("%s: message from before the core reset, already read by the transmitter", where);
@@ -1624,16 +1626,16 @@ module creekbed_tb;
     while (!(all_lanes_waiting() && lane_at_slot[0] == last)) @(posedge core_clk);
     wait_core(2000);
     start_slots(last, last + 1, delays);
-    $display("%0d drops checked against the slots held", drops_checked);
     abort_with_held_slot(last + 1);
   endtask
 
-  // Every stream puts the first message of slot k in its slot 0 and the second in
-  // slot 1. The window opens only while the second fills, so the first goes and the
+  // Every stream fills the second message of slot k in the rows after its first.
+  // The window opens only while the second fills, so the first goes and the
   // second is held. Lane 3 then stops in the first symbol of slot k + 1 until the
-  // others lead by more than 512, which aborts the messages filling slot 0. Slot
-  // k + 2 follows with the window still closed, so its second message finds both
-  // slots held and is dropped, and the held message must come out intact.
+  // others lead by more than 512, which aborts the messages being filled in the
+  // rows after the held one. Slot k + 2 follows with the window still closed, so
+  // its second message finds two messages of its stream held and is dropped, and
+  // the held message must come out intact.
   task automatic abort_with_held_slot(int k);
     int per_symbol;
     per_symbol = words_per_symbol(k);
@@ -1652,7 +1654,8 @@ module creekbed_tb;
       report_error($sformatf("slot %0d: %0d of %0d first messages sent before the window closed",
                              k, slot_received[k], expected_frames(k, 1)));
     while (!(all_lanes_waiting() && lane_at_slot[0] == k + 2)) @(posedge core_clk);
-    $display("%0.3f ns: lock lost in slot %0d with slot 1 of every stream held", $realtime, k + 1);
+    $display("%0.3f ns: lock lost in slot %0d with a finished message held in the rows of every stream",
+             $realtime, k + 1);
     start_slots(k + 2, k + 3, delays);
     while (!(all_lanes_waiting() && lane_at_slot[0] == k + 3)) @(posedge core_clk);
     wait_core(600);
@@ -2364,10 +2367,11 @@ module creekbed_tb;
   endtask
 
   // tready stays low until the first message of the symbol behind the tail has
-  // written its last row, so that one wrongly placed behind the tail would
-  // overwrite it before it is sent. It comes back five block times after the
-  // second message has found both slots held, and the 32 held frames (144 beats)
-  // are out about six block times before the next slot opens a message.
+  // needed its eighth row, when its stream's 16 rows are all held, so that a
+  // row taken twice would overwrite a held message before it is sent. It comes
+  // back seven block times after that drop, and the 32 held frames (144 beats)
+  // are out about four block times before the second message needs its eighth
+  // row.
   localparam int TAIL_HOLD_BLOCKS = 22;
 
   task automatic run_short_symbol();
@@ -2392,14 +2396,240 @@ module creekbed_tb;
              slot_received[tail], tail, lane_at_word[0], lane_at_slot[0]);
   endtask
 
-  // every message of the symbol after the tail meets both slots held
+  // drop check
+
+  localparam int STREAM_ROWS = 16;
+  localparam int HOLD_LIMIT = 8;
+
+  // A block reaches the segmenter at most this long after its estimate, since
+  // the entry register is 10 core cycles ahead of the packet buffer write.
+  localparam int SEGMENTER_LAG_MAX = 10;
+
+  // The window pin and its count of closed cycles are registered, so a
+  // message sees the window as it was two edges before its open.
+  localparam int WINDOW_LAG = 2;
+
+  localparam int REFUSED_NONE = 0;
+  localparam int REFUSED_NO_ROW = 1;
+  localparam int REFUSED_EIGHT_HELD = 2;
+  localparam int REFUSED_WINDOW = 3;
+
+  // core_clk edges with the window high, as runs from first to last
+  real window_high_first [$];
+  real window_high_last [$];
+
+  always @(posedge core_clk)
+    if (slot_tx_window === 1'b1) begin
+      if (window_high_last.size() > 0 && window_high_last[window_high_last.size() - 1] > $realtime - 1.5 * core_cycle)
+        window_high_last[window_high_last.size() - 1] = $realtime;
+      else begin
+        window_high_first.push_back($realtime);
+        window_high_last.push_back($realtime);
+      end
+    end
+
+  // core cycles since the last edge with the window high, at time t
+  function automatic real closed_at(real t);
+    for (int i = window_high_first.size() - 1; i >= 0; i--)
+      if (window_high_first[i] <= t)
+        return (window_high_last[i] < t ? t - window_high_last[i] : 0.0) / core_cycle;
+    return 1.0e9;
+  endfunction
+
+  // the longest that the window had been closed at any time from one time to another
+  function automatic real window_closed_cycles(real from_time, real to_time);
+    real longest;
+    longest = closed_at(to_time);
+    for (int i = window_high_first.size() - 1; i >= 0 && window_high_first[i] > from_time; i--)
+      if (window_high_first[i] <= to_time && closed_at(window_high_first[i] - core_cycle) > longest)
+        longest = closed_at(window_high_first[i] - core_cycle);
+    return longest;
+  endfunction
+
+  function automatic int rows_of(int f, int blocks);
+    return (tx_header_bytes(f) + 28 * blocks + 63) / 64;
+  endfunction
+
+  function automatic longint key_of(int f);
+    return message_key(tx_stream(f), message_order(tx_slot(f), tx_symbol(f), frame_start_block[f]));
+  endfunction
+
+  // open, last block and the latest time at which each message can still
+  // hold rows, and each stream's messages in the first setting of their
+  // slots, in order
+  real message_open [];
+  real message_last [];
+  real message_freed [];
+  int stream_messages [STREAMS][$];
+  int stream_place [];
+
+  // A message that never came has been dropped by the time its last block
+  // reaches the segmenter, and a dropped message gives its rows back at once.
+  task automatic estimate_messages();
+    message_open = new[tx_count];
+    message_last = new[tx_count];
+    message_freed = new[tx_count];
+    stream_place = new[tx_count];
+    foreach (stream_messages[s]) stream_messages[s].delete();
+    for (int f = 0; f < tx_count; f++) begin
+      if (tx_variant(f) != slot_variant(tx_slot(f), 0)) continue;
+      stream_messages[tx_stream(f)].push_back(f);
+      message_open[f] = block_time(f, 0);
+      message_last[f] = block_time(f, tx_blocks(f) - 1);
+      if (sent_times.exists(key_of(f)))
+        message_freed[f] = sent_times[key_of(f)] + real'(RETURN_MAX) * core_cycle;
+      else
+        message_freed[f] = message_last[f] + real'(SEGMENTER_LAG_MAX) * core_cycle;
+    end
+    foreach (stream_messages[s]) begin
+      stream_messages[s].sort() with (key_of(item));
+      for (int i = 0; i < stream_messages[s].size(); i++) stream_place[stream_messages[s][i]] = i;
+    end
+  endtask
+
+  // rows of message f by the blocks that had reached the segmenter at time t
+  function automatic int rows_by(int f, real t);
+    int blocks;
+    if (message_last[f] <= t) return rows_of(f, tx_blocks(f));
+    blocks = 0;
+    while (blocks < tx_blocks(f) && block_time(f, blocks) <= t) blocks++;
+    return blocks > 0 ? rows_of(f, blocks) : 0;
+  endfunction
+
+  // Whether the ring may have refused message m, by the frames seen: all 16
+  // rows of its stream held at its open or when its data reach a new row, or
+  // at its open eight messages of its stream held, or two with the window
+  // closed for T. A stream's messages return in order, so the walk back stops
+  // at the first one that was sent and freed before the open.
+  function automatic int ring_refusal(int m, output int most_rows, output int held, output real closed);
+    int stream;
+    int earlier [$];
+    real opened;
+    stream = tx_stream(m);
+    opened = message_open[m];
+    held = 0;
+    for (int i = stream_place[m] - 1; i >= 0; i--) begin
+      int f;
+      bit sent;
+      f = stream_messages[stream][i];
+      sent = sent_times.exists(key_of(f));
+      if (message_freed[f] < opened) begin
+        if (sent) break;
+        continue;
+      end
+      earlier.push_back(f);
+      if (sent) held++;
+    end
+
+    // rows held whenever m needs one, its own included
+    most_rows = 0;
+    for (int b = 0; b < tx_blocks(m); b++) begin
+      real t;
+      int rows;
+      if (b > 0 && rows_of(m, b + 1) == rows_of(m, b)) continue;
+      t = b == 0 ? opened : block_time(m, b);
+      rows = b > 0 ? rows_of(m, b) : 0;
+      foreach (earlier[i])
+        if (message_freed[earlier[i]] >= t) rows += rows_by(earlier[i], t);
+      if (rows > most_rows) most_rows = rows;
+    end
+
+    closed = window_closed_cycles(opened - real'(WINDOW_LAG) * core_cycle,
+                                  opened + real'(SEGMENTER_LAG_MAX - WINDOW_LAG) * core_cycle);
+    if (most_rows >= STREAM_ROWS) return REFUSED_NO_ROW;
+    if (held >= HOLD_LIMIT) return REFUSED_EIGHT_HELD;
+    if (held >= 2 && closed >= real'(BLOCK_CYCLES * shorter_blocks(slot_rbs(tx_slot(m))))) return REFUSED_WINDOW;
+    return REFUSED_NONE;
+  endfunction
+
+  // every drop recorded by check_drops
+  int drops_checked = 0;
+  int drops_by_reason [4];
+
+  task automatic judge_drops();
+    drops_checked = 0;
+    foreach (drops_by_reason[r]) drops_by_reason[r] = 0;
+    if (drop_frames.size() > 0) estimate_messages();
+    foreach (drop_frames[i]) begin
+      int f;
+      int reason;
+      int most_rows;
+      int held;
+      real closed;
+      f = drop_frames[i];
+      reason = ring_refusal(f, most_rows, held, closed);
+      drops_checked++;
+      drops_by_reason[reason]++;
+      if (reason == REFUSED_NONE)
+        report_error($sformatf("%s: slot %0d symbol %0d startPrbu %0d dropped with at most %0d rows of its stream held, %0d messages of the stream held and the window closed for %0.0f core cycles",
+                               drop_places[i], tx_slot(f), tx_symbol(f), frame_start_block[f], most_rows, held, closed));
+    end
+    if (drops_checked == 0) begin
+      for (int k = 0; k < slot_count; k++)
+        if ((slot_flags(k) & FLAG_CHECK_DROPS) != 0) begin
+          report_error("no message dropped in the slots of the drop check, so it never ran");
+          break;
+        end
+    end else
+      $display("%0d drops checked against the stream rows: %0d with all 16 rows held, %0d with eight messages held, %0d with two held and the window closed, %0d unexplained",
+               drops_checked, drops_by_reason[REFUSED_NO_ROW], drops_by_reason[REFUSED_EIGHT_HELD],
+               drops_by_reason[REFUSED_WINDOW], drops_by_reason[REFUSED_NONE]);
+  endtask
+
+  // The symbol after the tail must lose messages to a stream whose 16 rows
+  // are all held, and only those, so every message that had rows arrives.
   task automatic check_tail_drops();
     int k;
+    int arrived;
+    int dropped;
+    int with_rows;
+    int recorded;
+    int least_dropped;
+    int most_arrived;
     k = slot_count - 2;
-    $display("%0d drops checked against the slots held", drops_checked);
-    if (slot_received[k] != 0 || drops_checked != expected_frames(k, 1))
-      report_error($sformatf("slot %0d: %0d frames arrived and %0d of %0d messages were dropped with both slots held",
-                             k, slot_received[k], drops_checked, expected_frames(k, 1)));
+    arrived = 0;
+    dropped = 0;
+    with_rows = 0;
+    recorded = 0;
+    least_dropped = -1;
+    most_arrived = 0;
+    foreach (drop_frames[i])
+      if (tx_slot(drop_frames[i]) == k) recorded++;
+    estimate_messages();
+    for (int f = 0; f < tx_count; f++) begin
+      int most_rows;
+      int held;
+      real closed;
+      bit sent;
+      if (tx_slot(f) != k || tx_variant(f) != slot_variant(k, 0) || tx_symbol(f) != 0) continue;
+      sent = sent_times.exists(key_of(f));
+      if (ring_refusal(f, most_rows, held, closed) == REFUSED_NONE) begin
+        with_rows++;
+        if (!sent)
+          report_error($sformatf("slot %0d stream %0d startPrbu %0d never arrived, with at most %0d rows of its stream held",
+                                 k, tx_stream(f), frame_start_block[f], most_rows));
+      end
+      if (sent) begin
+        arrived++;
+        if (most_rows > most_arrived) most_arrived = most_rows;
+      end else begin
+        dropped++;
+        if (least_dropped < 0 || most_rows < least_dropped) least_dropped = most_rows;
+      end
+    end
+    $display("slot %0d: %0d messages arrived and %0d were dropped, and %0d had rows by the estimate", k, arrived,
+             dropped, with_rows);
+    if (arrived > 0)
+      $display("slot %0d: no message that arrived found more than %0d rows of its stream held at a new row", k,
+               most_arrived);
+    if (dropped > 0)
+      $display("slot %0d: every dropped message found %0d or more rows of its stream held at a new row", k,
+               least_dropped);
+    if (dropped == 0)
+      report_error($sformatf("slot %0d: no message dropped, so no stream ran out of rows", k));
+    if (recorded != dropped)
+      report_error($sformatf("slot %0d: %0d messages never arrived and %0d of them showed as a SEQ_ID gap", k,
+                             dropped, recorded));
   endtask
 
   // early closes at RB_COUNT 273, a short symbol in slots 0 to 2 and CONTROL
@@ -2547,6 +2777,7 @@ module creekbed_tb;
     stall_on = 0;
     wait_core(8000);
     final_checks();
+    judge_drops();
     if (test_name == "control") check_control_blocks();
     if (test_name == "short_symbol") check_tail_drops();
     if (test_name == "early_close") check_early_blocks();
@@ -2612,7 +2843,6 @@ module creekbed_tb;
       restart_allowed[s] = 0;
       last_order[s] = -1;
       block_order[s] = 0;
-      for (int i = 0; i < 4; i++) end_times[s][i] = -1.0e18;
     end
     stalled_data = '0;
     stalled_keep = '0;
