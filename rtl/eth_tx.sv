@@ -102,7 +102,7 @@ module eth_tx #(
   assign upstream_ready = !a_valid || !c_valid;
   assign start = link_up && available && (!reading || single_read) && upstream_ready;
 
-  // descriptor: carrier, beam, slot and header row
+  // descriptor: carrier, beam and first row
   assign next_descriptor = descriptor[8*read_count +: 8];
   assign next_address = {next_descriptor[7:6], next_descriptor[4:0]};
 
@@ -138,7 +138,8 @@ module eth_tx #(
   assign issue_last = beat == frame_last_beat;
   assign issue = upstream_ready && (start || (reading && length_ready && beat <= frame_last_beat));
 
-  assign read_address = start ? next_address : {frame_row[6:3], frame_row[2:0] + beat};
+  // later beats wrap round the stream's 16 rows
+  assign read_address = start ? next_address : {frame_row[6:4], frame_row[3:0] + 4'(beat)};
 
   for (genvar k = 0; k < BANKS; k++) begin : g_read
     assign read_enable[k] = issue && (start ? next_descriptor[5] : frame_bank) == 1'(k);

@@ -6,11 +6,17 @@ module release_queue #(
   input  logic                 core_rst_n,
   input  logic                 slot_tx_window,
   input  logic [BEAMS-1:0]     finish_write,
-  input  logic [BEAMS-1:0]     finish_slot,
-  input  logic [3*BEAMS-1:0]   finish_header_row,
+  input  logic [4*BEAMS-1:0]   finish_row,
   input  logic [1:0]           finish_carrier,
-  output logic [16*BEAMS-1:0]  slot_freed,
+  input  logic [3:0]           finish_rows,
   output logic                 accept_enable,
+  // returned messages, and the discard of the finished ones at an eth reset
+  output logic                 free_valid,
+  output logic [1:0]           free_carrier,
+  output logic [1:0]           free_beam,
+  output logic [3:0]           free_row,
+  output logic [3:0]           free_rows,
+  output logic                 discard_finished,
   // to the eth side
   output logic [8*8-1:0]       descriptor,
   output logic [2:0]           release_pointer,
@@ -22,9 +28,8 @@ module release_queue #(
 );
 
   localparam int STREAMS = 4 * BEAMS;
-  localparam int SLOTS = 2 * STREAMS;
-  // a slot holds at most two messages
-  localparam int MESSAGES = 2 * SLOTS;
+  // a stream holds at most eight messages
+  localparam int MESSAGES = 8 * STREAMS;
   localparam int DEPTH = 1 << $clog2(MESSAGES);
   localparam int AW = $clog2(DEPTH);
 
@@ -125,10 +130,10 @@ module release_queue #(
   end
 
   // finished messages, registered once
-  logic [BEAMS-1:0] done_write;
-  logic [BEAMS-1:0] done_slot;
-  logic [3*BEAMS-1:0] done_row;
-  logic [1:0]       done_carrier;
+  logic [BEAMS-1:0]   done_write;
+  logic [4*BEAMS-1:0] done_row;
+  logic [1:0]         done_carrier;
+  logic [2:0]         done_extra;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -139,24 +144,25 @@ module release_queue #(
   end
 
   always_ff @(posedge core_clk) begin
-    done_slot <= finish_slot;
-    done_row <= finish_header_row;
+    done_row <= finish_row;
     done_carrier <= finish_carrier;
+    done_extra <= 3'(finish_rows - 4'd1);
   end
 
-  // finished messages in finishing order, as carrier, beam, slot and header row
-  logic [7:0]  entry [DEPTH];
+  // Finished messages in finishing order as carrier, beam, first row and
+  // rows less one. Entries from return_index are released and unsent, and
+  // from read_count not released. An entry leaves when its return is counted.
+  logic [10:0] entry [DEPTH];
   logic [AW:0] write_count;
   logic [AW:0] read_count;
+  logic [AW:0] return_index;
   logic [1:0]  item_beam [BEAMS];
-  logic [BEAMS-1:0] item_slot;
-  logic [2:0]  item_row [BEAMS];
+  logic [3:0]  item_row [BEAMS];
   logic [2:0]  items;
 
   // the j-th finished beam of the carrier goes to entry write_count + j
   always_comb begin
     items = '0;
-    item_slot = '0;
     for (int j = 0; j < BEAMS; j++) begin
       item_beam[j] = '0;
       item_row[j] = '0;
@@ -165,8 +171,7 @@ module release_queue #(
       for (int j = 0; j < BEAMS; j++) begin
         if (done_write[b] && items == 3'(j)) begin
           item_beam[j] = 2'(b);
-          item_slot[j] = done_slot[b];
-          item_row[j] = done_row[3*b +: 3];
+          item_row[j] = done_row[4*b +: 4];
         end
       end
       items = items + 3'(done_write[b]);
@@ -187,78 +192,53 @@ module release_queue #(
   assign empty = write_count == read_count;
   assign outstanding = release_count - return_count;
   assign release_now = core_rst_n && connected && slot_tx_window && staged && outstanding < 3'(RELEASE_LIMIT);
-  assign head = entry[read_count[AW-1:0]];
+  assign head = entry[read_count[AW-1:0]][10:3];
 
   // into an empty queue the first item is also the next head
-  assign next_head = empty ? {done_carrier, item_beam[0], item_slot[0], item_row[0]} : head;
+  assign next_head = empty ? {done_carrier, item_beam[0], item_row[0]} : head;
 
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < BEAMS; j++) begin
       if (3'(j) < items) begin
-        entry[AW'(write_count + (AW+1)'(j))] <= {done_carrier, item_beam[j], item_slot[j], item_row[j]};
+        entry[AW'(write_count + (AW+1)'(j))] <= {done_carrier, item_beam[j], item_row[j], done_extra};
       end
     end
   end
 
-  // released messages and their returns, counted per slot
+  // returns, which come in release order
   logic [7:0]  store [8];
   logic [2:0]  return_seen_bin;
   logic        returning;
-  logic [4:0]  returned;
-  logic [$clog2(SLOTS)-1:0] returned_slot;
-  logic [1:0]  held [SLOTS];
-  logic [SLOTS-1:0] finishing;
-  logic [SLOTS-1:0] returning_slot;
 
   assign return_seen_bin = count_of(return_seen);
   assign returning = connected && return_seen_bin != return_count;
-  assign returned = store[return_count][7:3];
-  assign returned_slot = $clog2(SLOTS)'(2 * (BEAMS * 32'(returned[4:3]) + 32'(returned[2:1])) + 32'(returned[0]));
-
-  always_comb begin
-    finishing = '0;
-    for (int b = 0; b < BEAMS; b++) begin
-      if (done_write[b]) begin
-        finishing[2 * (BEAMS * done_carrier + b) + done_slot[b]] = 1'b1;
-      end
-    end
-    returning_slot = '0;
-    if (returning) begin
-      returning_slot[returned_slot] = 1'b1;
-    end
-  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       write_count <= '0;
       read_count <= '0;
+      return_index <= '0;
       return_count <= '0;
       return_seen <= '0;
-      for (int x = 0; x < SLOTS; x++) begin
-        held[x] <= '0;
-      end
-      slot_freed <= '0;
       staged <= 1'b0;
     end else begin
       // as on the eth side, a return counts one cycle after it is seen
       return_seen <= return_sync;
-      write_count <= write_count + (AW+1)'(items);
-      // an eth reset frees every finished message, and the one being filled
-      // is never among them
-      for (int x = 0; x < SLOTS; x++) begin
-        if (lost) begin
-          held[x] <= 2'(finishing[x]);
-          slot_freed[2*x +: 2] <= held[x];
-        end else begin
-          held[x] <= held[x] + 2'(finishing[x]) - 2'(returning_slot[x]);
-          slot_freed[2*x +: 2] <= 2'(returning_slot[x]);
-        end
-      end
       staged <= (!empty || items != 3'd0) && !lost && pointer_next == release_pointer;
+      // An eth reset discards every finished message, those that reach the
+      // queue in the same cycle included. The segmenter drops its close
+      // records at the same edge, so none arrives later.
       if (lost) begin
         read_count <= write_count;
-      end else if (release_now) begin
-        read_count <= read_count + 1'b1;
+        return_index <= write_count;
+      end else begin
+        write_count <= write_count + (AW+1)'(items);
+        if (release_now) begin
+          read_count <= read_count + 1'b1;
+        end
+        if (returning) begin
+          return_index <= return_index + 1'b1;
+        end
       end
       if (state != ACTIVE) begin
         return_count <= '0;
@@ -298,6 +278,22 @@ module release_queue #(
     assign descriptor[8*k +: 8] = store[k];
   end
 
+  // a return frees its message's rows in the next cycle
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= returning;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    {free_carrier, free_beam, free_row} <= entry[return_index[AW-1:0]][10:3];
+    free_rows <= 4'(entry[return_index[AW-1:0]][2:0]) + 4'd1;
+  end
+
+  assign discard_finished = lost;
+
   // checks start at the first reset, not from a random start
   /* verilator lint_off PROCASSINIT */
   bit reset_seen = 1'b0;
@@ -320,17 +316,16 @@ module release_queue #(
   release_staged : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     release_now |-> !empty && store[release_count] == head);
 
-  fifo_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-    (AW+1)'(write_count - read_count) <= (AW+1)'(MESSAGES));
+  // the queue never overflows, and its positions keep their order
+  queue_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    (AW+1)'(write_count - return_index) + (AW+1)'(items) <= (AW+1)'(MESSAGES));
 
-  // a return frees a message that the slot still holds
-  return_held : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-    returning && !lost |-> held[returned_slot] != 2'd0);
+  queue_order : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    (AW+1)'(read_count - return_index) <= (AW+1)'(write_count - return_index));
 
-  for (genvar x = 0; x < SLOTS; x++) begin : g_held_check
-    held_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-      held[x] <= 2'd2);
-  end
+  // a return is of a message that was released
+  return_released : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    returning |-> return_index != read_count);
 
   // the eth side's pointer as seen here, through an eth reset
   return_seen_step : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)

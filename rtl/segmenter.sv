@@ -1,5 +1,6 @@
 module segmenter #(
-  parameter int BEAMS = 4
+  parameter int BEAMS = 4,
+  localparam int STREAMS = 4 * BEAMS
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
@@ -18,16 +19,22 @@ module segmenter #(
   input  logic [4*9-1:0]       cfg_rb_count,
   input  logic                 accept_enable,
   input  logic                 slot_tx_window,
-  input  logic [16*BEAMS-1:0]  slot_freed,
+  // returned messages, and the discard of every finished one at an eth reset
+  input  logic                 free_valid,
+  input  logic [1:0]           free_carrier,
+  input  logic [1:0]           free_beam,
+  input  logic [3:0]           free_row,
+  input  logic [3:0]           free_rows,
+  input  logic                 discard_finished,
+  // packet buffer writes
   output logic                 block_valid,
   output logic [BEAMS-1:0]     block_write,
-  output logic [BEAMS-1:0]     block_slot,
-  output logic [3*BEAMS-1:0]   block_header_row,
+  output logic [4*BEAMS-1:0]   block_row,
+  output logic [4*BEAMS-1:0]   block_next_row,
   output logic [1:0]           block_carrier,
-  output logic [6:0]           block_unit,
+  output logic [3:0]           block_offset,
   output logic [BEAMS-1:0]     open_write,
-  output logic [BEAMS-1:0]     open_slot,
-  output logic [3*BEAMS-1:0]   open_header_row,
+  output logic [4*BEAMS-1:0]   open_row,
   output logic [1:0]           open_carrier,
   output logic                 open_vlan,
   output logic [7:0]           open_sequence,
@@ -37,24 +44,16 @@ module segmenter #(
   output logic [5:0]           open_slot_id,
   output logic [5:0]           open_symbol_id,
   output logic [BEAMS-1:0]     close_write,
-  output logic [BEAMS-1:0]     close_slot,
-  output logic [3*BEAMS-1:0]   close_header_row,
+  output logic [4*BEAMS-1:0]   close_row,
   output logic [1:0]           close_carrier,
   output logic                 close_vlan,
   output logic [4:0]           close_count,
-  output logic [7:0]           close_start
+  output logic [7:0]           close_start,
+  output logic [3:0]           close_rows
 );
 
   localparam int CARRIERS = 4;
-  localparam int STREAMS = CARRIERS * BEAMS;
-  localparam int SLOTS = 2 * STREAMS;
-
-  // rows of a message of the given blocks, header included
-  function automatic logic [3:0] rows_of(input logic [4:0] blocks, input logic tag);
-    logic [7:0] units;
-    units = (tag ? 8'd9 : 8'd8) + 8'(blocks) * 8'd7;
-    return 4'((units + 8'd15) >> 4);
-  endfunction
+  localparam int HOLD_LIMIT = 8;
 
   // plan and slot IDs
   logic [4*9-1:0] plan_count;
@@ -97,8 +96,6 @@ module segmenter #(
   logic       block_in_range [CARRIERS];
   logic [4:0] message_index [CARRIERS];
   logic [4:0] next_size [CARRIERS];
-  logic [3:0] next_rows [CARRIERS];
-  logic [3:0] next_rows_tagged [CARRIERS];
   logic       message_open [CARRIERS];
   logic [4:0] message_fill [CARRIERS];
   logic [4:0] message_left [CARRIERS];
@@ -107,24 +104,25 @@ module segmenter #(
   logic [9:0] message_start [CARRIERS];
   logic [7:0] sequence_number [CARRIERS];
 
-  // stream state
+  // Each stream's 16 rows form a ring from its oldest held row to the next
+  // row to take. The open message runs from its first row to its current
+  // row, the last one taken.
   logic       filling [STREAMS];
-  logic       current [STREAMS];
-  logic [2:0] header_row [STREAMS];
-
-  // slot state: messages not yet returned, and the row after the last closed
-  // one, which wraps to 0 once the slot is full
-  logic [1:0] slot_messages [SLOTS];
-  logic [2:0] slot_next_row [SLOTS];
+  logic [3:0] ring_start [STREAMS];
+  logic [3:0] ring_end [STREAMS];
+  logic [4:0] rows_held [STREAMS];
+  logic [3:0] first_row [STREAMS];
+  logic [3:0] current_row [STREAMS];
+  logic [3:0] held [STREAMS];
 
   // close records
   logic             record_pending [CARRIERS];
   logic [4:0]       record_count [CARRIERS];
   logic             record_vlan [CARRIERS];
   logic [7:0]       record_start [CARRIERS];
+  logic [3:0]       record_rows [CARRIERS];
   logic [BEAMS-1:0] record_write [CARRIERS];
-  logic [BEAMS-1:0] record_slot [CARRIERS];
-  logic [2:0]       record_row [CARRIERS][BEAMS];
+  logic [3:0]       record_row [CARRIERS][BEAMS];
 
   // block of this cycle
   logic [1:0]       carrier;
@@ -138,8 +136,6 @@ module segmenter #(
   logic             vlan_now;
   logic [9:0]       start_now;
   logic [BEAMS-1:0] member;
-  logic [BEAMS-1:0] slot_now;
-  logic [2:0]       row_now [BEAMS];
 
   assign carrier = rb_carrier;
   assign in_range = block_in_range[carrier];
@@ -167,59 +163,87 @@ module segmenter #(
 
   assign following_size = symbol_size[carrier] + 5'(message_index[carrier] + 5'd1 < symbol_extra[carrier]);
 
-  // A new message takes slot 0 if free, else slot 1. Failing both, it goes
-  // behind the one closed message of slot 0, else of slot 1, where the rows of
-  // its planned size still fit, and is dropped otherwise. The fit is worked out
-  // from local registers for both tag states, and the tag bit and the block's
-  // carrier only select it, so that neither lengthens the block write path.
-  // A message goes behind another only while the window is open. A closed
-  // window releases nothing, so a third message a stream would only lengthen
-  // the backlog that the window leaves, and with it the frames that can still
-  // start after the window next closes.
-  logic [SLOTS-1:0] fits_plain;
-  logic [SLOTS-1:0] fits_tagged;
-  logic [SLOTS-1:0] slot_free;
-  logic [SLOTS-1:0] slot_packs;
-  logic             choice_member [STREAMS];
-  logic             choice_slot [STREAMS];
-  logic [2:0]       choice_row [STREAMS];
+  // window closed for a whole interval of T = 144 q, with the smallest q of
+  // the four carriers
+  logic [4:0]  shortest;
+  logic [4:0]  shortest_size;
+  logic [11:0] window_limit;
+  logic [11:0] window_closed;
+  logic        window_stale;
 
   always_comb begin
-    for (int x = 0; x < SLOTS; x++) begin
-      fits_plain[x] = slot_next_row[x] != 3'd0 && 4'(slot_next_row[x]) + next_rows[x / (2 * BEAMS)] <= 4'd8;
-      fits_tagged[x] = slot_next_row[x] != 3'd0 && 4'(slot_next_row[x]) + next_rows_tagged[x / (2 * BEAMS)] <= 4'd8;
-      slot_free[x] = slot_messages[x] == 2'd0;
-      slot_packs[x] = slot_tx_window && slot_messages[x] == 2'd1 && (cfg_vlan_enable ? fits_tagged[x] : fits_plain[x]);
+    shortest = plan_size[4:0];
+    for (int c = 1; c < CARRIERS; c++) begin
+      if (plan_size[5*c +: 5] < shortest) begin
+        shortest = plan_size[5*c +: 5];
+      end
+    end
+  end
+
+  // The plan changes only with RB_COUNT, so the limit may lag it by two
+  // cycles. The stale flag is registered, so it compares the count of the
+  // cycle before with the limit less one.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      shortest_size <= 5'd1;
+      window_limit <= 12'd143;
+      window_closed <= '0;
+      window_stale <= 1'b0;
+    end else begin
+      shortest_size <= shortest;
+      window_limit <= 12'(shortest_size) * 12'd144 - 12'd1;
+      if (slot_tx_window) begin
+        window_closed <= '0;
+        window_stale <= 1'b0;
+      end else begin
+        if (!window_stale) begin
+          window_closed <= window_closed + 12'd1;
+        end
+        window_stale <= window_closed >= window_limit;
+      end
+    end
+  end
+
+  // Row choice from registers only. A block lands in the stream's current
+  // row and runs on into the ring's next row, or lands whole in the next row
+  // when it opens a message or starts at a row boundary. A message opens with
+  // a row to take, fewer than eight held, and fewer than two held once the
+  // window has been closed for T. It is dropped when it needs a row and the
+  // stream holds all 16.
+  logic [CARRIERS-1:0] fresh;
+  logic [CARRIERS-1:0] needs_row;
+  logic [3:0]          rows_so_far [CARRIERS];
+  logic [STREAMS-1:0]  room;
+  logic [STREAMS-1:0]  may_open;
+  logic [STREAMS-1:0]  writable;
+  logic [3:0]          low_row [STREAMS];
+
+  always_comb begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      fresh[c] = !message_open[c] || message_unit[c][3:0] == 4'd0;
+      needs_row[c] = fresh[c] || message_unit[c][3:0] >= 4'd10;
+      rows_so_far[c] = 4'((8'(message_unit[c]) + 8'd15) >> 4);
     end
     for (int s = 0; s < STREAMS; s++) begin
-      choice_member[s] = slot_free[2*s +: 2] != 2'b00 || slot_packs[2*s +: 2] != 2'b00;
-      choice_slot[s] = !slot_free[2*s] && (slot_free[2*s + 1] || !slot_packs[2*s]);
-      choice_row[s] = slot_free[2*s +: 2] != 2'b00 ? 3'd0 : slot_next_row[2*s + 32'(choice_slot[s])];
+      room[s] = !rows_held[s][4];
+      may_open[s] = room[s] && held[s] < 4'(HOLD_LIMIT) && !(held[s] >= 4'd2 && window_stale);
+      writable[s] = message_open[s / BEAMS] ? filling[s] && (room[s] || !needs_row[s / BEAMS]) : may_open[s];
+      low_row[s] = fresh[s / BEAMS] ? ring_end[s] : current_row[s];
     end
   end
 
   always_comb begin
     for (int b = 0; b < BEAMS; b++) begin
-      if (opening) begin
-        member[b] = choice_member[BEAMS * carrier + b];
-        slot_now[b] = choice_slot[BEAMS * carrier + b];
-      end else begin
-        member[b] = filling[BEAMS * carrier + b];
-        slot_now[b] = current[BEAMS * carrier + b];
-      end
-      // as with the unit, the row does not depend on the take
-      row_now[b] = message_open[carrier] ? header_row[BEAMS * carrier + b] : choice_row[BEAMS * carrier + b];
+      member[b] = writable[BEAMS * carrier + b];
+      block_row[4*b +: 4] = low_row[BEAMS * carrier + b];
+      block_next_row[4*b +: 4] = ring_end[BEAMS * carrier + b];
     end
   end
 
   assign block_valid = rb_valid;
   assign block_write = take ? member : '0;
-  assign block_slot = slot_now;
-  for (genvar b = 0; b < BEAMS; b++) begin : g_block_row
-    assign block_header_row[3*b +: 3] = row_now[b];
-  end
   assign block_carrier = carrier;
-  assign block_unit = unit_now;
+  assign block_offset = unit_now[3:0];
 
   // messages closed in this cycle
   logic [CARRIERS-1:0] hit;
@@ -227,8 +251,7 @@ module segmenter #(
   logic [CARRIERS-1:0] open_after;
   logic [CARRIERS-1:0] closing;
   logic [BEAMS-1:0]    closing_write [CARRIERS];
-  logic [BEAMS-1:0]    closing_slot [CARRIERS];
-  logic [2:0]          closing_row [CARRIERS][BEAMS];
+  logic [3:0]          closing_row [CARRIERS][BEAMS];
   logic [3:0]          closing_rows [CARRIERS];
 
   always_comb begin
@@ -239,7 +262,7 @@ module segmenter #(
       closing[c] = (hit[c] && last) || ((sym_end || sym_start || discarded[c]) && open_after[c] && !stream_abort);
       // rows of the closing message, with this cycle's block if it has one
       if (!hit[c]) begin
-        closing_rows[c] = 4'((8'(message_unit[c]) + 8'd15) >> 4);
+        closing_rows[c] = rows_so_far[c];
       end else if (message_open[c]) begin
         closing_rows[c] = 4'((8'(message_unit[c]) + 8'd22) >> 4);
       end else begin
@@ -247,9 +270,34 @@ module segmenter #(
       end
       for (int b = 0; b < BEAMS; b++) begin
         closing_write[c][b] = hit[c] ? member[b] : filling[BEAMS * c + b];
-        closing_slot[c][b] = hit[c] ? slot_now[b] : current[BEAMS * c + b];
-        closing_row[c][b] = hit[c] ? row_now[b] : header_row[BEAMS * c + b];
+        closing_row[c][b] = hit[c] && !message_open[c] ? ring_end[BEAMS * c + b] : first_row[BEAMS * c + b];
       end
+    end
+  end
+
+  // row events of each stream
+  logic [STREAMS-1:0] opened;
+  logic [STREAMS-1:0] taken;
+  logic [STREAMS-1:0] dropped;
+  logic [STREAMS-1:0] aborted;
+  logic [STREAMS-1:0] given_back;
+  logic [STREAMS-1:0] freed;
+  logic [STREAMS-1:0] filling_next;
+  logic [3:0]         end_next [STREAMS];
+  logic [3:0]         first_next [STREAMS];
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      opened[s] = hit[s / BEAMS] && !message_open[s / BEAMS] && member[s % BEAMS];
+      taken[s] = hit[s / BEAMS] && needs_row[s / BEAMS] && member[s % BEAMS];
+      dropped[s] = hit[s / BEAMS] && message_open[s / BEAMS] && filling[s] && !member[s % BEAMS];
+      aborted[s] = stream_abort && filling[s];
+      given_back[s] = dropped[s] || aborted[s];
+      freed[s] = free_valid && BEAMS * 32'(free_carrier) + 32'(free_beam) == s;
+      filling_next[s] = (opened[s] || filling[s]) && !(stream_abort || closing[s / BEAMS] || dropped[s]);
+      // a message given up is the ring's newest, so the ring ends again at its first row
+      end_next[s] = given_back[s] ? first_row[s] : ring_end[s] + 4'(taken[s]);
+      first_next[s] = opened[s] ? ring_end[s] : first_row[s];
     end
   end
 
@@ -271,14 +319,14 @@ module segmenter #(
     end
   end
 
-  assign close_write = serve ? record_write[served] : '0;
-  assign close_slot = record_slot[served];
+  assign close_write = serve && !discard_finished ? record_write[served] : '0;
   assign close_carrier = served;
   assign close_vlan = record_vlan[served];
   assign close_count = record_count[served];
   assign close_start = record_start[served];
+  assign close_rows = record_rows[served];
   for (genvar b = 0; b < BEAMS; b++) begin : g_close_row
-    assign close_header_row[3*b +: 3] = record_row[served][b];
+    assign close_row[4*b +: 4] = record_row[served][b];
   end
 
   // carrier state
@@ -292,8 +340,6 @@ module segmenter #(
         block_in_range[c] <= 1'b0;
         message_index[c] <= '0;
         next_size[c] <= 5'd1;
-        next_rows[c] <= rows_of(5'd1, 1'b0);
-        next_rows_tagged[c] <= rows_of(5'd1, 1'b1);
         message_open[c] <= 1'b0;
         message_fill[c] <= '0;
         message_left[c] <= '0;
@@ -312,8 +358,6 @@ module segmenter #(
           block_in_range[c] <= 1'b1;
           message_index[c] <= '0;
           next_size[c] <= first_size[c];
-          next_rows[c] <= rows_of(first_size[c], 1'b0);
-          next_rows_tagged[c] <= rows_of(first_size[c], 1'b1);
         end
       end else if (rb_valid && in_range) begin
         block_index[carrier] <= block_index[carrier] + 9'd1;
@@ -329,8 +373,6 @@ module segmenter #(
       if (opening && !sym_start) begin
         message_index[carrier] <= message_index[carrier] + 5'd1;
         next_size[carrier] <= following_size;
-        next_rows[carrier] <= rows_of(following_size, 1'b0);
-        next_rows_tagged[carrier] <= rows_of(following_size, 1'b1);
       end
       if (opening) begin
         sequence_number[carrier] <= sequence_number[carrier] + 8'd1;
@@ -341,73 +383,43 @@ module segmenter #(
     end
   end
 
-  // stream state
+  // Stream state. Returns come in each stream's finish order, so a return
+  // frees the ring's oldest rows. At an eth reset every finished message is
+  // discarded, and the ring keeps only the message being filled.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       for (int s = 0; s < STREAMS; s++) begin
         filling[s] <= 1'b0;
-        current[s] <= 1'b0;
+        ring_start[s] <= '0;
+        ring_end[s] <= '0;
+        rows_held[s] <= '0;
+        held[s] <= '0;
       end
     end else begin
-      for (int c = 0; c < CARRIERS; c++) begin
-        for (int b = 0; b < BEAMS; b++) begin
-          if (stream_abort || closing[c]) begin
-            filling[BEAMS*c + b] <= 1'b0;
-          end else if (hit[c] && opening) begin
-            filling[BEAMS*c + b] <= member[b];
+      for (int s = 0; s < STREAMS; s++) begin
+        filling[s] <= filling_next[s];
+        ring_end[s] <= end_next[s];
+        if (discard_finished) begin
+          ring_start[s] <= filling_next[s] ? first_next[s] : end_next[s];
+          rows_held[s] <= filling_next[s] ? 5'(4'(end_next[s] - first_next[s])) : '0;
+          held[s] <= 4'(filling_next[s]);
+        end else begin
+          if (freed[s]) begin
+            ring_start[s] <= ring_start[s] + free_rows;
           end
-          if (hit[c] && opening && member[b]) begin
-            current[BEAMS*c + b] <= slot_now[b];
-          end
+          rows_held[s] <= rows_held[s] + 5'(taken[s]) - (given_back[s] ? 5'(rows_so_far[s / BEAMS]) : 5'd0)
+            - (freed[s] ? 5'(free_rows) : 5'd0);
+          held[s] <= held[s] + 4'(opened[s]) - 4'(given_back[s]) - 4'(freed[s]);
         end
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int c = 0; c < CARRIERS; c++) begin
-      for (int b = 0; b < BEAMS; b++) begin
-        if (hit[c] && opening && member[b]) begin
-          header_row[BEAMS*c + b] <= row_now[b];
-        end
-      end
-    end
-  end
-
-  // slot state: one more message at an open, one less at each return and at
-  // an abort of the message being filled
-  logic [SLOTS-1:0] slot_opened;
-  logic [SLOTS-1:0] slot_aborted;
-
-  always_comb begin
-    for (int c = 0; c < CARRIERS; c++) begin
-      for (int b = 0; b < BEAMS; b++) begin
-        for (int x = 0; x < 2; x++) begin
-          slot_opened[2 * (BEAMS*c + b) + x] = hit[c] && opening && member[b] && slot_now[b] == 1'(x);
-          slot_aborted[2 * (BEAMS*c + b) + x] = stream_abort && filling[BEAMS*c + b] && current[BEAMS*c + b] == 1'(x);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      for (int x = 0; x < SLOTS; x++) begin
-        slot_messages[x] <= '0;
-      end
-    end else begin
-      for (int x = 0; x < SLOTS; x++) begin
-        slot_messages[x] <= slot_messages[x] - slot_freed[2*x +: 2] + 2'(slot_opened[x]) - 2'(slot_aborted[x]);
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    for (int c = 0; c < CARRIERS; c++) begin
-      for (int b = 0; b < BEAMS; b++) begin
-        if (closing[c] && closing_write[c][b]) begin
-          slot_next_row[2 * (BEAMS*c + b) + 32'(closing_slot[c][b])] <= 3'(4'(closing_row[c][b]) + closing_rows[c]);
-        end
+    for (int s = 0; s < STREAMS; s++) begin
+      first_row[s] <= first_next[s];
+      if (taken[s]) begin
+        current_row[s] <= ring_end[s];
       end
     end
   end
@@ -420,7 +432,9 @@ module segmenter #(
       end
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
-        if (closing[c] && closing_write[c] != '0) begin
+        if (discard_finished) begin
+          record_pending[c] <= 1'b0;
+        end else if (closing[c] && closing_write[c] != '0) begin
           record_pending[c] <= 1'b1;
         end else if (serve && served == 2'(c)) begin
           record_pending[c] <= 1'b0;
@@ -435,8 +449,8 @@ module segmenter #(
         record_count[c] <= hit[c] ? fill_now : message_fill[c];
         record_vlan[c] <= hit[c] ? vlan_now : message_vlan[c];
         record_start[c] <= hit[c] ? start_now[7:0] : message_start[c][7:0];
+        record_rows[c] <= closing_rows[c];
         record_write[c] <= closing_write[c];
-        record_slot[c] <= closing_slot[c];
         record_row[c] <= closing_row[c];
       end
     end
@@ -453,9 +467,8 @@ module segmenter #(
 
   always_ff @(posedge core_clk) begin
     if (opening) begin
-      open_slot <= slot_now;
       for (int b = 0; b < BEAMS; b++) begin
-        open_header_row[3*b +: 3] <= row_now[b];
+        open_row[4*b +: 4] <= ring_end[BEAMS * carrier + b];
       end
       open_carrier <= carrier;
       open_vlan <= vlan_now;
@@ -486,24 +499,42 @@ module segmenter #(
     record_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       !(closing[c] && closing_write[c] != '0 && record_pending[c] && !(serve && served == 2'(c))));
 
-    for (genvar b = 0; b < BEAMS; b++) begin : g_row_check
-      // a slot that holds one message at an open holds a closed one
-      open_closed : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-        hit[c] && opening |-> !filling[BEAMS*c + b]);
+    // a message never takes more than 8 rows
+    rows_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      closing[c] && closing_write[c] != '0 |-> closing_rows[c] >= 4'd1 && closing_rows[c] <= 4'd8);
 
-      // a message placed behind another one never runs past its slot
-      close_fits : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-        closing[c] && closing_write[c][b] |-> 4'(closing_row[c][b]) + closing_rows[c] <= 4'd8);
-    end
+    ninth_row : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      hit[c] && message_open[c] && needs_row[c] && member != '0 |-> rows_so_far[c] < 4'd8);
   end
 
-  // a return frees only messages of the slot that are no longer being filled
-  for (genvar x = 0; x < SLOTS; x++) begin : g_slot_check
-    slot_returns : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-      3'(slot_freed[2*x +: 2]) + 3'(filling[x / 2] && current[x / 2] == 1'(x % 2)) <= 3'(slot_messages[x]));
+  for (genvar s = 0; s < STREAMS; s++) begin : g_stream_check
+    // a stream that opens a message holds no other one being filled
+    open_closed : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      opened[s] |-> !filling[s]);
 
-    slot_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-      slot_messages[x] <= 2'd2);
+    // a row is taken only while the ring has one free, so no row is taken twice
+    row_free : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      taken[s] |-> room[s]);
+
+    ring_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      rows_held[s] <= 5'd16 && rows_held[s][3:0] == 4'(ring_end[s] - ring_start[s]));
+
+    // the open message holds the ring's newest rows
+    open_newest : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      filling[s] |-> 5'(4'(ring_end[s] - first_row[s])) <= rows_held[s]
+        && 4'(ring_end[s] - first_row[s]) == rows_so_far[s / BEAMS]);
+
+    // a return frees the stream's oldest rows, none of the open message
+    free_oldest : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      freed[s] && !discard_finished |-> free_row == ring_start[s] && free_rows >= 4'd1
+        && 5'(free_rows) + (filling[s] ? 5'(4'(ring_end[s] - first_row[s])) : 5'd0) <= rows_held[s]);
+
+    // held counts stay within eight, and a freed message was held and finished
+    held_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      held[s] <= 4'(HOLD_LIMIT));
+
+    freed_held : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      freed[s] && !discard_finished |-> held[s] >= 4'(filling[s]) + 4'd1);
   end
 
 endmodule

@@ -148,6 +148,8 @@ module message_path_tb #(
   // reference model of message building, sampled like the unit's inputs
   int      epoch = 0;
   int      phase = 0;
+  // a phase of its own for the first message of each symbol, where not -1
+  int      first_phase = -1;
   longint  core_cycle = 0;
 
   frame_t  expected [int];
@@ -240,7 +242,7 @@ module message_path_tb #(
         f.push_back(payload[s][i]);
       end
       expected[key(epoch, s, message_sequence[c])] = f;
-      expected_phase[key(epoch, s, message_sequence[c])] = phase;
+      expected_phase[key(epoch, s, message_sequence[c])] = (first_phase >= 0 && message[c] == 1) ? first_phase : phase;
       expected_time[key(epoch, s, message_sequence[c])] = $realtime;
     end
     open[c] = 1'b0;
@@ -272,6 +274,10 @@ module message_path_tb #(
       if (rb_valid) begin
         int c;
         c = int'(rb_carrier);
+        if (index[c] < plan_count[c] && !cfg_enable && !stream_abort && open[c]) begin
+          last_block_time[c] = -1.0;
+          model_close(c);
+        end
         if (index[c] < plan_count[c] && cfg_enable && !stream_abort) begin
           if (!open[c]) begin
             open[c] = 1'b1;
@@ -382,6 +388,14 @@ module message_path_tb #(
     end
   end
 
+  // last beats taken, for the return to free
+  typedef struct {
+    realtime taken;
+    int      stream;
+  } returned_t;
+
+  returned_t returned [$];
+
   // transmit stream monitor
   frame_t  received;
   int      beats = 0;
@@ -437,7 +451,7 @@ module message_path_tb #(
         end
       end
     end
-    if (last_epoch[s] == e && q <= last_sequence[s]) begin
+    if (last_epoch[s] == e && 8'(q - last_sequence[s]) inside {[8'd0 : 8'd0], [8'd128 : 8'd255]}) begin
       fail($sformatf("stream %0d sequence %0d after %0d", s, q, last_sequence[s]));
     end
     if (stale.exists(k)) begin
@@ -493,6 +507,12 @@ module message_path_tb #(
           end
         end
         if (eth_tx_tlast) begin
+          // the core side counts no return of a frame that the transmitter
+          // finishes after a core reset
+          if (u_dut.u_eth_tx.link_up) begin
+            returned.push_back('{$realtime + 0.5 * ETH_PERIOD,
+              stream_of({received[(received[12] == 8'h81) ? 22 : 18], received[(received[12] == 8'h81) ? 23 : 19]})});
+          end
           check_frame();
           received.delete();
           beats = 0;
@@ -562,16 +582,18 @@ module message_path_tb #(
   // an entry that already held the next finished message's descriptor in the
   // cycle before the pointer step, and only the entry that the next release
   // publishes may change. The queue discards its finished messages when the
-  // link request falls, except those of the last two cycles.
+  // link request falls, except the one of the cycle before.
+  localparam int DESCRIPTOR_BITS = 8;
+
   typedef struct {
-    bit [7:0] descriptor;
+    bit [DESCRIPTOR_BITS-1:0] descriptor;
     longint   cycle;
   } finished_t;
 
   finished_t finished [$];
   int        entries;
   int        pointer_codes;
-  bit [63:0] descriptor_last;
+  bit [8*DESCRIPTOR_BITS-1:0] descriptor_last;
   bit [7:0]  pointer_last;
   bit        request_last = 1'b0;
   bit        ports_known = 1'b0;
@@ -579,7 +601,7 @@ module message_path_tb #(
   int        releases_checked = 0;
 
   initial begin
-    entries = $bits(u_dut.descriptor) / 8;
+    entries = $bits(u_dut.descriptor) / DESCRIPTOR_BITS;
     pointer_codes = 1 << $bits(u_dut.release_pointer);
   end
 
@@ -596,16 +618,16 @@ module message_path_tb #(
   endfunction
 
   always @(negedge core_clk) begin
-    bit [63:0] descriptor_now;
+    bit [8*DESCRIPTOR_BITS-1:0] descriptor_now;
     bit [7:0]  pointer_now;
     int        from;
-    descriptor_now = 64'(u_dut.descriptor);
+    descriptor_now = u_dut.descriptor;
     pointer_now = 8'(u_dut.release_pointer);
     port_cycle++;
     if (ports_known) begin
       from = gray_count(pointer_last);
       for (int k = 0; k < entries; k++) begin
-        if (k != from % entries && descriptor_now[8*k +: 8] != descriptor_last[8*k +: 8]) begin
+        if (k != from % entries && descriptor_now[DESCRIPTOR_BITS*k +: DESCRIPTOR_BITS] != descriptor_last[DESCRIPTOR_BITS*k +: DESCRIPTOR_BITS]) begin
           fail($sformatf("descriptor entry %0d changed while the pointer was at %0d", k, from));
         end
       end
@@ -614,15 +636,15 @@ module message_path_tb #(
         if (finished.size() == 0) begin
           fail($sformatf("release at pointer %0d with no finished message", from));
         end else begin
-          if (descriptor_last[8*(from % entries) +: 8] != finished[0].descriptor) begin
-            fail($sformatf("release at pointer %0d published entry %0d holding %02x before the step, the next finished message is %02x",
-              from, from % entries, descriptor_last[8*(from % entries) +: 8], finished[0].descriptor));
+          if (descriptor_last[DESCRIPTOR_BITS*(from % entries) +: DESCRIPTOR_BITS] != finished[0].descriptor) begin
+            fail($sformatf("release at pointer %0d published entry %0d holding %03x before the step, the next finished message is %03x",
+              from, from % entries, descriptor_last[DESCRIPTOR_BITS*(from % entries) +: DESCRIPTOR_BITS], finished[0].descriptor));
           end
           void'(finished.pop_front());
         end
       end
       if (request_last && !u_dut.link_request && core_rst_n) begin
-        while (finished.size() > 0 && finished[0].cycle <= port_cycle - 3) begin
+        while (finished.size() > 0 && finished[0].cycle <= port_cycle - 2) begin
           void'(finished.pop_front());
         end
       end
@@ -632,8 +654,7 @@ module message_path_tb #(
     end else begin
       for (int b = 0; b < BEAMS; b++) begin
         if (u_dut.u_release.finish_write[b]) begin
-          finished.push_back('{{u_dut.u_release.finish_carrier, 2'(b), u_dut.u_release.finish_slot[b],
-            u_dut.u_release.finish_header_row[3*b +: 3]}, port_cycle});
+          finished.push_back('{{u_dut.u_release.finish_carrier, 2'(b), u_dut.u_release.finish_row[4*b +: 4]}, port_cycle});
         end
       end
     end
@@ -698,6 +719,19 @@ module message_path_tb #(
       eth_tx_tready = ready_phase < ready_high;
     end else begin
       eth_tx_tready = $urandom_range(1, 100) <= ready_percent;
+    end
+  end
+
+  // window high for window_high of every window_period core cycles
+  int window_period = 0;
+  int window_high = 0;
+  int window_phase = 0;
+
+  always @(posedge core_clk) begin
+    #1;
+    if (window_period > 0) begin
+      slot_tx_window = window_phase < window_high;
+      window_phase = (window_phase + 1) % window_period;
     end
   end
 
@@ -828,6 +862,21 @@ module message_path_tb #(
     return text;
   endfunction
 
+  // forgets the messages of a phase, lost or not
+  function automatic void forget(input int p);
+    int keys [$];
+    foreach (expected_phase[k]) begin
+      if (expected_phase[k] == p) begin
+        keys.push_back(k);
+      end
+    end
+    foreach (keys[i]) begin
+      expected.delete(keys[i]);
+      expected_phase.delete(keys[i]);
+      expected_time.delete(keys[i]);
+    end
+  endfunction
+
   task automatic expect_all(input int p, input string name);
     int n;
     n = missing(p);
@@ -849,27 +898,98 @@ module message_path_tb #(
     end
   endtask
 
-  // every stream's latest message opened in this slot and row
-  task automatic expect_rows(input int slot, input int row, input string name);
+  // Once everything has been sent, each stream's ring holds only the rows
+  // of the message that it is filling, and the finished queue is empty.
+  task automatic expect_rings_clear(input string name);
+    int rows;
+    int held;
+    int streams;
+    rows = 0;
+    held = 0;
+    streams = 0;
     for (int s = 0; s < STREAMS; s++) begin
-      if (u_dut.u_segmenter.current[s] != 1'(slot) || u_dut.u_segmenter.header_row[s] != 3'(row)) begin
-        fail($sformatf("%s: stream %0d opened in slot %0d row %0d, not slot %0d row %0d", name, s,
-          u_dut.u_segmenter.current[s], u_dut.u_segmenter.header_row[s], slot, row));
+      int open_rows;
+      open_rows = u_dut.u_segmenter.filling[s] ? int'(4'(u_dut.u_segmenter.ring_end[s] - u_dut.u_segmenter.first_row[s])) : 0;
+      rows += int'(u_dut.u_segmenter.rows_held[s]);
+      held += int'(u_dut.u_segmenter.held[s]);
+      if (int'(u_dut.u_segmenter.rows_held[s]) != open_rows || int'(u_dut.u_segmenter.held[s]) != int'(u_dut.u_segmenter.filling[s])) begin
+        streams++;
       end
+    end
+    if (streams != 0 || u_dut.u_release.write_count != u_dut.u_release.return_index || u_dut.free_valid) begin
+      fail($sformatf("%s: %0d streams hold rows of finished messages, %0d rows and %0d messages held, %0d entries queued", name,
+        streams, rows, held, u_dut.u_release.write_count - u_dut.u_release.return_index));
     end
   endtask
 
-  // no slot holds a message once everything has been sent
-  task automatic expect_slots_free(input string name);
-    int held;
-    held = 0;
-    for (int x = 0; x < 2 * STREAMS; x++) begin
-      held += int'(u_dut.u_segmenter.slot_messages[x]) + int'(u_dut.u_release.held[x]);
+  // messages refused at their open or dropped at a new row, by cause
+  int refused_full = 0;
+  int refused_held = 0;
+  int refused_window = 0;
+  int dropped_row = 0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n) begin
+      if (u_dut.u_segmenter.opening) begin
+        for (int b = 0; b < BEAMS; b++) begin
+          int s;
+          s = BEAMS * int'(u_dut.u_segmenter.carrier) + b;
+          if (!u_dut.u_segmenter.member[b]) begin
+            if (u_dut.u_segmenter.rows_held[s] >= 5'd16) begin
+              refused_full++;
+            end else if (u_dut.u_segmenter.held[s] >= 4'd8) begin
+              refused_held++;
+            end else begin
+              refused_window++;
+            end
+          end
+        end
+      end
+      dropped_row += $countones(u_dut.u_segmenter.dropped);
     end
-    if (held != 0) begin
-      fail($sformatf("%s: %0d messages still counted in the slots", name, held));
-    end
+  end
+
+  function automatic string drop_counts();
+    return $sformatf("%0d refused with 16 rows held, %0d with eight held, %0d with the window closed, %0d dropped at a new row",
+      refused_full, refused_held, refused_window, dropped_row);
+  endfunction
+
+  task automatic clear_drop_counts();
+    refused_full = 0;
+    refused_held = 0;
+    refused_window = 0;
+    dropped_row = 0;
   endtask
+
+  // Return to free: from the eth_clk edge that takes a frame's last beat to
+  // the core_clk edge at which its rows are free again. The row can be taken
+  // from the core cycle after that edge. Returns reach the core side in the
+  // order of the last beats, and each frees its own stream's rows.
+  int        free_latency_best = 1000000;
+  int        free_latency_worst = 0;
+  int        free_latency_count = 0;
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n || u_dut.u_release.lost) begin
+      returned.delete();
+    end else if (u_dut.free_valid) begin
+      if (returned.size() == 0) begin
+        fail("rows freed with no frame sent");
+      end else begin
+        int cycles;
+        int s;
+        s = BEAMS * int'(u_dut.free_carrier) + int'(u_dut.free_beam);
+        if (returned[0].stream != s) begin
+          fail($sformatf("the frame of stream %0d returned and stream %0d freed its rows", returned[0].stream, s));
+        end
+        cycles = int'($ceil(($realtime + 0.5 * CORE_PERIOD - returned[0].taken) / CORE_PERIOD));
+        void'(returned.pop_front());
+        free_latency_count++;
+        free_latency_best = (cycles < free_latency_best) ? cycles : free_latency_best;
+        free_latency_worst = (cycles > free_latency_worst) ? cycles : free_latency_worst;
+      end
+    end
+  end
 
   task automatic set_counts(input int r0, input int r1, input int r2, input int r3);
     cfg_rb_count = {9'(r3), 9'(r2), 9'(r1), 9'(r0)};
@@ -899,6 +1019,11 @@ module message_path_tb #(
   endtask
 
   int blocks [4];
+  int gap_phases = 0;
+  int gap_lost = 0;
+  int aborted_first [STREAMS];
+  int aborted_rows [STREAMS];
+  realtime reset_delay;
 
   task automatic hold_reset(input bit core_domain, input real eth_cycles);
     if (core_domain) begin
@@ -1120,13 +1245,36 @@ module message_path_tb #(
     $display("pointer moves: release %0d, return %0d", release_moves, return_moves);
   endtask
 
-  // rule cases: two messages in one slot
-  task automatic packing_cases();
-    // At RB_COUNT 24 a symbol of 13 blocks leaves a one-block tail in each
-    // stream's second slot, and the next symbol's first message opens 288 core
-    // cycles after the set of 12-block messages closed, before the set is sent.
-    phase = 30;
+  // a symbol of one block, then at the lane rate one of 18 and one of 273
+  task automatic short_tail(input string name);
+    set_counts(273, 273, 273, 273);
+    blocks = '{1, 1, 1, 1};
+    send_slot(1, blocks);
+    send_slot_sync();
+    blocks = '{18, 18, 18, 18};
+    send_symbol(1'b1, blocks, 0, 1'b1);
+    blocks = '{273, 273, 273, 273};
+    send_symbol(1'b0, blocks, 0, 1'b1);
+    drain(40);
+    $display("%0t: %s: %s", $realtime, name, drop_counts());
+    expect_all(phase, name);
+  endtask
+
+  // rule cases: the rings
+  task automatic ring_cases();
     ready_percent = 100;
+
+    // A symbol of one block, one of 18 in two messages of 5 rows, and one of
+    // 273 at the lane rate, whose first message of 8 rows opens a block time
+    // after the second message of 5 rows closed.
+    phase = 30;
+    clear_drop_counts();
+    short_tail("a one-block tail at RB_COUNT 273, then 273 blocks at the lane rate");
+    expect_rings_clear("after the one-block tail");
+
+    // At RB_COUNT 24 a symbol of 13 blocks leaves a one-block tail, and the
+    // next one of 24 follows at the lane rate.
+    phase = 31;
     set_counts(24, 24, 24, 24);
     send_slot_sync();
     for (int y = 0; y < 4; y++) begin
@@ -1134,86 +1282,199 @@ module message_path_tb #(
       send_symbol(y == 0, blocks, 0, 1'b1);
     end
     drain(40);
-    $display("%0t: 13 and 24 blocks a symbol at RB_COUNT 24: %0d messages dropped", $realtime, missing(30));
-    expect_all(30, "a symbol of 13 blocks, then one of 24, at RB_COUNT 24 and the lane rate");
-    expect_slots_free("after the short symbols");
+    expect_all(31, "a symbol of 13 blocks, then one of 24, at RB_COUNT 24 and the lane rate");
+    expect_rings_clear("after the short symbols");
 
-    // Messages go behind others only while the window is open, so these cases
-    // hold them with tready low. 8 blocks take 4 rows, or 5 with the tag. Two
-    // messages of 4 rows share a slot, and a tagged one never fits behind one.
-    phase = 31;
-    ready_hold_low = 1'b1;
-    set_counts(8, 8, 8, 8);
-    blocks = '{8, 8, 8, 8};
-    send_slot_sync();
-    send_symbol(1'b1, blocks, 0);
-    send_symbol(1'b0, blocks, 0);
+    // CONTROL cleared as block 5 passes and set a block time later, with the
+    // window open for 700 of every 2,304 core cycles, at 16 phases of the
+    // window 144 core cycles apart. Each symbol has one message more than its
+    // plan and ends with a tail of 11 blocks (6 rows), so the next symbol's
+    // first message needs the last full set's 8 rows back by its third row.
+    // A set that closes just after the window has closed is sent too late
+    // for that on the streams late in the set. Those drops are counted, and
+    // every other message must arrive.
     phase = 32;
-    cfg_vlan_enable = 1'b1;
-    send_symbol(1'b0, blocks, 0);
-    cfg_vlan_enable = 1'b0;
-    phase = 31;
-    send_symbol(1'b0, blocks, 0);
-    send_symbol(1'b0, blocks, 0);
-    phase = 32;
-    send_symbol(1'b0, blocks, 0);
-    core_step();
-    ready_hold_low = 1'b0;
-    drain(40);
-    expect_dropped(31, 32, 2, "messages of 4 rows behind 4 rows, and a tagged one of 5 refused");
-    expect_slots_free("after messages of 4 rows");
+    clear_drop_counts();
+    set_counts(273, 273, 273, 273);
+    blocks = '{273, 273, 273, 273};
+    window_high = 700;
+    first_phase = 33;
+    for (int w = 0; w < 16; w++) begin
+      int dropped_before;
+      dropped_before = dropped_row;
+      window_phase = 144 * w;
+      window_period = 2304;
+      for (int y = 0; y < 2; y++) begin
+        fork
+          send_slot(1, blocks);
+          begin
+            core_wait(6 + 5 * group_period + 3);
+            cfg_enable = 1'b0;
+            core_wait(group_period);
+            cfg_enable = 1'b1;
+          end
+        join
+      end
+      window_period = 0;
+      slot_tx_window = 1'b1;
+      drain(40);
+      if (missing(33) != 0) begin
+        $display("%0t: CONTROL gaps, window phase %0d: first messages lost on streams%s", $realtime, 144 * w, missing_streams(33));
+        gap_phases++;
+        gap_lost += missing(33);
+      end
+      if (missing(33) != dropped_row - dropped_before) begin
+        fail($sformatf("CONTROL gaps, window phase %0d: %0d first messages lost, %0d dropped at a new row", 144 * w,
+          missing(33), dropped_row - dropped_before));
+      end
+      forget(33);
+      expect_all(32, $sformatf("CONTROL gaps at RB_COUNT 273 with the window open 700 of every 2,304 core cycles, phase %0d", 144 * w));
+    end
+    first_phase = -1;
+    $display("CONTROL gaps with the window open 700 of 2304: %0d first messages lost at %0d of 16 window phases; %s",
+      gap_lost, gap_phases, drop_counts());
+    if (refused_full + refused_held + refused_window != 0) begin
+      fail($sformatf("CONTROL gaps: %s", drop_counts()));
+    end
+    expect_rings_clear("after the CONTROL gaps");
 
-    // with the window closed the same messages of 4 rows are not packed, and
-    // the third of each stream is dropped
-    phase = 41;
-    slot_tx_window = 1'b0;
-    set_counts(8, 8, 8, 8);
-    blocks = '{8, 8, 8, 8};
-    send_slot_sync();
-    send_symbol(1'b1, blocks, 0);
-    send_symbol(1'b0, blocks, 0);
-    phase = 42;
-    send_symbol(1'b0, blocks, 0);
-    core_step();
-    slot_tx_window = 1'b1;
-    drain(40);
-    expect_dropped(41, 42, 1, "messages of 4 rows with the window closed, the third refused");
-    expect_slots_free("after the closed window");
-
-    // tagged, as the window run ends: 5 rows behind 5 never fit
+    // Window closed from before the first of three messages of 8 blocks: the
+    // third opens with two held after more than T = 1,152 core cycles.
     phase = 33;
-    ready_hold_low = 1'b1;
-    cfg_vlan_enable = 1'b1;
+    clear_drop_counts();
+    set_counts(8, 8, 8, 8);
+    blocks = '{8, 8, 8, 8};
+    slot_tx_window = 1'b0;
     send_slot_sync();
     send_symbol(1'b1, blocks, 0);
     send_symbol(1'b0, blocks, 0);
     phase = 34;
     send_symbol(1'b0, blocks, 0);
-    cfg_vlan_enable = 1'b0;
+    core_step();
+    slot_tx_window = 1'b1;
+    drain(40);
+    $display("%0t: window closed for three messages: %s", $realtime, drop_counts());
+    expect_dropped(33, 34, 1, "window closed for a whole T with two held, the third refused");
+    if (refused_window != STREAMS) begin
+      fail($sformatf("window closed for a whole T: %0d refused for the window, %0d expected", refused_window, STREAMS));
+    end
+    expect_rings_clear("after the closed window");
+
+    // Three messages of 2 rows held by tready, then the window closes at the
+    // fourth symbol's start: its message opens within T = 288 core cycles and
+    // is kept, and the fifth, a whole T later, is refused.
+    phase = 35;
+    clear_drop_counts();
+    ready_hold_low = 1'b1;
+    set_counts(2, 2, 2, 2);
+    blocks = '{2, 2, 2, 2};
+    send_slot_sync();
+    send_symbol(1'b1, blocks, 0);
+    send_symbol(1'b0, blocks, 0);
+    send_symbol(1'b0, blocks, 0);
+    slot_tx_window = 1'b0;
+    send_symbol(1'b0, blocks, 0);
+    core_wait(300);
+    phase = 36;
+    send_symbol(1'b0, blocks, 0);
+    core_step();
+    slot_tx_window = 1'b1;
+    ready_hold_low = 1'b0;
+    drain(40);
+    $display("%0t: window closed within T with three held: %s", $realtime, drop_counts());
+    expect_dropped(35, 36, 1, "window closed less than T at an open with three held, then for T");
+    if (refused_window != STREAMS) begin
+      fail($sformatf("window closed within T: %0d refused for the window, %0d expected", refused_window, STREAMS));
+    end
+    expect_rings_clear("after the window closed within T");
+
+    // eight one-block messages a stream held by tready, and two more refused
+    phase = 37;
+    clear_drop_counts();
+    ready_hold_low = 1'b1;
+    set_counts(1, 1, 1, 1);
+    blocks = '{1, 1, 1, 1};
+    send_slot_sync();
+    for (int y = 0; y < 10; y++) begin
+      phase = (y < 8) ? 37 : 38;
+      send_symbol(y == 0, blocks, 0);
+    end
     core_step();
     ready_hold_low = 1'b0;
     drain(40);
-    expect_dropped(33, 34, 1, "tagged messages of 5 rows, a third one refused");
-    expect_slots_free("after tagged messages of 5 rows");
+    $display("%0t: ten one-block messages held: %s", $realtime, drop_counts());
+    expect_dropped(37, 38, 2, "one-block messages, eight a stream");
+    if (refused_held != 2 * STREAMS) begin
+      fail($sformatf("eight held: %0d refused with eight held, %0d expected", refused_held, 2 * STREAMS));
+    end
+    expect_rings_clear("after one-block messages");
 
-    // An eth reset while slot 1 holds a one-block tail and the next message
-    // fills behind it. The finished messages are lost and the filling one is
-    // sent, and both slots are free again once it has gone.
-    phase = 35;
+  endtask
+
+  // rule cases: full rings, an eth reset and stream_abort
+  task automatic ring_loss_cases();
+    // Tready held low through a symbol of 273 blocks. Two messages of 8 rows
+    // fill a stream's 16 rows, and the later ones are refused at their open.
+    phase = 39;
+    clear_drop_counts();
+    ready_hold_low = 1'b1;
+    set_counts(273, 273, 273, 273);
+    blocks = '{273, 273, 273, 273};
+    send_slot_sync();
+    send_symbol(1'b1, blocks, 0, 1'b1);
+    core_step();
+    ready_hold_low = 1'b0;
+    drain(40);
+    $display("%0t: tready low through 273 blocks: %0d of %0d messages lost, %s", $realtime, missing(39), 17 * STREAMS, drop_counts());
+    if (refused_full != 15 * STREAMS || missing(39) != 15 * STREAMS || dropped_row != 0) begin
+      fail($sformatf("tready low through 273 blocks: %0d lost and %0d refused with 16 rows held, %0d expected",
+        missing(39), refused_full, 15 * STREAMS));
+    end
+    expect_rings_clear("after the rings filled");
+
+    // At RB_COUNT 20 three messages of 5 rows leave one of a stream's 16, so
+    // the fourth opens on it and is dropped at its second row.
+    phase = 47;
+    clear_drop_counts();
+    ready_hold_low = 1'b1;
+    set_counts(20, 20, 20, 20);
+    blocks = '{20, 20, 20, 20};
+    send_slot_sync();
+    send_symbol(1'b1, blocks, 0, 1'b1);
+    send_symbol(1'b0, blocks, 0, 1'b1);
+    core_step();
+    ready_hold_low = 1'b0;
+    drain(40);
+    $display("%0t: tready low through two symbols of 20 blocks: %0d of %0d messages lost, %s", $realtime, missing(47), 4 * STREAMS, drop_counts());
+    if (dropped_row != STREAMS || missing(47) != STREAMS || refused_full != 0) begin
+      fail($sformatf("tready low at RB_COUNT 20: %0d lost, %0d dropped at a new row, %0d expected", missing(47), dropped_row, STREAMS));
+    end
+    expect_rings_clear("after drops at a new row");
+
+    phase = 40;
+    set_counts(273, 273, 273, 273);
+    blocks = '{273, 273, 273, 273};
+    send_slot(1, blocks);
+    drain(40);
+    expect_all(40, "273 blocks after the rings filled");
+    expect_rings_clear("after traffic behind the full rings");
+
+    // An eth reset while every stream holds two finished messages of 6 rows
+    // and has filled 3 rows of a third. The finished ones are lost, the
+    // filling one is sent, and the freed rows carry the traffic after it.
+    phase = 41;
     set_counts(24, 24, 24, 24);
     ready_hold_low = 1'b1;
     send_slot_sync();
-    blocks = '{13, 13, 13, 13};
-    send_symbol(1'b1, blocks, 0, 1'b1);
-    phase = 36;
     blocks = '{24, 24, 24, 24};
+    send_symbol(1'b1, blocks, 0, 1'b1);
+    phase = 42;
     fork
       send_symbol(1'b0, blocks, 0, 1'b1);
       begin
-        while (!(u_dut.u_segmenter.message_fill[0] == 5'd4 && u_dut.u_segmenter.slot_messages[1] == 2'd2)) begin
+        while (!(u_dut.u_segmenter.message_fill[3] == 5'd4)) begin
           core_step();
         end
-        expect_rows(1, 1, "behind the tail");
         hold_reset(1'b0, real'(RESET_ETH_CYCLES));
         wait_link();
         ready_hold_low = 1'b0;
@@ -1221,77 +1482,162 @@ module message_path_tb #(
     join
     send_symbol(1'b0, blocks, 0, 1'b1);
     drain(40);
-    expect_dropped(36, 35, 2, "eth reset with a message filling behind a finished one");
-    expect_slots_free("after the eth reset");
-
-    // a slot holds at most two messages, however many rows are left
-    ready_hold_low = 1'b1;
-    set_counts(1, 1, 1, 1);
-    blocks = '{1, 1, 1, 1};
-    send_slot_sync();
-    for (int y = 0; y < 6; y++) begin
-      phase = (y < 4) ? 37 : 38;
-      send_symbol(y == 0, blocks, 0);
-    end
-    core_step();
-    ready_hold_low = 1'b0;
+    expect_dropped(42, 41, 2, "eth reset with messages finished and one filling");
+    expect_rings_clear("after the eth reset");
+    phase = 43;
+    send_slot(2, blocks);
     drain(40);
-    expect_dropped(37, 38, 2, "one-block messages, two a slot");
-    expect_slots_free("after one-block messages");
+    expect_all(43, "traffic on the rows freed by the eth reset");
+    expect_rings_clear("after traffic behind the eth reset");
 
-    // Messages of 2 rows. An eth reset frees the first two while the third
-    // fills behind the first in slot 0, rows 2 and 3. Slot 1 is then free, and
-    // the fifth message goes behind the survivor, to rows 4 and 5.
-    phase = 39;
-    ready_hold_low = 1'b1;
-    set_counts(2, 2, 2, 2);
-    blocks = '{2, 2, 2, 2};
-    send_slot_sync();
-    send_symbol(1'b1, blocks, 0);
-    send_symbol(1'b0, blocks, 0);
-    phase = 40;
+
+    // stream_abort in the sixth block of a 16-block message gives its rows
+    // back, so each ring ends again at the message's first row
+    phase = 44;
+    set_counts(48, 48, 48, 48);
+    blocks = '{48, 48, 48, 48};
     fork
-      send_symbol(1'b0, blocks, 0);
+      send_slot(1, blocks);
       begin
-        while (!(u_dut.u_segmenter.slot_messages[2 * STREAMS - 2] == 2'd2 && u_dut.u_segmenter.filling[STREAMS - 1])) begin
+        while (!(u_dut.u_segmenter.message_fill[3] == 5'd5 && u_dut.u_segmenter.message_index[3] == 5'd2)) begin
           core_step();
         end
-        expect_rows(0, 2, "before the eth reset");
-        hold_reset(1'b0, real'(RESET_ETH_CYCLES));
-        wait_link();
+        core_wait(20);
+        for (int s = 0; s < STREAMS; s++) begin
+          aborted_first[s] = int'(u_dut.u_segmenter.first_row[s]);
+          aborted_rows[s] = int'(u_dut.u_segmenter.rows_held[s]) - int'(4'(u_dut.u_segmenter.ring_end[s] - u_dut.u_segmenter.first_row[s]));
+          if (!u_dut.u_segmenter.filling[s]) begin
+            fail($sformatf("stream_abort: stream %0d fills no message", s));
+          end
+        end
+        stream_abort = 1'b1;
+        core_step();
+        stream_abort = 1'b0;
+        for (int s = 0; s < STREAMS; s++) begin
+          if (int'(u_dut.u_segmenter.ring_end[s]) != aborted_first[s] || u_dut.u_segmenter.filling[s]
+              || int'(u_dut.u_segmenter.rows_held[s]) > aborted_rows[s]) begin
+            fail($sformatf("stream_abort: stream %0d ends its ring at row %0d and holds %0d rows, row %0d and %0d at most expected", s,
+              u_dut.u_segmenter.ring_end[s], u_dut.u_segmenter.rows_held[s], aborted_first[s], aborted_rows[s]));
+          end
+        end
       end
     join
-    send_symbol(1'b0, blocks, 0);
-    send_symbol(1'b0, blocks, 0);
-    expect_rows(0, 4, "after the eth reset");
-    core_step();
-    ready_hold_low = 1'b0;
     drain(40);
-    expect_dropped(40, 39, 2, "eth reset with a message filling behind a finished one, then packed behind it");
-    expect_slots_free("after the second eth reset");
+    expect_all(44, "messages around a stream_abort");
+    expect_rings_clear("after the stream_abort");
+
+    // and the same while the rings are full and messages wait in the queue
+    phase = 45;
+    ready_hold_low = 1'b1;
+    set_counts(273, 273, 273, 273);
+    blocks = '{273, 273, 273, 273};
+    fork
+      send_slot(1, blocks);
+      begin
+        core_wait(40 * group_period);
+        stream_abort = 1'b1;
+        core_step();
+        stream_abort = 1'b0;
+        core_wait(10 * group_period);
+        ready_hold_low = 1'b0;
+      end
+    join
+    drain(40);
+    expect_rings_clear("after a stream_abort with the rings full");
+    phase = 46;
+    send_slot(1, blocks);
+    drain(40);
+    expect_all(46, "273 blocks after a stream_abort with the rings full");
   endtask
 
-  // a process of its own keeps each generated function small
-  bit rules_start = 1'b0;
-  bit rules_done = 1'b0;
+  // rule cases: eth resets that the core side sees from one to eight core
+  // cycles after a close header write, so that some message reaches the
+  // finished queue in the cycle of the discard
+  task automatic reset_close_cases();
+    phase = 48;
+    set_counts(4, 4, 4, 4);
+    blocks = '{4, 4, 4, 4};
+    send_slot_sync();
+    for (int n = 0; n < 16; n++) begin
+      reset_delay = CORE_PERIOD * real'(n) / 2.0;
+      fork
+        send_symbol(n == 0, blocks, 0);
+        begin
+          @(negedge core_clk);
+          while (u_dut.close_write == '0) begin
+            @(negedge core_clk);
+          end
+          #(reset_delay);
+          hold_reset(1'b0, real'(RESET_ETH_CYCLES));
+        end
+      join
+      wait_link();
+      drain(40);
+      expect_rings_clear($sformatf("after an eth reset %0d half core cycles after a close", n));
+    end
+    forget(48);
+    phase = 49;
+    send_slot(2, blocks);
+    drain(40);
+    expect_all(49, "traffic after eth resets at closes");
+    expect_rings_clear("after traffic behind eth resets at closes");
+  endtask
 
-  initial begin
-    wait (rules_start);
-    reset_cases();
-    transmit_cases();
-    packing_cases();
-    rules_done = 1'b1;
-  end
+  // The ring's limit. With the tag a set of 17-block messages takes 8 rows a
+  // stream and a 6-block tail 4 more, so the next symbol's first message
+  // finds 4 rows and needs the set's 8 at its fifth. The window is closed
+  // from the set's close. The drops are reported, not checked, and every
+  // other message must arrive.
+  task automatic ring_limit(input int closed, input int p);
+    phase = p;
+    clear_drop_counts();
+    cfg_vlan_enable = 1'b1;
+    set_counts(273, 273, 273, 273);
+    send_slot_sync();
+    fork
+      begin
+        blocks = '{23, 23, 23, 23};
+        send_symbol(1'b1, blocks, 0, 1'b1);
+        first_phase = p + 1;
+        blocks = '{273, 273, 273, 273};
+        send_symbol(1'b0, blocks, 0, 1'b1);
+        first_phase = -1;
+      end
+      begin
+        @(negedge core_clk);
+        while (!(u_dut.u_segmenter.closing[0] && u_dut.u_segmenter.hit[0] && u_dut.u_segmenter.fill_now == 5'd17)) begin
+          @(negedge core_clk);
+        end
+        core_step();
+        slot_tx_window = 1'b0;
+        core_wait(closed);
+        slot_tx_window = 1'b1;
+      end
+    join
+    drain(40);
+    cfg_vlan_enable = 1'b0;
+    $display("ring limit, window closed %0d core cycles from the set's close: %0d of %0d first messages lost, streams%s; %s",
+      closed, missing(p + 1), STREAMS, missing_streams(p + 1), drop_counts());
+    $display("FIGURE ring_limit_lost_%0d %0d", closed, missing(p + 1));
+    expect_all(p, $sformatf("every other message with the window closed %0d core cycles", closed));
+    if (refused_full + refused_held + refused_window != 0 || dropped_row != missing(p + 1)) begin
+      fail($sformatf("ring limit: %s, and %0d first messages lost", drop_counts(), missing(p + 1)));
+    end
+    expect_rings_clear($sformatf("after the ring limit with the window closed %0d core cycles", closed));
+  endtask
 
-  initial begin
-    model_reset();
-    #(ETH_PERIOD * 20.0);
-    core_rst_raw = 1'b1;
-    eth_rst_raw = 1'b1;
-    ready_percent = 70;
-    wait (u_dut.u_release.state == 2'd2);
-    core_wait(20);
+  task automatic ring_limit_cases();
+    ready_percent = 100;
+    ring_limit(1645, 50);
+    ring_limit(1200, 52);
+    ring_limit(800, 54);
+    $display("return to free, %0d to %0d core cycles over %0d messages", free_latency_best, free_latency_worst, free_latency_count);
+  endtask
 
+
+  // traffic cases: both tag states, full carriers, the window, and resets
+  // in mid-frame
+  task automatic traffic_cases();
     // short messages without and with the tag, one truncated symbol
     phase = 1;
     set_counts(20, 35, 1, 17);
@@ -1394,8 +1740,58 @@ module message_path_tb #(
     send_slot(1, blocks);
     drain(40);
     expect_all(8, "traffic after the eth reset");
+  endtask
 
-    rules_start = 1'b1;
+  // a process of its own keeps each generated function small
+  bit rules_start = 1'b0;
+  bit rings_start = 1'b0;
+  bit loss_start = 1'b0;
+  bit limit_start = 1'b0;
+  bit rules_done = 1'b0;
+
+  initial begin
+    wait (rules_start);
+    reset_cases();
+    transmit_cases();
+    rings_start = 1'b1;
+  end
+
+  initial begin
+    wait (rings_start);
+    ring_cases();
+    loss_start = 1'b1;
+  end
+
+  initial begin
+    wait (loss_start);
+    ring_loss_cases();
+    limit_start = 1'b1;
+  end
+
+  initial begin
+    wait (limit_start);
+    reset_close_cases();
+    ring_limit_cases();
+    rules_done = 1'b1;
+  end
+
+  initial begin
+    model_reset();
+    #(ETH_PERIOD * 20.0);
+    core_rst_raw = 1'b1;
+    eth_rst_raw = 1'b1;
+    ready_percent = 70;
+    wait (u_dut.u_release.state == 2'd2);
+    core_wait(20);
+
+    // the ring cases alone, for a configuration whose stimulus does not fit
+    // the other cases
+    if ($test$plusargs("ring_only")) begin
+      rings_start = 1'b1;
+    end else begin
+      traffic_cases();
+      rules_start = 1'b1;
+    end
     wait (rules_done);
 
     $display("write latency, worst %0d core cycles", latency_worst);
@@ -1426,7 +1822,7 @@ module message_path_tb #(
   end
 
   initial begin
-    #(300.0e6);
+    #(3000.0e6);
     $display("queue %0d %0d state %0d window %0d tvalid %0d", u_dut.u_release.write_count, u_dut.u_release.read_count, u_dut.u_release.state, slot_tx_window, eth_tx_tvalid);
     $fatal(1, "time-out");
   end
