@@ -135,3 +135,40 @@ Layout
 
 Slack is the eco stage's own on its extracted wires, and the router left no
 violation in runs 60 and 61.
+
+Checks on run 61
+----------------
+
+Sign-off's checks were run on run 61 one group at a time with ``--only``, each
+into a folder of its own, and none has been run on it as a whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - checks
+     - result
+   * - ``slack``, ``electrical``
+     - PASS; setup +18.5 ps at SS, hold +11.0, +7.0 and +2.2 ps at SS, TT and FF over both modes (47 min 45 s)
+   * - ``lock``, ``design``, ``bench``, ``coverage``, ``mutants`` (``make check-rtl-creekbed``)
+     - PASS; 99.4% of lines and branches, three mutants survive
+   * - ``size``, ``structure``, ``equiv``, ``gatesim``, ``rtl``, ``crossings``
+     - PASS
+   * - the partition's whole sign-off, with the new RTL around it
+     - SIGNOFF PASS ``lane``, 28 checks (20 min 57 s)
+
+The three surviving mutants are ``'|phase'`` stuck at 1 in
+``rtl/lane_weights.sv`` (line 94) and ``request_sync`` stuck at 1 in the raise
+of ``eth_ack`` (``rtl/eth_tx.sv``, line 284), both known from release 1.3, and
+the reset of ``ring_end`` (``rtl/segmenter.sv``, line 394), without which an
+empty ring restarts at another row after a reset, which no port shows.
+
+``make measure-creekbed`` gives flat setup +13.9 ps at SS and hold +12.5 and
++8.0 ps at SS and TT, and at FF +5.0 ps in the functional mode and -0.5 ps in
+shift, at ``scan_out[4]``. Chain 4 now ends at a flop of the release queue's
+finished queue, and the flat reading at that port is about 5 ps worse than
+the flow's repair saw (+5.0 ps) and than sign-off's hierarchical timing. The
+measurement therefore fails, and ``make signoff`` cannot pass on run 61. Hold
+cells are 4,103 at the top (2.05% of its cell area), core_clk's insertion is
+556.8 ps at SS with 53.0 ps of skew across the block, and 7.0% of the top's
+cells are SLVT. ``make latency``, ``make check-units``, ``make check-scan``
+and CI's layout checks pass on these sources.

@@ -683,7 +683,7 @@ utilization is that area over the core.
      - 58.3%
    * - 61
      - creekbed
-     - GDS, sign-off slack and electrical
+     - GDS, sign-off checks in part
      - 512 x 320
      - 13.9
      - 537.2
