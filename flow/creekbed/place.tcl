@@ -87,6 +87,32 @@ foreach inst [$block getInsts] {
 # scan chains by location
 source flow/scan_stitch.tcl
 
+# chain tails
+# In shift the scan_out ports' hold is judged against the mean clock arrival of the registers.
+# Timed flat, that mean takes in the partitions' registers, which sit a partition tree below
+# the trunk, so it lies later than in the top's own view with the partitions' timing views.
+# A chain that ends on a top flop early in the tree then falls short at its port (scan_out[4],
+# -0.5 ps at FF flat, run 61), while the top's view reads margin there. Each chain therefore
+# leaves through one hold cell after its AND, placed beside it. The path has microseconds of
+# setup slack in shift and is constant in the functional mode.
+set tail_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+foreach gate [$block getInsts] {
+  if {![regexp {^scan_out_gate_(\d+)$} [$gate getName] -> chain]} {
+    continue
+  }
+  set output [$gate findITerm Y]
+  set port_net [$output getNet]
+  set tail [odb::dbInst_create $block $tail_master "scan_out_hold_$chain"]
+  $tail setLocation {*}[$gate getLocation]
+  $tail setPlacementStatus PLACED
+  $output disconnect
+  set net [odb::dbNet_create $block "scan_out_hold_${chain}_a"]
+  $output connect $net
+  [$tail findITerm A] connect $net
+  [$tail findITerm Y] connect $port_net
+  puts "scan_out_hold_$chain after [$gate getName]"
+}
+
 estimate_parasitics -placement
 
 # electrical repair and legal rows
