@@ -354,7 +354,7 @@ own proof (``check-equiv``) covers them as far as they reach a port or a
 macro pin: its RTL job proves the synthesized netlist equal to the RTL at
 every output and macro input from reset, with registers free, ``scan_en`` and
 ``scan_mode`` held at 0 and the RTL's undefined values taken as don't-care
-(``tools/README.rst``, Equivalence). A difference confined to those registers
+(Tools, Equivalence). A difference confined to those registers
 that never reached a port would pass both checks.
 
 The project's own scripts measure what the command does not:

@@ -35,7 +35,7 @@ cells that the flow allows, ``BEAMS`` = 4. The top is counted with the eight
 
 The first lane count came from an early version of ``rtl/lane.sv``. The RTL
 that was placed gave 19,118 cells (4,843 flops), and 21,083 once ``FAx1`` was
-kept out of synthesis (see ``lane_adders.rst``). The top's count includes the
+kept out of synthesis (see Lane adders). The top's count includes the
 alignment buffers, combiner, compressor, segmenter, packet buffer and parser,
 with 16 ``fakeram_256x128`` and 16 ``fakeregfile_128x64`` instances besides.
 Its latest synthesis gave 68,466 cells.

@@ -2,7 +2,7 @@ Top IR drop
 ===========
 
 The whole sign-off run of run 19 found 7.83% of static drop on VDD and 4.04%
-on VSS against the top's 2% (``creekbed_signoff.rst``). The worst cells sat
+on VSS against the top's 2% (Top whole sign-off run). The worst cells sat
 in the east strip, beside the last VDD bump column at x = 469.66 um. Up to
 26 mA flowed on one 1.6 um M9 strap next to a bump there, and 11.5 mA on M8.
 The grid generator allows M8 and M9 no wider than 2.0 um:
@@ -145,4 +145,4 @@ router violation.
 
 Run 26 is the flow's. The rows for IR drop have left ``signoff/pending``, and
 the whole sign-off run on the rebuilt top is recorded in
-``creekbed_signoff.rst``.
+Top whole sign-off run.

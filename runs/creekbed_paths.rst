@@ -22,7 +22,7 @@ with the script run by the place-and-route tool on 4 threads, and then
 ``PATHS_SCOPE=partition PATHS_DB=build/lane/7_finish.odb`` and
 ``PATHS_DB=build/creekbed/7_finish.odb`` for the table. A flat run takes
 about eleven seconds and 1.6 GB. The columns and the rule for the limit are
-those of ``lane_paths.rst``. The memories are timed by their typical views
+those of Lane worst paths. The memories are timed by their typical views
 with a 10% derate, so the macro paths are estimates.
 
 Setup at SS

@@ -4,10 +4,10 @@ Top whole sign-off run
 Run 39, release 1.1
 -------------------
 
-The release run of release 1.1 (``release_run.rst``) ran this level's whole
+The release run of release 1.1 (Release run) ran this level's whole
 sign-off from a clean checkout of commit ``a421c4a``, with ``--record``, in 109
 minutes, on the layout whose hold cells were recovered at their causes
-(``hold_recovery.rst``)::
+(Hold cell recovery)::
 
    SIGNOFF PASS creekbed: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
@@ -19,7 +19,7 @@ The mutants check leaves the same survivor, ``rtl/lane_weights.sv`` line 94.
 Run 28, the release run
 -----------------------
 
-The release run (``release_run.rst``) ran this level's whole sign-off from a
+The release run (Release run) ran this level's whole sign-off from a
 clean checkout of commit ``6a5e701``, with ``--record``::
 
    SIGNOFF PASS creekbed: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -105,7 +105,7 @@ from the east strip the drop is 1 to 3%. Both rows were entered in
 ``signoff/pending``. The straps cannot simply be widened: the power grid
 generator refuses more than 2.0 um on M8 and M9. A trial with a denser
 M8 and M9 mesh, in which each VDD pad covers two straps of its net, brought
-the drop to 2.40% on VDD and 2.71% on VSS (``creekbed_ir.rst``), still over
+the drop to 2.40% on VDD and 2.71% on VSS (Top IR drop), still over
 the limit. Run 26 met it (above).
 
 An electrical item also failed, only because its pending row had outlived

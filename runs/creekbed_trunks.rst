@@ -5,7 +5,7 @@ Run 11 left the top's clock trees to the tree builder alone. Timed flat, the
 partitions' registers came out late (core_clk up to 674.4 ps from the pin
 against 646 ps, lane_clk 842.7 ps against 765 ps), lane_clk reached the
 partitions 157 ps after core_clk, and in shift the partitions' lane-core
-crossing registers missed hold by up to 132 ps (``creekbed_flat.rst``). The
+crossing registers missed hold by up to 132 ps (Top level, first flat measurement). The
 hold cells took 9.4% of the top's cell area. Runs 12 to 19 rebuilt the trees
 by script and changed the hold repair. All were made with ``make
 finish-creekbed`` on 8 threads.
@@ -62,7 +62,7 @@ Results
 
 Flat figures are from ``make measure-creekbed`` with parasitics estimated
 from placement at both levels, at SS unless stated. Hold cells are counted on
-the finished top. Run 11's figures are from ``creekbed_flat.rst``.
+the finished top. Run 11's figures are from Top level, first flat measurement.
 
 .. list-table::
    :header-rows: 1
@@ -149,5 +149,5 @@ Not checked here
 ----------------
 
 The figures above use estimated parasitics for the flat timing. The
-sign-off command's own extraction and timing are in ``creekbed_signoff.rst``
+sign-off command's own extraction and timing are in Top whole sign-off run
 when that run has been made.

@@ -324,5 +324,5 @@ Follow-up
 
 Release 1.1 removed these causes in the flow, except the shift-mode checks
 on the lane bus and ``eth_rx`` inputs, which the sign-off command requires
-(``shift_port_paths.rst``), and the packet buffer's write clock. Hold cell
+(Shift-mode port paths), and the packet buffer's write clock. Hold cell
 recovery gives the runs and the figures before and after.

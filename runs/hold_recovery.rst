@@ -144,7 +144,7 @@ to 3.7 ps worse than the flow's. The routed layout is therefore repaired to
 
 Run 38's layouts are those of release 1.1: the release run (run 39) rebuilt
 them from a clean checkout of its commit, with the same results, and both
-levels passed the whole sign-off (``release_run.rst``).
+levels passed the whole sign-off (Release run).
 
 Before and after
 ----------------
@@ -329,13 +329,13 @@ Changes
   built, and keeps each chain's ends, length and lockup latches. The top's
   cells on scan paths between neighbouring flops fell from 1,529 in run 31 to
   574 in run 39, and the partition's from 590 in release 1.0 to 70
-  (``runs/scan_leaf_order.rst``).
+  (Scan chains ordered by clock leaf).
 - **Partition margin.** The partition repairs hold on global routes to 2 ps,
   the largest loss of hold that flat timing finds inside the partition
-  rounded up (``runs/lane_hold_margin.rst``), with the delay cells freed as
+  rounded up (Partition hold margin), with the delay cells freed as
   at the top. ``make hold-margin`` checks that margin on every build.
 - **Crossings.** The stitches from the partitions' scan outputs into core and
-  lane registers keep their hold check (``runs/creekbed_crossings_flat.rst``).
+  lane registers keep their hold check (Lane-core crossings in the flat top).
 
 The partition's setup fell from +28.5 ps (run 36) to +20.5 ps (run 37) on
 global routes. The worst path starts at ``u_weights.weight[63]``, whose flop
@@ -351,7 +351,7 @@ Not changed
 
 The lane bus inputs (1,641 cells in release 1.0), the ``eth_rx`` inputs and
 the partition's lane bus inputs are padded in shift for a hold check at D
-pins that ``scan_en`` deselects (``runs/shift_port_paths.rst``). Exceptions
+pins that ``scan_en`` deselects (Shift-mode port paths). Exceptions
 that remove exactly those checks pass the sign-off command's ``sdc`` and
 ``exceptions`` checks but fail ``constrained`` ("99 ports are timed against a
 clock for setup, with hold cut"), since the command keeps a hold check on

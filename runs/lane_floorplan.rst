@@ -26,7 +26,7 @@ utilization overshot.
 
 The path is the sum of four partial products in ``cmul``, built by synthesis
 as a chain of eleven ``FAx1`` cells. Keeping that cell out of synthesis
-(``lane_adders.rst``) gave 23,742 placed cells and 3687 um2, so the die
+(Lane adders) gave 23,742 placed cells and 3687 um2, so the die
 settled at 44 x 132 um: 68.1% after placement with 10.1 ps of core_clk slack.
 
 .. list-table::

@@ -248,4 +248,4 @@ between the two leaves. The lane-core crossings are not among them; their
 worst hold is 14.5 ps at FF (``cross_last``).
 
 Not covered: the partition's paths as the top sees them, which are in
-``creekbed_paths.rst``, and setup at TT and FF.
+Top level worst paths, and setup at TT and FF.

@@ -99,7 +99,7 @@ latency figure is now 17, from the transmitter's shorter floor. The top's
 Release run
 -----------
 
-The release run (``release_run.rst``, run 28) ran the whole sign-off again
+The release run (Release run, run 28) ran the whole sign-off again
 from a clean checkout of commit ``6a5e701``, with ``--record``, in 14
 minutes::
 
@@ -112,10 +112,10 @@ line 29.
 Release 1.1
 -----------
 
-The release run of release 1.1 (``release_run.rst``, run 39) ran the whole
+The release run of release 1.1 (Release run, run 39) ran the whole
 sign-off from a clean checkout of commit ``a421c4a``, with ``--record``, in 15
 minutes, on the layout with hold repaired on global routes to 2 ps and the
-chains ordered by clock leaf (``hold_recovery.rst``)::
+chains ordered by clock leaf (Hold cell recovery)::
 
    SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 

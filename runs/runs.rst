@@ -693,33 +693,33 @@ utilization is that area over the core.
      - 90,387
      - 56.4%
 
-Runs 1 to 3 sized the die (``lane_floorplan.rst``). Run 4 kept ``FAx1`` out
-of synthesis (``lane_adders.rst``). Run 5 is the current settings, and two
+Runs 1 to 3 sized the die (Lane die height). Run 4 kept ``FAx1`` out
+of synthesis (Lane adders). Run 5 is the current settings, and two
 more placement seeds on it gave a core_clk WNS of 11.9 and 11.6 ps.
 
 Runs 8 and 9 are both levels on the complete RTL at commit ``b2fa63a``
 (``make place-creekbed``, which builds the partition first), with ``scan_en``
-held low in the functional constraints (``creekbed_scan_enable.rst``) and the
+held low in the functional constraints (Top level, first placement: the scan enable on core_clk) and the
 configuration FIFO's end-of-message flags bounded like its entries
-(``creekbed_fifo_flags.rst``). The top's area and utilization count the
+(Top level on the complete RTL: one unbounded crossing). The top's area and utilization count the
 partitions and macros; its own standard cells take 17,199 um2. The eth_clk
 WNS of run 9 is 1,008.1 ps.
 
 Run 10 takes the partition with stitched scan chains through the clock tree,
-routing and the GDS stream (``lane_route.rst``). Its slack is on extracted
+routing and the GDS stream (Lane clock tree and routing). Its slack is on extracted
 wires with propagated clocks, setup at SS and hold at FF over both modes, and
 the router left no violation. Its area is before fill and includes 954 hold
 buffers (76.3 um2).
 
 Run 11 takes the top through the clock tree, routing and the GDS stream on the
-routed partition's views (``creekbed_route.rst``). Its slack is on extracted
+routed partition's views (Top clock tree and routing). Its slack is on extracted
 wires with propagated clocks, setup at SS and hold at FF over both modes, and
 the router left no violation. Its area counts the partitions and macros and
 includes 17,883 hold buffers (1,538 um2, 9.2% of the top's own standard cells).
 
 Runs 12 to 19 took the top through the whole flow by ``make finish-creekbed``
 with the scripted clock trunks, the hold repair with delay cells and the hold
-fix on the routed layout (``creekbed_trunks.rst``). Their slack is setup and
+fix on the routed layout (Top clock trunks and hold repair). Their slack is setup and
 hold over both modes at SS and FF on extracted wires at the end of the flow,
 the router left no violation except in run 12 (99), and the hold cells took
 13.3% of the top's cell area in run 13, 6.5% in run 16 and 6.1% in run 19.
@@ -728,26 +728,26 @@ the README's figures before run 26. Area is left out of these rows, since the fi
 counts fill.
 
 Runs 20 to 26 rebuilt the top from its power grid to meet the static IR drop
-(``creekbed_ir.rst``), each in a build folder of its own, with their slack
+(Top IR drop), each in a build folder of its own, with their slack
 taken as for runs 12 to 19. Runs 22, 24 and 26 changed only the eco stage of
 the layouts of runs 21, 23 and 25. Run 26 is the layout of the README's
 figures.
 
 Run 27 took the placed top of run 26 through a copy of the tree stage without
 its hold repair and stopped after the repair on global routes
-(``hold_headroom.rst``). It halved the hold cells but ended 48 ps worse in
+(Hold buffer headroom). It halved the hold cells but ended 48 ps worse in
 setup, and was not adopted. Its slack is that of the repair's last report
 on global routes.
 
 Run 28 is the release run: one ``make signoff`` from a clean checkout of
-commit ``6a5e701`` into an empty build folder (``release_run.rst``). Both
+commit ``6a5e701`` into an empty build folder (Release run). Both
 levels reached SIGNOFF PASS, and every measurement script passed. Its layouts
 equal those of runs 10 and 26 (the same DEF files), so its rows repeat their
 figures.
 
 Runs 29 to 38 moved the hold repair of both levels off the clock tree stage
 and removed the other causes of the surplus hold cells, each in a build folder
-of its own at 4 threads (``hold_recovery.rst``). Run 29 made runs 26 and 27
+of its own at 4 threads (Hold cell recovery). Run 29 made runs 26 and 27
 again from run 26's placement, with reports after each step of the repair on
 global routes, and stopped there; its setup is that after legalization.
 Runs 30 and 32 stopped after routing. The other rows are at the end of the
@@ -756,12 +756,12 @@ router left no violation. Run 38 is the flow of release 1.1.
 
 Run 39 is the release run of release 1.1: one ``make signoff`` from a clean
 checkout of commit ``a421c4a`` into an empty build folder
-(``release_run.rst``). Both levels reached SIGNOFF PASS, and every
+(Release run). Both levels reached SIGNOFF PASS, and every
 measurement script passed. Its layouts equal those of run 38, and its slack
 is the flat figure, as for run 28.
 
 Runs 40 to 48 built the section-ID ECO of release 1.2 on the routed top of run
-39 (``eco_section_id.rst``). Their slack is the ECO stage's own, setup at SS
+39 (Section-ID ECO runs). Their slack is the ECO stage's own, setup at SS
 and hold at FF over both modes on its extracted wires. Run 47 was the ECO
 configuration's whole sign-off on run 46, which failed on slew at three pins.
 Run 48 is the layout of release 1.2, and run 49 the whole sign-off of the
