@@ -172,3 +172,46 @@ cells are 4,103 at the top (2.05% of its cell area), core_clk's insertion is
 556.8 ps at SS with 53.0 ps of skew across the block, and 7.0% of the top's
 cells are SLVT. ``make latency``, ``make check-units``, ``make check-scan``
 and CI's layout checks pass on these sources.
+
+Run 62
+------
+
+In shift, the ``scan_out`` ports' hold is judged against the mean clock
+arrival of the registers. Timed flat, that mean takes in the partitions'
+registers, a partition tree below the trunk, so at FF the reference pin is a
+partition flop (``u_lane3/term_re[3][12]``, 333.1 ps) rather than a top flop,
+and chain 4, which arrives at 320.3 ps, misses by 0.5 ps although the flow's
+own view, with the partitions' timing views, reads +5.0 ps. Run 62 keeps run
+61's synthesis and places one ``HB1xp67`` after each chain's AND, beside it
+(``flow/creekbed/place.tcl``). The path has microseconds of setup slack in
+shift and is constant in the functional mode. The rest of the flow is
+unchanged, so the placement, the trees and the hold repair differ from run 61
+only by the cells' new start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 61
+     - run 62
+   * - eco stage, setup at SS; hold at FF over both modes
+     - +13.9; +5.02 ps
+     - +26.6; +4.91 ps
+   * - flat setup at SS; hold at SS, TT and FF, both modes (``make measure-creekbed``)
+     - +13.9; +12.5, +8.0, -0.5 ps
+     - +20.5; +9.7, +6.3, +4.5 ps
+   * - flat hold at FF in shift: worst endpoint; ``scan_out[4]``; worst ``scan_out`` port
+     - -0.5 ps at ``scan_out[4]``; -0.5 ps; -0.5 ps
+     - +4.5 ps at the ``D`` pin of an alignment entry flop; +17.0 ps; +17.0 ps
+   * - hold cells at the top, share of its cell area
+     - 4,103, 2.05%
+     - 5,059, 2.43%
+   * - cell area, utilization
+     - 90,387 um2, 56.4%
+     - 90,679 um2, 56.6%
+
+The ``scan_out`` figures come from a query of each port's worst hold path on
+the same flat view, loaded as ``make measure-creekbed`` loads it. The hold cells rose with the new placement, mostly in the class "other"
+(2,703 of 5,059), while the macro inputs keep 1,594 and scan 762. Release
+1.4's release run (run 63) rebuilt this layout byte for byte (the same
+``7_finish.def``) and signed it off (Release run, Release 1.4).

@@ -692,6 +692,39 @@ utilization is that area over the core.
      - 0
      - 90,387
      - 56.4%
+   * - 62
+     - creekbed
+     - GDS, flat measurements
+     - 512 x 320
+     - 26.6
+     - 540.5
+     - 0
+     - 4.9
+     - 0
+     - 90,679
+     - 56.6%
+   * - 63
+     - lane
+     - GDS
+     - 44 x 132
+     - 20.5
+     - 119.6
+     - 0
+     - 7.2
+     - 0
+     - 3,749
+     - 69.2%
+   * - 63
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 20.5
+     - 540.5
+     - 0
+     - 4.5
+     - 0
+     - 90,679
+     - 56.6%
 
 Runs 1 to 3 sized the die (Lane die height). Run 4 kept ``FAx1`` out
 of synthesis (Lane adders). Run 5 is the current settings, and two
@@ -794,3 +827,14 @@ partition. Run 59 stopped after placement, where the link table's read path
 had no exception yet; its slack and hold are placement's own, and its overflow
 that of the global route after repair. The slack of runs 60 and 61 is the eco
 stage's own, and the router left no violation.
+
+Run 62 is run 61's top from placement on, with a hold cell between each scan
+chain's AND and its ``scan_out`` port (Packet buffer rows, Run 62), in the
+working build folder on 8 threads. Its slack is the eco stage's own, and the
+router left no violation.
+
+Run 63 is the release run of release 1.4: one ``make signoff`` from a clean
+checkout of commit ``9e13805`` into an empty build folder (Release run,
+Release 1.4). Both levels reached SIGNOFF PASS. Its top is byte for byte run
+62's layout and its partition that of run 58, and its slack is the flat figure
+of each level, as for run 58.

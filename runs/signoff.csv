@@ -1,19 +1,19 @@
 name,figure,value
 creekbed,bench_cycles_per_subcarrier,3
 creekbed,bench_rb_latency_cycles,17
-creekbed,cell_area_um2,16086.5
+creekbed,cell_area_um2,16863.9
 creekbed,core_area_um2,160231
 creekbed,die_area_um2,163840
 creekbed,excepted_endpoints,1047
 creekbed,exceptions,29
-creekbed,hold_slack_ns,0.002409
+creekbed,hold_slack_ns,0.00219
 creekbed,max_delays_ns,0.678
 creekbed,period_ns,0.678168
-creekbed,power_mw,450.425
-creekbed,setup_slack_ns,0.015317
-creekbed,synth_cells,70335
-creekbed,timed_endpoints,98859
-creekbed,wire_length_um,1.08652e+06
+creekbed,power_mw,451.734
+creekbed,setup_slack_ns,0.027942
+creekbed,synth_cells,72960
+creekbed,timed_endpoints,102823
+creekbed,wire_length_um,1.16697e+06
 creekbed_section_id,bench_cycles_per_subcarrier,3
 creekbed_section_id,bench_rb_latency_cycles,17
 creekbed_section_id,cell_area_um2,15467.1
