@@ -1,6 +1,117 @@
 Release run
 ===========
 
+Release 1.4, run 63
+-------------------
+
+Run 63 is the run that release 1.4 rests on. Commit ``9e13805`` was cloned
+afresh, ``build/`` was linked to an empty folder, and one command built and
+judged both levels and ran every step after their sign-off::
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--record
+
+It started at 02:50:34 UTC and ended at 08:11:16 UTC with exit status 0. The
+partition's sources and scripts are those of release 1.1, and the top is a new
+layout from release 1.4's sources. The top's layout is byte for byte that of
+run 62, made in the working build folder from the same sources (SHA-256
+``6b8d7128…`` for ``7_finish.def``), and the partition's is byte for byte that of
+release 1.3's run 58 (``9c44ff26…``).
+
+The clone's parent folder held no locked files when the partition was judged,
+so the partition's ``lock`` check had nothing to compare and reads "not
+applicable". The locked files were linked beside the clone before the top's
+sign-off began, and the top's ``lock`` check passed; the project's files under
+the lock are the same for both levels, and CI checks both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start (UTC)
+     - wall time
+   * - partition, synthesis to GDS
+     - 02:50:34
+     - 55 s
+   * - partition sign-off (``signoff run signoff/lane.toml -j 8 --record``)
+     - 02:51:29
+     - 18 min 15 s
+   * - partition timing views, top synthesis to GDS
+     - 03:09:44
+     - 11 min 36 s
+   * - top sign-off (``signoff run signoff/creekbed.toml -j 8 --record``)
+     - 03:21:20
+     - 3 h 25 min 25 s
+   * - measurements of both levels, hold margin, latency monitor, unit
+       benches, bump feed points, scan shift and four-state runs, measurement
+       tests, hand-off folders with the delivered SDC check
+     - 06:46:45
+     - 1 h 24 min 31 s
+
+Verdicts
+~~~~~~~~
+
+::
+
+   SIGNOFF PASS lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS creekbed: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   partition_hold_delta: largest deficit inside the partition 0.96 ps, margin 2 ps
+   check_latency: PASS, 3276 blocks, each 10 core cycles (limit 18)
+   scan_shift: PASS, 4 chains of lane
+   scan_shift: PASS, 8 chains of creekbed
+   check_handoff_sdc: creekbed: PASS, 2 files at 1 corners within 1 ps   (SS, TT and FF, each)
+   check_handoff_sdc: lane: PASS, 2 files at 1 corners within 1 ps       (SS, TT and FF, each)
+   check_handoff: creekbed: PASS, 15 files in build/handoff/creekbed
+   check_handoff: lane: PASS, 15 files in build/handoff/lane
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - creekbed, release 1.4
+   * - setup slack at SS, both modes (sign-off)
+     - +24.3 ps
+     - +27.9 ps
+   * - hold slack at SS, TT and FF, both modes (sign-off)
+     - +20.3, +11.0, +7.1 ps
+     - +7.2, +4.5, +2.2 ps
+   * - static IR drop, worst rail
+     - 0.52% at 19.6 mW
+     - 1.58% at 452 mW
+   * - hold cells, share of cell area
+     - 292, 0.53%
+     - 5,059, 2.43%
+   * - SLVT share
+     - 9.4%
+     - 5.5%
+   * - insertion from the pin at SS, flat; skew
+     - 13.3 ps skew
+     - core_clk 575.1 ps, lane_clk 659.8 ps; 47.9 ps
+   * - clock-pin slew, flat
+     -
+     - 37.8 ps at TT, 48.3 ps at SS
+   * - flat setup at SS, hold at SS, TT and FF
+     - +20.5 ps; +20.0, +11.4, +7.2 ps
+     - +20.5 ps; +9.7, +6.3, +4.5 ps
+   * - worst flat hold at FF: lane to core, core to lane, macro inputs, scan
+     -
+     - +28.8, +363.8, +4.9, +4.5 ps
+   * - latency at the specified events (monitor)
+     -
+     - 10 core cycles for all 3,276 blocks
+   * - top's own cells, synthesis
+     -
+     - 72,960
+
+The message path unit bench in the same run gave G at 4 ``eth_clk`` cycles
+for 1, 2, 3 and 8 beats at each of its three seeds, rows free 5 core cycles
+after the return, and the known losses of Packet buffer rows (7 of 16 streams
+with the window closed 1,645 core cycles after the set's close, none at 1,200
+and 800, and one first message at 1 of 16 phases of the ``CONTROL`` gap input).
+
 Release 1.3, run 58
 -------------------
 
