@@ -22,9 +22,7 @@ package rb_latency;
   // packet buffer writes of the current core edge
   real write_time;
   int  write_words;
-  int  write_odd;
   int  write_carrier;
-  bit  write_mixed;
   bit  write_header;
 
   int  latency;
@@ -65,16 +63,23 @@ package rb_latency;
     if (write_words > 0 && at != write_time) close_edge();
     if (write_words == 0) begin
       write_time = at;
-      write_carrier = address[6:5];
-      write_odd = 0;
-      write_mixed = 0;
       write_header = 0;
     end
     write_words++;
-    write_odd += int'(address[4]);
-    if (int'(address[6:5]) != write_carrier) write_mixed = 1;
     // a header write always holds a word whose byte mask splits a 4-byte unit
     if (!(mask[31:0] inside {32'h0, '1}) || !(mask[63:32] inside {32'h0, '1})) write_header = 1;
+  endfunction
+
+  // Blocks complete in the order of their final subcarriers, one carrier after another, and take
+  // a fixed latency, so a block write belongs to the oldest complete block not yet written. The
+  // write address is not read, so the rows may be placed in any way.
+  function automatic int oldest_carrier();
+    int carrier;
+    carrier = -1;
+    for (int c = 0; c < CARRIERS; c++)
+      if (written[c] < started[c] && written[c] < MAX_BLOCKS)
+        if (carrier < 0 || last_entry[c][written[c]] < last_entry[carrier][written[carrier]]) carrier = c;
+    return carrier;
   endfunction
 
   // every column of a block is written at one edge, its end event
@@ -83,15 +88,19 @@ package rb_latency;
     int cycles;
     if (write_words == 0) return;
     if (!write_header) begin
+      write_carrier = oldest_carrier();
+      if (write_carrier < 0) begin
+        fail($sformatf("block write at %0.3f ns before any waiting block's last lane entry", write_time));
+        write_words = 0;
+        return;
+      end
       index = written[write_carrier]++;
-      if (write_mixed)
-        fail($sformatf("block write at %0.3f ns spans carriers", write_time));
-      else if (index >= MAX_BLOCKS || arrived[write_carrier][index] != lanes)
+      if (index >= MAX_BLOCKS || arrived[write_carrier][index] != lanes)
         fail($sformatf("carrier %0d block %0d written at %0.3f ns before its last lane's entry",
                        write_carrier, index, write_time));
-      else if (write_words != BLOCK_WORDS || write_odd != BLOCK_WORDS / 2)
-        fail($sformatf("carrier %0d block %0d wrote %0d words, %0d of odd beams",
-                       write_carrier, index, write_words, write_odd));
+      else if (write_words != BLOCK_WORDS)
+        fail($sformatf("carrier %0d block %0d wrote %0d words at one edge, not %0d",
+                       write_carrier, index, write_words, BLOCK_WORDS));
       else begin
         cycles = int'((write_time - last_entry[write_carrier][index]) / period);
         measured++;
