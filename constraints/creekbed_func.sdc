@@ -141,3 +141,10 @@ set_false_path -hold -from $fifo_entries -to [get_clocks core_clk]
 set descriptors [get_cells {u_message_path.u_release.store*}]
 set_max_delay 678 -ignore_clock_latency -from $descriptors -to [get_clocks eth_clk]
 set_false_path -hold -from $descriptors -to [get_clocks eth_clk]
+
+# The packet buffer's row links are written on core_clk before their message finishes and read
+# on eth_clk only for rows of messages released behind the synchronized release pointer, so they
+# too are stable for at least two eth cycles before the read.
+set row_links [get_cells {u_message_path.u_pool.link*}]
+set_max_delay 678 -ignore_clock_latency -from $row_links -to [get_clocks eth_clk]
+set_false_path -hold -from $row_links -to [get_clocks eth_clk]

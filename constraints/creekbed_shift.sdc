@@ -72,6 +72,11 @@ set descriptor_reads [get_pins {u_message_path.u_eth_tx.a_bank*/D u_message_path
   u_message_path.u_buffer.g_macro*.u_regfile.u_macro/ren_in}]
 set_max_delay 678 -ignore_clock_latency -from $descriptors -to $descriptor_reads
 set_false_path -hold -from $descriptors -to $descriptor_reads
+set row_links [get_cells {u_message_path.u_pool.link*}]
+set link_reads [get_pins {u_message_path.u_eth_tx.frame_row*/D
+  u_message_path.u_buffer.g_macro*.u_regfile.u_macro/raddr_in*}]
+set_max_delay 678 -ignore_clock_latency -from $row_links -to $link_reads
+set_false_path -hold -from $row_links -to $link_reads
 
 # resets
 # The partitions hold their resets off from scan_mode inside, and their timing views have no

@@ -22,6 +22,7 @@
   "rtl/packet_buffer_write.sv",
   "rtl/regfile_128x64.sv",
   "rtl/release_queue.sv",
+  "rtl/row_pool.sv",
   "rtl/reset_sync.sv",
   "rtl/rma_parser.sv",
   "rtl/segmenter.sv",

@@ -52,6 +52,7 @@
    "rtl/packet_buffer_write.sv",
    "rtl/regfile_128x64.sv",
    "rtl/release_queue.sv",
+   "rtl/row_pool.sv",
    "rtl/rma_parser.sv",
    "rtl/segmenter.sv",
    "rtl/segmenter_ids.sv",

@@ -6,9 +6,10 @@ module eth_tx #(
   input  logic                   eth_clk,
   input  logic                   eth_rst_n,
   // from the core side
-  input  logic [8*8-1:0]         descriptor,
+  input  logic [8*9-1:0]         descriptor,
   input  logic [2:0]             release_pointer,
   input  logic                   link_request,
+  input  logic [BANKS*128*7-1:0] link_table,
   // to the core side
   output logic [2:0]             return_pointer,
   output logic                   eth_alive,
@@ -69,10 +70,14 @@ module eth_tx #(
   logic         start;
   logic         issue;
   logic         issue_last;
-  logic [7:0]   next_descriptor;
-  logic [6:0]   next_address;
+  logic [8:0]   next_descriptor;
+  logic         next_bank;
+  logic         next_odd;
+  logic [6:0]   next_row;
   logic         frame_bank;
+  logic         frame_odd;
   logic [6:0]   frame_row;
+  logic [6:0]   linked_row;
   logic [2:0]   beat;
   logic         known;
   logic [2:0]   last_beat;
@@ -102,9 +107,14 @@ module eth_tx #(
   assign upstream_ready = !a_valid || !c_valid;
   assign start = link_up && available && (!reading || single_read) && upstream_ready;
 
-  // descriptor: carrier, beam and first row
-  assign next_descriptor = descriptor[8*read_count +: 8];
-  assign next_address = {next_descriptor[7:6], next_descriptor[4:0]};
+  // descriptor: beam and first row
+  assign next_descriptor = descriptor[9*read_count +: 9];
+  assign next_bank = BANKS > 1 && next_descriptor[8];
+  assign next_odd = next_descriptor[7];
+  assign next_row = next_descriptor[6:0];
+
+  // each later beat reads the row that the link table gives for the one before
+  assign linked_row = link_table[7 * (128 * (BANKS > 1 ? 32'(frame_bank) : 0) + 32'(frame_row)) +: 7];
 
   // odd beams are stored four columns on
   always_comb begin
@@ -138,11 +148,10 @@ module eth_tx #(
   assign issue_last = beat == frame_last_beat;
   assign issue = upstream_ready && (start || (reading && length_ready && beat <= frame_last_beat));
 
-  // later beats wrap round the stream's 16 rows
-  assign read_address = start ? next_address : {frame_row[6:4], frame_row[3:0] + 4'(beat)};
+  assign read_address = start ? next_row : linked_row;
 
   for (genvar k = 0; k < BANKS; k++) begin : g_read
-    assign read_enable[k] = issue && (start ? next_descriptor[5] : frame_bank) == 1'(k);
+    assign read_enable[k] = issue && (start ? next_bank : frame_bank) == 1'(k);
   end
 
   always_ff @(posedge eth_clk) begin
@@ -171,8 +180,11 @@ module eth_tx #(
 
   always_ff @(posedge eth_clk) begin
     if (start) begin
-      frame_bank <= next_descriptor[5];
-      frame_row <= next_address;
+      frame_bank <= next_bank;
+      frame_odd <= next_odd;
+    end
+    if (issue) begin
+      frame_row <= read_address;
     end
     if (header_here) begin
       last_beat <= header_last_beat;
@@ -195,8 +207,8 @@ module eth_tx #(
     if (issue) begin
       a_first <= start;
       a_last <= issue_last;
-      a_bank <= start ? next_descriptor[5] : frame_bank;
-      a_odd <= start ? next_descriptor[4] : frame_row[4];
+      a_bank <= start ? next_bank : frame_bank;
+      a_odd <= start ? next_odd : frame_odd;
     end
   end
 

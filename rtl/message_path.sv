@@ -33,26 +33,39 @@ module message_path #(
 );
 
   localparam int BANKS = (BEAMS + 1) / 2;
+  localparam int STREAMS = 4 * BEAMS;
   // At most six released messages wait unsent. Six cover the round trip of
   // both pointers for one-beat frames, and the store keeps one of its eight
   // entries free for the next release.
   localparam int RELEASE_LIMIT = 6;
 
   logic                   accept_enable;
-  logic                   free_valid;
+  logic [STREAMS-1:0]     spare_valid;
+  logic [7*STREAMS-1:0]   spare_row;
+  logic [STREAMS-1:0]     spare_take;
+  logic [BEAMS-1:0]       link_write;
+  logic [7*BEAMS-1:0]     link_from;
+  logic [7*BEAMS-1:0]     link_to;
+  logic [STREAMS-1:0]     abandon;
+  logic [4*4-1:0]         abandon_rows;
+  logic [STREAMS-1:0]     filling;
+  logic [7*STREAMS-1:0]   first_row;
+  logic [7*STREAMS-1:0]   current_row;
+  logic [STREAMS-1:0]     message_freed;
+  logic                   free_ready;
   logic [1:0]             free_carrier;
   logic [1:0]             free_beam;
-  logic [3:0]             free_row;
+  logic [6:0]             free_row;
   logic [3:0]             free_rows;
-  logic                   discard_finished;
+  logic                   free_take;
+  logic [BANKS*128*7-1:0] link_table;
   logic                   block_valid;
   logic [BEAMS-1:0]       block_write;
-  logic [4*BEAMS-1:0]     block_row;
-  logic [4*BEAMS-1:0]     block_next_row;
-  logic [1:0]             block_carrier;
+  logic [7*BEAMS-1:0]     block_row;
+  logic [7*BEAMS-1:0]     block_next_row;
   logic [3:0]             block_offset;
   logic [BEAMS-1:0]       open_write;
-  logic [4*BEAMS-1:0]     open_row;
+  logic [7*BEAMS-1:0]     open_row;
   logic [1:0]             open_carrier;
   logic                   open_vlan;
   logic [7:0]             open_sequence;
@@ -62,7 +75,7 @@ module message_path #(
   logic [5:0]             open_slot_id;
   logic [5:0]             open_symbol_id;
   logic [BEAMS-1:0]       close_write;
-  logic [4*BEAMS-1:0]     close_row;
+  logic [7*BEAMS-1:0]     close_row;
   logic [1:0]             close_carrier;
   logic                   close_vlan;
   logic [4:0]             close_count;
@@ -75,7 +88,7 @@ module message_path #(
   logic [BANKS-1:0]       read_enable;
   logic [6:0]             read_address;
   logic [BANKS*8*64-1:0]  read_data;
-  logic [8*8-1:0]         descriptor;
+  logic [8*9-1:0]         descriptor;
   logic [2:0]             release_pointer;
   logic                   link_request;
   logic [2:0]             return_pointer;
@@ -100,17 +113,22 @@ module message_path #(
     .cfg_rb_count    (cfg_rb_count),
     .accept_enable   (accept_enable),
     .slot_tx_window  (slot_tx_window),
-    .free_valid      (free_valid),
-    .free_carrier    (free_carrier),
-    .free_beam       (free_beam),
-    .free_row        (free_row),
-    .free_rows       (free_rows),
-    .discard_finished(discard_finished),
+    .spare_valid     (spare_valid),
+    .spare_row       (spare_row),
+    .spare_take      (spare_take),
+    .link_write      (link_write),
+    .link_from       (link_from),
+    .link_to         (link_to),
+    .abandon         (abandon),
+    .abandon_rows    (abandon_rows),
+    .filling_now     (filling),
+    .first_rows      (first_row),
+    .current_rows    (current_row),
+    .message_freed   (message_freed),
     .block_valid     (block_valid),
     .block_write     (block_write),
     .block_row       (block_row),
     .block_next_row  (block_next_row),
-    .block_carrier   (block_carrier),
     .block_offset    (block_offset),
     .open_write      (open_write),
     .open_row        (open_row),
@@ -131,6 +149,30 @@ module message_path #(
     .close_rows      (close_rows)
   );
 
+  row_pool #(.BEAMS(BEAMS)) u_pool (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .spare_valid  (spare_valid),
+    .spare_row    (spare_row),
+    .spare_take   (spare_take),
+    .link_write   (link_write),
+    .link_from    (link_from),
+    .link_to      (link_to),
+    .abandon      (abandon),
+    .first_row    (first_row),
+    .abandon_rows (abandon_rows),
+    .free_ready   (free_ready),
+    .free_carrier (free_carrier),
+    .free_beam    (free_beam),
+    .free_row     (free_row),
+    .free_rows    (free_rows),
+    .free_take    (free_take),
+    .message_freed(message_freed),
+    .link_table   (link_table),
+    .filling      (filling),
+    .current_row  (current_row)
+  );
+
   packet_buffer_write #(.BEAMS(BEAMS)) u_write (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
@@ -139,7 +181,6 @@ module message_path #(
     .block_write     (block_write),
     .block_row       (block_row),
     .block_next_row  (block_next_row),
-    .block_carrier   (block_carrier),
     .block_offset    (block_offset),
     .open_write      (open_write),
     .open_row        (open_row),
@@ -153,7 +194,6 @@ module message_path #(
     .open_symbol_id  (open_symbol_id),
     .close_write     (close_write),
     .close_row       (close_row),
-    .close_carrier   (close_carrier),
     .close_vlan      (close_vlan),
     .close_count     (close_count),
     .close_start     (close_start),
@@ -189,12 +229,12 @@ module message_path #(
     .finish_carrier (close_carrier),
     .finish_rows    (close_rows),
     .accept_enable  (accept_enable),
-    .free_valid     (free_valid),
+    .free_ready     (free_ready),
     .free_carrier   (free_carrier),
     .free_beam      (free_beam),
     .free_row       (free_row),
     .free_rows      (free_rows),
-    .discard_finished(discard_finished),
+    .free_take      (free_take),
     .descriptor     (descriptor),
     .release_pointer(release_pointer),
     .link_request   (link_request),
@@ -209,6 +249,7 @@ module message_path #(
     .descriptor     (descriptor),
     .release_pointer(release_pointer),
     .link_request   (link_request),
+    .link_table     (link_table),
     .return_pointer (return_pointer),
     .eth_alive      (eth_alive),
     .eth_ack        (eth_ack),

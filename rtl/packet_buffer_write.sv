@@ -7,12 +7,11 @@ module packet_buffer_write #(
   input  logic [BEAMS*224-1:0]    rb_data,
   input  logic                    block_valid,
   input  logic [BEAMS-1:0]        block_write,
-  input  logic [4*BEAMS-1:0]      block_row,
-  input  logic [4*BEAMS-1:0]      block_next_row,
-  input  logic [1:0]              block_carrier,
+  input  logic [7*BEAMS-1:0]      block_row,
+  input  logic [7*BEAMS-1:0]      block_next_row,
   input  logic [3:0]              block_offset,
   input  logic [BEAMS-1:0]        open_write,
-  input  logic [4*BEAMS-1:0]      open_row,
+  input  logic [7*BEAMS-1:0]      open_row,
   input  logic [1:0]              open_carrier,
   input  logic                    open_vlan,
   input  logic [7:0]              open_sequence,
@@ -22,8 +21,7 @@ module packet_buffer_write #(
   input  logic [5:0]              open_slot_id,
   input  logic [5:0]              open_symbol_id,
   input  logic [BEAMS-1:0]        close_write,
-  input  logic [4*BEAMS-1:0]      close_row,
-  input  logic [1:0]              close_carrier,
+  input  logic [7*BEAMS-1:0]      close_row,
   input  logic                    close_vlan,
   input  logic [4:0]              close_count,
   input  logic [7:0]              close_start,
@@ -148,13 +146,13 @@ module packet_buffer_write #(
 
     logic [31:0] unit [5][16];
     logic        unit_keep [5][16];
-    logic [3:0]  base_row [2];
-    logic [3:0]  base_next [2];
+    logic [6:0]  base_row [2];
+    logic [6:0]  base_next [2];
 
-    assign base_row[0] = block_row[4*EVEN +: 4];
-    assign base_row[1] = block_row[4*(HAS_ODD ? ODD : EVEN) +: 4];
-    assign base_next[0] = block_next_row[4*EVEN +: 4];
-    assign base_next[1] = block_next_row[4*(HAS_ODD ? ODD : EVEN) +: 4];
+    assign base_row[0] = block_row[7*EVEN +: 7];
+    assign base_row[1] = block_row[7*(HAS_ODD ? ODD : EVEN) +: 7];
+    assign base_next[0] = block_next_row[7*EVEN +: 7];
+    assign base_next[1] = block_next_row[7*(HAS_ODD ? ODD : EVEN) +: 7];
 
     always_comb begin
       for (int i = 0; i < 16; i++) begin
@@ -188,16 +186,16 @@ module packet_buffer_write #(
       logic       block_odd;
       logic [2:0] block_column;
       logic       block_wrap;
-      logic [3:0] block_beam_row;
+      logic [6:0] block_beam_row;
       logic       block_beam_write;
       logic       open_beam_write;
-      logic [3:0] open_beam_row;
+      logic [6:0] open_beam_row;
       logic [63:0] open_data;
       logic [7:0]  open_mask;
       logic        close_here;
       logic        close_odd;
       logic        close_beam_write;
-      logic [3:0]  close_beam_row;
+      logic [6:0]  close_beam_row;
       logic [63:0] close_data;
       logic [7:0]  close_mask;
 
@@ -212,14 +210,14 @@ module packet_buffer_write #(
       // open header: words 0 to 3 of the even beam, then of the odd beam
       if (p < 4) begin : g_open_even
         assign open_beam_write = open_write[EVEN];
-        assign open_beam_row = open_row[4*EVEN +: 4];
+        assign open_beam_row = open_row[7*EVEN +: 7];
         for (genvar j = 0; j < 8; j++) begin : g_byte
           assign open_data[8*j +: 8] = open_byte[EVEN][8*p + j];
         end
         assign open_mask = open_keep[8*p +: 8];
       end else if (HAS_ODD) begin : g_open_odd
         assign open_beam_write = open_write[HAS_ODD ? ODD : EVEN];
-        assign open_beam_row = open_row[4*(HAS_ODD ? ODD : EVEN) +: 4];
+        assign open_beam_row = open_row[7*(HAS_ODD ? ODD : EVEN) +: 7];
         for (genvar j = 0; j < 8; j++) begin : g_byte
           assign open_data[8*j +: 8] = open_byte[HAS_ODD ? ODD : EVEN][8*(p-4) + j];
         end
@@ -252,7 +250,7 @@ module packet_buffer_write #(
 
       assign close_odd = p >= 6 || p == 0;
       assign close_beam_write = close_here && (close_odd ? HAS_ODD && close_write[HAS_ODD ? ODD : EVEN] : close_write[EVEN]);
-      assign close_beam_row = close_odd ? close_row[4*(HAS_ODD ? ODD : EVEN) +: 4] : close_row[4*EVEN +: 4];
+      assign close_beam_row = close_odd ? close_row[7*(HAS_ODD ? ODD : EVEN) +: 7] : close_row[7*EVEN +: 7];
 
       logic        column_enable;
       logic [6:0]  column_address;
@@ -262,17 +260,17 @@ module packet_buffer_write #(
       always_comb begin
         if (any_block) begin
           column_enable = block_beam_write;
-          column_address = {block_carrier, block_odd, block_beam_row};
+          column_address = block_beam_row;
           column_data = {unit[4][2*p + 1], unit[4][2*p]};
           column_keep = {{4{unit_keep[4][2*p + 1]}}, {4{unit_keep[4][2*p]}}};
         end else if (any_open) begin
           column_enable = open_beam_write;
-          column_address = {open_carrier, 1'(p >= 4), open_beam_row};
+          column_address = open_beam_row;
           column_data = open_data;
           column_keep = open_mask;
         end else begin
           column_enable = close_beam_write;
-          column_address = {close_carrier, close_odd, close_beam_row};
+          column_address = close_beam_row;
           column_data = close_data;
           column_keep = close_mask;
         end

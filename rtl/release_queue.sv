@@ -6,19 +6,19 @@ module release_queue #(
   input  logic                 core_rst_n,
   input  logic                 slot_tx_window,
   input  logic [BEAMS-1:0]     finish_write,
-  input  logic [4*BEAMS-1:0]   finish_row,
+  input  logic [7*BEAMS-1:0]   finish_row,
   input  logic [1:0]           finish_carrier,
   input  logic [3:0]           finish_rows,
   output logic                 accept_enable,
-  // returned messages, and the discard of the finished ones at an eth reset
-  output logic                 free_valid,
+  // returned and discarded messages to the pool, in finishing order
+  output logic                 free_ready,
   output logic [1:0]           free_carrier,
   output logic [1:0]           free_beam,
-  output logic [3:0]           free_row,
+  output logic [6:0]           free_row,
   output logic [3:0]           free_rows,
-  output logic                 discard_finished,
+  input  logic                 free_take,
   // to the eth side
-  output logic [8*8-1:0]       descriptor,
+  output logic [8*9-1:0]       descriptor,
   output logic [2:0]           release_pointer,
   output logic                 link_request,
   // from the eth side
@@ -131,7 +131,7 @@ module release_queue #(
 
   // finished messages, registered once
   logic [BEAMS-1:0]   done_write;
-  logic [4*BEAMS-1:0] done_row;
+  logic [7*BEAMS-1:0] done_row;
   logic [1:0]         done_carrier;
   logic [2:0]         done_extra;
 
@@ -150,14 +150,16 @@ module release_queue #(
   end
 
   // Finished messages in finishing order as carrier, beam, first row and
-  // rows less one. Entries from return_index are released and unsent, and
-  // from read_count not released. An entry leaves when its return is counted.
-  logic [10:0] entry [DEPTH];
+  // rows less one. An entry stays until the pool has taken it to free its
+  // rows: entries from free_count are returned or discarded, from
+  // freeable_count released and unsent, and from read_count not released.
+  logic [13:0] entry [DEPTH];
   logic [AW:0] write_count;
   logic [AW:0] read_count;
-  logic [AW:0] return_index;
+  logic [AW:0] freeable_count;
+  logic [AW:0] free_count;
   logic [1:0]  item_beam [BEAMS];
-  logic [3:0]  item_row [BEAMS];
+  logic [6:0]  item_row [BEAMS];
   logic [2:0]  items;
 
   // the j-th finished beam of the carrier goes to entry write_count + j
@@ -171,7 +173,7 @@ module release_queue #(
       for (int j = 0; j < BEAMS; j++) begin
         if (done_write[b] && items == 3'(j)) begin
           item_beam[j] = 2'(b);
-          item_row[j] = done_row[4*b +: 4];
+          item_row[j] = done_row[7*b +: 7];
         end
       end
       items = items + 3'(done_write[b]);
@@ -185,17 +187,17 @@ module release_queue #(
   logic [2:0]  outstanding;
   logic        release_now;
   logic [2:0]  pointer_next;
-  logic [7:0]  head;
-  logic [7:0]  next_head;
+  logic [8:0]  head;
+  logic [8:0]  next_head;
 
   assign release_count = count_of(release_pointer);
   assign empty = write_count == read_count;
   assign outstanding = release_count - return_count;
   assign release_now = core_rst_n && connected && slot_tx_window && staged && outstanding < 3'(RELEASE_LIMIT);
-  assign head = entry[read_count[AW-1:0]][10:3];
+  assign head = entry[read_count[AW-1:0]][11:3];
 
   // into an empty queue the first item is also the next head
-  assign next_head = empty ? {done_carrier, item_beam[0], item_row[0]} : head;
+  assign next_head = empty ? {item_beam[0], item_row[0]} : head;
 
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < BEAMS; j++) begin
@@ -205,8 +207,12 @@ module release_queue #(
     end
   end
 
+  assign free_ready = freeable_count != free_count;
+  assign {free_carrier, free_beam, free_row} = entry[free_count[AW-1:0]][13:3];
+  assign free_rows = 4'(entry[free_count[AW-1:0]][2:0]) + 4'd1;
+
   // returns, which come in release order
-  logic [7:0]  store [8];
+  logic [8:0]  store [8];
   logic [2:0]  return_seen_bin;
   logic        returning;
 
@@ -217,28 +223,31 @@ module release_queue #(
     if (!core_rst_n) begin
       write_count <= '0;
       read_count <= '0;
-      return_index <= '0;
+      freeable_count <= '0;
+      free_count <= '0;
       return_count <= '0;
       return_seen <= '0;
       staged <= 1'b0;
     end else begin
       // as on the eth side, a return counts one cycle after it is seen
       return_seen <= return_sync;
+      write_count <= write_count + (AW+1)'(items);
       staged <= (!empty || items != 3'd0) && !lost && pointer_next == release_pointer;
-      // An eth reset discards every finished message, those that reach the
-      // queue in the same cycle included. The segmenter drops its close
-      // records at the same edge, so none arrives later.
+      // an eth reset discards every finished message, and the one being
+      // filled is never among them
       if (lost) begin
         read_count <= write_count;
-        return_index <= write_count;
+        freeable_count <= write_count;
       end else begin
-        write_count <= write_count + (AW+1)'(items);
         if (release_now) begin
           read_count <= read_count + 1'b1;
         end
         if (returning) begin
-          return_index <= return_index + 1'b1;
+          freeable_count <= freeable_count + 1'b1;
         end
+      end
+      if (free_take) begin
+        free_count <= free_count + 1'b1;
       end
       if (state != ACTIVE) begin
         return_count <= '0;
@@ -275,24 +284,8 @@ module release_queue #(
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_descriptor
-    assign descriptor[8*k +: 8] = store[k];
+    assign descriptor[9*k +: 9] = store[k];
   end
-
-  // a return frees its message's rows in the next cycle
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      free_valid <= 1'b0;
-    end else begin
-      free_valid <= returning;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    {free_carrier, free_beam, free_row} <= entry[return_index[AW-1:0]][10:3];
-    free_rows <= 4'(entry[return_index[AW-1:0]][2:0]) + 4'd1;
-  end
-
-  assign discard_finished = lost;
 
   // checks start at the first reset, not from a random start
   /* verilator lint_off PROCASSINIT */
@@ -318,14 +311,18 @@ module release_queue #(
 
   // the queue never overflows, and its positions keep their order
   queue_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-    (AW+1)'(write_count - return_index) + (AW+1)'(items) <= (AW+1)'(MESSAGES));
+    (AW+1)'(write_count - free_count) <= (AW+1)'(MESSAGES));
 
   queue_order : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-    (AW+1)'(read_count - return_index) <= (AW+1)'(write_count - return_index));
+    (AW+1)'(read_count - freeable_count) <= (AW+1)'(write_count - freeable_count) &&
+    (AW+1)'(freeable_count - free_count) <= (AW+1)'(write_count - free_count));
 
   // a return is of a message that was released
   return_released : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-    returning |-> return_index != read_count);
+    returning |-> freeable_count != read_count);
+
+  free_taken : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    free_take |-> free_ready);
 
   // the eth side's pointer as seen here, through an eth reset
   return_seen_step : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)

@@ -19,22 +19,27 @@ module segmenter #(
   input  logic [4*9-1:0]       cfg_rb_count,
   input  logic                 accept_enable,
   input  logic                 slot_tx_window,
-  // returned messages, and the discard of every finished one at an eth reset
-  input  logic                 free_valid,
-  input  logic [1:0]           free_carrier,
-  input  logic [1:0]           free_beam,
-  input  logic [3:0]           free_row,
-  input  logic [3:0]           free_rows,
-  input  logic                 discard_finished,
+  // rows from the pool
+  input  logic [STREAMS-1:0]   spare_valid,
+  input  logic [7*STREAMS-1:0] spare_row,
+  output logic [STREAMS-1:0]   spare_take,
+  output logic [BEAMS-1:0]     link_write,
+  output logic [7*BEAMS-1:0]   link_from,
+  output logic [7*BEAMS-1:0]   link_to,
+  output logic [STREAMS-1:0]   abandon,
+  output logic [4*4-1:0]       abandon_rows,
+  output logic [STREAMS-1:0]   filling_now,
+  output logic [7*STREAMS-1:0] first_rows,
+  output logic [7*STREAMS-1:0] current_rows,
+  input  logic [STREAMS-1:0]   message_freed,
   // packet buffer writes
   output logic                 block_valid,
   output logic [BEAMS-1:0]     block_write,
-  output logic [4*BEAMS-1:0]   block_row,
-  output logic [4*BEAMS-1:0]   block_next_row,
-  output logic [1:0]           block_carrier,
+  output logic [7*BEAMS-1:0]   block_row,
+  output logic [7*BEAMS-1:0]   block_next_row,
   output logic [3:0]           block_offset,
   output logic [BEAMS-1:0]     open_write,
-  output logic [4*BEAMS-1:0]   open_row,
+  output logic [7*BEAMS-1:0]   open_row,
   output logic [1:0]           open_carrier,
   output logic                 open_vlan,
   output logic [7:0]           open_sequence,
@@ -44,7 +49,7 @@ module segmenter #(
   output logic [5:0]           open_slot_id,
   output logic [5:0]           open_symbol_id,
   output logic [BEAMS-1:0]     close_write,
-  output logic [4*BEAMS-1:0]   close_row,
+  output logic [7*BEAMS-1:0]   close_row,
   output logic [1:0]           close_carrier,
   output logic                 close_vlan,
   output logic [4:0]           close_count,
@@ -104,15 +109,11 @@ module segmenter #(
   logic [9:0] message_start [CARRIERS];
   logic [7:0] sequence_number [CARRIERS];
 
-  // Each stream's 16 rows form a ring from its oldest held row to the next
-  // row to take. The open message runs from its first row to its current
-  // row, the last one taken.
+  // stream state: the message's first row and the row that its last units
+  // went to, and the messages held
   logic       filling [STREAMS];
-  logic [3:0] ring_start [STREAMS];
-  logic [3:0] ring_end [STREAMS];
-  logic [4:0] rows_held [STREAMS];
-  logic [3:0] first_row [STREAMS];
-  logic [3:0] current_row [STREAMS];
+  logic [6:0] first_row [STREAMS];
+  logic [6:0] current_row [STREAMS];
   logic [3:0] held [STREAMS];
 
   // close records
@@ -122,7 +123,7 @@ module segmenter #(
   logic [7:0]       record_start [CARRIERS];
   logic [3:0]       record_rows [CARRIERS];
   logic [BEAMS-1:0] record_write [CARRIERS];
-  logic [3:0]       record_row [CARRIERS][BEAMS];
+  logic [6:0]       record_row [CARRIERS][BEAMS];
 
   // block of this cycle
   logic [1:0]       carrier;
@@ -205,18 +206,16 @@ module segmenter #(
   end
 
   // Row choice from registers only. A block lands in the stream's current
-  // row and runs on into the ring's next row, or lands whole in the next row
-  // when it opens a message or starts at a row boundary. A message opens with
-  // a row to take, fewer than eight held, and fewer than two held once the
-  // window has been closed for T. It is dropped when it needs a row and the
-  // stream holds all 16.
+  // row and runs on into its spare, or lands whole in the spare when it opens
+  // a message or starts at a row boundary. A message opens only on a spare,
+  // with fewer than eight held, and with fewer than two held once the window
+  // has been closed for T. It is dropped when it needs a row and has no spare.
   logic [CARRIERS-1:0] fresh;
   logic [CARRIERS-1:0] needs_row;
   logic [3:0]          rows_so_far [CARRIERS];
-  logic [STREAMS-1:0]  room;
   logic [STREAMS-1:0]  may_open;
   logic [STREAMS-1:0]  writable;
-  logic [3:0]          low_row [STREAMS];
+  logic [6:0]          low_row [STREAMS];
 
   always_comb begin
     for (int c = 0; c < CARRIERS; c++) begin
@@ -225,24 +224,22 @@ module segmenter #(
       rows_so_far[c] = 4'((8'(message_unit[c]) + 8'd15) >> 4);
     end
     for (int s = 0; s < STREAMS; s++) begin
-      room[s] = !rows_held[s][4];
-      may_open[s] = room[s] && held[s] < 4'(HOLD_LIMIT) && !(held[s] >= 4'd2 && window_stale);
-      writable[s] = message_open[s / BEAMS] ? filling[s] && (room[s] || !needs_row[s / BEAMS]) : may_open[s];
-      low_row[s] = fresh[s / BEAMS] ? ring_end[s] : current_row[s];
+      may_open[s] = spare_valid[s] && held[s] < 4'(HOLD_LIMIT) && !(held[s] >= 4'd2 && window_stale);
+      writable[s] = message_open[s / BEAMS] ? filling[s] && (spare_valid[s] || !needs_row[s / BEAMS]) : may_open[s];
+      low_row[s] = fresh[s / BEAMS] ? spare_row[7*s +: 7] : current_row[s];
     end
   end
 
   always_comb begin
     for (int b = 0; b < BEAMS; b++) begin
       member[b] = writable[BEAMS * carrier + b];
-      block_row[4*b +: 4] = low_row[BEAMS * carrier + b];
-      block_next_row[4*b +: 4] = ring_end[BEAMS * carrier + b];
+      block_row[7*b +: 7] = low_row[BEAMS * carrier + b];
+      block_next_row[7*b +: 7] = spare_row[7 * (BEAMS * carrier + b) +: 7];
     end
   end
 
   assign block_valid = rb_valid;
   assign block_write = take ? member : '0;
-  assign block_carrier = carrier;
   assign block_offset = unit_now[3:0];
 
   // messages closed in this cycle
@@ -251,7 +248,7 @@ module segmenter #(
   logic [CARRIERS-1:0] open_after;
   logic [CARRIERS-1:0] closing;
   logic [BEAMS-1:0]    closing_write [CARRIERS];
-  logic [3:0]          closing_row [CARRIERS][BEAMS];
+  logic [6:0]          closing_row [CARRIERS][BEAMS];
   logic [3:0]          closing_rows [CARRIERS];
 
   always_comb begin
@@ -270,35 +267,35 @@ module segmenter #(
       end
       for (int b = 0; b < BEAMS; b++) begin
         closing_write[c][b] = hit[c] ? member[b] : filling[BEAMS * c + b];
-        closing_row[c][b] = hit[c] && !message_open[c] ? ring_end[BEAMS * c + b] : first_row[BEAMS * c + b];
+        closing_row[c][b] = hit[c] && !message_open[c] ? spare_row[7 * (BEAMS*c + b) +: 7] : first_row[BEAMS * c + b];
       end
     end
   end
 
   // row events of each stream
   logic [STREAMS-1:0] opened;
-  logic [STREAMS-1:0] taken;
+  logic [STREAMS-1:0] advanced;
   logic [STREAMS-1:0] dropped;
   logic [STREAMS-1:0] aborted;
-  logic [STREAMS-1:0] given_back;
-  logic [STREAMS-1:0] freed;
-  logic [STREAMS-1:0] filling_next;
-  logic [3:0]         end_next [STREAMS];
-  logic [3:0]         first_next [STREAMS];
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       opened[s] = hit[s / BEAMS] && !message_open[s / BEAMS] && member[s % BEAMS];
-      taken[s] = hit[s / BEAMS] && needs_row[s / BEAMS] && member[s % BEAMS];
+      advanced[s] = hit[s / BEAMS] && needs_row[s / BEAMS] && member[s % BEAMS];
       dropped[s] = hit[s / BEAMS] && message_open[s / BEAMS] && filling[s] && !member[s % BEAMS];
       aborted[s] = stream_abort && filling[s];
-      given_back[s] = dropped[s] || aborted[s];
-      freed[s] = free_valid && BEAMS * 32'(free_carrier) + 32'(free_beam) == s;
-      filling_next[s] = (opened[s] || filling[s]) && !(stream_abort || closing[s / BEAMS] || dropped[s]);
-      // a message given up is the ring's newest, so the ring ends again at its first row
-      end_next[s] = given_back[s] ? first_row[s] : ring_end[s] + 4'(taken[s]);
-      first_next[s] = opened[s] ? ring_end[s] : first_row[s];
     end
+  end
+
+  assign spare_take = advanced;
+  assign abandon = dropped | aborted;
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_abandon_rows
+    assign abandon_rows[4*c +: 4] = rows_so_far[c];
+  end
+  for (genvar s = 0; s < STREAMS; s++) begin : g_rows_out
+    assign filling_now[s] = filling[s];
+    assign first_rows[7*s +: 7] = first_row[s];
+    assign current_rows[7*s +: 7] = current_row[s];
   end
 
   // close writes go to cycles without a block write or an open write
@@ -319,14 +316,14 @@ module segmenter #(
     end
   end
 
-  assign close_write = serve && !discard_finished ? record_write[served] : '0;
+  assign close_write = serve ? record_write[served] : '0;
   assign close_carrier = served;
   assign close_vlan = record_vlan[served];
   assign close_count = record_count[served];
   assign close_start = record_start[served];
   assign close_rows = record_rows[served];
   for (genvar b = 0; b < BEAMS; b++) begin : g_close_row
-    assign close_row[4*b +: 4] = record_row[served][b];
+    assign close_row[7*b +: 7] = record_row[served][b];
   end
 
   // carrier state
@@ -383,44 +380,52 @@ module segmenter #(
     end
   end
 
-  // Stream state. Returns come in each stream's finish order, so a return
-  // frees the ring's oldest rows. At an eth reset every finished message is
-  // discarded, and the ring keeps only the message being filled.
+  // stream state
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       for (int s = 0; s < STREAMS; s++) begin
         filling[s] <= 1'b0;
-        ring_start[s] <= '0;
-        ring_end[s] <= '0;
-        rows_held[s] <= '0;
         held[s] <= '0;
       end
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
-        filling[s] <= filling_next[s];
-        ring_end[s] <= end_next[s];
-        if (discard_finished) begin
-          ring_start[s] <= filling_next[s] ? first_next[s] : end_next[s];
-          rows_held[s] <= filling_next[s] ? 5'(4'(end_next[s] - first_next[s])) : '0;
-          held[s] <= 4'(filling_next[s]);
-        end else begin
-          if (freed[s]) begin
-            ring_start[s] <= ring_start[s] + free_rows;
-          end
-          rows_held[s] <= rows_held[s] + 5'(taken[s]) - (given_back[s] ? 5'(rows_so_far[s / BEAMS]) : 5'd0)
-            - (freed[s] ? 5'(free_rows) : 5'd0);
-          held[s] <= held[s] + 4'(opened[s]) - 4'(given_back[s]) - 4'(freed[s]);
+        if (stream_abort || closing[s / BEAMS] || dropped[s]) begin
+          filling[s] <= 1'b0;
+        end else if (opened[s]) begin
+          filling[s] <= 1'b1;
         end
+        held[s] <= held[s] + 4'(opened[s]) - 4'(abandon[s]) - 4'(message_freed[s]);
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < STREAMS; s++) begin
-      first_row[s] <= first_next[s];
-      if (taken[s]) begin
-        current_row[s] <= ring_end[s];
+      if (opened[s]) begin
+        first_row[s] <= spare_row[7*s +: 7];
       end
+      if (advanced[s]) begin
+        current_row[s] <= spare_row[7*s +: 7];
+      end
+    end
+  end
+
+  // A message that moves on to its spare links it behind its current row, a
+  // cycle later, well before the message finishes.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      link_write <= '0;
+    end else begin
+      for (int b = 0; b < BEAMS; b++) begin
+        link_write[b] <= advanced[BEAMS * carrier + b] && message_open[carrier];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int b = 0; b < BEAMS; b++) begin
+      link_from[7*b +: 7] <= current_row[BEAMS * carrier + b];
+      link_to[7*b +: 7] <= spare_row[7 * (BEAMS * carrier + b) +: 7];
     end
   end
 
@@ -432,9 +437,7 @@ module segmenter #(
       end
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
-        if (discard_finished) begin
-          record_pending[c] <= 1'b0;
-        end else if (closing[c] && closing_write[c] != '0) begin
+        if (closing[c] && closing_write[c] != '0) begin
           record_pending[c] <= 1'b1;
         end else if (serve && served == 2'(c)) begin
           record_pending[c] <= 1'b0;
@@ -468,7 +471,7 @@ module segmenter #(
   always_ff @(posedge core_clk) begin
     if (opening) begin
       for (int b = 0; b < BEAMS; b++) begin
-        open_row[4*b +: 4] <= ring_end[BEAMS * carrier + b];
+        open_row[7*b +: 7] <= spare_row[7 * (BEAMS * carrier + b) +: 7];
       end
       open_carrier <= carrier;
       open_vlan <= vlan_now;
@@ -512,29 +515,15 @@ module segmenter #(
     open_closed : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       opened[s] |-> !filling[s]);
 
-    // a row is taken only while the ring has one free, so no row is taken twice
-    row_free : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-      taken[s] |-> room[s]);
-
-    ring_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-      rows_held[s] <= 5'd16 && rows_held[s][3:0] == 4'(ring_end[s] - ring_start[s]));
-
-    // the open message holds the ring's newest rows
-    open_newest : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-      filling[s] |-> 5'(4'(ring_end[s] - first_row[s])) <= rows_held[s]
-        && 4'(ring_end[s] - first_row[s]) == rows_so_far[s / BEAMS]);
-
-    // a return frees the stream's oldest rows, none of the open message
-    free_oldest : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-      freed[s] && !discard_finished |-> free_row == ring_start[s] && free_rows >= 4'd1
-        && 5'(free_rows) + (filling[s] ? 5'(4'(ring_end[s] - first_row[s])) : 5'd0) <= rows_held[s]);
+    spare_used : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      advanced[s] |-> spare_valid[s]);
 
     // held counts stay within eight, and a freed message was held and finished
     held_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       held[s] <= 4'(HOLD_LIMIT));
 
     freed_held : assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-      freed[s] && !discard_finished |-> held[s] >= 4'(filling[s]) + 4'd1);
+      message_freed[s] |-> held[s] >= 4'(filling[s]) + 4'd1);
   end
 
 endmodule

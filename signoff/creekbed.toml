@@ -83,6 +83,11 @@ from = ["u_message_path.u_release.store"]
 reason = "release descriptors, each written on core_clk at least one cycle before the release pointer step that publishes it and unchanged until its message returns, read on eth_clk only behind the synchronized release pointer"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_message_path.u_pool.link"]
+reason = "packet buffer row links, each written on core_clk at least one cycle before its message finishes and unchanged until the message returns, read on eth_clk only for rows of messages released behind the synchronized release pointer"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage"]

@@ -5,6 +5,7 @@ rtl/segmenter_ids.sv
 rtl/packet_buffer_write.sv
 rtl/packet_buffer.sv
 rtl/release_queue.sv
+rtl/row_pool.sv
 rtl/eth_tx.sv
 rtl/regfile_128x64.sv
 rtl/sync_2ff.sv
