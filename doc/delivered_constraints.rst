@@ -42,8 +42,8 @@ Contents
      - uncertainties, case analysis on the test pins, derates (10% on the
        memories), drivers and loads, budgets of the lane buses, the Ethernet
        streams, slot timing and the scan ports, and the bounds on resets,
-       synchronizers, lockup latches, the configuration FIFO and the release
-       descriptors
+       synchronizers, lockup latches, the configuration FIFO, the release
+       descriptors and the packet buffer's row links
    * - ``creekbed_shift_*.sdc``
      - ``scan_clk``
      - case analysis for shift, derates, drivers and loads, 3 ns budgets on
@@ -116,8 +116,8 @@ these constraints on the chip.
    * - synchronizers
      - the 678 ps bound and no hold check to ``*_sync.meta*/D``
    * - FIFO and release reads in shift
-     - the bounds from the FIFO entries and release descriptors to the named
-       read pins
+     - the bounds from the FIFO entries, release descriptors and row links to
+       the named read pins
 
 Exceptions given with ``-from`` alone, such as those of the resets and the
 lockup latches, end inside the level, and its view already leaves them out of

@@ -626,23 +626,25 @@ message shows only as a gap in SEQ_ID.
 Packet buffer, release and transmission
 ---------------------------------------
 
-Each stream owns 16 rows of 64 bytes in the packet buffer. A message of k
-resource blocks takes ceil((32 + 28k) / 64) rows, or ceil((36 + 28k) / 64) with
-the VLAN tag, and it takes them one at a time: its first row when its first
-resource block arrives, and the next row each time its data reach it. The
-stream's rows are used in turn, so a message starts at the row after the last
-row of the stream's previous message, and row 0 follows row 15. A stream holds
-a message from its first resource block until the message has been sent
-completely and its return has reached the core side. Its rows are free again
-from the fifth ``core_clk`` edge after the ``eth_clk`` edge at which the MAC
-takes its ``tlast`` beat, or the sixth where a synchronizer resolves a cycle
-late.
+The packet buffer has two banks of 128 rows of 64 bytes. Streams of beams 0
+and 1 use bank 0 and those of beams 2 and 3 use bank 1 (with ``BEAMS`` = 2,
+bank 0 serves all eight streams), and the streams of a bank share its rows. A
+message of k resource blocks takes ceil((32 + 28k) / 64) rows, or
+ceil((36 + 28k) / 64) with the VLAN tag, and it takes them one at a time: its
+first row when its first resource block arrives, and the next row each time
+its data reach it. Each stream keeps one free row of its bank in hand for its
+next row, so the messages of a bank's eight streams can hold at most 120 rows
+between them. A message holds its rows from its first resource block until it
+has been sent completely and its return has reached the core side. Its rows
+are free again within 16 ``core_clk`` cycles after the fifth ``core_clk`` edge
+after the ``eth_clk`` edge at which the MAC takes its ``tlast`` beat, or the
+sixth where a synchronizer resolves a cycle late.
 
 A message is dropped whole, and its sequence number is used all the same, so a
 gap shows in SEQ_ID, when
 
 * it needs a row, at its first resource block or when its data reach a new
-  row, while all 16 rows of its stream are held,
+  row, while the messages of its bank hold 120 rows,
 * it opens while its stream holds eight messages, or
 * it opens while its stream holds two messages and ``slot_tx_window`` has been
   0 at every ``core_clk`` edge of the last 144q core cycles, with q as in

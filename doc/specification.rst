@@ -342,20 +342,31 @@ Packet buffer
 
 The packet buffer holds 16 KB in sixteen ``fakeregfile_128x64`` macros, in two
 banks of eight side by side, which gives 256 rows of 64 bytes. Beams 0 and 1
-use bank 0 and beams 2 and 3 use bank 1, and each stream owns 16 rows of its
-bank, addressed by its carrier and beam, so the 16 streams fill the 256 rows
-exactly. A stream uses its rows as a ring. A message takes its first row when
-its first block arrives and each further row when its data reach it, always
-the next row of the ring, and a row is free again once its message has been
-returned (Interface, Packet buffer, release and transmission). A stream can
-therefore hold its previous message, a short message that a symbol cut before
-``RB_COUNT`` blocks or a ``CONTROL`` change leaves, and the rows that the next
-message has filled so far, as long as they fit in 16 rows together. The first
-column of a message is rotated by beam, so the four beams of one resource
-block land on different macros and are written in the same cycle. The header
-row is written when a message opens, with its addresses, IDs and sequence
-number, and its payload size and block count are written when it closes. The
-write port runs on ``core_clk`` and the read port on ``eth_clk``.
+use bank 0 and beams 2 and 3 use bank 1, so each bank's 128 rows serve eight
+streams (with ``BEAMS`` = 2, one bank serves all eight). The rows of a bank
+are a pool that its streams share. A message takes its first row when its
+first block arrives and each further row when its data reach it, and a row
+is free again once its message has been returned (Interface, Packet buffer,
+release and transmission). The streams whose frames leave first in a set
+therefore free rows that the streams sent last can fill, and a short message
+that a symbol cut before ``RB_COUNT`` blocks or a ``CONTROL`` change leaves
+costs only the rows that it holds. The first column of a message is rotated
+by beam, so the four beams of one resource block land on different macros and
+are written in the same cycle. The header row is written when a message
+opens, with its addresses, IDs and sequence number, and its payload size and
+block count are written when it closes. The write port runs on ``core_clk``
+and the read port on ``eth_clk``.
+
+Each bank keeps a map of its free rows, a link table of 128 entries of 7 bits
+that gives the row after each row of a message, and one spare row for each of
+its streams. A bank grants a spare at most every other core cycle, the lowest
+free row to the next stream without one in turn. A message opens on its
+stream's spare and takes the spare again at each new row, writing the link
+from the row before. A returned message's rows are walked back into the free
+map one a core cycle along the links, and so are the rows of a message that is
+dropped at a new row. The link table is written on ``core_clk`` before its
+message finishes and read on ``eth_clk`` only for released messages, so it
+crosses like the release descriptors (Timing exceptions).
 
 While the window has been closed for a whole interval T, which breaks the
 transmit limit, a stream holds at most two messages, so that the backlog that a
@@ -525,14 +536,15 @@ is bound to the ``lane`` partitions, whose ``beam_valid``, ``beam_first`` and
 ``beam_slot`` outputs give the entry register loads and the carrier and
 subcarrier of each word, and to the ``fakeregfile_128x64`` macro models, whose
 write ports give the end edges. Counting starts at each lane's first ``slot``
-word after reset, where the buffers lock. For each carrier, the n-th block
-whose final subcarrier has entered all eight buffers is paired with the n-th
-block write of that carrier (address bits 6 and 5). An edge that writes the
-packet buffer is a block write when every byte mask covers whole 4-byte units,
-because every header write holds a word whose mask splits a unit. The monitor
-fails the run when a block takes more than 18 cycles or another number than
-the first block, or when it is written before its last lane's entry or with
-other than 16 words. At the end it prints ``FIGURE rb_latency_cycles`` with
+word after reset, where the buffers lock. An edge that writes the packet
+buffer is a block write when every byte mask covers whole 4-byte units,
+because every header write holds a word whose mask splits a unit. Each block
+write is paired with the oldest block, over all carriers, whose final
+subcarrier has entered all eight buffers and which has not yet been written.
+The write address is not read, so the rows may be placed in any way. The
+monitor fails the run when a block takes more than 18 cycles or another number
+than the first block, when it is written before its last lane's entry or with
+other than 16 words, or when blocks are left unwritten at the end. At the end it prints ``FIGURE rb_latency_cycles`` with
 the value. Both modules keep their names in the synthesized and final
 netlists, where the partitions stay RTL and the macros keep their models, so
 the monitor can measure a netlist in the same way. It gave 10 cycles for all
@@ -840,7 +852,7 @@ runs only while its own domain is out of reset, so at this length the link
 between the two sides is up again within 9 ``eth_clk`` cycles after an eth
 reset is released and within 5 after a core reset, and the transmitter
 releases nothing before. The other ports take input from the edges given in
-Interface, Resets. The testbench applies the resets at this length. The frame that the transmitter finishes after a core reset does not
+Interface, Resets. The testbench applies the resets at this length. The frames that the transmitter finishes after a core reset do not
 count, because the core side waits for the idle report after release instead.
 Note that the handshakes complete on both clocks, which must therefore run
 during and after either reset.
@@ -1153,7 +1165,7 @@ sign-off command keeps (Runs, Hold cell recovery).
 Timing exceptions inside one clock
 ----------------------------------
 
-Every false path of the constraints is explained where it stands. Four of
+Every false path of the constraints is explained where it stands. Five of
 them lie inside one clock, and the reasoning below shows that the paths they
 remove are never captured.
 
@@ -1171,6 +1183,8 @@ remove are never captured.
      - Those registers are scan flops, and ``scan_en`` is 1 throughout shift, so their ``D`` inputs are never stored. Their ``SI`` paths keep every check.
    * - shift, no hold check from the release descriptors to the ``D`` pins of the transmitter's read registers and the packet buffer's read address and enable
      - The read registers are scan flops that take ``SI`` in shift. The packet buffer's read data reaches only scan flops of the transmitter, which take ``SI`` too, so no value read in shift is stored.
+   * - shift, no hold check from the packet buffer's row links to the ``D`` pins of the transmitter's row register and the packet buffer's read address
+     - As for the release descriptors: the row register is a scan flop that takes ``SI`` in shift, and the read data reaches only scan flops that take ``SI``.
 
 ``scan_en`` and ``scan_mode`` are static in each mode: the tester changes them
 only between shift and capture, and the buffer tree of ``scan_en`` has a
