@@ -1629,11 +1629,11 @@ module creekbed_tb;
     abort_with_held_slot(last + 1);
   endtask
 
-  // Every stream fills the second message of slot k in the rows after its first.
+  // Every stream opens the second message of slot k while its first is held.
   // The window opens only while the second fills, so the first goes and the
   // second is held. Lane 3 then stops in the first symbol of slot k + 1 until the
-  // others lead by more than 512, which aborts the messages being filled in the
-  // rows after the held one. Slot k + 2 follows with the window still closed, so
+  // others lead by more than 512, which aborts the messages being filled behind
+  // the held one. Slot k + 2 follows with the window still closed, so
   // its second message finds two messages of its stream held and is dropped, and
   // the held message must come out intact.
   task automatic abort_with_held_slot(int k);
@@ -2366,12 +2366,10 @@ module creekbed_tb;
       report_error($sformatf("stimulus below the transmit limit: %0d open cycles in an interval of T", open_min[1]));
   endtask
 
-  // tready stays low until the first message of the symbol behind the tail has
-  // needed its eighth row, when its stream's 16 rows are all held, so that a
-  // row taken twice would overwrite a held message before it is sent. It comes
-  // back seven block times after that drop, and the 32 held frames (144 beats)
-  // are out about four block times before the second message needs its eighth
-  // row.
+  // tready stays low until the first messages of the symbol behind the tail
+  // have run their bank out of rows, so that a row granted twice would
+  // overwrite a held message before it is sent. The 32 held frames (144 beats)
+  // are out before the second messages run short.
   localparam int TAIL_HOLD_BLOCKS = 22;
 
   task automatic run_short_symbol();
@@ -2398,7 +2396,8 @@ module creekbed_tb;
 
   // drop check
 
-  localparam int STREAM_ROWS = 16;
+  localparam int BANK_ROWS = 128;
+  localparam int BANK_STREAMS = 8;
   localparam int HOLD_LIMIT = 8;
 
   // A block reaches the segmenter at most this long after its estimate, since
@@ -2408,6 +2407,10 @@ module creekbed_tb;
   // The window pin and its count of closed cycles are registered, so a
   // message sees the window as it was two edges before its open.
   localparam int WINDOW_LAG = 2;
+
+  // A returned message's rows are walked back one a cycle, after those of the
+  // message before it, so they count as taken this long after the return.
+  localparam int FREE_MAX = 16;
 
   localparam int REFUSED_NONE = 0;
   localparam int REFUSED_NO_ROW = 1;
@@ -2446,6 +2449,10 @@ module creekbed_tb;
     return longest;
   endfunction
 
+  function automatic int bank_of(int stream);
+    return (stream % BEAMS) / 2;
+  endfunction
+
   function automatic int rows_of(int f, int blocks);
     return (tx_header_bytes(f) + 28 * blocks + 63) / 64;
   endfunction
@@ -2454,89 +2461,94 @@ module creekbed_tb;
     return message_key(tx_stream(f), message_order(tx_slot(f), tx_symbol(f), frame_start_block[f]));
   endfunction
 
-  // open, last block and the latest time at which each message can still
-  // hold rows, and each stream's messages in the first setting of their
-  // slots, in order
+  // block times and the latest time at which each message can still hold
+  // rows, and each bank's messages in the first setting of their slots by open
+  real block_times [];
+  int block_base [];
   real message_open [];
   real message_last [];
   real message_freed [];
-  int stream_messages [STREAMS][$];
-  int stream_place [];
+  int bank_messages [BEAMS / 2][$];
 
-  // A message that never came has been dropped by the time its last block
-  // reaches the segmenter, and a dropped message gives its rows back at once.
+  // A message that never came has been dropped by its last block.
   task automatic estimate_messages();
+    int blocks;
+    blocks = 0;
+    for (int f = 0; f < tx_count; f++) blocks += tx_blocks(f);
+    block_times = new[blocks];
+    block_base = new[tx_count];
     message_open = new[tx_count];
     message_last = new[tx_count];
     message_freed = new[tx_count];
-    stream_place = new[tx_count];
-    foreach (stream_messages[s]) stream_messages[s].delete();
+    foreach (bank_messages[k]) bank_messages[k].delete();
+    blocks = 0;
     for (int f = 0; f < tx_count; f++) begin
-      if (tx_variant(f) != slot_variant(tx_slot(f), 0)) continue;
-      stream_messages[tx_stream(f)].push_back(f);
-      message_open[f] = block_time(f, 0);
-      message_last[f] = block_time(f, tx_blocks(f) - 1);
+      block_base[f] = blocks;
+      for (int b = 0; b < tx_blocks(f); b++) block_times[blocks + b] = block_time(f, b);
+      blocks += tx_blocks(f);
+      if (tx_variant(f) == slot_variant(tx_slot(f), 0)) bank_messages[bank_of(tx_stream(f))].push_back(f);
+      message_open[f] = block_times[block_base[f]];
+      message_last[f] = block_times[blocks - 1];
       if (sent_times.exists(key_of(f)))
-        message_freed[f] = sent_times[key_of(f)] + real'(RETURN_MAX) * core_cycle;
+        message_freed[f] = sent_times[key_of(f)] + real'(RETURN_MAX + FREE_MAX) * core_cycle;
       else
-        message_freed[f] = message_last[f] + real'(SEGMENTER_LAG_MAX) * core_cycle;
+        message_freed[f] = message_last[f] + real'(FREE_MAX) * core_cycle;
     end
-    foreach (stream_messages[s]) begin
-      stream_messages[s].sort() with (key_of(item));
-      for (int i = 0; i < stream_messages[s].size(); i++) stream_place[stream_messages[s][i]] = i;
-    end
+    foreach (bank_messages[k]) bank_messages[k].sort() with (message_open[item]);
   endtask
 
-  // rows of message f by the blocks that had reached the segmenter at time t
-  function automatic int rows_by(int f, real t);
-    int blocks;
-    if (message_last[f] <= t) return rows_of(f, tx_blocks(f));
-    blocks = 0;
-    while (blocks < tx_blocks(f) && block_time(f, blocks) <= t) blocks++;
-    return blocks > 0 ? rows_of(f, blocks) : 0;
+  // Rows taken in message m's bank at time t, by every message not yet freed
+  // with the blocks that had come by then, and by m with those before t.
+  function automatic int rows_taken(int m, int others [$], real t);
+    int rows;
+    rows = 0;
+    foreach (others[i]) begin
+      int f;
+      int blocks;
+      f = others[i];
+      blocks = 0;
+      if (f != m && message_freed[f] < t) continue;
+      while (blocks < tx_blocks(f) &&
+             (f == m ? block_times[block_base[f] + blocks] < t : block_times[block_base[f] + blocks] <= t))
+        blocks++;
+      if (blocks > 0) rows += rows_of(f, blocks);
+    end
+    return rows;
   endfunction
 
-  // Whether the ring may have refused message m, by the frames seen: all 16
-  // rows of its stream held at its open or when its data reach a new row, or
-  // at its open eight messages of its stream held, or two with the window
-  // closed for T. A stream's messages return in order, so the walk back stops
-  // at the first one that was sent and freed before the open.
-  function automatic int ring_refusal(int m, output int most_rows, output int held, output real closed);
-    int stream;
-    int earlier [$];
+  // Whether the pool may have refused message m, by the frames seen: its
+  // bank without a free row at its open or at a later block, counting a
+  // spare for each of the bank's streams, or at its open eight messages of
+  // its stream held, or two with the window closed for T.
+  function automatic int pool_refusal(int m, output int least_free, output int held, output real closed);
+    int others [$];
     real opened;
-    stream = tx_stream(m);
+    real last;
     opened = message_open[m];
+    last = message_last[m];
     held = 0;
-    for (int i = stream_place[m] - 1; i >= 0; i--) begin
+    for (int i = 0; i < bank_messages[bank_of(tx_stream(m))].size(); i++) begin
       int f;
-      bit sent;
-      f = stream_messages[stream][i];
-      sent = sent_times.exists(key_of(f));
-      if (message_freed[f] < opened) begin
-        if (sent) break;
-        continue;
+      f = bank_messages[bank_of(tx_stream(m))][i];
+      if (message_open[f] > last) break;
+      if (f != m && message_freed[f] < opened) continue;
+      others.push_back(f);
+      if (tx_stream(f) == tx_stream(m) && key_of(f) < key_of(m) && sent_times.exists(key_of(f)))
+        held++;
+    end
+    least_free = BANK_ROWS - BANK_STREAMS - rows_taken(m, others, opened);
+    foreach (others[i])
+      for (int b = 0; b < tx_blocks(others[i]); b++) begin
+        real t;
+        int free_rows;
+        t = block_times[block_base[others[i]] + b];
+        if (t <= opened || t > last) continue;
+        free_rows = BANK_ROWS - BANK_STREAMS - rows_taken(m, others, t);
+        if (free_rows < least_free) least_free = free_rows;
       end
-      earlier.push_back(f);
-      if (sent) held++;
-    end
-
-    // rows held whenever m needs one, its own included
-    most_rows = 0;
-    for (int b = 0; b < tx_blocks(m); b++) begin
-      real t;
-      int rows;
-      if (b > 0 && rows_of(m, b + 1) == rows_of(m, b)) continue;
-      t = b == 0 ? opened : block_time(m, b);
-      rows = b > 0 ? rows_of(m, b) : 0;
-      foreach (earlier[i])
-        if (message_freed[earlier[i]] >= t) rows += rows_by(earlier[i], t);
-      if (rows > most_rows) most_rows = rows;
-    end
-
     closed = window_closed_cycles(opened - real'(WINDOW_LAG) * core_cycle,
                                   opened + real'(SEGMENTER_LAG_MAX - WINDOW_LAG) * core_cycle);
-    if (most_rows >= STREAM_ROWS) return REFUSED_NO_ROW;
+    if (least_free <= 0) return REFUSED_NO_ROW;
     if (held >= HOLD_LIMIT) return REFUSED_EIGHT_HELD;
     if (held >= 2 && closed >= real'(BLOCK_CYCLES * shorter_blocks(slot_rbs(tx_slot(m))))) return REFUSED_WINDOW;
     return REFUSED_NONE;
@@ -2553,16 +2565,16 @@ module creekbed_tb;
     foreach (drop_frames[i]) begin
       int f;
       int reason;
-      int most_rows;
+      int least_free;
       int held;
       real closed;
       f = drop_frames[i];
-      reason = ring_refusal(f, most_rows, held, closed);
+      reason = pool_refusal(f, least_free, held, closed);
       drops_checked++;
       drops_by_reason[reason]++;
       if (reason == REFUSED_NONE)
-        report_error($sformatf("%s: slot %0d symbol %0d startPrbu %0d dropped with at most %0d rows of its stream held, %0d messages of the stream held and the window closed for %0.0f core cycles",
-                               drop_places[i], tx_slot(f), tx_symbol(f), frame_start_block[f], most_rows, held, closed));
+        report_error($sformatf("%s: slot %0d symbol %0d startPrbu %0d dropped with %0d free rows in its bank, %0d messages of the stream held and the window closed for %0.0f core cycles",
+                               drop_places[i], tx_slot(f), tx_symbol(f), frame_start_block[f], least_free, held, closed));
     end
     if (drops_checked == 0) begin
       for (int k = 0; k < slot_count; k++)
@@ -2571,62 +2583,60 @@ module creekbed_tb;
           break;
         end
     end else
-      $display("%0d drops checked against the stream rows: %0d with all 16 rows held, %0d with eight messages held, %0d with two held and the window closed, %0d unexplained",
+      $display("%0d drops checked against the row pool: %0d without a free row, %0d with eight held, %0d with two held and the window closed, %0d unexplained",
                drops_checked, drops_by_reason[REFUSED_NO_ROW], drops_by_reason[REFUSED_EIGHT_HELD],
                drops_by_reason[REFUSED_WINDOW], drops_by_reason[REFUSED_NONE]);
   endtask
 
-  // The symbol after the tail must lose messages to a stream whose 16 rows
-  // are all held, and only those, so every message that had rows arrives.
+  // The symbol after the tail must lose messages to the empty pool, and only
+  // those, so every message for which the pool had rows arrives.
   task automatic check_tail_drops();
     int k;
     int arrived;
     int dropped;
     int with_rows;
     int recorded;
-    int least_dropped;
-    int most_arrived;
+    int most_dropped;
+    int least_arrived;
     k = slot_count - 2;
     arrived = 0;
     dropped = 0;
     with_rows = 0;
     recorded = 0;
-    least_dropped = -1;
-    most_arrived = 0;
+    most_dropped = -BANK_ROWS;
+    least_arrived = BANK_ROWS;
     foreach (drop_frames[i])
       if (tx_slot(drop_frames[i]) == k) recorded++;
     estimate_messages();
     for (int f = 0; f < tx_count; f++) begin
-      int most_rows;
+      int least_free;
       int held;
       real closed;
       bit sent;
       if (tx_slot(f) != k || tx_variant(f) != slot_variant(k, 0) || tx_symbol(f) != 0) continue;
       sent = sent_times.exists(key_of(f));
-      if (ring_refusal(f, most_rows, held, closed) == REFUSED_NONE) begin
+      if (pool_refusal(f, least_free, held, closed) == REFUSED_NONE) begin
         with_rows++;
         if (!sent)
-          report_error($sformatf("slot %0d stream %0d startPrbu %0d never arrived, with at most %0d rows of its stream held",
-                                 k, tx_stream(f), frame_start_block[f], most_rows));
+          report_error($sformatf("slot %0d stream %0d startPrbu %0d never arrived, with %0d free rows in its bank",
+                                 k, tx_stream(f), frame_start_block[f], least_free));
       end
       if (sent) begin
         arrived++;
-        if (most_rows > most_arrived) most_arrived = most_rows;
+        if (least_free < least_arrived) least_arrived = least_free;
       end else begin
         dropped++;
-        if (least_dropped < 0 || most_rows < least_dropped) least_dropped = most_rows;
+        if (least_free > most_dropped) most_dropped = least_free;
       end
     end
-    $display("slot %0d: %0d messages arrived and %0d were dropped, and %0d had rows by the estimate", k, arrived,
+    $display("slot %0d: %0d messages arrived and %0d were dropped, and the pool had rows for %0d", k, arrived,
              dropped, with_rows);
     if (arrived > 0)
-      $display("slot %0d: no message that arrived found more than %0d rows of its stream held at a new row", k,
-               most_arrived);
+      $display("slot %0d: every message that arrived found %0d or more free rows in its bank", k, least_arrived);
     if (dropped > 0)
-      $display("slot %0d: every dropped message found %0d or more rows of its stream held at a new row", k,
-               least_dropped);
+      $display("slot %0d: every dropped message found its bank %0d or more rows short", k, -most_dropped);
     if (dropped == 0)
-      report_error($sformatf("slot %0d: no message dropped, so no stream ran out of rows", k));
+      report_error($sformatf("slot %0d: no message dropped, so the pool never ran out", k));
     if (recorded != dropped)
       report_error($sformatf("slot %0d: %0d messages never arrived and %0d of them showed as a SEQ_ID gap", k,
                              dropped, recorded));
