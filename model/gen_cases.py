@@ -935,6 +935,44 @@ def early_close():
     return sc
 
 
+CUT_RBS = 23
+
+
+def cut_symbol():
+    sc = Scenario("cut_symbol", 7)
+    rng = random.Random(2020)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [cb.MAX_RB_COUNT] * cb.CARRIERS, vlan=True, weights=weights)
+    sc.slot(1, 1, [sc.variant(regs, ZERO)])
+    full = sc.variant(regs, weights)
+
+    # a full symbol, then one cut short at 23 blocks and at once a full one; with
+    # the tag the 17-block message takes 8 rows and the 6-block tail 4
+    assert cb.symbol_messages(cb.MAX_RB_COUNT, CUT_RBS) == [(0, 17), (17, 6)]
+    assert cb.message_beats(17, vlan=True) == 8
+    sc.slot(1, cb.MAX_RB_COUNT, [full])
+    sc.slot(1, CUT_RBS, [full])
+    sc.slot(1, cb.MAX_RB_COUNT, [full])
+    return sc
+
+
+def control_gap():
+    sc = Scenario("control_gap", 8)
+    rng = random.Random(2121)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [cb.MAX_RB_COUNT] * cb.CARRIERS, vlan=True, weights=weights)
+    sc.slot(1, 1, [sc.variant(regs, ZERO)])
+    full = sc.variant(regs, weights)
+    sc.slot(1, cb.MAX_RB_COUNT, [full])
+
+    # CONTROL cleared and set again a block time later in the third slot
+    for group, value in ((1, 0), (2, 1)):
+        sc.rx(group, cb.rma_frame(cb.REG_CONTROL, [value]))
+    sc.slot(1, cb.MAX_RB_COUNT, [full], FLAG_BLOCKS)
+    sc.slot(1, cb.MAX_RB_COUNT, [full])
+    return sc
+
+
 RUNS = {
     "workload": workload,
     "skew": skew,
@@ -955,6 +993,8 @@ RUNS = {
     "tx_overhead": tx_overhead,
     "short_symbol": short_symbol,
     "early_close": early_close,
+    "cut_symbol": cut_symbol,
+    "control_gap": control_gap,
 }
 
 
