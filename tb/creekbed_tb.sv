@@ -1139,7 +1139,7 @@ module creekbed_tb;
       k = tx_slot(f);
       if (tx_stream(f) != stream || tx_variant(f) != slot_variant(k, 0)) continue;
       other = message_order(k, tx_symbol(f), frame_start_block[f]);
-      if (other <= last_order[stream] || other >= order) continue;
+      if (other < block_order[stream] || other >= order) continue;
       named++;
       report_error($sformatf("slot %0d symbol %0d stream %0d startPrbu %0d never arrived: SEQ_ID %0d after %0d at %s",
                              k, tx_symbol(f), stream, frame_start_block[f], seq, last_seq[stream], where));
@@ -2729,7 +2729,7 @@ module creekbed_tb;
 
   // Blocks of the CONTROL slots that must arrive, with the bounds of the
   // control run. Lost blocks are reported in runs per symbol and stream.
-  task automatic check_early_blocks();
+  task automatic check_early_blocks(int clear_block, int set_block);
     int run_slot [STREAMS];
     int run_symbol [STREAMS];
     int run_first [STREAMS];
@@ -2770,12 +2770,160 @@ module creekbed_tb;
     end
     for (int s = 0; s < STREAMS; s++)
       if (run_first[s] >= 0) report_lost_blocks(run_slot[s], run_symbol[s], s, run_first[s], run_last[s]);
-    for (int k = EARLY_CONTROL_SLOT; k < slot_count; k++) begin
+    for (int k = 0; k < slot_count; k++) begin
+      if ((slot_flags(k) & FLAG_BLOCKS) == 0) continue;
       $display("slot %0d: CONTROL cleared at block %0d and set at block %0d, %0d blocks sent, %0d of them required",
-               k, EARLY_CLEAR_BLOCK, EARLY_SET_BLOCK, slot_received[k], required[k]);
+               k, clear_block, set_block, slot_received[k], required[k]);
       if (required[k] == 0)
         report_error($sformatf("slot %0d: no block must arrive, so the check cannot run", k));
     end
+  endtask
+
+  // open eth_clk cycles in every interval of T from start_limit_count on
+  task automatic start_limit_count(int rb_count);
+    limit_time = real'(BLOCK_CYCLES * shorter_blocks(rb_count)) * core_cycle;
+    open_times.delete();
+    open_patterns.delete();
+    for (int p = 0; p < 3; p++) begin
+      open_min[p] = 1 << 30;
+      open_max[p] = 0;
+    end
+    limit_pattern = 0;
+    limit_measure = 1;
+  endtask
+
+  task automatic stop_limit_count(int rb_count);
+    int least;
+    least = 16 * longest_beats(rb_count) + limit_overhead;
+    limit_measure = 0;
+    $display("open eth_clk cycles in T = %0d core cycles, limit %0d: %0d to %0d",
+             BLOCK_CYCLES * shorter_blocks(rb_count), least, open_min[0], open_max[0]);
+    if (open_min[0] == 1 << 30)
+      report_error("stimulus: no interval of T measured");
+    else if (open_min[0] < least)
+      report_error($sformatf("stimulus below the transmit limit: %0d open cycles in an interval of T", open_min[0]));
+  endtask
+
+  // single early closes at RB_COUNT 273 with the tag, and the window low once
+  // for 1,630 core cycles, which leaves 674 open, 147 eth_clk cycles, in an
+  // interval of T
+  localparam int GAP_CYCLES = 1630;
+
+  // Waiting for the word driven five lane clocks ahead of the gap word puts
+  // the window's first 0 at the core_clk edge 16 cycles ahead of the lane
+  // clock edge that samples the gap word.
+  localparam int GAP_LEAD = 16;
+  localparam int GAP_LEAD_WORDS = 5;
+
+  int gap_slot = -1;
+  int gap_block = -1;
+  real gap_fall_time = 0.0;
+
+  // carrier 0's last word of a block
+  function automatic int last_word_of(int block);
+    return ((block + 1) * 12 - 1) * CARRIERS;
+  endfunction
+
+  task automatic window_gap(int k, int block);
+    gap_slot = k;
+    gap_block = block;
+    wait_lane_word(lagging_lane(), k, last_word_of(block) - GAP_LEAD_WORDS);
+    set_window(0);
+    @(posedge core_clk);
+    gap_fall_time = $realtime;
+    wait_core(GAP_CYCLES - 1);
+    set_window(1);
+  endtask
+
+  task automatic report_window_gap();
+    int index;
+    real sampled;
+    real lead;
+    index = slot_base_word[gap_slot] + last_word_of(gap_block);
+    sampled = 0.0;
+    for (int n = 0; n < LANES; n++)
+      if (word_time[index * LANES + n] > sampled) sampled = word_time[index * LANES + n];
+    lead = (sampled - gap_fall_time) / core_cycle;
+    $display("window low for %0d core cycles from %0.1f core cycles before the last lane's word of block %0d sampled on carrier 0 in slot %0d",
+             GAP_CYCLES, lead, gap_block, gap_slot);
+    if (lead < real'(GAP_LEAD) - 0.5 || lead > real'(GAP_LEAD) + 0.5)
+      report_error($sformatf("stimulus: window fell %0.1f core cycles before the gap word, not %0d", lead, GAP_LEAD));
+  endtask
+
+  // first slots at the full lane rate after a slot of one block
+  task automatic start_full_rate();
+    zero_delays();
+    send_group_settled(0);
+    start_slots(0, 1, delays);
+    while (!(all_lanes_waiting() && lane_at_slot[0] == 1)) @(posedge core_clk);
+    wait_core(600);
+    start_limit_count(slot_rbs(1));
+    start_slots(1, slot_count, delays);
+  endtask
+
+  task automatic stop_full_rate();
+    while (slot_finished[slot_count - 1] < LANES) @(posedge core_clk);
+    wait_core(4000);
+    stop_limit_count(slot_rbs(1));
+  endtask
+
+  // Slot 2 carries 23 blocks and slot 3 a full symbol at once behind it. The
+  // window falls as slot 2's 17-block set closes, so that set is still held
+  // when slot 3's first message opens and fills.
+  localparam int CUT_SLOT = 2;
+  localparam int CUT_WINDOW_BLOCK = 16;
+
+  task automatic run_cut_symbol();
+    name_missing = 1;
+    start_full_rate();
+    window_gap(CUT_SLOT, CUT_WINDOW_BLOCK);
+    stop_full_rate();
+  endtask
+
+  // CONTROL is cleared as block 5 of slot 2 goes by and set a block time later.
+  // The window falls as the symbol's last 16-block set closes, so that set and
+  // the 11-block message behind it are still held when slot 3 opens its first
+  // message.
+  localparam int GAP_SLOT = 2;
+  localparam int GAP_CLEAR_BLOCK = 5;
+  localparam int GAP_SET_BLOCK = 6;
+  localparam int GAP_WINDOW_BLOCK = 261;
+
+  task automatic run_control_gap();
+    name_missing = 1;
+    start_full_rate();
+    wait_lane_word(0, GAP_SLOT, 12 * CARRIERS * GAP_CLEAR_BLOCK);
+    early_write_start[GAP_SLOT] = $realtime;
+    send_group(1);
+    wait_lane_word(0, GAP_SLOT, 12 * CARRIERS * GAP_SET_BLOCK);
+    send_group(2);
+    early_write_end[GAP_SLOT] = $realtime;
+    window_gap(GAP_SLOT, GAP_WINDOW_BLOCK);
+    stop_full_rate();
+  endtask
+
+  // The clearing write must discard block 5 alone, so that the symbol goes
+  // out as blocks 0 to 4, 16-block messages from 6 to 261 and 11 blocks from
+  // 262.
+  task automatic check_gap_split();
+    bit cleared [STREAMS];
+    int others [STREAMS];
+    int exact;
+    foreach (cleared[s]) begin
+      cleared[s] = 0;
+      others[s] = 0;
+    end
+    for (int f = 0; f < tx_count; f++) begin
+      if (tx_slot(f) != GAP_SLOT || received.exists(expected_key(f) | (longint'(GAP_SLOT & 255) << 56))) continue;
+      if (frame_start_block[f] == GAP_CLEAR_BLOCK) cleared[tx_stream(f)] = 1;
+      else others[tx_stream(f)]++;
+    end
+    exact = 0;
+    foreach (cleared[s])
+      if (cleared[s] && others[s] == 0) exact++;
+    $display("slot %0d: block %0d alone discarded on %0d of %0d streams", GAP_SLOT, GAP_CLEAR_BLOCK, exact, STREAMS);
+    if (exact != STREAMS)
+      report_error($sformatf("stimulus: CONTROL at 0 did not discard block %0d alone on every stream", GAP_CLEAR_BLOCK));
   endtask
 
   task automatic drain_and_finish();
@@ -2790,7 +2938,10 @@ module creekbed_tb;
     judge_drops();
     if (test_name == "control") check_control_blocks();
     if (test_name == "short_symbol") check_tail_drops();
-    if (test_name == "early_close") check_early_blocks();
+    if (test_name == "early_close") check_early_blocks(EARLY_CLEAR_BLOCK, EARLY_SET_BLOCK);
+    if (test_name == "control_gap") check_early_blocks(GAP_CLEAR_BLOCK, GAP_SET_BLOCK);
+    if (test_name == "cut_symbol" || test_name == "control_gap") report_window_gap();
+    if (test_name == "control_gap") check_gap_split();
     if (test_name == "workload") begin
       real span;
       real first_time;
@@ -2897,6 +3048,8 @@ module creekbed_tb;
       "tx_overhead": run_tx_overhead();
       "short_symbol": run_short_symbol();
       "early_close": run_early_close();
+      "cut_symbol": run_cut_symbol();
+      "control_gap": run_control_gap();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
