@@ -412,3 +412,13 @@ plusargs = ["+test=short_symbol +seed=18"]
 top = "creekbed_tb"
 files = ["tb/creekbed_tb.sv"]
 plusargs = ["+test=early_close +seed=19"]
+
+[[extra_bench]]
+top = "creekbed_tb"
+files = ["tb/creekbed_tb.sv"]
+plusargs = ["+test=cut_symbol +seed=20"]
+
+[[extra_bench]]
+top = "creekbed_tb"
+files = ["tb/creekbed_tb.sv"]
+plusargs = ["+test=control_gap +seed=21"]
