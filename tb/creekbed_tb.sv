@@ -1036,6 +1036,7 @@ module creekbed_tb;
   real worst_latency = -1.0e9;
   int latency_samples = 0;
   longint last_order [STREAMS];
+  longint block_order [STREAMS];
   real sent_times [longint];
   int drop_frames [$];
   string drop_places [$];
@@ -1177,8 +1178,6 @@ module creekbed_tb;
   // A slot whose split into messages is free has one expected frame for each
   // block. The frame's header must be that of its first block but for the size,
   // and each of its blocks must be the model's block at that place.
-  longint block_order [STREAMS];
-
   task automatic check_block_frame(longint key, int offset);
     int first;
     int k;
