@@ -1036,6 +1036,7 @@ module creekbed_tb;
   real worst_latency = -1.0e9;
   int latency_samples = 0;
   longint last_order [STREAMS];
+  longint block_order [STREAMS];
   real sent_times [longint];
   int drop_frames [$];
   string drop_places [$];
@@ -1139,7 +1140,7 @@ module creekbed_tb;
       k = tx_slot(f);
       if (tx_stream(f) != stream || tx_variant(f) != slot_variant(k, 0)) continue;
       other = message_order(k, tx_symbol(f), frame_start_block[f]);
-      if (other <= last_order[stream] || other >= order) continue;
+      if (other < block_order[stream] || other >= order) continue;
       named++;
       report_error($sformatf("slot %0d symbol %0d stream %0d startPrbu %0d never arrived: SEQ_ID %0d after %0d at %s",
                              k, tx_symbol(f), stream, frame_start_block[f], seq, last_seq[stream], where));
@@ -1177,8 +1178,6 @@ module creekbed_tb;
   // A slot whose split into messages is free has one expected frame for each
   // block. The frame's header must be that of its first block but for the size,
   // and each of its blocks must be the model's block at that place.
-  longint block_order [STREAMS];
-
   task automatic check_block_frame(longint key, int offset);
     int first;
     int k;
@@ -1629,11 +1628,11 @@ module creekbed_tb;
     abort_with_held_slot(last + 1);
   endtask
 
-  // Every stream fills the second message of slot k in the rows after its first.
+  // Every stream opens the second message of slot k while its first is held.
   // The window opens only while the second fills, so the first goes and the
   // second is held. Lane 3 then stops in the first symbol of slot k + 1 until the
-  // others lead by more than 512, which aborts the messages being filled in the
-  // rows after the held one. Slot k + 2 follows with the window still closed, so
+  // others lead by more than 512, which aborts the messages being filled behind
+  // the held one. Slot k + 2 follows with the window still closed, so
   // its second message finds two messages of its stream held and is dropped, and
   // the held message must come out intact.
   task automatic abort_with_held_slot(int k);
@@ -2366,12 +2365,10 @@ module creekbed_tb;
       report_error($sformatf("stimulus below the transmit limit: %0d open cycles in an interval of T", open_min[1]));
   endtask
 
-  // tready stays low until the first message of the symbol behind the tail has
-  // needed its eighth row, when its stream's 16 rows are all held, so that a
-  // row taken twice would overwrite a held message before it is sent. It comes
-  // back seven block times after that drop, and the 32 held frames (144 beats)
-  // are out about four block times before the second message needs its eighth
-  // row.
+  // tready stays low until the first messages of the symbol behind the tail
+  // have run their bank out of rows, so that a row granted twice would
+  // overwrite a held message before it is sent. The 32 held frames (144 beats)
+  // are out before the second messages run short.
   localparam int TAIL_HOLD_BLOCKS = 22;
 
   task automatic run_short_symbol();
@@ -2398,7 +2395,8 @@ module creekbed_tb;
 
   // drop check
 
-  localparam int STREAM_ROWS = 16;
+  localparam int BANK_ROWS = 128;
+  localparam int BANK_STREAMS = 8;
   localparam int HOLD_LIMIT = 8;
 
   // A block reaches the segmenter at most this long after its estimate, since
@@ -2408,6 +2406,10 @@ module creekbed_tb;
   // The window pin and its count of closed cycles are registered, so a
   // message sees the window as it was two edges before its open.
   localparam int WINDOW_LAG = 2;
+
+  // A returned message's rows are walked back one a cycle, after those of the
+  // message before it, so they count as taken this long after the return.
+  localparam int FREE_MAX = 16;
 
   localparam int REFUSED_NONE = 0;
   localparam int REFUSED_NO_ROW = 1;
@@ -2446,6 +2448,10 @@ module creekbed_tb;
     return longest;
   endfunction
 
+  function automatic int bank_of(int stream);
+    return (stream % BEAMS) / 2;
+  endfunction
+
   function automatic int rows_of(int f, int blocks);
     return (tx_header_bytes(f) + 28 * blocks + 63) / 64;
   endfunction
@@ -2454,89 +2460,94 @@ module creekbed_tb;
     return message_key(tx_stream(f), message_order(tx_slot(f), tx_symbol(f), frame_start_block[f]));
   endfunction
 
-  // open, last block and the latest time at which each message can still
-  // hold rows, and each stream's messages in the first setting of their
-  // slots, in order
+  // block times and the latest time at which each message can still hold
+  // rows, and each bank's messages in the first setting of their slots by open
+  real block_times [];
+  int block_base [];
   real message_open [];
   real message_last [];
   real message_freed [];
-  int stream_messages [STREAMS][$];
-  int stream_place [];
+  int bank_messages [BEAMS / 2][$];
 
-  // A message that never came has been dropped by the time its last block
-  // reaches the segmenter, and a dropped message gives its rows back at once.
+  // A message that never came has been dropped by its last block.
   task automatic estimate_messages();
+    int blocks;
+    blocks = 0;
+    for (int f = 0; f < tx_count; f++) blocks += tx_blocks(f);
+    block_times = new[blocks];
+    block_base = new[tx_count];
     message_open = new[tx_count];
     message_last = new[tx_count];
     message_freed = new[tx_count];
-    stream_place = new[tx_count];
-    foreach (stream_messages[s]) stream_messages[s].delete();
+    foreach (bank_messages[k]) bank_messages[k].delete();
+    blocks = 0;
     for (int f = 0; f < tx_count; f++) begin
-      if (tx_variant(f) != slot_variant(tx_slot(f), 0)) continue;
-      stream_messages[tx_stream(f)].push_back(f);
-      message_open[f] = block_time(f, 0);
-      message_last[f] = block_time(f, tx_blocks(f) - 1);
+      block_base[f] = blocks;
+      for (int b = 0; b < tx_blocks(f); b++) block_times[blocks + b] = block_time(f, b);
+      blocks += tx_blocks(f);
+      if (tx_variant(f) == slot_variant(tx_slot(f), 0)) bank_messages[bank_of(tx_stream(f))].push_back(f);
+      message_open[f] = block_times[block_base[f]];
+      message_last[f] = block_times[blocks - 1];
       if (sent_times.exists(key_of(f)))
-        message_freed[f] = sent_times[key_of(f)] + real'(RETURN_MAX) * core_cycle;
+        message_freed[f] = sent_times[key_of(f)] + real'(RETURN_MAX + FREE_MAX) * core_cycle;
       else
-        message_freed[f] = message_last[f] + real'(SEGMENTER_LAG_MAX) * core_cycle;
+        message_freed[f] = message_last[f] + real'(FREE_MAX) * core_cycle;
     end
-    foreach (stream_messages[s]) begin
-      stream_messages[s].sort() with (key_of(item));
-      for (int i = 0; i < stream_messages[s].size(); i++) stream_place[stream_messages[s][i]] = i;
-    end
+    foreach (bank_messages[k]) bank_messages[k].sort() with (message_open[item]);
   endtask
 
-  // rows of message f by the blocks that had reached the segmenter at time t
-  function automatic int rows_by(int f, real t);
-    int blocks;
-    if (message_last[f] <= t) return rows_of(f, tx_blocks(f));
-    blocks = 0;
-    while (blocks < tx_blocks(f) && block_time(f, blocks) <= t) blocks++;
-    return blocks > 0 ? rows_of(f, blocks) : 0;
+  // Rows taken in message m's bank at time t, by every message not yet freed
+  // with the blocks that had come by then, and by m with those before t.
+  function automatic int rows_taken(int m, int others [$], real t);
+    int rows;
+    rows = 0;
+    foreach (others[i]) begin
+      int f;
+      int blocks;
+      f = others[i];
+      blocks = 0;
+      if (f != m && message_freed[f] < t) continue;
+      while (blocks < tx_blocks(f) &&
+             (f == m ? block_times[block_base[f] + blocks] < t : block_times[block_base[f] + blocks] <= t))
+        blocks++;
+      if (blocks > 0) rows += rows_of(f, blocks);
+    end
+    return rows;
   endfunction
 
-  // Whether the ring may have refused message m, by the frames seen: all 16
-  // rows of its stream held at its open or when its data reach a new row, or
-  // at its open eight messages of its stream held, or two with the window
-  // closed for T. A stream's messages return in order, so the walk back stops
-  // at the first one that was sent and freed before the open.
-  function automatic int ring_refusal(int m, output int most_rows, output int held, output real closed);
-    int stream;
-    int earlier [$];
+  // Whether the pool may have refused message m, by the frames seen: its
+  // bank without a free row at its open or at a later block, counting a
+  // spare for each of the bank's streams, or at its open eight messages of
+  // its stream held, or two with the window closed for T.
+  function automatic int pool_refusal(int m, output int least_free, output int held, output real closed);
+    int others [$];
     real opened;
-    stream = tx_stream(m);
+    real last;
     opened = message_open[m];
+    last = message_last[m];
     held = 0;
-    for (int i = stream_place[m] - 1; i >= 0; i--) begin
+    for (int i = 0; i < bank_messages[bank_of(tx_stream(m))].size(); i++) begin
       int f;
-      bit sent;
-      f = stream_messages[stream][i];
-      sent = sent_times.exists(key_of(f));
-      if (message_freed[f] < opened) begin
-        if (sent) break;
-        continue;
+      f = bank_messages[bank_of(tx_stream(m))][i];
+      if (message_open[f] > last) break;
+      if (f != m && message_freed[f] < opened) continue;
+      others.push_back(f);
+      if (tx_stream(f) == tx_stream(m) && key_of(f) < key_of(m) && sent_times.exists(key_of(f)))
+        held++;
+    end
+    least_free = BANK_ROWS - BANK_STREAMS - rows_taken(m, others, opened);
+    foreach (others[i])
+      for (int b = 0; b < tx_blocks(others[i]); b++) begin
+        real t;
+        int free_rows;
+        t = block_times[block_base[others[i]] + b];
+        if (t <= opened || t > last) continue;
+        free_rows = BANK_ROWS - BANK_STREAMS - rows_taken(m, others, t);
+        if (free_rows < least_free) least_free = free_rows;
       end
-      earlier.push_back(f);
-      if (sent) held++;
-    end
-
-    // rows held whenever m needs one, its own included
-    most_rows = 0;
-    for (int b = 0; b < tx_blocks(m); b++) begin
-      real t;
-      int rows;
-      if (b > 0 && rows_of(m, b + 1) == rows_of(m, b)) continue;
-      t = b == 0 ? opened : block_time(m, b);
-      rows = b > 0 ? rows_of(m, b) : 0;
-      foreach (earlier[i])
-        if (message_freed[earlier[i]] >= t) rows += rows_by(earlier[i], t);
-      if (rows > most_rows) most_rows = rows;
-    end
-
     closed = window_closed_cycles(opened - real'(WINDOW_LAG) * core_cycle,
                                   opened + real'(SEGMENTER_LAG_MAX - WINDOW_LAG) * core_cycle);
-    if (most_rows >= STREAM_ROWS) return REFUSED_NO_ROW;
+    if (least_free <= 0) return REFUSED_NO_ROW;
     if (held >= HOLD_LIMIT) return REFUSED_EIGHT_HELD;
     if (held >= 2 && closed >= real'(BLOCK_CYCLES * shorter_blocks(slot_rbs(tx_slot(m))))) return REFUSED_WINDOW;
     return REFUSED_NONE;
@@ -2553,16 +2564,16 @@ module creekbed_tb;
     foreach (drop_frames[i]) begin
       int f;
       int reason;
-      int most_rows;
+      int least_free;
       int held;
       real closed;
       f = drop_frames[i];
-      reason = ring_refusal(f, most_rows, held, closed);
+      reason = pool_refusal(f, least_free, held, closed);
       drops_checked++;
       drops_by_reason[reason]++;
       if (reason == REFUSED_NONE)
-        report_error($sformatf("%s: slot %0d symbol %0d startPrbu %0d dropped with at most %0d rows of its stream held, %0d messages of the stream held and the window closed for %0.0f core cycles",
-                               drop_places[i], tx_slot(f), tx_symbol(f), frame_start_block[f], most_rows, held, closed));
+        report_error($sformatf("%s: slot %0d symbol %0d startPrbu %0d dropped with %0d free rows in its bank, %0d messages of the stream held and the window closed for %0.0f core cycles",
+                               drop_places[i], tx_slot(f), tx_symbol(f), frame_start_block[f], least_free, held, closed));
     end
     if (drops_checked == 0) begin
       for (int k = 0; k < slot_count; k++)
@@ -2571,62 +2582,60 @@ module creekbed_tb;
           break;
         end
     end else
-      $display("%0d drops checked against the stream rows: %0d with all 16 rows held, %0d with eight messages held, %0d with two held and the window closed, %0d unexplained",
+      $display("%0d drops checked against the row pool: %0d without a free row, %0d with eight held, %0d with two held and the window closed, %0d unexplained",
                drops_checked, drops_by_reason[REFUSED_NO_ROW], drops_by_reason[REFUSED_EIGHT_HELD],
                drops_by_reason[REFUSED_WINDOW], drops_by_reason[REFUSED_NONE]);
   endtask
 
-  // The symbol after the tail must lose messages to a stream whose 16 rows
-  // are all held, and only those, so every message that had rows arrives.
+  // The symbol after the tail must lose messages to the empty pool, and only
+  // those, so every message for which the pool had rows arrives.
   task automatic check_tail_drops();
     int k;
     int arrived;
     int dropped;
     int with_rows;
     int recorded;
-    int least_dropped;
-    int most_arrived;
+    int most_dropped;
+    int least_arrived;
     k = slot_count - 2;
     arrived = 0;
     dropped = 0;
     with_rows = 0;
     recorded = 0;
-    least_dropped = -1;
-    most_arrived = 0;
+    most_dropped = -BANK_ROWS;
+    least_arrived = BANK_ROWS;
     foreach (drop_frames[i])
       if (tx_slot(drop_frames[i]) == k) recorded++;
     estimate_messages();
     for (int f = 0; f < tx_count; f++) begin
-      int most_rows;
+      int least_free;
       int held;
       real closed;
       bit sent;
       if (tx_slot(f) != k || tx_variant(f) != slot_variant(k, 0) || tx_symbol(f) != 0) continue;
       sent = sent_times.exists(key_of(f));
-      if (ring_refusal(f, most_rows, held, closed) == REFUSED_NONE) begin
+      if (pool_refusal(f, least_free, held, closed) == REFUSED_NONE) begin
         with_rows++;
         if (!sent)
-          report_error($sformatf("slot %0d stream %0d startPrbu %0d never arrived, with at most %0d rows of its stream held",
-                                 k, tx_stream(f), frame_start_block[f], most_rows));
+          report_error($sformatf("slot %0d stream %0d startPrbu %0d never arrived, with %0d free rows in its bank",
+                                 k, tx_stream(f), frame_start_block[f], least_free));
       end
       if (sent) begin
         arrived++;
-        if (most_rows > most_arrived) most_arrived = most_rows;
+        if (least_free < least_arrived) least_arrived = least_free;
       end else begin
         dropped++;
-        if (least_dropped < 0 || most_rows < least_dropped) least_dropped = most_rows;
+        if (least_free > most_dropped) most_dropped = least_free;
       end
     end
-    $display("slot %0d: %0d messages arrived and %0d were dropped, and %0d had rows by the estimate", k, arrived,
+    $display("slot %0d: %0d messages arrived and %0d were dropped, and the pool had rows for %0d", k, arrived,
              dropped, with_rows);
     if (arrived > 0)
-      $display("slot %0d: no message that arrived found more than %0d rows of its stream held at a new row", k,
-               most_arrived);
+      $display("slot %0d: every message that arrived found %0d or more free rows in its bank", k, least_arrived);
     if (dropped > 0)
-      $display("slot %0d: every dropped message found %0d or more rows of its stream held at a new row", k,
-               least_dropped);
+      $display("slot %0d: every dropped message found its bank %0d or more rows short", k, -most_dropped);
     if (dropped == 0)
-      report_error($sformatf("slot %0d: no message dropped, so no stream ran out of rows", k));
+      report_error($sformatf("slot %0d: no message dropped, so the pool never ran out", k));
     if (recorded != dropped)
       report_error($sformatf("slot %0d: %0d messages never arrived and %0d of them showed as a SEQ_ID gap", k,
                              dropped, recorded));
@@ -2719,7 +2728,7 @@ module creekbed_tb;
 
   // Blocks of the CONTROL slots that must arrive, with the bounds of the
   // control run. Lost blocks are reported in runs per symbol and stream.
-  task automatic check_early_blocks();
+  task automatic check_early_blocks(int clear_block, int set_block);
     int run_slot [STREAMS];
     int run_symbol [STREAMS];
     int run_first [STREAMS];
@@ -2760,12 +2769,160 @@ module creekbed_tb;
     end
     for (int s = 0; s < STREAMS; s++)
       if (run_first[s] >= 0) report_lost_blocks(run_slot[s], run_symbol[s], s, run_first[s], run_last[s]);
-    for (int k = EARLY_CONTROL_SLOT; k < slot_count; k++) begin
+    for (int k = 0; k < slot_count; k++) begin
+      if ((slot_flags(k) & FLAG_BLOCKS) == 0) continue;
       $display("slot %0d: CONTROL cleared at block %0d and set at block %0d, %0d blocks sent, %0d of them required",
-               k, EARLY_CLEAR_BLOCK, EARLY_SET_BLOCK, slot_received[k], required[k]);
+               k, clear_block, set_block, slot_received[k], required[k]);
       if (required[k] == 0)
         report_error($sformatf("slot %0d: no block must arrive, so the check cannot run", k));
     end
+  endtask
+
+  // open eth_clk cycles in every interval of T from start_limit_count on
+  task automatic start_limit_count(int rb_count);
+    limit_time = real'(BLOCK_CYCLES * shorter_blocks(rb_count)) * core_cycle;
+    open_times.delete();
+    open_patterns.delete();
+    for (int p = 0; p < 3; p++) begin
+      open_min[p] = 1 << 30;
+      open_max[p] = 0;
+    end
+    limit_pattern = 0;
+    limit_measure = 1;
+  endtask
+
+  task automatic stop_limit_count(int rb_count);
+    int least;
+    least = 16 * longest_beats(rb_count) + limit_overhead;
+    limit_measure = 0;
+    $display("open eth_clk cycles in T = %0d core cycles, limit %0d: %0d to %0d",
+             BLOCK_CYCLES * shorter_blocks(rb_count), least, open_min[0], open_max[0]);
+    if (open_min[0] == 1 << 30)
+      report_error("stimulus: no interval of T measured");
+    else if (open_min[0] < least)
+      report_error($sformatf("stimulus below the transmit limit: %0d open cycles in an interval of T", open_min[0]));
+  endtask
+
+  // single early closes at RB_COUNT 273 with the tag, and the window low once
+  // for 1,630 core cycles, which leaves 674 open, 147 eth_clk cycles, in an
+  // interval of T
+  localparam int GAP_CYCLES = 1630;
+
+  // Waiting for the word driven five lane clocks ahead of the gap word puts
+  // the window's first 0 at the core_clk edge 16 cycles ahead of the lane
+  // clock edge that samples the gap word.
+  localparam int GAP_LEAD = 16;
+  localparam int GAP_LEAD_WORDS = 5;
+
+  int gap_slot = -1;
+  int gap_block = -1;
+  real gap_fall_time = 0.0;
+
+  // carrier 0's last word of a block
+  function automatic int last_word_of(int block);
+    return ((block + 1) * 12 - 1) * CARRIERS;
+  endfunction
+
+  task automatic window_gap(int k, int block);
+    gap_slot = k;
+    gap_block = block;
+    wait_lane_word(lagging_lane(), k, last_word_of(block) - GAP_LEAD_WORDS);
+    set_window(0);
+    @(posedge core_clk);
+    gap_fall_time = $realtime;
+    wait_core(GAP_CYCLES - 1);
+    set_window(1);
+  endtask
+
+  task automatic report_window_gap();
+    int index;
+    real sampled;
+    real lead;
+    index = slot_base_word[gap_slot] + last_word_of(gap_block);
+    sampled = 0.0;
+    for (int n = 0; n < LANES; n++)
+      if (word_time[index * LANES + n] > sampled) sampled = word_time[index * LANES + n];
+    lead = (sampled - gap_fall_time) / core_cycle;
+    $display("window low for %0d core cycles from %0.1f core cycles before the last lane's word of block %0d sampled on carrier 0 in slot %0d",
+             GAP_CYCLES, lead, gap_block, gap_slot);
+    if (lead < real'(GAP_LEAD) - 0.5 || lead > real'(GAP_LEAD) + 0.5)
+      report_error($sformatf("stimulus: window fell %0.1f core cycles before the gap word, not %0d", lead, GAP_LEAD));
+  endtask
+
+  // first slots at the full lane rate after a slot of one block
+  task automatic start_full_rate();
+    zero_delays();
+    send_group_settled(0);
+    start_slots(0, 1, delays);
+    while (!(all_lanes_waiting() && lane_at_slot[0] == 1)) @(posedge core_clk);
+    wait_core(600);
+    start_limit_count(slot_rbs(1));
+    start_slots(1, slot_count, delays);
+  endtask
+
+  task automatic stop_full_rate();
+    while (slot_finished[slot_count - 1] < LANES) @(posedge core_clk);
+    wait_core(4000);
+    stop_limit_count(slot_rbs(1));
+  endtask
+
+  // Slot 2 carries 23 blocks and slot 3 a full symbol at once behind it. The
+  // window falls as slot 2's 17-block set closes, so that set is still held
+  // when slot 3's first message opens and fills.
+  localparam int CUT_SLOT = 2;
+  localparam int CUT_WINDOW_BLOCK = 16;
+
+  task automatic run_cut_symbol();
+    name_missing = 1;
+    start_full_rate();
+    window_gap(CUT_SLOT, CUT_WINDOW_BLOCK);
+    stop_full_rate();
+  endtask
+
+  // CONTROL is cleared as block 5 of slot 2 goes by and set a block time later.
+  // The window falls as the symbol's last 16-block set closes, so that set and
+  // the 11-block message behind it are still held when slot 3 opens its first
+  // message.
+  localparam int GAP_SLOT = 2;
+  localparam int GAP_CLEAR_BLOCK = 5;
+  localparam int GAP_SET_BLOCK = 6;
+  localparam int GAP_WINDOW_BLOCK = 261;
+
+  task automatic run_control_gap();
+    name_missing = 1;
+    start_full_rate();
+    wait_lane_word(0, GAP_SLOT, 12 * CARRIERS * GAP_CLEAR_BLOCK);
+    early_write_start[GAP_SLOT] = $realtime;
+    send_group(1);
+    wait_lane_word(0, GAP_SLOT, 12 * CARRIERS * GAP_SET_BLOCK);
+    send_group(2);
+    early_write_end[GAP_SLOT] = $realtime;
+    window_gap(GAP_SLOT, GAP_WINDOW_BLOCK);
+    stop_full_rate();
+  endtask
+
+  // The clearing write must discard block 5 alone, so that the symbol goes
+  // out as blocks 0 to 4, 16-block messages from 6 to 261 and 11 blocks from
+  // 262.
+  task automatic check_gap_split();
+    bit cleared [STREAMS];
+    int others [STREAMS];
+    int exact;
+    foreach (cleared[s]) begin
+      cleared[s] = 0;
+      others[s] = 0;
+    end
+    for (int f = 0; f < tx_count; f++) begin
+      if (tx_slot(f) != GAP_SLOT || received.exists(expected_key(f) | (longint'(GAP_SLOT & 255) << 56))) continue;
+      if (frame_start_block[f] == GAP_CLEAR_BLOCK) cleared[tx_stream(f)] = 1;
+      else others[tx_stream(f)]++;
+    end
+    exact = 0;
+    foreach (cleared[s])
+      if (cleared[s] && others[s] == 0) exact++;
+    $display("slot %0d: block %0d alone discarded on %0d of %0d streams", GAP_SLOT, GAP_CLEAR_BLOCK, exact, STREAMS);
+    if (exact != STREAMS)
+      report_error($sformatf("stimulus: CONTROL at 0 did not discard block %0d alone on every stream", GAP_CLEAR_BLOCK));
   endtask
 
   task automatic drain_and_finish();
@@ -2780,7 +2937,10 @@ module creekbed_tb;
     judge_drops();
     if (test_name == "control") check_control_blocks();
     if (test_name == "short_symbol") check_tail_drops();
-    if (test_name == "early_close") check_early_blocks();
+    if (test_name == "early_close") check_early_blocks(EARLY_CLEAR_BLOCK, EARLY_SET_BLOCK);
+    if (test_name == "control_gap") check_early_blocks(GAP_CLEAR_BLOCK, GAP_SET_BLOCK);
+    if (test_name == "cut_symbol" || test_name == "control_gap") report_window_gap();
+    if (test_name == "control_gap") check_gap_split();
     if (test_name == "workload") begin
       real span;
       real first_time;
@@ -2887,6 +3047,8 @@ module creekbed_tb;
       "tx_overhead": run_tx_overhead();
       "short_symbol": run_short_symbol();
       "early_close": run_early_close();
+      "cut_symbol": run_cut_symbol();
+      "control_gap": run_control_gap();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
