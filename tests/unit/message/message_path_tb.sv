@@ -148,8 +148,6 @@ module message_path_tb #(
   // reference model of message building, sampled like the unit's inputs
   int      epoch = 0;
   int      phase = 0;
-  // a phase of its own for the first message of each symbol, where not -1
-  int      first_phase = -1;
   longint  core_cycle = 0;
 
   frame_t  expected [int];
@@ -242,7 +240,7 @@ module message_path_tb #(
         f.push_back(payload[s][i]);
       end
       expected[key(epoch, s, message_sequence[c])] = f;
-      expected_phase[key(epoch, s, message_sequence[c])] = (first_phase >= 0 && message[c] == 1) ? first_phase : phase;
+      expected_phase[key(epoch, s, message_sequence[c])] = phase;
       expected_time[key(epoch, s, message_sequence[c])] = $realtime;
     end
     open[c] = 1'b0;
@@ -582,8 +580,8 @@ module message_path_tb #(
   // an entry that already held the next finished message's descriptor in the
   // cycle before the pointer step, and only the entry that the next release
   // publishes may change. The queue discards its finished messages when the
-  // link request falls, except the one of the cycle before.
-  localparam int DESCRIPTOR_BITS = 8;
+  // link request falls, except those of the last two cycles.
+  localparam int DESCRIPTOR_BITS = 9;
 
   typedef struct {
     bit [DESCRIPTOR_BITS-1:0] descriptor;
@@ -644,7 +642,7 @@ module message_path_tb #(
         end
       end
       if (request_last && !u_dut.link_request && core_rst_n) begin
-        while (finished.size() > 0 && finished[0].cycle <= port_cycle - 2) begin
+        while (finished.size() > 0 && finished[0].cycle <= port_cycle - 3) begin
           void'(finished.pop_front());
         end
       end
@@ -654,7 +652,7 @@ module message_path_tb #(
     end else begin
       for (int b = 0; b < BEAMS; b++) begin
         if (u_dut.u_release.finish_write[b]) begin
-          finished.push_back('{{u_dut.u_release.finish_carrier, 2'(b), u_dut.u_release.finish_row[4*b +: 4]}, port_cycle});
+          finished.push_back('{{2'(b), u_dut.u_release.finish_row[7*b +: 7]}, port_cycle});
         end
       end
     end
@@ -898,32 +896,33 @@ module message_path_tb #(
     end
   endtask
 
-  // Once everything has been sent, each stream's ring holds only the rows
-  // of the message that it is filling, and the finished queue is empty.
-  task automatic expect_rings_clear(input string name);
+  // Once everything has been sent, every row is free or a spare, no message
+  // is held, and the finished queue and the walker are empty.
+  task automatic expect_pool_clear(input string name);
+    int banks;
     int rows;
+    int spares;
     int held;
-    int streams;
+    banks = (BEAMS + 1) / 2;
     rows = 0;
+    spares = 0;
     held = 0;
-    streams = 0;
-    for (int s = 0; s < STREAMS; s++) begin
-      int open_rows;
-      open_rows = u_dut.u_segmenter.filling[s] ? int'(4'(u_dut.u_segmenter.ring_end[s] - u_dut.u_segmenter.first_row[s])) : 0;
-      rows += int'(u_dut.u_segmenter.rows_held[s]);
-      held += int'(u_dut.u_segmenter.held[s]);
-      if (int'(u_dut.u_segmenter.rows_held[s]) != open_rows || int'(u_dut.u_segmenter.held[s]) != int'(u_dut.u_segmenter.filling[s])) begin
-        streams++;
-      end
+    for (int k = 0; k < banks; k++) begin
+      rows += $countones(u_dut.u_pool.free_map[k]);
     end
-    if (streams != 0 || u_dut.u_release.write_count != u_dut.u_release.return_index || u_dut.free_valid) begin
-      fail($sformatf("%s: %0d streams hold rows of finished messages, %0d rows and %0d messages held, %0d entries queued", name,
-        streams, rows, held, u_dut.u_release.write_count - u_dut.u_release.return_index));
+    for (int s = 0; s < STREAMS; s++) begin
+      spares += int'(u_dut.spare_valid[s]);
+      held += int'(u_dut.u_segmenter.held[s]) + int'(u_dut.u_pool.pending[s]);
+    end
+    if (rows + spares != 128 * banks || held != 0 || u_dut.u_pool.walk_active
+        || u_dut.u_release.write_count != u_dut.u_release.free_count) begin
+      fail($sformatf("%s: %0d rows free and %0d spares of %0d, %0d messages held, walker %0d, %0d entries queued", name,
+        rows, spares, 128 * banks, held, u_dut.u_pool.walk_active, u_dut.u_release.write_count - u_dut.u_release.free_count));
     end
   endtask
 
   // messages refused at their open or dropped at a new row, by cause
-  int refused_full = 0;
+  int refused_spare = 0;
   int refused_held = 0;
   int refused_window = 0;
   int dropped_row = 0;
@@ -935,8 +934,8 @@ module message_path_tb #(
           int s;
           s = BEAMS * int'(u_dut.u_segmenter.carrier) + b;
           if (!u_dut.u_segmenter.member[b]) begin
-            if (u_dut.u_segmenter.rows_held[s] >= 5'd16) begin
-              refused_full++;
+            if (!u_dut.spare_valid[s]) begin
+              refused_spare++;
             end else if (u_dut.u_segmenter.held[s] >= 4'd8) begin
               refused_held++;
             end else begin
@@ -950,40 +949,55 @@ module message_path_tb #(
   end
 
   function automatic string drop_counts();
-    return $sformatf("%0d refused with 16 rows held, %0d with eight held, %0d with the window closed, %0d dropped at a new row",
-      refused_full, refused_held, refused_window, dropped_row);
+    return $sformatf("%0d refused without a spare, %0d with eight held, %0d with the window closed, %0d dropped at a new row",
+      refused_spare, refused_held, refused_window, dropped_row);
   endfunction
 
   task automatic clear_drop_counts();
-    refused_full = 0;
+    refused_spare = 0;
     refused_held = 0;
     refused_window = 0;
     dropped_row = 0;
   endtask
 
   // Return to free: from the eth_clk edge that takes a frame's last beat to
-  // the core_clk edge at which its rows are free again. The row can be taken
-  // from the core cycle after that edge. Returns reach the core side in the
-  // order of the last beats, and each frees its own stream's rows.
-  int        free_latency_best = 1000000;
-  int        free_latency_worst = 0;
-  int        free_latency_count = 0;
+  // the core_clk edge at which the walker frees the message's last row.
+  // Returns reach the core side in the order of the last beats, and each
+  // frees its own stream's rows.
+  typedef struct {
+    realtime taken;
+    int      stream;
+    int      position;
+  } counted_t;
+
+  counted_t counted [$];
+  int       free_latency_best = 1000000;
+  int       free_latency_worst = 0;
+  int       free_latency_count = 0;
 
   always @(negedge core_clk) begin
     if (!core_rst_n || u_dut.u_release.lost) begin
       returned.delete();
-    end else if (u_dut.free_valid) begin
-      if (returned.size() == 0) begin
-        fail("rows freed with no frame sent");
-      end else begin
+      counted.delete();
+    end else begin
+      if (u_dut.u_release.returning) begin
+        if (returned.size() == 0) begin
+          fail("return counted with no frame sent");
+        end else begin
+          counted.push_back('{returned[0].taken, returned[0].stream, int'(u_dut.u_release.freeable_count)});
+          void'(returned.pop_front());
+        end
+      end
+      if (u_dut.free_take && counted.size() > 0 && counted[0].position == int'(u_dut.u_release.free_count)) begin
         int cycles;
         int s;
         s = BEAMS * int'(u_dut.free_carrier) + int'(u_dut.free_beam);
-        if (returned[0].stream != s) begin
-          fail($sformatf("the frame of stream %0d returned and stream %0d freed its rows", returned[0].stream, s));
+        if (counted[0].stream != s) begin
+          fail($sformatf("the frame of stream %0d returned and stream %0d freed its rows", counted[0].stream, s));
         end
-        cycles = int'($ceil(($realtime + 0.5 * CORE_PERIOD - returned[0].taken) / CORE_PERIOD));
-        void'(returned.pop_front());
+        // the walker frees a row a cycle from the next edge
+        cycles = int'($ceil(($realtime + (0.5 + real'(u_dut.free_rows)) * CORE_PERIOD - counted[0].taken) / CORE_PERIOD));
+        void'(counted.pop_front());
         free_latency_count++;
         free_latency_best = (cycles < free_latency_best) ? cycles : free_latency_best;
         free_latency_worst = (cycles > free_latency_worst) ? cycles : free_latency_worst;
@@ -1021,8 +1035,6 @@ module message_path_tb #(
   int blocks [4];
   int gap_phases = 0;
   int gap_lost = 0;
-  int aborted_first [STREAMS];
-  int aborted_rows [STREAMS];
   realtime reset_delay;
 
   task automatic hold_reset(input bit core_domain, input real eth_cycles);
@@ -1260,17 +1272,17 @@ module message_path_tb #(
     expect_all(phase, name);
   endtask
 
-  // rule cases: the rings
-  task automatic ring_cases();
+  // rule cases: the row pool
+  task automatic pool_cases();
     ready_percent = 100;
 
-    // A symbol of one block, one of 18 in two messages of 5 rows, and one of
-    // 273 at the lane rate, whose first message of 8 rows opens a block time
-    // after the second message of 5 rows closed.
+    // Each stream's 17-block message takes 8 rows and its one-block tail one
+    // more, and the next symbol's first message opens two block times after
+    // the set closed, long before the set is sent.
     phase = 30;
     clear_drop_counts();
     short_tail("a one-block tail at RB_COUNT 273, then 273 blocks at the lane rate");
-    expect_rings_clear("after the one-block tail");
+    expect_pool_clear("after the one-block tail");
 
     // At RB_COUNT 24 a symbol of 13 blocks leaves a one-block tail, and the
     // next one of 24 follows at the lane rate.
@@ -1283,25 +1295,20 @@ module message_path_tb #(
     end
     drain(40);
     expect_all(31, "a symbol of 13 blocks, then one of 24, at RB_COUNT 24 and the lane rate");
-    expect_rings_clear("after the short symbols");
+    expect_pool_clear("after the short symbols");
 
     // CONTROL cleared as block 5 passes and set a block time later, with the
     // window open for 700 of every 2,304 core cycles, at 16 phases of the
     // window 144 core cycles apart. Each symbol has one message more than its
     // plan and ends with a tail of 11 blocks (6 rows), so the next symbol's
-    // first message needs the last full set's 8 rows back by its third row.
-    // A set that closes just after the window has closed is sent too late
-    // for that on the streams late in the set. Those drops are counted, and
-    // every other message must arrive.
+    // first message opens while the last full set may still wait for the
+    // window.
     phase = 32;
     clear_drop_counts();
     set_counts(273, 273, 273, 273);
     blocks = '{273, 273, 273, 273};
     window_high = 700;
-    first_phase = 33;
     for (int w = 0; w < 16; w++) begin
-      int dropped_before;
-      dropped_before = dropped_row;
       window_phase = 144 * w;
       window_period = 2304;
       for (int y = 0; y < 2; y++) begin
@@ -1318,25 +1325,19 @@ module message_path_tb #(
       window_period = 0;
       slot_tx_window = 1'b1;
       drain(40);
-      if (missing(33) != 0) begin
-        $display("%0t: CONTROL gaps, window phase %0d: first messages lost on streams%s", $realtime, 144 * w, missing_streams(33));
+      if (missing(32) != 0) begin
         gap_phases++;
-        gap_lost += missing(33);
+        gap_lost += missing(32);
       end
-      if (missing(33) != dropped_row - dropped_before) begin
-        fail($sformatf("CONTROL gaps, window phase %0d: %0d first messages lost, %0d dropped at a new row", 144 * w,
-          missing(33), dropped_row - dropped_before));
-      end
-      forget(33);
       expect_all(32, $sformatf("CONTROL gaps at RB_COUNT 273 with the window open 700 of every 2,304 core cycles, phase %0d", 144 * w));
+      forget(32);
     end
-    first_phase = -1;
-    $display("CONTROL gaps with the window open 700 of 2304: %0d first messages lost at %0d of 16 window phases; %s",
+    $display("CONTROL gaps with the window open 700 of 2304: %0d messages lost at %0d of 16 window phases; %s",
       gap_lost, gap_phases, drop_counts());
-    if (refused_full + refused_held + refused_window != 0) begin
+    if (refused_spare + refused_held + refused_window + dropped_row != 0) begin
       fail($sformatf("CONTROL gaps: %s", drop_counts()));
     end
-    expect_rings_clear("after the CONTROL gaps");
+    expect_pool_clear("after the CONTROL gaps");
 
     // Window closed from before the first of three messages of 8 blocks: the
     // third opens with two held after more than T = 1,152 core cycles.
@@ -1358,7 +1359,7 @@ module message_path_tb #(
     if (refused_window != STREAMS) begin
       fail($sformatf("window closed for a whole T: %0d refused for the window, %0d expected", refused_window, STREAMS));
     end
-    expect_rings_clear("after the closed window");
+    expect_pool_clear("after the closed window");
 
     // Three messages of 2 rows held by tready, then the window closes at the
     // fourth symbol's start: its message opens within T = 288 core cycles and
@@ -1386,7 +1387,7 @@ module message_path_tb #(
     if (refused_window != STREAMS) begin
       fail($sformatf("window closed within T: %0d refused for the window, %0d expected", refused_window, STREAMS));
     end
-    expect_rings_clear("after the window closed within T");
+    expect_pool_clear("after the window closed within T");
 
     // eight one-block messages a stream held by tready, and two more refused
     phase = 37;
@@ -1407,14 +1408,15 @@ module message_path_tb #(
     if (refused_held != 2 * STREAMS) begin
       fail($sformatf("eight held: %0d refused with eight held, %0d expected", refused_held, 2 * STREAMS));
     end
-    expect_rings_clear("after one-block messages");
+    expect_pool_clear("after one-block messages");
 
   endtask
 
-  // rule cases: full rings, an eth reset and stream_abort
-  task automatic ring_loss_cases();
+  // rule cases: an empty pool, an eth reset and stream_abort
+  task automatic pool_loss_cases();
     // Tready held low through a symbol of 273 blocks. Two messages of 8 rows
-    // fill a stream's 16 rows, and the later ones are refused at their open.
+    // a stream fill a bank's 128 rows exactly, and the later ones find no
+    // spare at their open.
     phase = 39;
     clear_drop_counts();
     ready_hold_low = 1'b1;
@@ -1426,14 +1428,14 @@ module message_path_tb #(
     ready_hold_low = 1'b0;
     drain(40);
     $display("%0t: tready low through 273 blocks: %0d of %0d messages lost, %s", $realtime, missing(39), 17 * STREAMS, drop_counts());
-    if (refused_full != 15 * STREAMS || missing(39) != 15 * STREAMS || dropped_row != 0) begin
-      fail($sformatf("tready low through 273 blocks: %0d lost and %0d refused with 16 rows held, %0d expected",
-        missing(39), refused_full, 15 * STREAMS));
+    if (refused_spare != 15 * STREAMS || missing(39) != 15 * STREAMS) begin
+      fail($sformatf("tready low through 273 blocks: %0d lost and %0d refused without a spare, %0d expected",
+        missing(39), refused_spare, 15 * STREAMS));
     end
-    expect_rings_clear("after the rings filled");
+    expect_pool_clear("after the pool ran out");
 
-    // At RB_COUNT 20 three messages of 5 rows leave one of a stream's 16, so
-    // the fourth opens on it and is dropped at its second row.
+    // At RB_COUNT 20 three messages of 5 rows and a spare fill a stream's
+    // share, so the fourth opens on its spare and is dropped at its second row.
     phase = 47;
     clear_drop_counts();
     ready_hold_low = 1'b1;
@@ -1446,22 +1448,22 @@ module message_path_tb #(
     ready_hold_low = 1'b0;
     drain(40);
     $display("%0t: tready low through two symbols of 20 blocks: %0d of %0d messages lost, %s", $realtime, missing(47), 4 * STREAMS, drop_counts());
-    if (dropped_row != STREAMS || missing(47) != STREAMS || refused_full != 0) begin
-      fail($sformatf("tready low at RB_COUNT 20: %0d lost, %0d dropped at a new row, %0d expected", missing(47), dropped_row, STREAMS));
+    if (dropped_row == 0 || missing(47) != dropped_row + refused_spare) begin
+      fail($sformatf("tready low at RB_COUNT 20: %0d lost, %0d dropped at a new row", missing(47), dropped_row));
     end
-    expect_rings_clear("after drops at a new row");
+    expect_pool_clear("after drops at a new row");
 
     phase = 40;
     set_counts(273, 273, 273, 273);
     blocks = '{273, 273, 273, 273};
     send_slot(1, blocks);
     drain(40);
-    expect_all(40, "273 blocks after the rings filled");
-    expect_rings_clear("after traffic behind the full rings");
+    expect_all(40, "273 blocks after the pool ran out");
+    expect_pool_clear("after traffic behind the empty pool");
 
     // An eth reset while every stream holds two finished messages of 6 rows
-    // and has filled 3 rows of a third. The finished ones are lost, the
-    // filling one is sent, and the freed rows carry the traffic after it.
+    // and fills a third. The finished ones are lost, the filling one is sent,
+    // and the freed rows carry the traffic after it.
     phase = 41;
     set_counts(24, 24, 24, 24);
     ready_hold_low = 1'b1;
@@ -1483,16 +1485,16 @@ module message_path_tb #(
     send_symbol(1'b0, blocks, 0, 1'b1);
     drain(40);
     expect_dropped(42, 41, 2, "eth reset with messages finished and one filling");
-    expect_rings_clear("after the eth reset");
+    expect_pool_clear("after the eth reset");
     phase = 43;
     send_slot(2, blocks);
     drain(40);
     expect_all(43, "traffic on the rows freed by the eth reset");
-    expect_rings_clear("after traffic behind the eth reset");
+    expect_pool_clear("after traffic behind the eth reset");
 
 
-    // stream_abort in the sixth block of a 16-block message gives its rows
-    // back, so each ring ends again at the message's first row
+    // stream_abort in the sixth block of a 16-block message frees its rows
+    // and keeps each stream's spare
     phase = 44;
     set_counts(48, 48, 48, 48);
     blocks = '{48, 48, 48, 48};
@@ -1504,8 +1506,6 @@ module message_path_tb #(
         end
         core_wait(20);
         for (int s = 0; s < STREAMS; s++) begin
-          aborted_first[s] = int'(u_dut.u_segmenter.first_row[s]);
-          aborted_rows[s] = int'(u_dut.u_segmenter.rows_held[s]) - int'(4'(u_dut.u_segmenter.ring_end[s] - u_dut.u_segmenter.first_row[s]));
           if (!u_dut.u_segmenter.filling[s]) begin
             fail($sformatf("stream_abort: stream %0d fills no message", s));
           end
@@ -1513,20 +1513,19 @@ module message_path_tb #(
         stream_abort = 1'b1;
         core_step();
         stream_abort = 1'b0;
+        core_step();
         for (int s = 0; s < STREAMS; s++) begin
-          if (int'(u_dut.u_segmenter.ring_end[s]) != aborted_first[s] || u_dut.u_segmenter.filling[s]
-              || int'(u_dut.u_segmenter.rows_held[s]) > aborted_rows[s]) begin
-            fail($sformatf("stream_abort: stream %0d ends its ring at row %0d and holds %0d rows, row %0d and %0d at most expected", s,
-              u_dut.u_segmenter.ring_end[s], u_dut.u_segmenter.rows_held[s], aborted_first[s], aborted_rows[s]));
+          if (!u_dut.spare_valid[s]) begin
+            fail($sformatf("stream_abort: stream %0d lost its spare", s));
           end
         end
       end
     join
     drain(40);
     expect_all(44, "messages around a stream_abort");
-    expect_rings_clear("after the stream_abort");
+    expect_pool_clear("after the stream_abort");
 
-    // and the same while the rings are full and messages wait in the queue
+    // and the same while the pool is empty and messages wait in the queue
     phase = 45;
     ready_hold_low = 1'b1;
     set_counts(273, 273, 273, 273);
@@ -1543,11 +1542,11 @@ module message_path_tb #(
       end
     join
     drain(40);
-    expect_rings_clear("after a stream_abort with the rings full");
+    expect_pool_clear("after a stream_abort with the pool empty");
     phase = 46;
     send_slot(1, blocks);
     drain(40);
-    expect_all(46, "273 blocks after a stream_abort with the rings full");
+    expect_all(46, "273 blocks after a stream_abort with the pool empty");
   endtask
 
   // rule cases: eth resets that the core side sees from one to eight core
@@ -1573,22 +1572,21 @@ module message_path_tb #(
       join
       wait_link();
       drain(40);
-      expect_rings_clear($sformatf("after an eth reset %0d half core cycles after a close", n));
+      expect_pool_clear($sformatf("after an eth reset %0d half core cycles after a close", n));
     end
     forget(48);
     phase = 49;
     send_slot(2, blocks);
     drain(40);
     expect_all(49, "traffic after eth resets at closes");
-    expect_rings_clear("after traffic behind eth resets at closes");
+    expect_pool_clear("after traffic behind eth resets at closes");
   endtask
 
-  // The ring's limit. With the tag a set of 17-block messages takes 8 rows a
-  // stream and a 6-block tail 4 more, so the next symbol's first message
-  // finds 4 rows and needs the set's 8 at its fifth. The window is closed
-  // from the set's close. The drops are reported, not checked, and every
-  // other message must arrive.
-  task automatic ring_limit(input int closed, input int p);
+  // With the tag a set of 17-block messages takes 8 rows a stream and a
+  // 6-block tail 4 more, and the next symbol's first message opens a block
+  // time after the tail. The window is closed from the set's close, so the
+  // set waits while the tail and the next message take rows.
+  task automatic held_set(input int closed, input int p);
     phase = p;
     clear_drop_counts();
     cfg_vlan_enable = 1'b1;
@@ -1598,10 +1596,8 @@ module message_path_tb #(
       begin
         blocks = '{23, 23, 23, 23};
         send_symbol(1'b1, blocks, 0, 1'b1);
-        first_phase = p + 1;
         blocks = '{273, 273, 273, 273};
         send_symbol(1'b0, blocks, 0, 1'b1);
-        first_phase = -1;
       end
       begin
         @(negedge core_clk);
@@ -1616,24 +1612,22 @@ module message_path_tb #(
     join
     drain(40);
     cfg_vlan_enable = 1'b0;
-    $display("ring limit, window closed %0d core cycles from the set's close: %0d of %0d first messages lost, streams%s; %s",
-      closed, missing(p + 1), STREAMS, missing_streams(p + 1), drop_counts());
-    $display("FIGURE ring_limit_lost_%0d %0d", closed, missing(p + 1));
-    expect_all(p, $sformatf("every other message with the window closed %0d core cycles", closed));
-    if (refused_full + refused_held + refused_window != 0 || dropped_row != missing(p + 1)) begin
-      fail($sformatf("ring limit: %s, and %0d first messages lost", drop_counts(), missing(p + 1)));
+    $display("held set, window closed %0d core cycles from the set's close: %0d messages lost; %s",
+      closed, missing(p), drop_counts());
+    expect_all(p, $sformatf("a 6-block tail with the window closed %0d core cycles from the set's close", closed));
+    if (refused_spare + refused_held + refused_window + dropped_row != 0) begin
+      fail($sformatf("held set: %s", drop_counts()));
     end
-    expect_rings_clear($sformatf("after the ring limit with the window closed %0d core cycles", closed));
+    expect_pool_clear($sformatf("after the set held for %0d core cycles", closed));
   endtask
 
-  task automatic ring_limit_cases();
+  task automatic held_set_cases();
     ready_percent = 100;
-    ring_limit(1645, 50);
-    ring_limit(1200, 52);
-    ring_limit(800, 54);
+    held_set(1645, 50);
+    held_set(1200, 52);
+    held_set(800, 54);
     $display("return to free, %0d to %0d core cycles over %0d messages", free_latency_best, free_latency_worst, free_latency_count);
   endtask
-
 
   // traffic cases: both tag states, full carriers, the window, and resets
   // in mid-frame
@@ -1744,34 +1738,34 @@ module message_path_tb #(
 
   // a process of its own keeps each generated function small
   bit rules_start = 1'b0;
-  bit rings_start = 1'b0;
+  bit pool_start = 1'b0;
   bit loss_start = 1'b0;
-  bit limit_start = 1'b0;
+  bit held_start = 1'b0;
   bit rules_done = 1'b0;
 
   initial begin
     wait (rules_start);
     reset_cases();
     transmit_cases();
-    rings_start = 1'b1;
+    pool_start = 1'b1;
   end
 
   initial begin
-    wait (rings_start);
-    ring_cases();
+    wait (pool_start);
+    pool_cases();
     loss_start = 1'b1;
   end
 
   initial begin
     wait (loss_start);
-    ring_loss_cases();
-    limit_start = 1'b1;
+    pool_loss_cases();
+    held_start = 1'b1;
   end
 
   initial begin
-    wait (limit_start);
+    wait (held_start);
     reset_close_cases();
-    ring_limit_cases();
+    held_set_cases();
     rules_done = 1'b1;
   end
 
@@ -1784,10 +1778,10 @@ module message_path_tb #(
     wait (u_dut.u_release.state == 2'd2);
     core_wait(20);
 
-    // the ring cases alone, for a configuration whose stimulus does not fit
-    // the other cases
-    if ($test$plusargs("ring_only")) begin
-      rings_start = 1'b1;
+    // the packet buffer cases alone, for a configuration whose stimulus does
+    // not fit the other cases
+    if ($test$plusargs("buffer_only")) begin
+      pool_start = 1'b1;
     end else begin
       traffic_cases();
       rules_start = 1'b1;

@@ -13,7 +13,7 @@ for beams in 4 2; do
   dir="$build/beams$beams"
   options=""
   if [ "$beams" -eq 2 ]; then
-    options="+ring_only"
+    options="+buffer_only"
   fi
   mkdir -p "$dir"
   verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-lint -j 4 \
@@ -23,7 +23,7 @@ for beams in 4 2; do
   for seed in $seeds; do
     log="$dir/seed$seed.log"
     if "$dir/sim" "+seed=$seed" $options > "$log" 2>&1 && grep -qx "PASS" "$log"; then
-      grep "transmit overhead G, .* worst\|return to free, \|ring limit, \|CONTROL gaps with" "$log" | sed "s/^/BEAMS $beams: /" || true
+      grep "transmit overhead G, .* worst\|return to free, \|held set, \|CONTROL gaps with" "$log" | sed "s/^/BEAMS $beams: /" || true
       passed=$((passed + 1))
     else
       echo "message_path BEAMS $beams seed $seed failed, see $log"
