@@ -239,6 +239,8 @@ module message_path_tb #(
       for (int i = 0; i < payload[s].size(); i++) begin
         f.push_back(payload[s][i]);
       end
+      // a sequence number used again after it wrapped starts a new message
+      stale.delete(key(epoch, s, message_sequence[c]));
       expected[key(epoch, s, message_sequence[c])] = f;
       expected_phase[key(epoch, s, message_sequence[c])] = phase;
       expected_time[key(epoch, s, message_sequence[c])] = $realtime;
@@ -701,6 +703,62 @@ module message_path_tb #(
     end
   end
 
+  // Transmit limit: open cycles in every interval of T. The worst interval
+  // starts just after an open cycle, so each one is counted when the first
+  // open cycle at least T later arrives, and once more at the end.
+  bit      limit_armed = 1'b0;
+  int      limit_asked = 0;
+  int      open_least = 0;
+  realtime limit_span = 0.0;
+  realtime open_times [$];
+
+  function automatic void count_open(input realtime now);
+    while (open_times.size() > 0 && now - open_times[0] >= limit_span) begin
+      if (open_times.size() - 1 < open_least) begin
+        open_least = open_times.size() - 1;
+      end
+      void'(open_times.pop_front());
+    end
+  endfunction
+
+  always @(posedge eth_clk) begin
+    if (limit_armed && ready_mid && window_sampled) begin
+      count_open($realtime);
+      open_times.push_back($realtime);
+    end
+  end
+
+  // q and n of the limit for RB_COUNT r
+  function automatic int limit_blocks(input int r);
+    return r / ((r + 16) / 17);
+  endfunction
+
+  function automatic int limit_beats(input int r, input bit tag);
+    int longest;
+    longest = limit_blocks(r) + ((r % ((r + 16) / 17) != 0) ? 1 : 0);
+    return ((tag ? 36 : 32) + 28 * longest + 63) / 64;
+  endfunction
+
+  task automatic limit_start(input int r, input bit tag);
+    limit_span = real'(144 * limit_blocks(r)) * CORE_PERIOD;
+    limit_asked = 16 * limit_beats(r, tag) + OVERHEAD_BOUND;
+    open_least = 1000000;
+    open_times.delete();
+    // an interval may also start where counting starts
+    open_times.push_back($realtime);
+    limit_armed = 1'b1;
+  endtask
+
+  task automatic limit_check(input string name);
+    limit_armed = 1'b0;
+    count_open($realtime);
+    $display("%0t: %s: at least %0d open eth_clk cycles in every %0d core cycles, %0d asked", $realtime, name,
+      open_least, int'(limit_span / CORE_PERIOD), limit_asked);
+    if (open_least < limit_asked) begin
+      fail($sformatf("%s: stimulus beyond the transmit limit, %0d open cycles in an interval of T", name, open_least));
+    end
+  endtask
+
   // random tready, or high for ready_high of every ready_period cycles
   int ready_percent = 100;
   bit ready_hold_low = 1'b0;
@@ -765,7 +823,8 @@ module message_path_tb #(
   // one symbol: blocks[c] resource blocks of carrier c, four carriers three
   // cycles apart in each group; at full rate the next symbol's six set-up
   // cycles come out of the last group
-  task automatic send_symbol(input bit first_of_slot, input int blocks [4], input int end_gap, input bit full_rate = 1'b0);
+  task automatic send_symbol(input bit first_of_slot, input int blocks [4], input int end_gap, input bit full_rate = 1'b0,
+                            input bit sync_next = 1'b0);
     int most;
     int final_carrier;
     most = 0;
@@ -803,7 +862,13 @@ module message_path_tb #(
         sym_end = 1'b0;
         core_step();
       end
-      core_wait(group_period - 12 - ((full_rate && k == most - 1) ? 6 : 0));
+      // the next slot's slot_sync comes out of the last group too
+      if (k == most - 1 && sync_next) begin
+        core_wait(group_period - 14 - (full_rate ? 6 : 0));
+        send_slot_sync();
+      end else begin
+        core_wait(group_period - 12 - ((full_rate && k == most - 1) ? 6 : 0));
+      end
     end
     if (end_gap > 0) begin
       core_wait(end_gap);
@@ -1629,6 +1694,90 @@ module message_path_tb #(
     $display("return to free, %0d to %0d core cycles over %0d messages", free_latency_best, free_latency_worst, free_latency_count);
   endtask
 
+  // edge, from a symbol's start, at which block k of carrier 0 is sampled
+  function automatic int block_edge(input int k);
+    return 8 + group_period * k;
+  endfunction
+
+  // window first sampled low at the given edge, and low for low core cycles
+  task automatic window_gap(input int edge_low, input int low);
+    core_wait(edge_low - 1);
+    slot_tx_window = 1'b0;
+    core_wait(low);
+    slot_tx_window = 1'b1;
+  endtask
+
+  task automatic early_close_end(input string name, input int p);
+    drain(40);
+    limit_check(name);
+    cfg_vlan_enable = 1'b0;
+    $display("early close, %s: %0d messages lost, %0d of %0d open cycles in T; %s", name, missing(p), open_least, limit_asked,
+      drop_counts());
+    expect_all(p, name);
+    expect_pool_clear($sformatf("after %s", name));
+  endtask
+
+  // One symbol cut short at RB_COUNT 273 with the tag. A slot of 273 blocks,
+  // then one of 23 blocks and 273 blocks, at the lane rate without gaps. The
+  // 23 blocks leave each stream a 17-block message (8 rows) and a 6-block
+  // tail (4 rows). The window falls 16 core cycles before block 16 and stays
+  // low for 1,630, so the set waits while the tail closes and the next
+  // symbol's first message takes rows.
+  task automatic cut_symbol();
+    phase = 56;
+    clear_drop_counts();
+    ready_percent = 100;
+    cfg_vlan_enable = 1'b1;
+    set_counts(273, 273, 273, 273);
+    limit_start(273, 1'b1);
+    blocks = '{273, 273, 273, 273};
+    send_slot_sync();
+    send_symbol(1'b1, blocks, 0, 1'b1, 1'b1);
+    fork
+      begin
+        blocks = '{23, 23, 23, 23};
+        send_symbol(1'b1, blocks, 0, 1'b1);
+        blocks = '{273, 273, 273, 273};
+        send_symbol(1'b0, blocks, 0, 1'b1);
+      end
+      window_gap(block_edge(16) - 16, 1630);
+    join
+    early_close_end("one symbol cut short", 56);
+  endtask
+
+  // One CONTROL gap at RB_COUNT 273 with the tag, in the third of four slots
+  // of 273 blocks at the lane rate. CONTROL is cleared as block 5 passes and
+  // set a block time later, so the symbol is sent as blocks 0 to 4, 6 to 21
+  // and on in 16s, and 262 to 272 (6 rows). The window falls 16 core cycles
+  // before block 261 and stays low for 1,630.
+  task automatic control_gap();
+    phase = 57;
+    clear_drop_counts();
+    ready_percent = 100;
+    cfg_vlan_enable = 1'b1;
+    set_counts(273, 273, 273, 273);
+    limit_start(273, 1'b1);
+    blocks = '{273, 273, 273, 273};
+    send_slot_sync();
+    for (int y = 0; y < 4; y++) begin
+      fork
+        send_symbol(1'b1, blocks, 0, 1'b1, y < 3);
+        if (y == 2) begin
+          fork
+            begin
+              core_wait(block_edge(5) - 1);
+              cfg_enable = 1'b0;
+              core_wait(group_period);
+              cfg_enable = 1'b1;
+            end
+            window_gap(block_edge(261) - 16, 1630);
+          join
+        end
+      join
+    end
+    early_close_end("one CONTROL gap", 57);
+  endtask
+
   // traffic cases: both tag states, full carriers, the window, and resets
   // in mid-frame
   task automatic traffic_cases();
@@ -1741,6 +1890,7 @@ module message_path_tb #(
   bit pool_start = 1'b0;
   bit loss_start = 1'b0;
   bit held_start = 1'b0;
+  bit early_start = 1'b0;
   bit rules_done = 1'b0;
 
   initial begin
@@ -1766,6 +1916,13 @@ module message_path_tb #(
     wait (held_start);
     reset_close_cases();
     held_set_cases();
+    early_start = 1'b1;
+  end
+
+  initial begin
+    wait (early_start);
+    cut_symbol();
+    control_gap();
     rules_done = 1'b1;
   end
 

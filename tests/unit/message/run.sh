@@ -23,7 +23,7 @@ for beams in 4 2; do
   for seed in $seeds; do
     log="$dir/seed$seed.log"
     if "$dir/sim" "+seed=$seed" $options > "$log" 2>&1 && grep -qx "PASS" "$log"; then
-      grep "transmit overhead G, .* worst\|return to free, \|held set, \|CONTROL gaps with" "$log" | sed "s/^/BEAMS $beams: /" || true
+      grep "transmit overhead G, .* worst\|return to free, \|held set, \|early close, \|CONTROL gaps with" "$log" | sed "s/^/BEAMS $beams: /" || true
       passed=$((passed + 1))
     else
       echo "message_path BEAMS $beams seed $seed failed, see $log"
