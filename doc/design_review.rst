@@ -210,9 +210,9 @@ document faults were shown.
    * - P1
      - At 273 blocks with the window open 700 of every 2,304 core cycles and ``tready`` high, ``CONTROL`` at 0 only while block 5 of a symbol passes. The open message closes with 5 blocks in 3 rows, the next opens with 17 planned blocks, finds the other slot held by the window and no room behind the short one, and all 16 streams lose blocks 6 to 22, which were combined with ``CONTROL`` at 1, while the limit holds.
      - serious
-     - Each stream's 16 rows are a ring, and a message takes its rows one at a time as its data reach them, so the short message and the next one fit beside the set's message once that has been sent. The loss remains where the set closes in a band of about 50 core cycles just after the window falls (Specification, Transmission window).
-     - ``early_close`` run; message path unit bench at 16 window phases
-     - mended in part
+     - The rows of each bank are a pool shared by its eight streams, taken one at a time as a message's data reach them, so the streams sent first in a set lend their rows to those sent last. Interface, Transmit limit asks that early closes lie at least T apart (Specification, Transmission window).
+     - ``early_close``, ``cut_symbol`` and ``control_gap`` runs; message path unit bench, early-close cases and sweeps
+     - fixed
    * - P2
      - A core reset asserts while the frames of a set go out back to back. The transmitter reads a message at each ``eth_clk`` edge until it sees the reset, so with one-beat frames four or five frames that had not finished at the assertion are sent whole after it, and with two-beat frames three. The frames are whole and in order, but a fixed count of started messages does not hold.
      - minor

@@ -671,9 +671,26 @@ Segmentation, let q be the block count of the shorter messages and n the beats
 of the longest message. A message of k blocks takes ceil((32 + 28k) / 64)
 beats, or ceil((36 + 28k) / 64) with the VLAN tag. Where the carriers differ,
 the smallest q and the largest n of the four carriers are used. Then every
-interval of T = 144q core cycles must contain at least 16n + G open cycles. G
-is the transmitter's overhead for one set of 16 messages. The design keeps it
-at or below 16 ``eth_clk`` cycles, and the limit takes G = 16.
+interval of T = 144q core cycles must contain at least 16n + G open cycles,
+and two early closes must lie at least T apart. G is the transmitter's
+overhead for one set of 16 messages. The design keeps it at or below 16
+``eth_clk`` cycles, and the limit takes G = 16.
+
+An early close is a message that closes with fewer blocks than planned. At
+the ports it is one of two events:
+
+* the lane clock edge that samples the last lane's word with ``laneN_last``
+  of a symbol that carries fewer than ``RB_COUNT`` blocks on any carrier
+* the ``eth_clk`` edge that takes the last beat of a configuration frame
+  whose write changes ``CONTROL`` bit 0 from 1 to 0 while a symbol is being
+  received
+
+A symbol that ends early closes the open message of every carrier, and a
+``CONTROL`` write of 0 closes the open messages at the first discarded block,
+so each event counts once however many carriers it touches. Writing
+``CONTROL`` bit 0 back to 1 closes nothing, because no message is open while
+blocks are discarded. Symbols of at least q blocks at the full lane rate, each
+shorter than ``RB_COUNT``, keep the early closes T apart.
 
 .. list-table:: Transmit limit at 273 blocks
    :header-rows: 1
@@ -687,18 +704,8 @@ at or below 16 ``eth_clk`` cycles, and the limit takes G = 16.
    * - least open cycles in every interval of T
      - 144 (128 beats and G = 16)
 
-While the limit holds and every symbol carries ``RB_COUNT`` blocks with
-``CONTROL`` bit 0 unchanged inside it, no message is dropped. A message that
-closes early, at the end of a short symbol or at a block discarded for
-``CONTROL``, brings the next message of its stream forward, and the stream's
-16 rows then hold the set's message, the short one and the next one. No
-message is lost where the set's message has been sent by the time the next one
-needs its row. The limit lets the window hold a set back for longer than that,
-so a stream late in its set can still lose the next message. At 273 blocks
-this takes a window that stays 0 for about 1,400 of the 1,645 core cycles that
-the limit allows after the set closed, or, after a ``CONTROL`` gap, a set that
-closes just after the window falls. The derivation and examples are given in
-the specification, Transmission window.
+While the limit holds, no message is dropped. After a ``CONTROL`` change,
+only the blocks combined while bit 0 is 0 are missing.
 
 Resets
 ------

@@ -394,15 +394,16 @@ is one beat long. The transmitter starts the next frame in the cycle in which
 a one-beat frame's header comes back from the macros.
 
 The transmitter sends each released message whole, as one frame of at most
-8 beats of 64 bytes, reading the message's rows of its stream in turn. After
-the last beat it returns the message through a second Gray-coded pointer, and
-the message's rows are free again one core cycle after the return is counted.
-No row is reused before its message has been returned, and the transmitter
-reads only rows of a message that has finished. When a stream needs a row
-while all 16 of its rows are held, the message is dropped whole and its
-sequence number is used all the same. While the MAC and the window keep to the
-limit in Interface, Transmit limit, and every symbol carries ``RB_COUNT``
-blocks, the rows never run out (Transmission window).
+8 beats of 64 bytes. It reads the first row that the descriptor gives and each
+later row from the link table. After the last beat it returns the message
+through a second Gray-coded pointer, and the walker frees the message's rows
+one a core cycle from the cycle after the return is counted. No row is reused
+before its message has been returned, and the transmitter reads only rows of a
+message that has finished. When a message needs a row and its stream has no
+spare, the message is dropped whole, its rows go back to the bank, and its
+sequence number is used all the same. While the MAC, the window and the early
+closes keep to Interface, Transmit limit, the rows never run out
+(Transmission window).
 
 Configuration parser and FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -624,7 +625,8 @@ bytes with the VLAN tag. Each of them takes ceil(n / 64) = 8 beats.
 Because each frame is rounded up to eight beats, the beats occupy 41.79 Gb/s
 of the 165 Gb/s that the bus can carry. The average share is not enough for
 the MAC to meet, because the 16 streams close their messages in sets, each
-stream has only 16 rows, and the window can hold the messages back. The
+bank has only 128 rows for its eight streams, and the window can hold the
+messages back. The
 limit that the MAC and the window must meet together is derived in
 Transmission window. The workload run prints ``FIGURE cycles_per_subcarrier``,
 and the goal ``bench_cycles_per_subcarrier`` holds it to 3.0.
@@ -641,11 +643,11 @@ figure for each. This section derives it for 273 blocks per symbol.
 At 273 blocks all 16 streams close a message within 12 core cycles of each
 other, and they do so every 16 blocks (17 after the first message of a
 symbol). Such a set of 16 messages of 8 beats is 128 beats. After a set has
-closed, each stream fills its next message B in the 8 rows after the set's
-message. The stream needs a 17th row when the message after B opens. B holds
-at least 16 blocks, and its first block arrives one block time after the set
-closed, so the 17th row is needed 17 x 144 = 2,448 core cycles after the close.
-By then the whole set must have been released, sent and returned.
+closed, each stream fills its next message B, so a bank's 128 rows hold the
+set's 64 and B's 64. The bank needs a row beyond them when the messages after
+B open. B holds at least 16 blocks, and its first block arrives one block time
+after the set closed, so that row is needed 17 x 144 = 2,448 core cycles after
+the close. By then the whole set must have been released, sent and returned.
 
 The limit asks for 128 + G open cycles in every interval of 16 x 144 = 2,304
 core cycles (T). The block time left between T and the first need of a 17th
@@ -711,26 +713,30 @@ change inside a symbol does the same, since the message open at a discarded
 block closes with the blocks it has and the next one opens with its full
 planned size. The tail and the next message take the rows that B would have
 taken and at most one more, because each starts at a row of its own, for every
-j from 1 to 16 with and without the tag. At 273 blocks the stream therefore
+j from 1 to 16 with and without the tag. At 273 blocks a stream therefore
 needs its 17th row 15 block times after the set closed, or 14 with the VLAN
-tag, instead of 17, and it has that row only if its message of the set has
-been sent and returned by then. With the window open soon after the set
-closes, as in the early-close run, the set has gone long before.
+tag, instead of 17. The limit lets the window hold the set for up to 1,645
+core cycles after it closed, and the frames of a set go out in stream order
+at about 38 core cycles each, so the streams sent last in the set get their
+own rows back only about 2,250 core cycles after the close. The streams sent
+first return 8 rows each in the same bank well before, and the pool lends
+them to the streams sent last. At the worst phase of the window a bank holds
+all 128 rows for a few block times and no row is missing.
 
-The limit lets the window stay 0 for up to 1,645 core cycles after a set
-closes, and the streams late in the set, whose frames go last, can then lose
-the next message. In the message path's unit bench, with the VLAN tag, a
-17-block set and a 6-block tail, nothing is lost while the window stays 0 for
-up to 1,400 core cycles after the set closed. From about 1,425 one more stream
-loses the next message for every 30 core cycles, the time of one 8-beat frame,
-and 7 of the 16 do at 1,645. With a ``CONTROL`` gap at block 5 of every symbol
-and the window open 700 of every 2,304 core cycles, each symbol's last message
-keeps 11 blocks (6 rows), and stream 15 loses the next symbol's first message
-where the set before it closes in a band of about 50 core cycles just after
-the window falls, about 2% of the window's phases. In these cases 16 rows
-cannot hold the set's message, the short message and the next one, and the
-rows of one stream cannot serve another, because each row's address holds the
-carrier and beam of its stream.
+Each early close also asks for more beats than the interval of T that it
+takes, up to about 18 beats for the tail's set at 273 blocks. The limit grants
+16 + 16n open cycles in every T, and the transmitter uses 4 or 5 of the 16
+cycles of G, so the rest drains that excess within about two intervals of T.
+A second early close sooner than that adds to the backlog. In the message
+path's unit bench, with the window and ``tready`` held at the limit, two early
+closes 2 to 8 blocks apart made a bank run out of rows at some phases, and the
+streams of that bank lost a message. Single early closes at 273 blocks, pairs
+9 to 24 blocks apart (to 80 at 273 blocks) and six early closes in a row q
+blocks apart lost nothing at 273, 100, 48 and 25 blocks (Packet buffer rows,
+Rows shared in a bank, run 64). Interface, Transmit limit therefore asks that
+early closes lie at least T apart. Symbols of 3 blocks at 273 blocks would ask
+for about 171 beats in every T, more than any buffer can absorb under the
+limit.
 
 Error handling
 --------------
@@ -745,14 +751,14 @@ ports only as gaps in a stream's sequence numbers or as missing frames.
    * - event
      - what is lost
      - what shows
-   * - a message needs a row while all 16 rows of its stream are held, which happens when the MAC and the window break Interface, Transmit limit, or when a message closed early and the window holds back the set before it (Transmission window)
+   * - a message needs a row while its bank has none to give, which happens only when the MAC, the window or the early closes break Interface, Transmit limit
      - that message
      - a gap in the stream's SEQ_ID
    * - a lane leads by more than 512 subcarriers, or the lanes' markers disagree
      - partial resource blocks and the open messages of all streams, then all data until all lanes have locked at the first ``slot`` markers after a ``slot_sync`` pulse (one slot later when a lane presented a marker between that pulse and the loss)
      - gaps in SEQ_ID and no frames until the lanes lock again
    * - a symbol ends before ``RB_COUNT`` blocks
-     - none of its blocks, since the open message closes with the blocks it has, and the next message of a stream only where the window holds back the set before it (first row)
+     - none of its blocks, since the open message closes with the blocks it has
      - a smaller numPrbu
    * - a symbol carries more than ``RB_COUNT`` blocks
      - the blocks beyond ``RB_COUNT``
@@ -761,7 +767,7 @@ ports only as gaps in a stream's sequence numbers or as missing frames.
      - all combined resource blocks
      - no frames
    * - ``CONTROL`` bit 0 changes inside a symbol
-     - the blocks combined while it is 0, and the next message of a stream only where the window holds back the set before it (first row)
+     - the blocks combined while it is 0
      - a free split of that symbol's blocks into messages, each with numPrbu consecutive blocks from startPrbu and no block sent twice
    * - a configuration frame with a wrong field, a bad length, an FCS error, missing data, or no room in the FIFO
      - the whole frame
