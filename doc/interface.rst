@@ -632,11 +632,10 @@ bank 0 serves all eight streams), and the streams of a bank share its rows. A
 message of k resource blocks takes ceil((32 + 28k) / 64) rows, or
 ceil((36 + 28k) / 64) with the VLAN tag, and it takes them one at a time: its
 first row when its first resource block arrives, and the next row each time
-its data reach it. Each stream keeps one free row of its bank in hand for its
-next row, so the messages of a bank's eight streams can hold at most 120 rows
-between them. A message holds its rows from its first resource block until it
-has been sent completely and its return has reached the core side. Its rows
-are free again within 16 ``core_clk`` cycles after the fifth ``core_clk`` edge
+its data reach it. Each stream holds a spare, a free row of its bank granted
+ahead for its next row, and gets a new spare while the bank has a free row.
+A message holds its rows from its first resource block until it has been sent
+completely and its return has reached the core side. Its rows are free again within 16 ``core_clk`` cycles after the fifth ``core_clk`` edge
 after the ``eth_clk`` edge at which the MAC takes its ``tlast`` beat, or the
 sixth where a synchronizer resolves a cycle late.
 
@@ -644,7 +643,9 @@ A message is dropped whole, and its sequence number is used all the same, so a
 gap shows in SEQ_ID, when
 
 * it needs a row, at its first resource block or when its data reach a new
-  row, while the messages of its bank hold 120 rows,
+  row, while its stream has no spare, which happens only while the messages
+  of its bank hold more than 120 of its 128 rows or did so within the last 20
+  ``core_clk`` cycles,
 * it opens while its stream holds eight messages, or
 * it opens while its stream holds two messages and ``slot_tx_window`` has been
   0 at every ``core_clk`` edge of the last 144q core cycles, with q as in
