@@ -215,3 +215,107 @@ the same flat view, loaded as ``make measure-creekbed`` loads it. The hold cells
 (2,703 of 5,059), while the macro inputs keep 1,594 and scan 762. Release
 1.4's release run (run 63) rebuilt this layout byte for byte (the same
 ``7_finish.def``) and signed it off (Release run, Release 1.4).
+
+Rows shared in a bank, run 64
+-----------------------------
+
+Release 1.4's rings still lost a message after a single early close where the
+window held the set back within the limit. Two inputs show it on release 1.4
+(commit ``e53b724``), each with the VLAN tag at ``RB_COUNT`` 273 and the
+window low for 1,630 core cycles, first sampled 0 16 core cycles ahead of the
+set's close on carrier 0:
+
+* a 23-block symbol followed at once by a full one (``cut_symbol``). Streams
+  11 to 15 lose the full symbol's first message (``slot 3 symbol 0 stream 11
+  startPrbu 0 never arrived: SEQ_ID 21 after 19``).
+* a ``CONTROL`` gap at block 5 (``control_gap``). Stream 15 loses the next
+  slot's first message (``slot 3 symbol 0 stream 15 startPrbu 0 never
+  arrived: SEQ_ID 37 after 35``).
+
+The latency monitor now pairs each block write with the oldest complete
+block and no longer reads the write address, so the pool of runs 59 and 60
+came back unchanged (commit ``4ed8119``), with the link table's bound and hold
+exception in both modes' constraints. Both runs fail at seeds 20, 21, 31, 32
+and 33 on release 1.4 and pass at the same seeds on the pool.
+
+The message path unit bench sweeps early closes with the window and
+``tready`` held at the limit (``tests/unit/message/sweep.sh``):
+
+.. list-table:: Early closes in the message path unit bench, window and ``tready`` at the limit
+   :header-rows: 1
+
+   * - case
+     - points
+     - points with losses
+   * - one early close at 273 blocks, cut or ``CONTROL`` gap, tag on and off, ``BEAMS`` 4 and 2, phases every 72 core cycles across T (108 for a single window gap) and every 4 near the set's close
+     - 21,930
+     - none
+   * - two early closes 1 to 8 blocks apart, 273, 100, 48 and 25 blocks, ``BEAMS`` 4
+     - 12,451
+     - 455 (3,451 messages, one bank's streams each time)
+   * - two early closes 9 to 24 blocks apart (to 80 at 273 blocks), the same inputs
+     - 37,952
+     - none
+   * - six early closes in a row, q blocks apart (q + 1 at 48 blocks), 273, 100, 48 and 25 blocks, tag on and off, ``BEAMS`` 4 and 2
+     - 9,576
+     - none
+
+Every sweep reached 128 rows taken in a bank (112 at 25 blocks) and kept the
+open ``eth_clk`` cycles that the limit asks in every interval of T. The
+longest wait of a stream for its spare was 297 core cycles, in the pairs that
+lost messages, and 81 elsewhere. ``tests/unit/message/sweep.sh`` repeats a
+small grid of these sweeps around the set's close, and ``make check-units``
+runs the bench's worst points only.
+
+A pair of early closes 2 to 8 blocks apart loses a message on the streams of
+one bank at some window phases, and no pair 9 or more blocks apart did.
+Interface, Transmit limit therefore asks that early closes lie at least T
+apart (16 blocks at 273).
+
+Run 64 laid out the top from these sources in the working build folder on 8
+threads, with the partition rebuilt from its unchanged sources (byte for byte
+run 58's layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 63 (ring)
+     - run 64 (pool)
+   * - cells at synthesis, top
+     - 72,960
+     - 86,227
+   * - eco stage, setup at SS; hold at FF over both modes
+     - +26.6; +4.91 ps
+     - +13.5; +5.07 ps
+   * - sign-off setup at SS; hold at SS, TT and FF
+     - +27.9; +7.2, +4.5, +2.2 ps
+     - +13.5; +9.5, +6.4, +2.4 ps
+   * - flat setup at SS; hold at SS, TT and FF (``make measure-creekbed``)
+     - +20.5; +9.7, +6.3, +4.5 ps
+     - +13.5; +6.8, +6.1, +4.5 ps
+   * - hold cells at the top, share of its cell area
+     - 5,059, 2.43%
+     - 4,604, 1.86%
+   * - cell area, utilization
+     - 90,679 um2, 56.6%
+     - 93,717 um2, 58.5%
+   * - SLVT share of the top's cells
+     - 5.5%
+     - 9.9%
+   * - IR drop at the top
+     - 1.58% at 452 mW
+     - 1.67% at 461 mW
+
+The setup path at SS runs from the compressor's carrier register into the
+packet buffer's write data, and in shift from the row links to the
+transmitter, which the link table's bound allows. Sign-off's whole runs on
+run 64 took 11 min 34 s for the partition (SIGNOFF PASS, 28 checks) and
+2 h 52 min for the top (SIGNOFF PASS, 29 checks, with ``--record``, which
+renewed ``runs/signoff.csv``). The two surviving mutants of the top are
+release 1.4's, less the ring's start, which is gone. ``make latency``, ``make
+measure-lane``, ``make measure-creekbed``, ``make hold-margin``, ``make
+check-scan``, ``make check-bumps``, ``make check-measure`` and ``make
+handoff`` passed on the same build folder, and the partition's hold margin
+check found a largest deficit of 1.54 ps (at TT) against its 2 ps margin. None of it ran as one
+``make signoff`` from a clean checkout.

@@ -725,6 +725,28 @@ utilization is that area over the core.
      - 0
      - 90,679
      - 56.6%
+   * - 64
+     - lane
+     - GDS
+     - 44 x 132
+     - 20.5
+     - 119.6
+     - 0
+     - 7.2
+     - 0
+     - 3,749
+     - 69.2%
+   * - 64
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 13.5
+     - 596.6
+     - 0
+     - 5.1
+     - 0
+     - 93,717
+     - 58.5%
 
 Runs 1 to 3 sized the die (Lane die height). Run 4 kept ``FAx1`` out
 of synthesis (Lane adders). Run 5 is the current settings, and two
@@ -838,3 +860,10 @@ checkout of commit ``9e13805`` into an empty build folder (Release run,
 Release 1.4). Both levels reached SIGNOFF PASS. Its top is byte for byte run
 62's layout and its partition that of run 58, and its slack is the flat figure
 of each level, as for run 58.
+
+Run 64 laid out the packet buffer's row pool of each bank in the working build
+folder on 8 threads (Packet buffer rows, Rows shared in a bank, run 64): the
+partition from its unchanged sources and the top afresh. The top's slack is
+the eco stage's own and the partition's its flat figure. Both levels' whole
+sign-off runs passed on it, but not as one ``make signoff`` from a clean
+checkout.
