@@ -62,3 +62,10 @@ The counts on the complete RTL at commit ``b2fa63a`` are 21,083 cells (4,843
 flops, 93 clock gates) for the partition and 64,917 (19,388 flops, 1,636
 clock gates) for the top's own logic, from ``make synth-lane`` and ``make
 synth-creekbed``.
+
+With the packet buffer's row pool (run 64), the top's own logic is 86,227
+cells at synthesis, 24,721 of them registers, against 72,960 with release
+1.4's rings. The link tables of the two banks (1,792 flops) with their read
+multiplexers, the free maps and the row search take the difference. The whole
+design is about 255,000 cells, still under the planned 291,000, and the top
+is within the sign-off limit of 1.5 times its setting of 70,000.
