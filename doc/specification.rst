@@ -730,10 +730,10 @@ cycles of G, so the rest drains that excess within about two intervals of T.
 A second early close sooner than that adds to the backlog. In the message
 path's unit bench, with the window and ``tready`` held at the limit, two early
 closes 2 to 8 blocks apart made a bank run out of rows at some phases, and the
-streams of that bank lost a message. Single early closes at 273 blocks, pairs
-9 to 24 blocks apart (to 80 at 273 blocks) and six early closes in a row q
-blocks apart lost nothing at 273, 100, 48 and 25 blocks (Packet buffer rows,
-Rows shared in a bank, run 64). Interface, Transmit limit therefore asks that
+streams of that bank lost a message. Single early closes at 273, 100, 48, 25
+and 12 blocks, pairs 9 to 24 blocks apart (to 80 at 273 blocks) and six early
+closes in a row q blocks apart lost nothing (Packet buffer rows, Rows shared
+in a bank, run 64). Interface, Transmit limit therefore asks that
 early closes lie at least T apart. Symbols of 3 blocks at 273 blocks would ask
 for about 171 beats in every T, more than any buffer can absorb under the
 limit.

@@ -250,17 +250,20 @@ The message path unit bench sweeps early closes with the window and
    * - one early close at 273 blocks, cut or ``CONTROL`` gap, tag on and off, ``BEAMS`` 4 and 2, phases every 72 core cycles across T (108 for a single window gap) and every 4 near the set's close
      - 21,930
      - none
+   * - one early close at 100 blocks (tag on and off) and at 48, 25 and 12 blocks (tag on), the same kinds and ``BEAMS``, 16 phases across T
+     - 12,864
+     - none
    * - two early closes 1 to 8 blocks apart, 273, 100, 48 and 25 blocks, ``BEAMS`` 4
      - 12,451
      - 455 (3,451 messages, one bank's streams each time)
-   * - two early closes 9 to 24 blocks apart (to 80 at 273 blocks), the same inputs
-     - 37,952
+   * - two early closes 9 to 24 blocks apart (to 80 at 273 blocks), the same inputs, and at 100 blocks also tag off and ``BEAMS`` 2
+     - 44,096
      - none
    * - six early closes in a row, q blocks apart (q + 1 at 48 blocks), 273, 100, 48 and 25 blocks, tag on and off, ``BEAMS`` 4 and 2
      - 9,576
      - none
 
-Every sweep reached 128 rows taken in a bank (112 at 25 blocks) and kept the
+Every sweep reached 128 rows taken in a bank (104 at 12 blocks and 112 at 25) and kept the
 open ``eth_clk`` cycles that the limit asks in every interval of T. The
 longest wait of a stream for its spare was 297 core cycles, in the pairs that
 lost messages, and 81 elsewhere. ``tests/unit/message/sweep.sh`` repeats a
