@@ -250,8 +250,8 @@ The message path unit bench sweeps early closes with the window and
    * - one early close at 273 blocks, cut or ``CONTROL`` gap, tag on and off, ``BEAMS`` 4 and 2, phases every 72 core cycles across T (108 for a single window gap) and every 4 near the set's close
      - 21,930
      - none
-   * - one early close at 100 blocks (tag on and off) and at 48, 25 and 12 blocks (tag on), the same kinds and ``BEAMS``, 16 phases across T
-     - 12,864
+   * - one early close at 100, 48, 25 and 12 blocks, the same kinds, tag states and ``BEAMS``, 16 phases across T
+     - 19,968
      - none
    * - two early closes 1 to 8 blocks apart, 273, 100, 48 and 25 blocks, ``BEAMS`` 4
      - 12,451
