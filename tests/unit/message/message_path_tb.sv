@@ -925,6 +925,20 @@ module message_path_tb #(
     return text;
   endfunction
 
+  // stream, startPrbu and numPrbu of each message of a phase that never arrived
+  function automatic string missing_messages(input int p);
+    string text;
+    int    h;
+    text = "";
+    foreach (expected_phase[k]) begin
+      if (expected_phase[k] == p) begin
+        h = (expected[k][12] == 8'h81) ? 4 : 0;
+        text = {text, $sformatf(" %0d:%0d+%0d", (k / 256) % 64, {expected[k][27 + h], expected[k][28 + h]}, expected[k][29 + h])};
+      end
+    end
+    return text;
+  endfunction
+
   // forgets the messages of a phase, lost or not
   function automatic void forget(input int p);
     int keys [$];
@@ -986,6 +1000,26 @@ module message_path_tb #(
     end
   endtask
 
+  // most rows taken from a bank's free map, spares included, and the most
+  // core cycles that a stream went without a spare
+  int rows_peak = 0;
+  int spare_wait_peak = 0;
+  int spare_wait [STREAMS];
+
+  always @(negedge core_clk) begin
+    if (core_rst_n) begin
+      for (int k = 0; k < (BEAMS + 1) / 2; k++) begin
+        if (128 - $countones(u_dut.u_pool.free_map[k]) > rows_peak) begin
+          rows_peak = 128 - $countones(u_dut.u_pool.free_map[k]);
+        end
+      end
+      for (int s = 0; s < STREAMS; s++) begin
+        spare_wait[s] = u_dut.spare_valid[s] ? 0 : spare_wait[s] + 1;
+        spare_wait_peak = (spare_wait[s] > spare_wait_peak) ? spare_wait[s] : spare_wait_peak;
+      end
+    end
+  end
+
   // messages refused at their open or dropped at a new row, by cause
   int refused_spare = 0;
   int refused_held = 0;
@@ -1018,7 +1052,13 @@ module message_path_tb #(
       refused_spare, refused_held, refused_window, dropped_row);
   endfunction
 
+  function automatic string pool_figures();
+    return $sformatf("at most %0d of a bank's 128 rows taken and %0d core cycles without a spare", rows_peak, spare_wait_peak);
+  endfunction
+
   task automatic clear_drop_counts();
+    rows_peak = 0;
+    spare_wait_peak = 0;
     refused_spare = 0;
     refused_held = 0;
     refused_window = 0;
@@ -1397,8 +1437,8 @@ module message_path_tb #(
       expect_all(32, $sformatf("CONTROL gaps at RB_COUNT 273 with the window open 700 of every 2,304 core cycles, phase %0d", 144 * w));
       forget(32);
     end
-    $display("CONTROL gaps with the window open 700 of 2304: %0d messages lost at %0d of 16 window phases; %s",
-      gap_lost, gap_phases, drop_counts());
+    $display("CONTROL gaps with the window open 700 of 2304: %0d messages lost at %0d of 16 window phases, %s",
+      gap_lost, gap_phases, pool_figures());
     if (refused_spare + refused_held + refused_window + dropped_row != 0) begin
       fail($sformatf("CONTROL gaps: %s", drop_counts()));
     end
@@ -1677,8 +1717,8 @@ module message_path_tb #(
     join
     drain(40);
     cfg_vlan_enable = 1'b0;
-    $display("held set, window closed %0d core cycles from the set's close: %0d messages lost; %s",
-      closed, missing(p), drop_counts());
+    $display("held set, window closed %0d core cycles from the set's close: %0d messages lost, %s",
+      closed, missing(p), pool_figures());
     expect_all(p, $sformatf("a 6-block tail with the window closed %0d core cycles from the set's close", closed));
     if (refused_spare + refused_held + refused_window + dropped_row != 0) begin
       fail($sformatf("held set: %s", drop_counts()));
@@ -1711,9 +1751,12 @@ module message_path_tb #(
     drain(40);
     limit_check(name);
     cfg_vlan_enable = 1'b0;
-    $display("early close, %s: %0d messages lost, %0d of %0d open cycles in T; %s", name, missing(p), open_least, limit_asked,
-      drop_counts());
+    $display("early close, %s: %0d messages lost, %0d of %0d open cycles in T, %s", name, missing(p), open_least, limit_asked,
+      pool_figures());
     expect_all(p, name);
+    if (refused_spare + refused_held + refused_window + dropped_row != 0) begin
+      fail($sformatf("%s: %s", name, drop_counts()));
+    end
     expect_pool_clear($sformatf("after %s", name));
   endtask
 
@@ -1776,6 +1819,228 @@ module message_path_tb #(
       join
     end
     early_close_end("one CONTROL gap", 57);
+  endtask
+
+  // Early closes under the transmit limit. A point sends full-rate symbols in
+  // one slot: the sets before the early close, the early close, a second
+  // short symbol of second blocks where not 0, and six sets after. The early
+  // close is a symbol cut tail blocks after a message boundary, or a CONTROL
+  // gap of one block there. The window and tready keep to the limit with
+  // the pattern placed offset core cycles after the early close:
+  //   window  the window low for T less the open time asked, every T
+  //   single  the window low for as long once, from the offset
+  //   ready   tready high for the cycles asked of every T, then low
+  //   mixed   the window low for less, and tready high 5 of every 8
+  typedef struct {
+    int    rb_count;
+    bit    tag;
+    string kind;
+    int    tail;
+    int    second;
+    string pattern;
+    int    offset;
+    int    low;
+  } sweep_t;
+
+  // The longest low time that the limit allows, less for mixed. The open
+  // time gives one cycle more than asked because an interval that starts
+  // just after an open cycle can miss one at its far end.
+  function automatic int longest_low(input int r, input bit tag, input string pattern);
+    real open_cycles;
+    open_cycles = real'(16 * limit_beats(r, tag) + OVERHEAD_BOUND + 1);
+    if (pattern == "mixed") begin
+      open_cycles = (open_cycles + 1.0) * 8.0 / 5.0;
+    end
+    return 144 * limit_blocks(r) - int'($ceil(open_cycles * ETH_PERIOD / CORE_PERIOD));
+  endfunction
+
+  int sweep_points = 0;
+  int sweep_lossy = 0;
+  int sweep_lost = 0;
+  int sweep_peak = 0;
+  int sweep_wait = 0;
+  int sweep_open = 1000000;
+
+  task automatic sweep_point(input sweep_t point, input bit lossless);
+    int q;
+    int n;
+    int period;
+    int asked;
+    int bounds [$];
+    int first;
+    int lead;
+    int close_edge;
+    int symbols [$];
+    int start;
+    int follow;
+    int eth_cycles;
+    bit busy;
+
+    // message boundaries of a symbol
+    q = limit_blocks(point.rb_count);
+    n = limit_beats(point.rb_count, point.tag);
+    period = 144 * q;
+    asked = 16 * n + OVERHEAD_BOUND;
+    bounds.push_back(0);
+    for (int m = 0; m < (point.rb_count + 16) / 17; m++) begin
+      bounds.push_back(bounds[m] + q + ((m < point.rb_count % ((point.rb_count + 16) / 17)) ? 1 : 0));
+    end
+
+    // four sets or more before the early close, and six after
+    first = (bounds.size() > 5) ? 4 : bounds.size() - 2;
+    for (lead = 0; lead * (bounds.size() - 1) + first < 4; lead++) begin
+      symbols.push_back(point.rb_count);
+    end
+    start = 144 * point.rb_count * lead;
+    if (point.kind == "cut") begin
+      symbols.push_back(bounds[first] + point.tail);
+      close_edge = start + block_edge(bounds[first] + point.tail - 1);
+    end else begin
+      symbols.push_back(point.rb_count);
+      close_edge = start + block_edge(bounds[first] + point.tail);
+    end
+    if (point.second > 0) begin
+      symbols.push_back(point.second);
+    end
+    follow = 0;
+    while (follow < 6) begin
+      symbols.push_back(bounds[(bounds.size() - 1 > 6 - follow) ? 6 - follow : bounds.size() - 1]);
+      follow += bounds.size() - 1;
+    end
+
+    timeout_start = $realtime;
+    phase = 100;
+    clear_drop_counts();
+    cfg_vlan_enable = point.tag;
+    set_counts(point.rb_count, point.rb_count, point.rb_count, point.rb_count);
+    limit_start(point.rb_count, point.tag);
+    send_slot_sync();
+    busy = 1'b1;
+    fork
+      begin
+        for (int y = 0; y < symbols.size(); y++) begin
+          blocks = '{symbols[y], symbols[y], symbols[y], symbols[y]};
+          send_symbol(y == 0, blocks, 0, 1'b1);
+        end
+        busy = 1'b0;
+      end
+      if (point.kind == "gap") begin
+        core_wait(close_edge - 1);
+        cfg_enable = 1'b0;
+        core_wait(group_period);
+        cfg_enable = 1'b1;
+      end
+      if (point.pattern == "single") begin
+        window_gap(close_edge + point.offset, point.low);
+      end else if (point.pattern == "window" || point.pattern == "mixed") begin
+        window_high = period - point.low;
+        window_phase = ((window_high - close_edge - point.offset + 2) % period + period) % period;
+        window_period = period;
+        if (point.pattern == "mixed") begin
+          ready_high = 5;
+          ready_period = 8;
+        end
+        wait (!busy);
+        window_period = 0;
+        ready_period = 0;
+        slot_tx_window = 1'b1;
+      end else if (point.pattern == "ready") begin
+        eth_cycles = int'($floor(real'(period) * CORE_PERIOD / ETH_PERIOD));
+        ready_high = asked;
+        ready_phase = ((asked - int'(real'(close_edge + point.offset) * CORE_PERIOD / ETH_PERIOD)) % eth_cycles + eth_cycles) % eth_cycles;
+        ready_period = eth_cycles;
+        wait (!busy);
+        ready_period = 0;
+      end
+    join
+    drain(40);
+    limit_armed = 1'b0;
+    count_open($realtime);
+    cfg_vlan_enable = 1'b0;
+
+    sweep_points++;
+    sweep_lost += missing(100);
+    sweep_lossy += (missing(100) > 0) ? 1 : 0;
+    sweep_peak = (rows_peak > sweep_peak) ? rows_peak : sweep_peak;
+    sweep_wait = (spare_wait_peak > sweep_wait) ? spare_wait_peak : sweep_wait;
+    sweep_open = (open_least < sweep_open) ? open_least : sweep_open;
+    $display("early close point: rb %0d tag %0d %s tail %0d second %0d %s low %0d offset %0d: lost %0d%s, peak %0d rows, spare wait %0d, open %0d of %0d",
+      point.rb_count, point.tag, point.kind, point.tail, point.second, point.pattern, point.low, point.offset,
+      missing(100), (missing(100) > 0) ? {" (stream:startPrbu+numPrbu", missing_messages(100), ")"} : "", rows_peak, spare_wait_peak, open_least, asked);
+    if (open_least < asked) begin
+      fail($sformatf("sweep point beyond the transmit limit: %0d open cycles in an interval of T, %0d asked", open_least, asked));
+    end
+    if (lossless && missing(100) > 0) begin
+      fail($sformatf("sweep point: %0d messages lost, streams%s", missing(100), missing_streams(100)));
+    end
+    forget(100);
+    expect_pool_clear("after a sweep point");
+  endtask
+
+  // the grid of one run, from plusargs
+  task automatic sweep_cases();
+    sweep_t point;
+    string  kind;
+    string  pattern;
+    int     tail_from;
+    int     tail_to;
+    int     second_from;
+    int     second_to;
+    int     offsets;
+    int     offset_from;
+    int     offset_step;
+    int     q;
+
+    ready_percent = 100;
+    point.rb_count = 273;
+    point.tag = 1'b1;
+    kind = "cut";
+    pattern = "window";
+    tail_from = 1;
+    tail_to = 0;
+    second_from = 0;
+    second_to = 0;
+    offsets = 32;
+    offset_from = 0;
+    offset_step = 0;
+    void'($value$plusargs("rb=%d", point.rb_count));
+    void'($value$plusargs("tag=%d", point.tag));
+    void'($value$plusargs("kind=%s", kind));
+    void'($value$plusargs("pattern=%s", pattern));
+    void'($value$plusargs("tail_from=%d", tail_from));
+    void'($value$plusargs("tail_to=%d", tail_to));
+    void'($value$plusargs("second_from=%d", second_from));
+    void'($value$plusargs("second_to=%d", second_to));
+    void'($value$plusargs("offsets=%d", offsets));
+    // or offsets from the close of the last full set, in steps
+    void'($value$plusargs("offset_from=%d", offset_from));
+    void'($value$plusargs("offset_step=%d", offset_step));
+    q = limit_blocks(point.rb_count);
+    tail_to = (tail_to == 0) ? q - 1 : tail_to;
+    second_to = (second_to < second_from) ? second_from : second_to;
+    point.kind = kind;
+    point.pattern = pattern;
+
+    point.low = longest_low(point.rb_count, point.tag, pattern);
+    void'($value$plusargs("low=%d", point.low));
+
+    for (int t = tail_from; t <= tail_to; t++) begin
+      for (int d = second_from; d <= second_to; d++) begin
+        for (int o = 0; o < offsets; o++) begin
+          point.tail = t;
+          point.second = d;
+          if (offset_step > 0) begin
+            point.offset = offset_from + offset_step * o - 144 * (t + ((kind == "gap") ? 1 : 0));
+          end else begin
+            // single gaps start from T before the early close to T/2 after it
+            point.offset = (pattern == "single") ? -144 * q + (3 * 144 * q / 2) * o / offsets : 144 * q * o / offsets;
+          end
+          sweep_point(point, $test$plusargs("lossless"));
+        end
+      end
+    end
+    $display("sweep: %0d points, %0d with losses, %0d messages lost, peak %0d rows of a bank, spare wait %0d, open at least %0d",
+      sweep_points, sweep_lossy, sweep_lost, sweep_peak, sweep_wait, sweep_open);
   endtask
 
   // traffic cases: both tag states, full carriers, the window, and resets
@@ -1937,7 +2202,10 @@ module message_path_tb #(
 
     // the packet buffer cases alone, for a configuration whose stimulus does
     // not fit the other cases
-    if ($test$plusargs("buffer_only")) begin
+    if ($test$plusargs("sweep")) begin
+      sweep_cases();
+      rules_done = 1'b1;
+    end else if ($test$plusargs("buffer_only")) begin
       pool_start = 1'b1;
     end else begin
       traffic_cases();
@@ -1972,8 +2240,14 @@ module message_path_tb #(
     end
   end
 
+  // each sweep point restarts the time-out
+  realtime timeout_start = 0.0;
+
   initial begin
     #(3000.0e6);
+    while ($realtime < timeout_start + 3000.0e6) begin
+      #(timeout_start + 3000.0e6 - $realtime);
+    end
     $display("queue %0d %0d state %0d window %0d tvalid %0d", u_dut.u_release.write_count, u_dut.u_release.read_count, u_dut.u_release.state, slot_tx_window, eth_tx_tvalid);
     $fatal(1, "time-out");
   end
