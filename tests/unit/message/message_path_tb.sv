@@ -1977,6 +1977,33 @@ module message_path_tb #(
     expect_pool_clear("after a sweep point");
   endtask
 
+  // The single early closes that kept a stream longest without a spare in
+  // the sweeps, each at the longest low time that the limit allows. Then two
+  // early closes 1,296 core cycles apart, the least spacing at which the
+  // sweeps lost nothing, with a 2-block tail and tready or the window low
+  // from just before the last full set's close. At 1,152 core cycles these
+  // lose bank 1's eight messages. Last, the pair that came nearest to a loss
+  // above that spacing: at RB_COUNT 48 a 4-block tail, and 2,592 core cycles
+  // later the end of an 18-block symbol.
+  task automatic early_close_worst();
+    sweep_t worst [$];
+    worst.push_back('{273, 1'b1, "cut", 6, 0, "ready", 1512, 0});
+    worst.push_back('{273, 1'b1, "cut", 8, 0, "window", 1152, 0});
+    worst.push_back('{273, 1'b1, "cut", 4, 0, "single", -576, 0});
+    worst.push_back('{273, 1'b1, "gap", 9, 0, "ready", 72, 0});
+    worst.push_back('{273, 1'b1, "gap", 11, 0, "window", 0, 0});
+    worst.push_back('{273, 1'b1, "cut", 2, 9, "ready", -304, 0});
+    worst.push_back('{273, 1'b1, "cut", 2, 9, "window", -320, 0});
+    worst.push_back('{48, 1'b1, "cut", 4, 18, "ready", -536, 0});
+    ready_percent = 100;
+    foreach (worst[i]) begin
+      worst[i].low = longest_low(worst[i].rb_count, worst[i].tag, worst[i].pattern);
+      sweep_point(worst[i], 1'b1);
+    end
+    $display("early close, the sweeps' worst points: %0d messages lost at %0d of %0d, at most %0d of a bank's 128 rows taken and %0d core cycles without a spare",
+      sweep_lost, sweep_lossy, sweep_points, sweep_peak, sweep_wait);
+  endtask
+
   // the grid of one run, from plusargs
   task automatic sweep_cases();
     sweep_t point;
@@ -2188,6 +2215,7 @@ module message_path_tb #(
     wait (early_start);
     cut_symbol();
     control_gap();
+    early_close_worst();
     rules_done = 1'b1;
   end
 
