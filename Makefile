@@ -236,6 +236,7 @@ check-units:
 	python3 -m unittest discover -s tests/model
 	bash tests/unit/config/run.sh $(BUILD)/unit/config "1 2 3"
 	bash tests/unit/message/run.sh $(BUILD)/unit/message "1 2 3"
+	bash tests/unit/message/sweep.sh $(BUILD)/unit/message_sweep
 	bash tests/unit/combine/run.sh $(BUILD)/unit/combine "1 2"
 
 # floorplan and scan targets of the placed levels
