@@ -268,7 +268,10 @@ open ``eth_clk`` cycles that the limit asks in every interval of T. The
 longest wait of a stream for its spare was 297 core cycles, in the pairs that
 lost messages, and 81 elsewhere. ``tests/unit/message/sweep.sh`` repeats a
 small grid of these sweeps around the set's close, and ``make check-units``
-runs the bench's worst points only.
+runs it after the bench, which holds the worst points found as fixed cases.
+The sweeps keep the window low for at most 1,640 core cycles in each T,
+since with 1,645 an interval that starts just after an open cycle holds only
+143 open cycles.
 
 A pair of early closes 2 to 8 blocks apart loses a message on the streams of
 one bank at some window phases, and no pair 9 or more blocks apart did.

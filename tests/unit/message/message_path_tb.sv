@@ -1987,7 +1987,9 @@ module message_path_tb #(
   // early closes 1,296 core cycles apart, the least spacing at which the
   // sweeps lost nothing, with a 2-block tail and tready or the window low
   // from just before the last full set's close. At 1,152 core cycles these
-  // lose bank 1's eight messages.
+  // lose bank 1's eight messages. Last, the pair that came nearest to a loss
+  // above that spacing: at RB_COUNT 48 a 4-block tail, and 2,592 core cycles
+  // later the end of an 18-block symbol.
   task automatic early_close_worst();
     sweep_t worst [$];
     worst.push_back('{273, 1'b1, "cut", 6, 0, "ready", 1512, 0});
@@ -1997,6 +1999,7 @@ module message_path_tb #(
     worst.push_back('{273, 1'b1, "gap", 11, 0, "window", 0, 0});
     worst.push_back('{273, 1'b1, "cut", 2, 9, "ready", -304, 0});
     worst.push_back('{273, 1'b1, "cut", 2, 9, "window", -320, 0});
+    worst.push_back('{48, 1'b1, "cut", 4, 18, "ready", -536, 0});
     ready_percent = 100;
     foreach (worst[i]) begin
       worst[i].low = longest_low(worst[i].rb_count, worst[i].tag, worst[i].pattern);

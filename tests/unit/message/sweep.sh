@@ -11,8 +11,8 @@ seed=${2:-1}
 beams_list=${BEAMS_LIST:-"4 2"}
 counts=${RB_COUNTS:-"273"}
 tags=${TAGS:-"1"}
-kinds=${KINDS:-"cut gap"}
-patterns=${PATTERNS:-"window ready single"}
+kinds=${KINDS-"cut gap"}
+patterns=${PATTERNS-"window ready single"}
 offsets=${OFFSETS:-"+offset_from=-32 +offset_step=16 +offsets=4"}
 pair_patterns=${PAIR_PATTERNS-"window ready"}
 pair=${PAIR:-"+tail_from=2 +tail_to=4 +second_from=9 +second_to=24"}
@@ -57,6 +57,7 @@ for beams in $beams_list; do
 done
 
 run_one() {
+  set -- $1
   beams=$1
   name=$2
   shift 2
@@ -70,7 +71,7 @@ run_one() {
 export -f run_one
 export build seed
 
-xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' _ < "$runs" | sort > "$build/summary.txt"
+xargs -P "$jobs" -d '\n' -n 1 bash -c 'run_one "$1"' _ < "$runs" | sort > "$build/summary.txt"
 cat "$build/summary.txt"
 echo "$(grep -c ": " "$build/summary.txt" || true) passed, $(grep -c " failed, " "$build/summary.txt" || true) failed"
 ! grep -q " failed, " "$build/summary.txt"
