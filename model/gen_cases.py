@@ -49,6 +49,9 @@ class Scenario:
         the slot's own pulse."""
         assert 1 <= len(variants) <= MAX_VARIANTS_PER_SLOT
         assert 0 <= pulses < MAX_EXTRA_PULSES
+        if flags & FLAG_BLOCKS:
+            # the testbench plans the split from the lanes' block count
+            assert all(self.variants[v].regs.rb_count == [lane_rbs] * cb.CARRIERS for v in variants)
         self.slots.append((symbols, lane_rbs, list(variants), flags, pulses))
         return len(self.slots) - 1
 
@@ -973,6 +976,29 @@ def control_gap():
     return sc
 
 
+CONTROL_SHORT_RBS = 2
+
+
+def control_short():
+    sc = Scenario("control_short", 9)
+    rng = random.Random(2222)
+    weights = random_weights(rng)
+    regs = configured(sc, 0, rng, [cb.MAX_RB_COUNT] * cb.CARRIERS, vlan=True, weights=weights)
+    sc.slot(1, 1, [sc.variant(regs, ZERO)])
+    full = sc.variant(regs, weights)
+    sc.slot(1, cb.MAX_RB_COUNT, [full])
+
+    # CONTROL cleared and set again a block time later in the third slot, then
+    # at once a 2-block symbol and a full one
+    for group, value in ((1, 0), (2, 1)):
+        sc.rx(group, cb.rma_frame(cb.REG_CONTROL, [value]))
+    sc.slot(1, cb.MAX_RB_COUNT, [full], FLAG_BLOCKS)
+    assert cb.symbol_messages(cb.MAX_RB_COUNT, CONTROL_SHORT_RBS) == [(0, 2)]
+    sc.slot(1, CONTROL_SHORT_RBS, [full])
+    sc.slot(1, cb.MAX_RB_COUNT, [full])
+    return sc
+
+
 RUNS = {
     "workload": workload,
     "skew": skew,
@@ -995,6 +1021,7 @@ RUNS = {
     "early_close": early_close,
     "cut_symbol": cut_symbol,
     "control_gap": control_gap,
+    "control_short": control_short,
 }
 
 

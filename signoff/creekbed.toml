@@ -422,3 +422,8 @@ plusargs = ["+test=cut_symbol +seed=20"]
 top = "creekbed_tb"
 files = ["tb/creekbed_tb.sv"]
 plusargs = ["+test=control_gap +seed=21"]
+
+[[extra_bench]]
+top = "creekbed_tb"
+files = ["tb/creekbed_tb.sv"]
+plusargs = ["+test=control_short +seed=22"]

@@ -1178,7 +1178,22 @@ module creekbed_tb;
   // A slot whose split into messages is free has one expected frame for each
   // block. The frame's header must be that of its first block but for the size,
   // and each of its blocks must be the model's block at that place.
+  // first block after the planned message that holds block start, with the
+  // lanes carrying RB_COUNT blocks in the slots whose blocks are checked
+  function automatic int plan_boundary(int rb_count, int start);
+    int messages;
+    int boundary;
+    messages = (rb_count + 16) / 17;
+    boundary = 0;
+    for (int m = 0; m < messages; m++) begin
+      boundary += rb_count / messages + (m < rb_count % messages ? 1 : 0);
+      if (start < boundary) return boundary;
+    end
+    return boundary;
+  endfunction
+
   task automatic check_block_frame(longint key, int offset);
+    int boundary;
     int first;
     int k;
     int stream;
@@ -1216,6 +1231,11 @@ module creekbed_tb;
         report_error($sformatf("%s: block %0d is not in the symbol", where, start + b));
         return;
       end
+    boundary = plan_boundary(slot_rbs(k), start);
+    if (start + count > boundary) begin
+      report_error($sformatf("%s: crosses the planned message boundary at block %0d", where, boundary));
+      return;
+    end
     for (int b = 0; b < count; b++) begin
       int f;
       f = key_head[(key & ~longint'(10'h3FF)) | longint'(start + b)];
@@ -2880,9 +2900,8 @@ module creekbed_tb;
   endtask
 
   // CONTROL is cleared as block 5 of slot 2 goes by and set a block time later.
-  // The window falls as the symbol's last 16-block set closes, so that set and
-  // the 11-block message behind it are still held when slot 3 opens its first
-  // message.
+  // The window falls as the symbol's last set fills, so that set is still held
+  // when slot 3 opens its first message.
   localparam int GAP_SLOT = 2;
   localparam int GAP_CLEAR_BLOCK = 5;
   localparam int GAP_SET_BLOCK = 6;
@@ -2901,10 +2920,29 @@ module creekbed_tb;
     stop_full_rate();
   endtask
 
-  // The clearing write must discard block 5 alone, so that the symbol goes
-  // out as blocks 0 to 4, 16-block messages from 6 to 261 and 11 blocks from
-  // 262.
-  task automatic check_gap_split();
+  // CONTROL is cleared as block 14 of slot 2 goes by and set a block time
+  // later. The window falls as the message of blocks 257 to 272 fills, so
+  // that it closes at the end of the symbol and the 2-block symbol of slot 3
+  // closes 2 blocks later, both held when slot 4 opens its first message.
+  localparam int SHORT_CLEAR_BLOCK = 14;
+  localparam int SHORT_SET_BLOCK = 15;
+  localparam int SHORT_WINDOW_BLOCK = 270;
+
+  task automatic run_control_short();
+    name_missing = 1;
+    start_full_rate();
+    wait_lane_word(0, GAP_SLOT, 12 * CARRIERS * SHORT_CLEAR_BLOCK);
+    early_write_start[GAP_SLOT] = $realtime;
+    send_group(1);
+    wait_lane_word(0, GAP_SLOT, 12 * CARRIERS * SHORT_SET_BLOCK);
+    send_group(2);
+    early_write_end[GAP_SLOT] = $realtime;
+    window_gap(GAP_SLOT, SHORT_WINDOW_BLOCK);
+    stop_full_rate();
+  endtask
+
+  // The clearing write must discard the block that it lands on alone.
+  task automatic check_gap_split(int clear_block);
     bit cleared [STREAMS];
     int others [STREAMS];
     int exact;
@@ -2914,15 +2952,15 @@ module creekbed_tb;
     end
     for (int f = 0; f < tx_count; f++) begin
       if (tx_slot(f) != GAP_SLOT || received.exists(expected_key(f) | (longint'(GAP_SLOT & 255) << 56))) continue;
-      if (frame_start_block[f] == GAP_CLEAR_BLOCK) cleared[tx_stream(f)] = 1;
+      if (frame_start_block[f] == clear_block) cleared[tx_stream(f)] = 1;
       else others[tx_stream(f)]++;
     end
     exact = 0;
     foreach (cleared[s])
       if (cleared[s] && others[s] == 0) exact++;
-    $display("slot %0d: block %0d alone discarded on %0d of %0d streams", GAP_SLOT, GAP_CLEAR_BLOCK, exact, STREAMS);
+    $display("slot %0d: block %0d alone discarded on %0d of %0d streams", GAP_SLOT, clear_block, exact, STREAMS);
     if (exact != STREAMS)
-      report_error($sformatf("stimulus: CONTROL at 0 did not discard block %0d alone on every stream", GAP_CLEAR_BLOCK));
+      report_error($sformatf("stimulus: CONTROL at 0 did not discard block %0d alone on every stream", clear_block));
   endtask
 
   task automatic drain_and_finish();
@@ -2939,8 +2977,10 @@ module creekbed_tb;
     if (test_name == "short_symbol") check_tail_drops();
     if (test_name == "early_close") check_early_blocks(EARLY_CLEAR_BLOCK, EARLY_SET_BLOCK);
     if (test_name == "control_gap") check_early_blocks(GAP_CLEAR_BLOCK, GAP_SET_BLOCK);
-    if (test_name == "cut_symbol" || test_name == "control_gap") report_window_gap();
-    if (test_name == "control_gap") check_gap_split();
+    if (test_name == "control_short") check_early_blocks(SHORT_CLEAR_BLOCK, SHORT_SET_BLOCK);
+    if (test_name == "cut_symbol" || test_name == "control_gap" || test_name == "control_short") report_window_gap();
+    if (test_name == "control_gap") check_gap_split(GAP_CLEAR_BLOCK);
+    if (test_name == "control_short") check_gap_split(SHORT_CLEAR_BLOCK);
     if (test_name == "workload") begin
       real span;
       real first_time;
@@ -3049,6 +3089,7 @@ module creekbed_tb;
       "early_close": run_early_close();
       "cut_symbol": run_cut_symbol();
       "control_gap": run_control_gap();
+      "control_short": run_control_short();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
