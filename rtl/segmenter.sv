@@ -99,11 +99,14 @@ module segmenter #(
   logic [4:0] symbol_extra [CARRIERS];
   logic [8:0] block_index [CARRIERS];
   logic       block_in_range [CARRIERS];
+  // the planned message that the carrier's next block in range belongs to,
+  // and its blocks still to come, stepped at every block in range whether it
+  // is taken or discarded, so that the plan's boundaries hold through
+  // discarded blocks
   logic [4:0] message_index [CARRIERS];
-  logic [4:0] next_size [CARRIERS];
+  logic [4:0] plan_left [CARRIERS];
   logic       message_open [CARRIERS];
   logic [4:0] message_fill [CARRIERS];
-  logic [4:0] message_left [CARRIERS];
   logic [6:0] message_unit [CARRIERS];
   logic       message_vlan [CARRIERS];
   logic [9:0] message_start [CARRIERS];
@@ -146,13 +149,16 @@ module segmenter #(
   assign discard = rb_valid && in_range && !take && !stream_abort;
   assign opening = take && !message_open[carrier];
   assign fill_now = opening ? 5'd1 : message_fill[carrier] + 5'd1;
-  assign last = take && (opening ? next_size[carrier] == 5'd1 : message_left[carrier] == 5'd1);
+  // a message ends at the plan's next boundary, also one that opens after
+  // discarded blocks
+  assign last = take && plan_left[carrier] == 5'd1;
   // placement depends on the carrier alone, not on whether the block is taken
   assign unit_now = message_open[carrier] ? message_unit[carrier] : (cfg_vlan_enable ? 7'd9 : 7'd8);
   assign vlan_now = opening ? cfg_vlan_enable : message_vlan[carrier];
   assign start_now = opening ? 10'(block_index[carrier]) : message_start[carrier];
 
-  // planned size of a symbol's first message, and of the message after this one
+  // planned size of a symbol's first message, and of the planned message
+  // after the carrier's current one
   logic [4:0] first_size [CARRIERS];
   logic [4:0] following_size;
 
@@ -336,10 +342,9 @@ module segmenter #(
         block_index[c] <= '0;
         block_in_range[c] <= 1'b0;
         message_index[c] <= '0;
-        next_size[c] <= 5'd1;
+        plan_left[c] <= 5'd1;
         message_open[c] <= 1'b0;
         message_fill[c] <= '0;
-        message_left[c] <= '0;
         message_unit[c] <= '0;
         message_vlan[c] <= 1'b0;
         message_start[c] <= '0;
@@ -354,22 +359,23 @@ module segmenter #(
           block_index[c] <= '0;
           block_in_range[c] <= 1'b1;
           message_index[c] <= '0;
-          next_size[c] <= first_size[c];
+          plan_left[c] <= first_size[c];
         end
       end else if (rb_valid && in_range) begin
         block_index[carrier] <= block_index[carrier] + 9'd1;
         block_in_range[carrier] <= block_index[carrier] + 9'd1 < symbol_count[carrier];
+        if (plan_left[carrier] == 5'd1) begin
+          message_index[carrier] <= message_index[carrier] + 5'd1;
+          plan_left[carrier] <= following_size;
+        end else begin
+          plan_left[carrier] <= plan_left[carrier] - 5'd1;
+        end
       end
       if (take) begin
         message_fill[carrier] <= fill_now;
-        message_left[carrier] <= (opening ? next_size[carrier] : message_left[carrier]) - 5'd1;
         message_unit[carrier] <= unit_now + 7'd7;
         message_vlan[carrier] <= vlan_now;
         message_start[carrier] <= start_now;
-      end
-      if (opening && !sym_start) begin
-        message_index[carrier] <= message_index[carrier] + 5'd1;
-        next_size[carrier] <= following_size;
       end
       if (opening) begin
         sequence_number[carrier] <= sequence_number[carrier] + 8'd1;

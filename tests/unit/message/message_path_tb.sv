@@ -165,8 +165,10 @@ module message_path_tb #(
   int      index [4];
   bit      open [4];
   int      fill [4];
-  int      size [4];
+  // the planned message of the next block in range and its blocks still to
+  // come, stepped at every block in range, taken or discarded
   int      message [4];
+  int      left [4];
   bit      with_tag [4];
   int      start [4];
   bit [17:0] ids [4];
@@ -189,6 +191,8 @@ module message_path_tb #(
       plan_size[c] = 1;
       plan_extra[c] = 0;
       index[c] = 0;
+      message[c] = 0;
+      left[c] = 1;
       open[c] = 1'b0;
       sequence_next[c] = 0;
     end
@@ -282,8 +286,6 @@ module message_path_tb #(
           if (!open[c]) begin
             open[c] = 1'b1;
             fill[c] = 0;
-            size[c] = plan_size[c] + ((message[c] < plan_extra[c]) ? 1 : 0);
-            message[c]++;
             with_tag[c] = cfg_vlan_enable;
             start[c] = index[c];
             ids[c] = id_now;
@@ -303,13 +305,19 @@ module message_path_tb #(
             payload[BEAMS * c + b] = block;
           end
           fill[c]++;
-          if (fill[c] == size[c]) begin
+          if (left[c] == 1) begin
             last_block_time[c] = $realtime;
             model_close(c);
           end
         end
         if (index[c] < plan_count[c]) begin
           index[c]++;
+          if (left[c] == 1) begin
+            message[c]++;
+            left[c] = plan_size[c] + ((message[c] < plan_extra[c]) ? 1 : 0);
+          end else begin
+            left[c]--;
+          end
         end
       end
       if (stream_abort) begin
@@ -336,6 +344,7 @@ module message_path_tb #(
           plan_extra[c] = r % m;
           index[c] = 0;
           message[c] = 0;
+          left[c] = plan_size[c] + ((plan_extra[c] > 0) ? 1 : 0);
         end
         if (sym_slot) begin
           symbol_now = 0;
@@ -1790,9 +1799,9 @@ module message_path_tb #(
 
   // One CONTROL gap at RB_COUNT 273 with the tag, in the third of four slots
   // of 273 blocks at the lane rate. CONTROL is cleared as block 5 passes and
-  // set a block time later, so the symbol is sent as blocks 0 to 4, 6 to 21
-  // and on in 16s, and 262 to 272 (6 rows). The window falls 16 core cycles
-  // before block 261 and stays low for 1,630.
+  // set a block time later, so the symbol is sent as blocks 0 to 4, 6 to 16
+  // and on in 16s from 17. The window falls 16 core cycles before block 261
+  // and stays low for 1,630.
   task automatic control_gap();
     phase = 57;
     clear_drop_counts();
@@ -1826,7 +1835,9 @@ module message_path_tb #(
   // short symbol of second blocks where not 0, and six sets after. The early
   // close is a symbol cut tail blocks after a message boundary, or a CONTROL
   // gap of one block there. The window and tready keep to the limit with
-  // the pattern placed offset core cycles after the early close:
+  // the pattern placed offset core cycles after the early close, or, for a
+  // gap_end point (a CONTROL gap like gap), after the last block of the
+  // symbol that holds the gap, near the short symbol behind it:
   //   window  the window low for T less the open time asked, every T
   //   single  the window low for as long once, from the offset
   //   ready   tready high for the cycles asked of every T, then low
@@ -1873,6 +1884,7 @@ module message_path_tb #(
     int first;
     int lead;
     int close_edge;
+    int pattern_edge;
     int symbols [$];
     int start;
     int follow;
@@ -1902,6 +1914,7 @@ module message_path_tb #(
       symbols.push_back(point.rb_count);
       close_edge = start + block_edge(bounds[first] + point.tail);
     end
+    pattern_edge = (point.kind == "gap_end") ? start + block_edge(point.rb_count - 1) : close_edge;
     if (point.second > 0) begin
       for (int r = 0; r < repeats; r++) begin
         symbols.push_back(point.second);
@@ -1929,17 +1942,17 @@ module message_path_tb #(
         end
         busy = 1'b0;
       end
-      if (point.kind == "gap") begin
+      if (point.kind == "gap" || point.kind == "gap_end") begin
         core_wait(close_edge - 1);
         cfg_enable = 1'b0;
         core_wait(group_period);
         cfg_enable = 1'b1;
       end
       if (point.pattern == "single") begin
-        window_gap(close_edge + point.offset, point.low);
+        window_gap(pattern_edge + point.offset, point.low);
       end else if (point.pattern == "window" || point.pattern == "mixed") begin
         window_high = period - point.low;
-        window_phase = ((window_high - close_edge - point.offset + 2) % period + period) % period;
+        window_phase = ((window_high - pattern_edge - point.offset + 2) % period + period) % period;
         window_period = period;
         if (point.pattern == "mixed") begin
           ready_high = 5;
@@ -1952,7 +1965,7 @@ module message_path_tb #(
       end else if (point.pattern == "ready") begin
         eth_cycles = int'($floor(real'(period) * CORE_PERIOD / ETH_PERIOD));
         ready_high = asked;
-        ready_phase = ((asked - int'(real'(close_edge + point.offset) * CORE_PERIOD / ETH_PERIOD)) % eth_cycles + eth_cycles) % eth_cycles;
+        ready_phase = ((asked - int'(real'(pattern_edge + point.offset) * CORE_PERIOD / ETH_PERIOD)) % eth_cycles + eth_cycles) % eth_cycles;
         ready_period = eth_cycles;
         wait (!busy);
         ready_period = 0;
@@ -1989,7 +2002,10 @@ module message_path_tb #(
   // from just before the last full set's close. At 1,152 core cycles these
   // lose bank 1's eight messages. Last, the pair that came nearest to a loss
   // above that spacing: at RB_COUNT 48 a 4-block tail, and 2,592 core cycles
-  // later the end of an 18-block symbol.
+  // later the end of an 18-block symbol. Then a CONTROL gap at block 13 of a
+  // message, which would leave a 2-block last message if the next message
+  // took its full planned size, followed by a 2-block symbol, with the window
+  // low from 304 core cycles before the gap symbol's last block.
   task automatic early_close_worst();
     sweep_t worst [$];
     worst.push_back('{273, 1'b1, "cut", 6, 0, "ready", 1512, 0});
@@ -2000,6 +2016,7 @@ module message_path_tb #(
     worst.push_back('{273, 1'b1, "cut", 2, 9, "ready", -304, 0});
     worst.push_back('{273, 1'b1, "cut", 2, 9, "window", -320, 0});
     worst.push_back('{48, 1'b1, "cut", 4, 18, "ready", -536, 0});
+    worst.push_back('{273, 1'b1, "gap_end", 13, 2, "single", -304, 0});
     ready_percent = 100;
     foreach (worst[i]) begin
       worst[i].low = longest_low(worst[i].rb_count, worst[i].tag, worst[i].pattern);
@@ -2062,7 +2079,9 @@ module message_path_tb #(
         for (int o = 0; o < offsets; o++) begin
           point.tail = t;
           point.second = d;
-          if (offset_step > 0) begin
+          if (offset_step > 0 && kind == "gap_end") begin
+            point.offset = offset_from + offset_step * o;
+          end else if (offset_step > 0) begin
             point.offset = offset_from + offset_step * o - 144 * (t + ((kind == "gap") ? 1 : 0));
           end else begin
             // single gaps start from T before the early close to T/2 after it

@@ -17,6 +17,9 @@ offsets=${OFFSETS:-"+offset_from=-32 +offset_step=16 +offsets=4"}
 pair_patterns=${PAIR_PATTERNS-"window ready"}
 pair=${PAIR:-"+tail_from=2 +tail_to=4 +second_from=9 +second_to=24"}
 series_patterns=${SERIES_PATTERNS-"window"}
+gap_pair_patterns=${GAP_PAIR_PATTERNS-"single window"}
+gap_pair=${GAP_PAIR:-"+tail_from=12 +tail_to=14 +second_from=1 +second_to=2"}
+gap_offsets=${GAP_OFFSETS:-"+offset_from=-448 +offset_step=64 +offsets=8"}
 jobs=${JOBS:-3}
 
 for beams in $beams_list; do
@@ -41,6 +44,12 @@ for beams in $beams_list; do
       done
       for pattern in $pair_patterns; do
         echo "$beams pair-rb$rb-tag$tag-$pattern +rb=$rb +tag=$tag +kind=cut +pattern=$pattern $offsets $pair $loss" >> "$runs"
+      done
+
+      # a CONTROL gap, then a short symbol at the end of the gap's symbol,
+      # with the pattern placed from that symbol's last block
+      for pattern in $gap_pair_patterns; do
+        echo "$beams gap-pair-rb$rb-tag$tag-$pattern +rb=$rb +tag=$tag +kind=gap_end +pattern=$pattern $gap_offsets $gap_pair $loss" >> "$runs"
       done
 
       # six short symbols in a row, each q blocks, or q + 1 where q blocks
