@@ -431,7 +431,7 @@ Registers are 32 bits wide and write-only. Bits not listed are ignored.
    * - 0x0000
      - ``CONTROL``
      - 0
-     - bit 0 enables message building; while 0, combined resource blocks are discarded. When bit 0 changes inside a symbol, the split of that symbol's blocks into messages is free, but each message holds numPrbu consecutive blocks from startPrbu, and no block is sent twice.
+     - bit 0 enables message building; while 0, combined resource blocks are discarded. When bit 0 changes inside a symbol, its messages keep their planned boundaries (Segmentation).
    * - 0x0004
      - ``COMMIT``
      -
@@ -592,6 +592,14 @@ q + 1 resource blocks and the others q. For R = 273 this gives one message of
 ends (at its ``last`` marker) before R blocks, its open message is closed with
 the blocks it has, and blocks beyond R in a symbol are discarded.
 
+Messages keep these boundaries when blocks within the first R of a symbol are
+discarded, while ``CONTROL`` bit 0 is 0 or after a core reset (Resets). The
+message open at the first discarded block closes with the blocks it has. The
+first message after discarded blocks starts at the first block taken and
+closes at the end of the planned message that holds that block. For example,
+at R = 273 with block 14 discarded, the symbol is sent as blocks 0 to 13, 15
+and 16, and then 17 to 32 and on in sixteens.
+
 Each ``slot_sync`` pulse loads the frame, subframe and slot IDs into one
 register of latest IDs, and a later pulse replaces an earlier one. At each of
 its ``slot`` markers the combined stream takes the latest IDs and keeps them
@@ -677,8 +685,8 @@ and two early closes must lie at least T apart. G is the transmitter's
 overhead for one set of 16 messages. The design keeps it at or below 16
 ``eth_clk`` cycles, and the limit takes G = 16.
 
-An early close is a message that closes with fewer blocks than planned. At
-the ports it is one of two events:
+An early close is a message that closes before the last block of its planned
+message (Segmentation). At the ports it is one of two events:
 
 * the lane clock edge that samples the last lane's word with ``laneN_last``
   of a symbol that carries fewer than ``RB_COUNT`` blocks on any carrier
@@ -689,8 +697,9 @@ the ports it is one of two events:
 A symbol that ends early closes the open message of every carrier, and a
 ``CONTROL`` write of 0 closes the open messages at the first discarded block,
 so each event counts once however many carriers it touches. Writing
-``CONTROL`` bit 0 back to 1 closes nothing, because no message is open while
-blocks are discarded. Symbols of at least q blocks at the full lane rate, each
+``CONTROL`` bit 0 back to 1 closes nothing early, because no message is open
+while blocks are discarded and the first message after them closes at its
+planned boundary. Symbols of at least q blocks at the full lane rate, each
 shorter than ``RB_COUNT``, keep the early closes T apart.
 
 .. list-table:: Transmit limit at 273 blocks
@@ -734,9 +743,7 @@ releases nothing until it has seen that idle report.
 After a core reset, combined resource blocks are also discarded, and no message
 opens, until the idle report has been seen, so that no row of a frame still being
 sent is written again. The first message after the idle report starts at
-the first block taken and plans the size of the symbol's first message, so the
-split of that symbol is free, as at a ``CONTROL`` change, with each message
-holding numPrbu consecutive blocks from startPrbu.
+the first block taken and closes at its planned boundary (Segmentation).
 
 After ``core_rst_n`` is released, ``slot_tx_window`` is taken from the third
 ``core_clk`` edge, ``slot_sync`` from the eighth, and lane words from the third

@@ -709,9 +709,11 @@ lane rate without loss.
 A symbol that ends before ``RB_COUNT`` blocks leaves a tail message of j
 blocks, and the next symbol's first message opens j + 1 block times after the
 set closed, while the set may still be in the packet buffer. A ``CONTROL``
-change inside a symbol does the same, since the message open at a discarded
-block closes with the blocks it has and the next one opens with its full
-planned size. The tail and the next message take the rows that B would have
+change inside a symbol does the same at its first discarded block, since the
+message open there closes with the blocks it has. The first message after the
+discarded blocks closes at its planned boundary (Interface, Segmentation), so
+the rest of the symbol keeps its planned sets and its end is no early close.
+The tail and the next message take the rows that B would have
 taken and at most one more, because each starts at a row of its own, for every
 j from 1 to 16 with and without the tag. At 273 blocks a stream therefore
 needs its 17th row 15 block times after the set closed, or 14 with the VLAN
@@ -768,7 +770,7 @@ ports only as gaps in a stream's sequence numbers or as missing frames.
      - no frames
    * - ``CONTROL`` bit 0 changes inside a symbol
      - the blocks combined while it is 0
-     - a free split of that symbol's blocks into messages, each with numPrbu consecutive blocks from startPrbu and no block sent twice
+     - a smaller numPrbu in the messages next to the discarded blocks, which keep their planned boundaries
    * - a configuration frame with a wrong field, a bad length, an FCS error, missing data, or no room in the FIFO
      - the whole frame
      - nothing

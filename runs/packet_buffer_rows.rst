@@ -325,3 +325,66 @@ check-scan``, ``make check-bumps``, ``make check-measure`` and ``make
 handoff`` passed on the same build folder, and the partition's hold margin
 check found a largest deficit of 1.54 ps (at TT) against its 2 ps margin. None of it ran as one
 ``make signoff`` from a clean checkout.
+
+Planned boundaries after discarded blocks, run 65
+-------------------------------------------------
+
+With the pool, a message that opened after discarded blocks still took the
+next size of the plan. After ``CONTROL`` rose inside a symbol the rest of the
+symbol's boundaries moved by the blocks before the rise, and the symbol ended
+with a short message that no event at the ports marks. A short symbol right
+behind it put two early closes a few blocks apart. The ``control_short`` run
+gives such an input within the limit: ``RB_COUNT`` 273 with the tag, block 14
+of a symbol discarded, the symbol then sent as 0 to 13, 15 to 30 and on in
+sixteens to 255 to 270, and 271 and 272, and at once a symbol of 2 blocks and a
+full one. The window is low for 1,630 core cycles from 16 core cycles ahead
+of block 270. On commit ``bae59b6`` the streams of bank 1 drop the full
+symbol's first message at seeds 1, 2 and 22::
+
+   mismatch: slot 4 symbol 0 stream 2 startPrbu 0 never arrived: SEQ_ID 38 after 36 at slot 4 symbol 0 stream 2 startPrbu 17
+   mismatch: slot 4: 264 of 272 frames arrived
+
+Each carrier now counts the blocks left in its planned message at every block
+in range, taken or discarded, and a message closes when the count runs out
+(commit ``ba23d1a``). The symbol above goes out as 0 to 13, 15 and 16, and
+17 to 32 and on in sixteens, so its last set closes as planned. The testbench
+also fails a message that crosses a planned boundary in the slots with
+``CONTROL`` writes, which ``control``, ``early_close``, ``control_gap`` and
+``control_short`` do on commit ``bae59b6``. Every run of the testbench
+passes at seeds 22, 31, 32, 33 and 34.
+
+The message path unit bench's sweeps gained a ``CONTROL`` gap followed at the
+end of its symbol by a short symbol (``gap_end``), with the window or
+``tready`` placed from the gap symbol's last block. The grid below takes the
+gap at each block of a 16-block message, short symbols of 1 to 8 blocks and
+eight phases 64 core cycles apart, at ``RB_COUNT`` 273 with the tag. The
+sources at ``bae59b6`` ran with the bench's model of their own split.
+
+.. list-table:: ``CONTROL`` gap then a short symbol, window and ``tready`` at the limit, 3,072 points for each ``BEAMS``
+   :header-rows: 1
+
+   * - pattern
+     - ``bae59b6``, ``BEAMS`` 4
+     - ``bae59b6``, ``BEAMS`` 2
+     - run 65, ``BEAMS`` 4 and 2
+   * - window low once
+     - 4 points, 32 messages
+     - none
+     - none
+   * - window low every T
+     - 4 points, 32 messages
+     - none
+     - none
+   * - ``tready`` high for the cycles asked of every T
+     - 15 points, 111 messages
+     - none
+     - none
+
+A bank reached all 128 rows in each of these sweeps. The longest wait for a
+spare fell from 297 to 53 core cycles. ``make check-units`` runs a part of
+this grid (gaps at blocks 12 to 14 of the message, short symbols of 1 and 2
+blocks), and the bench holds ``control_short``'s input as a fixed point.
+
+Run 65 laid the top out afresh from these sources in the working build folder
+on 8 threads, with the partition rebuilt byte for byte (its ``7_finish.def``
+is run 58's).
