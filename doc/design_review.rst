@@ -210,8 +210,8 @@ document faults were shown.
    * - P1
      - At 273 blocks with the window open 700 of every 2,304 core cycles and ``tready`` high, ``CONTROL`` at 0 only while block 5 of a symbol passes. The open message closes with 5 blocks in 3 rows, the next opens with 17 planned blocks, finds the other slot held by the window and no room behind the short one, and all 16 streams lose blocks 6 to 22, which were combined with ``CONTROL`` at 1, while the limit holds.
      - serious
-     - The rows of each bank are a pool shared by its eight streams, taken one at a time as a message's data reach them, so the streams sent first in a set lend their rows to those sent last. Interface, Transmit limit asks that early closes lie at least T apart (Specification, Transmission window).
-     - ``early_close``, ``cut_symbol`` and ``control_gap`` runs; message path unit bench, early-close cases and sweeps
+     - The rows of each bank are a pool shared by its eight streams, taken one at a time as a message's data reach them, so the streams sent first in a set lend their rows to those sent last. Messages keep their planned boundaries through discarded blocks, so a ``CONTROL`` change moves no later close (Interface, Segmentation). Interface, Transmit limit asks that early closes lie at least T apart (Specification, Transmission window).
+     - ``early_close``, ``cut_symbol``, ``control_gap`` and ``control_short`` runs; message path unit bench, early-close cases and sweeps
      - fixed
    * - P2
      - A core reset asserts while the frames of a set go out back to back. The transmitter reads a message at each ``eth_clk`` edge until it sees the reset, so with one-beat frames four or five frames that had not finished at the assertion are sent whole after it, and with two-beat frames three. The frames are whole and in order, but a fixed count of started messages does not hold.
@@ -222,8 +222,8 @@ document faults were shown.
    * - P3
      - At ``RB_COUNT`` 34, the first message after the idle report of a core reset starts at block 5 with 17 blocks, not with the 12 that remain of its planned message.
      - minor
-     - Interface, Resets: that message plans the size of the symbol's first message, and the split of that symbol is free.
-     - none beyond the documents
+     - Messages keep their planned boundaries through discarded blocks, so that message holds the 12 blocks that remain (Interface, Segmentation).
+     - the testbench's planned-boundary check in slots with ``CONTROL`` writes, which discard blocks in the same way; no run takes a core reset inside a symbol
      - fixed
    * - P4
      - After a reset of 16 ``eth_clk`` cycles the link between the two sides is up again 8.5 to 9.0 ``eth_clk`` cycles after an eth reset is released and 4.4 to 4.7 after a core reset, because each side's part of the handshake runs only outside its own reset, while Specification, Resets said that it completed before the release.
