@@ -747,6 +747,28 @@ utilization is that area over the core.
      - 0
      - 93,717
      - 58.5%
+   * - 65
+     - lane
+     - GDS
+     - 44 x 132
+     - 20.5
+     - 119.6
+     - 0
+     - 7.2
+     - 0
+     - 3,749
+     - 69.2%
+   * - 65
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 12.0
+     - 629.6
+     - 0
+     - 5.0
+     - 0
+     - 93,426
+     - 58.3%
 
 Runs 1 to 3 sized the die (Lane die height). Run 4 kept ``FAx1`` out
 of synthesis (Lane adders). Run 5 is the current settings, and two
@@ -867,3 +889,9 @@ partition from its unchanged sources and the top afresh. The top's slack is
 the eco stage's own and the partition's its flat figure. Both levels' whole
 sign-off runs passed on it, but not as one ``make signoff`` from a clean
 checkout.
+
+Run 65 laid out the segmenter's planned boundaries in the working build folder
+on 8 threads (Packet buffer rows, Planned boundaries after discarded blocks,
+run 65): the partition rebuilt byte for byte from its unchanged sources and
+the top afresh. The top's slack is the eco stage's own and the partition's its
+flat figure of run 64, since its layout is the same.
