@@ -736,8 +736,9 @@ streams of that bank lost a message. Single early closes at 273, 100, 48, 25
 and 12 blocks, pairs 9 to 24 blocks apart (to 80 at 273 blocks) and six early
 closes in a row q blocks apart lost nothing (Packet buffer rows, Rows shared
 in a bank, run 64), and so did a ``CONTROL`` gap at any block of a message
-followed at the symbol's end by a symbol of 1 to 8 blocks (Packet buffer rows,
-Planned boundaries after discarded blocks, run 65). Interface, Transmit limit therefore asks that
+followed at the symbol's end by a short symbol at 273, 100, 48, 25 and 12
+blocks (Packet buffer rows, Planned boundaries after discarded blocks, run
+65). Interface, Transmit limit therefore asks that
 early closes lie at least T apart. Symbols of 3 blocks at 273 blocks would ask
 for about 171 beats in every T, more than any buffer can absorb under the
 limit.

@@ -381,7 +381,12 @@ sources at ``bae59b6`` ran with the bench's model of their own split.
      - none
 
 A bank reached all 128 rows in each of these sweeps. The longest wait for a
-spare fell from 297 to 53 core cycles. ``make check-units`` runs a part of
+spare fell from 297 to 53 core cycles. On run 65's sources the same grid at
+100, 48, 25 and 12 blocks, tag on and off, ``BEAMS`` 4 and 2, with the three
+patterns, lost nothing in 21,504 points. The short symbol there carried 1 to
+4 blocks at 100 and q to q + 3 blocks below, so that it ends at least T after
+the gap. A bank reached 128 rows at 100 and 48 blocks and 104 at 25 and 12,
+and no stream waited more than 53 core cycles for a spare. ``make check-units`` runs a part of
 this grid (gaps at blocks 12 to 14 of the message, short symbols of 1 and 2
 blocks), and the bench holds ``control_short``'s input as a fixed point.
 
