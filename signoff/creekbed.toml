@@ -1,6 +1,11 @@
 include = "signoff/creekbed.limits.toml"
 design = "designs/creekbed.json"
 
+# The top's timing audit at SS in the functional mode runs single-threaded for
+# about an hour at 86,000 cells with every partition copy flat, against the
+# default tool time-out of 60 minutes; twice the time-out keeps the audit whole.
+patience = 2
+
 # the Makefile passes its build folder
 [vars]
 build = "build"
