@@ -6,7 +6,7 @@ uplink beams of sixteen antennas and sends them as eCPRI IQ-data messages. A
 64T64R radio unit uses four of them. Its ports are listed in Interface, and
 its architecture and budgets in Specification. These notes give what the
 chip must provide around it. Their figures come from the release run of
-release 1.4 (run 63, commit ``9e13805``).
+release 1.5 (run 66, commit ``25dc214``).
 
 Pins
 ----
@@ -101,21 +101,21 @@ only the east strip of the block.
      - FF (ps)
    * - ``core_clk``
      - core registers, top and partitions
-     - 575.1
-     - 443.3
+     - 603.3
+     - 452.4
      - 369.7
    * - ``core_clk``
      - lane registers (``lane_clk``)
-     - 659.8
-     - 498.9
-     - 409.1
+     - 658.9
+     - 499.3
+     - 410.0
    * - ``eth_clk``
      - eth registers
-     - 267.1
-     - 197.8
-     - 164.0
+     - 332.6
+     - 250.3
+     - 205.7
 
-The skew between related registers is at most 47.9 ps across the block and
+The skew between related registers is at most 61.9 ps across the block and
 13.3 ps within a partition at SS. The divider that makes ``lane_clk`` and
 ``fe_lane_clk`` sits at the clock root, and ``fe_lane_clk`` reaches its pin
 through the lane trunk, so its edge at the pin follows the ``core_clk`` edge at
@@ -228,9 +228,9 @@ Scan
      - 100 MHz, shift only
 
 Chain n enters at ``scan_in[n]``, runs through the four chains of partition n
-in series and then through 2,725 of the top's own flops (chains 4 to 7:
-2,724) to ``scan_out[n]``. Chains 0 to 3 are 7,564 long and chains 4 to 7
-7,563, as the chain report of release 1.4 gives them. The chains
+in series and then through 3,085 of the top's own flops (chains 2 to 7:
+3,084) to ``scan_out[n]``. Chains 0 and 1 are 7,924 long and chains 2 to 7
+7,923, as the chain report of release 1.5 gives them. The chains
 invert, since the kit's scan flop has only an inverted output, so a bit comes
 out of a chain of odd length inverted. ``scan_out`` is 0 while ``scan_en`` is
 0. A lockup latch that opens on the falling edge follows the last flop of a
@@ -294,7 +294,7 @@ The pads land on the block's M9 straps, which are 2.0 um wide and repeat every
 supply, with the bumps as ideal sources. Since the drops of the two levels
 add, the limit is shared as 1% in each partition and 2% at the top. The
 release run's sign-off gave 0.52% in the partition (at its own 19.6 mW) and
-1.58% at the top, in which the partitions count at that power. The package
+1.70% at the top (460 mW), in which the partitions count at that power. The package
 and the chip's own grid above M9 come on top.
 
 The memories have no power model of their own. The drop analysis takes 4 mW
@@ -309,7 +309,7 @@ Hold is met in both modes at SS, TT and FF at both levels, in both directions
 of the lane-core crossings. Hold by path class gives, for each level, the hold
 cells by path class (lane-core crossings, macro inputs, scan) with their area
 and share of the level's cell area, and the worst hold slack of each class at
-each corner and mode, from the release run. The hold cells take 2.43% of
+each corner and mode, from the release run. The hold cells take 1.98% of
 the top's standard-cell area and 0.53% of a partition's, against the
 specification's 7% at each level, which leaves room for later ECOs. Most of
 the top's are on the lane bus and ``eth_rx`` inputs in shift and on the

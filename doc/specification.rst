@@ -1160,7 +1160,7 @@ level writes a table of hold-buffer area and worst hold slack by class and
 corner after routing, and flat timing across the hierarchy is checked at every
 corner.
 
-As built in release 1.4, the routed top holds 5,059 hold cells (2.43% of its
+As built in release 1.5, the routed top holds 4,824 hold cells (1.98% of its
 cell area) and the partition 292 (0.53%), by class in Hold by path class.
 The figures below are those of release 1.1, whose top was laid out by the
 same flow. The

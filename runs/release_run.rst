@@ -1,6 +1,160 @@
 Release run
 ===========
 
+Release 1.5, run 66
+-------------------
+
+Run 66 is the run that release 1.5 rests on. Commit ``25dc214`` was cloned
+afresh, ``build/`` was linked to an empty folder, the locked files were linked
+beside the clone, and one command built and judged both levels and ran the
+steps after their sign-off::
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--record
+
+It started at 21:08:43 UTC on 2026-12-29 and stopped at 02:00:24 UTC with exit status 2,
+at ``make hold-margin``: the partition's hold margin check failed (below).
+The steps after it (``latency``, ``check-units``, ``check-bumps``,
+``check-scan``, ``check-measure`` and ``handoff``) were then run in the same
+clone and build folder with one more command, which started at 02:05:39 UTC.
+Every step of it up to the top's delivered SDC check at SS passed; the same
+check at TT and FF was still running at 03:15, when this record was
+written, so that command's end and exit status are not recorded::
+
+   make -k latency check-units check-bumps check-scan check-measure handoff THREADS=8
+
+The machine ran no other build, simulation or layout job. Both layouts are byte for byte those of run 65,
+made in the working build folder from the same design and constraints
+(SHA-256 ``9c44ff26…`` for the partition's ``7_finish.def``, as in releases
+1.3 and 1.4, and ``936845d1…`` for the top's).
+
+Commit ``25dc214`` differs from the sources of run 65 only in the top's
+sign-off configuration, which sets ``patience = 2``, so that each tool's
+time-out is twice the default. The top's timing audit at SS runs on one thread:
+in this run it took about 59 minutes in the functional mode and 52 minutes in
+shift. The earlier attempt at this release run, a clean clone of commit
+``60d2de6`` without that setting, started at 00:34:37 UTC on 2026-12-29,
+rebuilt the same two layouts and passed the partition's sign-off, but the
+top's ended ``SIGNOFF FAIL creekbed: 25 passed; failed: clocks, sdc,
+constrained, exceptions``, each on "openroad had not finished after 60
+minutes" for the same audit. The gap_end sweeps of the message path unit
+bench and a CI run shared the machine with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start (UTC)
+     - wall time
+   * - partition, synthesis to GDS
+     - 21:08:43
+     - 1 min 20 s
+   * - partition sign-off (``signoff run signoff/lane.toml -j 8 --record``)
+     - 21:10:03
+     - 21 min 9 s
+   * - partition measurements and timing views, top synthesis to GDS
+     - 21:31:12
+     - 13 min 44 s
+   * - top sign-off (``signoff run signoff/creekbed.toml -j 8 --record``)
+     - 21:44:56
+     - 4 h 8 min 35 s
+   * - top measurements, partition hold margin check (failed)
+     - 01:53:31
+     - 6 min 53 s
+   * - latency monitor, unit benches, bump feed points, scan shift and
+       four-state runs, measurement tests, hand-off folders with the
+       delivered SDC check
+     - 02:05:39
+     - more than 1 h 9 min (the top's delivered SDC check at TT and FF still running)
+
+Verdicts
+~~~~~~~~
+
+::
+
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS creekbed: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   largest deficit inside the partition 2.66 ps, margin rounded up 3 ps
+   partition_hold_delta: FAIL, deficit 2.66 ps exceeds the margin of 2 ps
+   check_latency: PASS, 3276 blocks, each 10 core cycles (limit 18)
+   scan_shift: PASS, 4 chains of lane
+   scan_shift: PASS, 8 chains of creekbed
+   check_handoff_sdc: lane: PASS, 2 files at 1 corners within 1 ps       (SS, TT and FF, each)
+   check_handoff: lane: PASS, 15 files in build/handoff/lane
+   check_handoff_sdc: creekbed: PASS, 2 files at 1 corners within 1 ps   (SS; TT and FF not finished)
+
+The model tests (44), the configuration unit bench (9 of 9), the message path
+unit bench (6 of 6), its default sweep grid (22 of 22), the combiner unit
+bench (22 of 22), the bump feed point check, the four-state runs of both
+levels and the measurement scripts' tests passed in the second command.
+
+The partition's hold margin check compares, endpoint by endpoint inside the
+partition, the hold slack of the partition timed alone with that of the top
+timed flat, at FF and TT in both modes (Partition hold margin). Its largest
+deficit was 0.96 ps in run 63. In this run it is 2.66 ps at FF in shift, at
+``u_lane3/cross_data[0]$_DFF_P_/D`` (19.10 ps flat against 21.76 ps alone),
+a path from a ``lane_clk`` register to a ``core_clk`` register of the
+partition. In shift both clock pins of the partition are fed from
+``scan_clk`` through the top's two trees, and the top of run 65 brings the
+lane tree to ``u_lane3`` 2.6 ps earlier against its core tree than the
+partition alone assumes (launch 246.4 ps, capture 249.0 ps later than alone).
+In the functional mode such paths are lane-core crossings, which gain hold
+flat. The endpoint's flat hold is 19.10 ps, the worst flat hold of the 3,040
+endpoints under 15 ps alone is +8.64 ps (at FF in both modes), and sign-off
+and the flat measurement meet hold everywhere. The margin of 2 ps therefore
+does not bound the loss at every endpoint, as Partition hold margin requires;
+it still covers the endpoints that are near their limit.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - creekbed, release 1.5
+   * - setup slack at SS, both modes (sign-off)
+     - +24.3 ps
+     - +15.2 ps
+   * - hold slack at SS, TT and FF, both modes (sign-off)
+     - +20.3, +11.0, +7.1 ps
+     - +6.2, +4.9, +2.5 ps
+   * - static IR drop, worst rail
+     - 0.52% at 19.6 mW
+     - 1.70% at 460 mW
+   * - hold cells, share of cell area
+     - 292, 0.53%
+     - 4,824, 1.98%
+   * - SLVT share
+     - 9.4%
+     - 8.5%
+   * - insertion from the pin at SS, flat; skew
+     - 13.3 ps skew
+     - core_clk 603.3 ps, lane_clk 658.9 ps; 61.9 ps
+   * - clock-pin slew, flat
+     -
+     - 40.4 ps at TT, 48.3 ps at SS
+   * - flat setup at SS, hold at SS, TT and FF
+     - +20.5 ps; +20.0, +11.4, +7.2 ps
+     - +12.0 ps; +2.3, +4.8, +4.5 ps
+   * - worst flat hold at FF: lane to core, core to lane, macro inputs, scan
+     -
+     - +25.8, +365.8, +5.0, +4.5 ps
+   * - latency at the specified events (monitor)
+     -
+     - 10 core cycles for all 3,276 blocks
+   * - top's own cells, synthesis
+     -
+     - 86,032
+
+The flat hold of the top at SS, +2.3 ps, is in shift, at
+``u_rma_parser.pin_data[20]$_DFF_P_/D``; in the functional mode it is +7.5 ps.
+The message path unit bench in the same run gave G at 4 ``eth_clk`` cycles
+for 1, 2, 3 and 8 beats at each of its three seeds, no message lost at the
+sweeps' worst points (BEAMS 4 and 2), and 22 of 22 lines of the default
+sweep grid passing.
+
+
 Release 1.4, run 63
 -------------------
 

@@ -769,6 +769,28 @@ utilization is that area over the core.
      - 0
      - 93,426
      - 58.3%
+   * - 66
+     - lane
+     - GDS
+     - 44 x 132
+     - 20.5
+     - 119.6
+     - 0
+     - 7.2
+     - 0
+     - 3,749
+     - 69.2%
+   * - 66
+     - creekbed
+     - GDS
+     - 512 x 320
+     - 12.0
+     - 629.6
+     - 0
+     - 2.3
+     - 0
+     - 93,426
+     - 58.3%
 
 Runs 1 to 3 sized the die (Lane die height). Run 4 kept ``FAx1`` out
 of synthesis (Lane adders). Run 5 is the current settings, and two
@@ -895,3 +917,10 @@ on 8 threads (Packet buffer rows, Planned boundaries after discarded blocks,
 run 65): the partition rebuilt byte for byte from its unchanged sources and
 the top afresh. The top's slack is the eco stage's own and the partition's its
 flat figure of run 64, since its layout is the same.
+
+Run 66 is the release run of release 1.5: one ``make signoff`` from a clean
+checkout of commit ``25dc214`` into an empty build folder (Release run,
+Release 1.5). Both levels reached SIGNOFF PASS, and the partition's hold
+margin check failed (2.66 ps against 2 ps). Its layouts are byte for byte run
+65's, and its slack and hold are the flat figures of each level, the top's
+hold being the worst over both modes and all corners (SS in shift).

@@ -1,19 +1,19 @@
 name,figure,value
 creekbed,bench_cycles_per_subcarrier,3
 creekbed,bench_rb_latency_cycles,17
-creekbed,cell_area_um2,19901.5
+creekbed,cell_area_um2,19610.5
 creekbed,core_area_um2,160231
 creekbed,die_area_um2,163840
 creekbed,excepted_endpoints,1524
 creekbed,exceptions,33
-creekbed,hold_slack_ns,0.002402
+creekbed,hold_slack_ns,0.002502
 creekbed,max_delays_ns,0.678
 creekbed,period_ns,0.678168
-creekbed,power_mw,461.335
-creekbed,setup_slack_ns,0.013494
-creekbed,synth_cells,86227
-creekbed,timed_endpoints,114527
-creekbed,wire_length_um,1.34778e+06
+creekbed,power_mw,459.94
+creekbed,setup_slack_ns,0.015167
+creekbed,synth_cells,86032
+creekbed,timed_endpoints,114447
+creekbed,wire_length_um,1.30828e+06
 creekbed_section_id,bench_cycles_per_subcarrier,3
 creekbed_section_id,bench_rb_latency_cycles,17
 creekbed_section_id,cell_area_um2,15467.1
