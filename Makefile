@@ -396,7 +396,9 @@ measure-creekbed: $(MEASURE_DB_lane) $(MEASURE_DB_creekbed)
 	exit $$status
 
 # The partition repairs hold to hold_margin (flow/lane/settings.tcl), which must cover the
-# largest loss of hold of any endpoint inside it when the top is timed flat, at FF and TT.
+# largest loss of hold of any endpoint inside it when the top is timed flat, at FF and TT. An
+# endpoint over the margin passes only under a miss listed with its figure and reason in
+# flow/lane/hold_margin_misses.txt, and a listed miss that covers no endpoint fails.
 HOLD_DELTA_DIR = $(MEASURE_DIR)/hold_delta
 HOLD_MARGIN_LANE = $(shell sed -n 's/^set hold_margin //p' flow/lane/settings.tcl)
 .PHONY: hold-margin
@@ -417,7 +419,8 @@ hold-margin: measure-creekbed
 				|| exit 1; \
 		done; \
 	done
-	python3 scripts/partition_hold_delta.py --reports $(HOLD_DELTA_DIR) --corners FF TT --margin $(HOLD_MARGIN_LANE)
+	python3 scripts/partition_hold_delta.py --reports $(HOLD_DELTA_DIR) --corners FF TT --margin $(HOLD_MARGIN_LANE) \
+		--listed flow/lane/hold_margin_misses.txt
 
 # hold by path class for the hand-off, from the reports of both levels
 HOLD_TABLE_RUN ?=

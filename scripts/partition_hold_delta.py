@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import math
 import os
 import sys
@@ -200,7 +201,59 @@ def compare(alone_path, flat_path, corner, mode, low, share, worst_count):
             if len(seen) == worst_count:
                 break
         print("  worst endpoints: " + " ".join(seen))
-    return inner[0][0]
+    return inner
+
+
+def read_listed(path):
+    """Listed misses: CORNER MODE ENDPOINT DEFICIT_PS REASON, with * and ? in the first three."""
+    if not os.path.isfile(path):
+        raise ReadError(f"{path} is missing")
+    entries = []
+    with open(path) as handle:
+        for line_number, line in enumerate(handle, 1):
+            stripped = line.strip()
+            if not stripped or stripped.startswith("#"):
+                continue
+            fields = stripped.split(None, 4)
+            if len(fields) < 5:
+                raise ReadError(f"{path}:{line_number}: cannot parse '{stripped}': "
+                                "corner, mode, endpoint, deficit in ps and a reason are needed")
+            figure = number(fields[3], path, line_number)
+            if figure is None:
+                raise ReadError(f"{path}:{line_number}: '{fields[3]}' is not a number")
+            entries.append({"corner": fields[0], "mode": fields[1], "pin": fields[2],
+                            "figure": figure, "reason": fields[4], "line": line_number, "hits": []})
+    return entries
+
+
+def judge(over, entries, margin, path):
+    """Each endpoint over the margin must fall under a listed miss whose figure bounds it, and
+    each listed miss must still cover an endpoint over the margin."""
+    unlisted = []
+    for corner, mode, pin, deficit in over:
+        entry = next((entry for entry in entries
+                      if fnmatch.fnmatchcase(corner, entry["corner"])
+                      and fnmatch.fnmatchcase(mode, entry["mode"])
+                      and fnmatch.fnmatchcase(pin, entry["pin"])), None)
+        if entry is None or round(deficit, 2) > entry["figure"]:
+            unlisted.append((corner, mode, pin, deficit, entry))
+        else:
+            entry["hits"].append((deficit, corner, mode, pin))
+    for corner, mode, pin, deficit, entry in unlisted[:10]:
+        bound = "" if entry is None else f", above the {entry['figure']:g} ps listed on line {entry['line']}"
+        print(f"  over the margin: {corner} {mode} {pin} loses {deficit:.2f} ps{bound}")
+    stale = [entry for entry in entries if not entry["hits"]]
+    for entry in entries:
+        if entry["hits"]:
+            deficit, corner, mode, pin = max(entry["hits"])
+            print(f"MISS (listed, {path} line {entry['line']}): {len(entry['hits'])} endpoints of "
+                  f"{entry['corner']} {entry['mode']} {entry['pin']} lose up to {deficit:.2f} ps "
+                  f"(listed {entry['figure']:g} ps) against the margin of {margin:g} ps, "
+                  f"the most at {corner} {mode} {pin}: {entry['reason']}")
+        else:
+            print(f"  listed miss on line {entry['line']} ({entry['corner']} {entry['mode']} "
+                  f"{entry['pin']}) covers no endpoint over the margin: remove it")
+    return unlisted, stale
 
 
 def main():
@@ -215,25 +268,46 @@ def main():
     parser.add_argument("--worst", type=int, default=0, help="list this many worst local endpoints")
     parser.add_argument("--margin", type=float,
                         help="fail if a deficit exceeds this hold margin, ps")
+    parser.add_argument("--listed",
+                        help="file of listed misses over the margin, each with its figure and reason")
     args = parser.parse_args()
 
     largest = None
+    over = []
     try:
+        entries = read_listed(args.listed) if args.listed else []
+        if args.listed and args.margin is None:
+            raise ReadError("--listed needs --margin")
         for corner in args.corners:
             for mode in args.modes:
-                deficit = compare(os.path.join(args.reports, f"alone_{corner}_{mode}.txt"),
-                                  os.path.join(args.reports, f"flat_{corner}_{mode}.txt"),
-                                  corner, mode, args.low, args.percentile, args.worst)
+                inner = compare(os.path.join(args.reports, f"alone_{corner}_{mode}.txt"),
+                                os.path.join(args.reports, f"flat_{corner}_{mode}.txt"),
+                                corner, mode, args.low, args.percentile, args.worst)
+                deficit = inner[0][0]
                 largest = deficit if largest is None else max(largest, deficit)
+                if args.margin is not None:
+                    over += [(corner, mode, f"{pair[1]}/{pair[2]}", pair[0])
+                             for pair in inner if pair[0] > args.margin]
     except ReadError as error:
         print(f"partition_hold_delta: ERROR {error}", file=sys.stderr)
         return 2
     print(f"largest deficit inside the partition {largest:.2f} ps, margin rounded up "
           f"{max(0, math.ceil(largest))} ps")
-    if args.margin is not None and largest > args.margin:
+    if args.margin is None:
+        return 0
+    unlisted, stale = judge(over, entries, args.margin, args.listed)
+    if unlisted or stale:
         print(f"partition_hold_delta: FAIL, deficit {largest:.2f} ps exceeds the margin of "
-              f"{args.margin:g} ps")
+              f"{args.margin:g} ps; {len(unlisted)} endpoints over it are unlisted or above their "
+              f"listed figure, {len(stale)} listed misses are stale")
         return 1
+    if over:
+        print(f"partition_hold_delta: MISS (listed), {len(over)} endpoints exceed the margin of "
+              f"{args.margin:g} ps by their listed figures, largest deficit {largest:.2f} ps; "
+              f"no other endpoint exceeds it")
+        return 0
+    print(f"partition_hold_delta: PASS, largest deficit {largest:.2f} ps within the margin of "
+          f"{args.margin:g} ps")
     return 0
 
 

@@ -84,11 +84,15 @@ def drop(folder, name, start, recount=True):
         handle.writelines(kept)
 
 
-def case(checks, label, code, words, change=None, options=()):
+def case(checks, label, code, words, change=None, options=(), listed=None):
     with tempfile.TemporaryDirectory() as folder:
         write_listings(folder)
         if change:
             change(folder)
+        if listed is not None:
+            with open(os.path.join(folder, "listed.txt"), "w") as out:
+                out.write("# corner mode endpoint deficit reason\n" + listed)
+            options = [*options, "--listed", os.path.join(folder, "listed.txt")]
         command = [sys.executable, SCRIPT, "--reports", folder, *options]
         result = subprocess.run(command, capture_output=True, text=True, timeout=60)
         checks.expect(label, (result.returncode, result.stdout + result.stderr), code, words)
@@ -103,6 +107,36 @@ def main():
           "lane-core crossings          2   -21.00", "input ports                  2     0.40",
           "margin rounded up 2 ps"])
     case(checks, "deficit above the margin", 1, ["exceeds the margin of 1 ps"], options=["--margin", "1"])
+    case(checks, "deficit within the margin", 0, ["PASS, largest deficit 1.60 ps within the margin of 2 ps"],
+         options=["--margin", "2"])
+    # u_lane1/clockgate$_5/ENA loses 1.60 ps in every corner and mode, u_lane0's 0.90 ps
+    case(checks, "deficit above the margin, listed with its figure", 0,
+         ["MISS (listed", "4 endpoints of * * u_lane1/clockgate* lose up to 1.60 ps (listed 1.6 ps)",
+          "MISS (listed), 4 endpoints exceed the margin of 1 ps"],
+         options=["--margin", "1"], listed="* * u_lane1/clockgate* 1.6 the top's tree\n")
+    case(checks, "deficit above its listed figure", 1,
+         ["FF func u_lane1/clockgate$_5/ENA loses 1.60 ps, above the 1.5 ps listed on line 2",
+          "exceeds the margin of 1 ps; 4 endpoints over it are unlisted"],
+         options=["--margin", "1"], listed="* * u_lane1/clockgate* 1.5 the top's tree\n")
+    case(checks, "deficit above the margin in a corner not listed", 1,
+         ["over the margin: TT shift u_lane1/clockgate$_5/ENA loses 1.60 ps",
+          "1 endpoints over it are unlisted"],
+         options=["--margin", "1"],
+         listed="FF * u_lane1/clockgate* 1.6 the top's tree\nTT func u_lane1/clockgate* 1.6 the top's tree\n")
+    case(checks, "another endpoint over the margin", 1,
+         ["over the margin: FF func u_lane0/clockgate$_5/ENA loses 0.90 ps", "4 endpoints over it are unlisted"],
+         options=["--margin", "0.5"], listed="* * u_lane1/clockgate* 1.6 the top's tree\n")
+    case(checks, "listed miss that covers nothing", 1,
+         ["covers no endpoint over the margin: remove it", "1 listed misses are stale"],
+         options=["--margin", "2"], listed="* * u_lane1/clockgate* 1.6 the top's tree\n")
+    case(checks, "listed miss without a reason", 2, ["cannot parse '* * u_lane1/clockgate* 1.6'"],
+         options=["--margin", "1"], listed="* * u_lane1/clockgate* 1.6\n")
+    case(checks, "listed figure that is not a number", 2, ["'big' is not a number"],
+         options=["--margin", "1"], listed="* * u_lane1/clockgate* big the top's tree\n")
+    case(checks, "missing file of listed misses", 2, ["nowhere.txt is missing"],
+         options=["--margin", "1", "--listed", "nowhere.txt"])
+    case(checks, "listed misses without a margin", 2, ["--listed needs --margin"],
+         listed="* * u_lane1/clockgate* 1.6 the top's tree\n")
     case(checks, "missing listing", 2, ["flat_TT_shift.txt is missing"],
          lambda folder: os.remove(os.path.join(folder, "flat_TT_shift.txt")))
     case(checks, "slack that is not a number", 2, ["'n/a' is not a number"],
