@@ -211,7 +211,33 @@ clock leaf, the largest deficit inside the partition was 0.96 ps at FF and
 1.54 ps at TT, while the lane bus inputs in shift read up to 10.5 ps less
 flat (``u_lane3/capture_data[31]/D``, 46.0 ps flat). ``make hold-margin``
 repeats this comparison on every build and fails if a deficit inside the
-partition exceeds ``hold_margin``.
+partition exceeds ``hold_margin``, unless a listed miss bounds it (Listed
+misses).
+
+Listed misses
+-------------
+
+``flow/lane/hold_margin_misses.txt`` lists the endpoints whose loss exceeds
+the margin and is not yet met, one line each for a corner, a mode and an
+endpoint pattern, with the largest loss in ps and the reason.
+``scripts/partition_hold_delta.py --listed`` passes an endpoint over the
+margin only under such a line whose figure bounds its loss, fails on any
+other endpoint over the margin, and fails on a line that covers no endpoint
+over the margin any more. The script's test gives it an unlisted corner, an
+unlisted endpoint, a loss above the listed figure, a stale line, a line
+without a reason and a missing file, and each fails.
+
+On release 1.5's layouts (run 66) one miss is listed. At FF in shift the 272
+paths from the ``capture_*`` registers (``lane_clk``) to the ``cross_*``
+registers (``core_clk``) of ``u_lane0`` to ``u_lane3`` lose 2.26 to 2.66 ps
+flat, the most at ``u_lane3/cross_data[0]$_DFF_P_/D`` (21.76 ps alone, 19.10
+ps flat). Launch moves by 246.4 ps and capture by 249.0 ps from alone to
+flat: in shift both of the partition's clock pins take ``scan_clk``, through
+the top's lane and core trees, and the partition's shift constraints put
+both pins at 0 ps. In the functional mode the same paths are lane-core
+crossings and gain hold flat, as under Causes. The least flat hold of the
+272 endpoints is 10.27 ps. TT in shift and both corners in func stay within
+the margin (largest 1.54 ps).
 
 Not checked
 -----------

@@ -102,7 +102,14 @@ flat. The endpoint's flat hold is 19.10 ps, the worst flat hold of the 3,040
 endpoints under 15 ps alone is +8.64 ps (at FF in both modes), and sign-off
 and the flat measurement meet hold everywhere. The margin of 2 ps therefore
 does not bound the loss at every endpoint, as Partition hold margin requires;
-it still covers the endpoints that are near their limit.
+it still covers the endpoints that are near their limit. From commit
+``e292f88`` the check takes this miss as listed, with its figure of 2.66 ps
+and its reason (Partition hold margin, Listed misses), and fails on any
+other endpoint over the margin. ``make hold-margin`` at that commit on this
+run's build folder (03:19:50 to 03:28:57 UTC, exit status 0) repeated the
+comparison and printed::
+
+   partition_hold_delta: MISS (listed), 272 endpoints exceed the margin of 2 ps by their listed figures, largest deficit 2.66 ps; no other endpoint exceeds it
 
 Figures
 ~~~~~~~

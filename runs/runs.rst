@@ -921,6 +921,7 @@ flat figure of run 64, since its layout is the same.
 Run 66 is the release run of release 1.5: one ``make signoff`` from a clean
 checkout of commit ``25dc214`` into an empty build folder (Release run,
 Release 1.5). Both levels reached SIGNOFF PASS, and the partition's hold
-margin check failed (2.66 ps against 2 ps). Its layouts are byte for byte run
+margin check failed (2.66 ps against 2 ps), which is now a listed miss
+(Partition hold margin, Listed misses). Its layouts are byte for byte run
 65's, and its slack and hold are the flat figures of each level, the top's
 hold being the worst over both modes and all corners (SS in shift).
