@@ -335,7 +335,7 @@ therefore rest on that view and are estimates:
 Checks
 ------
 
-The design is signed off by the installed ``signoff`` command, run on each
+The design's sign-off is the installed ``signoff`` command, run on each
 level with ``signoff/lane.toml`` and ``signoff/creekbed.toml``. Its checks at
 both levels cover the testbench on RTL and on both netlists, line and branch
 coverage, mutants, equivalence of the synthesized netlist, the RTL rules,

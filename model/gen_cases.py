@@ -767,7 +767,7 @@ def control():
     full = sc.variant(regs, weights)
     sc.slot(1, CONTROL_RBS, [full])
 
-    # CONTROL cleared and set again inside each symbol, which may split it anywhere
+    # CONTROL cleared and set again inside each symbol, closing its open message early
     group = 1
     for _ in range(CONTROL_CASES):
         for value in (0, 1):

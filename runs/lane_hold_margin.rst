@@ -237,7 +237,8 @@ the top's lane and core trees, and the partition's shift constraints put
 both pins at 0 ps. In the functional mode the same paths are lane-core
 crossings and gain hold flat, as under Causes. The least flat hold of the
 272 endpoints is 10.27 ps. TT in shift and both corners in func stay within
-the margin (largest 1.54 ps).
+the margin (largest 1.54 ps). The miss also stands in ``signoff/pending``
+under ``partition_hold_delta``.
 
 Not checked
 -----------

@@ -16,9 +16,11 @@ at ``make hold-margin``: the partition's hold margin check failed (below).
 The steps after it (``latency``, ``check-units``, ``check-bumps``,
 ``check-scan``, ``check-measure`` and ``handoff``) were then run in the same
 clone and build folder with one more command, which started at 02:05:39 UTC.
-Every step of it up to the top's delivered SDC check at SS passed; the same
-check at TT and FF was still running at 03:15, when this record was
-written, so that command's end and exit status are not recorded::
+Every step of it that finished passed, the top's delivered SDC check at SS,
+TT and FF included, the last of them at 04:01 UTC. The command was stopped
+during its last step, the hand-off SDC check's own test
+(``tests/flow/test_handoff_sdc.py``), before that printed a result, so its
+end and exit status are not recorded::
 
    make -k latency check-units check-bumps check-scan check-measure handoff THREADS=8
 
@@ -64,7 +66,7 @@ bench and a CI run shared the machine with it.
        four-state runs, measurement tests, hand-off folders with the
        delivered SDC check
      - 02:05:39
-     - more than 1 h 9 min (the top's delivered SDC check at TT and FF still running)
+     - 1 h 56 min to the last output, then stopped during the hand-off SDC check's test
 
 Verdicts
 ~~~~~~~~
@@ -80,7 +82,8 @@ Verdicts
    scan_shift: PASS, 8 chains of creekbed
    check_handoff_sdc: lane: PASS, 2 files at 1 corners within 1 ps       (SS, TT and FF, each)
    check_handoff: lane: PASS, 15 files in build/handoff/lane
-   check_handoff_sdc: creekbed: PASS, 2 files at 1 corners within 1 ps   (SS; TT and FF not finished)
+   check_handoff_sdc: creekbed: PASS, 2 files at 1 corners within 1 ps   (SS, TT and FF, each)
+   check_handoff: creekbed: PASS, 15 files in build/handoff/creekbed
 
 The model tests (44), the configuration unit bench (9 of 9), the message path
 unit bench (6 of 6), its default sweep grid (22 of 22), the combiner unit
@@ -110,6 +113,9 @@ run's build folder (03:19:50 to 03:28:57 UTC, exit status 0) repeated the
 comparison and printed::
 
    partition_hold_delta: MISS (listed), 272 endpoints exceed the margin of 2 ps by their listed figures, largest deficit 2.66 ps; no other endpoint exceeds it
+
+The miss stands in ``signoff/pending`` under ``partition_hold_delta``, and
+release 1.5 is not signed off while it stays.
 
 Figures
 ~~~~~~~
